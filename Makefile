@@ -7,6 +7,7 @@ include flow/ptw_top/top.mk
 -include model/murphi/model.mk
 include tests/xcheck/xcheck.mk
 include tests/scan/scan.mk
+include tests/signoff_checks.mk
 
 .PHONY: help ci unit cases
 
