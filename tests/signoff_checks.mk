@@ -7,7 +7,7 @@ FINAL_SLICE_NETLIST ?= $(SLICE_BUILD)/6_final.v
 FINAL_TOP_DB ?= $(TOP_BUILD)/6_final.odb
 CHECKS_OPENROAD = openroad -no_splash -exit -threads 1
 
-.PHONY: slvt-share slvt-share-test
+.PHONY: slvt-share slvt-share-test utilization-channels utilization-channels-test
 
 # SLVT share of the slice, the top's own cells and the chip
 slvt-share:
@@ -28,3 +28,20 @@ slvt-share-test:
 	  > $(SLVT_TEST)/truncated.txt
 	grep -q "cannot check: .*truncated.v has no module ptw_slice" $(SLVT_TEST)/truncated.txt
 	@echo "slvt_share.py caught the swapped cells and the truncated netlist"
+
+# slice utilization and every channel of the top, the walker band included
+utilization-channels:
+	$(CHECKS_OPENROAD) -python scripts/check_utilization_channels.py $(FINAL_SLICE_DB) $(FINAL_TOP_DB)
+
+# a slice outline 10.8 um lower and u_slice1 moved 2.592 um east must fail
+UTILIZATION_TEST = $(CHECKS_BUILD)/utilization_test
+utilization-channels-test:
+	@mkdir -p $(UTILIZATION_TEST)
+	$(CHECKS_OPENROAD) -python tests/cases/ptw_outline_fault.py $(FINAL_SLICE_DB) $(FINAL_TOP_DB) \
+	  $(UTILIZATION_TEST)/slice.odb $(UTILIZATION_TEST)/top.odb > $(UTILIZATION_TEST)/fault.log
+	! $(CHECKS_OPENROAD) -python scripts/check_utilization_channels.py \
+	  $(UTILIZATION_TEST)/slice.odb $(UTILIZATION_TEST)/top.odb > $(UTILIZATION_TEST)/report.txt
+	grep -Eq "FAIL utilization (5[5-9]|[6-9][0-9])\.[0-9]+% does not round to 54%" $(UTILIZATION_TEST)/report.txt
+	grep -Eq "FAIL channel u_slice0-u_slice1 is 1[2-9]\.[0-9]+ um, limit 12 um" $(UTILIZATION_TEST)/report.txt
+	test "$$(grep -c 'FAIL channel\|FAIL band' $(UTILIZATION_TEST)/report.txt)" -eq 1
+	@echo "check_utilization_channels.py caught the shrunk outline and the wide channel"
