@@ -7,7 +7,7 @@ FINAL_SLICE_NETLIST ?= $(SLICE_BUILD)/6_final.v
 FINAL_TOP_DB ?= $(TOP_BUILD)/6_final.odb
 CHECKS_OPENROAD = openroad -no_splash -exit -threads 1
 
-.PHONY: slvt-share slvt-share-test utilization-channels utilization-channels-test
+.PHONY: slvt-share slvt-share-test utilization-channels utilization-channels-test bist-netlist bist-netlist-test
 
 # SLVT share of the slice, the top's own cells and the chip
 slvt-share:
@@ -45,3 +45,19 @@ utilization-channels-test:
 	grep -Eq "FAIL channel u_slice0-u_slice1 is 1[2-9]\.[0-9]+ um, limit 12 um" $(UTILIZATION_TEST)/report.txt
 	test "$$(grep -c 'FAIL channel\|FAIL band' $(UTILIZATION_TEST)/report.txt)" -eq 1
 	@echo "check_utilization_channels.py caught the shrunk outline and the wide channel"
+
+# March FD on the slice's final netlist, started and read over the ring
+bist-netlist:
+	BIST_NETLIST=$(FINAL_SLICE_NETLIST) BIST_OUT=$(CHECKS_BUILD)/bist scripts/bist_netlist.sh
+
+# bit 40 of row 100 stuck at 0 in macro 2 (bank 1, way 0) must fail that
+# macro alone
+BIST_TEST = $(CHECKS_BUILD)/bist_fault
+bist-netlist-test:
+	@mkdir -p $(BIST_TEST)
+	! BIST_NETLIST=$(FINAL_SLICE_NETLIST) BIST_OUT=$(BIST_TEST) BIST_FAULT=2:100:40:0 scripts/bist_netlist.sh \
+	  > $(BIST_TEST)/report.txt
+	grep -q "^bist: macro 2 (bank 1, way 0): FAIL" $(BIST_TEST)/report.txt
+	grep -q "first failing row 100, macro 2$$" $(BIST_TEST)/report.txt
+	test "$$(grep -c '^bist: macro [0-7] .*: PASS' $(BIST_TEST)/report.txt)" -eq 7
+	@echo "bist_netlist.sh caught the stuck bit in macro 2"
