@@ -202,3 +202,94 @@ SDC           ``ptw_top/ptw_top_func.sdc``,               constraints of each
 
 The folder ``ptw_slice/`` holds the same views of the slice, which the top's
 views reference.
+
+Project sign-off checks
+-----------------------
+
+Three targets of the specification are not measured by ``signoff``, so the
+project checks them with its own scripts on the final databases. The scripts
+read the files that they are given and build nothing. A missing or
+unreadable input fails them, as does a figure outside its limit.
+
+=============================  ======================================  =====================================
+make target                    reads                                   passes when
+=============================  ======================================  =====================================
+``slvt-share``                 slice and top databases (or netlists)   SLVT cells are at most 32% of the
+                                                                       cells in the slice, among the top's
+                                                                       own cells and in the whole chip
+``utilization-channels``       slice and top databases                 slice utilization is 54% and every
+                                                                       channel at the top is at most 12 um
+``bist-netlist``               slice netlist                           March FD passes in all eight SRAMs
+=============================  ======================================  =====================================
+
+The inputs are the final files by default and can be set on the make
+command line.
+
+=========================  ================================
+make variable              default
+=========================  ================================
+``FINAL_SLICE_DB``         ``build/ptw_slice/6_final.odb``
+``FINAL_SLICE_NETLIST``    ``build/ptw_slice/6_final.v``
+``FINAL_TOP_DB``           ``build/ptw_top/6_final.odb``
+=========================  ================================
+
+SLVT share
+~~~~~~~~~~
+
+``scripts/slvt_share.py`` counts the standard cells of each level by
+threshold, a cell being SLVT when its name ends in ``_SL``. The judged share
+is by count over the logic cells, with tap, filler and decap cells and the
+macros left out, since they carry no logic. The share with tap and fill
+cells counted and the share by area are printed beside it. The chip's
+figure adds eight times the slice's counts (the number of slice instances
+found in the top) to the top's own. A netlist can stand in for a database,
+and then the cell areas come from the kit's LEF.
+
+Utilization and channels
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/check_utilization_channels.py`` takes the slice's utilization as
+the area of its standard cells, tap cells and macros over its core area,
+with filler and decap cells left out. The specification states 54% to the
+whole percent and gives no tolerance, so the figure must lie from 53.5% up
+to, but not including, 54.5%. At the top it measures, for every slice, the
+gap to the nearest slice that it faces to the east and to the north. These
+are the six channels between slices in a row and the walker band between
+the rows, measured once for each column. Every gap must be positive and at
+most 12 um. The port strips at the die edge are not channels and are held
+by the floorplan check instead.
+
+BIST on the final netlist
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/bist_netlist.sh`` simulates the slice's netlist in Icarus with the
+kit's Verilog cell models, the SRAM model ``tb/fakeram7_128x64.sv`` and the
+kit's model of the clock gate. The kit ships RVT models only, so the script
+makes run-time copies for LVT and SLVT, as the scan shift simulation does.
+The testbench (``tests/bist/ptw_slice_bist_tb.sv``) drives only the slice's
+ports. It holds both resets for 200 ``clk`` cycles, writes 1 to
+BIST_CONTROL at hop 0, and reads BIST_RESULT over the ring until done or
+aborted is set. The run passes when done and pass are 1, busy, aborted and
+every fail bit are 0, and at least 2 x 35 x 128 = 8,960 ``clk`` cycles
+passed between the start and done. The simulation takes well under a
+minute. ``BIST_FAULT=MACRO:ROW:BIT:VALUE`` plants a stuck read bit in one
+SRAM model, where the macro is numbered 2 x bank + way as in BIST_RESULT.
+
+Failing inputs
+~~~~~~~~~~~~~~
+
+Each check has a target NAME-test that plants a fault in a copy of its input
+under ``build/checks/`` and passes only when the check fails with the
+expected message.
+
+===============================  ==========================================  ======================================
+make target                      planted input                               expected failure
+===============================  ==========================================  ======================================
+``slvt-share-test``              slice netlist with every LVT logic cell     slice and chip over 32%, top not;
+                                 made SLVT, and a truncated netlist          the truncated netlist cannot be read
+``utilization-channels-test``    slice core and die 10.8 um lower,           utilization above 54.5%, channel
+                                 ``u_slice1`` moved 2.592 um east            ``u_slice0-u_slice1`` over 12 um, and
+                                                                             no other channel
+``bist-netlist-test``            bit 40 of row 100 stuck at 0 in macro 2     macro 2 fails with first failing
+                                                                             row 100, the other seven pass
+===============================  ==========================================  ======================================
