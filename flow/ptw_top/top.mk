@@ -73,6 +73,113 @@ $(TOP_BUILD)/place.odb: $(TOP_BUILD)/place.digest
 	done
 	head -4 $(TOP_BUILD)/reports/place_func.rpt $(TOP_BUILD)/reports/place_shift.rpt $(TOP_BUILD)/reports/place_capture.rpt
 
+# scan: swap to scan flops, stitch the top's own chains by location
+$(TOP_BUILD)/scan.digest: $(TOP_BUILD)/place.odb $(TOP_FLOW)/common.tcl $(TOP_FLOW)/stages.tcl $(TOP_FLOW)/scan.tcl \
+		sdc/ptw_top.sdc $(SLICE_LIB_SS) $(SLICE_LIB_FF) FORCE
+	$(top_digest)
+
+$(TOP_BUILD)/scan.odb: $(TOP_BUILD)/scan.digest
+	$(TOP_OPENROAD) $(CURDIR)/$(TOP_FLOW)/scan.tcl > $(CURDIR)/$(TOP_BUILD)/scan.log 2>&1 || \
+		{ tail -20 $(TOP_BUILD)/scan.log; exit 1; }
+	cat $(TOP_BUILD)/reports/scan_chains.txt
+
+# Run-time copies of the slice's Liberty views for the stages from the
+# clock tree on, with the slice's insertion (flow/ptw_top/slice_views.py).
+# They are rewritten only when their content moves.
+TOP_VIEWS = $(TOP_BUILD)/views
+TOP_VIEW_FILES = $(TOP_VIEWS)/ptw_slice_ss.lib $(TOP_VIEWS)/ptw_slice_ff.lib \
+	$(TOP_VIEWS)/slice_slow.tcl $(TOP_VIEWS)/slice_fast.tcl
+$(TOP_VIEW_FILES): $(TOP_VIEWS)/views.digest
+$(TOP_VIEWS)/views.digest: $(SLICE_LIB_SS) $(SLICE_LIB_FF) $(TOP_FLOW)/slice_views.py FORCE
+	@mkdir -p $(TOP_VIEWS)
+	$(PYTHON_EXE) $(TOP_FLOW)/slice_views.py --lib $(SLICE_LIB_SS) --corner slow \
+	  --out $(TOP_VIEWS)/ptw_slice_ss.lib.new --tcl $(TOP_VIEWS)/slice_slow.tcl.new
+	$(PYTHON_EXE) $(TOP_FLOW)/slice_views.py --lib $(SLICE_LIB_FF) --corner fast \
+	  --out $(TOP_VIEWS)/ptw_slice_ff.lib.new --tcl $(TOP_VIEWS)/slice_fast.tcl.new
+	@for file in ptw_slice_ss.lib ptw_slice_ff.lib slice_slow.tcl slice_fast.tcl; do \
+	  cmp -s $(TOP_VIEWS)/$$file.new $(TOP_VIEWS)/$$file && rm $(TOP_VIEWS)/$$file.new || mv $(TOP_VIEWS)/$$file.new $(TOP_VIEWS)/$$file; \
+	done
+	$(top_digest)
+
+TOP_STAGE_OPENROAD = cd $(TOP_BUILD) && TOP_ROOT=$(CURDIR) SLICE_LEF=$(SLICE_LEF) \
+	SLICE_LIB_SS=$(CURDIR)/$(TOP_VIEWS)/ptw_slice_ss.lib SLICE_LIB_FF=$(CURDIR)/$(TOP_VIEWS)/ptw_slice_ff.lib \
+	openroad -no_init -no_splash -threads $(TOP_THREADS) -exit
+
+# clock tree: register trees, trunks to the slices, balance, repair
+$(TOP_BUILD)/cts.digest: $(TOP_BUILD)/scan.odb $(TOP_FLOW)/common.tcl $(TOP_FLOW)/stages.tcl $(TOP_FLOW)/clocks.tcl $(TOP_FLOW)/cts.tcl \
+		$(TOP_FLOW)/clock_report.tcl sdc/ptw_top.sdc $(TOP_VIEW_FILES) FORCE
+	$(top_digest)
+
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.digest
+	$(TOP_STAGE_OPENROAD) $(CURDIR)/$(TOP_FLOW)/cts.tcl > $(CURDIR)/$(TOP_BUILD)/cts.log 2>&1 || \
+		{ tail -20 $(TOP_BUILD)/cts.log; exit 1; }
+	head -18 $(TOP_BUILD)/reports/cts_clock.txt
+
+TOP_STAGE_INPUTS = $(TOP_FLOW)/common.tcl $(TOP_FLOW)/stages.tcl $(TOP_FLOW)/clocks.tcl \
+	$(TOP_FLOW)/clock_report.tcl sdc/ptw_top.sdc $(TOP_VIEW_FILES)
+
+# global route, repair on its parasitics, antenna check
+$(TOP_BUILD)/grt.digest: $(TOP_BUILD)/cts.odb $(TOP_FLOW)/grt.tcl $(TOP_STAGE_INPUTS) FORCE
+	$(top_digest)
+
+$(TOP_BUILD)/grt.odb: $(TOP_BUILD)/grt.digest
+	$(TOP_STAGE_OPENROAD) $(CURDIR)/$(TOP_FLOW)/grt.tcl > $(CURDIR)/$(TOP_BUILD)/grt.log 2>&1 || \
+		{ tail -20 $(TOP_BUILD)/grt.log; exit 1; }
+	head -18 $(TOP_BUILD)/reports/grt_clock.txt
+
+# Detailed routing runs on its own pinned thread count, which is part of
+# its digest, since the router's result depends on it.
+TOP_ROUTE_THREADS ?= 4
+TOP_ROUTE_OPENROAD = cd $(TOP_BUILD) && TOP_ROOT=$(CURDIR) SLICE_LEF=$(SLICE_LEF) \
+	SLICE_LIB_SS=$(CURDIR)/$(TOP_VIEWS)/ptw_slice_ss.lib SLICE_LIB_FF=$(CURDIR)/$(TOP_VIEWS)/ptw_slice_ff.lib \
+	openroad -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit
+top_route_digest = @mkdir -p $(dir $@); \
+	{ sha256sum $(filter-out FORCE,$^); echo '$(TOP_DONT_USE) $(TOP_ROUTE_THREADS)'; } | sha256sum > $@.new; \
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# detailed route, fill, extracted parasitics
+$(TOP_BUILD)/route.digest: $(TOP_BUILD)/grt.odb $(TOP_FLOW)/route.tcl $(TOP_STAGE_INPUTS) $(SLICE_LEF) FORCE
+	$(top_route_digest)
+
+$(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.digest
+	$(TOP_ROUTE_OPENROAD) $(CURDIR)/$(TOP_FLOW)/route.tcl > $(CURDIR)/$(TOP_BUILD)/route.log 2>&1 || \
+		{ tail -20 $(TOP_BUILD)/route.log; exit 1; }
+	head -18 $(TOP_BUILD)/reports/route_clock.txt
+
+# ECO on the routed top: repair on extracted parasitics, incremental
+# routes, fill, and the final database, DEF, netlist and SPEF. Each mode
+# and corner is then reported in a session of its own.
+$(TOP_BUILD)/eco.digest: $(TOP_BUILD)/route.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/final_report.tcl \
+		$(TOP_STAGE_INPUTS) $(SLICE_LEF) FORCE
+	$(top_route_digest)
+
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/eco.digest
+	$(TOP_ROUTE_OPENROAD) $(CURDIR)/$(TOP_FLOW)/eco.tcl > $(CURDIR)/$(TOP_BUILD)/eco.log 2>&1 || \
+		{ tail -20 $(TOP_BUILD)/eco.log; exit 1; }
+	for mode in func shift capture; do \
+	  for corner in slow fast; do \
+	    (export TOP_MODE=$$mode TOP_CORNER=$$corner TOP_DB=6_final.odb TOP_SPEF=6_final.spef; \
+	      $(TOP_STAGE_OPENROAD) $(CURDIR)/$(TOP_FLOW)/final_report.tcl) \
+	      > $(TOP_BUILD)/final_$${mode}_$$corner.log 2>&1 || { tail -20 $(TOP_BUILD)/final_$${mode}_$$corner.log; exit 1; }; \
+	  done; \
+	done
+	head -12 $(TOP_BUILD)/reports/final_clock.txt
+	grep -h "^mode\|^worst\|^tns" $(TOP_BUILD)/reports/final_*_*.rpt
+
+# GDS: the final DEF merged with the cell libraries' GDS and the slice's
+# GDS by KLayout. The slice's routed GDS is required, so the step fails
+# until the slice is routed.
+TOP_SLICE_GDS ?= $(SLICE_BUILD)/6_final.gds
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(TOP_FLOW)/gds.sh
+	@test -s $(TOP_SLICE_GDS) || { echo "top GDS: no slice GDS $(TOP_SLICE_GDS); make slice-gds first"; exit 1; }
+	$(TOP_FLOW)/gds.sh ptw_top $(TOP_BUILD)/6_final.def $@ $(TOP_BUILD)/gds $(SLICE_LEF) $(TOP_SLICE_GDS)
+
+# picture of the routed top
+$(TOP_BUILD)/6_final.png: $(TOP_BUILD)/6_final.odb flow/common/layout_boxes.tcl flow/common/layout_image.py
+	IMAGE_DB=$(TOP_BUILD)/6_final.odb IMAGE_BOXES=$(TOP_BUILD)/6_final.boxes \
+	  openroad -no_splash -exit -threads 1 flow/common/layout_boxes.tcl > $(TOP_BUILD)/image_final.log
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/common/layout_image.py $(TOP_BUILD)/6_final.boxes $@
+
 # picture of the placed top
 top-image: $(TOP_BUILD)/place.png
 
@@ -98,8 +205,15 @@ top-bumps: $(TOP_BUILD)/floorplan.odb
 top-bumps-check: $(TOP_BUILD)/floorplan.odb
 	$(PYTHON_EXE) $(TOP_FLOW)/bumps.py --def $(TOP_BUILD)/floorplan.def --check signoff/ptw_top.bumps.toml
 
-.PHONY: top-synth top-floorplan top-place top-image top-bumps top-bumps-check top-check-test FORCE
+.PHONY: top-synth top-floorplan top-place top-scan top-cts top-grt top-route top-eco top-gds top-routed-image top-image top-bumps top-bumps-check top-check-test FORCE
 top-synth: $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/floorplan.odb
 top-place: $(TOP_BUILD)/place.odb
+top-scan: $(TOP_BUILD)/scan.odb
+top-cts: $(TOP_BUILD)/cts.odb
+top-grt: $(TOP_BUILD)/grt.odb
+top-route: $(TOP_BUILD)/route.odb
+top-eco: $(TOP_BUILD)/6_final.odb
+top-gds: $(TOP_BUILD)/6_final.gds
+top-routed-image: $(TOP_BUILD)/6_final.png
 FORCE:

@@ -1,0 +1,171 @@
+# clock arrivals
+# Late arrival of the rising edge at each sink, in ps, at one corner. The
+# top's own registers and clock gates are told apart from the slices'
+# clock pins, whose registers follow by the insertion that the slice's
+# view gives.
+proc clock_sinks {clock scene} {
+  sta::worst_slack_cmd max
+  set registers {}
+  set slices {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set name [[sta::sta_to_db_inst [$pin instance]] getName]/[lindex [split [get_full_name $pin] /] end]
+    set cell [[[$pin instance] cell] name]
+    if {[string match ICG* $cell]} continue
+    if {$cell eq "ptw_slice" && [lindex [split $name /] end] ne $clock} continue
+    set vertex [lindex [$pin vertices] 0]
+    set latest ""
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      set tag [$path tag]
+      if {[lindex $tag 1] ne $scene || [lindex $tag 3] ne $clock} continue
+      set arrival [expr {[$path arrival] * 1e12}]
+      if {$latest eq "" || $arrival > $latest} {
+        set latest $arrival
+      }
+    }
+    $paths finish
+    if {$latest eq ""} {
+      utl::error FLW 60 "$name has no $clock arrival at $scene"
+    }
+    if {$cell eq "ptw_slice"} {
+      dict set slices $name [list $latest $vertex]
+    } else {
+      dict set registers $name [list $latest $vertex]
+    }
+  }
+  if {[dict size $slices] != 8} {
+    utl::error FLW 61 "$clock reaches [dict size $slices] slices at $scene"
+  }
+  return [list $registers $slices]
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+proc arrivals_of {sinks} {
+  set values {}
+  dict for {name entry} $sinks {
+    lappend values [lindex $entry 0]
+  }
+  return $values
+}
+
+# balance
+# The slices' registers follow their clock pins by the insertion of the
+# slice's own tree. At the slow corner the mean of those registers and the
+# mean of the top's own registers are matched by delay buffers beside the
+# clock port: ahead of the register tree when the registers are early,
+# ahead of the trunk when the slices are. A buffer of the other side's
+# chain is taken out first.
+proc imbalance {clock parasitics} {
+  estimate_parasitics $parasitics
+  lassign [clock_sinks $clock slow] registers slices
+  lassign $::slice_insertion(slow,$clock) inside_min inside_max
+  set slice_mean [expr {[mean [arrivals_of $slices]] + ($inside_min + $inside_max) / 2}]
+  return [expr {$slice_mean - [mean [arrivals_of $registers]]}]
+}
+
+# the port net's load that heads the trunk (side trunk) or the register tree
+proc chain_head {clock side} {
+  set block [ord::get_db_block]
+  set port_net [[$block findBTerm $clock] getNet]
+  foreach iterm [$port_net getITerms] {
+    set name [[$iterm getInst] getName]
+    set trunk [expr {[string match ${clock}_trunk_* $name]}]
+    if {$trunk == ($side eq "trunk")} {
+      return $iterm
+    }
+  }
+  utl::error FLW 62 "no $side side on the $clock port net"
+}
+
+# A delay buffer comes out by moving its loads to its input net.
+proc remove_delay_buffer {inst} {
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm Y] getNet]
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    $iterm disconnect
+    $iterm connect $input_net
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+}
+
+proc balance_clock {clock location parasitics} {
+  set difference [imbalance $clock $parasitics]
+  puts [format "%s: slices %.1f ps after the registers at the slow corner" $clock $difference]
+  for {set index 0} {$index < 24 && abs($difference) > 10.0} {incr index} {
+    set late_side [expr {$difference > 0 ? "trunk" : "register"}]
+    set early_side [expr {$difference > 0 ? "register" : "trunk"}]
+    set head [chain_head $clock $late_side]
+    set inst [$head getInst]
+    if {[string match ${clock}_${late_side}_delay* [$inst getName]]} {
+      set name [$inst getName]
+      remove_delay_buffer $inst
+      set action removed
+    } else {
+      set head [chain_head $clock $early_side]
+      insert_buffer -load_pins [list [get_pins [[$head getInst] getName]/[[$head getMTerm] getName]]] \
+        -buffer_cell BUFx2_ASAP7_75t_L -buffer_name ${clock}_${early_side}_delay -location $location
+      set name [[[[$head getNet] getFirstOutput] getInst] getName]
+      set action inserted
+    }
+    set difference [imbalance $clock $parasitics]
+    puts [format "%s: %s %s, slices %.1f ps after the registers" $clock $action $name $difference]
+  }
+}
+
+# equal leaves
+# The tree builder leaves the registers behind clock gates and those on
+# its own register tree some 150 ps apart at the slow corner. Each leaf
+# net whose registers arrive more than 15 ps before the target (the 80th
+# percentile of the leaf means) gets a delay buffer after its driver, and
+# the leaves are measured again, for a few rounds.
+proc leaf_means {clock} {
+  lassign [clock_sinks $clock slow] registers slices
+  set block [ord::get_db_block]
+  set sums {}
+  dict for {name entry} $registers {
+    set inst [$block findInst [file dirname $name]]
+    set net [[$inst findITerm CLK] getNet]
+    dict lappend sums [$net getName] [lindex $entry 0]
+  }
+  set means {}
+  dict for {net values} $sums {
+    dict set means $net [mean $values]
+  }
+  return $means
+}
+
+proc equalize_leaves {clock parasitics rounds} {
+  set block [ord::get_db_block]
+  for {set round 0} {$round < $rounds} {incr round} {
+    estimate_parasitics $parasitics
+    set means [leaf_means $clock]
+    set sorted [lsort -real [dict values $means]]
+    set target [lindex $sorted [expr {int(0.8 * [llength $sorted])}]]
+    set moved 0
+    dict for {name value} $means {
+      if {$value > $target - 15.0} continue
+      set net [$block findNet $name]
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {$iterm ne $driver} {
+          lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+      }
+      set box [[$driver getInst] getBBox]
+      insert_buffer -load_pins $loads -buffer_cell BUFx4_ASAP7_75t_L -buffer_name ${clock}_leaf_delay \
+        -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]]
+      incr moved
+    }
+    puts [format "%s round %d: target %.1f ps, leaves %.1f to %.1f ps, %d delayed" \
+      $clock $round $target [lindex $sorted 0] [lindex $sorted end] $moved]
+    if {!$moved} break
+  }
+}

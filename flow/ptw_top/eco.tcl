@@ -1,0 +1,114 @@
+source [file join [file dirname [info script]] stages.tcl]
+source [file join [file dirname [info script]] clocks.tcl]
+source views/slice_slow.tcl
+source views/slice_fast.tcl
+set scenes {slow fast}
+
+read_db route.odb
+set ::clock_tree_built 1
+top_flow_sdc
+top_set_rc
+set_dont_use $dont_use
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+
+# extracted parasitics of the routed top at each corner
+foreach scene $scenes {
+  read_spef -corner $scene route.spef
+}
+set stage eco_before
+source [file join [file dirname [info script]] clock_report.tcl]
+
+# cells and connections before the repair
+proc snapshot {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    dict set nets [$net getName] [llength [$net getITerms]]
+  }
+  return [list $cells $nets]
+}
+
+# repair on the extracted parasitics
+# Filler comes out so that new and resized cells find room. Unchanged
+# cells are locked, so that only new and resized cells move.
+remove_fillers
+lassign [snapshot] cells_before nets_before
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 10 -repair_tns 0 -max_passes 30 -skip_last_gasp
+repair_timing -hold -hold_margin 10
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name] &&
+      [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# rip up every net whose pins changed or moved
+lassign [snapshot] cells_after nets_after
+set touched {}
+dict for {name cell} $cells_after {
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $cell} continue
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+dict for {name count} $nets_after {
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] != $count} {
+    dict set touched $name 1
+  }
+}
+foreach name [dict keys $touched] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+set changed_cells [expr {[dict size $cells_after] - [dict size $cells_before]}]
+utl::info FLW 80 "ECO: [dict size $touched] nets rerouted, $changed_cells cells added"
+global_route -end_incremental -resistance_aware -congestion_report_file reports/eco_congestion.rpt
+
+detailed_route -output_drc reports/eco_drc.rpt -verbose 1
+set drc_count [detailed_route_num_drvs]
+puts "detailed route violations $drc_count"
+set antenna_violations [check_antennas -report_file reports/eco_antennas.txt]
+puts "antenna violations $antenna_violations"
+
+# fill again
+filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L
+  DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+check_placement -verbose
+global_connect
+
+write_db 6_final.odb
+write_def 6_final.def
+write_verilog 6_final.v
+write_verilog -include_pwr_gnd 6_final_pg.v
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+write_spef 6_final.spef
+foreach scene $scenes {
+  read_spef -corner $scene 6_final.spef
+}
+set stage final
+source [file join [file dirname [info script]] clock_report.tcl]
+if {$drc_count > 0 || $antenna_violations > 0} {
+  utl::error FLW 81 "$drc_count routing violations and $antenna_violations antenna violations remain"
+}

@@ -1,0 +1,69 @@
+source [file join [file dirname [info script]] stages.tcl]
+source [file join [file dirname [info script]] clocks.tcl]
+source views/slice_slow.tcl
+source views/slice_fast.tcl
+set scenes {slow fast}
+
+read_db cts.odb
+set ::clock_tree_built 1
+top_flow_sdc
+top_set_rc
+set_dont_use $dont_use
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# routing layers
+# Signals use M2 to M7, and M1 only inside the cells' pins. M8 and M9
+# carry the grid alone. Clock nets are kept off M2 and M3.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+
+# global route
+# Resistance-aware layer assignment takes the long runs of the band (fill
+# broadcast, miss links, scan chains) to the upper layers.
+global_route -resistance_aware -congestion_iterations 30 -congestion_report_file reports/grt_congestion.rpt -verbose
+write_db grt_route.odb
+
+# repair on global-route parasitics
+estimate_parasitics -global_routing
+set stage grt_route
+source [file join [file dirname [info script]] clock_report.tcl]
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 10 -repair_tns 0 -max_passes 30 -skip_last_gasp
+repair_timing -hold -hold_margin 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -resistance_aware -congestion_report_file reports/grt_congestion_repair.rpt
+check_placement -verbose
+
+# antennas
+# ASAP7's technology LEF has no antenna rules, so this normally finds
+# nothing. A violation is repaired with the kit's own diode, if it has one.
+set antenna_violations [check_antennas -report_file reports/grt_antennas.txt]
+if {$antenna_violations} {
+  repair_antennas -iterations 5 -ratio_margin 30
+  check_placement -verbose
+  set antenna_violations [check_antennas -report_file reports/grt_antennas.txt]
+}
+puts "antenna violations $antenna_violations"
+global_connect
+
+# trunk layers
+set report [open reports/grt_trunk_layers.txt w]
+foreach net [$block getNets] {
+  if {![regexp {_trunk_} [$net getName]]} continue
+  set lengths {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set length [expr {max([$box dx], [$box dy]) / double([$block getDbUnitsPerMicron])}]
+    dict incr lengths [[$guide getLayer] getName] [expr {round($length)}]
+  }
+  puts $report "[$net getName] [$net getNonDefaultRule] $lengths"
+}
+close $report
+
+estimate_parasitics -global_routing
+write_guides grt.guide
+write_db grt.odb
+set stage grt
+source [file join [file dirname [info script]] clock_report.tcl]

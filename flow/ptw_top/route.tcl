@@ -1,0 +1,57 @@
+source [file join [file dirname [info script]] stages.tcl]
+source [file join [file dirname [info script]] clocks.tcl]
+source views/slice_slow.tcl
+source views/slice_fast.tcl
+set scenes {slow fast}
+
+read_db grt.odb
+set ::clock_tree_built 1
+top_flow_sdc
+top_set_rc
+set_dont_use $dont_use
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+if {![grt::have_routes]} {
+  read_guides grt.guide
+}
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+
+# detailed route on the global router's layers
+detailed_route \
+  -output_drc reports/route_drc.rpt \
+  -output_maze route_maze.log \
+  -drc_report_iter_step 10 \
+  -verbose 1
+set drc_count [detailed_route_num_drvs]
+puts "detailed route violations $drc_count"
+
+# antennas: none unless the technology gains antenna rules
+set antenna_violations [check_antennas -report_file reports/route_antennas.txt]
+if {$antenna_violations} {
+  repair_antennas -iterations 5 -ratio_margin 30
+  detailed_route -output_drc reports/route_drc.rpt -verbose 1
+  set drc_count [detailed_route_num_drvs]
+  set antenna_violations [check_antennas -report_file reports/route_antennas.txt]
+}
+puts "antenna violations $antenna_violations"
+
+# fill: filler and decap cells of the primary threshold (LVT)
+filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L
+  DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+check_placement -verbose
+global_connect
+write_db route.odb
+
+# parasitics of the routed top by OpenRCX; ASAP7 has one set of rules,
+# which serves both corners
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+write_spef route.spef
+foreach scene $scenes {
+  read_spef -corner $scene route.spef
+}
+set stage route
+source [file join [file dirname [info script]] clock_report.tcl]
+if {$drc_count > 0} {
+  utl::error FLW 70 "$drc_count routing violations remain (reports/route_drc.rpt)"
+}
