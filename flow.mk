@@ -29,8 +29,12 @@ SLICE_CTS_INPUTS = $(SLICE_BUILD)/3_place.odb $(SLICE_COMMON) \
   flow/ptw_slice/settings.tcl flow/ptw_slice/cts.tcl flow/ptw_slice/clock_report.tcl
 SLICE_GRT_INPUTS = $(SLICE_BUILD)/4_cts.odb $(SLICE_COMMON) \
   flow/ptw_slice/settings.tcl flow/ptw_slice/grt.tcl flow/ptw_slice/clock_report.tcl
+SLICE_ROUTE_INPUTS = $(SLICE_BUILD)/5_grt.odb $(SLICE_COMMON) \
+  flow/ptw_slice/settings.tcl flow/ptw_slice/route.tcl flow/ptw_slice/clock_report.tcl
+# detailed routing runs on its own pinned thread count
+SLICE_ROUTE_THREADS ?= 8
 
-.PHONY: slice-synth slice-floorplan slice-gpl slice-place slice-cts slice-grt slice-check slice-check-test slice-units slice-image slice-clean slice-force
+.PHONY: slice-synth slice-floorplan slice-gpl slice-place slice-cts slice-grt slice-route slice-eco slice-gds slice-check slice-check-test slice-units slice-image slice-clean slice-force
 
 slice-synth: $(SLICE_BUILD)/1_synth.v
 slice-floorplan: $(SLICE_BUILD)/2_floorplan.odb
@@ -38,6 +42,9 @@ slice-gpl: $(SLICE_BUILD)/3_gpl.odb
 slice-place: $(SLICE_BUILD)/3_place.odb
 slice-cts: $(SLICE_BUILD)/4_cts.odb
 slice-grt: $(SLICE_BUILD)/5_grt.odb
+slice-route: $(SLICE_BUILD)/6_1_fill.odb
+slice-eco: $(SLICE_BUILD)/6_final.odb
+slice-gds: $(SLICE_BUILD)/6_final.gds
 
 # A stage reruns when the hash of its inputs and settings changes, not
 # when a date does.
@@ -59,6 +66,11 @@ $(SLICE_BUILD)/cts.sum: $(SLICE_CTS_INPUTS) slice-force
 	$(call slice_sum)
 $(SLICE_BUILD)/grt.sum: $(SLICE_GRT_INPUTS) slice-force
 	$(call slice_sum)
+$(SLICE_BUILD)/route.sum: $(SLICE_ROUTE_INPUTS) slice-force
+	$(call slice_sum,$(SLICE_ROUTE_THREADS))
+$(SLICE_BUILD)/eco.sum: $(SLICE_BUILD)/6_1_fill.odb $(SLICE_COMMON) flow/ptw_slice/settings.tcl \
+  flow/ptw_slice/eco.tcl flow/ptw_slice/clock_report.tcl slice-force
+	$(call slice_sum,$(SLICE_ROUTE_THREADS))
 
 $(SLICE_BUILD)/1_synth.v: $(SLICE_BUILD)/synth.sum
 	@test -n "$(SLICE_RTL)" || { echo "no RTL under rtl/"; exit 1; }
@@ -84,6 +96,20 @@ $(SLICE_BUILD)/4_cts.odb: $(SLICE_BUILD)/cts.sum
 # global route only; detailed routing is a later stage
 $(SLICE_BUILD)/5_grt.odb: $(SLICE_BUILD)/grt.sum
 	$(SLICE_ENV) $(SLICE_OPENROAD) -log $(SLICE_BUILD)/logs/5_grt.log flow/ptw_slice/grt.tcl
+
+# detailed route, fill and extracted SPEF
+$(SLICE_BUILD)/6_1_fill.odb: $(SLICE_BUILD)/route.sum
+	$(SLICE_ENV) openroad -no_splash -exit -threads $(SLICE_ROUTE_THREADS) \
+	  -log $(SLICE_BUILD)/logs/6_route.log flow/ptw_slice/route.tcl
+
+# ECO on the routed database, then the final database, DEF, netlist and SPEF
+$(SLICE_BUILD)/6_final.odb: $(SLICE_BUILD)/eco.sum
+	$(SLICE_ENV) openroad -no_splash -exit -threads $(SLICE_ROUTE_THREADS) \
+	  -log $(SLICE_BUILD)/logs/6_eco.log flow/ptw_slice/eco.tcl
+
+# GDS: the routed DEF merged with the cell libraries' GDS by KLayout
+$(SLICE_BUILD)/6_final.gds: $(SLICE_BUILD)/6_final.odb flow/common/gds.sh
+	flow/common/gds.sh ptw_slice $(SLICE_BUILD)/6_final.def $@ $(SLICE_BUILD)/gds
 
 # Views of the slice for the top: abstract LEF with its M6 supply pins,
 # and a Liberty view for each corner, each written in a session with

@@ -44,8 +44,14 @@ set mode func
 source flow/common/checks.tcl
 read_constraints $sdc
 
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+# extracted wires once the slice is routed
+set spef [file rootname $source].spef
+if {[file exists $spef]} {
+  read_spef $spef
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
 
 # clocks propagate once the slice has its tree
 set ideal [expr {![llength [get_cells -quiet clkbuf_*]]}]

@@ -74,11 +74,14 @@ foreach pin $sram_clock_pins {
   puts "[[$pin getInst] getName]/clk on [$best getName], [expr {$best_distance / 1000.0}] um from its buffer"
 }
 
-# root nets at double width and spacing
+# root nets at double spacing
+# Double width on M4 and M5 left the detailed router with about 500
+# RECTONLY markers at the jogs of the wide wires, which no iteration
+# removed, so the trunk keeps the default width.
 # The trunk is every net of the clk and ring_clk trees above their leaves
 # (it drives only buffers and clock gates). The short trees under each
 # clock gate keep the default rule.
-create_ndr -name clock_root -width {*2} -spacing {*2}
+create_ndr -name clock_root -spacing {*2}
 set root_nets 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [string match {*.*} [$net getName]]} continue
@@ -109,6 +112,107 @@ detailed_placement
 estimate_parasitics -placement
 set stage 4_cts_tree
 source flow/ptw_slice/clock_report.tcl
+
+# gated branches
+# The builder hangs the clock gates near the root, so their registers are
+# clocked about 50 ps ahead of the rest, and paths into the replay
+# buffer's probe registers missed setup by that much. Buffers ahead of
+# each gate's clock pin bring its registers' capture edge toward the
+# register mean at SS.
+proc gated_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend sinks {*}[gated_sinks [$out getNet]]
+        }
+      }
+    } else {
+      lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return $sinks
+}
+# The capture edge of a gated register is its early arrival, which at SS
+# runs up to 35 ps ahead of the late one (the gate's conditional arcs), so
+# the early arrival in the slow scene is compared with the registers' mean.
+proc slow_arrivals {pins min_max} {
+  set arrivals {}
+  foreach pin $pins {
+    # the property query brings the pin's arrivals up to date first
+    get_property [get_pins $pin] arrival_max_rise
+    set vertex [lindex [[get_pins $pin] vertices] 0]
+    set best ""
+    set paths [$vertex path_iterator rise $min_max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[lindex [$path tag] 1] ne "slow"} continue
+      set arrival [expr {[$path arrival] * 1e12}]
+      if {$best eq "" || ($min_max eq "min" ? $arrival < $best : $arrival > $best)} {
+        set best $arrival
+      }
+    }
+    $paths finish
+    lappend arrivals $best
+  }
+  return $arrivals
+}
+set free_pins {}
+foreach pin [get_pins -of_objects [get_nets clknet_leaf_*_clk_regs] -filter "direction == input"] {
+  lappend free_pins [get_full_name $pin]
+}
+set register_mean [mean [slow_arrivals $free_pins max]]
+
+# The builder also delays the whole register tree behind a chain of
+# delay buffers at the root (about 50 ps), to meet its own estimate of
+# the gated branches. The chain goes, and the gates are delayed instead.
+set root_delay {}
+set net [$block findNet clk]
+while {$net ne "NULL"} {
+  set next "NULL"
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match delaybuf_* [$inst getName]]} {
+      lappend root_delay [$inst getName]
+      set next [[$inst findITerm Y] getNet]
+    }
+  }
+  set net $next
+}
+if {[llength $root_delay]} {
+  remove_buffers {*}$root_delay
+  estimate_parasitics -placement
+}
+puts "root delay chain removed: $root_delay"
+set register_mean [mean [slow_arrivals $free_pins max]]
+
+# one buffer for each 20 ps that a gate's registers are early
+set delay_buffer BUFx2_ASAP7_75t_L
+set inserted 0
+set plan {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set sinks [gated_sinks [[$inst findITerm GCLK] getNet]]
+  set early [expr {$register_mean - [mean [slow_arrivals $sinks min]]}]
+  if {$early >= 15} {
+    lappend plan $inst [expr {max(1, int(($early + 5) / 20))}]
+  }
+}
+foreach {inst count} $plan {
+  for {set step 0} {$step < $count} {incr step} {
+    set clock_net [[$inst findITerm CLK] getNet]
+    insert_buffer -buffer_cell $delay_buffer -net [$clock_net getName] -load_pins [list [$inst getName]/CLK] \
+      -buffer_name gate_delay -net_name gate_delay_net
+    incr inserted
+  }
+}
+puts "[format %.1f $register_mean] ps register mean at SS, $inserted delay buffers ahead of clock gates"
+detailed_placement
+estimate_parasitics -placement
 
 # setup, then hold at both corners
 # SRAM inputs need 50 ps of hold at every corner, and the block keeps

@@ -158,6 +158,64 @@ delays the clock gates' branch by about 50 ps (a delay cell ahead of each
 gate's clock pin, or the builder's ``-balance_levels``), which takes the
 same amount off both the gate-enable and the probe-register misses.
 
+Runs 6 and 7: the gated branches
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - tree
+     - insertion at SS (min, mean, max)
+     - skew SS / FF
+     - setup WNS / TNS at SS
+     - hold WNS SS / FF
+   * - 5
+     - builder's tree (above)
+     - 233, 255, 282 ps
+     - 50 / 36 ps
+     - -28 ps / -10.7 ns
+     - +22 / +10 ps
+   * - 6
+     - run 5, 160 BUFx2 ahead of the clock gates
+     - 250, 277, 305 ps
+     - 55 / 27 ps
+     - -24 ps / -0.25 ns
+     - +22 / +10 ps
+   * - 7
+     - root delay chain removed, no gate buffers needed
+     - 207, 236, 267 ps
+     - 59 / 34 ps
+     - -20 ps / -0.34 ns
+     - +22 / +10 ps
+
+The builder's ``-balance_levels`` is obsolete in this OpenROAD (CTS-0132)
+and changed nothing. The tree itself explained the gated registers'
+early clock: to meet its own estimate of the gated branches, the builder
+had put a chain of two delay buffers (``delaybuf_14_clk``,
+``delaybuf_15_clk``) between the ``clk`` port and the register tree, which
+made every ungated register about 45 ps later than the gated ones. Run 6
+delayed the gates to match, one BUFx2 for each 20 ps of the early capture
+edge at SS, which cleared nearly all the TNS but raised the insertion to
+305 ps. Run 7 removes the chain and then measures again: the gated
+registers' capture edge is then within 15 ps of the register mean, no gate
+needs a buffer, and the insertion falls by about 20 ps everywhere. Run 7 is
+the stage's result. The worst setup paths left (-20 ps) run from the
+lookup's compare into ``u_resolve.xlat_attr``.
+
+Runs 5 and 6 measured a gate's branch from its late arrival at first. At SS
+the gated registers' late arrival runs up to 35 ps after the early one that
+captures, so the stage compares the early arrival in the slow scene with the
+register mean.
+
+Detailed route run 1, on run 5's tree, was stopped at its 17th iteration
+with 575 markers left, 556 of them RECTONLY on M4 and M5 at the jogs of the
+trunk's double-width wires (``clknet_3_3_0_clk_regs`` and the like). The
+trunk now has double spacing at the default width. Run 7's database was
+given that rule by setting the width of ``clock_root`` back to each layer's
+default, which is what the stage now writes, and global route starts again
+from it.
+
 Global route
 ------------
 

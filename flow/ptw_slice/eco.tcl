@@ -1,0 +1,102 @@
+# ECO on the routed slice: timing repair on extracted parasitics, then an
+# incremental route of the changed nets only. Reads 6_1_fill.odb and its
+# SPEF, writes 6_final.odb with its DEF, netlist and SPEF.
+source flow/common/libraries.tcl
+source flow/common/checks.tcl
+source flow/ptw_slice/settings.tcl
+set build $::env(SLICE_BUILD)
+set reports $build/reports
+
+read_db $build/6_1_fill.odb
+set test_inputs_free 1
+set ::clock_tree_built 1
+read_constraints sdc/ptw_slice.sdc
+source flow/common/timing.tcl
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+read_spef $build/6_1_fill.spef
+
+proc slacks {} {
+  return [list [sta::worst_slack -scene slow -max] [sta::worst_slack -scene fast -min] \
+    [sta::worst_slack -scene slow -min]]
+}
+lassign [slacks] setup_before hold_fast_before hold_slow_before
+puts [format "before ECO: setup %.1f ps at SS, hold %.1f ps at FF, %.1f ps at SS" \
+  $setup_before $hold_fast_before $hold_slow_before]
+
+# repair
+# Unchanged cells are locked, so legalization moves only new and resized
+# ones. Fillers come out first and go back after the route.
+set block [ord::get_db_block]
+set changed 0
+if {$setup_before < 0 || $hold_fast_before < 0 || $hold_slow_before < 0} {
+  remove_fillers
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+  }
+
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 5 -repair_tns 0 -max_passes 20 -skip_last_gasp -verbose
+  repair_timing -hold -hold_margin 5
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # wires of every net on a new or resized cell are rerouted
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} continue
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      dict set touched [$net getName] $net
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "ECO: $changed cells new or resized, [dict size $touched] nets rerouted"
+  global_route -end_incremental
+  detailed_route -output_drc $reports/6_eco_drc.rpt -verbose 1
+  set drc_count [detailed_route_num_drvs]
+  filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L
+    DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+  check_placement -verbose
+  global_connect
+  check_supplies
+  if {$drc_count > 0} {
+    utl::error FLW 42 "$drc_count routing violations after the ECO ($reports/6_eco_drc.rpt)"
+  }
+  if {![design_is_routed]} {
+    utl::error FLW 43 "unrouted nets after the ECO"
+  }
+}
+
+write_db $build/6_final.odb
+write_def $build/6_final.def
+write_verilog $build/6_final.v
+write_verilog -include_pwr_gnd $build/6_final_pg.v
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/6_final.spef
+read_spef $build/6_final.spef
+lassign [slacks] setup_after hold_fast_after hold_slow_after
+puts [format "after ECO: setup %.1f ps at SS, hold %.1f ps at FF, %.1f ps at SS, %d cells changed" \
+  $setup_after $hold_fast_after $hold_slow_after $changed]
+set stage 6_final
+source flow/ptw_slice/clock_report.tcl
