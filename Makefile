@@ -7,7 +7,9 @@ include flow/ptw_top/top.mk
 -include model/murphi/model.mk
 include tests/xcheck/xcheck.mk
 include tests/scan/scan.mk
+include tests/signoff_scripts.mk
 include tests/signoff_checks.mk
+include flow/handoff.mk
 
 .PHONY: help ci unit cases
 
@@ -36,8 +38,8 @@ ci:
 	  "unit|$(MAKE) --no-print-directory unit" \
 	  "cases|$(MAKE) --no-print-directory cases" \
 	  "xcheck|$(MAKE) --no-print-directory xcheck xcheck-test" \
-	  "top-function|signoff run signoff/ptw_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/ptw_top.function" \
-	  "slice-function|signoff run signoff/ptw_slice.toml --only lock,design,bench,mutants --out $(CI_OUT)/ptw_slice.function" \
+	  "top-function|signoff run signoff/ptw_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ptw_top.function" \
+	  "slice-function|signoff run signoff/ptw_slice.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ptw_slice.function" \
 	  "slice-gpl|$(MAKE) --no-print-directory slice-gpl slice-check slice-check-test" \
 	  -- \
 	  "slice-early|signoff run signoff/ptw_slice.toml --early $(SLICE_BUILD)/3_gpl.odb --out $(CI_OUT)/ptw_slice.early" \

@@ -243,6 +243,13 @@ Global route
      - +21 / +10 ps
      - 286 ps, 48 ps
      - 0
+   * - 3
+     - run 2 on tree run 7
+     - 0
+     - -23 ps / -4.0 ns
+     - +20 / +10 ps
+     - 280 ps, 63 ps
+     - 0
 
 Run 1 routed without overflow after 12 of its 30 extra iterations, in
 2 min 40 s. Usage was 53% on M2, 43% on M3, 39% on M4, 19% on M5 and 25% on
@@ -282,3 +289,11 @@ sign-off's own timing. Insertion at SS (286 ps at most) is over the
 slice's 230 ps share of the 595 ps limit.
 check_antennas found no violation (ASAP7's LEF has no antenna rules, so
 this check proves little).
+
+Run 3 is global route on tree run 7, with the trunk at double spacing and
+default width. It routed without overflow (35% of the resources used,
+526,628 um). Repair left -23.4 ps at SS over 1,383 endpoints
+(``u_resolve.xlat_attr`` and the replay buffer's probe results), TNS
+-4.0 ns, hold +19.5 ps at SS and +10.0 ps at FF. The clock's wires at
+the default width added 13 ps to the insertion at SS (267 to 280 ps at
+most), and the skew at SS is 63 ps over the slice's share of 50 ps.
