@@ -30,11 +30,13 @@ SLICE_CTS_INPUTS = $(SLICE_BUILD)/3_place.odb $(SLICE_COMMON) \
 SLICE_GRT_INPUTS = $(SLICE_BUILD)/4_cts.odb $(SLICE_COMMON) \
   flow/ptw_slice/settings.tcl flow/ptw_slice/grt.tcl flow/ptw_slice/clock_report.tcl
 SLICE_ROUTE_INPUTS = $(SLICE_BUILD)/5_grt.odb $(SLICE_COMMON) \
-  flow/ptw_slice/settings.tcl flow/ptw_slice/route.tcl flow/ptw_slice/clock_report.tcl
+  flow/ptw_slice/settings.tcl flow/ptw_slice/route.tcl
+SLICE_FILL_INPUTS = $(SLICE_BUILD)/6_route.odb $(SLICE_COMMON) \
+  flow/ptw_slice/settings.tcl flow/ptw_slice/fill.tcl flow/ptw_slice/clock_report.tcl
 # detailed routing runs on its own pinned thread count
 SLICE_ROUTE_THREADS ?= 8
 
-.PHONY: slice-synth slice-floorplan slice-gpl slice-place slice-cts slice-grt slice-route slice-eco slice-gds slice-check slice-check-test slice-units slice-image slice-clean slice-force
+.PHONY: slice-synth slice-floorplan slice-gpl slice-place slice-cts slice-grt slice-route slice-fill slice-eco slice-gds slice-check slice-check-test slice-units slice-image slice-clean slice-force
 
 slice-synth: $(SLICE_BUILD)/1_synth.v
 slice-floorplan: $(SLICE_BUILD)/2_floorplan.odb
@@ -42,7 +44,8 @@ slice-gpl: $(SLICE_BUILD)/3_gpl.odb
 slice-place: $(SLICE_BUILD)/3_place.odb
 slice-cts: $(SLICE_BUILD)/4_cts.odb
 slice-grt: $(SLICE_BUILD)/5_grt.odb
-slice-route: $(SLICE_BUILD)/6_1_fill.odb
+slice-route: $(SLICE_BUILD)/6_route.odb
+slice-fill: $(SLICE_BUILD)/6_1_fill.odb
 slice-eco: $(SLICE_BUILD)/6_final.odb
 slice-gds: $(SLICE_BUILD)/6_final.gds
 
@@ -68,6 +71,8 @@ $(SLICE_BUILD)/grt.sum: $(SLICE_GRT_INPUTS) slice-force
 	$(call slice_sum)
 $(SLICE_BUILD)/route.sum: $(SLICE_ROUTE_INPUTS) slice-force
 	$(call slice_sum,$(SLICE_ROUTE_THREADS))
+$(SLICE_BUILD)/fill.sum: $(SLICE_FILL_INPUTS) slice-force
+	$(call slice_sum)
 $(SLICE_BUILD)/eco.sum: $(SLICE_BUILD)/6_1_fill.odb $(SLICE_COMMON) flow/ptw_slice/settings.tcl \
   flow/ptw_slice/eco.tcl flow/ptw_slice/clock_report.tcl slice-force
 	$(call slice_sum,$(SLICE_ROUTE_THREADS))
@@ -97,10 +102,14 @@ $(SLICE_BUILD)/4_cts.odb: $(SLICE_BUILD)/cts.sum
 $(SLICE_BUILD)/5_grt.odb: $(SLICE_BUILD)/grt.sum
 	$(SLICE_ENV) $(SLICE_OPENROAD) -log $(SLICE_BUILD)/logs/5_grt.log flow/ptw_slice/grt.tcl
 
-# detailed route, fill and extracted SPEF
-$(SLICE_BUILD)/6_1_fill.odb: $(SLICE_BUILD)/route.sum
+# detailed route
+$(SLICE_BUILD)/6_route.odb: $(SLICE_BUILD)/route.sum
 	$(SLICE_ENV) openroad -no_splash -exit -threads $(SLICE_ROUTE_THREADS) \
 	  -log $(SLICE_BUILD)/logs/6_route.log flow/ptw_slice/route.tcl
+
+# fill and extracted SPEF
+$(SLICE_BUILD)/6_1_fill.odb: $(SLICE_BUILD)/fill.sum
+	$(SLICE_ENV) $(SLICE_OPENROAD) -log $(SLICE_BUILD)/logs/6_fill.log flow/ptw_slice/fill.tcl
 
 # ECO on the routed database, then the final database, DEF, netlist and SPEF
 $(SLICE_BUILD)/6_final.odb: $(SLICE_BUILD)/eco.sum
