@@ -44,6 +44,7 @@ puts $report "Arrivals are late arrivals of the rising edge from the clock port,
 puts $report "regs: the top's own registers. pin: the slices' clock pins. all: every"
 puts $report "register, those inside the slices at their pin plus the slice's own"
 puts $report "insertion ([array get slice_insertion])."
+puts $report "Registers without an arrival (behind a clock gate held open by test_mode): [array get untimed_sinks]."
 close $report
 puts [exec cat reports/${stage}_clock.txt]
 

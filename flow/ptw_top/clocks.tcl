@@ -5,6 +5,7 @@
 # view gives.
 proc clock_sinks {clock scene} {
   sta::worst_slack_cmd max
+  set ::untimed_sinks($clock,$scene) 0
   set registers {}
   set slices {}
   foreach pin [all_registers -clock $clock -clock_pins] {
@@ -25,8 +26,11 @@ proc clock_sinks {clock scene} {
       }
     }
     $paths finish
+    # OpenSTA passes no edge through a clock gate whose test enable is
+    # held at 1 (shift and capture), so those registers are counted apart
     if {$latest eq ""} {
-      utl::error FLW 60 "$name has no $clock arrival at $scene"
+      incr ::untimed_sinks($clock,$scene)
+      continue
     }
     if {$cell eq "ptw_slice"} {
       dict set slices $name [list $latest $vertex]
@@ -113,59 +117,12 @@ proc balance_clock {clock location parasitics} {
       set name [[[[$head getNet] getFirstOutput] getInst] getName]
       set action inserted
     }
+    set before $difference
     set difference [imbalance $clock $parasitics]
     puts [format "%s: %s %s, slices %.1f ps after the registers" $clock $action $name $difference]
+    # a step larger than the gap (the first buffer drives the long wire to
+    # the tree's root) ends the balance on the other side
+    if {$before * $difference < 0} break
   }
 }
 
-# equal leaves
-# The tree builder leaves the registers behind clock gates and those on
-# its own register tree some 150 ps apart at the slow corner. Each leaf
-# net whose registers arrive more than 15 ps before the target (the 80th
-# percentile of the leaf means) gets a delay buffer after its driver, and
-# the leaves are measured again, for a few rounds.
-proc leaf_means {clock} {
-  lassign [clock_sinks $clock slow] registers slices
-  set block [ord::get_db_block]
-  set sums {}
-  dict for {name entry} $registers {
-    set inst [$block findInst [file dirname $name]]
-    set net [[$inst findITerm CLK] getNet]
-    dict lappend sums [$net getName] [lindex $entry 0]
-  }
-  set means {}
-  dict for {net values} $sums {
-    dict set means $net [mean $values]
-  }
-  return $means
-}
-
-proc equalize_leaves {clock parasitics rounds} {
-  set block [ord::get_db_block]
-  for {set round 0} {$round < $rounds} {incr round} {
-    estimate_parasitics $parasitics
-    set means [leaf_means $clock]
-    set sorted [lsort -real [dict values $means]]
-    set target [lindex $sorted [expr {int(0.8 * [llength $sorted])}]]
-    set moved 0
-    dict for {name value} $means {
-      if {$value > $target - 15.0} continue
-      set net [$block findNet $name]
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL"} continue
-      set loads {}
-      foreach iterm [$net getITerms] {
-        if {$iterm ne $driver} {
-          lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-        }
-      }
-      set box [[$driver getInst] getBBox]
-      insert_buffer -load_pins $loads -buffer_cell BUFx4_ASAP7_75t_L -buffer_name ${clock}_leaf_delay \
-        -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]]
-      incr moved
-    }
-    puts [format "%s round %d: target %.1f ps, leaves %.1f to %.1f ps, %d delayed" \
-      $clock $round $target [lindex $sorted 0] [lindex $sorted end] $moved]
-    if {!$moved} break
-  }
-}

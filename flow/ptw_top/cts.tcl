@@ -116,6 +116,22 @@ build_trunk clk $band_middle
 build_trunk ring_clk [expr {$band_middle - 3.0}]
 detailed_placement
 
+# trunk nets at double width and spacing
+# The rule goes on before the balance, since it speeds the trunk by some
+# 80 ps at the slow corner. Only the trunks take it. On the register
+# trees' root nets as well it cost the band's scarce horizontal tracks,
+# and the global router dropped it there under congestion (GRT-0273).
+create_ndr -name clock_trunk -width {*2} -spacing {*2}
+set rule_nets 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {$name in $trunk_nets} {
+    assign_ndr -ndr clock_trunk -net $name
+    incr rule_nets
+  }
+}
+puts "clock_trunk rule on $rule_nets nets"
+
 # balance at the slow corner
 set_propagated_clock [all_clocks]
 foreach clock {clk ring_clk} {
@@ -230,33 +246,6 @@ foreach chain {64 65 66 67 68 69 70 71} {
   utl::info FLW 24 "scan chain $chain restitched in clock order: [llength $ordered] flops"
 }
 
-# trunk and root nets at double width and spacing
-# Every net of the trunks and every net of the register trees that drives
-# only buffers and clock gates. The short trees under each clock gate and
-# the leaves keep the default rule.
-create_ndr -name clock_trunk -width {*2} -spacing {*2}
-set rule_nets 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set name [$net getName]
-  set trunk [expr {$name in $trunk_nets || [regexp {_(register|trunk)_delay} $name]}]
-  if {!$trunk} {
-    set trunk 1
-    foreach load [$net getITerms] {
-      if {[$load isOutputSignal]} continue
-      set master [[$load getInst] getMaster]
-      if {![string match BUF* [$master getName]] && ![string match ICG* [$master getName]]} {
-        set trunk 0
-        break
-      }
-    }
-  }
-  if {$trunk} {
-    assign_ndr -ndr clock_trunk -net $name
-    incr rule_nets
-  }
-}
-puts "clock_trunk rule on $rule_nets nets"
 
 # constraints again
 # Port delays now count from the register nearest the mean arrival.

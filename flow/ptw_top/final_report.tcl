@@ -1,5 +1,5 @@
-# one mode and one corner a session, on the extracted parasitics, with the
-# test inputs held as sign-off holds them
+# one mode and one corner a session, with the test inputs held as sign-off
+# holds them
 set root $::env(TOP_ROOT)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
@@ -26,16 +26,29 @@ source views/slice_$corner.tcl
 source [file join [file dirname [info script]] clocks.tcl]
 
 read_db $::env(TOP_DB)
-read_spef -corner $corner $::env(TOP_SPEF)
 set ::test_inputs_free 0
 set ::clock_tree_built 1
 read_sdc $root/sdc/ptw_top.sdc
 set_propagated_clock [all_clocks]
 
-set stage final_${mode}_$corner
+# extracted parasitics, or placement estimates for a database not yet
+# routed (TOP_SPEF empty)
+if {$::env(TOP_SPEF) ne ""} {
+  read_spef -corner $corner $::env(TOP_SPEF)
+  set source "extracted parasitics"
+} else {
+  source $platform/setRC.tcl
+  set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+  set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  set source "placement parasitics"
+}
+
+set stage $::env(TOP_STAGE)_${mode}_$corner
 set report reports/$stage.rpt
 utl::redirectFileBegin $report
-puts "mode $mode, corner $corner, extracted parasitics, propagated clocks"
+puts "mode $mode, corner $corner, $source, propagated clocks"
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_worst_slack -min -digits 1

@@ -158,7 +158,7 @@ $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/eco.digest
 		{ tail -20 $(TOP_BUILD)/eco.log; exit 1; }
 	for mode in func shift capture; do \
 	  for corner in slow fast; do \
-	    (export TOP_MODE=$$mode TOP_CORNER=$$corner TOP_DB=6_final.odb TOP_SPEF=6_final.spef; \
+	    (export TOP_MODE=$$mode TOP_CORNER=$$corner TOP_DB=6_final.odb TOP_SPEF=6_final.spef TOP_STAGE=final; \
 	      $(TOP_STAGE_OPENROAD) $(CURDIR)/$(TOP_FLOW)/final_report.tcl) \
 	      > $(TOP_BUILD)/final_$${mode}_$$corner.log 2>&1 || { tail -20 $(TOP_BUILD)/final_$${mode}_$$corner.log; exit 1; }; \
 	  done; \
@@ -170,9 +170,21 @@ $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/eco.digest
 # GDS by KLayout. The slice's routed GDS is required, so the step fails
 # until the slice is routed.
 TOP_SLICE_GDS ?= $(SLICE_BUILD)/6_final.gds
-$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(TOP_FLOW)/gds.sh
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb flow/common/gds.sh
 	@test -s $(TOP_SLICE_GDS) || { echo "top GDS: no slice GDS $(TOP_SLICE_GDS); make slice-gds first"; exit 1; }
-	$(TOP_FLOW)/gds.sh ptw_top $(TOP_BUILD)/6_final.def $@ $(TOP_BUILD)/gds $(SLICE_LEF) $(TOP_SLICE_GDS)
+	EXTRA_LEFS="$(SLICE_LEF)" EXTRA_GDS="$(CURDIR)/$(TOP_SLICE_GDS)" \
+	  flow/common/gds.sh ptw_top $(TOP_BUILD)/6_final.def $@ $(TOP_BUILD)/gds
+
+# each mode and corner of the clock-tree database, on placement parasitics
+top-cts-report: $(TOP_BUILD)/cts.odb
+	for mode in func shift capture; do \
+	  for corner in slow fast; do \
+	    (export TOP_MODE=$$mode TOP_CORNER=$$corner TOP_DB=cts.odb TOP_SPEF= TOP_STAGE=cts; \
+	      $(TOP_STAGE_OPENROAD) $(CURDIR)/$(TOP_FLOW)/final_report.tcl) \
+	      > $(TOP_BUILD)/cts_$${mode}_$$corner.log 2>&1 || { tail -20 $(TOP_BUILD)/cts_$${mode}_$$corner.log; exit 1; }; \
+	  done; \
+	done
+	grep -h "^mode\|^worst\|^tns" $(TOP_BUILD)/reports/cts_*_*.rpt
 
 # picture of the routed top
 $(TOP_BUILD)/6_final.png: $(TOP_BUILD)/6_final.odb flow/common/layout_boxes.tcl flow/common/layout_image.py
@@ -205,7 +217,7 @@ top-bumps: $(TOP_BUILD)/floorplan.odb
 top-bumps-check: $(TOP_BUILD)/floorplan.odb
 	$(PYTHON_EXE) $(TOP_FLOW)/bumps.py --def $(TOP_BUILD)/floorplan.def --check signoff/ptw_top.bumps.toml
 
-.PHONY: top-synth top-floorplan top-place top-scan top-cts top-grt top-route top-eco top-gds top-routed-image top-image top-bumps top-bumps-check top-check-test FORCE
+.PHONY: top-synth top-floorplan top-place top-scan top-cts top-cts-report top-grt top-route top-eco top-gds top-routed-image top-image top-bumps top-bumps-check top-check-test FORCE
 top-synth: $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/floorplan.odb
 top-place: $(TOP_BUILD)/place.odb

@@ -1,0 +1,294 @@
+ptw_top scan, clock tree and global route
+=========================================
+
+The top's stages after placement are ``make top-scan top-cts top-grt
+top-route top-eco top-gds``, each a script under ``flow/ptw_top/`` that
+writes its own database under ``build/ptw_top/`` and reruns when the digest
+of its inputs moves. The stages from the clock tree on read run-time copies
+of the slice's Liberty views (``flow/ptw_top/slice_views.py``), which carry
+the slice's own insertion. The top has not been routed: global route does
+not converge (run G1 and the diagnostics below), so no detailed route, ECO,
+GDS or routed picture exists yet.
+
+Timing below is from ``flow/ptw_top/clock_report.tcl`` at the end of each
+clock-tree run, with placement parasitics, clock wires estimated on M5,
+propagated clocks, both corners loaded, and ``scan_en`` and ``test_mode``
+left switching as the flow leaves them. Slice sinks are the slice's clock
+pin plus the insertion that its view gives (SS: 238 to 286 ps for runs 1 to
+3, from the placed views and the slice's global route; 120 to 176 ps for
+runs 4 to 6, from the clock tree paths of the views written at 07:56).
+
+Scan
+----
+
+The scan stage swaps the top's 5,471 flip-flops to SDFH in place, legalizes
+them, and stitches eight chains by location: seven ``clk`` chains of 752 to
+756 flops (64 to 67 from the west end of the band, 68 to 70 from the east
+end) and the ``ring_clk`` chain 71 of 203 flops. The second stage of each of
+the seven ``ptw_sync`` instances follows its first stage, so no chain ends on
+a first stage. Setup stayed met at placement (``repair_timing``: no setup
+violations after the swap).
+
+``repair_design`` first strung the 5,471 scan enable pins into one chain of
+``load_slew`` buffers, 5.8 ns long at SS:
+
+.. code-block:: text
+
+   19   21.3   27.2   44.2 6256.8 v load_slew9903/Y (BUFx16f_ASAP7_75t_R)
+               28.3    3.1 6260.0 v u_axi/port_rdata_q[30]$_DFF_P_/SE
+                           -5171.2   slack (VIOLATED)
+
+The stage now builds the enable's tree by location (228 BUFx4 over groups
+of 24 pins, 19 BUFx8 over groups of 12, two above), and the path from the
+port falls to about 760 ps. That is still 170 ps over the 40% port budget of
+the func period, but ``scan_en`` is held in every sign-off mode, so the flow
+keeps its setup out of repair (``flow/ptw_top/stages.tcl``) and times it
+only for hold.
+
+``make top-scan-shift`` shifts the top's eight chains in Icarus
+(``scripts/scan_shift.sh`` with ``SCAN_DESIGN=ptw_top``, around empty slice
+shells). On the scan database all eight passed (chain 71 inverted, 203
+flops). A copy with chain 66 cut at its 300th flop failed on that chain
+only: ``chain 66 (clk): FAIL, expected 752 flops, scan_out follows scan_in
+after 453 cycles``. The targets themselves run on the final netlist, which
+does not exist yet.
+
+Clock tree
+----------
+
+The register trees of ``clk`` and ``ring_clk`` are built by the tree
+builder with the slices' clock pins taken off. Each clock then gets its own
+trunk along the band's centre line (``ring_clk`` 3 um below): a root buffer
+at the west end, two repeaters, a split at the centre, and one tap for each
+slice column that feeds the north and south slice pins across the band, so
+every slice pin is the same distance from the port. Delay buffers beside the
+port then match the mean of the slices' registers to the mean of the top's
+own at SS. The trunk nets carry a rule of double width and spacing. Each
+chain is stitched again in bins of 30 ps of clock arrival, latest first, so
+that SI is never taken from a flop clocked much earlier.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - clk insertion SS (min, mean, max)
+     - slice pins SS
+     - skew SS / FF
+     - ring_clk skew SS
+     - setup WNS / TNS SS
+     - hold WNS SS / FF
+     - hold buffers
+   * - 1
+     - as described, chains by location
+     - 525, 600, 673 ps
+     - 317 to 320 ps
+     - 147 / 84 ps
+     - 152 ps
+     - not reached
+     - -103 / -69 ps
+     - 6,911, stopped (RSZ-0060)
+   * - 2
+     - chains in clock order
+     - 525, 600, 673 ps
+     - 317 to 320 ps
+     - 147 / 84 ps
+     - 153 ps
+     - -10 ps / -0.10 ns
+     - +16 / +9 ps
+     - 5,756
+   * - 3
+     - slice views with their tree; early leaves delayed
+     - 535, 649, 691 ps
+     - 414 to 418 ps
+     - 157 / 136 ps
+     - 188 ps
+     - -55 ps / -0.10 ns
+     - +12 / +8 ps
+     - 8,636
+   * - 4
+     - leaf delays dropped, rule on the trunks only
+     - 496, 600, 674 ps
+     - 376 to 380 ps
+     - 178 / 157 ps
+     - 188 ps
+     - -50 ps / -0.50 ns
+     - +11 / +9 ps
+     - 6,335
+   * - 5
+     - trunk rule before the balance
+     - 541, 600, 674 ps
+     - 434 to 437 ps
+     - 134 / 125 ps
+     - 158 ps
+     - -50 ps / -0.50 ns
+     - +11 / +9 ps
+     - 4,621
+   * - 6
+     - balance stops where it changes side
+     - 541, 600, 674 ps
+     - 434 to 437 ps
+     - 134 / 125 ps
+     - 178 ps
+     - -50 ps / -0.50 ns
+     - +11 / +9 ps
+     - 4,621
+
+Run 1 failed in hold repair. The tree builder puts the 84 clock gates on a
+tree of their own and their 3,248 registers came out 32 ps later on average
+than the 2,020 on its register tree, over a range of 523 to 648 ps, so
+neighbours in a chain were up to 185 ps apart:
+
+.. code-block:: text
+
+   471.4  471.4   clock network delay (propagated)
+     ... u_walker/g_slot[7].key_q[19]$_DFF_P_/QN -> u_walker/g_slot[12].key_q[24]$_DFF_P_/SI
+   656.2  656.2   clock network delay (propagated)
+          -103.0   slack (VIOLATED)
+
+Stitching the chains again in clock order (run 2) took the hold TNS at SS
+before repair from -25.2 to -8.0 ns, and left the misses on the AXI read
+data inputs and the slice inputs, which need some 10 to 55 ps each. Delaying every early leaf (run 3) cut the
+registers' own spread from 147 to 67 ps but raised the whole tree by 50 ps,
+doubled the clock-pin slew to 194 ps and added hold buffers, so it was
+dropped. In run 4 the trunk's rule went on after the balance and sped the
+trunk by about 80 ps, which left the slices 74 ps early. Run 5 applies the
+rule first. The ``ring_clk`` balance oscillated between two states in run 5,
+because its first delay buffer also drives the long wire to the tree's root
+(86 ps), and now stops at the first change of side.
+
+In the best run (5 and 6) the insertion reaches 674 ps against the limit of
+595 ps, and skew is 134 ps at SS and 125 ps at FF against 100 ps. Both come
+from the top's own register tree, which spans the whole 724 um band from a
+port at its west end and has 134 ps of spread by itself. The slices' sinks
+(554 to 613 ps) sit inside it. These figures rest on placement parasitics
+with clock wires on M5; the trunk runs on M6 at double width and will be
+faster once routed. The worst setup path is an AXI input
+(``axi_arready``) into a port register clocked 54 ps before the mean, which
+also breaks the sign-off rule of 30 ps for port registers.
+
+Each mode and corner of run 6 in a session of its own, with ``scan_en``
+and ``test_mode`` held as sign-off holds them (``make top-cts-report``,
+placement parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup WNS / TNS SS
+     - setup WNS FF
+     - hold WNS / TNS SS
+     - hold WNS / TNS FF
+   * - func
+     - -36.9 ps / -0.34 ns
+     - +244.5 ps
+     - +11.3 ps / 0
+     - -5.9 ps / -0.05 ns
+   * - shift
+     - +637.8 ps / 0
+     - +854.3 ps
+     - -59.1 ps / -0.06 ns
+     - -63.6 ps / -0.11 ns
+   * - capture
+     - +637.8 ps / 0
+     - +854.3 ps
+     - -60.6 ps / -0.06 ns
+     - -74.8 ps / -0.18 ns
+
+The hold misses of the test modes are ``rst_n`` and ``ring_rst_n`` into the
+first stage of their synchronizers, which those modes time as data and the
+flow's repair, in its func view with the reset's hold false, never sees.
+The func misses at FF are AXI read data inputs (``axi_rdata[82]`` into
+``u_axi/port_rdata_q[44]``), which the two-corner repair session judged met.
+Registers behind the clock gates have no arrival in shift and capture
+(OpenSTA passes no edge through a gate held open), so those reports leave
+them out.
+
+Global route
+------------
+
+Global route (run G1, on the database of clock run 2, M2 to M7 with an
+adjustment of 0.25, clocks on M4 to M7) ran its 30 extra iterations, then
+dropped the double-width rule on 32 clock nets (GRT-0273) and started
+another 30; it was stopped after 35 minutes. Bounded runs with
+``-allow_congestion`` and five iterations show where the overflow is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - M2
+     - M3
+     - M4
+     - M5
+     - M6
+     - M7
+     - total overflow
+   * - placed top, before scan
+     - 34,139
+     - 28,426
+     - 7,744
+     - 2,318
+     - 15,019
+     - 15
+     - 87,661
+   * - clock run 4
+     - 98,867
+     - 70,772
+     - 31,516
+     - 14,094
+     - 20,306
+     - 211
+     - 235,766
+
+The placed top overflows already. Nine in ten of the congested cells
+reported lie over the slices, where every layer up to M6 is blocked by the
+slice's abstract: nets of the band spill across the slices because the band
+has no room left. CUGR on the same database gave 20,020 nets with overflow
+and 1,012 mm of wire for 446 mm of HPWL. Routability-driven placement at a
+density of 0.7 raised HPWL from 372 to 482 mm and still ended at a weighted
+congestion of 1.09; at 0.45 it diverged (GPL-0307).
+
+The band is 11.88 um tall and carries the top's horizontal wiring between
+the slice rows. M2, M4 and M6 give it 304, 247 and 185 tracks, about 540
+after the usual derating. Nets of the band that cross a vertical cut line
+(bounding boxes only, a lower bound):
+
+.. code-block:: text
+
+   cut x=90 um: 530 nets     cut x=426 um: 864 nets
+   cut x=181 um: 560 nets    cut x=453 um: 690 nets
+   cut x=272 um: 822 nets    cut x=543 um: 592 nets
+   cut x=362 um: 418 nets    cut x=634 um: 351 nets
+
+Near the walker (x of 272 and 426 um) the demand is about 1.6 times what the
+band can hold. The largest horizontal users are the walker (80 mm of
+horizontal HPWL), the ring register file and its held table-base data to
+the band's centre (73 mm), the miss queues at the centre with their link
+stages beside the slices (40 mm and 11 mm) and the fill broadcast. The top's
+own logic has also grown from the planned 2,500 um2 to about 5,000 um2 with
+scan and hold buffers.
+
+The top cannot be routed within the 12 um band on M2 to M7 while the slice
+abstract blocks M1 to M6 over every slice. One of these has to change, and
+each is a change of the plan: horizontal routing over the slices (an
+abstract with the routed slice's real shapes instead of whole-layer
+blockages, so that the top uses free M4 and M6 tracks there), logic and
+wiring moved into wider north and south strips reached on M7 over the
+slices, or a wider band than the specification's 12 um. The slice's abstract
+also covers its own pins with M5 blockage, which the global router reports
+as pins hard to access (GRT-0274).
+
+Not run or not checked
+----------------------
+
+- Detailed route, antenna check after routing, fill, the ECO stage,
+  extraction, the final database, netlist, SPEF and GDS, and the routed
+  picture: none exist, since global route does not converge.
+- Whether the trunks route on M6 (``reports/grt_trunk_layers.txt`` is
+  written by the global route stage, which has not completed).
+- The per-mode reports of clock run 6 use placement parasitics;
+  sign-off's figures on extracted parasitics are not known, and the hold
+  misses of the test modes have no repair yet.
+- The slice views of runs 4 to 6 came from the slice's clock-tree database,
+  not its routed one.
