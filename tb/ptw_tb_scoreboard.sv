@@ -304,6 +304,9 @@ module ptw_tb_scoreboard (
         end
       end
 
+      // before the first reset has acted the outputs are unknown, and a
+      // netlist started from random state may show them high
+      if (!clk_reset_acted) continue;
       if (xlat_valid[s] && !clk_logic_in_reset) begin
         translated(s);
       end
