@@ -3,7 +3,7 @@
 HANDOFF = build/handoff
 TOP_VIEW_CORNERS = ff tt ss
 
-.PHONY: handoff handoff-slice handoff-top signoff signoff-runs signoff-scripts
+.PHONY: handoff handoff-slice handoff-top signoff slice-scan-shift-final
 
 handoff: handoff-slice handoff-top
 
@@ -29,3 +29,29 @@ handoff-top: $(TOP_BUILD)/6_final.gds flow/handoff/top_views.tcl
 	    flow/handoff/top_views.tcl > /dev/null || { tail -20 $(TOP_BUILD)/logs/views_$$corner.log; exit 1; }; \
 	done
 	test -s $(HANDOFF)/ptw_top/ptw_top.lef
+
+# scan shift through every chain of the slice's final netlist
+slice-scan-shift-final: $(SLICE_BUILD)/6_final.odb
+	SCAN_DB=$(SLICE_BUILD)/6_final.odb SCAN_OUT=$(SLICE_BUILD)/scan_final scripts/scan_shift.sh
+
+# Both levels to GDS and views, then signoff at each level and the
+# project's own checks with their failing-input tests. Each step's log is
+# under build/signoff_steps; every step runs even when one fails.
+SIGNOFF_STEPS = build/signoff_steps
+signoff:
+	$(MAKE) --no-print-directory slice-gds slice-abstract
+	$(MAKE) --no-print-directory top-gds handoff
+	scripts/run_steps.sh $(SIGNOFF_STEPS) \
+	  "signoff-slice|signoff run signoff/ptw_slice.toml" \
+	  -- \
+	  "signoff-top|signoff run signoff/ptw_top.toml" \
+	  -- \
+	  "flat-timing|$(MAKE) --no-print-directory flat-timing flat-timing-test" \
+	  "clock-insertion|$(MAKE) --no-print-directory clock-insertion clock-insertion-test" \
+	  "ir-maps|$(MAKE) --no-print-directory ir-maps ir-maps-test" \
+	  "slvt-share|$(MAKE) --no-print-directory slvt-share slvt-share-test" \
+	  "utilization-channels|$(MAKE) --no-print-directory utilization-channels utilization-channels-test" \
+	  -- \
+	  "bist-netlist|$(MAKE) --no-print-directory bist-netlist bist-netlist-test" \
+	  "scan-shift|$(MAKE) --no-print-directory slice-scan-shift-final slice-scan-shift-test top-scan-shift top-scan-shift-test" \
+	  "xcheck|$(MAKE) --no-print-directory xcheck xcheck-test"

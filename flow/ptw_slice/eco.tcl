@@ -40,7 +40,7 @@ if {$setup_before < 0 || $hold_fast_before < 0 || $hold_slow_before < 0} {
   }
   set before [dict create]
   foreach inst [$block getInsts] {
-    dict set before [$inst getName] [[$inst getMaster] getName]
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
 
   global_route -start_incremental
@@ -50,12 +50,16 @@ if {$setup_before < 0 || $hold_fast_before < 0 || $hold_slow_before < 0} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
+  # a resized cell with locked neighbours can stay overlapped; a second
+  # pass with every cell free moves the fewest needed
+  detailed_placement
 
   # wires of every net on a new or resized cell are rerouted
   set touched [dict create]
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} continue
+    if {[dict exists $before $name] &&
+        [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
     incr changed
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -69,9 +73,12 @@ if {$setup_before < 0 || $hold_fast_before < 0 || $hold_slow_before < 0} {
       odb::dbWire_destroy $wire
     }
   }
-  puts "ECO: $changed cells new or resized, [dict size $touched] nets rerouted"
+  puts "ECO: $changed cells new, resized or moved, [dict size $touched] nets rerouted"
   global_route -end_incremental
-  detailed_route -output_drc $reports/6_eco_drc.rpt -verbose 1
+  # The four markers between stacked SRAMs (a pin of the upper way against
+  # the lower way's obstruction) outlast every iteration, so the route
+  # stops after 15.
+  detailed_route -output_drc $reports/6_eco_drc.rpt -droute_end_iter 15 -verbose 1
   set drc_count [detailed_route_num_drvs]
   set fillers {}
   foreach vt {L R SL} {
