@@ -8,9 +8,8 @@ the fill broadcast and the register ring. The specification is in [doc/](doc/ind
 
 ![placed slice](runs/ptw_slice/placed.png)
 
-**Status: not signed off.** The design is at the trial-netlist stage: full-size RTL with its testbench, protocol
-models, constraints, and both levels placed. Clock trees, routing, GDS and the full `signoff` run at each level are
-not done yet.
+**Status: not signed off.** The slice is routed with its ECO stage run; the top has its scan and clock tree but does
+not route. See the open items below.
 
 ## Targets and measured results
 
@@ -74,29 +73,25 @@ rumur for the protocol models.
 
 ## Open items
 
-State at this commit:
+State at this commit (figures from the runs named; the CI dry run of this commit's code passed, 11 of 11 steps):
 
-- Closed: the specification (doc/), the protocol models (`make model`), full-size RTL of both levels with
-  `REPLAY_DEPTH` 12, the self-checking testbench and reference model, constraints for all three modes, and both
-  levels placed on their designed floorplans with setup met at SS.
-- Also in place and run in CI: the four-state reset simulation of the top in Icarus (`make xcheck`, with
-  `xcheck-test` failing on a copy without a control register's reset) and the shift through all eight scan chains
-  of the placed slice (`make slice-scan-shift`, seen to fail on a broken chain).
-- Slice clock tree and global route run (`make slice-cts slice-grt`, commit 8e864bc): no overflow, hold met, setup
-  -31 ps at SS from the clock gates' shallow trees ahead of the replay buffer's gated registers, and insertion
-  of up to 286 ps, over the slice's 230 ps share ([runs/ptw_slice/cts.rst](runs/ptw_slice/cts.rst)).
-- Open: the top's clock tree, detailed routing, GDS and hand-off views, the full `signoff` run at each level (so no check beyond
-  function, early timing and the floorplan checks has been run), the top's own scan insertion and its shift
-  simulation, the project's own scripts for flat timing, insertion delay and skew, IR maps and BIST on the final
-  netlist, and RTL freeze.
-- The slice is well above its planned 26,000 cells (42,445 at the smallest accepted `REPLAY_DEPTH`), because of the
-  one-cycle compare of four probes and the retry lane against the miss table, the fill queue and the bypass window,
-  the replay storage and 512 replacement flip-flops. The outline was derived from the real count (170.7 x 107.2 um,
-  1.6:1), and the top grew to 724 x 236.5 um.
-- The fill broadcast runs further than the planned 240 um (282 to 345 um from the band's centre to the outer
-  slices' fill pins); it is flip-flop to flip-flop and has 464 ps to spare.
-- Mutants that survive the bench, and why, are listed in [runs/bench.rst](runs/bench.rst); the walk cache's
-  duplicate-key compare and a fill-queue reset survive and can be caught by better tests.
-- No testbench run races a walk against a table-base write, and the deadlock that a ring master breaking the command
-  spacing causes is documented but not tested.
-- `signoff/pending` is empty: nothing that CI runs is failing.
+- Slice: clock tree run 7 (root delay chain removed: insertion 207 to 267 ps, setup -20 ps after the tree), global
+  route run 3 (no overflow, -23 ps), detailed route (4 markers left: a pin of each upper SRAM way against the lower
+  way's obstruction on M4, since the stacked ways abut; fix is a gap between them in the floorplan), fill, and the
+  ECO stage on the routed database (`make slice-eco`: setup -70.7 to -58.6 ps at SS on extracted parasitics, hold
+  +3.4 ps at FF). Records: [runs/ptw_slice/cts.rst](runs/ptw_slice/cts.rst). The slice's GDS, its views from the
+  routed database and the full `signoff run` of the slice have not been run yet.
+- Top: scan inserted (chains 64 to 71, at most 756 flops), clock tree built (insertion 541 to 674 ps, skew 134 ps at
+  SS, over 595 ps and 100 ps), and global route does not converge: the 12 um walker band cannot carry the top's
+  wiring while the slice abstract blocks M1 to M6 ([runs/ptw_top/route.rst](runs/ptw_top/route.rst)). No detailed
+  route, GDS or full `signoff` run of the top exists. Fixing it needs a floorplan change (routing over the slices
+  with the routed slice's real obstructions, or wider strips).
+- Written but not yet run on final files: `make signoff`, `make handoff`, flat timing, clock insertion, IR maps,
+  SLVT share, utilization and channels, BIST on the final netlist (on the routed slice netlist: all eight SRAMs pass,
+  SLVT 21.1%, utilization 53.18% against 54%), and the top's scan shift.
+- Full `signoff run` of the top without layout: lock, size, design, bench, coverage, mutants and goals pass; gatesim
+  on the synthesized netlist passes all 12 runs from random and all-ones starts since the bench judges outputs only
+  after the first reset; every layout check fails for want of the top's final database.
+- RTL freeze is not declared: the top's routing may still call for RTL changes.
+- Mutants that survive the bench are listed in [runs/bench.rst](runs/bench.rst); no bench run races a walk against a
+  table-base write.
