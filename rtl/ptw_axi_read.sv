@@ -151,8 +151,17 @@ module ptw_axi_read (
 
   assign axi_rready = rready_q;
 
+  // Checks start once a reset has been seen, since a random start state
+  // breaks them before the first reset reaches this block.
+  logic checks_armed = 1'b0;
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_armed) begin
       assert (!(issue_valid && queue_write_q - queue_read_q == 3'd4 && !queue_pop))
         else $error("read address queue overflow");
     end

@@ -64,9 +64,18 @@ module ptw_miss_queue (
   assign head_valid = count_q != 3'd0;
   assign head_key = entry_key_q[read_pointer_q];
 
+  // Checks start once a reset has been seen, since a random start state
+  // breaks them before the first reset reaches this block.
+  logic checks_armed = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // a slice that sends without a credit would overwrite the head
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!(link_miss_valid && count_q == 3'd4 && !pop))
         else $error("miss queue overflow");
     end

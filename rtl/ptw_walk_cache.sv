@@ -174,9 +174,18 @@ module ptw_walk_cache (
     assign entry_base_q[entry] = base_q;
   end
 
+  // Checks start once a reset has been seen, since a random start state
+  // breaks them before the first reset reaches this block.
+  logic checks_armed = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // the insert path must never leave two entries with one tag
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       for (int entry = 0; entry < 16; entry++) begin
         for (int other = entry + 1; other < 16; other++) begin
           assert (!(entry_valid_q[entry] && entry_valid_q[other] && entry_tag_q[entry] == entry_tag_q[other]))

@@ -508,9 +508,18 @@ module ptw_walker (
     assign slot_half_q[slot] = payload_q[0];
   end
 
+  // Checks start once a reset has been seen, since a random start state
+  // breaks them before the first reset reaches this block.
+  logic checks_armed = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // checks
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!(allocate && slot_valid_q == '1))
         else $error("walk allocated with no free slot");
       assert (!(response_valid_q && slot_phase_q[response_slot_q] != PHASE_WAIT))
