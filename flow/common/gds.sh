@@ -38,7 +38,7 @@ GDS_ALLOW_EMPTY='fakeram7_128x64' klayout -zz \
   -rd in_def="$def" \
   -rd in_files="$gds" \
   -rd seal_file="" \
-  -rd out_file="$out.new" \
+  -rd out_file="$work/$design.gds" \
   -rd tech_file="$work/$design.lyt" \
   -rd layer_map="" \
   -r "$FLOW_HOME/util/def2stream.py" > "$work/merge.log" 2>&1 || {
@@ -49,4 +49,4 @@ if grep -q "ERROR" "$work/merge.log"; then
   grep "ERROR" "$work/merge.log" | head -20
   exit 1
 fi
-mv "$out.new" "$out"
+mv "$work/$design.gds" "$out"
