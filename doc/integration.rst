@@ -293,3 +293,109 @@ make target                      planted input                               exp
 ``bist-netlist-test``            bit 40 of row 100 stuck at 0 in macro 2     macro 2 fails with first failing
                                                                              row 100, the other seven pass
 ===============================  ==========================================  ======================================
+
+Sign-off scripts
+----------------
+
+Three of the project's own scripts judge what ``signoff`` does not measure
+across the hierarchy. ``signoff`` times each level on its own, with the
+slices as abstracts at the top, so timing through the slice boundaries and
+the clock tree from the top's ``clk`` port to the registers inside the slices
+are checked here on the flat design. The IR maps scale ``signoff``'s static
+drop to the specification's 1.25 times peak power. Every script fails when an
+input is missing or cannot be read, and its ``-test`` target plants a fault in
+a copy of the inputs and expects the failure by its message.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - target
+     - reads
+     - fails when
+   * - ``make flat-timing``
+     - ``build/ptw_top/6_final.v`` and ``6_final.spef``; the slice's
+       ``6_final.v`` as the module of ``u_slice0`` to ``u_slice7`` and its
+       ``6_final.spef`` once for each of them (``read_spef -path``); the cell
+       and SRAM Liberty of one corner, as ``flow/common/libraries.tcl`` lists
+       them; ``sdc/ptw_top.sdc``
+     - any setup or hold slack is negative, or a pulse width or period check
+       fails, in ``func``, ``shift`` or ``capture`` at SS or FF; an endpoint
+       is unconstrained or a register pin has no clock; a loaded net has no
+       parasitics; ``scan_en`` or ``test_mode`` does not reach the pins
+       inside a slice at the value that the mode holds
+   * - ``make clock-insertion``
+     - the same files, ``func`` at SS
+     - the late arrival of the rising edge from the ``clk`` or ``ring_clk``
+       port exceeds 595 ps at any flip-flop or SRAM clock pin, in the top or a
+       slice, or the spread of those arrivals (skew) exceeds 100 ps
+   * - ``make ir-maps``
+     - the ``signoff`` results of each level with the checks ``power`` and
+       ``ir`` (``build/signoff/NAME/``): ``report.json``,
+       ``power/instances.tsv``, ``ir/VDD.voltage.csv`` and
+       ``ir/VSS.voltage.csv``
+     - the drop of a rail at 1.25 times peak power exceeds the level's share,
+       or the top's and the slice's drops together exceed 3%
+
+Each OpenSTA session loads one corner, as ``signoff`` does, since with
+several corners loaded a clock's latency mixes them. A session takes two
+threads (``FLAT_THREADS``) and is stopped at 20 GB or after an hour. The
+environment variables ``FLAT_TOP_NETLIST``, ``FLAT_SLICE_NETLIST``,
+``FLAT_TOP_SPEF``, ``FLAT_SLICE_SPEF`` and ``FLAT_SDC`` replace the final
+files, and ``FLAT_MODES`` and ``FLAT_CORNERS`` narrow the sessions.
+
+The top's SDC is complete for the flat design. Its clocks are created on the
+top's ports and reach the slices' registers through the slices' own trees.
+The bounds between ``clk`` and ``ring_clk`` are set between the clocks, not on
+pins, so they hold inside the slices as well, and the SRAM derate is set on
+the Liberty cell. The case analysis on ``scan_en`` and ``test_mode`` is set on
+the top's ports, and the script checks that it reaches every slice. The
+slices' port delays do not apply, since every path through a slice boundary
+is timed whole. Note that the port budgets count from the mean clock arrival
+over all registers of the flat design, slices included, where the top's
+``signoff`` run counts only the top's own. The reset synchronizers' first
+stages are reported by the timer as unconstrained, because the reset ports
+have no input delay; their ``set_max_delay`` gives them a finite slack, and
+the script counts them as constrained.
+
+The insertion delay is the derated late arrival, so it includes the 5% OCV
+of the SDC. The script lists the 20 latest and 20 earliest sinks of each
+clock, and fails when ``clk`` does not reach all 64 SRAM clock pins.
+
+Peak power is the workload's power plus 1.5 mW for each SRAM. ``signoff``
+already analyses that power: the slice's configuration adds 1.5 mW to each
+``fakeram7_128x64`` (``power.macro_mw``), and the top counts each slice at
+the power of the slice's own run. The script checks this against the cells'
+Liberty power in ``power/instances.tsv`` and then multiplies every drop by
+1.25, since static drop is linear in current. The supply is the one that
+``signoff``'s drop figures use (0.7 V at the typical corner), and the
+script's worst drop of each rail must agree with the one that ``signoff``
+states. The limits are the locked ones of each level times 1.25.
+
+=========  ====================  ====================
+level      limit at peak power   limit at 1.25 x peak
+=========  ====================  ====================
+slice      0.6%                  0.75%
+top        1.8%                  2.25%
+together   2.4%                  3%
+=========  ====================  ====================
+
+The map of each rail is drawn in tiles of 1/120 of the outline's longer side,
+each coloured by the worst scaled drop of the cells in it, in ten steps up to
+the level's limit and red above it.
+
+==================================================  ===================================
+output                                              contents
+==================================================  ===================================
+``build/scripts/flat_timing/MODE_CORNER.txt``       slack, counts, verdict, worst paths
+``build/scripts/flat_timing/summary.txt``           one line for each mode and corner
+``build/scripts/clock_insertion/insertion.txt``     arrivals, skew, latest and earliest
+                                                    sinks
+``build/scripts/ir_maps/LEVEL_summary.txt``         worst drop of each rail, verdict
+``build/scripts/ir_maps/LEVEL_RAIL.png``            map of each rail
+==================================================  ===================================
+
+``make ir-maps-slice`` and ``make ir-maps-top`` run one level each. The
+results folders default to ``build/signoff/ptw_slice`` and
+``build/signoff/ptw_top`` and are set by ``IR_SLICE_RESULTS`` and
+``IR_TOP_RESULTS``.

@@ -1,11 +1,11 @@
-# Reads the top and its eight slices flat in OpenSTA, at one corner, with
-# the top's SDC in the mode that SIGNOFF_MODE names. Sourced by
-# flat_timing.tcl and clock_insertion.tcl from the project's root.
+# The top and its eight slices read flat at one corner, with the top's SDC
+# in the mode that SIGNOFF_MODE names; sourced from the project's root.
 set corner $::env(FLAT_CORNER)
 set mode $::env(SIGNOFF_MODE)
 set reports $::env(FLAT_REPORTS)
 file mkdir $reports
 
+# the final files, unless the environment names others
 proc input {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
     return $::env($name)

@@ -7,7 +7,12 @@ export FLAT_THREADS ?= 2
 # the specification's limits at the slow corner
 CLOCK_LIMITS = CLOCK_INSERTION_LIMIT_PS=595 CLOCK_SKEW_LIMIT_PS=100
 
+IR_SLICE_RESULTS ?= build/signoff/ptw_slice
+IR_TOP_RESULTS ?= build/signoff/ptw_top
+IR_RUN = QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/ir_maps.py
+
 .PHONY: flat-timing flat-timing-test clock-insertion clock-insertion-test
+.PHONY: ir-maps ir-maps-slice ir-maps-top ir-maps-test
 
 # flat timing of the final top and slices, every mode at both corners
 flat-timing:
@@ -49,3 +54,37 @@ clock-insertion-test:
 	grep -q "^FAIL clk insertion [0-9.]* ps at u_slice3/u_lookup.u_bank0_way0.u_ram/clk" $(CLOCK_TEST)/verdict.txt
 	grep -q "^FAIL clk skew " $(CLOCK_TEST)/verdict.txt
 	@echo "clock_insertion.tcl caught the late SRAM clock"
+
+# drop maps of each rail at 1.25 times peak power, from signoff's power and ir results
+ir-maps: ir-maps-slice ir-maps-top
+
+ir-maps-slice:
+	$(IR_RUN) ptw_slice $(IR_SLICE_RESULTS) $(SCRIPTS_OUT)/ir_maps
+
+ir-maps-top:
+	$(IR_RUN) ptw_top $(IR_TOP_RESULTS) $(SCRIPTS_OUT)/ir_maps $(IR_SLICE_RESULTS)
+
+# The slice's VDD drop scaled to 2% and its VSS drop to 0.4% at the
+# workload's power, a VSS file with an unreadable line, and a missing VDD
+# file: the first must fail on VDD alone, and the others must fail.
+IR_TEST := $(SCRIPTS_OUT)/ir_maps_test
+ir-maps-test:
+	rm -rf $(IR_TEST)
+	for case in over unreadable missing; do \
+	  mkdir -p $(IR_TEST)/$$case/power $(IR_TEST)/$$case/ir && \
+	  cp $(IR_SLICE_RESULTS)/report.json $(IR_TEST)/$$case/ && \
+	  cp $(IR_SLICE_RESULTS)/power/instances.tsv $(IR_TEST)/$$case/power/ && \
+	  cp $(IR_SLICE_RESULTS)/ir/VDD.voltage.csv $(IR_SLICE_RESULTS)/ir/VSS.voltage.csv $(IR_TEST)/$$case/ir/ || exit 1; \
+	done
+	$(PYTHON_EXE) tests/cases/scale_drop.py $(IR_TEST)/over VDD 2.0
+	$(PYTHON_EXE) tests/cases/scale_drop.py $(IR_TEST)/over VSS 0.4
+	! $(IR_RUN) ptw_slice $(IR_TEST)/over $(IR_TEST)/over > $(IR_TEST)/over.txt
+	grep -Eq "^FAIL ptw_slice VDD drops [0-9.]+ mV \(2\.500%\) at .*, over this level's 0\.75%" $(IR_TEST)/over.txt
+	! grep -q "^FAIL .*VSS" $(IR_TEST)/over.txt
+	echo "0.69,broken" >> $(IR_TEST)/unreadable/ir/VSS.voltage.csv
+	! $(IR_RUN) ptw_slice $(IR_TEST)/unreadable $(IR_TEST)/unreadable > $(IR_TEST)/unreadable.txt
+	grep -q "^FAIL $(IR_TEST)/unreadable/ir/VSS.voltage.csv line [0-9]* is unreadable" $(IR_TEST)/unreadable.txt
+	rm $(IR_TEST)/missing/ir/VDD.voltage.csv
+	! $(IR_RUN) ptw_slice $(IR_TEST)/missing $(IR_TEST)/missing > $(IR_TEST)/missing.txt
+	grep -q "^FAIL missing input $(IR_TEST)/missing/ir/VDD.voltage.csv" $(IR_TEST)/missing.txt
+	@echo "ir_maps.py caught the drop over the limit, the unreadable file and the missing one"
