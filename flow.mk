@@ -20,7 +20,8 @@ SLICE_ORFS_RESULTS = $(abspath $(SLICE_BUILD))/orfs/results/asap7/ptw_slice/base
 SLICE_COMMON = $(sort $(wildcard flow/common/*.tcl)) sdc/ptw_slice.sdc
 SLICE_SYNTH_INPUTS = $(SLICE_RTL) flow/ptw_slice/config.mk
 SLICE_FLOORPLAN_INPUTS = $(SLICE_BUILD)/1_synth.v $(SLICE_COMMON) \
-  flow/ptw_slice/settings.tcl flow/ptw_slice/floorplan.tcl flow/ptw_slice/pdn.tcl flow/ptw_slice/scan_swap.tcl
+  flow/ptw_slice/settings.tcl flow/ptw_slice/floorplan.tcl flow/ptw_slice/pdn.tcl flow/ptw_slice/top_lane.tcl \
+  flow/ptw_slice/scan_swap.tcl
 SLICE_GPL_INPUTS = $(SLICE_BUILD)/2_floorplan.odb $(SLICE_COMMON) \
   flow/ptw_slice/settings.tcl flow/ptw_slice/global_place.tcl flow/ptw_slice/scan_stitch.tcl
 SLICE_PLACE_INPUTS = $(SLICE_BUILD)/3_gpl.odb $(SLICE_COMMON) \
@@ -74,7 +75,7 @@ $(SLICE_BUILD)/route.sum: $(SLICE_ROUTE_INPUTS) slice-force
 $(SLICE_BUILD)/fill.sum: $(SLICE_FILL_INPUTS) slice-force
 	$(call slice_sum)
 $(SLICE_BUILD)/eco.sum: $(SLICE_BUILD)/6_1_fill.odb $(SLICE_COMMON) flow/ptw_slice/settings.tcl \
-  flow/ptw_slice/eco.tcl flow/ptw_slice/clock_report.tcl slice-force
+  flow/ptw_slice/eco.tcl flow/ptw_slice/top_lane.tcl flow/ptw_slice/clock_report.tcl slice-force
 	$(call slice_sum,$(SLICE_ROUTE_THREADS))
 
 $(SLICE_BUILD)/1_synth.v: $(SLICE_BUILD)/synth.sum
@@ -122,12 +123,11 @@ $(SLICE_BUILD)/6_final.gds: $(SLICE_BUILD)/6_final.odb flow/common/gds.sh
 
 # Views of the slice for the top: abstract LEF with its M6 supply pins,
 # and a Liberty view for each corner, each written in a session with
-# only that corner loaded. The placed database serves until the slice
-# is routed.
-SLICE_ABSTRACT_SOURCE ?= $(SLICE_BUILD)/3_place.odb
+# only that corner loaded, from the slice's final database.
+SLICE_ABSTRACT_SOURCE ?= $(SLICE_BUILD)/6_final.odb
 SLICE_ABSTRACT = $(SLICE_BUILD)/abstract
 SLICE_ABSTRACT_INPUTS = $(SLICE_ABSTRACT_SOURCE) sdc/ptw_slice.sdc flow/common/checks.tcl \
-  flow/ptw_slice/abstract.tcl
+  flow/ptw_slice/abstract.tcl flow/ptw_slice/top_lane.tcl
 
 .PHONY: slice-abstract
 slice-abstract: $(SLICE_ABSTRACT)/ptw_slice.lef

@@ -282,3 +282,33 @@ again.
        STATUS bit 1, and ``rst_n`` recovers.
      - ``+test=ring`` checks rejection for spacing at one node; the deadlock
        itself is not tested
+
+Review of the top's routing plan
+--------------------------------
+
+The plan was reviewed again when the top's first global route did not
+converge, with the same method.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 31 22
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 25
+     - The placed top's nets that cross a vertical cut through the band,
+       counted by bounding box, reach 864 near the walker, while the band's
+       M2, M4 and M6 give about 540 usable horizontal tracks in 11.88 um. The
+       slice's abstract blocked M1 to M6 over every slice, so the top had no
+       other horizontal layer below M8, and global route ended with an
+       overflow of 87,661.
+     - serious
+     - Every slice keeps M6 free of its own signals in a lane of 13.5 um
+       along its south edge, which faces the band, and the slice's abstract
+       gives its real M5 and M6 shapes, so the top routes along the band on
+       the two lanes beside it (about 420 more M6 tracks) and reaches the
+       slice pins on free M5 tracks. The band stays at 12 um.
+     - the top's global route run; ``signoff`` routing check of both levels

@@ -344,16 +344,22 @@ by 14 ps at SS (``runs/ptw_slice/placement.rst``, run 5).
 Data flows from the north edge to the SRAMs and back. The quad and
 translation pins sit on the north long edge, and the miss, fill, ring, clock,
 reset and scan pins on the south edge. The eight SRAMs form a band across the
-middle, 43.2 um tall, as four bank columns of two stacked ways. Banks 0 and 1
-face each other across a channel of 16 um and banks 2 and 3 across another,
+middle, 45.36 um tall, as four bank columns of two ways stacked with a gap of
+2.16 um, which keeps the upper way's pins clear of the lower way's
+obstruction. Banks 0 and 1 face each other across a channel of 16 um and
+banks 2 and 3 across another,
 with the macro pins (on the left edge in M4) facing the channel, so banks 0
 and 2 are mirrored. The bank logic (address and BIST multiplexers, tag
 compare and way select) sits in these channels. IN, FORM and MERGE sit along
 the north edge, and RESOLVE, the miss table and the fill input along the
-south edge, in strips of about 31.5 um above and below the band. The replay
+south edge, in strips of about 30.4 um above and below the band. The replay
 buffer sits in the middle column of 34 um between the two bank pairs, where
 it reaches both the south strip and the output registers at the north edge.
 Strips of about 18.4 um remain west of bank 0 and east of bank 3.
+
+A lane of 13.5 um along the south edge is kept free of the slice's own M6
+signal wiring, for the top's wiring along its band (see below). The slice's
+M6 supply straps cross it, and its own nets use M2 to M5 there.
 
 Top floorplan
 ~~~~~~~~~~~~~
@@ -408,8 +414,14 @@ own logic, 2,958 um2 at synthesis (19,852 cells against the planned 15,000,
 ``runs/ptw_top/synth_units.txt``), in 11.88 um x 724 um = 8,600 um2, about a
 third of its area. Its busiest cross-section was estimated at about 270
 signals, the slices' scan chains among them. Those chains now leave through
-the quad edges, so the figure is an upper bound. The band's M4 and M6 give
-about 430 horizontal tracks in 11.88 um, so the band is narrowed no further.
+the quad edges, so the figure is an upper bound. Placed, the top's nets
+that cross a vertical cut through the band reach 864 near the walker
+(bounding boxes only), against about 540 usable horizontal tracks of M2, M4
+and M6 in the band. Each slice therefore keeps an M6 lane of 13.5 um along
+its band edge free of its own signals (about 210 tracks), and its abstract
+gives its real M5 and M6 shapes, so the top routes along the band on the
+lanes of both slice rows and reaches the slice pins on free M5 tracks. The
+band stays at 11.88 um.
 The channels between slices carry no bus, since every slice's pins face the
 band or a die edge, and 10.314 um holds the slices' keep-out halos and the
 filler and tap cells between them with 1.7 um to spare against the limit.
@@ -426,7 +438,13 @@ Clocking
 
 ``clk`` enters at the west end of the band. A balanced trunk runs along the
 band's centre line on M6 (horizontal in ASAP7) with double width and spacing,
-and short M7 taps reach the middle of each slice's link edge. Inside a slice
+and short M7 taps reach the middle of each slice's link edge. The trunk
+splits at the band's centre and again for each slice column, so every tap
+is the same distance from the port. Each tap also heads the register tree
+of the top's own sinks in its column's part of the band, behind delay
+buffers that bring their mean arrival to that of the slices' registers at
+SS. No tree of the top's registers therefore spans more than a column
+(181 um). Inside a slice
 the tree is built by clock tree synthesis from that pin. SRAM clock pins hang
 on the register tree. Clock gates with a test enable (``ptw_clock_gate``
 around an ``ICGx1_ASAP7_75t_R``) gate the replay buffer, miss table, walk

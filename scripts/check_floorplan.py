@@ -147,12 +147,13 @@ def main():
         # rows (0.27 um) and M4 tracks (0.048 um) meet every 2.16 um
         check.expect(abs((band_low + band_high) / 2 - middle) <= 1.08 * dbu,
                      f"the SRAM band's centre is {um((band_low + band_high) / 2 - middle):.2f} um off the core's")
-        check.expect(abs(um(band_high - band_low) - 2 * settings["macro_height"]) < 0.001,
+        check.expect(abs(um(band_high - band_low) - 2 * settings["macro_height"] - settings["way_gap"]) < 0.001,
                      f"the SRAM band is {um(band_high - band_low):.2f} um tall")
         for bank in range(4):
             lower, upper = banks[(bank, 0)].getBBox(), banks[(bank, 1)].getBBox()
-            check.expect(lower.xMin() == upper.xMin() and lower.yMax() == upper.yMin(),
-                         f"bank {bank}: way 1 is not stacked on way 0")
+            check.expect(lower.xMin() == upper.xMin()
+                         and abs(um(upper.yMin() - lower.yMax()) - settings["way_gap"]) < 0.001,
+                         f"bank {bank}: way 1 is not stacked on way 0 with a gap of {settings['way_gap']} um")
         xs = [banks[(bank, 0)].getBBox().xMin() for bank in range(4)]
         check.expect(xs == sorted(xs), "banks are not in order from west to east")
         for left, right in ((0, 1), (2, 3)):

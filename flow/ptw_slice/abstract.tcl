@@ -84,8 +84,54 @@ if {$ideal} {
 file rename -force $lib.new $lib
 
 # The LEF is the same at every corner. Supply pins are the grid's M6
-# straps, and every layer that the slice uses is blocked whole.
+# straps. M1 to M4 are blocked whole. M5 and M6 carry the slice's own
+# shapes, each grown by one minimum spacing, so that the top routes its
+# band's horizontal wiring on the slice's M6 lane and its vertical
+# wiring on free M5 tracks; the 12 um band alone cannot carry it.
 if {$corner eq "ss"} {
-  write_abstract_lef -bloat_occupied_layers $out/ptw_slice.lef.new
+  set open_layers {M5 M6}
+  write_abstract_lef -bloat_occupied_layers $out/ptw_slice_blocked.lef
+  source flow/ptw_slice/top_lane.tcl
+  if {![open_top_lane [ord::get_db_block]]} {
+    utl::error FLW 31 "the slice's database has no M6 lane for the top"
+  }
+  write_abstract_lef -bloat_factor 1 $out/ptw_slice_shapes.lef
+
+  # obstruction lines of each layer, from the OBS section of a LEF
+  proc obstructions {path} {
+    set file [open $path]
+    set lines [split [read $file] "\n"]
+    close $file
+    set start [lsearch -exact $lines "  OBS"]
+    set end [lsearch -exact -start $start $lines "  END"]
+    set layers [dict create]
+    foreach line [lrange $lines [expr {$start + 1}] [expr {$end - 1}]] {
+      if {[regexp {^\s*LAYER (\S+) ;} $line -> layer]} {
+        dict set layers $layer [list $line]
+      } else {
+        dict lappend layers $layer $line
+      }
+    }
+    return [list $lines $start $end $layers]
+  }
+  lassign [obstructions $out/ptw_slice_blocked.lef] lines start end blocked
+  lassign [obstructions $out/ptw_slice_shapes.lef] - - - shapes
+  foreach layer $open_layers {
+    if {![dict exists $blocked $layer] || ![dict exists $shapes $layer]} {
+      error "layer $layer missing from the slice's obstructions"
+    }
+  }
+  set body {}
+  dict for {layer layer_lines} $blocked {
+    if {$layer in $open_layers} {
+      set layer_lines [dict get $shapes $layer]
+    }
+    lappend body {*}$layer_lines
+  }
+  set lines [concat [lrange $lines 0 $start] $body [lrange $lines $end end]]
+  set file [open $out/ptw_slice.lef.new w]
+  puts -nonewline $file [join $lines "\n"]
+  close $file
+  file delete $out/ptw_slice_blocked.lef $out/ptw_slice_shapes.lef
   file rename -force $out/ptw_slice.lef.new $out/ptw_slice.lef
 }

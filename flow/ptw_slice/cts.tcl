@@ -113,12 +113,7 @@ estimate_parasitics -placement
 set stage 4_cts_tree
 source flow/ptw_slice/clock_report.tcl
 
-# gated branches
-# The builder hangs the clock gates near the root, so their registers are
-# clocked about 50 ps ahead of the rest, and paths into the replay
-# buffer's probe registers missed setup by that much. Buffers ahead of
-# each gate's clock pin bring its registers' capture edge toward the
-# register mean at SS.
+# sinks of a clock gate, through the buffers of its tree
 proc gated_sinks {net} {
   set sinks {}
   foreach iterm [$net getITerms] {
@@ -190,27 +185,55 @@ if {[llength $root_delay]} {
 puts "root delay chain removed: $root_delay"
 set register_mean [mean [slow_arrivals $free_pins max]]
 
-# one buffer for each 20 ps that a gate's registers are early
-set delay_buffer BUFx2_ASAP7_75t_L
-set inserted 0
-set plan {}
+# early leaves and gates
+# The clock gates' registers still come out later than the rest, by the
+# gate's own delay, and after routing the paths from the miss table and
+# replay buffer into the resolve stage missed setup by that skew (up to
+# 117 ps, 1,815 endpoints). Buffers ahead of each early leaf of the
+# register tree, and ahead of each early clock gate, bring every group of
+# sinks to the gated registers' mean at SS, one buffer for each 20 ps.
+set gated_pins {}
+set gates {}
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
   set sinks [gated_sinks [[$inst findITerm GCLK] getNet]]
-  set early [expr {$register_mean - [mean [slow_arrivals $sinks min]]}]
+  lappend gates $inst $sinks
+  lappend gated_pins {*}$sinks
+}
+set target [mean [slow_arrivals $gated_pins min]]
+
+set delay_buffer BUFx2_ASAP7_75t_L
+set plan {}
+foreach {inst sinks} $gates {
+  set early [expr {$target - [mean [slow_arrivals $sinks min]]}]
   if {$early >= 15} {
-    lappend plan $inst [expr {max(1, int(($early + 5) / 20))}]
+    lappend plan [$inst getName]/CLK [expr {int(($early + 5) / 20)}]
   }
 }
-foreach {inst count} $plan {
+foreach net [$block getNets] {
+  if {![regexp {^clknet_leaf_[0-9]+_clk_regs$} [$net getName]]} continue
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  set early [expr {$target - [mean [slow_arrivals $sinks max]]}]
+  if {$early >= 15} {
+    lappend plan "[[[$net getFirstOutput] getInst] getName]/A" [expr {int(($early + 5) / 20)}]
+  }
+}
+set inserted 0
+foreach {pin count} $plan {
   for {set step 0} {$step < $count} {incr step} {
-    set clock_net [[$inst findITerm CLK] getNet]
-    insert_buffer -buffer_cell $delay_buffer -net [$clock_net getName] -load_pins [list [$inst getName]/CLK] \
-      -buffer_name gate_delay -net_name gate_delay_net
+    set clock_net [get_full_name [get_nets -of_objects [get_pins $pin]]]
+    insert_buffer -buffer_cell $delay_buffer -net $clock_net -load_pins [list $pin] \
+      -buffer_name clock_delay -net_name clock_delay_net
     incr inserted
   }
 }
-puts "[format %.1f $register_mean] ps register mean at SS, $inserted delay buffers ahead of clock gates"
+puts [format "%.1f ps gated mean at SS, %.1f ps register mean, %d delay buffers ahead of %d leaves and gates" \
+  $target $register_mean $inserted [expr {[llength $plan] / 2}]]
 detailed_placement
 estimate_parasitics -placement
 
@@ -219,7 +242,7 @@ estimate_parasitics -placement
 # 10 ps for the top's flat timing. Setup repair works on the worst
 # endpoint only: over 1,700 endpoints it took about 8 s each, and the
 # misses come from the clock gates' early clock, which sizing can't remove.
-repair_timing -setup -setup_margin 10 -repair_tns 0 -max_passes 30 -skip_last_gasp -verbose
+repair_timing -setup -skip_buffer_removal -setup_margin 10 -repair_tns 0 -max_passes 30 -skip_last_gasp -verbose
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose

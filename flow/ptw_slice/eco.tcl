@@ -24,12 +24,19 @@ lassign [slacks] setup_before hold_fast_before hold_slow_before
 puts [format "before ECO: setup %.1f ps at SS, hold %.1f ps at FF, %.1f ps at SS" \
   $setup_before $hold_fast_before $hold_slow_before]
 
+# M6 lane for the top
+# A database routed before the lane was kept gets it here, and the nets
+# that crossed it on M6 are routed again with the ECO's nets.
+set block [ord::get_db_block]
+source flow/ptw_slice/top_lane.tcl
+set lane_nets [reserve_top_lane $block]
+puts "ECO: [llength $lane_nets] nets cross the top's M6 lane"
+
 # repair
 # Unchanged cells are locked, so legalization moves only new and resized
 # ones. Fillers come out first and go back after the route.
-set block [ord::get_db_block]
 set changed 0
-if {$setup_before < 0 || $hold_fast_before < 0 || $hold_slow_before < 0} {
+if {$setup_before < 0 || $hold_fast_before < 0 || $hold_slow_before < 0 || [llength $lane_nets]} {
   remove_fillers
   set locked {}
   foreach inst [$block getInsts] {
@@ -44,7 +51,7 @@ if {$setup_before < 0 || $hold_fast_before < 0 || $hold_slow_before < 0} {
   }
 
   global_route -start_incremental
-  repair_timing -setup -setup_margin 5 -repair_tns 0 -max_passes 20 -skip_last_gasp -verbose
+  repair_timing -setup -skip_buffer_removal -setup_margin 5 -repair_tns 0 -max_passes 20 -skip_last_gasp -verbose
   repair_timing -hold -hold_margin 5
   detailed_placement
   foreach inst $locked {
@@ -56,6 +63,9 @@ if {$setup_before < 0 || $hold_fast_before < 0 || $hold_slow_before < 0} {
 
   # wires of every net on a new or resized cell are rerouted
   set touched [dict create]
+  foreach net $lane_nets {
+    dict set touched [$net getName] $net
+  }
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] &&

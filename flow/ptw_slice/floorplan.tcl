@@ -53,16 +53,23 @@ set bank_x [list \
 # banks 0 and 2 are mirrored so that every bank's pins face its channel
 set bank_orient {MY R0 MY R0}
 
-set band_y [expr {round(($core_height - 2 * $macro_height) / 2 * $dbu)} + [$core yMin]]
-while {($band_y - [$core yMin]) % $row_height || $band_y % $track_step} {
-  incr band_y
+# the aligned position nearest the centred one, below or above
+set centred [expr {round(($core_height - 2 * $macro_height - $way_gap) / 2 * $dbu)} + [$core yMin]]
+set band_y ""
+for {set offset 0} {$band_y eq ""} {incr offset} {
+  foreach candidate [list [expr {$centred - $offset}] [expr {$centred + $offset}]] {
+    if {($candidate - [$core yMin]) % $row_height == 0 && $candidate % $track_step == 0} {
+      set band_y $candidate
+      break
+    }
+  }
 }
 foreach bank {0 1 2 3} {
   set x [expr {round([lindex $bank_x $bank] * $dbu) + [$core xMin]}]
   set x [expr {$x - ($x - [$core xMin]) % $site_width}]
   foreach way {0 1} {
     set inst [dict get $banks $bank $way]
-    set y [expr {$band_y + $way * round($macro_height * $dbu)}]
+    set y [expr {$band_y + $way * round(($macro_height + $way_gap) * $dbu)}]
     $inst setOrient [lindex $bank_orient $bank]
     $inst setLocation $x $y
     $inst setPlacementStatus FIRM
@@ -153,6 +160,10 @@ if {[llength $unplaced]} {
 
 # power grid
 source flow/ptw_slice/pdn.tcl
+
+# M6 lane for the top's band wiring
+source flow/ptw_slice/top_lane.tcl
+reserve_top_lane $block
 
 check_macros
 check_supplies

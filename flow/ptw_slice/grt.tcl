@@ -29,7 +29,7 @@ write_db $build/5_grt_route.odb
 # repair on global-route parasitics
 estimate_parasitics -global_routing
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 10 -repair_tns 0 -max_passes 30 -skip_last_gasp -verbose
+repair_timing -setup -skip_buffer_removal -setup_margin 10 -repair_tns 0 -max_passes 30 -skip_last_gasp -verbose
 repair_timing -hold -hold_margin 10
 global_route -start_incremental
 detailed_placement

@@ -9,18 +9,19 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 #   46,000 cells switching 10 pF and 6,200 clocked flops, about 12 mW;
 #   eight SRAMs at 1.5 mW, 12 mW; peak 24 mW, at 1.25 times 30 mW, 43 mA
 #   at 0.7 V over 19,100 um2
-# The slice may drop 0.6% (4.2 mV) per rail, fed from its M6 pins. With
-# M5 and M6 straps every 10.8 um, a rail carries about 0.6 uA/um over
-# 10.8 um of M1 and M2 in parallel (about 28 ohm/um), 0.25 mV, and each
-# strap crossing feeds about 6.5 uA through a V2 to V5 stack (about
-# 58 ohm), 0.4 mV, so the grid holds about 0.7 mV. The pitch is twice the
-# platform's to leave M5 and M6 tracks to the bank crossbar.
+# The slice may drop 0.6% (4.2 mV) per rail, fed from its M6 pins. The
+# rails (M1 and M2 in parallel, about 28 ohm/um) set the drop, since a
+# rail segment between two M5 straps carries its cells' current alone.
+# With M5 straps every 10.8 um the bank channels, 16 um wide between the
+# macros' halos and the densest logic of the slice, were fed by one strap
+# per row and dropped 11.8 mV at the workload's 40 mW. Straps every 5.4 um
+# give each channel row three feeds and cut the longest segment in half.
 
 # standard cell grid, with M6 pins for the top
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

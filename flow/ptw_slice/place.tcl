@@ -9,13 +9,26 @@ read_constraints sdc/ptw_slice.sdc
 source flow/common/timing.tcl
 estimate_parasitics -placement
 
+# port buffers
+# Every port meets a buffer of its own next to its pin. Setup repair in
+# every stage skips buffer removal, which took out the buffers of 29 fill
+# inputs in an earlier run.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+set port_buffers [get_cells -quiet {input* output*}]
+if {![llength $port_buffers]} {
+  utl::error FLW 30 "buffer_ports inserted no buffer"
+}
+puts "[llength $port_buffers] port buffers"
+detailed_placement
+estimate_parasitics -placement
+
 # electrical repair
 repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 estimate_parasitics -placement
 
 # setup repair at the slow corner
-repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_last_gasp
+repair_timing -setup -skip_buffer_removal -setup_margin 10 -repair_tns 100 -skip_last_gasp
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -18,13 +18,17 @@ set target_utilization 54
 set utilization_tolerance 4
 
 # SRAM band
-# Four bank columns of two stacked ways (43.2 um) across the middle, with
-# strips of 31.5 um above and below. Banks 0 and 1 face each other over
+# Four bank columns of two stacked ways (45.36 um with the gap between the
+# ways) across the middle, with strips of about 30.4 um above and below. Banks 0 and 1 face each other over
 # channel A, banks 2 and 3 over channel B. The middle column holds the
 # replay buffer, the largest unit (about 1,900 flops at a depth of 12).
 #   west 18.4 | bank 0 | A 16 | bank 1 | middle 34 | bank 2 | B 16 | bank 3 | east 18.4
 set macro_width 16.72
 set macro_height 21.6
+# The upper way's pins on its lower edge sat 24 nm from the lower way's
+# M4 obstruction when the ways abutted, a spacing error for the router.
+# 2.16 um keeps both ways on row boundaries and their pins on M4 tracks.
+set way_gap 2.16
 set channel_width 16.0
 set middle_width 34.0
 set macro_halo_x 1.08
