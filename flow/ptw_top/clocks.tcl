@@ -58,31 +58,50 @@ proc arrivals_of {sinks} {
 
 # balance
 # The slices' registers follow their clock pins by the insertion of the
-# slice's own tree. At the slow corner the mean of those registers and the
-# mean of the top's own registers are matched by delay buffers beside the
-# clock port: ahead of the register tree when the registers are early,
-# ahead of the trunk when the slices are. A buffer of the other side's
-# chain is taken out first.
-proc imbalance {clock parasitics} {
-  estimate_parasitics $parasitics
-  lassign [clock_sinks $clock slow] registers slices
-  lassign $::slice_insertion(slow,$clock) inside_min inside_max
-  set slice_mean [expr {[mean [arrivals_of $slices]] + ($inside_min + $inside_max) / 2}]
-  return [expr {$slice_mean - [mean [arrivals_of $registers]]}]
-}
-
-# the port net's load that heads the trunk (side trunk) or the register tree
-proc chain_head {clock side} {
-  set block [ord::get_db_block]
-  set port_net [[$block findBTerm $clock] getNet]
-  foreach iterm [$port_net getITerms] {
-    set name [[$iterm getInst] getName]
-    set trunk [expr {[string match ${clock}_trunk_* $name]}]
-    if {$trunk == ($side eq "trunk")} {
-      return $iterm
+# slice's own tree. At the slow corner each column's tree of the top's
+# registers is brought to the mean of the slices' registers by delay
+# buffers between the column's tap and the buffer that heads its tree.
+proc column_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|ICG|HB)} [[$inst getMaster] getName]]} {
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend sinks {*}[column_sinks [$out getNet]]
+        }
+      }
+    } else {
+      lappend sinks [$inst getName]
     }
   }
-  utl::error FLW 62 "no $side side on the $clock port net"
+  return $sinks
+}
+
+# A delay buffer goes in ahead of the given load pins, placed at the
+# location given; legalization follows the balance.
+proc insert_delay_buffer {block loads name location {cell BUFx2_ASAP7_75t_L}} {
+  set index 0
+  while {[$block findInst $name$index] ne "NULL"} {
+    incr index
+  }
+  set master [[ord::get_db] findMaster $cell]
+  set inst [odb::dbInst_create $block $master $name$index]
+  $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_net$index]
+  $net setSigType CLOCK
+  set input_net ""
+  foreach load $loads {
+    set inst_name [file dirname $load]
+    set iterm [[$block findInst $inst_name] findITerm [file tail $load]]
+    set input_net [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm Y] connect $net
 }
 
 # A delay buffer comes out by moving its loads to its input net.
@@ -98,31 +117,85 @@ proc remove_delay_buffer {inst} {
   odb::dbNet_destroy $output_net
 }
 
-proc balance_clock {clock location parasitics} {
-  set difference [imbalance $clock $parasitics]
-  puts [format "%s: slices %.1f ps after the registers at the slow corner" $clock $difference]
-  for {set index 0} {$index < 24 && abs($difference) > 10.0} {incr index} {
-    set late_side [expr {$difference > 0 ? "trunk" : "register"}]
-    set early_side [expr {$difference > 0 ? "register" : "trunk"}]
-    set head [chain_head $clock $late_side]
-    set inst [$head getInst]
-    if {[string match ${clock}_${late_side}_delay* [$inst getName]]} {
-      set name [$inst getName]
-      remove_delay_buffer $inst
-      set action removed
-    } else {
-      set head [chain_head $clock $early_side]
-      insert_buffer -load_pins [list [get_pins [[$head getInst] getName]/[[$head getMTerm] getName]]] \
-        -buffer_cell BUFx2_ASAP7_75t_L -buffer_name ${clock}_${early_side}_delay -location $location
-      set name [[[[$head getNet] getFirstOutput] getInst] getName]
-      set action inserted
+# mean arrival at SS, in ps, of each column's own registers (group) and
+# of the registers inside its slices (slices)
+proc column_means {clock parasitics} {
+  estimate_parasitics $parasitics
+  lassign [clock_sinks $clock slow] registers slices
+  lassign $::slice_insertion(slow,$clock) inside_min inside_max
+  set inside [expr {($inside_min + $inside_max) / 2.0}]
+  set by_inst {}
+  dict for {name entry} $registers {
+    dict set by_inst [file dirname $name] [lindex $entry 0]
+  }
+  set means {}
+  set block [ord::get_db_block]
+  dict for {name column} [dict get $::slice_columns $clock] {
+    dict lappend slice_arrivals $column [expr {[lindex [dict get $slices $name/$clock] 0] + $inside}]
+  }
+  dict for {column arrivals} $slice_arrivals {
+    dict set means slices$column [mean $arrivals]
+  }
+  foreach net [$block getNets] {
+    if {![regexp "^${clock}_group(\[0-9\])\$" [$net getName] -> column]} continue
+    set arrivals {}
+    foreach name [column_sinks $net] {
+      if {[dict exists $by_inst $name]} {
+        lappend arrivals [dict get $by_inst $name]
+      }
     }
-    set before $difference
-    set difference [imbalance $clock $parasitics]
-    puts [format "%s: %s %s, slices %.1f ps after the registers" $clock $action $name $difference]
-    # a step larger than the gap (the first buffer drives the long wire to
-    # the tree's root) ends the balance on the other side
-    if {$before * $difference < 0} break
+    if {[llength $arrivals]} {
+      dict set means group$column [mean $arrivals]
+    }
+  }
+  return $means
+}
+
+# Every group of sinks is brought to the latest group's mean by delay
+# buffers: ahead of a column's register tree, or ahead of its slices'
+# clock pins.
+proc balance_columns {clock parasitics} {
+  set block [ord::get_db_block]
+  set step 18.0
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set means [column_means $clock $parasitics]
+    set target [tcl::mathfunc::max {*}[dict values $means]]
+    set inserted 0
+    dict for {key mean} $means {
+      regexp {^(group|slices)([0-9])$} $key -> side column
+      set count [expr {round(($target - $mean) / $step)}]
+      puts [format "%s %s: %.1f ps before the latest group, %d delay buffers" $clock $key [expr {$target - $mean}] $count]
+      if {!$count} continue
+      set group_inst [$block findInst ${clock}_group${column}_buffer]
+      # The slices' clock pins load a buffer with some 20 fF each, which
+      # took about 100 ps through a BUFx2 at SS, so their steps use the
+      # trunk's buffer.
+      if {$side eq "group"} {
+        set loads [list [$group_inst getName]/A]
+        set cell BUFx2_ASAP7_75t_L
+      } else {
+        set loads [slice_clock_pins $block $clock $column]
+        set cell $::clock_buffer
+      }
+      for {set index 0} {$index < $count} {incr index} {
+        insert_delay_buffer $block $loads ${clock}_${side}${column}_delay [$group_inst getLocation] $cell
+        incr inserted
+      }
+    }
+    if {!$inserted} break
+  }
+  dict for {key mean} [column_means $clock $parasitics] {
+    puts [format "%s %s: mean %.1f ps at SS after the balance" $clock $key $mean]
   }
 }
 
+# clock pins of a column's slices, by the tap that feeds them
+proc slice_clock_pins {block clock column} {
+  set pins {}
+  dict for {name slice_column} [dict get $::slice_columns $clock] {
+    if {$slice_column == $column} {
+      lappend pins $name/$clock
+    }
+  }
+  return $pins
+}

@@ -36,12 +36,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-# register trees of clk and ring_clk, clock gates and their registers
-set clock_buffer BUFx12_ASAP7_75t_SL
-clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
-  -sink_clustering_enable -repair_clock_nets -apply_ndr none
-write_db cts_tree.odb
-
 # band
 set band_bottom 0
 set band_top 1e9
@@ -59,10 +53,13 @@ set band_middle [expr {($band_top + $band_bottom) / 2}]
 # trunks
 # Each clock runs east along the band on one line: from a root buffer at
 # the west end, through repeaters at most 120 um apart, to the band's
-# centre, where it splits west and east. Each half splits again to a tap
-# on each slice column, and each tap feeds the clock pins of the north
-# and south slice of its column, which face each other across the band.
-# Every slice pin is therefore the same distance from the port.
+# centre, where it splits west and east. Each half runs through a
+# repeater to its side's middle and splits again to a tap on each slice
+# column. A tap feeds the clock pins of the north and south
+# slice of its column, which face each other across the band, and the
+# register tree of the top's own sinks in that column's part of the band.
+# Every tap is therefore the same distance from the port, and no tree of
+# the top's registers spans more than a column.
 set trunk_nets {}
 proc trunk_buffer {name x y input} {
   set inst [odb::dbInst_create $::block [$::db findMaster $::clock_buffer] ${name}_buffer]
@@ -76,6 +73,8 @@ proc trunk_buffer {name x y input} {
   return $net
 }
 
+set clock_buffer BUFx12_ASAP7_75t_SL
+set group_nets {}
 proc build_trunk {clock y} {
   set columns {}
   foreach pin [dict get $::slice_pins $clock] {
@@ -87,7 +86,25 @@ proc build_trunk {clock y} {
   if {[llength $xs] != 4} {
     utl::error FLW 21 "$clock pins of the slices stand in [llength $xs] columns, expected 4"
   }
+
+  # the top's own sinks, by column
+  # Each sink goes to the column whose tap is nearest in x; the borders
+  # fall in the channels between slices.
   set port_net [[$::block findBTerm $clock] getNet]
+  set groups {}
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}]
+    set column 0
+    foreach border [lrange $xs 1 end] previous [lrange $xs 0 end-1] {
+      if {$x > ($border + $previous) / 2.0} {
+        incr column
+      }
+    }
+    dict lappend groups $column $iterm
+  }
+
   set root_x 6.0
   set centre_x [expr {([lindex $xs 0] + [lindex $xs 3]) / 2.0}]
   set net [trunk_buffer ${clock}_trunk_root $root_x $y $port_net]
@@ -99,22 +116,81 @@ proc build_trunk {clock y} {
   set centre [trunk_buffer ${clock}_trunk_centre $centre_x $y $net]
   foreach side {west east} pair {{0 1} {2 3}} {
     set side_x [expr {([lindex $xs [lindex $pair 0]] + [lindex $xs [lindex $pair 1]]) / 2.0}]
-    set side_net [trunk_buffer ${clock}_trunk_$side $side_x $y $centre]
+    set middle_net [trunk_buffer ${clock}_trunk_${side}_middle [expr {($centre_x + $side_x) / 2.0}] $y $centre]
+    set side_net [trunk_buffer ${clock}_trunk_$side $side_x $y $middle_net]
     foreach column $pair {
       set x [lindex $xs $column]
       set tap [trunk_buffer ${clock}_trunk_tap$column $x $y $side_net]
       foreach pin [dict get $columns $x] {
         $pin connect $tap
+        dict set ::slice_columns $clock [[$pin getInst] getName] $column
       }
+      if {![dict exists $groups $column]} continue
+
+      # the column's own tree hangs on a buffer of its own, so that
+      # delay ahead of it moves the column's registers alone
+      set group_inst [odb::dbInst_create $::block [$::db findMaster $::clock_buffer] ${clock}_group${column}_buffer]
+      $group_inst setLocation [dbu $x] [dbu $y]
+      $group_inst setPlacementStatus PLACED
+      [$group_inst findITerm A] connect $tap
+      set group_net [odb::dbNet_create $::block ${clock}_group$column]
+      $group_net setSigType CLOCK
+      [$group_inst findITerm Y] connect $group_net
+      foreach iterm [dict get $groups $column] {
+        $iterm disconnect
+        $iterm connect $group_net
+      }
+      lappend ::group_nets ${clock}_group$column
+      utl::info FLW 25 "$clock column $column at x $x um: [llength [dict get $groups $column]] sinks of the top"
     }
+  }
+  if {[llength [$port_net getITerms]] != 1} {
+    utl::error FLW 26 "$clock port net keeps [llength [$port_net getITerms]] loads besides the trunk"
   }
   puts [format "%s trunk at y %.2f um: root at x %.1f, %d repeaters, centre at x %.1f, taps at x %s" \
     $clock $y $root_x $repeaters $centre_x $xs]
 }
 
+set slice_columns {}
 build_trunk clk $band_middle
 build_trunk ring_clk [expr {$band_middle - 3.0}]
 detailed_placement
+
+
+# register trees of each column, clock gates and their registers
+# Clock gates count as macro sinks, which the builder clusters over up to
+# 341 um by default; their tree then had 929 ps of slew at SS.
+# The gates' own nets are named as roots too: with only the column nets
+# named, the builder left some gates driving 52 registers unbuffered.
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net ne "NULL"} {
+    lappend gated_nets [$net getName]
+  }
+}
+clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -clk_nets [join [concat $group_nets $gated_nets]] \
+  -sink_clustering_enable -macro_clustering_size 4 -macro_clustering_max_diameter 40 \
+  -repair_clock_nets -apply_ndr none
+write_db cts_tree.odb
+
+# The trunk is balanced by its shape, nets of at most 181 um that split
+# evenly about the centre, so no later repair may buffer one side alone.
+foreach name $trunk_nets {
+  set net [$block findNet $name]
+  foreach iterm [$net getITerms] {
+    set inst_name [[$iterm getInst] getName]
+    if {![string match *_trunk_* $inst_name] && ![string match *_group*_buffer $inst_name] &&
+        ![[[$iterm getInst] getMaster] isBlock]} {
+      utl::error FLW 27 "trunk net $name drives $inst_name, which the tree builder added"
+    }
+  }
+  # the taps' nets take the balance's delay buffers
+  if {![string match *_trunk_tap* $name]} {
+    set_dont_touch [get_nets $name]
+  }
+}
 
 # trunk nets at double width and spacing
 # The rule goes on before the balance, since it speeds the trunk by some
@@ -135,7 +211,7 @@ puts "clock_trunk rule on $rule_nets nets"
 # balance at the slow corner
 set_propagated_clock [all_clocks]
 foreach clock {clk ring_clk} {
-  balance_clock $clock [list 8.0 [expr {$band_middle + 1.5}]] -placement
+  balance_columns $clock -placement
 }
 detailed_placement
 
@@ -247,28 +323,9 @@ foreach chain {64 65 66 67 68 69 70 71} {
 }
 
 
-# constraints again
-# Port delays now count from the register nearest the mean arrival.
-set ::clock_tree_built 1
-top_flow_sdc
-set_propagated_clock [all_clocks]
-
-estimate_parasitics -placement
-set stage cts_tree
-source [file join [file dirname [info script]] clock_report.tcl]
-
-# setup, then hold at both corners
-# repair_design first takes up the longer SI wires of the new order.
-# Setup repair works on the worst endpoint only, as it takes seconds an
-# endpoint at this size. The top keeps 10 ps of hold for flat timing.
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 10 -repair_tns 0 -max_passes 30 -skip_last_gasp
-repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+# The tree, its balance and the new chain order are saved here, and the
+# repair runs in a session of its own: repair_design crashed on a pin of
+# the netlist edited above (signal 11 in findFlatDbNet).
 detailed_placement
-check_placement -verbose
 global_connect
-
-estimate_parasitics -placement
-write_db cts.odb
-set stage cts
-source [file join [file dirname [info script]] clock_report.tcl]
+write_db cts_balanced.odb

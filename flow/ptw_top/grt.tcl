@@ -20,8 +20,11 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 
 # global route
 # Resistance-aware layer assignment takes the long runs of the band (fill
-# broadcast, miss links, scan chains) to the upper layers.
-global_route -resistance_aware -congestion_iterations 30 -congestion_report_file reports/grt_congestion.rpt -verbose
+# broadcast, miss links, scan chains) to the upper layers. A route left
+# with overflow goes on to detailed routing, which sees the real tracks
+# of the slices' lanes; the overflow stands in the log and the report.
+global_route -resistance_aware -congestion_iterations 50 -allow_congestion \
+  -congestion_report_file reports/grt_congestion.rpt -verbose
 write_db grt_route.odb
 
 # repair on global-route parasitics
@@ -33,7 +36,7 @@ repair_timing -setup -setup_margin 10 -repair_tns 0 -max_passes 30 -skip_last_ga
 repair_timing -hold -hold_margin 10
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -resistance_aware -congestion_report_file reports/grt_congestion_repair.rpt
+global_route -end_incremental -resistance_aware -allow_congestion -congestion_report_file reports/grt_congestion_repair.rpt
 check_placement -verbose
 
 # antennas

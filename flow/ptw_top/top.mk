@@ -56,7 +56,7 @@ $(TOP_BUILD)/floorplan.digest: $(TOP_BUILD)/synth.v $(TOP_FLOW)/common.tcl $(TOP
 
 $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/floorplan.digest
 	$(TOP_OPENROAD) $(CURDIR)/$(TOP_FLOW)/floorplan.tcl > $(CURDIR)/$(TOP_BUILD)/floorplan.log 2>&1 || \
-		{ tail -20 $(TOP_BUILD)/floorplan.log; exit 1; }
+		{ tail -20 $(CURDIR)/$(TOP_BUILD)/floorplan.log; exit 1; }
 	$(PYTHON_EXE) scripts/check_top_floorplan.py $(TOP_BUILD)/floorplan.def $(SLICE_LEF)
 
 $(TOP_BUILD)/place.digest: $(TOP_BUILD)/floorplan.odb $(TOP_FLOW)/common.tcl $(TOP_FLOW)/place.tcl $(TOP_FLOW)/report.tcl \
@@ -66,10 +66,10 @@ $(TOP_BUILD)/place.digest: $(TOP_BUILD)/floorplan.odb $(TOP_FLOW)/common.tcl $(T
 # timing reports of each mode, with the test inputs held per mode
 $(TOP_BUILD)/place.odb: $(TOP_BUILD)/place.digest
 	$(TOP_OPENROAD) $(CURDIR)/$(TOP_FLOW)/place.tcl > $(CURDIR)/$(TOP_BUILD)/place.log 2>&1 || \
-		{ tail -20 $(TOP_BUILD)/place.log; exit 1; }
+		{ tail -20 $(CURDIR)/$(TOP_BUILD)/place.log; exit 1; }
 	for mode in func shift capture; do \
 	  (export TOP_MODE=$$mode; $(TOP_OPENROAD) $(CURDIR)/$(TOP_FLOW)/report.tcl) \
-	    > $(TOP_BUILD)/report_$$mode.log 2>&1 || { tail -20 $(TOP_BUILD)/report_$$mode.log; exit 1; }; \
+	    > $(TOP_BUILD)/report_$$mode.log 2>&1 || { tail -20 $(CURDIR)/$(TOP_BUILD)/report_$$mode.log; exit 1; }; \
 	done
 	head -4 $(TOP_BUILD)/reports/place_func.rpt $(TOP_BUILD)/reports/place_shift.rpt $(TOP_BUILD)/reports/place_capture.rpt
 
@@ -80,7 +80,7 @@ $(TOP_BUILD)/scan.digest: $(TOP_BUILD)/place.odb $(TOP_FLOW)/common.tcl $(TOP_FL
 
 $(TOP_BUILD)/scan.odb: $(TOP_BUILD)/scan.digest
 	$(TOP_OPENROAD) $(CURDIR)/$(TOP_FLOW)/scan.tcl > $(CURDIR)/$(TOP_BUILD)/scan.log 2>&1 || \
-		{ tail -20 $(TOP_BUILD)/scan.log; exit 1; }
+		{ tail -20 $(CURDIR)/$(TOP_BUILD)/scan.log; exit 1; }
 	cat $(TOP_BUILD)/reports/scan_chains.txt
 
 # Run-time copies of the slice's Liberty views for the stages from the
@@ -107,12 +107,15 @@ TOP_STAGE_OPENROAD = cd $(TOP_BUILD) && TOP_ROOT=$(CURDIR) SLICE_LEF=$(SLICE_LEF
 
 # clock tree: register trees, trunks to the slices, balance, repair
 $(TOP_BUILD)/cts.digest: $(TOP_BUILD)/scan.odb $(TOP_FLOW)/common.tcl $(TOP_FLOW)/stages.tcl $(TOP_FLOW)/clocks.tcl $(TOP_FLOW)/cts.tcl \
+		$(TOP_FLOW)/cts_repair.tcl \
 		$(TOP_FLOW)/clock_report.tcl sdc/ptw_top.sdc $(TOP_VIEW_FILES) FORCE
 	$(top_digest)
 
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.digest
 	$(TOP_STAGE_OPENROAD) $(CURDIR)/$(TOP_FLOW)/cts.tcl > $(CURDIR)/$(TOP_BUILD)/cts.log 2>&1 || \
-		{ tail -20 $(TOP_BUILD)/cts.log; exit 1; }
+		{ tail -20 $(CURDIR)/$(TOP_BUILD)/cts.log; exit 1; }
+	$(TOP_STAGE_OPENROAD) $(CURDIR)/$(TOP_FLOW)/cts_repair.tcl > $(CURDIR)/$(TOP_BUILD)/cts_repair.log 2>&1 || \
+		{ tail -20 $(CURDIR)/$(TOP_BUILD)/cts_repair.log; exit 1; }
 	head -18 $(TOP_BUILD)/reports/cts_clock.txt
 
 TOP_STAGE_INPUTS = $(TOP_FLOW)/common.tcl $(TOP_FLOW)/stages.tcl $(TOP_FLOW)/clocks.tcl \
@@ -124,12 +127,12 @@ $(TOP_BUILD)/grt.digest: $(TOP_BUILD)/cts.odb $(TOP_FLOW)/grt.tcl $(TOP_STAGE_IN
 
 $(TOP_BUILD)/grt.odb: $(TOP_BUILD)/grt.digest
 	$(TOP_STAGE_OPENROAD) $(CURDIR)/$(TOP_FLOW)/grt.tcl > $(CURDIR)/$(TOP_BUILD)/grt.log 2>&1 || \
-		{ tail -20 $(TOP_BUILD)/grt.log; exit 1; }
+		{ tail -20 $(CURDIR)/$(TOP_BUILD)/grt.log; exit 1; }
 	head -18 $(TOP_BUILD)/reports/grt_clock.txt
 
 # Detailed routing runs on its own pinned thread count, which is part of
 # its digest, since the router's result depends on it.
-TOP_ROUTE_THREADS ?= 4
+TOP_ROUTE_THREADS ?= 8
 TOP_ROUTE_OPENROAD = cd $(TOP_BUILD) && TOP_ROOT=$(CURDIR) SLICE_LEF=$(SLICE_LEF) \
 	SLICE_LIB_SS=$(CURDIR)/$(TOP_VIEWS)/ptw_slice_ss.lib SLICE_LIB_FF=$(CURDIR)/$(TOP_VIEWS)/ptw_slice_ff.lib \
 	openroad -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit
@@ -143,7 +146,7 @@ $(TOP_BUILD)/route.digest: $(TOP_BUILD)/grt.odb $(TOP_FLOW)/route.tcl $(TOP_STAG
 
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.digest
 	$(TOP_ROUTE_OPENROAD) $(CURDIR)/$(TOP_FLOW)/route.tcl > $(CURDIR)/$(TOP_BUILD)/route.log 2>&1 || \
-		{ tail -20 $(TOP_BUILD)/route.log; exit 1; }
+		{ tail -20 $(CURDIR)/$(TOP_BUILD)/route.log; exit 1; }
 	head -18 $(TOP_BUILD)/reports/route_clock.txt
 
 # ECO on the routed top: repair on extracted parasitics, incremental
@@ -155,12 +158,12 @@ $(TOP_BUILD)/eco.digest: $(TOP_BUILD)/route.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/
 
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/eco.digest
 	$(TOP_ROUTE_OPENROAD) $(CURDIR)/$(TOP_FLOW)/eco.tcl > $(CURDIR)/$(TOP_BUILD)/eco.log 2>&1 || \
-		{ tail -20 $(TOP_BUILD)/eco.log; exit 1; }
+		{ tail -20 $(CURDIR)/$(TOP_BUILD)/eco.log; exit 1; }
 	for mode in func shift capture; do \
 	  for corner in slow fast; do \
 	    (export TOP_MODE=$$mode TOP_CORNER=$$corner TOP_DB=6_final.odb TOP_SPEF=6_final.spef TOP_STAGE=final; \
 	      $(TOP_STAGE_OPENROAD) $(CURDIR)/$(TOP_FLOW)/final_report.tcl) \
-	      > $(TOP_BUILD)/final_$${mode}_$$corner.log 2>&1 || { tail -20 $(TOP_BUILD)/final_$${mode}_$$corner.log; exit 1; }; \
+	      > $(TOP_BUILD)/final_$${mode}_$$corner.log 2>&1 || { tail -20 $(CURDIR)/$(TOP_BUILD)/final_$${mode}_$$corner.log; exit 1; }; \
 	  done; \
 	done
 	head -12 $(TOP_BUILD)/reports/final_clock.txt
@@ -181,7 +184,7 @@ top-cts-report: $(TOP_BUILD)/cts.odb
 	  for corner in slow fast; do \
 	    (export TOP_MODE=$$mode TOP_CORNER=$$corner TOP_DB=cts.odb TOP_SPEF= TOP_STAGE=cts; \
 	      $(TOP_STAGE_OPENROAD) $(CURDIR)/$(TOP_FLOW)/final_report.tcl) \
-	      > $(TOP_BUILD)/cts_$${mode}_$$corner.log 2>&1 || { tail -20 $(TOP_BUILD)/cts_$${mode}_$$corner.log; exit 1; }; \
+	      > $(TOP_BUILD)/cts_$${mode}_$$corner.log 2>&1 || { tail -20 $(CURDIR)/$(TOP_BUILD)/cts_$${mode}_$$corner.log; exit 1; }; \
 	  done; \
 	done
 	grep -h "^mode\|^worst\|^tns" $(TOP_BUILD)/reports/cts_*_*.rpt
