@@ -77,6 +77,38 @@ files beside them.
      - 0
      - not routed
      - 47,885 cells, 53%
+   * - slice 8 (detailed route and fill, ``ptw_slice/route.rst``)
+     - routed, extracted
+     - -70.7 ps
+     - -48.8 ns
+     - +13.0 ps SS, +4.3 ps FF
+     - 0
+     - 4
+     - 53.18%
+   * - slice 9 (ECO; first ``signoff`` run)
+     - final database, GDS
+     - -58.6 ps
+     - -42.8 ns
+     - +13.3 ps SS, +3.4 ps FF
+     - 0
+     - 4
+     - 42,445 cells at synthesis, 40.1 mW
+   * - slice 10 (M6 lane by ECO)
+     - stopped in detailed route
+     - not read
+     - not read
+     - not read
+     - 0
+     - 8,334 after 2 iterations
+     - as run 9
+   * - slice 11 (every fix, lane from the floorplan)
+     - see ``ptw_slice/route.rst``
+     - -160.9 ps at global route
+     - -166.4 ns
+     - +20.5 ps SS, +9.8 ps FF
+     - 0
+     - see the record
+     - 450 port buffers
    * - top 1 (stand-in slice views)
      - placed
      - -116 ps (scan out); +25 ps otherwise
@@ -117,6 +149,23 @@ files beside them.
      - not routed
      - not routed
      - 19,852 own cells at synthesis, 23,892 placed, 724.03 x 236.52 um
+
+   * - top 6 (scan, clock tree run 6, ``ptw_top/route.rst``)
+     - clock tree
+     - -36.9 ps (func)
+     - -0.34 ns
+     - +11.3 ps SS, -5.9 ps FF
+     - 87,661 (bounded trial)
+     - not routed
+     - 39,017 own cells
+   * - top 7 (a register tree for each slice column)
+     - clock tree
+     - +21.4 ps
+     - 0
+     - +20.6 ps SS, +7.8 ps FF
+     - see ``ptw_top/route.rst``
+     - not routed
+     - 3,884 hold buffers
 
 The figures of slice 5 and top 5 come from commits bbae1da and 1e9eeba. SLVT
 cells at placement, counted on the placed databases of those runs: slice

@@ -279,6 +279,102 @@ slices, or a wider band than the specification's 12 um. The slice's abstract
 also covers its own pins with M5 blockage, which the global router reports
 as pins hard to access (GRT-0274).
 
+Clock tree by column (run 7)
+----------------------------
+
+Runs 1 to 6 hung the top's own registers on one tree from the port, which
+spans the whole band and had 134 ps of spread by itself. Run 7 builds the
+trunks first, and each trunk tap heads, besides its column's two slice
+pins, a tree of the top's sinks whose x is nearest that column (235 to 766
+sinks). The builder builds those trees from the column nets
+(``clock_tree_synthesis -clk_nets``). A first try left one walk cache gate
+driving its 52 registers unbuffered, with 929 ps of slew at SS:
+
+.. code-block:: text
+
+   52   51.24  799.82  302.66 2056.89 ^ u_walker/u_walk_cache/g_entry[1].u_gate/u_icg/GCLK (ICGx1_ASAP7_75t_R)
+                834.35   85.23 2142.12 ^ u_walker/u_walk_cache/g_entry[1].base_q[18]$_DFF_P_/CLK
+
+The builder takes clock gates as macro sinks, clustered over up to
+341 um, so the gates are now clustered within 40 um and every gate's own
+net is named as a root too. Each column's registers and each column's
+slices are then delayed to the latest group's mean at SS, by BUFx2 cells
+ahead of a column's tree or BUFx12 cells ahead of its slice pins (a BUFx2
+took about 100 ps into two slice clock pins). The east half of the trunk
+had taken a repeater from the tree builder's repair that the west half had
+not, 40 ps between slice pins, so the trunk is now made of nets of at most
+181 um and kept from repair. ``repair_design`` then crashed in the same
+session on a pin of the edited netlist (signal 11 in ``findFlatDbNet``), so
+the repair runs in a session of its own (``flow/ptw_top/cts_repair.tcl``).
+
+After the balance every group's mean lies between 603 and 612 ps at SS.
+After repair, on placement parasitics with clock wires estimated on M5:
+
+.. code-block:: text
+
+   corner check    WNS (ps)     TNS (ps)
+   slow   setup        21.4          0.0
+   slow   hold         20.6          0.0
+   fast   hold          7.8          0.0
+   clock     corner  regs reg min reg max reg mean pin min pin max all min all max   skew
+   clk       slow    5268   624.2   763.7   681.1   474.7   483.5   624.2   763.7  139.5
+
+Setup and hold are met, with 3,884 hold buffers, but the insertion (up to
+764 ps against 595 ps) and the skew (140 ps against 100 ps) are not. The
+trunk takes about 390 ps to its taps on these estimates, although it
+routes on M6 at double width with about a third of M5's resistance, and
+the spread now comes from inside the column trees, where the gated
+registers follow their gate's delay.
+
+Routing over the slices
+-----------------------
+
+The fix taken is the first of those: every slice keeps a lane of 13.5 um
+of M6 along its band edge free of its own signals, and its abstract gives
+its real M5 and M6 shapes (``flow/ptw_slice/abstract.tcl``), so that the top
+routes along the band on the lanes of both slice rows. M1 to M4 stay blocked
+whole. Before the slices were routed again, the choice was tried with
+bounded global routes of the placed top (``-allow_congestion``, M2 to M7,
+adjustment 0.25, 4 threads) against abstracts built from slice run 9:
+
+.. list-table::
+   :header-rows: 1
+
+   * - slice abstract
+     - iterations
+     - M5
+     - M6
+     - M7
+     - total overflow
+   * - M1 to M6 blocked whole (run G1 above)
+     - 5
+     - 2,318
+     - 15,019
+     - 15
+     - 87,661
+   * - real M5 and M6 shapes grown by one spacing
+     - 10
+     - 4,410
+     - 15,596
+     - 2,005
+     - 24,952
+   * - exact M4, M5 and M6 shapes
+     - 10
+     - 2,628
+     - 12,697
+     - 701
+     - 18,856
+   * - real M5 and M6 shapes, M6 lane of 13.5 um
+     - 10
+     - 1,640
+     - 2,639
+     - 916
+     - 5,332
+
+Without a lane, 85% of the remaining overflow lay in cells of no capacity
+over the slices' SRAM rows and their south strips, where the slice's own M6
+wires (3 to 6 of the 8 tracks of a 0.54 um cell) leave the top nothing.
+
 Not run or not checked
 ----------------------
 

@@ -1,0 +1,152 @@
+ptw_slice detailed route, ECO and first sign-off
+================================================
+
+The slice's stages after global route are ``make slice-route slice-fill
+slice-eco slice-gds``, each a script under ``flow/ptw_slice/`` that writes
+its database under ``build/ptw_slice/``. Run numbers continue those of
+``runs/ptw_slice/cts.rst``.
+
+Slice run 8: detailed route and fill
+------------------------------------
+
+Detailed route on global route run 3 (8 threads) took 54 min and ended
+with 4 markers after its iterations:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 19579.
+   ...
+   [INFO DRT-0199]   Number of violations = 4.
+
+All four are M4 spacing between a pin of the upper SRAM way (``rdata[0]``
+on its lower edge) and the lower way's obstruction, at y = 54.0 um in each
+bank, since the two ways of a bank abutted. The fill stage then placed
+fillers and decaps of all three thresholds and extracted the SPEF with
+OpenRCX. On extracted parasitics setup read -70.7 ps at SS with a TNS of
+-48.8 ns, and hold +13.0 ps at SS and +4.3 ps at FF.
+
+Slice run 9: ECO and the first sign-off run
+-------------------------------------------
+
+The ECO stage (``flow/ptw_slice/eco.tcl``) repairs setup and hold on the
+extracted parasitics with the placed cells locked, legalizes, routes the
+nets of the 232 new, resized or moved cells again, and writes the final
+database, DEF, netlist and SPEF. It left setup at -58.6 ps at SS, hold at
++3.4 ps at FF and +13.3 ps at SS, and the same 4 markers.
+
+``signoff run signoff/ptw_slice.toml`` on that database, all checks but the
+function checks that CI runs (lock, design, bench, coverage, mutants), took
+40 min with ``-j 4``. Its summary is ``signoff_run1.txt``:
+
+.. code-block:: text
+
+   FAIL  electrical   18 of 19 items passed
+   FAIL  slack        53 of 54 items passed
+   FAIL  routing      5 of 6 items passed
+   FAIL  ir           0 of 2 items passed
+   FAIL  gatesim      0 of 24 items passed
+   SIGNOFF FAIL ptw_slice (not signed off): 17 passed; failed: gatesim,
+   routing, ir, slack, electrical; not applicable: antenna
+
+Placement, grid, size, structure, LVS, crossings, equivalence, macros,
+parasitics, corners, RTL, power, DRC (40 of 198 windows, the check's
+default draw), exceptions, constrained, clocks and SDC passed. The power
+check gives 40.1 mW for the slice on the ``+test=workload`` activity.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+     - cause
+     - fix, in the flow since
+   * - slack
+     - setup -58.6 ps at SS, 1,815 endpoints, -42.8 ns
+     - Clock skew. Every failing path passes with zero skew: the launch
+       and capture clocks differ by 30 to 181 ps (mean 81 ps). The gated
+       registers of the miss table and the replay buffer are clocked up
+       to 270 ps, the ungated ``u_resolve`` registers from 180 ps.
+     - the clock tree stage delays every early leaf of the register tree
+       and every early clock gate to the gated registers' mean
+   * - ir
+     - VDD 1.68% (11.8 mV), VSS 1.57%, against 0.6%
+     - The bank channels (16 um between the SRAM halos) hold the slice's
+       densest logic and were fed by one M5 strap pair per row, since the
+       straps stood 10.8 um apart. The average drop was 0.76 mV.
+     - M5 straps every 5.4 um
+   * - routing
+     - 4 M4 spacing markers
+     - abutting SRAM ways, as above
+     - a gap of 2.16 um between the ways of a bank
+   * - electrical
+     - 29 ``fill_ppn`` inputs with no buffer
+     - The slice had no port buffers of its own, and setup repair took out
+       the buffers that repair had put there.
+     - ``buffer_ports`` at placement, and setup repair skips buffer removal
+   * - gatesim
+     - every run fails from every start
+     - An assertion of the top's RTL walker (``response for a slot not
+       waiting``) fired in the first cycle: from a random or all-ones start
+       the top's registers and its distributed reset begin deasserted, so
+       the checks ran on a state that no reset had set.
+     - the top's RTL checks start once their block has seen a reset
+
+Slice run 10: the M6 lane by ECO
+--------------------------------
+
+The top's global route needs horizontal tracks over the slices (see
+``runs/ptw_top/route.rst``), so each slice keeps a lane of 13.5 um of M6
+along its south edge free of its own signals. The ECO stage adds the lane
+as a routing obstruction to a database routed without one and routes the
+nets that crossed it again. On run 9's database 487 nets crossed the lane.
+Run 10 was stopped. The incremental route of those 487 nets and the ECO's
+own (991 in all) began at 52,345 markers and stood at 8,334 after its 2nd
+iteration, mostly shorts on M2 (2,467) and M4 (1,120) where the rerouted
+nets crowded the south strip, and its 3rd iteration ran for 45 min without
+finishing. The lane is now made at the floorplan, so that placement,
+global route and detailed route all see it (run 11).
+
+Slice run 11: the flow with every fix
+-------------------------------------
+
+Run 11 is the whole flow of commit 062a841 with its fixes: the way gap, M5
+straps every 5.4 um, port buffers (450) kept through repair, early leaves
+delayed at the clock tree, and the lane from the floorplan. The floorplan
+check passes (19,670 checks) and still fails on its planted faults.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS / TNS at SS
+     - hold SS / FF
+     - insertion at SS, skew
+     - other
+   * - clock tree
+     - -31.8 ps / -1.24 ns
+     - +18.8 / +10.0 ps
+     - 214 to 282 ps, 68 ps
+     - 4 delay buffers ahead of early leaves and gates
+   * - global route
+     - -160.9 ps / -166.4 ns
+     - +20.5 / +9.8 ps
+     - 218 to 291 ps, 74 ps
+     - no overflow; M5 29%, M6 38% used
+
+At the clock tree the gated registers' mean (221 ps) was below the
+register mean (227 ps) on placement estimates, so the new step found
+little to delay; the gated branches come out late only on routed wires.
+Global route lost 130 ps against run 8's. The worst path runs from the miss
+table (placed along the south edge, inside the lane) to the resolve stage's
+translation registers at the north edge, and one of its stages is a
+146 ps wire that M6 no longer carries:
+
+.. code-block:: text
+
+   2   2.1   37.8   69.7  317.4 v u_miss_table.g_entry[3].entry_key_q[30]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+   4  40.5   23.6   39.6  396.3 v place6916/Y (BUFx10_ASAP7_75t_L)
+   2   3.2   28.0  146.3  542.6 v place6915/Y (BUFx2_ASAP7_75t_L)
+
+So the lane, as placed, trades the slice's timing for the top's
+routability. Moving the miss table out of the lane's strip, or a narrower
+lane, are the next steps; neither has been tried.
