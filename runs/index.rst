@@ -101,14 +101,14 @@ files beside them.
      - 0
      - 8,334 after 2 iterations
      - as run 9
-   * - slice 11 (every fix, lane from the floorplan)
-     - see ``ptw_slice/route.rst``
-     - -160.9 ps at global route
-     - -166.4 ns
-     - +20.5 ps SS, +9.8 ps FF
+   * - slice 11 (every fix, lane from the floorplan; ``signoff`` run)
+     - final database, GDS
+     - -245.0 ps
+     - -290.5 ns
+     - +16.9 ps SS, +5.6 ps FF
      - 0
-     - see the record
-     - 450 port buffers
+     - 0
+     - 450 port buffers, 40.2 mW
    * - top 1 (stand-in slice views)
      - placed
      - -116 ps (scan out); +25 ps otherwise

@@ -147,6 +147,70 @@ translation registers at the north edge, and one of its stages is a
    4  40.5   23.6   39.6  396.3 v place6916/Y (BUFx10_ASAP7_75t_L)
    2   3.2   28.0  146.3  542.6 v place6915/Y (BUFx2_ASAP7_75t_L)
 
+Detailed route reached 0 markers in 54 min (22,131 after its first
+iteration, 46 after the sixth). After fill and extraction setup read
+-235.5 ps. The ECO changed 296 cells, routed 746 nets again and ended with
+0 markers, setup -245.0 ps (TNS -290.5 ns), hold +16.9 ps at SS and
++5.6 ps at FF, insertion 205 to 281 ps with 77 ps of skew at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS / TNS at SS
+     - hold SS / FF
+     - insertion at SS, skew
+     - markers
+   * - detailed route, fill, extraction
+     - -235.5 ps / -277.5 ns
+     - +17.0 / +4.2 ps
+     - 204 to 281 ps, 78 ps
+     - 0
+   * - ECO (final)
+     - -245.0 ps / -290.5 ns
+     - +16.9 / +5.6 ps
+     - 205 to 281 ps, 77 ps
+     - 0
+
+``signoff`` on run 11 (``signoff_run11.txt``, same checks as run 9):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run 9
+     - run 11
+   * - routing
+     - 4 M4 markers
+     - clean
+   * - electrical
+     - 29 inputs without a port buffer
+     - port buffers pass; 3 pins at 334 ps of slew against 320 ps, on the
+       miss-table wire above
+   * - ir
+     - VDD 1.68%, VSS 1.57%
+     - VDD 0.81%, VSS 0.70% (limit 0.6%)
+   * - gatesim
+     - 0 of 24
+     - 22 of 24
+   * - slack
+     - -58.6 ps
+     - -245.0 ps
+   * - others
+     - 17 checks pass
+     - the same 17 pass (DRC, LVS, equivalence, clocks, SDC and the rest)
+
+The two gatesim misses are ``+test=bist_fault`` on both netlists: BIST
+passed although a fault was asked for, because the SRAM model matched the
+fault's instance path against ``%m``, which in a flattened netlist holds an
+escaped name (``\u_lookup.u_bank2_way1.u_ram``). The model now drops the
+backslash and the closing space before it matches. ``make ir-maps`` on
+run 11 gives 1.01% (VDD) and 0.87% (VSS) at 1.25 times peak power, both in
+bank channel B at a clock leaf buffer (``ir_vdd_run11.png``). BIST on the
+final netlist passes in all eight SRAMs, and every scan chain of the final
+netlist shifts (``make bist-netlist``, ``scripts/scan_shift.sh``).
+
 So the lane, as placed, trades the slice's timing for the top's
 routability. Moving the miss table out of the lane's strip, or a narrower
-lane, are the next steps; neither has been tried.
+lane, are the next steps; neither has been tried. The IR drop needs a
+denser grid still in the bank channels.
