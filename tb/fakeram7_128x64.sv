@@ -11,18 +11,8 @@ module fakeram7_128x64 (
   logic [63:0] mem [0:127];
   string       instance_path;
 
-  // A flattened netlist names the macro with an escaped identifier
-  // (\u_lookup.u_bank2_way1.u_ram ), so the backslash and the space that
-  // ends it are dropped before the path is matched.
   initial begin
-    string raw;
-    raw = $sformatf("%m");
-    instance_path = "";
-    for (int i = 0; i < raw.len(); i++) begin
-      if (raw[i] != "\\" && raw[i] != " ") begin
-        instance_path = {instance_path, raw.substr(i, i)};
-      end
-    end
+    instance_path = $sformatf("%m");
   end
 
   function automatic bit path_selected();
