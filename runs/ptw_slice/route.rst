@@ -200,11 +200,14 @@ iteration, 46 after the sixth). After fill and extraction setup read
      - 17 checks pass
      - the same 17 pass (DRC, LVS, equivalence, clocks, SDC and the rest)
 
-The two gatesim misses are ``+test=bist_fault`` on both netlists: BIST
-passed although a fault was asked for, because the SRAM model matched the
-fault's instance path against ``%m``, which in a flattened netlist holds an
-escaped name (``\u_lookup.u_bank2_way1.u_ram``). The model now drops the
-backslash and the closing space before it matches. ``make ir-maps`` on
+The two gatesim misses are ``+test=bist_fault`` on both netlists: slice 6
+reports BIST pass although the bench asks the SRAM model for a stuck bit in
+its bank 2, way 1. The model finds the macro by its instance path, and
+Verilator gives a flattened netlist's path without the escape (checked on a
+small case), so that is not the cause; a change made on that guess did not
+help and was reverted. The project's own BIST test on the final netlist
+(``make bist-netlist-test``, a separate bench) does catch its planted fault.
+The cause is not found yet. ``make ir-maps`` on
 run 11 gives 1.01% (VDD) and 0.87% (VSS) at 1.25 times peak power, both in
 bank channel B at a clock leaf buffer (``ir_vdd_run11.png``). BIST on the
 final netlist passes in all eight SRAMs, and every scan chain of the final

@@ -37,7 +37,7 @@ and 35 ps of setup uncertainty.
 | hit throughput | one quad per cycle per slice | 1,000 quads per 1,000 cycles (`bench_quads_per_kcycle`) | bench |
 | sustained workload | every slice offered a quad, a fill every cycle | 827 quads per 1,000 cycles accepted per slice (installs take bubbles) | bench |
 | cells | slice about 26,000 (limit file: 52,000), top about 15,000 | slice 42,445 at synthesis, top's own 19,852 at synthesis | `signoff` size |
-| BIST | March FD, 35 operations per word, both backgrounds | all eight SRAMs pass on the final netlists of slice runs 9 and 11 in 9,152 cycles; an injected fault fails on RTL, and on the netlists since the SRAM model's fix (see open items) | `make bist-netlist`, bench `+test=bist_fault` |
+| BIST | March FD, 35 operations per word, both backgrounds | all eight SRAMs pass on the final netlists of slice runs 9 and 11 in 9,152 cycles; an injected fault fails on RTL and in `make bist-netlist-test`, but not in gatesim's `+test=bist_fault` (open) | `make bist-netlist`, bench `+test=bist_fault` |
 | coverage | 90% of lines and branches | 99.4% lines, 98.7% branches | `--only coverage` |
 | mutants | 85% of 30, 70% of 20 in control | top 86.7% and 85%; slice passes | CI |
 
@@ -84,8 +84,8 @@ State at this commit:
   its ECO and to GDS. `signoff` passes 17 checks, DRC and LVS among them. It misses setup (-245.0 ps over 2,155
   endpoints: the miss table sits in the lane and its compare path to the resolve stage lost M6), three pins of slew
   on that path (334 ps against 320 ps), static IR drop (0.81% against 0.6%, in bank channel B), and gatesim's
-  `+test=bist_fault` on both netlists, where the SRAM model planted no fault in a flattened netlist; the model is
-  fixed and its rerun is named in the last item. Records: [runs/ptw_slice/route.rst](runs/ptw_slice/route.rst).
+  `+test=bist_fault` on both netlists, where slice 6 reports BIST pass despite the planted fault (cause not found;
+  the project's own BIST test on the netlist does catch its fault). Records: [runs/ptw_slice/route.rst](runs/ptw_slice/route.rst).
 - The top does not route yet. Its band needs about 864 horizontal tracks and has about 540, so each slice keeps an M6
   lane of 13.5 um along its band edge and its abstract gives its real M5 and M6 shapes (design review row 25). In
   bounded trials the top's global overflow fell from 87,661 to 5,332 with the lane
