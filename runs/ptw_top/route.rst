@@ -371,6 +371,13 @@ adjustment 0.25, 4 threads) against abstracts built from slice run 9:
      - 916
      - 5,332
 
+A trial of the top's stages from floorplan to global route (top run 7's
+scripts, 50 congestion iterations) against the abstract of the last row
+ran for two hours alongside other runs, reached its 46th iteration and was
+stopped at the end of the session, so it gives no figure. That abstract
+stands in for a slice with a lane, being run 9's with its M6 shapes in the
+lane taken out; slice run 11 is the first slice that has the lane.
+
 Without a lane, 85% of the remaining overflow lay in cells of no capacity
 over the slices' SRAM rows and their south strips, where the slice's own M6
 wires (3 to 6 of the 8 tracks of a 0.54 um cell) leave the top nothing.

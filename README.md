@@ -98,3 +98,4 @@ State at this commit:
 - RTL freeze is not declared.
 - Mutants that survive the bench are listed in [runs/bench.rst](runs/bench.rst); no bench run races a walk against a
   table-base write.
+- The CI dry run of commit 47dc351, whose code this commit shares, passed 11 of 11 steps in a clean clone.
