@@ -15,18 +15,45 @@ module fakeram7_128x64 (
     instance_path = $sformatf("%m");
   end
 
+  // The fault's path is a list of parts separated by '*', each found in
+  // the instance path after the one before. A netlist may carry the
+  // hierarchy below a partition as one flattened, escaped or prefixed
+  // name (signoff's gate-level flattening names the slice's macros
+  // "u_u_lookup.u_bankB_wayW.u_ram"), so parts that span a level are
+  // given apart.
   function automatic bit path_selected();
-    int part_length;
-    part_length = ptw_fault_pkg::fault_path_part.len();
-    if (part_length == 0) begin
+    string pattern;
+    string part;
+    int    start;
+    int    from;
+    int    found;
+    pattern = ptw_fault_pkg::fault_path_part;
+    if (pattern.len() == 0) begin
       return 1'b1;
     end
-    for (int i = 0; i + part_length <= instance_path.len(); i++) begin
-      if (instance_path.substr(i, i + part_length - 1) == ptw_fault_pkg::fault_path_part) begin
-        return 1'b1;
+    start = 0;
+    from = 0;
+    for (int k = 0; k <= pattern.len(); k++) begin
+      if (k == pattern.len() || pattern[k] == "*") begin
+        part = pattern.substr(start, k - 1);
+        start = k + 1;
+        if (part.len() == 0) begin
+          continue;
+        end
+        found = -1;
+        for (int i = from; i + part.len() <= instance_path.len(); i++) begin
+          if (instance_path.substr(i, i + part.len() - 1) == part) begin
+            found = i;
+            break;
+          end
+        end
+        if (found < 0) begin
+          return 1'b0;
+        end
+        from = found + part.len();
       end
     end
-    return 1'b0;
+    return 1'b1;
   endfunction
 
   function automatic logic [63:0] read_word(input logic [6:0] row);

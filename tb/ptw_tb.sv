@@ -2221,7 +2221,7 @@ module ptw_tb;
       quiesce(20000);
 
       // a stuck-at-1 read bit in one macro of slice 6: bank 2, way 1 is macro 5
-      ptw_fault_pkg::fault_path_part = "u_slice6.u_lookup.u_bank2_way1.";
+      ptw_fault_pkg::fault_path_part = "u_slice6.*u_bank2_way1.";
       ptw_fault_pkg::fault_row = 37;
       ptw_fault_pkg::fault_bit = 9;
       ptw_fault_pkg::fault_value = 1'b1;
