@@ -207,7 +207,14 @@ Verilator gives a flattened netlist's path without the escape (checked on a
 small case), so that is not the cause; a change made on that guess did not
 help and was reverted. The project's own BIST test on the final netlist
 (``make bist-netlist-test``, a separate bench) does catch its planted fault.
-The cause is not found yet. ``make ir-maps`` on
+Cause, found after this run: ``signoff``'s gate-level
+flattening names the slice's macros ``u_u_lookup.u_bankB_wayW.u_ram``
+(``build/signoff/ptw_slice/gatesim/final/flat.sv``), so the bench's path
+``u_slice6.u_lookup.u_bank2_way1.`` matched no macro and no fault was
+planted. The SRAM model now takes the path as parts found in order
+(``u_slice6.*u_bank2_way1.``), and ``signoff run --only gatesim`` on run
+11's netlists passes 24 of 24 runs (``build/signoff/slice_gatesim_fix``,
+225 s); the top's bench still passes 16 of 16 on RTL. ``make ir-maps`` on
 run 11 gives 1.01% (VDD) and 0.87% (VSS) at 1.25 times peak power, both in
 bank channel B at a clock leaf buffer (``ir_vdd_run11.png``). BIST on the
 final netlist passes in all eight SRAMs, and every scan chain of the final

@@ -37,7 +37,7 @@ and 35 ps of setup uncertainty.
 | hit throughput | one quad per cycle per slice | 1,000 quads per 1,000 cycles (`bench_quads_per_kcycle`) | bench |
 | sustained workload | every slice offered a quad, a fill every cycle | 827 quads per 1,000 cycles accepted per slice (installs take bubbles) | bench |
 | cells | slice about 26,000 (limit file: 52,000), top about 15,000 | slice 42,445 at synthesis, top's own 19,852 at synthesis | `signoff` size |
-| BIST | March FD, 35 operations per word, both backgrounds | all eight SRAMs pass on the final netlists of slice runs 9 and 11 in 9,152 cycles; an injected fault fails on RTL and in `make bist-netlist-test`, but not in gatesim's `+test=bist_fault` (open) | `make bist-netlist`, bench `+test=bist_fault` |
+| BIST | March FD, 35 operations per word, both backgrounds | all eight SRAMs pass on the final netlists of slice runs 9 and 11 in 9,152 cycles; an injected fault fails on RTL, in `make bist-netlist-test` and in gatesim's `+test=bist_fault` on both slice netlists of run 11 | `make bist-netlist`, bench `+test=bist_fault` |
 | coverage | 90% of lines and branches | 99.4% lines, 98.7% branches | `--only coverage` |
 | mutants | 85% of 30, 70% of 20 in control | top 86.7% and 85%; slice passes | CI |
 
