@@ -27,9 +27,9 @@ SLICE_GPL_INPUTS = $(SLICE_BUILD)/2_floorplan.odb $(SLICE_COMMON) \
 SLICE_PLACE_INPUTS = $(SLICE_BUILD)/3_gpl.odb $(SLICE_COMMON) \
   flow/ptw_slice/settings.tcl flow/ptw_slice/place.tcl
 SLICE_CTS_INPUTS = $(SLICE_BUILD)/3_place.odb $(SLICE_COMMON) \
-  flow/ptw_slice/settings.tcl flow/ptw_slice/cts.tcl flow/ptw_slice/clock_report.tcl
+  flow/ptw_slice/settings.tcl flow/ptw_slice/cts.tcl flow/ptw_slice/clock_balance.tcl flow/ptw_slice/clock_report.tcl
 SLICE_GRT_INPUTS = $(SLICE_BUILD)/4_cts.odb $(SLICE_COMMON) \
-  flow/ptw_slice/settings.tcl flow/ptw_slice/grt.tcl flow/ptw_slice/clock_report.tcl
+  flow/ptw_slice/settings.tcl flow/ptw_slice/grt.tcl flow/ptw_slice/clock_balance.tcl flow/ptw_slice/clock_report.tcl
 SLICE_ROUTE_INPUTS = $(SLICE_BUILD)/5_grt.odb $(SLICE_COMMON) \
   flow/ptw_slice/settings.tcl flow/ptw_slice/route.tcl
 SLICE_FILL_INPUTS = $(SLICE_BUILD)/6_route.odb $(SLICE_COMMON) \
@@ -51,10 +51,11 @@ slice-eco: $(SLICE_BUILD)/6_final.odb
 slice-gds: $(SLICE_BUILD)/6_final.gds
 
 # A stage reruns when the hash of its inputs and settings changes, not
-# when a date does.
+# when a date does. Only the hashes are kept, not the paths, so that a
+# build folder can be renamed without rerunning every stage.
 define slice_sum
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(filter-out slice-force,$^); echo '$(1)'; } > $@.new
+	@{ sha256sum $(filter-out slice-force,$^) | cut -d' ' -f1; echo '$(1)'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 

@@ -113,53 +113,7 @@ estimate_parasitics -placement
 set stage 4_cts_tree
 source flow/ptw_slice/clock_report.tcl
 
-# sinks of a clock gate, through the buffers of its tree
-proc gated_sinks {net} {
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    if {[string match BUF* [[$inst getMaster] getName]]} {
-      foreach out [$inst getITerms] {
-        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-          lappend sinks {*}[gated_sinks [$out getNet]]
-        }
-      }
-    } else {
-      lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
-    }
-  }
-  return $sinks
-}
-# The capture edge of a gated register is its early arrival, which at SS
-# runs up to 35 ps ahead of the late one (the gate's conditional arcs), so
-# the early arrival in the slow scene is compared with the registers' mean.
-proc slow_arrivals {pins min_max} {
-  set arrivals {}
-  foreach pin $pins {
-    # the property query brings the pin's arrivals up to date first
-    get_property [get_pins $pin] arrival_max_rise
-    set vertex [lindex [[get_pins $pin] vertices] 0]
-    set best ""
-    set paths [$vertex path_iterator rise $min_max]
-    while {[$paths has_next]} {
-      set path [$paths next]
-      if {[lindex [$path tag] 1] ne "slow"} continue
-      set arrival [expr {[$path arrival] * 1e12}]
-      if {$best eq "" || ($min_max eq "min" ? $arrival < $best : $arrival > $best)} {
-        set best $arrival
-      }
-    }
-    $paths finish
-    lappend arrivals $best
-  }
-  return $arrivals
-}
-set free_pins {}
-foreach pin [get_pins -of_objects [get_nets clknet_leaf_*_clk_regs] -filter "direction == input"] {
-  lappend free_pins [get_full_name $pin]
-}
-set register_mean [mean [slow_arrivals $free_pins max]]
+source flow/ptw_slice/clock_balance.tcl
 
 # The builder also delays the whole register tree behind a chain of
 # delay buffers at the root (about 50 ps), to meet its own estimate of
@@ -183,57 +137,15 @@ if {[llength $root_delay]} {
   estimate_parasitics -placement
 }
 puts "root delay chain removed: $root_delay"
-set register_mean [mean [slow_arrivals $free_pins max]]
 
 # early leaves and gates
 # The clock gates' registers still come out later than the rest, by the
 # gate's own delay, and after routing the paths from the miss table and
 # replay buffer into the resolve stage missed setup by that skew (up to
-# 117 ps, 1,815 endpoints). Buffers ahead of each early leaf of the
-# register tree, and ahead of each early clock gate, bring every group of
-# sinks to the gated registers' mean at SS, one buffer for each 20 ps.
-set gated_pins {}
-set gates {}
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
-  set sinks [gated_sinks [[$inst findITerm GCLK] getNet]]
-  lappend gates $inst $sinks
-  lappend gated_pins {*}$sinks
-}
-set target [mean [slow_arrivals $gated_pins min]]
-
-set delay_buffer BUFx2_ASAP7_75t_L
-set plan {}
-foreach {inst sinks} $gates {
-  set early [expr {$target - [mean [slow_arrivals $sinks min]]}]
-  if {$early >= 15} {
-    lappend plan [$inst getName]/CLK [expr {int(($early + 5) / 20)}]
-  }
-}
-foreach net [$block getNets] {
-  if {![regexp {^clknet_leaf_[0-9]+_clk_regs$} [$net getName]]} continue
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend sinks "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-  }
-  set early [expr {$target - [mean [slow_arrivals $sinks max]]}]
-  if {$early >= 15} {
-    lappend plan "[[[$net getFirstOutput] getInst] getName]/A" [expr {int(($early + 5) / 20)}]
-  }
-}
-set inserted 0
-foreach {pin count} $plan {
-  for {set step 0} {$step < $count} {incr step} {
-    set clock_net [get_full_name [get_nets -of_objects [get_pins $pin]]]
-    insert_buffer -buffer_cell $delay_buffer -net $clock_net -load_pins [list $pin] \
-      -buffer_name clock_delay -net_name clock_delay_net
-    incr inserted
-  }
-}
-puts [format "%.1f ps gated mean at SS, %.1f ps register mean, %d delay buffers ahead of %d leaves and gates" \
-  $target $register_mean $inserted [expr {[llength $plan] / 2}]]
+# 117 ps, 1,815 endpoints). The global route stage does the same again on
+# its own parasitics (flow/ptw_slice/clock_balance.tcl).
+set ::balance_parasitics -placement
+balance_early_sinks $block
 detailed_placement
 estimate_parasitics -placement
 

@@ -26,6 +26,21 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 global_route -resistance_aware -congestion_iterations 30 -congestion_report_file $reports/5_grt_congestion.rpt -verbose
 write_db $build/5_grt_route.odb
 
+# clock balance on global-route parasitics
+# On slice run 11 the gated branches reached the miss table's registers
+# 56 ps after the resolve stage's, on routed wires, although they were
+# level on placement estimates; the clock tree stage's balance is done
+# again here.
+estimate_parasitics -global_routing
+source flow/ptw_slice/clock_balance.tcl
+set ::balance_parasitics -global_routing
+set block [ord::get_db_block]
+global_route -start_incremental
+if {[balance_early_sinks $block] || $::gates_promoted} {
+  detailed_placement
+}
+global_route -end_incremental -resistance_aware -congestion_report_file $reports/5_grt_congestion_balance.rpt
+
 # repair on global-route parasitics
 estimate_parasitics -global_routing
 repair_design -slew_margin 20 -cap_margin 20

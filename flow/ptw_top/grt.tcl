@@ -23,7 +23,10 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 # broadcast, miss links, scan chains) to the upper layers. A route left
 # with overflow goes on to detailed routing, which sees the real tracks
 # of the slices' lanes; the overflow stands in the log and the report.
-global_route -resistance_aware -congestion_iterations 50 -allow_congestion \
+# The congestion iterations are bounded (TOP_GRT_ITERATIONS, top.mk): at
+# 50, iterations of the clock-tree database took up to 6 minutes each
+# from the 20th on.
+global_route -resistance_aware -congestion_iterations $::env(TOP_GRT_ITERATIONS) -allow_congestion \
   -congestion_report_file reports/grt_congestion.rpt -verbose
 write_db grt_route.odb
 

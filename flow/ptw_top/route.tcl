@@ -17,11 +17,13 @@ if {![grt::have_routes]} {
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 
 # detailed route on the global router's layers
+# Bounded (TOP_DRT_ITERATIONS, top.mk): a route that still has markers
+# then goes on to the ECO, GDS and sign-off, which list what is left.
 detailed_route \
   -output_drc reports/route_drc.rpt \
   -output_maze route_maze.log \
   -drc_report_iter_step 10 \
-  -droute_end_iter 20 \
+  -droute_end_iter $::env(TOP_DRT_ITERATIONS) \
   -verbose 1
 set drc_count [detailed_route_num_drvs]
 puts "detailed route violations $drc_count"

@@ -118,12 +118,23 @@ $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.digest
 		{ tail -20 $(CURDIR)/$(TOP_BUILD)/cts_repair.log; exit 1; }
 	head -18 $(TOP_BUILD)/reports/cts_clock.txt
 
+# Iteration bounds of the routers. The top's global route does not
+# converge on the 12 um band with the slices' lanes (runs/ptw_top/route.rst),
+# so the first pass to GDS bounds both routers and leaves what is left to
+# sign-off's routing and DRC checks.
+TOP_GRT_ITERATIONS ?= 5
+TOP_DRT_ITERATIONS ?= 3
+TOP_ECO_DRT_ITERATIONS ?= 2
+export TOP_GRT_ITERATIONS TOP_DRT_ITERATIONS TOP_ECO_DRT_ITERATIONS
+
 TOP_STAGE_INPUTS = $(TOP_FLOW)/common.tcl $(TOP_FLOW)/stages.tcl $(TOP_FLOW)/clocks.tcl \
 	$(TOP_FLOW)/clock_report.tcl sdc/ptw_top.sdc $(TOP_VIEW_FILES)
 
 # global route, repair on its parasitics, antenna check
 $(TOP_BUILD)/grt.digest: $(TOP_BUILD)/cts.odb $(TOP_FLOW)/grt.tcl $(TOP_STAGE_INPUTS) FORCE
-	$(top_digest)
+	@mkdir -p $(dir $@); \
+	{ sha256sum $(filter-out FORCE,$^); echo '$(TOP_DONT_USE) $(TOP_GRT_ITERATIONS)'; } | sha256sum > $@.new; \
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(TOP_BUILD)/grt.odb: $(TOP_BUILD)/grt.digest
 	$(TOP_STAGE_OPENROAD) $(CURDIR)/$(TOP_FLOW)/grt.tcl > $(CURDIR)/$(TOP_BUILD)/grt.log 2>&1 || \
@@ -137,7 +148,7 @@ TOP_ROUTE_OPENROAD = cd $(TOP_BUILD) && TOP_ROOT=$(CURDIR) SLICE_LEF=$(SLICE_LEF
 	SLICE_LIB_SS=$(CURDIR)/$(TOP_VIEWS)/ptw_slice_ss.lib SLICE_LIB_FF=$(CURDIR)/$(TOP_VIEWS)/ptw_slice_ff.lib \
 	openroad -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit
 top_route_digest = @mkdir -p $(dir $@); \
-	{ sha256sum $(filter-out FORCE,$^); echo '$(TOP_DONT_USE) $(TOP_ROUTE_THREADS)'; } | sha256sum > $@.new; \
+	{ sha256sum $(filter-out FORCE,$^); echo '$(TOP_DONT_USE) $(TOP_ROUTE_THREADS) $(TOP_DRT_ITERATIONS) $(TOP_ECO_DRT_ITERATIONS)'; } | sha256sum > $@.new; \
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # detailed route, fill, extracted parasitics

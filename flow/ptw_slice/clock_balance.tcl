@@ -1,0 +1,144 @@
+# Clock balance of the slice's gated and free branches, sourced by the
+# clock tree stage (placement parasitics) and again by the global route
+# stage (global-route parasitics), where the gated branches come out
+# later than on placement estimates.
+
+proc balance_mean {values} {
+  set values [lsearch -all -inline -not -exact $values ""]
+  if {![llength $values]} {
+    utl::error FLW 30 "clock balance: no arrival to average"
+  }
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# sinks of a clock gate, through the buffers of its tree
+proc gated_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend sinks {*}[gated_sinks [$out getNet]]
+        }
+      }
+    } else {
+      lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return $sinks
+}
+# The capture edge of a gated register is its early arrival, which at SS
+# runs up to 35 ps ahead of the late one (the gate's conditional arcs), so
+# the early arrival in the slow scene is compared with the registers' mean.
+proc slow_arrivals {pins min_max} {
+  set arrivals {}
+  foreach pin $pins {
+    # the property query brings the pin's arrivals up to date first
+    get_property [get_pins $pin] arrival_max_rise
+    set vertex [lindex [[get_pins $pin] vertices] 0]
+    set best ""
+    set paths [$vertex path_iterator rise $min_max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[lindex [$path tag] 1] ne "slow"} continue
+      set arrival [expr {[$path arrival] * 1e12}]
+      if {$best eq "" || ($min_max eq "min" ? $arrival < $best : $arrival > $best)} {
+        set best $arrival
+      }
+    }
+    $paths finish
+    lappend arrivals $best
+  }
+  return $arrivals
+}
+# Late clock gates
+# A gate whose registers arrive later than the gated mean by more than
+# 15 ps takes its clock from the net one buffer nearer the root, which
+# brings its registers earlier by about one buffer's delay. At the clock
+# tree stage of slice run 12 a miss-table register was clocked at 278 ps
+# against a gated mean of 235 ps. Returns the number of gates moved.
+proc promote_late_gates {block target} {
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set sinks [gated_sinks [[$inst findITerm GCLK] getNet]]
+    if {![llength $sinks]} continue
+    set late [expr {[balance_mean [slow_arrivals $sinks min]] - $target}]
+    if {$late < 15} continue
+    set clock_pin [$inst findITerm CLK]
+    set driver [[$clock_pin getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set buffer [$driver getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} continue
+    set upper [[$buffer findITerm A] getNet]
+    if {$upper eq "NULL"} continue
+    $clock_pin disconnect
+    $clock_pin connect $upper
+    incr moved
+    puts [format "clock balance: %s %.1f ps late, clock from %s" [$inst getName] $late [$upper getName]]
+  }
+  return $moved
+}
+
+# Buffers ahead of each early leaf of the register tree, and ahead of each
+# early clock gate, bring every group of sinks to the gated registers'
+# mean at SS, one buffer for each 20 ps. Returns the number of buffers.
+proc balance_early_sinks {block} {
+  set gated_pins {}
+  set gates {}
+  set free_pins {}
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set sinks [gated_sinks [[$inst findITerm GCLK] getNet]]
+    lappend gates $inst $sinks
+    lappend gated_pins {*}$sinks
+  }
+  set target [balance_mean [slow_arrivals $gated_pins min]]
+  set ::gates_promoted [promote_late_gates $block $target]
+  if {$::gates_promoted} {
+    estimate_parasitics $::balance_parasitics
+    set target [balance_mean [slow_arrivals $gated_pins min]]
+  }
+
+  set delay_buffer BUFx2_ASAP7_75t_L
+  set plan {}
+  foreach {inst sinks} $gates {
+    set early [expr {$target - [balance_mean [slow_arrivals $sinks min]]}]
+    if {$early >= 15} {
+      lappend plan [$inst getName]/CLK [expr {int(($early + 5) / 20)}]
+    }
+  }
+  foreach net [$block getNets] {
+    if {![regexp {^clknet_leaf_[0-9]+_clk_regs$} [$net getName]]} continue
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend sinks "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+    if {![llength $sinks]} continue
+    lappend free_pins {*}$sinks
+    set early [expr {$target - [balance_mean [slow_arrivals $sinks max]]}]
+    if {$early >= 15} {
+      lappend plan "[[$driver getInst] getName]/A" [expr {int(($early + 5) / 20)}]
+    }
+  }
+  set free_mean [balance_mean [slow_arrivals $free_pins max]]
+  set inserted 0
+  foreach {pin count} $plan {
+    for {set step 0} {$step < $count} {incr step} {
+      set clock_net [get_full_name [get_nets -of_objects [get_pins $pin]]]
+      insert_buffer -buffer_cell $delay_buffer -net $clock_net -load_pins [list $pin] \
+        -buffer_name clock_delay -net_name clock_delay_net
+      incr inserted
+    }
+  }
+  puts [format "clock balance: %.1f ps gated mean at SS, %.1f ps free mean, %d delay buffers ahead of %d leaves and gates" \
+    $target $free_mean $inserted [expr {[llength $plan] / 2}]]
+  return $inserted
+}
