@@ -58,9 +58,10 @@ proc slow_arrivals {pins min_max} {
 # 15 ps takes its clock from the net one buffer nearer the root, which
 # brings its registers earlier by about one buffer's delay. At the clock
 # tree stage of slice run 12 a miss-table register was clocked at 278 ps
-# against a gated mean of 235 ps. Returns the number of gates moved.
-proc promote_late_gates {block target} {
-  set moved 0
+# against a gated mean of 235 ps. Returns each late gate's clock pin and
+# the net it moves to.
+proc late_gates {block target} {
+  set late_pins {}
   foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
     set sinks [gated_sinks [[$inst findITerm GCLK] getNet]]
@@ -74,17 +75,15 @@ proc promote_late_gates {block target} {
     if {![string match BUF* [[$buffer getMaster] getName]]} continue
     set upper [[$buffer findITerm A] getNet]
     if {$upper eq "NULL"} continue
-    $clock_pin disconnect
-    $clock_pin connect $upper
-    incr moved
+    lappend late_pins $clock_pin $upper
     puts [format "clock balance: %s %.1f ps late, clock from %s" [$inst getName] $late [$upper getName]]
   }
-  return $moved
+  return $late_pins
 }
 
 # Buffers ahead of each early leaf of the register tree, and ahead of each
 # early clock gate, bring every group of sinks to the gated registers'
-# mean at SS, one buffer for each 20 ps. Returns the number of buffers.
+# mean at SS, one buffer for each 20 ps. Returns the number of edits.
 proc balance_early_sinks {block} {
   set gated_pins {}
   set gates {}
@@ -96,11 +95,7 @@ proc balance_early_sinks {block} {
     lappend gated_pins {*}$sinks
   }
   set target [balance_mean [slow_arrivals $gated_pins min]]
-  set ::gates_promoted [promote_late_gates $block $target]
-  if {$::gates_promoted} {
-    estimate_parasitics $::balance_parasitics
-    set target [balance_mean [slow_arrivals $gated_pins min]]
-  }
+  set late_pins [late_gates $block $target]
 
   set delay_buffer BUFx2_ASAP7_75t_L
   set plan {}
@@ -129,6 +124,16 @@ proc balance_early_sinks {block} {
     }
   }
   set free_mean [balance_mean [slow_arrivals $free_pins max]]
+  # Every decision above is made on one timing; the edits follow. The
+  # buffers go in on placement parasitics estimated after the gates have
+  # moved: insert_buffer stopped with EST-0104 (inconsistent parasitics)
+  # on global-route parasitics in the incremental router, and on
+  # parasitics estimated before the moves.
+  foreach {clock_pin upper} $late_pins {
+    $clock_pin disconnect
+    $clock_pin connect $upper
+  }
+  estimate_parasitics -placement
   set inserted 0
   foreach {pin count} $plan {
     for {set step 0} {$step < $count} {incr step} {
@@ -138,7 +143,7 @@ proc balance_early_sinks {block} {
       incr inserted
     }
   }
-  puts [format "clock balance: %.1f ps gated mean at SS, %.1f ps free mean, %d delay buffers ahead of %d leaves and gates" \
-    $target $free_mean $inserted [expr {[llength $plan] / 2}]]
-  return $inserted
+  puts [format "clock balance: %.1f ps gated mean at SS, %.1f ps free mean, %d gates moved up, %d delay buffers ahead of %d leaves and gates" \
+    $target $free_mean [expr {[llength $late_pins] / 2}] $inserted [expr {[llength $plan] / 2}]]
+  return [expr {$inserted + [llength $late_pins] / 2}]
 }

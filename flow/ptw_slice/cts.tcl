@@ -144,7 +144,6 @@ puts "root delay chain removed: $root_delay"
 # replay buffer into the resolve stage missed setup by that skew (up to
 # 117 ps, 1,815 endpoints). The global route stage does the same again on
 # its own parasitics (flow/ptw_slice/clock_balance.tcl).
-set ::balance_parasitics -placement
 balance_early_sinks $block
 detailed_placement
 estimate_parasitics -placement

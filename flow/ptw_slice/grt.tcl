@@ -30,16 +30,16 @@ write_db $build/5_grt_route.odb
 # On slice run 11 the gated branches reached the miss table's registers
 # 56 ps after the resolve stage's, on routed wires, although they were
 # level on placement estimates; the clock tree stage's balance is done
-# again here.
+# again here. Its edits are made outside the incremental router (inside
+# it, insert_buffer stopped with EST-0104, inconsistent parasitics), and
+# the design is then routed again whole.
 estimate_parasitics -global_routing
 source flow/ptw_slice/clock_balance.tcl
-set ::balance_parasitics -global_routing
 set block [ord::get_db_block]
-global_route -start_incremental
-if {[balance_early_sinks $block] || $::gates_promoted} {
+if {[balance_early_sinks $block]} {
   detailed_placement
+  global_route -resistance_aware -congestion_iterations 30 -congestion_report_file $reports/5_grt_congestion_balance.rpt -verbose
 }
-global_route -end_incremental -resistance_aware -congestion_report_file $reports/5_grt_congestion_balance.rpt
 
 # repair on global-route parasitics
 estimate_parasitics -global_routing

@@ -221,6 +221,97 @@ final netlist passes in all eight SRAMs, and every scan chain of the final
 netlist shifts (``make bist-netlist``, ``scripts/scan_shift.sh``).
 
 So the lane, as placed, trades the slice's timing for the top's
-routability. Moving the miss table out of the lane's strip, or a narrower
-lane, are the next steps; neither has been tried. The IR drop needs a
-denser grid still in the bank channels.
+routability. The IR drop needs a denser grid still in the bank channels.
+
+Where run 11's time goes
+------------------------
+
+On run 11's final database (``6_final_setup.txt`` and its SPEF) the worst
+path starts at a miss-table register clocked at 243.7 ps and ends at a
+resolve-stage register clocked at 187.6 ps, so 56 ps of the miss are skew.
+The register and its compare gates sit in the lane's strip (y 8 to 19 um),
+and the key's net ``net6911`` (46 fF, four loads up to 70 um apart along
+the strip) has 130 ps of wire delay to one of its loads; its SPEF has a
+single resistor of 1,122 ohm. Of the 651 miss-table registers, 350 lie in
+the strip, with 5,321 of the 40,064 gates.
+
+Slice run 12: no cell in the lane's strip (stopped)
+---------------------------------------------------
+
+Run 12 kept every cell out of the strip during global placement (a
+placement blockage over the lane, taken off before legalization), with run
+11's flow otherwise. A placement region for the miss table alone was tried
+first and refused: the global placer keeps every other cell out of a region
+(``GPL-0301: Utilization 320.660 % exceeds 100%``). With the strip empty
+the rest of the core ran at 65.5% in global placement (55.6% in run 11) and
+timing got worse at every stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - run 11
+     - run 12
+   * - global placement (placement parasitics, before repair)
+     - -48.9 ps / -22.4 ns
+     - -214.8 ps / -270.0 ns
+   * - placement
+     - +8.6 ps / 0
+     - -52.6 ps / -42.5 ns
+   * - clock tree
+     - -31.8 ps / -1.24 ns, skew 68 ps
+     - -83.3 ps, skew 76 ps
+   * - global route
+     - no overflow, -160.9 ps
+     - still in congestion iterations (12 of 30) after 45 minutes; stopped
+
+At the clock tree its worst path again started at a gated miss-table
+register clocked 64 ps after the resolve-stage register that captured it
+(278.3 ps against 214.0 ps), although the gated and free means were level
+(234.8 and 236.2 ps). The strip's area is needed for cells; the approach
+was dropped and the flow's global placement is unchanged.
+
+Slice run 13: the clock balance on global-route parasitics
+----------------------------------------------------------
+
+Run 13 starts from run 11's placement. Its clock tree stage moves a clock
+gate whose registers arrive more than 15 ps after the gated mean one
+buffer nearer the root, and the global route stage runs the balance again
+on global-route parasitics (``flow/ptw_slice/clock_balance.tcl``). At the
+clock tree one gate moved (``u_fill_queue.g_entry[6]``, 15.5 ps late), no
+leaf needed delay (gated mean 220.6 ps, free mean 227.0 ps), and setup
+read -31.9 ps / -0.94 ns with 64 ps of skew, level with run 11.
+
+The first global route of run 13 stopped with ``[ERROR EST-0104]
+inconsistent parasitics state`` when ``insert_buffer`` ran inside the
+incremental router, and a second try stopped the same way at the clock
+tree, where the buffers went in on parasitics estimated before the gates
+moved. The balance now makes every decision on one timing, moves the late
+gates, estimates placement parasitics again and only then inserts buffers;
+at global route its edits come before a whole second route instead of an
+incremental one. In the run that passed, the clock tree stage moved 9
+gates up (up to 20.4 ps late against a gated mean of 221.2 ps) and put 4
+delay buffers ahead of 4 leaves and gates; the global route stage found
+no late gate and put 2 buffers ahead of 2 early leaves (gated mean 225.6
+ps, free mean 230.6 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - global route
+     - setup WNS / TNS at SS
+     - hold SS / FF
+     - insertion at SS, skew
+   * - run 11
+     - -160.9 ps / -166.4 ns
+     - +20.5 / +9.8 ps
+     - 218 to 291 ps, 74 ps
+   * - run 13
+     - -92.5 ps / -71.1 ns
+     - +21.1 / +9.8 ps
+     - 218 to 276 ps, 58 ps
+
+The worst path of run 13 at global route is the same kind: a miss-table
+register clocked at 250.4 ps into a resolve-stage register at 197.7 ps, so
+53 ps of its miss are still skew between those two registers, which the
+balance of group means does not see.
