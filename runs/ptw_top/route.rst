@@ -382,6 +382,66 @@ Without a lane, 85% of the remaining overflow lay in cells of no capacity
 over the slices' SRAM rows and their south strips, where the slice's own M6
 wires (3 to 6 of the 8 tracks of a 0.54 um cell) leave the top nothing.
 
+Top run 8: against slice run 11, routers bounded
+-------------------------------------------------
+
+Run 8 is top run 7's flow on the views and abstract of slice run 11, the
+first slice with the lane (its real M5 and M6 shapes, lane open). The
+floorplan check passes; after the clock tree, on placement parasitics:
+setup +13.8 ps, hold +13.8 ps (SS) and +9.3 ps (FF), insertion 605 to
+737 ps with 132 ps of skew at SS.
+
+Global route with 50 congestion iterations slowed to about 6 minutes an
+iteration after the 20th and was stopped at the 21st, after 35 minutes.
+A bounded trial of the clock-tree database (5 iterations, 2 threads) gave
+49,117 of overflow (M6 23,307, M7 17,146), against 5,332 for the placed
+top in the earlier trial: the clock trees, the 3,884 hold buffers and the
+repair buffers of the clock-tree stage add horizontal demand that the band
+and the two lanes do not hold. Most of the overflow lies in cells of no
+capacity over the slices (17,676 horizontal and 10,953 vertical of the
+20,000 reported cells), from the ring register file's buffered nets, the
+miss queues, the ring data and the repair buffers of the slices' scan
+outputs, which run from the band across a slice to the die's edge. M7 has
+no capacity in the cells under its power straps (0.544 um wide, about
+nine M7 tracks of 0.064 um), so a vertical crossing there overflows on
+every cell of the slice's height.
+
+The flow now bounds both routers for a first pass to GDS
+(``TOP_GRT_ITERATIONS`` 5, ``TOP_DRT_ITERATIONS`` 3,
+``TOP_ECO_DRT_ITERATIONS`` 2 in ``flow/ptw_top/top.mk``), and markers left
+go to sign-off's routing and DRC checks. Global route of run 8 so bounded
+(20 rounds in which it took the double-width rule off a trunk net,
+GRT-0273) ended with 50,191 of overflow:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              665071        176644           26.56%             7 /  1 / 1071
+   M3              769438        119375           15.51%             1 /  7 / 652
+   M4              652762        191770           29.38%            10 /  1 / 2879
+   M5              999271         70188            7.02%             1 /  5 / 3860
+   M6             1482011        265589           17.92%            19 /  1 / 24385
+   M7             1422199         59763            4.20%             2 /  6 / 17344
+   Total          5990752        883329           14.74%            40 / 21 / 50191
+
+On global-route parasitics after repair (454 buffers, 10 hold buffers):
+
+.. code-block:: text
+
+   corner check    WNS (ps)     TNS (ps)
+   slow   setup       -32.5        -36.3
+   slow   hold         14.5          0.0
+   fast   hold          0.6          0.0
+   clock     corner  regs reg min reg max reg mean pin min pin max   skew
+   clk       slow    5268   627.1   812.8   702.2   476.6   506.8  185.7
+
+The trunks route on M6 and M7 (``reports/grt_trunk_layers.txt``: the
+centre net 325 um of guides on M6, 149 on M7). A clean top route needs
+more horizontal capacity than this floorplan gives: the ring register
+file's table-base data placed at the band's centre, the slices' scan ports
+on the slices' far edges, or M7 straps placed off the slices' pin columns
+are the candidates; none has been tried.
+
 Not run or not checked
 ----------------------
 
