@@ -9,9 +9,11 @@ the fill broadcast and the register ring. The specification is in [doc/](doc/ind
 ![routed slice, run 11](runs/ptw_slice/final_run11.png)
 
 **Status: not signed off.** The slice is routed with no marker, extracted, through its ECO stage and to GDS
-(slice run 11); its `signoff` run passes 17 checks and misses setup, IR drop, three slews and one gatesim run. The
-top is placed, scanned and clock-tree built, but not yet routed: its band needs the M6 lane that run 11's slices
-now carry, and that lane cost the slice 190 ps of setup. `signoff/pending` lists every miss with its figure.
+(slice run 11); its `signoff` run misses setup, IR drop and three slews, and gatesim now passes 24 of 24 on its
+netlists. A slice with the clock balance redone on global-route parasitics (run 13) reads -92.5 ps at global route
+against run 11's -160.9 ps and is being routed. The top (run 8, on slice run 11's views) is through a bounded global
+route that leaves 50,191 of overflow: its band and the slices' lanes do not hold its horizontal wiring once the
+clock trees and hold buffers are in. `signoff/pending` lists every miss with its figure.
 
 ## Targets and measured results
 
@@ -81,21 +83,26 @@ rumur for the protocol models.
 State at this commit:
 
 - Slice run 11 (every fix of run 9's sign-off, and the M6 lane from the floorplan) is routed with no marker, through
-  its ECO and to GDS. `signoff` passes 17 checks, DRC and LVS among them. It misses setup (-245.0 ps over 2,155
-  endpoints: the miss table sits in the lane and its compare path to the resolve stage lost M6), three pins of slew
-  on that path (334 ps against 320 ps), static IR drop (0.81% against 0.6%, in bank channel B), and gatesim's
-  `+test=bist_fault` on both netlists, where slice 6 reports BIST pass despite the planted fault (cause not found;
-  the project's own BIST test on the netlist does catch its fault). Records: [runs/ptw_slice/route.rst](runs/ptw_slice/route.rst).
-- The top does not route yet. Its band needs about 864 horizontal tracks and has about 540, so each slice keeps an M6
-  lane of 13.5 um along its band edge and its abstract gives its real M5 and M6 shapes (design review row 25). In
-  bounded trials the top's global overflow fell from 87,661 to 5,332 with the lane
-  ([runs/ptw_top/route.rst](runs/ptw_top/route.rst)). The lane's cost to the slice's timing has to be won back
-  (moving the miss table out of the lane's strip, or a narrower lane) before the top is routed on it.
-- The top's clock tree misses both targets on placement estimates: insertion up to 764 ps (limit 595 ps) and skew
-  140 ps (limit 100 ps). The trunk's estimate uses M5 resistance, though it routes on M6 at double width.
-- No top GDS, final netlist, flat timing, flat clock insertion or top IR result exists, so `make signoff` has not
-  passed at either level, and `make handoff` has not run.
-- RTL freeze is not declared.
+  its ECO and to GDS. `signoff` passes DRC and LVS among its other checks. It misses setup (-245.0 ps over 2,155
+  endpoints: the miss table sits in the lane's strip and its compare nets lost M6, and 56 ps of the worst path is
+  skew from a late clock gate), three pins of slew on that path (334 ps against 320 ps) and static IR drop (0.81%
+  against 0.6%, in bank channel B). Records: [runs/ptw_slice/route.rst](runs/ptw_slice/route.rst).
+- Gatesim's `+test=bist_fault` failed on the slice's netlists because `signoff`'s flattening renames the slice's
+  macros (`u_u_lookup...`), so the bench planted no fault; the SRAM model now matches the path in parts, and
+  `signoff --only gatesim` passes 24 of 24 on run 11's netlists.
+- Keeping every cell out of the lane's strip (slice run 12) made timing worse at every stage and congested global
+  route; it was stopped and dropped. Slice run 13 redoes the clock balance on global-route parasitics and moves late
+  clock gates up the tree: -92.5 ps / -71.1 ns at global route against run 11's -160.9 ps / -166.4 ns. Its worst
+  path still carries 53 ps of skew between a miss-table register and a resolve-stage register.
+- The top does not route clean. Top run 8 (slice run 11's abstract with the lane) ends global route with 50,191 of
+  overflow, mostly in cells of no capacity over the slices (M6 24,385, M7 17,344), and goes on with bounded routers
+  (5 global iterations, 3 and 2 detailed) so that the first pass reaches GDS and sign-off with its markers listed.
+  The fixes named in [runs/ptw_top/route.rst](runs/ptw_top/route.rst) (table-base data at the band's centre, the
+  slices' scan ports on their far edges, M7 straps off the pin columns) have not been tried.
+- The top's clock misses both targets on global-route parasitics: insertion up to 813 ps (limit 595 ps) and skew
+  186 ps (limit 100 ps).
+- `make signoff` and `make handoff` have not passed. RTL freeze is not declared.
 - Mutants that survive the bench are listed in [runs/bench.rst](runs/bench.rst); no bench run races a walk against a
   table-base write.
-- The CI dry run of commit 47dc351, whose code this commit shares, passed 11 of 11 steps in a clean clone.
+- The CI dry run of commit 47dc351 passed 11 of 11 steps in a clean clone; commits since change the flow's Tcl and
+  make files, the bench's SRAM model and records.
