@@ -109,6 +109,22 @@ files beside them.
      - 0
      - 0
      - 450 port buffers, 40.2 mW
+   * - slice 12 (no cell in the lane's strip; stopped)
+     - global route, stopped in congestion iterations
+     - -83.3 ps at the clock tree
+     - not read
+     - +18 ps SS at the clock tree
+     - not converged after 45 min
+     - not routed
+     - 65.5% in global placement outside the strip
+   * - slice 13 (clock balance on global-route parasitics)
+     - fill and extraction; ECO stopped (RSZ-0074)
+     - -146.0 ps
+     - -163.7 ns
+     - +17.6 ps SS, +4.5 ps FF
+     - 0
+     - 0
+     - 9 gates moved up, 6 delay buffers
    * - top 1 (stand-in slice views)
      - placed
      - -116 ps (scan out); +25 ps otherwise

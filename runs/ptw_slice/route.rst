@@ -315,3 +315,41 @@ The worst path of run 13 at global route is the same kind: a miss-table
 register clocked at 250.4 ps into a resolve-stage register at 197.7 ps, so
 53 ps of its miss are still skew between those two registers, which the
 balance of group means does not see.
+
+Run 13 then routed with no marker (73 minutes on 6 threads; 21,215 after
+the first iteration, 31 after the second). After fill and extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - detailed route, fill, extraction
+     - setup WNS / TNS at SS
+     - hold SS / FF
+     - insertion at SS, skew
+     - markers
+   * - run 11
+     - -235.5 ps / -277.5 ns
+     - +17.0 / +4.2 ps
+     - 204 to 281 ps, 78 ps
+     - 0
+   * - run 13
+     - -146.0 ps / -163.7 ns
+     - +17.6 / +4.5 ps
+     - 204 to 271 ps, 67 ps
+     - 0
+
+The worst path is again a miss-table register (clocked at 247.8 ps) into
+a resolve-stage register (185.9 ps). The ECO stage then stopped in its
+first setup repair with an internal error of the resizer, so run 13 has
+no final database, GDS or ``signoff`` run:
+
+.. code-block:: text
+
+   0* | ... | -146.020 | -69526.9 | -163721.8 | 2008 | u_resolve.xlat_attr\[30\]$_SDFF_PN0_/D
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin
+   'u_miss_table.g_entry\[10\].entry_key_q\[26\]$_DFF_P_/QN' and net '_03377_'
+   at grid (127395, 24225): found route to 1 pins, expected 3
+
+Run 11 passed the same ECO script. The net's global route no longer
+reaches its pins after the route stage; the cause and a workaround are
+open.
