@@ -10,8 +10,8 @@ the fill broadcast and the register ring. The specification is in [doc/](doc/ind
 
 **Status: not signed off.** The slice is routed with no marker, extracted, through its ECO stage and to GDS
 (slice run 11); its `signoff` run misses setup, IR drop and three slews, and gatesim now passes 24 of 24 on its
-netlists. A slice with the clock balance redone on global-route parasitics (run 13) reads -92.5 ps at global route
-against run 11's -160.9 ps and is being routed. The top (run 8, on slice run 11's views) is through a bounded global
+netlists. A slice with the clock balance redone on global-route parasitics (run 13) routes with no marker and reads
+-146.0 ps after extraction against run 11's -235.5 ps, but its ECO stage stopped with an error of the resizer. The top (run 8, on slice run 11's views) is through a bounded global
 route that leaves 50,191 of overflow: its band and the slices' lanes do not hold its horizontal wiring once the
 clock trees and hold buffers are in. `signoff/pending` lists every miss with its figure.
 
@@ -92,8 +92,11 @@ State at this commit:
   `signoff --only gatesim` passes 24 of 24 on run 11's netlists.
 - Keeping every cell out of the lane's strip (slice run 12) made timing worse at every stage and congested global
   route; it was stopped and dropped. Slice run 13 redoes the clock balance on global-route parasitics and moves late
-  clock gates up the tree: -92.5 ps / -71.1 ns at global route against run 11's -160.9 ps / -166.4 ns. Its worst
-  path still carries 53 ps of skew between a miss-table register and a resolve-stage register.
+  clock gates up the tree: -92.5 ps / -71.1 ns at global route against run 11's -160.9 ps / -166.4 ns, and
+  -146.0 ps / -163.7 ns after routing and extraction (run 11: -235.5 ps / -277.5 ns), with no marker. Its worst path
+  still carries 62 ps of skew between a miss-table register and a resolve-stage register. Its ECO stage stopped in
+  setup repair (`RSZ-0074`, a net whose global route no longer reaches its pins), so run 13 has no final database;
+  the slice's sign-off figures stay those of run 11.
 - The top does not route clean. Top run 8 (slice run 11's abstract with the lane) ends global route with 50,191 of
   overflow, mostly in cells of no capacity over the slices (M6 24,385, M7 17,344), and goes on with bounded routers
   (5 global iterations, 3 and 2 detailed) so that the first pass reaches GDS and sign-off with its markers listed.
@@ -104,5 +107,5 @@ State at this commit:
 - `make signoff` and `make handoff` have not passed. RTL freeze is not declared.
 - Mutants that survive the bench are listed in [runs/bench.rst](runs/bench.rst); no bench run races a walk against a
   table-base write.
-- The CI dry run of commit 47dc351 passed 11 of 11 steps in a clean clone; commits since change the flow's Tcl and
-  make files, the bench's SRAM model and records.
+- The CI dry run of commit d5dc66d passed 11 of 11 steps in a clean clone; the commits after it change records and
+  this README only.
