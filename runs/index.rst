@@ -182,6 +182,14 @@ files beside them.
      - see ``ptw_top/route.rst``
      - not routed
      - 3,884 hold buffers
+   * - top 8 (slice run 11's lane abstract; bounded routers)
+     - detailed route, stopped at fill (DPL-0050)
+     - -32.5 ps at global route
+     - -36.3 ps
+     - +14.5 ps SS, +0.6 ps FF at global route
+     - 50,191
+     - 26,369 after 4 iterations
+     - 454 repair and 10 hold buffers at global route
 
 The figures of slice 5 and top 5 come from commits bbae1da and 1e9eeba. SLVT
 cells at placement, counted on the placed databases of those runs: slice

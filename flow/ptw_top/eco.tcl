@@ -92,8 +92,16 @@ set antenna_violations [check_antennas -report_file reports/eco_antennas.txt]
 puts "antenna violations $antenna_violations"
 
 # fill again
-filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L
-  DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+# Fillers of all three thresholds: with LVT fillers alone the route stage
+# of top run 8 stopped at this step with DPL-0050 (no fillers for RVTN)
+# and lost its detailed route.
+set fillers {}
+foreach vt {L R SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fillers ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers
 check_placement -verbose
 global_connect
 

@@ -442,6 +442,27 @@ file's table-base data placed at the band's centre, the slices' scan ports
 on the slices' far edges, or M7 straps placed off the slices' pin columns
 are the candidates; none has been tried.
 
+Detailed route of run 8 (bounded at 3 iterations after the first, 8
+threads) took 2 h 45 min, 45 minutes of it in the first pass:
+
+.. code-block:: text
+
+   after iteration     0        1        2        3
+   violations      77,352   36,362   33,541   26,369
+
+The stage then stopped at filler placement before it wrote its database:
+
+.. code-block:: text
+
+   [ERROR DPL-0050] No fillers found for RVTN.
+   Error: route.tcl, 43 DPL-0050
+
+The top's netlist has RVT cells, and the route and ECO stages listed LVT
+fillers only. Both now list the fillers of all three thresholds, as the
+slice's do, and the route stage writes ``route_unfilled.odb`` right after
+detailed routing; neither change has run yet. So run 8 has no routed
+database, extracted parasitics, ECO, GDS or ``signoff`` run.
+
 Not run or not checked
 ----------------------
 

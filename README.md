@@ -99,7 +99,9 @@ State at this commit:
   the slice's sign-off figures stay those of run 11.
 - The top does not route clean. Top run 8 (slice run 11's abstract with the lane) ends global route with 50,191 of
   overflow, mostly in cells of no capacity over the slices (M6 24,385, M7 17,344), and goes on with bounded routers
-  (5 global iterations, 3 and 2 detailed) so that the first pass reaches GDS and sign-off with its markers listed.
+  (5 global iterations, 3 and 2 detailed) so that a first pass reaches GDS and sign-off with its markers listed.
+  Its detailed route left 26,369 violations after four iterations (2 h 45 min), then the stage stopped at filler
+  placement (`DPL-0050`, no RVT fillers listed) before writing its database; the filler lists are fixed but not run.
   The fixes named in [runs/ptw_top/route.rst](runs/ptw_top/route.rst) (table-base data at the band's centre, the
   slices' scan ports on their far edges, M7 straps off the pin columns) have not been tried.
 - The top's clock misses both targets on global-route parasitics: insertion up to 813 ps (limit 595 ps) and skew
@@ -107,5 +109,5 @@ State at this commit:
 - `make signoff` and `make handoff` have not passed. RTL freeze is not declared.
 - Mutants that survive the bench are listed in [runs/bench.rst](runs/bench.rst); no bench run races a walk against a
   table-base write.
-- The CI dry run of commit d5dc66d passed 11 of 11 steps in a clean clone; the commits after it change records and
-  this README only.
+- The CI dry run of commit d5dc66d passed 11 of 11 steps in a clean clone; the commits after it change records, this
+  README and the top's route and ECO scripts (filler lists), which CI does not run.
