@@ -450,7 +450,11 @@ threads) took 2 h 45 min, 45 minutes of it in the first pass:
    after iteration     0        1        2        3
    violations      77,352   36,362   33,541   26,369
 
-The stage then stopped at filler placement before it wrote its database:
+Its marker report (``reports/route_drc.rpt``, written at the last
+iteration, from ``grep`` of the violation types) holds shorts (10,000
+listed), metal spacing (7,764), LEF rules (6,679), rect-only (848) and
+recheck (140) markers. The stage then stopped at filler placement before
+it wrote its database:
 
 .. code-block:: text
 
