@@ -453,7 +453,8 @@ threads) took 2 h 45 min, 45 minutes of it in the first pass:
 Its marker report (``reports/route_drc.rpt``, written at the last
 iteration, from ``grep`` of the violation types) holds shorts (10,000
 listed), metal spacing (7,764), LEF rules (6,679), rect-only (848) and
-recheck (140) markers. The stage then stopped at filler placement before
+recheck (140) markers; 15,834 of the listed markers are on M6, the layer
+of the band and the lanes, 2,666 on M4 and 2,512 on M2. The stage then stopped at filler placement before
 it wrote its database:
 
 .. code-block:: text
