@@ -72,6 +72,51 @@ foreach inst $slices {
   set slice_by_index($index) $inst
 }
 
+# slice obstructions on M5 and M6 as the top's routing obstructions
+# The top reads the slice's abstract without its M5 and M6 obstructions
+# (flow/ptw_top/slice_route_lef.py), since the global router takes the
+# capacity of the layer above a macro's obstruction as well; the same
+# rectangles go over each slice here, in the slice's orientation.
+set obstruction_file [open $::env(SLICE_OBS)]
+set slice_obstructions [split [string trim [read $obstruction_file]] "\n"]
+close $obstruction_file
+if {![llength $slice_obstructions]} {
+  error "no slice obstructions in $::env(SLICE_OBS)"
+}
+set slice_height_dbu [$slice_master getHeight]
+set obstruction_count 0
+foreach inst $slices {
+  set box [$inst getBBox]
+  set x0 [$box xMin]
+  set y0 [$box yMin]
+  set orientation [$inst getOrient]
+  foreach entry $slice_obstructions {
+    lassign $entry layer_name x1 y1 x2 y2
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    if {$layer eq "NULL"} {
+      error "unknown layer $layer_name in $::env(SLICE_OBS)"
+    }
+    set x1 [expr {$x0 + [dbu $x1]}]
+    set x2 [expr {$x0 + [dbu $x2]}]
+    switch $orientation {
+      R0 {
+        set y1d [expr {$y0 + [dbu $y1]}]
+        set y2d [expr {$y0 + [dbu $y2]}]
+      }
+      MX {
+        set y1d [expr {$y0 + $slice_height_dbu - [dbu $y2]}]
+        set y2d [expr {$y0 + $slice_height_dbu - [dbu $y1]}]
+      }
+      default {
+        error "[$inst getName]: orientation $orientation has no obstruction transform"
+      }
+    }
+    odb::dbObstruction_create $block $layer $x1 $y1d $x2 $y2d
+    incr obstruction_count
+  }
+}
+puts "slice obstructions: $obstruction_count rectangles over [llength $slices] slices"
+
 # measured channels, after snapping to the tracks
 set box [$slice_by_index(0) getBBox]
 set north_y [um [$box yMin]]

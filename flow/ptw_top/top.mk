@@ -45,13 +45,28 @@ $(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.digest
 	cp $(TOP_ORFS_RESULTS)/1_2_yosys.v $@
 	cp $(TOP_BUILD)/orfs/reports/asap7/ptw_top/base/synth_stat.txt $(TOP_BUILD)/synth_stat.txt
 
-TOP_OPENROAD = cd $(TOP_BUILD) && TOP_ROOT=$(CURDIR) SLICE_LEF=$(SLICE_LEF) \
+# The top places and routes on a copy of the slice's abstract without its
+# M5 and M6 obstructions, which the floorplan puts back as the top's own
+# routing obstructions (flow/ptw_top/slice_route_lef.py says why).
+TOP_SLICE_LEF = $(TOP_BUILD)/views/ptw_slice_route.lef
+TOP_SLICE_OBS = $(TOP_BUILD)/views/ptw_slice_obs.txt
+$(TOP_SLICE_LEF) $(TOP_SLICE_OBS): $(TOP_BUILD)/views/route_lef.digest
+$(TOP_BUILD)/views/route_lef.digest: $(SLICE_LEF) $(TOP_FLOW)/slice_route_lef.py FORCE
+	@mkdir -p $(TOP_BUILD)/views
+	$(PYTHON_EXE) $(TOP_FLOW)/slice_route_lef.py $(SLICE_LEF) $(TOP_SLICE_LEF).new $(TOP_SLICE_OBS).new M5 M6
+	@for file in $(TOP_SLICE_LEF) $(TOP_SLICE_OBS); do \
+	  cmp -s $$file.new $$file && rm $$file.new || mv $$file.new $$file; \
+	done
+	$(top_digest)
+TOP_SLICE_ENV = SLICE_LEF=$(CURDIR)/$(TOP_SLICE_LEF) SLICE_OBS=$(CURDIR)/$(TOP_SLICE_OBS)
+
+TOP_OPENROAD = cd $(TOP_BUILD) && TOP_ROOT=$(CURDIR) $(TOP_SLICE_ENV) \
 	SLICE_LIB_SS=$(SLICE_LIB_SS) SLICE_LIB_FF=$(SLICE_LIB_FF) \
 	openroad -no_init -no_splash -threads $(TOP_THREADS) -exit
 
 $(TOP_BUILD)/floorplan.digest: $(TOP_BUILD)/synth.v $(TOP_FLOW)/common.tcl $(TOP_FLOW)/floorplan.tcl \
 		$(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/bumps.py scripts/check_top_floorplan.py \
-		$(SLICE_LEF) $(SLICE_LIB_SS) $(SLICE_LIB_FF) FORCE
+		$(TOP_SLICE_LEF) $(TOP_SLICE_OBS) $(SLICE_LIB_SS) $(SLICE_LIB_FF) FORCE
 	$(top_digest)
 
 $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/floorplan.digest
@@ -101,7 +116,7 @@ $(TOP_VIEWS)/views.digest: $(SLICE_LIB_SS) $(SLICE_LIB_FF) $(TOP_FLOW)/slice_vie
 	done
 	$(top_digest)
 
-TOP_STAGE_OPENROAD = cd $(TOP_BUILD) && TOP_ROOT=$(CURDIR) SLICE_LEF=$(SLICE_LEF) \
+TOP_STAGE_OPENROAD = cd $(TOP_BUILD) && TOP_ROOT=$(CURDIR) $(TOP_SLICE_ENV) \
 	SLICE_LIB_SS=$(CURDIR)/$(TOP_VIEWS)/ptw_slice_ss.lib SLICE_LIB_FF=$(CURDIR)/$(TOP_VIEWS)/ptw_slice_ff.lib \
 	openroad -no_init -no_splash -threads $(TOP_THREADS) -exit
 
@@ -121,10 +136,12 @@ $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.digest
 # Iteration bounds of the routers. The top's global route does not
 # converge on the 12 um band with the slices' lanes (runs/ptw_top/route.rst),
 # so the first pass to GDS bounds both routers and leaves what is left to
-# sign-off's routing and DRC checks.
+# sign-off's routing and DRC checks. The ECO's detailed route runs only
+# its first pass, which routes the nets that the ECO changed: on top run 8
+# each repair pass over the whole top took about 40 minutes.
 TOP_GRT_ITERATIONS ?= 5
 TOP_DRT_ITERATIONS ?= 3
-TOP_ECO_DRT_ITERATIONS ?= 2
+TOP_ECO_DRT_ITERATIONS ?= 0
 export TOP_GRT_ITERATIONS TOP_DRT_ITERATIONS TOP_ECO_DRT_ITERATIONS
 
 TOP_STAGE_INPUTS = $(TOP_FLOW)/common.tcl $(TOP_FLOW)/stages.tcl $(TOP_FLOW)/clocks.tcl \
@@ -144,16 +161,16 @@ $(TOP_BUILD)/grt.odb: $(TOP_BUILD)/grt.digest
 # Detailed routing runs on its own pinned thread count, which is part of
 # its digest, since the router's result depends on it.
 TOP_ROUTE_THREADS ?= 8
-TOP_ROUTE_OPENROAD = cd $(TOP_BUILD) && TOP_ROOT=$(CURDIR) SLICE_LEF=$(SLICE_LEF) \
+TOP_ROUTE_OPENROAD = cd $(TOP_BUILD) && TOP_ROOT=$(CURDIR) $(TOP_SLICE_ENV) \
 	SLICE_LIB_SS=$(CURDIR)/$(TOP_VIEWS)/ptw_slice_ss.lib SLICE_LIB_FF=$(CURDIR)/$(TOP_VIEWS)/ptw_slice_ff.lib \
 	openroad -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit
 top_route_digest = @mkdir -p $(dir $@); \
-	{ sha256sum $(filter-out FORCE,$^); echo '$(TOP_DONT_USE) $(TOP_ROUTE_THREADS) $(TOP_DRT_ITERATIONS) $(TOP_ECO_DRT_ITERATIONS)'; } | sha256sum > $@.new; \
+	{ sha256sum $(filter-out FORCE,$^); echo '$(TOP_DONT_USE) $(TOP_ROUTE_THREADS) $(1)'; } | sha256sum > $@.new; \
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # detailed route, fill, extracted parasitics
-$(TOP_BUILD)/route.digest: $(TOP_BUILD)/grt.odb $(TOP_FLOW)/route.tcl $(TOP_STAGE_INPUTS) $(SLICE_LEF) FORCE
-	$(top_route_digest)
+$(TOP_BUILD)/route.digest: $(TOP_BUILD)/grt.odb $(TOP_FLOW)/route.tcl $(TOP_STAGE_INPUTS) $(TOP_SLICE_LEF) FORCE
+	$(call top_route_digest,$(TOP_DRT_ITERATIONS))
 
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.digest
 	$(TOP_ROUTE_OPENROAD) $(CURDIR)/$(TOP_FLOW)/route.tcl > $(CURDIR)/$(TOP_BUILD)/route.log 2>&1 || \
@@ -164,8 +181,8 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.digest
 # routes, fill, and the final database, DEF, netlist and SPEF. Each mode
 # and corner is then reported in a session of its own.
 $(TOP_BUILD)/eco.digest: $(TOP_BUILD)/route.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/final_report.tcl \
-		$(TOP_STAGE_INPUTS) $(SLICE_LEF) FORCE
-	$(top_route_digest)
+		$(TOP_STAGE_INPUTS) $(TOP_SLICE_LEF) FORCE
+	$(call top_route_digest,$(TOP_ECO_DRT_ITERATIONS))
 
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/eco.digest
 	$(TOP_ROUTE_OPENROAD) $(CURDIR)/$(TOP_FLOW)/eco.tcl > $(CURDIR)/$(TOP_BUILD)/eco.log 2>&1 || \
