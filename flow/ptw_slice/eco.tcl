@@ -51,7 +51,12 @@ if {$setup_before < 0 || $hold_fast_before < 0 || $hold_slow_before < 0 || [llen
   }
 
   global_route -start_incremental
-  repair_timing -setup -skip_buffer_removal -setup_margin 5 -repair_tns 0 -max_passes 20 -skip_last_gasp -verbose
+  # Setup repair sizes and swaps threshold only. On slice run 13 the
+  # first buffering move stopped the incremental global router with
+  # RSZ-0074 (a rebuffered net's route reached 1 of its 3 pins); with
+  # buffering, pin swaps and cloning left out the same database repairs.
+  repair_timing -setup -skip_buffer_removal -skip_buffering -skip_pin_swap -skip_gate_cloning \
+    -setup_margin 5 -repair_tns 0 -max_passes 20 -skip_last_gasp -verbose
   repair_timing -hold -hold_margin 5
   detailed_placement
   foreach inst $locked {
