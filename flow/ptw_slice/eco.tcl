@@ -55,8 +55,9 @@ if {$setup_before < 0 || $hold_fast_before < 0 || $hold_slow_before < 0 || [llen
   # first buffering move stopped the incremental global router with
   # RSZ-0074 (a rebuffered net's route reached 1 of its 3 pins); with
   # buffering, pin swaps and cloning left out the same database repairs.
+  # Sizing keeps each cell's footprint, so repair moves no cell.
   repair_timing -setup -skip_buffer_removal -skip_buffering -skip_pin_swap -skip_gate_cloning \
-    -setup_margin 5 -repair_tns 0 -max_passes 20 -skip_last_gasp -verbose
+    -match_cell_footprint -setup_margin 5 -repair_tns 0 -max_passes 20 -skip_last_gasp -verbose
   repair_timing -hold -hold_margin 5
   detailed_placement
   foreach inst $locked {
@@ -71,11 +72,35 @@ if {$setup_before < 0 || $hold_fast_before < 0 || $hold_slow_before < 0 || [llen
   foreach net $lane_nets {
     dict set touched [$net getName] $net
   }
+  # A cell swapped to another threshold at the same place keeps its
+  # wires when the two masters have the same size and the same pin shapes.
+  proc pin_shapes {master} {
+    set shapes {}
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          set layer [$box getTechLayer]
+          lappend shapes [list [$mterm getName] [expr {$layer eq "NULL" ? "" : [$layer getName]}] \
+            [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+    return [list [$master getWidth] [$master getHeight] [lsort $shapes]]
+  }
+  set swapped 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] &&
         [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
     incr changed
+    if {[dict exists $before $name]} {
+      lassign [dict get $before $name] old_master old_location
+      if {$old_location eq [$inst getLocation] &&
+          [pin_shapes [[ord::get_db] findMaster $old_master]] eq [pin_shapes [$inst getMaster]]} {
+        incr swapped
+        continue
+      }
+    }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net isSpecial]} continue
@@ -88,11 +113,16 @@ if {$setup_before < 0 || $hold_fast_before < 0 || $hold_slow_before < 0 || [llen
       odb::dbWire_destroy $wire
     }
   }
-  puts "ECO: $changed cells new, resized or moved, [dict size $touched] nets rerouted"
+  puts "ECO: $changed cells new, resized or moved ($swapped swapped in place with their wires kept), [dict size $touched] nets rerouted"
   global_route -end_incremental
   # The four markers between stacked SRAMs (a pin of the upper way against
   # the lower way's obstruction) outlast every iteration, so the route
   # stops after 15.
+  # On slice run 13 the router stopped in its third pass with DRT-1231
+  # (a pin without an access point) when every cell that repair had
+  # resized or swapped lost its wires; the router had by then taken the
+  # database's wires in, so the session could not route again. Threshold
+  # swaps now keep their wires (below).
   detailed_route -output_drc $reports/6_eco_drc.rpt -droute_end_iter 15 -verbose 1
   set drc_count [detailed_route_num_drvs]
   set fillers {}

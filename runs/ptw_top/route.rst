@@ -468,6 +468,178 @@ slice's do, and the route stage writes ``route_unfilled.odb`` right after
 detailed routing; neither change has run yet. So run 8 has no routed
 database, extracted parasitics, ECO, GDS or ``signoff`` run.
 
+Top run 8, second route (stopped)
+--------------------------------
+
+The route stage of run 8 was run again from its global route with the
+filler lists of all three thresholds (8 threads). It was stopped in its
+second pass (68,340 violations at 30% of iteration 1, after 45 minutes of
+iteration 0 with 77,352), once run 9 below had shown where most of run 8's
+overflow came from.
+
+Where run 8's overflow lies
+---------------------------
+
+``scripts/congestion_classes.py`` sums the global router's congestion
+report by direction, place (band, or the north or south row of slices)
+and capacity, and counts the entries that name each class of net. The
+router lists at most 20,000 cells, so the sums cover those only. Run 8
+(``build/ptw_top/reports/grt_congestion.rpt``, band from 112.32 to
+124.20 um):
+
+.. code-block:: text
+
+   20000 cells listed in build/ptw_top/reports/grt_congestion.rpt
+   overflow by direction, place and capacity
+     Vertical   south row no capacity      5632
+     Vertical   north row no capacity      5618
+     Horizontal south row no capacity      4992
+     Horizontal north row no capacity      4778
+     Horizontal band      some capacity    2317
+     Horizontal south row some capacity    2051
+     Horizontal north row some capacity    1822
+     Vertical   north row some capacity      62
+     Vertical   band      some capacity      18
+     Vertical   south row some capacity      14
+   entries naming each net class (first 20)
+     Horizontal netNNN (nets made by repair)         10608
+     Vertical   netNNN (nets made by repair)          8815
+     Horizontal g_link                                8417
+     Horizontal u_walker                              7895
+     Horizontal u_regs                                7388
+     Horizontal ring_data                             2550
+     Horizontal miss_vpn                              1990
+     Horizontal link_miss_key                         1937
+     Horizontal clknet_                               1480
+     Horizontal head_key                              1346
+     Vertical   g_link                                 935
+     Horizontal link_fill_word                         929
+     Horizontal fill_ppn                               822
+     Horizontal u_arbiter                              756
+     Horizontal fill_vpn                               584
+     Horizontal clknet_leaf_                           427
+     Vertical   u_walker                               379
+     Vertical   u_regs                                 321
+     Horizontal fill_attr                              285
+     Horizontal ring_valid                             277
+
+Over the slices, vertical overflow in cells of no capacity does not follow
+the M7 straps: 7,816 of the 9,944 such entries lie in columns that no strap
+touches. That led to the probe below.
+
+M7 over the slices
+------------------
+
+``tests/probes/grt_macro_capacity.py`` places one slice on a 200 x 130 um
+die with one net and reads the global router's resources for M5 to M7,
+with the slice's abstract as written, without its M5 and M6 obstructions,
+and with the same rectangles given as routing obstructions of the die
+(run on slice run 11's abstract):
+
+.. code-block:: text
+
+   case                M5        M6        M7
+   abstract        354328    396752    424018
+   no-m5-m6        605238    676233    709375
+   block-m5-m6     436844    511550    709375
+
+The router takes capacity from the layer above a macro's obstruction: with
+the slice's M6 shapes in the macro it leaves M7 over the slice about 43%
+of its tracks, though M7 there holds only the top's straps; with the M5
+and M6 shapes in the macro, M6 loses its capacity over the slice's M5
+shapes too. Given as the block's own obstructions, the same shapes leave M7
+whole and cost M5 and M6 only what they cover. The detailed router sees the
+same shapes either way. A variant run by hand, not kept in the probe, with
+one M6 obstruction over the whole slice but the lane, gave M7 268,165.
+
+The top now places and routes on a copy of the abstract without its M5 and
+M6 obstructions (``flow/ptw_top/slice_route_lef.py``, made by
+``top.mk``), and its floorplan puts the 63,849 rectangles over each slice
+as routing obstructions (510,792 in all), mirrored for the south row.
+GDS streaming does not write routing obstructions (``produce-blockages`` is
+off in the kit's layer properties), and sign-off reads the full abstract.
+
+Top run 9: slice obstructions as the top's own
+----------------------------------------------
+
+Run 9 is run 8's flow and inputs with that change only (``TOP_BUILD``
+``build/ptw_top_run9``, 6 threads, commit 002ba4e). Global route's
+resources: M5 1,436,359 (run 8: 999,271), M6 2,111,020 (1,482,011), M7
+2,794,194 (1,422,199). Its 5 congestion iterations ended with 4,519 of
+overflow against run 8's 50,191:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              665071        167355           25.16%             6 /  0 / 254
+   M3              769438        113342           14.73%             0 /  1 / 11
+   M4              652762        182761           28.00%             7 /  0 / 242
+   M5             1436359         79349            5.52%             1 /  3 / 10
+   M6             2111020        274975           13.03%             6 /  0 / 3991
+   M7             2794194         78749            2.82%             0 /  2 / 11
+   Total          8428844        896531           10.64%            20 /  6 / 4519
+
+.. code-block:: text
+
+   2482 cells listed in build/ptw_top_run9/reports/grt_congestion.rpt
+   overflow by direction, place and capacity
+     Horizontal south row some capacity     906
+     Horizontal north row some capacity     872
+     Horizontal band      some capacity     681
+     Horizontal south row no capacity       595
+     Horizontal north row no capacity       502
+     Vertical   south row some capacity      11
+     Vertical   north row some capacity      11
+     Vertical   band      some capacity       8
+   entries naming each net class (first 20)
+     Horizontal g_link                                3269
+     Horizontal u_regs                                2317
+     Horizontal netNNN (nets made by repair)          2035
+     Horizontal u_walker                              1054
+     Horizontal miss_vpn                               657
+     Horizontal head_key                               582
+     Horizontal link_miss_key                          581
+     Horizontal clknet_                                440
+     Horizontal ring_data                              401
+     Horizontal fill_ppn                               238
+     Horizontal clknet_leaf_                           238
+     Horizontal fill_vpn                               147
+     Horizontal link_fill_word                         131
+     Horizontal miss_ctx                                90
+     Vertical   netNNN (nets made by repair)            85
+     Horizontal ring_valid                              80
+     Horizontal scan_enable_tree_                       65
+     Horizontal clk_trunk_repeater                      65
+     Horizontal u_arbiter                               60
+     Horizontal fill_attr                               57
+
+What is left is horizontal, in the lanes and the band: the link stages'
+queues, the ring register file and the miss links.
+
+On global-route parasitics before repair, the top's clock is worse than in
+run 8 (``reports/grt_route_clock.txt``): register insertion 638.8 to
+889.9 ps at SS against 627.7 to 812.8, skew 251.1 ps against 185.2, clock
+slew 122.9 ps against 79.5; setup -101.8 ps, hold -37.3 ps at SS and
+-47.8 ps at FF over 1,740 endpoints (run 8: -101.9, -20.9 and -31.0). The
+trunk's double-width rule was taken off in the congestion rounds as in run
+8 (GRT-0273). Repair on those parasitics added 405 buffers (design rules),
+resized 429 cells and added 5 buffers (setup), and 136 hold buffers (about
+40 minutes, one thread); after the incremental route the stage reads:
+
+.. code-block:: text
+
+   corner check    WNS (ps)     TNS (ps)
+   slow   setup       -13.0        -14.8
+   slow   hold          6.2          0.0
+   fast   hold        -22.9       -385.0
+   clock     corner  regs reg min reg max reg mean pin min pin max   skew   slew
+   clk       slow    5268   641.8   889.8   723.3   499.2   529.6  248.1  122.9
+
+The worst hold paths before repair were scan hops inside one link stage's
+queue whose capture clock arrived 94 ps after the launch clock at FF
+(``g_link[5].u_queue``), so part of the top's clock skew lies inside a
+gated branch, not between the slices.
+
 Not run or not checked
 ----------------------
 
