@@ -312,3 +312,18 @@ converge, with the same method.
        the two lanes beside it (about 420 more M6 tracks) and reaches the
        slice pins on free M5 tracks. The band stays at 12 um.
      - the top's global route run; ``signoff`` routing check of both levels
+   * - 26
+     - With the slice's real M5 and M6 shapes as obstructions of the
+       ``ptw_slice`` macro, the global router also took capacity from the
+       layer above them: M7 over a slice kept about 43% of its tracks, though
+       only the top's straps use M7 there, and vertical crossings of a slice
+       overflowed along its whole height (top run 8: 50,191 of overflow, M7
+       17,344).
+     - serious
+     - The top places and routes on a copy of the slice's abstract without
+       its M5 and M6 obstructions, and its floorplan gives the same
+       rectangles to the top's block as routing obstructions over each slice
+       (``flow/ptw_top/slice_route_lef.py``). The detailed router sees the same
+       shapes; sign-off reads the full abstract and the slice's GDS.
+     - ``tests/probes/grt_macro_capacity.py``; top run 9's global route
+       (4,519 of overflow); ``signoff`` routing and DRC checks of the top

@@ -43,6 +43,13 @@ and 35 ps of setup uncertainty.
 | coverage | 90% of lines and branches | 99.4% lines, 98.7% branches | `--only coverage` |
 | mutants | 85% of 30, 70% of 20 in control | top 86.7% and 85%; slice passes | CI |
 
+## RTL freeze
+
+The RTL is frozen at commit 24610fc, the last change under `rtl/`: the slice synthesizes to 42,445 cells (5,603
+flip-flops) with `REPLAY_DEPTH` 12, the top's own logic to 19,852 cells, and the slice's outline is 170.694 x
+107.19 um. Coverage runs in CI at both levels (`--only coverage`). From here an RTL change needs a reason from a
+report, a review row or a failing test, named in its commit.
+
 ## Using the repository
 
 | command | what it does |
