@@ -33,6 +33,28 @@ proc snapshot {} {
   return [list $cells $nets]
 }
 
+# size and pin shapes of a master, to tell a threshold swap in place
+proc pin_shapes {master} {
+  set key [$master getName]
+  if {[dict exists $::pin_shape_cache $key]} {
+    return [dict get $::pin_shape_cache $key]
+  }
+  set shapes {}
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [$box getTechLayer]
+        lappend shapes [list [$mterm getName] [expr {$layer eq "NULL" ? "" : [$layer getName]}] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  set result [list [$master getWidth] [$master getHeight] [lsort $shapes]]
+  dict set ::pin_shape_cache $key $result
+  return $result
+}
+set pin_shape_cache [dict create]
+
 # repair on the extracted parasitics
 # Filler comes out so that new and resized cells find room. Unchanged
 # cells are locked, so that only new and resized cells move.
@@ -40,13 +62,17 @@ remove_fillers
 lassign [snapshot] cells_before nets_before
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 10 -repair_tns 0 -max_passes 30 -skip_last_gasp
+# Setup repair keeps each cell's footprint and adds no buffer: on slice
+# run 13 a buffering move stopped the incremental global router with
+# RSZ-0074, and cells that move take their neighbours' wires with them.
+repair_timing -setup -skip_buffering -skip_pin_swap -skip_gate_cloning -match_cell_footprint \
+  -setup_margin 10 -repair_tns 0 -max_passes 30 -skip_last_gasp
 repair_timing -hold -hold_margin 10
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name] &&
-      [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+      [pin_shapes [[ord::get_db] findMaster [lindex [dict get $cells_before $name] 0]]] eq [pin_shapes [$inst getMaster]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -58,10 +84,22 @@ foreach inst $locked {
 check_placement -verbose
 
 # rip up every net whose pins changed or moved
+# A cell swapped to another threshold in place keeps its wires when the
+# two masters have the same size and pin shapes (every ASAP7 cell and its
+# other thresholds do).
 lassign [snapshot] cells_after nets_after
 set touched {}
+set swapped 0
 dict for {name cell} $cells_after {
   if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $cell} continue
+  if {[dict exists $cells_before $name]} {
+    set old [dict get $cells_before $name]
+    if {[lrange $old 1 end] eq [lrange $cell 1 end] &&
+        [pin_shapes [[ord::get_db] findMaster [lindex $old 0]]] eq [pin_shapes [[ord::get_db] findMaster [lindex $cell 0]]]} {
+      incr swapped
+      continue
+    }
+  }
   foreach iterm [[$block findInst $name] getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -81,7 +119,7 @@ foreach name [dict keys $touched] {
   }
 }
 set changed_cells [expr {[dict size $cells_after] - [dict size $cells_before]}]
-utl::info FLW 80 "ECO: [dict size $touched] nets rerouted, $changed_cells cells added"
+utl::info FLW 80 "ECO: [dict size $touched] nets rerouted, $changed_cells cells added, $swapped swapped in place with their wires kept"
 global_route -end_incremental -resistance_aware -congestion_report_file reports/eco_congestion.rpt
 
 # bounded as the route stage is (TOP_ECO_DRT_ITERATIONS, top.mk)
