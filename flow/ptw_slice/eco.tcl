@@ -50,28 +50,6 @@ if {$setup_before < 0 || $hold_fast_before < 0 || $hold_slow_before < 0 || [llen
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
 
-  global_route -start_incremental
-  # Setup repair sizes and swaps threshold only. On slice run 13 the
-  # first buffering move stopped the incremental global router with
-  # RSZ-0074 (a rebuffered net's route reached 1 of its 3 pins); with
-  # buffering, pin swaps and cloning left out the same database repairs.
-  # Sizing keeps each cell's footprint, so repair moves no cell.
-  repair_timing -setup -skip_buffer_removal -skip_buffering -skip_pin_swap -skip_gate_cloning \
-    -match_cell_footprint -setup_margin 5 -repair_tns 0 -max_passes 20 -skip_last_gasp -verbose
-  repair_timing -hold -hold_margin 5
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  # a resized cell with locked neighbours can stay overlapped; a second
-  # pass with every cell free moves the fewest needed
-  detailed_placement
-
-  # wires of every net on a new or resized cell are rerouted
-  set touched [dict create]
-  foreach net $lane_nets {
-    dict set touched [$net getName] $net
-  }
   # A cell swapped to another threshold at the same place keeps its
   # wires when the two masters have the same size and the same pin shapes.
   proc pin_shapes {master} {
@@ -86,6 +64,50 @@ if {$setup_before < 0 || $hold_fast_before < 0 || $hold_slow_before < 0 || [llen
       }
     }
     return [list [$master getWidth] [$master getHeight] [lsort $shapes]]
+  }
+  global_route -start_incremental
+  # Setup repair sizes and swaps threshold only. On slice run 13 the
+  # first buffering move stopped the incremental global router with
+  # RSZ-0074 (a rebuffered net's route reached 1 of its 3 pins); with
+  # buffering, pin swaps and cloning left out the same database repairs.
+  # Sizing keeps each cell's footprint, so repair moves no cell.
+  repair_timing -setup -skip_buffer_removal -skip_buffering -skip_pin_swap -skip_gate_cloning \
+    -match_cell_footprint -setup_margin 5 -repair_tns 0 -max_passes 20 -skip_last_gasp -verbose
+  # Only threshold swaps stay: a cell that repair sized up is given its
+  # old master back. On slice run 13, with ten cells sized up, the ECO's
+  # route stopped twice with DRT-1231 (a scan flop's SE pin without an
+  # access point) in its third pass; the cause was not found, so the ECO
+  # keeps to changes that leave every pin where it was.
+  set reverted 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} continue
+    set old_master [lindex [dict get $before $name] 0]
+    if {$old_master eq [[$inst getMaster] getName]} continue
+    set master [[ord::get_db] findMaster $old_master]
+    if {[pin_shapes $master] ne [pin_shapes [$inst getMaster]]} {
+      $inst swapMaster $master
+      incr reverted
+    }
+  }
+  puts "ECO: $reverted sized cells given their old masters back"
+  # hold repair only where hold is missed
+  lassign [slacks] setup_now hold_fast_now hold_slow_now
+  if {$hold_fast_now < 0 || $hold_slow_now < 0} {
+    repair_timing -hold -hold_margin 5
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  # a resized cell with locked neighbours can stay overlapped; a second
+  # pass with every cell free moves the fewest needed
+  detailed_placement
+
+  # wires of every net on a new or resized cell are rerouted
+  set touched [dict create]
+  foreach net $lane_nets {
+    dict set touched [$net getName] $net
   }
   set swapped 0
   foreach inst [$block getInsts] {
