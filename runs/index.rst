@@ -118,7 +118,7 @@ files beside them.
      - not routed
      - 65.5% in global placement outside the strip
    * - slice 13 (clock balance on global-route parasitics)
-     - fill and extraction; ECO stopped (RSZ-0074)
+     - fill and extraction; ECO stopped (RSZ-0074, then DRT-1231 in three more attempts)
      - -146.0 ps
      - -163.7 ns
      - +17.6 ps SS, +4.5 ps FF
@@ -183,7 +183,7 @@ files beside them.
      - not routed
      - 3,884 hold buffers
    * - top 8 (slice run 11's lane abstract; bounded routers)
-     - detailed route, stopped at fill (DPL-0050)
+     - detailed route, stopped at fill (DPL-0050); the second route was stopped for run 9
      - -32.5 ps at global route
      - -36.3 ps
      - +14.5 ps SS, +0.6 ps FF at global route

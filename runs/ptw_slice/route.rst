@@ -353,3 +353,50 @@ no final database, GDS or ``signoff`` run:
 Run 11 passed the same ECO script. The net's global route no longer
 reaches its pins after the route stage; the cause and a workaround are
 open.
+
+Run 13's ECO, four attempts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO stage (``flow/ptw_slice/eco.tcl``) was run four times on run 13's
+filled database (6 threads, logs ``build/ptw_slice_run13/logs/6_eco*.log``).
+None reached a final database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - repair
+     - nets rerouted
+     - end
+   * - 1 (commit ab962ef)
+     - setup by sizing and threshold swaps only (no buffering, pin swaps or
+       cloning): -146.0 to -120.8 ps on global-route parasitics, 285 cells
+       (275 threshold swaps, 10 sized up); 1 hold buffer
+     - 699
+     - detailed route stopped in its third pass with ``DRT-1231``: pin
+       ``u_fill_queue.g_entry[6].entry_data_q[0]$_DFF_P_/SE`` has no access
+       point
+   * - 2
+     - as 1, the route retried in the same session after clearing the
+       named pin's net
+     - 699
+     - the router had taken the database's wires in, so no net near the pin
+       had wires left; stopped (``FLW-0046``)
+   * - 3 (commit 2e3a9ec)
+     - as 1, sizing limited to the same footprint; threshold swaps keep
+       their wires
+     - 58
+     - ``DRT-1231`` on the same pin, third pass
+   * - 4 (commit 9de7788)
+     - threshold swaps only (9 sized cells given their old masters back),
+       no hold repair (hold met)
+     - 24, the nets that cross the top's lane
+     - ``DRT-1231`` on the same pin, third pass
+
+The buffering move's ``RSZ-0074`` is thus avoided, but the route of the
+ECO stops on one scan flop at (91.69, 59.13) um, outside the lane, whose
+``SE`` net (``net824``, 24 pins) must be one of the 24 nets that attempt 4
+rerouted, since they alone had lost their wires; those nets cross the
+top's lane on M6. The same pin routed in run 13's
+route stage. The cause is not found; run 13 has no final database, GDS or
+``signoff`` run, and the slice's sign-off figures stay those of run 11.
