@@ -55,93 +55,102 @@ proc pin_shapes {master} {
 }
 set pin_shape_cache [dict create]
 
-# repair on the extracted parasitics
-# Filler comes out so that new and resized cells find room. Unchanged
-# cells are locked, so that only new and resized cells move.
-remove_fillers
-lassign [snapshot] cells_before nets_before
-global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 20
-# Setup repair keeps each cell's footprint and adds no buffer: on slice
-# run 13 a buffering move stopped the incremental global router with
-# RSZ-0074, and cells that move take their neighbours' wires with them.
-repair_timing -setup -skip_buffering -skip_pin_swap -skip_gate_cloning -match_cell_footprint \
-  -setup_margin 10 -repair_tns 0 -max_passes 30 -skip_last_gasp
-repair_timing -hold -hold_margin 10
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name] &&
-      [pin_shapes [[ord::get_db] findMaster [lindex [dict get $cells_before $name] 0]]] eq [pin_shapes [$inst getMaster]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# rip up every net whose pins changed or moved
-# A cell swapped to another threshold in place keeps its wires when the
-# two masters have the same size and pin shapes (every ASAP7 cell and its
-# other thresholds do).
-lassign [snapshot] cells_after nets_after
-set touched {}
-set swapped 0
-dict for {name cell} $cells_after {
-  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $cell} continue
-  if {[dict exists $cells_before $name]} {
-    set old [dict get $cells_before $name]
-    if {[lrange $old 1 end] eq [lrange $cell 1 end] &&
-        [pin_shapes [[ord::get_db] findMaster [lindex $old 0]]] eq [pin_shapes [[ord::get_db] findMaster [lindex $cell 0]]]} {
-      incr swapped
-      continue
+# TOP_ECO_REPAIR (top.mk) set to 0 writes the routed database out as the
+# final one, with no repair, reroute or new fill: a first pass to GDS and
+# sign-off when the time for repair is not there.
+if {$::env(TOP_ECO_REPAIR)} {
+  # repair on the extracted parasitics
+  # Filler comes out so that new and resized cells find room. Unchanged
+  # cells are locked, so that only new and resized cells move.
+  remove_fillers
+  lassign [snapshot] cells_before nets_before
+  global_route -start_incremental
+  repair_design -slew_margin 20 -cap_margin 20
+  # Setup repair keeps each cell's footprint and adds no buffer: on slice
+  # run 13 a buffering move stopped the incremental global router with
+  # RSZ-0074, and cells that move take their neighbours' wires with them.
+  repair_timing -setup -skip_buffering -skip_pin_swap -skip_gate_cloning -match_cell_footprint \
+    -setup_margin 10 -repair_tns 0 -max_passes 30 -skip_last_gasp
+  repair_timing -hold -hold_margin 10
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name] &&
+        [pin_shapes [[ord::get_db] findMaster [lindex [dict get $cells_before $name] 0]]] eq [pin_shapes [$inst getMaster]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
-  foreach iterm [[$block findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] 1
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # rip up every net whose pins changed or moved
+  # A cell swapped to another threshold in place keeps its wires when the
+  # two masters have the same size and pin shapes (every ASAP7 cell and its
+  # other thresholds do).
+  lassign [snapshot] cells_after nets_after
+  set touched {}
+  set swapped 0
+  dict for {name cell} $cells_after {
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $cell} continue
+    if {[dict exists $cells_before $name]} {
+      set old [dict get $cells_before $name]
+      if {[lrange $old 1 end] eq [lrange $cell 1 end] &&
+          [pin_shapes [[ord::get_db] findMaster [lindex $old 0]]] eq [pin_shapes [[ord::get_db] findMaster [lindex $cell 0]]]} {
+        incr swapped
+        continue
+      }
+    }
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] 1
+      }
     }
   }
-}
-dict for {name count} $nets_after {
-  if {![dict exists $nets_before $name] || [dict get $nets_before $name] != $count} {
-    dict set touched $name 1
+  dict for {name count} $nets_after {
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] != $count} {
+      dict set touched $name 1
+    }
   }
-}
-foreach name [dict keys $touched] {
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  foreach name [dict keys $touched] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
   }
-}
-set changed_cells [expr {[dict size $cells_after] - [dict size $cells_before]}]
-utl::info FLW 80 "ECO: [dict size $touched] nets rerouted, $changed_cells cells added, $swapped swapped in place with their wires kept"
-global_route -end_incremental -resistance_aware -congestion_report_file reports/eco_congestion.rpt
+  set changed_cells [expr {[dict size $cells_after] - [dict size $cells_before]}]
+  utl::info FLW 80 "ECO: [dict size $touched] nets rerouted, $changed_cells cells added, $swapped swapped in place with their wires kept"
+  global_route -end_incremental -resistance_aware -congestion_report_file reports/eco_congestion.rpt
 
-# bounded as the route stage is (TOP_ECO_DRT_ITERATIONS, top.mk)
-detailed_route -output_drc reports/eco_drc.rpt -droute_end_iter $::env(TOP_ECO_DRT_ITERATIONS) -verbose 1
-set drc_count [detailed_route_num_drvs]
-puts "detailed route violations $drc_count"
-set antenna_violations [check_antennas -report_file reports/eco_antennas.txt]
-puts "antenna violations $antenna_violations"
+  # bounded as the route stage is (TOP_ECO_DRT_ITERATIONS, top.mk)
+  detailed_route -output_drc reports/eco_drc.rpt -droute_end_iter $::env(TOP_ECO_DRT_ITERATIONS) -verbose 1
+  set drc_count [detailed_route_num_drvs]
+  puts "detailed route violations $drc_count"
+  set antenna_violations [check_antennas -report_file reports/eco_antennas.txt]
+  puts "antenna violations $antenna_violations"
 
-# fill again
-# Fillers of all three thresholds: with LVT fillers alone the route stage
-# of top run 8 stopped at this step with DPL-0050 (no fillers for RVTN)
-# and lost its detailed route.
-set fillers {}
-foreach vt {L R SL} {
-  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-    lappend fillers ${cell}_ASAP7_75t_$vt
+  # fill again
+  # Fillers of all three thresholds: with LVT fillers alone the route stage
+  # of top run 8 stopped at this step with DPL-0050 (no fillers for RVTN)
+  # and lost its detailed route.
+  set fillers {}
+  foreach vt {L R SL} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+      lappend fillers ${cell}_ASAP7_75t_$vt
+    }
   }
+  filler_placement $fillers
+  check_placement -verbose
+  global_connect
+} else {
+  set drc_count -1
+  set antenna_violations -1
+  utl::warn FLW 82 "ECO repair skipped (TOP_ECO_REPAIR 0): the route stage's database is written as the final one"
 }
-filler_placement $fillers
-check_placement -verbose
-global_connect
 
 write_db 6_final.odb
 write_def 6_final.def

@@ -142,7 +142,9 @@ $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.digest
 TOP_GRT_ITERATIONS ?= 5
 TOP_DRT_ITERATIONS ?= 3
 TOP_ECO_DRT_ITERATIONS ?= 0
-export TOP_GRT_ITERATIONS TOP_DRT_ITERATIONS TOP_ECO_DRT_ITERATIONS
+# 0 writes the routed top out as the final one without repair (eco.tcl)
+TOP_ECO_REPAIR ?= 1
+export TOP_GRT_ITERATIONS TOP_DRT_ITERATIONS TOP_ECO_DRT_ITERATIONS TOP_ECO_REPAIR
 
 TOP_STAGE_INPUTS = $(TOP_FLOW)/common.tcl $(TOP_FLOW)/stages.tcl $(TOP_FLOW)/clocks.tcl \
 	$(TOP_FLOW)/clock_report.tcl sdc/ptw_top.sdc $(TOP_VIEW_FILES)
@@ -182,7 +184,7 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.digest
 # and corner is then reported in a session of its own.
 $(TOP_BUILD)/eco.digest: $(TOP_BUILD)/route.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/final_report.tcl \
 		$(TOP_STAGE_INPUTS) $(TOP_SLICE_LEF) FORCE
-	$(call top_route_digest,$(TOP_ECO_DRT_ITERATIONS))
+	$(call top_route_digest,$(TOP_ECO_DRT_ITERATIONS) $(TOP_ECO_REPAIR))
 
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/eco.digest
 	$(TOP_ROUTE_OPENROAD) $(CURDIR)/$(TOP_FLOW)/eco.tcl > $(CURDIR)/$(TOP_BUILD)/eco.log 2>&1 || \
