@@ -371,5 +371,26 @@ make_group centre $boxes
 
 source [file join [file dirname [info script]] pdn.tcl]
 
+# M6 over each slice, but its lane, is closed to the top's signals
+# With the slice's M6 shapes alone, the global router counted the gaps
+# between them as tracks, and top run 9's detailed route left 10,693 of
+# its 16,746 markers on M6 over the slices outside the lanes, against the
+# slice's shapes. The top's M6 runs in the band and the lanes only. The
+# obstruction comes after the grid, so that the grid's M6 to M7 vias onto
+# the slices' supply pins are made as before; the lane's height is the
+# slice's own (flow/ptw_slice/top_lane.tcl).
+source $root/flow/ptw_slice/top_lane.tcl
+set m6 [[ord::get_db_tech] findLayer M6]
+set lane_dbu [dbu $top_lane_height]
+foreach inst $slices {
+  set box [$inst getBBox]
+  switch [$inst getOrient] {
+    R0 { odb::dbObstruction_create $block $m6 [$box xMin] [expr {[$box yMin] + $lane_dbu}] [$box xMax] [$box yMax] }
+    MX { odb::dbObstruction_create $block $m6 [$box xMin] [$box yMin] [$box xMax] [expr {[$box yMax] - $lane_dbu}] }
+    default { error "[$inst getName]: orientation [$inst getOrient] has no lane" }
+  }
+}
+puts "M6 closed over [llength $slices] slices outside their [format %.1f $top_lane_height] um lanes"
+
 write_db floorplan.odb
 write_def floorplan.def

@@ -65,7 +65,7 @@ TOP_OPENROAD = cd $(TOP_BUILD) && TOP_ROOT=$(CURDIR) $(TOP_SLICE_ENV) \
 	openroad -no_init -no_splash -threads $(TOP_THREADS) -exit
 
 $(TOP_BUILD)/floorplan.digest: $(TOP_BUILD)/synth.v $(TOP_FLOW)/common.tcl $(TOP_FLOW)/floorplan.tcl \
-		$(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/bumps.py scripts/check_top_floorplan.py \
+		$(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/bumps.py scripts/check_top_floorplan.py flow/ptw_slice/top_lane.tcl \
 		$(TOP_SLICE_LEF) $(TOP_SLICE_OBS) $(SLICE_LIB_SS) $(SLICE_LIB_FF) FORCE
 	$(top_digest)
 
