@@ -640,16 +640,65 @@ queue whose capture clock arrived 94 ps after the launch clock at FF
 (``g_link[5].u_queue``), so part of the top's clock skew lies inside a
 gated branch, not between the slices.
 
+Top run 9: detailed route and a first pass to GDS
+--------------------------------------------------
+
+Detailed route (8 threads, bounded at 3 iterations after the first) took
+1 h 18 min:
+
+.. code-block:: text
+
+   after iteration     0        1        2        3
+   run 9 violations 45,783   24,336   22,259   16,746
+   run 8 violations 77,352   36,362   33,541   26,369
+
+By type (``reports/route_drc.rpt``): metal spacing 5,531, shorts 5,127,
+end-of-line keep-out 4,168, rect-only 787, end-of-line spacing 627, cut
+spacing 410, cut shorts 50, recheck 46. By layer: M6 11,013, M5 2,074, M2
+1,088, M4 942, M3 921, M7 246. By place (band from 112.32 to 124.20 um,
+lanes 13.5 um beside it): 10,693 of the markers are on M6 over the slices
+outside their lanes, where the global router now counted the gaps between
+the slice's M6 shapes as tracks and the detailed router then ran the top's
+wires against those shapes; 1,191 are on M5 in the lanes, 715 on M5 and
+3,119 on other layers in the band. The top's M6 is now closed over each
+slice outside its lane (``flow/ptw_top/floorplan.tcl``, after the grid);
+run 10 carries that change.
+
+On extracted parasitics after the route stage (both corners loaded):
+setup -140.9 ps / -843.0 ps at SS, hold -4.1 ps at SS and -32.4 ps /
+-3,674.7 ps at FF; ``clk`` reaches the top's registers at 702.3 to 934.1 ps
+at SS with 231.8 ps of skew and 98.4 ps of slew.
+
+The ECO stage ran with ``TOP_ECO_REPAIR=0`` (``top.mk``): the routed
+database is written out as the final one, with no repair, so that GDS and
+``signoff`` could run in this session; a repair with its incremental route
+(about 40 minutes of hold repair alone at global route) did not fit. The
+final reports of each mode and corner, one corner a session, on the
+extracted parasitics:
+
+.. code-block:: text
+
+   mode     corner  setup WNS (ps)  setup TNS (ps)  hold WNS (ps)  hold TNS (ps)
+   func     slow        -140.9          -843.0           -4.1          -4.6
+   func     fast         233.3             0.0          -32.4       -3670.9
+   shift    slow         570.5             0.0          -66.1         -99.8
+   shift    fast         808.2             0.0          -48.1        -105.9
+   capture  slow         570.5             0.0         -108.9        -179.0
+   capture  fast         808.2             0.0          -94.6       -3869.7
+
+The GDS (``make top-gds``, 165 MB) merges slice run 11's GDS; KLayout
+ignores the M5 and M6 routing obstructions (``No mapping for layer 'M6',
+purpose 'BLK'``). The cell picture of the final database is
+``runs/ptw_top/final_run9.png``.
+
 Not run or not checked
 ----------------------
 
-- Detailed route, antenna check after routing, fill, the ECO stage,
-  extraction, the final database, netlist, SPEF and GDS, and the routed
-  picture: none exist, since global route does not converge.
-- Whether the trunks route on M6 (``reports/grt_trunk_layers.txt`` is
-  written by the global route stage, which has not completed).
-- The per-mode reports of clock run 6 use placement parasitics;
-  sign-off's figures on extracted parasitics are not known, and the hold
-  misses of the test modes have no repair yet.
+- The ECO's repair on the routed top (setup, hold of every mode) has not
+  run on any top run: run 9's final database is its routed one.
+- Run 9's detailed route stopped with 16,746 markers by its iteration
+  bound; no run has routed the top clean.
+- The layout picture is of cells only; no picture of the top's wires was
+  made.
 - The slice views of runs 4 to 6 came from the slice's clock-tree database,
-  not its routed one.
+  not its routed one. Runs 8 and 9 use slice run 11's views.
