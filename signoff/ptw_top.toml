@@ -63,3 +63,25 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's own scan flops are swapped in and stitched by the flow after synthesis; the RTL ties their scan_out bits low"
+
+# AXI4 read port: fixed fields and unused beat bits
+[[allow]]
+what = "constant_output"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_arlen",
+  "axi_arsize", "axi_arburst", "axi_arprot"]
+reason = "every read is one 16-byte beat at a 16-byte-aligned address: ARLEN 0, ARSIZE 16 bytes, INCR burst, privileged data access; the interface specification gives them as constant"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_rdata[1]", "axi_rdata[2]", "axi_rdata[3]", "axi_rdata[4]", "axi_rdata[5]",
+  "axi_rdata[6]", "axi_rdata[7]", "axi_rdata[8]", "axi_rdata[9]", "axi_rdata[10]", "axi_rdata[11]",
+  "axi_rdata[48]", "axi_rdata[49]", "axi_rdata[50]", "axi_rdata[51]", "axi_rdata[52]",
+  "axi_rdata[53]", "axi_rdata[54]", "axi_rdata[55]", "axi_rdata[56]", "axi_rdata[57]",
+  "axi_rdata[58]", "axi_rdata[59]", "axi_rdata[60]", "axi_rdata[61]", "axi_rdata[62]",
+  "axi_rdata[63]", "axi_rdata[65]", "axi_rdata[66]", "axi_rdata[67]", "axi_rdata[68]",
+  "axi_rdata[69]", "axi_rdata[70]", "axi_rdata[71]", "axi_rdata[72]", "axi_rdata[73]",
+  "axi_rdata[74]", "axi_rdata[75]", "axi_rdata[112]", "axi_rdata[113]", "axi_rdata[114]",
+  "axi_rdata[115]", "axi_rdata[116]", "axi_rdata[117]", "axi_rdata[118]", "axi_rdata[119]",
+  "axi_rdata[120]", "axi_rdata[121]", "axi_rdata[122]", "axi_rdata[123]", "axi_rdata[124]",
+  "axi_rdata[125]", "axi_rdata[126]", "axi_rdata[127]"]
+reason = "a beat holds two 64-bit page-table entries; the walker reads each entry's valid bit (0), address (39:12) and attributes (47:40), and other entry bits are ignored (interface specification, Page table and walk)"

@@ -152,6 +152,10 @@ if {$::env(TOP_ECO_REPAIR)} {
   utl::warn FLW 82 "ECO repair skipped (TOP_ECO_REPAIR 0): the route stage's database is written as the final one"
 }
 
+# the slice as sign-off reads it
+source [file join [file dirname [info script]] restore_slice_obs.tcl]
+restore_slice_obstructions $block
+
 write_db 6_final.odb
 write_def 6_final.def
 write_verilog 6_final.v
