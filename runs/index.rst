@@ -190,6 +190,22 @@ files beside them.
      - 50,191
      - 26,369 after 4 iterations
      - 454 repair and 10 hold buffers at global route
+   * - top 9 (slice obstructions as the top's own; no repair after routing)
+     - final database, GDS, ``signoff``
+     - -140.9 ps
+     - -843.0 ps
+     - -74.8 ps SS, -70.6 ps FF (shift, capture)
+     - 4,519
+     - 16,746 after 4 iterations
+     - 33,643 own cells placed, 724.03 x 236.52 um
+   * - top 10 (M6 closed over the slices outside their lanes)
+     - global route
+     - -48.9 ps at global route, before repair
+     - -148.6 ps
+     - -10.9 ps SS, -15.4 ps FF before repair
+     - 8,770
+     - not routed
+     - 724.03 x 236.52 um
 
 The figures of slice 5 and top 5 come from commits bbae1da and 1e9eeba. SLVT
 cells at placement, counted on the placed databases of those runs: slice

@@ -691,6 +691,70 @@ ignores the M5 and M6 routing obstructions (``No mapping for layer 'M6',
 purpose 'BLK'``). The cell picture of the final database is
 ``runs/ptw_top/final_run9.png``.
 
+Top run 10: M6 closed over the slices outside their lanes (global route)
+------------------------------------------------------------------------
+
+Run 10 is run 9 with M6 over each slice, outside its 13.5 um lane, closed
+to the top's signals (commit a7faad8; ``build/ptw_top_run10``, 6
+threads). The router's M6 resources fall to 757,363 (run 9: 2,111,020),
+and its 5 congestion iterations end with 8,770 of overflow, 7,437 of it on
+M6:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              665071        170413           25.62%             6 /  1 / 474
+   M3              769438        107441           13.96%             1 /  3 / 41
+   M4              652762        186357           28.55%             6 /  0 / 762
+   M5             1436359         65107            4.53%             1 /  2 / 35
+   M6              757363        266586           35.20%             8 /  0 / 7437
+   M7             2794194         60897            2.18%             1 /  1 / 21
+   Total          7075187        856801           12.11%            23 /  7 / 8770
+
+.. code-block:: text
+
+   5232 cells listed in build/ptw_top_run10/reports/grt_congestion.rpt
+   overflow by direction, place and capacity
+     Horizontal north row no capacity      2419
+     Horizontal south row no capacity      2245
+     Horizontal band      some capacity    1252
+     Horizontal south row some capacity     965
+     Horizontal north row some capacity     894
+     Vertical   north row some capacity      50
+     Vertical   band      some capacity      23
+     Vertical   south row some capacity       5
+   entries naming each net class (first 20)
+     Horizontal g_link                                5387
+     Horizontal u_regs                                4449
+     Horizontal netNNN (nets made by repair)          3673
+     Horizontal u_walker                              2587
+     Horizontal head_key                              1254
+     Horizontal link_miss_key                         1118
+     Horizontal clknet_                               1046
+     Horizontal miss_vpn                               980
+     Horizontal ring_data                              973
+     Horizontal fill_ppn                               617
+     Horizontal fill_vpn                               339
+     Horizontal clknet_leaf_                           330
+     Horizontal fill_attr                              299
+     Vertical   netNNN (nets made by repair)           250
+     Horizontal u_arbiter                              210
+     Horizontal link_fill_word                         176
+     Horizontal ring_valid                             143
+     Horizontal miss_ctx                               135
+     Vertical   beat_data                              130
+     Vertical   axi_rdata                              121
+
+This is the honest picture of the top's horizontal wiring: the band and the
+two lanes do not hold the link stages' queues, the ring register file and
+the miss links, whose wires now overflow into the closed M6 over the
+slices. More horizontal capacity (a wider lane, or a second lane on M4) or
+less horizontal demand near the walker is the next step. On global-route
+parasitics before repair, the clock is better than in run 9: registers at
+596.9 to 759.2 ps at SS, skew 162.3 ps, slew 84.4 ps; setup -48.9 ps,
+hold -10.9 ps at SS and -15.4 ps at FF. When this was written, run 10's
+global-route stage was still in its repair; run 10 has not been routed.
+
 Not run or not checked
 ----------------------
 

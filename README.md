@@ -8,33 +8,35 @@ the fill broadcast and the register ring. The specification is in [doc/](doc/ind
 
 ![routed slice, run 11](runs/ptw_slice/final_run11.png)
 
-**Status: not signed off.** The slice is routed with no marker, extracted, through its ECO stage and to GDS
-(slice run 11); its `signoff` run misses setup, IR drop and three slews, and gatesim now passes 24 of 24 on its
-netlists. A slice with the clock balance redone on global-route parasitics (run 13) routes with no marker and reads
--146.0 ps after extraction against run 11's -235.5 ps, but its ECO stage stopped with an error of the resizer. The top (run 8, on slice run 11's views) is through a bounded global
-route that leaves 50,191 of overflow: its band and the slices' lanes do not hold its horizontal wiring once the
-clock trees and hold buffers are in. `signoff/pending` lists every miss with its figure.
+**Status: not signed off.** Both levels are routed to GDS and have been through `signoff`, with their misses listed
+in `signoff/pending`. The slice (run 11) is routed with no marker, passes DRC and LVS, and misses setup (-245.0 ps),
+IR drop (0.81% against 0.6%) and three slews. The top (run 9, on slice run 11's views) routes with 16,746 markers left
+by a bounded detailed route and has no ECO repair; its `signoff` run passes the logic, crossing, power, grid,
+constraint and gatesim checks and fails routing, LVS (shorts), timing, clocks, slews and IR drop. Its clock reaches
+934 ps with 232 ps of skew (limits 595 and 100). The RTL is frozen.
 
 ## Targets and measured results
 
 Figures name their run ([runs/index.rst](runs/index.rst)). Slice run 11 is the final slice of the flow of commit
 062a841 ([runs/ptw_slice/signoff_run11.txt](runs/ptw_slice/signoff_run11.txt)); slice run 9 is the one before the
-M6 lane, of commit e8c0d9d ([runs/ptw_slice/signoff_run1.txt](runs/ptw_slice/signoff_run1.txt)); top run 7 is the
-clock tree of commit f61297d on placement parasitics, with the slice views of run 9. Timing is at SS with 5% OCV
-and 35 ps of setup uncertainty.
+M6 lane, of commit e8c0d9d ([runs/ptw_slice/signoff_run1.txt](runs/ptw_slice/signoff_run1.txt)). Top run 9 is
+placed, routed and written out by the flow of commits 002ba4e to 14a6967 with `TOP_ECO_REPAIR=0` (no repair after
+routing), on slice run 11's views, and its final database was given the slice's full abstract back by
+`flow/ptw_top/restore_slice_obs.tcl` of commit 51514ac ([runs/ptw_top/signoff_run9.txt](runs/ptw_top/signoff_run9.txt)).
+Timing is at SS with 5% OCV and 35 ps of setup uncertainty.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| main clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | slice -245.0 ps with the M6 lane (run 11), -58.6 ps without it (run 9, all from clock skew), on extracted parasitics; top +21.4 ps on placement parasitics | slice 11 and 9 (`signoff`), top 7 |
-| hold | at SS and FF, 8 ps uncertainty | slice met at every corner and mode (+4.4 ps worst); top +20.6 ps SS, +7.8 ps FF on placement parasitics | slice 11 (`signoff`), top 7 |
-| ring clock, scan shift | 100 MHz, asynchronous; shift its own mode | slice met in `shift` and `capture`; every chain of the slice's final netlist shifts; `signoff --early` passes at both levels | slice 11, CI |
-| insertion delay, skew | at most 595 ps, 100 ps, to every sink | slice alone 205 to 281 ps, skew 77 ps; top and slices 624 to 764 ps, skew 140 ps on placement estimates with clock wires on M5 (the flat check needs the routed top) | slice 11, top 7 |
+| main clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | slice -245.0 ps with the M6 lane (run 11), -58.6 ps without it (run 9, all from clock skew), on extracted parasitics; top -140.9 ps (46 endpoints, table-base to walker) with no repair after routing; flat, top and slices, -246.1 ps (inside the slices) | slice 11 and 9 (`signoff`), top 9 (`signoff`, `make flat-timing`) |
+| hold | at SS and FF, 8 ps uncertainty | slice met at every corner and mode (+4.4 ps worst); top misses in every mode: func -4.1 ps SS, -32.4 ps FF; shift and capture -74.8 ps SS, -70.6 ps FF (worst: the `rst_n` input into its synchronizer) | slice 11, top 9 (`signoff`) |
+| ring clock, scan shift | 100 MHz, asynchronous; shift its own mode | slice met in `shift` and `capture`; every chain of the slice's final netlist shifts, and all eight top chains (64 to 71) of the top's final netlist shift; `signoff --early` passes at both levels | slice 11, top 9, CI |
+| insertion delay, skew | at most 595 ps, 100 ps, to every sink | slice alone 205 to 281 ps, skew 77 ps; flat, top and slices: 702.3 to 934.1 ps, skew 231.8 ps, 49,356 sinks over 595 ps (`make clock-insertion` fails) | slice 11, top 9 |
 | port budgets | quad 530 ps, translation 470 ps, AXI 640 ps, ring 4 ns | slice: `signoff` clocks and SDC checks pass; the worst setup path is internal | slice 11 (`signoff`) |
-| SLVT share | at most 32% of cells | slice 21.1% (routed) | slice 8 |
-| utilization | 54% per slice | 53.18% (routed), a listed miss of the project's check (53.5% to 54.5%) | slice 8 |
-| top channels | at most 12 um | channels 10.314 um, walker band 11.88 um | top 7 |
-| layers | slice M1-M6, top M1-M7, M8-M9 power | slice routed on M2 to M6 with no marker, DRC and LVS pass; top not routed | slice 11 (`signoff`) |
-| static IR drop | at most 3% per rail at 1.25 x peak, shared 0.6% slice and 1.8% top at peak | slice VDD 0.81%, VSS 0.70% at the workload's 40.2 mW (1.01% and 0.87% at 1.25 times); 1.68% before the denser grid (run 9); top not measured | slice 11 (`signoff`, `make ir-maps`) |
+| SLVT share | at most 32% of cells | top 14.4%, top and slices 21.4% (`make slvt-share` passes) | slice 11, top 9 |
+| utilization | 54% per slice | 54.01% (`make utilization-channels` passes) | slice 11 |
+| top channels | at most 12 um | channels 10.314 um, walker band 11.88 um | top 9 |
+| layers | slice M1-M6, top M1-M7, M8-M9 power | slice routed on M2 to M6 with no marker, DRC and LVS pass; top routed on M2 to M7 with 16,746 markers left (`signoff` routing: 40 rule items fail, LVS finds 150 shorts) | slice 11, top 9 (`signoff`) |
+| static IR drop | at most 3% per rail at 1.25 x peak, shared 0.6% slice and 1.8% top at peak | slice VDD 0.81%, VSS 0.70% at the workload's 40.2 mW (1.01% and 0.87% at 1.25 times); top VDD 4.71%, VSS 4.64% at the workload (5.88% and 5.80% at 1.25 times, 6.89% and 6.67% with the slice's own) | slice 11, top 9 (`signoff`, `make ir-maps`) |
 | hit latency | at most 9 cycles | 7 cycles (`bench_hit_latency_cycles`) | bench |
 | hit throughput | one quad per cycle per slice | 1,000 quads per 1,000 cycles (`bench_quads_per_kcycle`) | bench |
 | sustained workload | every slice offered a quad, a fill every cycle | 827 quads per 1,000 cycles accepted per slice (installs take bubbles) | bench |
@@ -94,27 +96,26 @@ State at this commit:
   endpoints: the miss table sits in the lane's strip and its compare nets lost M6, and 56 ps of the worst path is
   skew from a late clock gate), three pins of slew on that path (334 ps against 320 ps) and static IR drop (0.81%
   against 0.6%, in bank channel B). Records: [runs/ptw_slice/route.rst](runs/ptw_slice/route.rst).
-- Gatesim's `+test=bist_fault` failed on the slice's netlists because `signoff`'s flattening renames the slice's
-  macros (`u_u_lookup...`), so the bench planted no fault; the SRAM model now matches the path in parts, and
-  `signoff --only gatesim` passes 24 of 24 on run 11's netlists.
-- Keeping every cell out of the lane's strip (slice run 12) made timing worse at every stage and congested global
-  route; it was stopped and dropped. Slice run 13 redoes the clock balance on global-route parasitics and moves late
-  clock gates up the tree: -92.5 ps / -71.1 ns at global route against run 11's -160.9 ps / -166.4 ns, and
-  -146.0 ps / -163.7 ns after routing and extraction (run 11: -235.5 ps / -277.5 ns), with no marker. Its worst path
-  still carries 62 ps of skew between a miss-table register and a resolve-stage register. Its ECO stage stopped in
-  setup repair (`RSZ-0074`, a net whose global route no longer reaches its pins), so run 13 has no final database;
-  the slice's sign-off figures stay those of run 11.
-- The top does not route clean. Top run 8 (slice run 11's abstract with the lane) ends global route with 50,191 of
-  overflow, mostly in cells of no capacity over the slices (M6 24,385, M7 17,344), and goes on with bounded routers
-  (5 global iterations, 3 and 2 detailed) so that a first pass reaches GDS and sign-off with its markers listed.
-  Its detailed route left 26,369 violations after four iterations (2 h 45 min), then the stage stopped at filler
-  placement (`DPL-0050`, no RVT fillers listed) before writing its database; the filler lists are fixed but not run.
-  The fixes named in [runs/ptw_top/route.rst](runs/ptw_top/route.rst) (table-base data at the band's centre, the
-  slices' scan ports on their far edges, M7 straps off the pin columns) have not been tried.
-- The top's clock misses both targets on global-route parasitics: insertion up to 813 ps (limit 595 ps) and skew
-  186 ps (limit 100 ps).
-- `make signoff` and `make handoff` have not passed. RTL freeze is not declared.
+- Slice run 13 (clock balance on global-route parasitics) reads -146.0 ps after extraction against run 11's
+  -235.5 ps, but has no final database: its ECO stage first stopped in the resizer (`RSZ-0074`, on a buffering move),
+  and with buffering left out, its route stopped three times with `DRT-1231` on one scan flop's `SE` pin, whose net
+  crosses the top's lane. The cause is not found. The slice's sign-off figures stay those of run 11.
+- The top's global router took capacity from M7 above the slice macro's M6 obstructions (a probe,
+  `tests/probes/grt_macro_capacity.py`, and design review row 26). With the slice's M5 and M6 shapes given as the top's
+  own routing obstructions, top run 9's global route ends with 4,519 of overflow against run 8's 50,191.
+- Top run 9's detailed route, bounded at four iterations, leaves 16,746 markers; 10,693 of them are on M6 in the gaps
+  between the slices' M6 shapes outside the lanes. The floorplan now closes M6 over each slice outside its lane (run
+  10, started, not finished at this commit). Run 9 had no repair after routing (`TOP_ECO_REPAIR=0`), so its timing
+  misses (setup -140.9 ps, hold in every mode) are unrepaired figures.
+- Top `signoff` (run 9): DRC ran apart (`build/signoff/ptw_top.drc`) and is recorded in
+  [runs/ptw_top/signoff_run9.txt](runs/ptw_top/signoff_run9.txt); the bench, coverage and mutant checks run in CI.
+  The macro check failed on the first final database, whose slice master lacked its M5 and M6 obstructions; the final
+  stage now gives them back (commit 51514ac), and the check was run again on the restored database.
+- The top's IR drop is 4.71% and 4.64% against 1.8% at the workload's power, worst at the slices' centres and along
+  the band. The top's clock reaches 934 ps with 232 ps of skew; part of the skew lies inside gated branches of the link
+  queues.
+- Flat timing reports 26,448 unconstrained endpoints in shift mode at the slow corner (the scan outputs among them);
+  the flat script's shift-mode constraints are not checked yet.
+- `make signoff` and `make handoff` have not passed as whole targets; their steps were run one by one for slice run 11 and top run 9.
 - Mutants that survive the bench are listed in [runs/bench.rst](runs/bench.rst); no bench run races a walk against a
   table-base write.
-- The CI dry run of commit d5dc66d passed 11 of 11 steps in a clean clone; the commits after it change records, this
-  README and the top's route and ECO scripts (filler lists), which CI does not run.
