@@ -324,6 +324,8 @@ converge, with the same method.
        its M5 and M6 obstructions, and its floorplan gives the same
        rectangles to the top's block as routing obstructions over each slice
        (``flow/ptw_top/slice_route_lef.py``). The detailed router sees the same
-       shapes; sign-off reads the full abstract and the slice's GDS.
+       shapes. The final stage gives the slice's master its obstructions back
+       (``flow/ptw_top/restore_slice_obs.tcl``), so sign-off compares the full
+       abstract, and reads the slice's GDS.
      - ``tests/probes/grt_macro_capacity.py``; top run 9's global route
        (4,519 of overflow); ``signoff`` routing and DRC checks of the top

@@ -691,6 +691,37 @@ ignores the M5 and M6 routing obstructions (``No mapping for layer 'M6',
 purpose 'BLK'``). The cell picture of the final database is
 ``runs/ptw_top/final_run9.png``.
 
+Sign-off of top run 9
+---------------------
+
+``signoff`` ran on top run 9's final database and GDS in parts, each with
+its own ``--out`` (``runs/ptw_top/signoff_run9.txt``). Passed: size,
+equiv, rtl, crossings, placement, grid, power, corners, parasitics, sdc,
+constrained, exceptions, and gatesim (24 of 24 runs on the synthesized and
+final netlists). Failed: routing (40 rule items; 16,531 markers by its
+checker), lvs (150 shorts), slack (setup -140.9 ps in func at SS, hold in
+every mode), clocks (clock slew 93.6 ps at TT, port skew 72.9 ps), electrical
+(40 pins of slew at SS), ir (4.71% and 4.64% against 1.8%) and levels (the
+slice's own run fails). The first run also failed structure (the AXI
+port's constant fields and ignored beat bits, now listed under
+``[[allow]]`` with their reasons) and macros (the final database's slice
+master lacked the M5 and M6 obstructions that the top's routers had as
+routing obstructions). ``flow/ptw_top/restore_slice_obs.tcl`` now gives them
+back in the final stage; it was run on run 9's final database in a session
+of its own (the ECO stage was not run again), and structure and macros then
+passed. DRC ran on its own; its state is in the record. bench, coverage and
+mutants run in CI and were left out here.
+
+The project's scripts on run 9: ``make clock-insertion`` fails (702.3 to
+934.1 ps, skew 231.8 ps), ``make flat-timing`` fails (func setup -246.1 ps
+inside the slices; hold misses; 26,448 unconstrained endpoints in shift at
+SS, whose cause is not yet found), ``make ir-maps-top`` fails (VDD 5.88%,
+VSS 5.80% at 1.25 times peak power; ``runs/ptw_top/ir_top_VDD_run9.png`` and
+``ir_top_VSS_run9.png``), and ``make slvt-share`` (top 14.4%, with the
+slices 21.4%), ``make utilization-channels`` (slice 54.01%, channels
+10.314 um, band 11.88 um) and ``make top-scan-shift top-scan-shift-test``
+(8 chains shift; a cut chain is caught) pass.
+
 Top run 10: M6 closed over the slices outside their lanes (global route)
 ------------------------------------------------------------------------
 
