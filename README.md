@@ -110,7 +110,7 @@ State at this commit:
 - Top `signoff` (run 9): DRC ran apart (`build/signoff/ptw_top.drc`) and is recorded in
   [runs/ptw_top/signoff_run9.txt](runs/ptw_top/signoff_run9.txt); the bench, coverage and mutant checks run in CI.
   The macro check failed on the first final database, whose slice master lacked its M5 and M6 obstructions; the final
-  stage now gives them back (commit 51514ac), and the check was run again on the restored database.
+  stage now gives them back (commit 51514ac), and on the restored database the check passes.
 - The top's IR drop is 4.71% and 4.64% against 1.8% at the workload's power, worst at the slices' centres and along
   the band. The top's clock reaches 934 ps with 232 ps of skew; part of the skew lies inside gated branches of the link
   queues.
@@ -119,3 +119,5 @@ State at this commit:
 - `make signoff` and `make handoff` have not passed as whole targets; their steps were run one by one for slice run 11 and top run 9.
 - Mutants that survive the bench are listed in [runs/bench.rst](runs/bench.rst); no bench run races a walk against a
   table-base write.
+- The CI dry run of commit ef4f1a7 passed 11 of 11 steps in a clean clone; the commits after it change records,
+  this README and `signoff/pending`.
