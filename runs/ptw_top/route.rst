@@ -709,7 +709,11 @@ master lacked the M5 and M6 obstructions that the top's routers had as
 routing obstructions). ``flow/ptw_top/restore_slice_obs.tcl`` now gives them
 back in the final stage; it was run on run 9's final database in a session
 of its own (the ECO stage was not run again), and structure and macros then
-passed. DRC ran on its own; its state is in the record. bench, coverage and
+passed. DRC ran on its own (``-j 8``, 35 minutes; a first run at ``-j 2`` was
+stopped part-way): on the deck's 351 sampled windows of 1,752, 25 of its 28
+rule items fail, most at the routing markers (M6 bends 795, M5 bends 361,
+M6 spacing 248 and 80), and M9 is wider than 2 um at 51 places, the top
+grid's 16 um bump pads, which the grid must cut into narrower shapes. bench, coverage and
 mutants run in CI and were left out here.
 
 The project's scripts on run 9: ``make clock-insertion`` fails (702.3 to

@@ -107,8 +107,10 @@ State at this commit:
   between the slices' M6 shapes outside the lanes. The floorplan now closes M6 over each slice outside its lane (run
   10, started, not finished at this commit). Run 9 had no repair after routing (`TOP_ECO_REPAIR=0`), so its timing
   misses (setup -140.9 ps, hold in every mode) are unrepaired figures.
-- Top `signoff` (run 9): DRC ran apart (`build/signoff/ptw_top.drc`) and is recorded in
-  [runs/ptw_top/signoff_run9.txt](runs/ptw_top/signoff_run9.txt); the bench, coverage and mutant checks run in CI.
+- Top `signoff` (run 9): DRC ran apart on the deck's 351 sampled windows of 1,752 and fails 25 of 28 rule items,
+  most from the routing markers; it also finds M9 wider than 2 um at 51 places, the top grid's 16 um M9 bump pads, a
+  grid fault of its own. Records: [runs/ptw_top/signoff_run9.txt](runs/ptw_top/signoff_run9.txt). The
+  bench, coverage and mutant checks run in CI.
   The macro check failed on the first final database, whose slice master lacked its M5 and M6 obstructions; the final
   stage now gives them back (commit 51514ac), and on the restored database the check passes.
 - The top's IR drop is 4.71% and 4.64% against 1.8% at the workload's power, worst at the slices' centres and along
