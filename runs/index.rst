@@ -200,9 +200,9 @@ files beside them.
      - 33,643 own cells placed, 724.03 x 236.52 um
    * - top 10 (M6 closed over the slices outside their lanes)
      - global route
-     - -48.9 ps at global route, before repair
-     - -148.6 ps
-     - -10.9 ps SS, -15.4 ps FF before repair
+     - +9.8 ps at global route
+     - 0
+     - +18.1 ps SS, +3.3 ps FF at global route
      - 8,770
      - not routed
      - 724.03 x 236.52 um

@@ -787,8 +787,12 @@ slices. More horizontal capacity (a wider lane, or a second lane on M4) or
 less horizontal demand near the walker is the next step. On global-route
 parasitics before repair, the clock is better than in run 9: registers at
 596.9 to 759.2 ps at SS, skew 162.3 ps, slew 84.4 ps; setup -48.9 ps,
-hold -10.9 ps at SS and -15.4 ps at FF. When this was written, run 10's
-global-route stage was still in its repair; run 10 has not been routed.
+hold -10.9 ps at SS and -15.4 ps at FF. Repair then added 280 buffers
+(design rules) and 3 (setup), and hold repair ended with no buffer added
+(``RSZ-0064``); after the incremental route the stage reads setup +9.8 ps
+and hold +18.1 ps at SS, +3.3 ps at FF, with the clock at 598.3 to
+758.5 ps and 160.2 ps of skew at SS. Run 10 has not been routed: with
+8,770 of overflow left on M6 its detailed route would not be clean.
 
 Not run or not checked
 ----------------------
