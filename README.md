@@ -104,8 +104,9 @@ State at this commit:
   `tests/probes/grt_macro_capacity.py`, and design review row 26). With the slice's M5 and M6 shapes given as the top's
   own routing obstructions, top run 9's global route ends with 4,519 of overflow against run 8's 50,191.
 - Top run 9's detailed route, bounded at four iterations, leaves 16,746 markers; 10,693 of them are on M6 in the gaps
-  between the slices' M6 shapes outside the lanes. The floorplan now closes M6 over each slice outside its lane (run
-  10, started, not finished at this commit). Run 9 had no repair after routing (`TOP_ECO_REPAIR=0`), so its timing
+  between the slices' M6 shapes outside the lanes. The floorplan now closes M6 over each slice outside its lane: run
+  10's global route then ends with 8,770 of overflow, 7,437 on M6 (the band and lanes' real shortfall), with setup
+  and hold met on its parasitics; run 10 is not routed. Run 9 had no repair after routing (`TOP_ECO_REPAIR=0`), so its timing
   misses (setup -140.9 ps, hold in every mode) are unrepaired figures.
 - Top `signoff` (run 9): DRC ran apart on the deck's 351 sampled windows of 1,752 and fails 25 of 28 rule items,
   most from the routing markers; it also finds M9 wider than 2 um at 51 places, the top grid's 16 um M9 bump pads, a
