@@ -117,8 +117,9 @@ State at this commit:
 - The top's IR drop is 4.71% and 4.64% against 1.8% at the workload's power, worst at the slices' centres and along
   the band. The top's clock reaches 934 ps with 232 ps of skew; part of the skew lies inside gated branches of the link
   queues.
-- Flat timing reports 26,448 unconstrained endpoints in shift mode at the slow corner (the scan outputs among them);
-  the flat script's shift-mode constraints are not checked yet.
+- Flat timing reports 26,448 unconstrained endpoints in shift mode: the scan inputs of registers behind clock gates
+  and the chain outputs after them. OpenSTA passes no clock edge through an ICG whose test enable is held at 1, so the
+  project's flat script leaves those registers untimed in shift; it must time them another way.
 - `make signoff` and `make handoff` have not passed as whole targets; their steps were run one by one for slice run 11 and top run 9.
 - Mutants that survive the bench are listed in [runs/bench.rst](runs/bench.rst); no bench run races a walk against a
   table-base write.
