@@ -8,6 +8,8 @@ the fill broadcast and the register ring. The specification is in [doc/](doc/ind
 
 ![routed slice, run 11](runs/ptw_slice/final_run11.png)
 
+![routed top, run 9 (cells)](runs/ptw_top/final_run9.png)
+
 **Status: not signed off.** Both levels are routed to GDS and have been through `signoff`, with their misses listed
 in `signoff/pending`. The slice (run 11) is routed with no marker, passes DRC and LVS, and misses setup (-245.0 ps),
 IR drop (0.81% against 0.6%) and three slews. The top (run 9, on slice run 11's views) routes with 16,746 markers left
@@ -120,7 +122,8 @@ State at this commit:
 - Flat timing reports 26,448 unconstrained endpoints in shift mode: the scan inputs of registers behind clock gates
   and the chain outputs after them. OpenSTA passes no clock edge through an ICG whose test enable is held at 1, so the
   project's flat script leaves those registers untimed in shift; it must time them another way.
-- `make signoff` and `make handoff` have not passed as whole targets; their steps were run one by one for slice run 11 and top run 9.
+- `make signoff` has not passed as a whole target: its sign-off and script steps were run one by one, for top run 9
+  here and for slice run 11 before. `make handoff` has not run.
 - Mutants that survive the bench are listed in [runs/bench.rst](runs/bench.rst); no bench run races a walk against a
   table-base write.
 - The CI dry run of commit ef4f1a7 passed 11 of 11 steps in a clean clone; the commits after it change records,
