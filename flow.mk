@@ -128,7 +128,7 @@ $(SLICE_BUILD)/6_final.gds: $(SLICE_BUILD)/6_final.odb flow/common/gds.sh
 SLICE_ABSTRACT_SOURCE ?= $(SLICE_BUILD)/6_final.odb
 SLICE_ABSTRACT = $(SLICE_BUILD)/abstract
 SLICE_ABSTRACT_INPUTS = $(SLICE_ABSTRACT_SOURCE) sdc/ptw_slice.sdc flow/common/checks.tcl \
-  flow/ptw_slice/abstract.tcl flow/ptw_slice/top_lane.tcl
+  flow/ptw_slice/abstract.tcl flow/ptw_slice/top_lane.tcl flow/ptw_slice/abstract_pins.py
 
 .PHONY: slice-abstract
 slice-abstract: $(SLICE_ABSTRACT)/ptw_slice.lef
@@ -144,6 +144,9 @@ $(SLICE_ABSTRACT)/ptw_slice.lef: $(SLICE_BUILD)/abstract.sum
 	    $(SLICE_OPENROAD) -log $(SLICE_BUILD)/logs/abstract_$$corner.log flow/ptw_slice/abstract.tcl \
 	    > /dev/null || { tail -20 $(SLICE_BUILD)/logs/abstract_$$corner.log; exit 1; }; \
 	done
+	@# each signal pin takes the M5 wire that runs on from it (abstract_pins.py)
+	$(PYTHON_EXE) flow/ptw_slice/abstract_pins.py $(SLICE_ABSTRACT)/ptw_slice.lef $(SLICE_ABSTRACT)/ptw_slice.lef.new
+	mv $(SLICE_ABSTRACT)/ptw_slice.lef.new $(SLICE_ABSTRACT)/ptw_slice.lef
 
 $(SLICE_ABSTRACT)/ptw_slice_ss.lib $(SLICE_ABSTRACT)/ptw_slice_tt.lib $(SLICE_ABSTRACT)/ptw_slice_ff.lib: \
   $(SLICE_ABSTRACT)/ptw_slice.lef

@@ -196,12 +196,19 @@ foreach name $trunk_nets {
   }
 }
 
-# trunk nets at double width and spacing
-# The rule goes on before the balance, since it speeds the trunk by some
-# 80 ps at the slow corner. Only the trunks take it. On the register
-# trees' root nets as well it cost the band's scarce horizontal tracks,
-# and the global router dropped it there under congestion (GRT-0273).
-create_ndr -name clock_trunk -width {*2} -spacing {*2}
+# trunk nets at 0.16 um on M6
+# The rule goes on before the balance. Only the trunks take it. On the
+# register trees' root nets as well it cost the band's scarce horizontal
+# tracks, and the global router dropped it there under congestion
+# (GRT-0273). The plan's double width is not a width that the kit allows:
+# twice the minimum is an even multiple (the deck's M5.W.3, M6.W.3 and
+# M7.W.3) and is not on the technology file's width tables, so top run
+# 12's trunks left 537 M5 Rect Only markers and most of those rules' DRC
+# markers. 0.16 um is the next width on the M6 table, and 0.072 um the
+# spacing that the kit asks of wires that wide. The short pieces of a
+# trunk on other layers keep the minimum width at double spacing, since
+# a 0.16 um M7 wire with its spacing does not fit between the M7 straps.
+create_ndr -name clock_trunk -spacing {M1:M5 *2 M6 0.072 M7 *2} -width {M6 0.16}
 set rule_nets 0
 foreach net [$block getNets] {
   set name [$net getName]

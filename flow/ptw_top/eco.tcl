@@ -11,6 +11,10 @@ top_set_rc
 set_dont_use $dont_use
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
+set ::eco_db [ord::get_db]
+if {$::eco_db eq "" || $::eco_db eq "NULL"} {
+  utl::error FLW 85 "no database handle"
+}
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 
 # extracted parasitics of the routed top at each corner
@@ -76,15 +80,28 @@ if {$::env(TOP_ECO_REPAIR)} {
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name] &&
-        [pin_shapes [[ord::get_db] findMaster [lindex [dict get $cells_before $name] 0]]] eq [pin_shapes [$inst getMaster]]} {
+        [pin_shapes [$::eco_db findMaster [lindex [dict get $cells_before $name] 0]]] eq [pin_shapes [$inst getMaster]]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
   }
-  # Top run 12's first ECO stopped in detailed route with DRT-1231 on an
-  # untouched flop's SI pin beside new cells, twice. One-site gaps, whose
-  # pins the router reaches badly, are kept out of the legal places.
-  top_detailed_placement -disallow_one_site_gaps
+  # Top run 12's first ECO stopped in detailed route with DRT-1231 on a
+  # flop's SI pin beside new cells, twice, with its nets routed again. The
+  # router picks each cell's access points by row, with its neighbours, so
+  # new and resized cells are legalised with two free sites on each side:
+  # no new cell abuts an old one.
+  set padded {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] getType] eq "CORE"} {
+      lappend padded $inst
+      dpl::set_padding_inst $inst 2 2
+    }
+  }
+  utl::info FLW 84 "ECO: [llength $padded] new or resized cells legalised with two sites of padding"
+  top_detailed_placement
+  foreach inst $padded {
+    dpl::set_padding_inst $inst 0 0
+  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
@@ -102,7 +119,7 @@ if {$::env(TOP_ECO_REPAIR)} {
     if {[dict exists $cells_before $name]} {
       set old [dict get $cells_before $name]
       if {[lrange $old 1 end] eq [lrange $cell 1 end] &&
-          [pin_shapes [[ord::get_db] findMaster [lindex $old 0]]] eq [pin_shapes [[ord::get_db] findMaster [lindex $cell 0]]]} {
+          [pin_shapes [$::eco_db findMaster [lindex $old 0]]] eq [pin_shapes [$::eco_db findMaster [lindex $cell 0]]]} {
         incr swapped
         continue
       }
@@ -120,50 +137,6 @@ if {$::env(TOP_ECO_REPAIR)} {
     }
   }
 
-  # neighbours of every new or moved cell
-  # A new cell beside an untouched one can leave that cell's pin with no
-  # access point that the old wires allow: on top run 12 the ECO's route
-  # stopped with DRT-1231 on a link-stage flop's SI pin. The nets of every
-  # cell within a site row and 1 um of a new or moved cell are routed again.
-  set changed_bins {}
-  dict for {name cell} $cells_after {
-    if {[dict exists $cells_before $name] && [lrange [dict get $cells_before $name] 1 end] eq [lrange $cell 1 end]} continue
-    set box [[$block findInst $name] getBBox]
-    set area [list [expr {[$box xMin] - 1000}] [expr {[$box yMin] - 270}] \
-      [expr {[$box xMax] + 1000}] [expr {[$box yMax] + 270}]]
-    lassign $area x1 y1 x2 y2
-    for {set bx [expr {$x1 / 10000}]} {$bx <= $x2 / 10000} {incr bx} {
-      for {set by [expr {$y1 / 2700}]} {$by <= $y2 / 2700} {incr by} {
-        dict lappend changed_bins $bx,$by $area
-      }
-    }
-  }
-  set neighbours 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] ne "CORE"} continue
-    set box [$inst getBBox]
-    set areas {}
-    foreach x [list [$box xMin] [$box xMax]] {
-      set key [expr {$x / 10000}],[expr {[$box yMin] / 2700}]
-      if {[dict exists $changed_bins $key]} {
-        lappend areas {*}[dict get $changed_bins $key]
-      }
-    }
-    foreach area $areas {
-      lassign $area x1 y1 x2 y2
-      if {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2} {
-        foreach iterm [$inst getITerms] {
-          set net [$iterm getNet]
-          if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![string match *_trunk_* [$net getName]]} {
-            dict set touched [$net getName] 1
-          }
-        }
-        incr neighbours
-        break
-      }
-    }
-  }
-  utl::info FLW 83 "ECO: $neighbours cells beside new or moved cells"
   foreach name [dict keys $touched] {
     set wire [[$block findNet $name] getWire]
     if {$wire ne "NULL"} {
@@ -174,51 +147,13 @@ if {$::env(TOP_ECO_REPAIR)} {
   utl::info FLW 80 "ECO: [dict size $touched] nets rerouted, $changed_cells cells added, $swapped swapped in place with their wires kept"
   global_route -end_incremental -resistance_aware -congestion_report_file reports/eco_congestion.rpt
 
-  # bounded as the route stage is (TOP_ECO_DRT_ITERATIONS, top.mk)
-  detailed_route -output_drc reports/eco_drc.rpt -droute_end_iter $::env(TOP_ECO_DRT_ITERATIONS) -verbose 1
-  set drc_count [detailed_route_num_drvs]
-  puts "detailed route violations $drc_count"
-  set antenna_violations [check_antennas -report_file reports/eco_antennas.txt]
-  puts "antenna violations $antenna_violations"
-
-  # fill again
-  # Fillers of all three thresholds: with LVT fillers alone the route stage
-  # of top run 8 stopped at this step with DPL-0050 (no fillers for RVTN)
-  # and lost its detailed route.
-  set fillers {}
-  foreach vt {L R SL} {
-    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-      lappend fillers ${cell}_ASAP7_75t_$vt
-    }
-  }
-  filler_placement $fillers
-  check_placement -verbose
-  global_connect
+  # The detailed route runs in a session of its own (eco_route.tcl), which
+  # reads this database with the rerouted nets' guides.
+  set handle [open eco_touched.txt w]
+  puts $handle [join [lsort [dict keys $touched]] "\n"]
+  close $handle
 } else {
-  set drc_count -1
-  set antenna_violations -1
   utl::warn FLW 82 "ECO repair skipped (TOP_ECO_REPAIR 0): the route stage's database is written as the final one"
+  file delete eco_touched.txt
 }
-
-# the slice as sign-off reads it
-source [file join [file dirname [info script]] restore_slice_obs.tcl]
-restore_slice_obstructions $block
-
-write_db 6_final.odb
-write_def 6_final.def
-write_verilog 6_final.v
-write_verilog -include_pwr_gnd 6_final_pg.v
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-write_spef 6_final.spef
-foreach scene $scenes {
-  read_spef -corner $scene 6_final.spef
-}
-set stage final
-source [file join [file dirname [info script]] clock_report.tcl]
-# markers left are judged by sign-off's routing and DRC checks, as after
-# the route stage
-if {$drc_count > 0 || $antenna_violations > 0} {
-  utl::warn FLW 81 "$drc_count routing violations and $antenna_violations antenna violations remain"
-}
+write_db eco_grt.odb

@@ -11,18 +11,28 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # rails, straps and mesh
-# M7 straps are narrow, since M7 also carries the top's signals. M8 and
-# M9 carry power only, so both are dense: every 1.6 um strap of one net
-# has one of the other net 1 um away, the spacing that the kit asks of
-# shapes that wide.
+# M7 straps are 0.544 um: M7 is at most 0.64 um wide, may not be an even
+# multiple of its 32 nm minimum (the deck's M7.W.2 and M7.W.3), and 0.544
+# is on the width table of the kit's technology file. Top run 12's 0.864 um
+# straps broke the first rule. M7 carries few of the top's signals (2% of
+# its tracks at run 12's global route), so its straps are dense: the
+# slices' current reaches their M6 pins over M7, and the drop at the
+# slices' centres follows M7's share of metal. M8 and M9 carry power
+# only. Each 1.984 um M8 strap has one of the other net 1.016 um away, the
+# spacing that the kit asks of shapes that wide.
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M7 -width 0.864 -spacing 1.84 -pitch 5.408 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 5.2 -offset 2.0
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.301 -pitch 1.69 -offset 0.301
+add_pdn_stripe -grid top -layer M8 -width 1.984 -spacing 1.016 -pitch 6.0 -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}
-# the V6 cuts of the stack keep the deck's spacing only at this pitch
-add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
+# The stack from the rails to M7 is two cuts wide. At the strap's full
+# width (11 cuts on run 12) its M3 to M6 shapes, one on every rail of its
+# net, closed some 22 vertical M3 tracks under each strap: about 29% of
+# M3 over the whole top, where run 12 left 880 M3 shorts. A rail's share
+# of a strap's current is a few microamperes, so two cuts carry it.
+# The V6 cuts of the stack keep the deck's spacing only at this pitch.
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078 -max_columns 2
 add_pdn_connect -grid top -layers {M7 M8}
 
 # slices: M7 straps land on their M6 supply pins

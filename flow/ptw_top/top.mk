@@ -136,14 +136,16 @@ $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.digest
 # Iteration bounds of the routers. The top's global route does not
 # converge on the 12 um band with the slices' lanes (runs/ptw_top/route.rst),
 # so the first pass to GDS bounds both routers and leaves what is left to
-# sign-off's routing and DRC checks. The ECO's detailed route runs only
-# its first pass, which routes the nets that the ECO changed: on top run 8
-# each repair pass over the whole top took about 40 minutes.
+# sign-off's routing and DRC checks. Top run 12's ECO, after its first
+# pass alone, left some 18,000 markers, so the ECO's route runs on for
+# several passes as well.
 TOP_GRT_ITERATIONS ?= 5
-TOP_DRT_ITERATIONS ?= 3
-TOP_ECO_DRT_ITERATIONS ?= 0
+TOP_DRT_ITERATIONS ?= 7
+TOP_ECO_DRT_ITERATIONS ?= 5
 # 0 writes the routed top out as the final one without repair (eco.tcl)
 TOP_ECO_REPAIR ?= 1
+# tries of the ECO's route session (eco_route.tcl) after DRT-1231
+TOP_ECO_ROUTE_TRIES ?= 4
 export TOP_GRT_ITERATIONS TOP_DRT_ITERATIONS TOP_ECO_DRT_ITERATIONS TOP_ECO_REPAIR
 
 TOP_STAGE_INPUTS = $(TOP_FLOW)/common.tcl $(TOP_FLOW)/stages.tcl $(TOP_FLOW)/clocks.tcl \
@@ -182,13 +184,27 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.digest
 # ECO on the routed top: repair on extracted parasitics, incremental
 # routes, fill, and the final database, DEF, netlist and SPEF. Each mode
 # and corner is then reported in a session of its own.
-$(TOP_BUILD)/eco.digest: $(TOP_BUILD)/route.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/final_report.tcl \
+$(TOP_BUILD)/eco.digest: $(TOP_BUILD)/route.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_route.tcl \
+		$(TOP_FLOW)/restore_slice_obs.tcl $(TOP_FLOW)/final_report.tcl \
 		$(TOP_STAGE_INPUTS) $(TOP_SLICE_LEF) FORCE
 	$(call top_route_digest,$(TOP_ECO_DRT_ITERATIONS) $(TOP_ECO_REPAIR))
 
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/eco.digest
+	rm -f $(TOP_BUILD)/eco_access_pins.txt $(TOP_BUILD)/eco_route_*.log
 	$(TOP_ROUTE_OPENROAD) $(CURDIR)/$(TOP_FLOW)/eco.tcl > $(CURDIR)/$(TOP_BUILD)/eco.log 2>&1 || \
 		{ tail -20 $(CURDIR)/$(TOP_BUILD)/eco.log; exit 1; }
+	@# The route session is tried again, at most TOP_ECO_ROUTE_TRIES times,
+	@# when the router stops with DRT-1231: each named pin is appended to
+	@# eco_access_pins.txt, whose nearby nets the next try routes anew.
+	@routed=0; for try in $$(seq 1 $(TOP_ECO_ROUTE_TRIES)); do \
+	  log=$(CURDIR)/$(TOP_BUILD)/eco_route_$$try.log; \
+	  if ($(TOP_ROUTE_OPENROAD) $(CURDIR)/$(TOP_FLOW)/eco_route.tcl) > $$log 2>&1; then routed=1; break; fi; \
+	  pin=$$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$log | head -1); \
+	  if [ -z "$$pin" ]; then tail -20 $$log; exit 1; fi; \
+	  echo "ECO route try $$try stopped with DRT-1231 on $$pin"; \
+	  echo "$$pin" >> $(TOP_BUILD)/eco_access_pins.txt; \
+	done; \
+	if [ $$routed != 1 ]; then echo "ECO route: DRT-1231 after $(TOP_ECO_ROUTE_TRIES) tries"; exit 1; fi
 	for mode in func shift capture; do \
 	  for corner in slow fast; do \
 	    (export TOP_MODE=$$mode TOP_CORNER=$$corner TOP_DB=6_final.odb TOP_SPEF=6_final.spef TOP_STAGE=final; \

@@ -1,0 +1,118 @@
+# Second session of the ECO: detailed route of the nets that the repair
+# session (eco.tcl) changed, fill, and the final database, DEF, netlist
+# and SPEF. It reads eco_grt.odb, which holds the repaired placement and
+# the rerouted nets' global routes. A fresh session computes every cell's
+# access points anew for the new placement.
+source [file join [file dirname [info script]] stages.tcl]
+source [file join [file dirname [info script]] clocks.tcl]
+source views/slice_slow.tcl
+source views/slice_fast.tcl
+set scenes {slow fast}
+
+read_db eco_grt.odb
+set ::clock_tree_built 1
+top_flow_sdc
+top_set_rc
+set_dont_use $dont_use
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+
+if {[file exists eco_touched.txt]} {
+  # Pins that an earlier try of this session named in DRT-1231 (a pin
+  # without an access point): the nets of their cells, and of every cell
+  # within 2 um, lose their wires and are routed again from their guides.
+  # The Makefile's loop appends each named pin to eco_access_pins.txt.
+  if {[file exists eco_access_pins.txt]} {
+    set handle [open eco_access_pins.txt]
+    set pins [split [string trim [read $handle]] "\n"]
+    close $handle
+    set cleared {}
+    foreach pin $pins {
+      set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        # the router's message escapes brackets
+        set inst [$block findInst [string map {\\ ""} $inst_name]]
+      }
+      if {$inst eq "NULL"} {
+        utl::error FLW 86 "DRT-1231 pin $pin: no cell $inst_name"
+      }
+      set box [$inst getBBox]
+      set x1 [expr {[$box xMin] - 2000}]
+      set y1 [expr {[$box yMin] - 2000}]
+      set x2 [expr {[$box xMax] + 2000}]
+      set y2 [expr {[$box yMax] + 2000}]
+      foreach other [$block getInsts] {
+        set obox [$other getBBox]
+        if {[$obox xMax] < $x1 || [$obox xMin] > $x2 || [$obox yMax] < $y1 || [$obox yMin] > $y2} continue
+        if {[[$other getMaster] isBlock]} continue
+        foreach iterm [$other getITerms] {
+          set net [$iterm getNet]
+          if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+          if {[string match *_trunk_* [$net getName]]} continue
+          dict set cleared [$net getName] 1
+        }
+      }
+    }
+    set destroyed 0
+    foreach name [dict keys $cleared] {
+      set wire [[$block findNet $name] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+      }
+    }
+    utl::info FLW 87 "ECO route: [llength $pins] pins named by DRT-1231; $destroyed of [dict size $cleared] nets near them lose their wires"
+    if {!$destroyed} {
+      utl::error FLW 88 "ECO route: no net near the pins named by DRT-1231 has wires left to clear"
+    }
+  }
+
+  # bounded as the route stage is (TOP_ECO_DRT_ITERATIONS, top.mk)
+  detailed_route -output_drc reports/eco_drc.rpt -droute_end_iter $::env(TOP_ECO_DRT_ITERATIONS) -verbose 1
+  set drc_count [detailed_route_num_drvs]
+  puts "detailed route violations $drc_count"
+  set antenna_violations [check_antennas -report_file reports/eco_antennas.txt]
+  puts "antenna violations $antenna_violations"
+
+  # fill again
+  # Fillers of all three thresholds: with LVT fillers alone the route stage
+  # of top run 8 stopped at this step with DPL-0050 (no fillers for RVTN)
+  # and lost its detailed route.
+  set fillers {}
+  foreach vt {L R SL} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+      lappend fillers ${cell}_ASAP7_75t_$vt
+    }
+  }
+  filler_placement $fillers
+  check_placement -verbose
+  global_connect
+} else {
+  set drc_count -1
+  set antenna_violations -1
+}
+
+# the slice as sign-off reads it
+source [file join [file dirname [info script]] restore_slice_obs.tcl]
+restore_slice_obstructions $block
+
+write_db 6_final.odb
+write_def 6_final.def
+write_verilog 6_final.v
+write_verilog -include_pwr_gnd 6_final_pg.v
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+write_spef 6_final.spef
+foreach scene $scenes {
+  read_spef -corner $scene 6_final.spef
+}
+set stage final
+source [file join [file dirname [info script]] clock_report.tcl]
+# markers left are judged by sign-off's routing and DRC checks, as after
+# the route stage
+if {$drc_count > 0 || $antenna_violations > 0} {
+  utl::warn FLW 81 "$drc_count routing violations and $antenna_violations antenna violations remain"
+}
