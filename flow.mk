@@ -76,7 +76,8 @@ $(SLICE_BUILD)/route.sum: $(SLICE_ROUTE_INPUTS) slice-force
 $(SLICE_BUILD)/fill.sum: $(SLICE_FILL_INPUTS) slice-force
 	$(call slice_sum)
 $(SLICE_BUILD)/eco.sum: $(SLICE_BUILD)/6_1_fill.odb $(SLICE_COMMON) flow/ptw_slice/settings.tcl \
-  flow/ptw_slice/eco.tcl flow/ptw_slice/top_lane.tcl flow/ptw_slice/clock_report.tcl slice-force
+  flow/ptw_slice/eco.tcl flow/ptw_slice/eco_route.tcl flow/ptw_slice/top_lane.tcl \
+  flow/ptw_slice/clock_report.tcl slice-force
 	$(call slice_sum,$(SLICE_ROUTE_THREADS))
 
 $(SLICE_BUILD)/1_synth.v: $(SLICE_BUILD)/synth.sum
@@ -114,9 +115,24 @@ $(SLICE_BUILD)/6_1_fill.odb: $(SLICE_BUILD)/fill.sum
 	$(SLICE_ENV) $(SLICE_OPENROAD) -log $(SLICE_BUILD)/logs/6_fill.log flow/ptw_slice/fill.tcl
 
 # ECO on the routed database, then the final database, DEF, netlist and SPEF
+# The route session is tried again, at most SLICE_ECO_ROUTE_TRIES times,
+# when the router stops with DRT-1231: each named pin is appended to
+# 6_eco_access_pins.txt, whose nearby nets the next try routes anew.
+SLICE_ECO_ROUTE_TRIES ?= 4
 $(SLICE_BUILD)/6_final.odb: $(SLICE_BUILD)/eco.sum
+	rm -f $(SLICE_BUILD)/6_eco_access_pins.txt $(SLICE_BUILD)/logs/6_eco_route_*.log
 	$(SLICE_ENV) openroad -no_splash -exit -threads $(SLICE_ROUTE_THREADS) \
 	  -log $(SLICE_BUILD)/logs/6_eco.log flow/ptw_slice/eco.tcl
+	@routed=0; for try in $$(seq 1 $(SLICE_ECO_ROUTE_TRIES)); do \
+	  log=$(SLICE_BUILD)/logs/6_eco_route_$$try.log; \
+	  if $(SLICE_ENV) openroad -no_splash -exit -threads $(SLICE_ROUTE_THREADS) \
+	      -log $$log flow/ptw_slice/eco_route.tcl > /dev/null 2>&1; then routed=1; break; fi; \
+	  pin=$$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$log | head -1); \
+	  if [ -z "$$pin" ]; then tail -20 $$log; exit 1; fi; \
+	  echo "ECO route try $$try stopped with DRT-1231 on $$pin"; \
+	  echo "$$pin" >> $(SLICE_BUILD)/6_eco_access_pins.txt; \
+	done; \
+	if [ $$routed != 1 ]; then echo "ECO route: DRT-1231 after $(SLICE_ECO_ROUTE_TRIES) tries"; exit 1; fi
 
 # GDS: the routed DEF merged with the cell libraries' GDS by KLayout
 $(SLICE_BUILD)/6_final.gds: $(SLICE_BUILD)/6_final.odb flow/common/gds.sh

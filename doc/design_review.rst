@@ -359,3 +359,39 @@ converge, with the same method.
        5.408 um. On top run 9's database, the same solver and power give
        1.47% and 1.40%.
      - ``signoff`` IR drop and DRC checks of the top; ``make ir-maps``
+   * - 29
+     - Row 28's grid read 2.31% and 2.10% on top run 12 itself, with the
+       worst points at the slices' centres. Its 0.864 um M7 straps broke
+       M7's 0.64 um width limit at 269 places of the sampled DRC windows.
+       Each stack from the rails to M7 was as wide as its strap (11 cuts),
+       so its M3 to M6 shapes on every rail of its net closed about 22 M3
+       tracks under each strap, and 880 of run 12's 970 M3 shorts were
+       signal wires against these stacks.
+     - serious
+     - M7 straps are 0.544 um, a width on the kit's M7 table, every
+       1.69 um, since M7 carries few signals (2% of its tracks at run 12's
+       global route). M8 straps are 1.984 um with 1.016 um between nets.
+       The stacks from the rails are two cuts wide. With sign-off's solver
+       and power on run 12's database, the drop is 1.60% and 1.58%.
+     - ``signoff`` IR drop and DRC checks of the top; ``make ir-maps``
+   * - 30
+     - The plan's clock trunk at double width cannot be drawn in ASAP7. M5
+       to M7 may not be an even multiple of their minimum width (the deck's
+       W.3 rules), and their width tables allow 0.024 um, 0.12 um and up on
+       M5 and 0.032 um, 0.16 um and up on M6 and M7. Top run 12's trunks
+       left 537 M5 Rect Only markers and most of its W.3 markers.
+     - moderate
+     - The trunk takes 0.16 um with 0.072 um spacing on M6, where it runs
+       along the band, and the minimum width at double spacing on every
+       other layer.
+     - ``signoff`` routing and DRC checks of the top
+   * - 31
+     - The slice's abstract kept the M5 wire that runs on from each signal
+       pin, on the pin's own track, as an obstruction overlapping the pin. A
+       top wire that ends on the pin ends against it, and the router's M5
+       end-of-line keep-out rule marks it, though both are one net: 1,387
+       markers on top run 12.
+     - moderate
+     - The abstract gives each such rectangle to its pin
+       (``flow/ptw_slice/abstract_pins.py``), which is the same net's metal.
+     - ``signoff`` routing check of the top

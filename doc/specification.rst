@@ -441,7 +441,8 @@ Clocking
 --------
 
 ``clk`` enters at the west end of the band. A balanced trunk runs along the
-band's centre line on M6 (horizontal in ASAP7) with double width and spacing,
+band's centre line on M6 (horizontal in ASAP7), 0.16 um wide with 0.072 um
+spacing (the next width that the kit's M6 table allows after the minimum),
 and short M7 taps reach the middle of each slice's link edge. The trunk
 splits at the band's centre and again for each slice column, so every tap
 is the same distance from the port. Each tap also heads the register tree
@@ -476,10 +477,11 @@ die outline into ``signoff/ptw_top.bumps.toml``. M9 is at most 2 um wide in
 this kit, and a column of bumps alternates nets, so each bump lands on six
 1.6 um M9 strips of its own net under its 16 um pad, 44 um long and cut
 between the bumps of a column. Full-height M9 straps of both nets fill the
-space between the columns. M8 straps of both nets run 1 um apart (1.6 um
-wide, a 5.2 um pitch for each net), and M7 straps of 0.864 um every 5.408 um
-for each net reach the slices' M6 pins and the band's rails. M7 also carries
-the top's signals, which use little of it. A slice's
+space between the columns. M8 straps of both nets run 1.016 um apart
+(1.984 um wide, a 6 um pitch for each net), and M7 straps of 0.544 um every
+1.69 um for each net reach the slices' M6 pins and the band's rails. M7 also
+carries the top's signals, which use little of it. The stacks from the rails
+to M7 are two cuts wide, so that they close few M3 tracks. A slice's
 grid has M1 and M2 rails and M5 and M6 straps, with M5 straps over the SRAMs'
 M4 supply pins. M8 and M9 carry power only.
 

@@ -121,7 +121,17 @@ if {$mode eq "func"} {
   # stage, so they are bounded to one clk period, with no hold check.
   set_max_delay -ignore_clock_latency 1176 -from [get_ports {rst_n ring_rst_n}]
   # hold has no meaning on an input with no clock
-  set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+  # The flow (test_inputs_free) sets the test modes' hold on them instead,
+  # where the tester drives both resets as data at the mean clock arrival
+  # and test_mode bypasses the synchronizers, so that hold repair covers
+  # those modes too. Top run 12's ECO met hold in func and missed it by
+  # 59 ps at the first synchronizer stage in capture.
+  if {[info exists test_inputs_free] && $test_inputs_free} {
+    set_input_delay {*}$clk_outside -min 0 [get_ports rst_n]
+    set_input_delay {*}$ring_outside -min 0 [get_ports ring_rst_n]
+  } else {
+    set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+  }
 } else {
   # every port at 40% of 10 ns in the test modes; the tester drives both
   # resets as data, since test_mode bypasses the synchronizers

@@ -1,6 +1,3 @@
-# ECO on the routed slice: timing repair on extracted parasitics, then an
-# incremental route of the changed nets only. Reads 6_1_fill.odb and its
-# SPEF, writes 6_final.odb with its DEF, netlist and SPEF.
 source flow/common/libraries.tcl
 source flow/common/checks.tcl
 source flow/ptw_slice/settings.tcl
@@ -137,44 +134,12 @@ if {$setup_before < 0 || $hold_fast_before < 0 || $hold_slow_before < 0 || [llen
   }
   puts "ECO: $changed cells new, resized or moved ($swapped swapped in place with their wires kept), [dict size $touched] nets rerouted"
   global_route -end_incremental
-  # The four markers between stacked SRAMs (a pin of the upper way against
-  # the lower way's obstruction) outlast every iteration, so the route
-  # stops after 15.
-  # On slice run 13 the router stopped in its third pass with DRT-1231
-  # (a pin without an access point) when every cell that repair had
-  # resized or swapped lost its wires; the router had by then taken the
-  # database's wires in, so the session could not route again. Threshold
-  # swaps now keep their wires (below).
-  detailed_route -output_drc $reports/6_eco_drc.rpt -droute_end_iter 15 -verbose 1
-  set drc_count [detailed_route_num_drvs]
-  set fillers {}
-  foreach vt {L R SL} {
-    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-      lappend fillers ${cell}_ASAP7_75t_$vt
-    }
-  }
-  filler_placement $fillers
-  check_placement -verbose
-  global_connect
-  check_supplies
-  # markers left are judged by sign-off's routing check
-  puts "ECO: $drc_count routing markers left ($reports/6_eco_drc.rpt)"
-  if {![design_is_routed]} {
-    utl::error FLW 43 "unrouted nets after the ECO"
-  }
+  # the route runs in a session of its own (eco_route.tcl)
+  set handle [open $build/6_eco_touched.txt w]
+  puts $handle [join [lsort [dict keys $touched]] "\n"]
+  close $handle
+} else {
+  file delete $build/6_eco_touched.txt
 }
-
-write_db $build/6_final.odb
-write_def $build/6_final.def
-write_verilog $build/6_final.v
-write_verilog -include_pwr_gnd $build/6_final_pg.v
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/6_final.spef
-read_spef $build/6_final.spef
-lassign [slacks] setup_after hold_fast_after hold_slow_after
-puts [format "after ECO: setup %.1f ps at SS, hold %.1f ps at FF, %.1f ps at SS, %d cells changed" \
-  $setup_after $hold_fast_after $hold_slow_after $changed]
-set stage 6_final
-source flow/ptw_slice/clock_report.tcl
+puts "ECO: $changed cells changed"
+write_db $build/6_eco_grt.odb

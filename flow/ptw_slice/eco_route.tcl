@@ -1,0 +1,109 @@
+# Route session of the slice's ECO: reads 6_eco_grt.odb from the repair
+# session (eco.tcl), routes the changed nets, fills, and writes the final
+# database, DEF, netlist and SPEF.
+source flow/common/libraries.tcl
+source flow/common/checks.tcl
+source flow/ptw_slice/settings.tcl
+set build $::env(SLICE_BUILD)
+set reports $build/reports
+
+read_db $build/6_eco_grt.odb
+set test_inputs_free 1
+set ::clock_tree_built 1
+read_constraints sdc/ptw_slice.sdc
+source flow/common/timing.tcl
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set block [ord::get_db_block]
+
+proc slacks {} {
+  return [list [sta::worst_slack -scene slow -max] [sta::worst_slack -scene fast -min] \
+    [sta::worst_slack -scene slow -min]]
+}
+
+if {[file exists $build/6_eco_touched.txt]} {
+  # Pins that an earlier try named in DRT-1231 (a pin without an access
+  # point): the nets of their cells, and of every cell within 2 um, lose
+  # their wires and are routed again from their guides. On slice run 13
+  # the router stopped so four times on one untouched flop's SE pin.
+  set pins_file $build/6_eco_access_pins.txt
+  if {[file exists $pins_file]} {
+    set handle [open $pins_file]
+    set pins [split [string trim [read $handle]] "\n"]
+    close $handle
+    set cleared {}
+    foreach pin $pins {
+      set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ ""} $inst_name]]
+      }
+      if {$inst eq "NULL"} {
+        utl::error FLW 86 "DRT-1231 pin $pin: no cell $inst_name"
+      }
+      set box [$inst getBBox]
+      set x1 [expr {[$box xMin] - 2000}]
+      set y1 [expr {[$box yMin] - 2000}]
+      set x2 [expr {[$box xMax] + 2000}]
+      set y2 [expr {[$box yMax] + 2000}]
+      foreach other [$block getInsts] {
+        set obox [$other getBBox]
+        if {[$obox xMax] < $x1 || [$obox xMin] > $x2 || [$obox yMax] < $y1 || [$obox yMin] > $y2} continue
+        if {[[$other getMaster] isBlock]} continue
+        foreach iterm [$other getITerms] {
+          set net [$iterm getNet]
+          if {$net eq "NULL" || [$net isSpecial]} continue
+          dict set cleared [$net getName] 1
+        }
+      }
+    }
+    set destroyed 0
+    foreach name [dict keys $cleared] {
+      set wire [[$block findNet $name] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+      }
+    }
+    utl::info FLW 87 "ECO route: [llength $pins] pins named by DRT-1231; $destroyed of [dict size $cleared] nets near them lose their wires"
+    if {!$destroyed} {
+      utl::error FLW 88 "ECO route: no net near the pins named by DRT-1231 has wires left to clear"
+    }
+  }
+
+  # The four markers between stacked SRAMs (a pin of the upper way against
+  # the lower way's obstruction) outlast every iteration, so the route
+  # stops after 15.
+  detailed_route -output_drc $reports/6_eco_drc.rpt -droute_end_iter 15 -verbose 1
+  set drc_count [detailed_route_num_drvs]
+  set fillers {}
+  foreach vt {L R SL} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+      lappend fillers ${cell}_ASAP7_75t_$vt
+    }
+  }
+  filler_placement $fillers
+  check_placement -verbose
+  global_connect
+  check_supplies
+  # markers left are judged by sign-off's routing check
+  puts "ECO: $drc_count routing markers left ($reports/6_eco_drc.rpt)"
+  if {![design_is_routed]} {
+    utl::error FLW 43 "unrouted nets after the ECO"
+  }
+}
+
+write_db $build/6_final.odb
+write_def $build/6_final.def
+write_verilog $build/6_final.v
+write_verilog -include_pwr_gnd $build/6_final_pg.v
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/6_final.spef
+read_spef $build/6_final.spef
+lassign [slacks] setup_after hold_fast_after hold_slow_after
+puts [format "after ECO: setup %.1f ps at SS, hold %.1f ps at FF, %.1f ps at SS" \
+  $setup_after $hold_fast_after $hold_slow_after]
+set stage 6_final
+source flow/ptw_slice/clock_report.tcl
