@@ -145,7 +145,11 @@ if {$::env(TOP_ECO_REPAIR)} {
   }
   set changed_cells [expr {[dict size $cells_after] - [dict size $cells_before]}]
   utl::info FLW 80 "ECO: [dict size $touched] nets rerouted, $changed_cells cells added, $swapped swapped in place with their wires kept"
-  global_route -end_incremental -resistance_aware -congestion_report_file reports/eco_congestion.rpt
+  # bounded as the global route stage is: without the bound, top run 13's
+  # ECO spent more than 15 minutes in the maze router's 50 default passes
+  # over the top's remaining overflow
+  global_route -end_incremental -resistance_aware -congestion_iterations $::env(TOP_GRT_ITERATIONS) \
+    -allow_congestion -congestion_report_file reports/eco_congestion.rpt
 
   # The detailed route runs in a session of its own (eco_route.tcl), which
   # reads this database with the rerouted nets' guides.

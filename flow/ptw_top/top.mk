@@ -224,6 +224,12 @@ $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb flow/common/gds.sh
 	EXTRA_LEFS="$(SLICE_LEF)" EXTRA_GDS="$(CURDIR)/$(TOP_SLICE_GDS)" \
 	  flow/common/gds.sh ptw_top $(TOP_BUILD)/6_final.def $@ $(TOP_BUILD)/gds
 
+# pictures of the routed top's wires (M2 to M6), whole and around the walk
+# cache's channel
+$(TOP_BUILD)/6_final_wires.png: $(TOP_BUILD)/6_final.gds flow/common/gds_image.py
+	$(PYTHON_EXE) flow/common/gds_image.py $< $@ 1600 540
+	$(PYTHON_EXE) flow/common/gds_image.py $< $(TOP_BUILD)/6_final_wires_channel.png 1200 600 480 100 600 160
+
 # each mode and corner of the clock-tree database, on placement parasitics
 top-cts-report: $(TOP_BUILD)/cts.odb
 	for mode in func shift capture; do \
@@ -266,7 +272,7 @@ top-bumps: $(TOP_BUILD)/floorplan.odb
 top-bumps-check: $(TOP_BUILD)/floorplan.odb
 	$(PYTHON_EXE) $(TOP_FLOW)/bumps.py --def $(TOP_BUILD)/floorplan.def --check signoff/ptw_top.bumps.toml
 
-.PHONY: top-synth top-floorplan top-place top-scan top-cts top-cts-report top-grt top-route top-eco top-gds top-routed-image top-image top-bumps top-bumps-check top-check-test FORCE
+.PHONY: top-synth top-floorplan top-place top-scan top-cts top-cts-report top-grt top-route top-eco top-gds top-routed-image top-wires-image top-image top-bumps top-bumps-check top-check-test FORCE
 top-synth: $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/floorplan.odb
 top-place: $(TOP_BUILD)/place.odb
@@ -276,5 +282,6 @@ top-grt: $(TOP_BUILD)/grt.odb
 top-route: $(TOP_BUILD)/route.odb
 top-eco: $(TOP_BUILD)/6_final.odb
 top-gds: $(TOP_BUILD)/6_final.gds
+top-wires-image: $(TOP_BUILD)/6_final_wires.png
 top-routed-image: $(TOP_BUILD)/6_final.png
 FORCE:
