@@ -400,3 +400,33 @@ rerouted, since they alone had lost their wires; those nets cross the
 top's lane on M6. The same pin routed in run 13's
 route stage. The cause is not found; run 13 has no final database, GDS or
 ``signoff`` run, and the slice's sign-off figures stay those of run 11.
+
+Run 13's ECO in two sessions
+----------------------------
+
+The ECO now repairs in one session (``flow/ptw_slice/eco.tcl``, which
+writes ``6_eco_grt.odb``) and routes in another (``eco_route.tcl``). When
+the router stops with ``DRT-1231``, the Makefile records the named pin and
+runs the route session again, which first clears the wires of every net
+within 2 um of that pin's cell. On run 13 (attempt 4's repair: threshold
+swaps only, 272 cells, the 24 nets that cross the lane routed again, 4
+threads) the first route session stopped on the same ``SE`` pin as
+before. The second, with 203 of the 205 nets near that flop cleared,
+routed with no marker in 8 passes (5,500, 987, 706, 117, 17, 12, 12, 0). After
+extraction:
+
+.. code-block:: text
+
+   run                     setup WNS (SS)   setup TNS (SS)   hold SS / FF    routing markers
+   11 (final, signed off)  -245.0 ps        -290.5 ns        met             0
+   13 before the ECO       -146.0 ps        -163.7 ns        +17.6 / +4.5    0
+   13 after the ECO        -139.7 ps        -144.7 ns        +17.8 / +4.8    0
+
+``clk`` reaches the slice's 5,511 sinks at 204.2 to 271.2 ps at SS (skew
+67.0 ps). The worst path is the one of run 13's route stage: from a miss
+table entry's key register through its compare, about 25 cells, to a
+resolve stage register (``u_resolve.xlat_attr[30]``), with the launch
+clock 62 ps later than the capture clock. Threshold swaps and repair
+cannot close 140 ps on a path of that depth; it needs a register in the
+compare path or useful skew. Run 13 has no GDS, abstract or ``signoff``
+run yet, and the top is still built on run 11.
