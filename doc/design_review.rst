@@ -370,9 +370,11 @@ converge, with the same method.
      - serious
      - M7 straps are 0.544 um, a width on the kit's M7 table, every
        1.69 um, since M7 carries few signals (2% of its tracks at run 12's
-       global route). M8 straps are 1.984 um with 1.016 um between nets.
-       The stacks from the rails are two cuts wide. With sign-off's solver
-       and power on run 12's database, the drop is 1.60% and 1.58%.
+       global route). The stacks from the rails are two cuts wide. With
+       sign-off's solver and power, the drop is 1.60% and 1.58% on top run
+       13 (with 1.984 um M8 straps, which left 112 M8 to M9 cuts outside
+       their metal, so M8 is back at 1.6 um: 1.64% and 1.57% on run 12's
+       database).
      - ``signoff`` IR drop and DRC checks of the top; ``make ir-maps``
    * - 30
      - The plan's clock trunk at double width cannot be drawn in ASAP7. M5

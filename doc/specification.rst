@@ -477,8 +477,8 @@ die outline into ``signoff/ptw_top.bumps.toml``. M9 is at most 2 um wide in
 this kit, and a column of bumps alternates nets, so each bump lands on six
 1.6 um M9 strips of its own net under its 16 um pad, 44 um long and cut
 between the bumps of a column. Full-height M9 straps of both nets fill the
-space between the columns. M8 straps of both nets run 1.016 um apart
-(1.984 um wide, a 6 um pitch for each net), and M7 straps of 0.544 um every
+space between the columns. M8 straps of both nets run 1 um apart (1.6 um
+wide, a 5.2 um pitch for each net), and M7 straps of 0.544 um every
 1.69 um for each net reach the slices' M6 pins and the band's rails. M7 also
 carries the top's signals, which use little of it. The stacks from the rails
 to M7 are two cuts wide, so that they close few M3 tracks. A slice's

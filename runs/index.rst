@@ -118,10 +118,10 @@ files beside them.
      - not routed
      - 65.5% in global placement outside the strip
    * - slice 13 (clock balance on global-route parasitics)
-     - fill and extraction; ECO stopped (RSZ-0074, then DRT-1231 in three more attempts)
-     - -146.0 ps
-     - -163.7 ns
-     - +17.6 ps SS, +4.5 ps FF
+     - ECO (threshold swaps) routed after one DRT-1231 retry; no GDS or ``signoff``
+     - -139.7 ps (-146.0 ps before the ECO)
+     - -144.7 ns
+     - +17.8 ps SS, +4.8 ps FF
      - 0
      - 0
      - 9 gates moved up, 6 delay buffers
@@ -221,6 +221,22 @@ files beside them.
      - -10.8 ps SS, -21.0 ps FF (func); -41.6 ps SS, -43.6 ps FF (shift, capture)
      - 1,773
      - 3,569 after 8 iterations
+     - 724.03 x 236.52 um
+   * - top 13 (M7 straps of 0.544 um every 1.69 um, 0.16 um trunk on M6, slice pins with their M5 wire)
+     - route stage; written out without repair as run 13b (GDS, ``signoff``, DRC)
+     - -60.1 ps
+     - -328.6 ps
+     - +24.8 ps SS, +2.1 ps FF (func); about -42 ps (shift, capture: the resets)
+     - 2,415
+     - 2,576 after 8 iterations (2,404 by ``signoff``)
+     - 724.03 x 236.52 um
+   * - top 13c (run 13 with the ECO's threshold swaps alone)
+     - final database, GDS, ``signoff``
+     - +12.4 ps
+     - 0
+     - +24.8 ps SS, +2.1 ps FF (func); -61.4 ps SS, -52.3 ps FF (shift: the resets)
+     - 2,415
+     - 2,576 (run 13's wires)
      - 724.03 x 236.52 um
 
 The figures of slice 5 and top 5 come from commits bbae1da and 1e9eeba. SLVT

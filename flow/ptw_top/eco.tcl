@@ -61,7 +61,12 @@ set pin_shape_cache [dict create]
 
 # TOP_ECO_REPAIR (top.mk) set to 0 writes the routed database out as the
 # final one, with no repair, reroute or new fill: a first pass to GDS and
-# sign-off when the time for repair is not there.
+# sign-off when the time for repair is not there. Set to 2, the ECO only
+# swaps cells to other thresholds of the same size and pins, which keep
+# their wires, so that nothing is routed again: on top run 13 the full
+# ECO's rerouted nets detoured through the congested band (a 50 um net
+# routed over 544 um) and setup fell from -60.1 ps to -579.0 ps.
+set swaps_only [expr {$::env(TOP_ECO_REPAIR) == 2}]
 if {$::env(TOP_ECO_REPAIR)} {
   # repair on the extracted parasitics
   # Filler comes out so that new and resized cells find room. Unchanged
@@ -69,13 +74,43 @@ if {$::env(TOP_ECO_REPAIR)} {
   remove_fillers
   lassign [snapshot] cells_before nets_before
   global_route -start_incremental
-  repair_design -slew_margin 20 -cap_margin 20
+  if {!$swaps_only} {
+    repair_design -slew_margin 20 -cap_margin 20
+  }
   # Setup repair keeps each cell's footprint and adds no buffer: on slice
   # run 13 a buffering move stopped the incremental global router with
   # RSZ-0074, and cells that move take their neighbours' wires with them.
   repair_timing -setup -skip_buffering -skip_pin_swap -skip_gate_cloning -match_cell_footprint \
     -setup_margin 10 -repair_tns 0 -max_passes 30 -skip_last_gasp
-  repair_timing -hold -hold_margin 10
+  if {$swaps_only} {
+    # The swaps are written out, and the route session makes them on the
+    # routed database itself: this session loses the wires of some nets
+    # near them (260 nets on run 13c's first try, where no net was meant
+    # to change), though a bare swapMaster keeps them. A cell sized to
+    # another width or pin layout is left out.
+    set swaps {}
+    set left_out 0
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {![dict exists $cells_before $name]} continue
+      set old_master [$::eco_db findMaster [lindex [dict get $cells_before $name] 0]]
+      if {$old_master eq [$inst getMaster]} continue
+      if {[pin_shapes $old_master] ne [pin_shapes [$inst getMaster]]} {
+        incr left_out
+        continue
+      }
+      lappend swaps [list $name [[$inst getMaster] getName]]
+    }
+    set handle [open eco_swaps.txt w]
+    foreach swap $swaps {
+      puts $handle $swap
+    }
+    close $handle
+    utl::info FLW 89 "ECO: [llength $swaps] threshold swaps written to eco_swaps.txt, $left_out sized cells left out"
+    exit
+  } else {
+    repair_timing -hold -hold_margin 10
+  }
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -148,8 +183,14 @@ if {$::env(TOP_ECO_REPAIR)} {
   # bounded as the global route stage is: without the bound, top run 13's
   # ECO spent more than 15 minutes in the maze router's 50 default passes
   # over the top's remaining overflow
-  global_route -end_incremental -resistance_aware -congestion_iterations $::env(TOP_GRT_ITERATIONS) \
-    -allow_congestion -congestion_report_file reports/eco_congestion.rpt
+  # The incremental global router's end takes the wires off every net of
+  # a resized cell, a threshold swap included, so the swaps alone never
+  # end it (the resizer crashes in it if it is not started): on run 13c's
+  # first try 260 nets were left with no wires.
+  if {!$swaps_only} {
+    global_route -end_incremental -resistance_aware -congestion_iterations $::env(TOP_GRT_ITERATIONS) \
+      -allow_congestion -congestion_report_file reports/eco_congestion.rpt
+  }
 
   # The detailed route runs in a session of its own (eco_route.tcl), which
   # reads this database with the rerouted nets' guides.
@@ -160,4 +201,5 @@ if {$::env(TOP_ECO_REPAIR)} {
   utl::warn FLW 82 "ECO repair skipped (TOP_ECO_REPAIR 0): the route stage's database is written as the final one"
   file delete eco_touched.txt
 }
+file delete eco_swaps.txt
 write_db eco_grt.odb

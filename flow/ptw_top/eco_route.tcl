@@ -9,7 +9,12 @@ source views/slice_slow.tcl
 source views/slice_fast.tcl
 set scenes {slow fast}
 
-read_db eco_grt.odb
+# threshold swaps alone (TOP_ECO_REPAIR 2) are made on the routed database
+if {[file exists eco_swaps.txt]} {
+  read_db route.odb
+} else {
+  read_db eco_grt.odb
+}
 set ::clock_tree_built 1
 top_flow_sdc
 top_set_rc
@@ -18,7 +23,24 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 
-if {[file exists eco_touched.txt]} {
+if {[file exists eco_swaps.txt]} {
+  set handle [open eco_swaps.txt]
+  set swapped 0
+  foreach line [split [string trim [read $handle]] "\n"] {
+    lassign $line name master_name
+    set inst [$block findInst $name]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$inst eq "NULL" || $master eq "NULL"} {
+      utl::error FLW 95 "ECO swap: no cell $name or master $master_name"
+    }
+    $inst swapMaster $master
+    incr swapped
+  }
+  close $handle
+  utl::info FLW 96 "ECO: $swapped cells swapped to another threshold on the routed database"
+  set drc_count -1
+  set antenna_violations -1
+} elseif {[file exists eco_touched.txt]} {
   # Pins that an earlier try of this session named in DRT-1231 (a pin
   # without an access point): the nets of their cells, and of every cell
   # within 2 um, lose their wires and are routed again from their guides.
@@ -69,10 +91,16 @@ if {[file exists eco_touched.txt]} {
     }
   }
 
-  # bounded as the route stage is (TOP_ECO_DRT_ITERATIONS, top.mk)
-  detailed_route -output_drc reports/eco_drc.rpt -droute_end_iter $::env(TOP_ECO_DRT_ITERATIONS) -verbose 1
-  set drc_count [detailed_route_num_drvs]
-  puts "detailed route violations $drc_count"
+  # bounded as the route stage is (TOP_ECO_DRT_ITERATIONS, top.mk); an
+  # ECO that changed no net (threshold swaps only) is not routed again
+  if {[file size eco_touched.txt] > 1} {
+    detailed_route -output_drc reports/eco_drc.rpt -droute_end_iter $::env(TOP_ECO_DRT_ITERATIONS) -verbose 1
+    set drc_count [detailed_route_num_drvs]
+    puts "detailed route violations $drc_count"
+  } else {
+    set drc_count -1
+    utl::info FLW 94 "ECO route: no net changed, so none is routed again"
+  }
   set antenna_violations [check_antennas -report_file reports/eco_antennas.txt]
   puts "antenna violations $antenna_violations"
 

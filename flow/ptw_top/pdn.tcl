@@ -18,13 +18,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # its tracks at run 12's global route), so its straps are dense: the
 # slices' current reaches their M6 pins over M7, and the drop at the
 # slices' centres follows M7's share of metal. M8 and M9 carry power
-# only. Each 1.984 um M8 strap has one of the other net 1.016 um away, the
-# spacing that the kit asks of shapes that wide.
+# only. Each 1.6 um M8 strap has one of the other net 1 um away, the
+# spacing that the kit asks of shapes that wide. Top run 13's 1.984 um M8
+# straps left 112 M8 to M9 cuts outside M8 or M9 (the deck's V8.AUX.1);
+# at 1.6 um, sign-off's IR script on run 12's database read 1.64% and
+# 1.57% with these M7 straps.
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.301 -pitch 1.69 -offset 0.301
-add_pdn_stripe -grid top -layer M8 -width 1.984 -spacing 1.016 -pitch 6.0 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 5.2 -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}
 # The stack from the rails to M7 is two cuts wide. At the strap's full
 # width (11 cuts on run 12) its M3 to M6 shapes, one on every rail of its

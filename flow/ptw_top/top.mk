@@ -142,7 +142,8 @@ $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.digest
 TOP_GRT_ITERATIONS ?= 5
 TOP_DRT_ITERATIONS ?= 7
 TOP_ECO_DRT_ITERATIONS ?= 5
-# 0 writes the routed top out as the final one without repair (eco.tcl)
+# 0 writes the routed top out as the final one without repair, 2 repairs
+# by threshold swaps alone, which route nothing again (eco.tcl)
 TOP_ECO_REPAIR ?= 1
 # tries of the ECO's route session (eco_route.tcl) after DRT-1231
 TOP_ECO_ROUTE_TRIES ?= 4
