@@ -8,40 +8,43 @@ the fill broadcast and the register ring. The specification is in [doc/](doc/ind
 
 ![routed slice, run 11](runs/ptw_slice/final_run11.png)
 
-![routed top, run 12 (cells)](runs/ptw_top/final_run12.png)
+![routed top, run 13: M2 to M6](runs/ptw_top/wires_run13.png)
 
 **Status: not signed off.** Both levels are routed to GDS and have been through `signoff`, with their misses listed
 in `signoff/pending`. The slice (run 11) is routed with no marker, passes DRC and LVS, and misses setup (-245.0 ps),
-IR drop (0.81% against 0.6%) and three slews. The top (run 12, on slice run 11's views) routes with 3,569 markers left
-by a bounded detailed route (run 9: 16,746) and has no ECO repair, since the ECO with repair stopped three times.
-Its `signoff` run passes the logic, crossing, clock, power, grid, constraint and gatesim checks and fails routing,
-LVS (4 shorts), timing (setup -56.9 ps, hold in every mode), slews and IR drop (2.31% against 1.8%). Its clock, flat
-with the slices, reaches 716.5 ps with 133.7 ps of skew (limits 595 and 100). The RTL is frozen.
+IR drop (0.81% against 0.6%) and three slews. The top (run 13c, on slice run 11's views) routes with 2,576 markers
+left by a bounded detailed route (run 12: 3,569), and its ECO swapped 151 cells to faster thresholds without routing
+anything again. Its `signoff` run passes the logic, crossing, clock, power, grid, IR (1.60% against 1.8%), constraint
+and parasitics checks and meets func setup and hold inside the top. It fails routing, LVS (84 shorts at routing
+markers), one scan output by 0.03 ps, hold in the test modes at the two reset synchronizers (-42 ps) and 180 slews.
+Its clock, flat with the slices, reaches 717.9 ps with 130.4 ps of skew (limits 595 and 100). The RTL is frozen.
 
 ## Targets and measured results
 
 Figures name their run ([runs/index.rst](runs/index.rst)). Slice run 11 is the final slice of the flow of commit
 062a841 ([runs/ptw_slice/signoff_run11.txt](runs/ptw_slice/signoff_run11.txt)); slice run 9 is the one before the
-M6 lane, of commit e8c0d9d ([runs/ptw_slice/signoff_run1.txt](runs/ptw_slice/signoff_run1.txt)). Top run 12 is
-placed and routed by the flow of commits 2c95e16 to 91320a3 on slice run 11's views, and written out from its routed
-database with `TOP_ECO_REPAIR=0` (no repair after routing) in `build/ptw_top_run12b`
-([runs/ptw_top/signoff_run12.txt](runs/ptw_top/signoff_run12.txt), [runs/ptw_top/route.rst](runs/ptw_top/route.rst)).
-Top run 9 is the one before the register file and walk cache moved and the grid changed
-([runs/ptw_top/signoff_run9.txt](runs/ptw_top/signoff_run9.txt)). Timing is at SS with 5% OCV and 35 ps of setup
+M6 lane, of commit e8c0d9d ([runs/ptw_slice/signoff_run1.txt](runs/ptw_slice/signoff_run1.txt)). Top run 13 is
+placed and routed by the flow of commit df963b5 on slice run 11's views, with the abstract's signal pins extended by
+`flow/ptw_slice/abstract_pins.py`. Run 13c is its routed database through the ECO of commit 0003a4e with
+`TOP_ECO_REPAIR=2` (threshold swaps alone) in `build/ptw_top_run13c`; run 13b is the same routed database written
+out without repair, on which `signoff`'s routing, LVS and DRC checks ran, since run 13c has the same wires
+([runs/ptw_top/signoff_run13.txt](runs/ptw_top/signoff_run13.txt), [runs/ptw_top/route.rst](runs/ptw_top/route.rst)).
+Top run 12 is the one before the grid and trunk changes
+([runs/ptw_top/signoff_run12.txt](runs/ptw_top/signoff_run12.txt)). Timing is at SS with 5% OCV and 35 ps of setup
 uncertainty.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| main clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | slice -245.0 ps with the M6 lane (run 11), -58.6 ps without it (run 9, all from clock skew), on extracted parasitics; top -56.9 ps (34 endpoints, AXI beat ID to the walker) with no repair after routing; flat, top and slices, -243.1 ps (inside the slices) | slice 11 and 9 (`signoff`), top 12 (`signoff`, `make flat-timing`) |
-| hold | at SS and FF, 8 ps uncertainty | slice met at every corner and mode (+4.4 ps worst); top misses in every mode with no repair after routing: func -10.8 ps SS, -21.0 ps FF; shift and capture -41.6 ps SS, -43.6 ps FF (worst: the `rst_n` input into its synchronizer) | slice 11, top 12 (`signoff`) |
-| ring clock, scan shift | 100 MHz, asynchronous; shift its own mode | slice met in `shift` and `capture`; every chain of the slice's final netlist shifts, and all eight top chains (64 to 71) of the top's final netlist shift; `signoff --early` passes at both levels | slice 11, top 12, CI |
-| insertion delay, skew | at most 595 ps, 100 ps, to every sink | slice alone 205 to 281 ps, skew 77 ps; flat, top and slices: 582.8 to 716.5 ps, skew 133.7 ps, 48,623 sinks over 595 ps (`make clock-insertion` fails; run 9: 702.3 to 934.1 ps); `signoff` clocks passes on top run 12 | slice 11, top 12 |
+| main clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | slice -245.0 ps with the M6 lane (run 11), -58.6 ps without it (run 9, all from clock skew), on extracted parasitics; slice run 13 -139.7 ps after its ECO (no sign-off run); top met inside the top after the ECO's threshold swaps (-60.1 ps before), one scan output -0.03 ps; flat, top and slices: see `make flat-timing` below | slice 11 and 9 (`signoff`), top 13c (`signoff`) |
+| hold | at SS and FF, 8 ps uncertainty | slice met at every corner and mode (+4.4 ps worst); top func met at every corner (+2.1 ps FF worst in the flow's report); shift and capture -42.0 ps SS, -43.0 ps TT, -42.3 ps FF at the two reset synchronizers' first stages | slice 11, top 13c (`signoff`) |
+| ring clock, scan shift | 100 MHz, asynchronous; shift its own mode | slice met in `shift` and `capture`; every chain of the slice's final netlist shifts, and all eight top chains (64 to 71) of the top's final netlist shift; `signoff --early` passes at both levels | slice 11, top 13c, CI |
+| insertion delay, skew | at most 595 ps, 100 ps, to every sink | slice alone 205 to 281 ps, skew 77 ps; flat, top and slices: 587.4 to 717.9 ps, skew 130.4 ps, 49,174 sinks over 595 ps (`make clock-insertion` fails; run 12: 582.8 to 716.5 ps); `signoff` clocks passes | slice 11, top 13c |
 | port budgets | quad 530 ps, translation 470 ps, AXI 640 ps, ring 4 ns | slice: `signoff` clocks and SDC checks pass; the worst setup path is internal | slice 11 (`signoff`) |
-| SLVT share | at most 32% of cells | top 14.7%, top and slices 21.5% (`make slvt-share` passes) | slice 11, top 12 |
+| SLVT share | at most 32% of cells | top 14.6%, top and slices 21.4% (`make slvt-share` passes) | slice 11, top 13c |
 | utilization | 54% per slice | 54.01% (`make utilization-channels` passes) | slice 11 |
-| top channels | at most 12 um | channels 10.314 um, walker band 11.88 um | top 12 |
-| layers | slice M1-M6, top M1-M7, M8-M9 power | slice routed on M2 to M6 with no marker, DRC and LVS pass; top routed on M2 to M7 with 3,569 markers left (LVS finds 4 shorts) | slice 11, top 12 (`signoff`) |
-| static IR drop | at most 3% per rail at 1.25 x peak, shared 0.6% slice and 1.8% top at peak | slice VDD 0.81%, VSS 0.70% at the workload's 40.2 mW (1.01% and 0.87% at 1.25 times); top VDD 2.31%, VSS 2.10% at the workload (2.89% and 2.63% at 1.25 times, 3.90% and 3.50% with the slice's own; run 9: 4.71% and 4.64%) | slice 11, top 12 (`signoff`, `make ir-maps`) |
+| top channels | at most 12 um | channels 10.314 um, walker band 11.88 um (`make utilization-channels` passes) | top 13c |
+| layers | slice M1-M6, top M1-M7, M8-M9 power | slice routed on M2 to M6 with no marker, DRC and LVS pass; top routed on M2 to M7 with 2,576 markers left (2,404 by `signoff`; LVS finds 84 shorts; DRC fails 15 of 18 rule items on sampled windows) | slice 11, top 13b/13c (`signoff`) |
+| static IR drop | at most 3% per rail at 1.25 x peak, shared 0.6% slice and 1.8% top at peak | slice VDD 0.81%, VSS 0.70% at the workload's 40.2 mW (1.01% and 0.87% at 1.25 times); top VDD 1.60%, VSS 1.58% at the workload (run 12: 2.31% and 2.10%); `make ir-maps-top`: see below | slice 11, top 13c (`signoff`, `make ir-maps`) |
 | hit latency | at most 9 cycles | 7 cycles (`bench_hit_latency_cycles`) | bench |
 | hit throughput | one quad per cycle per slice | 1,000 quads per 1,000 cycles (`bench_quads_per_kcycle`) | bench |
 | sustained workload | every slice offered a quad, a fill every cycle | 827 quads per 1,000 cycles accepted per slice (installs take bubbles) | bench |
@@ -98,36 +101,32 @@ State at this commit:
 
 - Slice run 11 (every fix of run 9's sign-off, and the M6 lane from the floorplan) is routed with no marker, through
   its ECO and to GDS. `signoff` passes DRC and LVS among its other checks. It misses setup (-245.0 ps over 2,155
-  endpoints: the miss table sits in the lane's strip and its compare nets lost M6, and 56 ps of the worst path is
-  skew from a late clock gate), three pins of slew on that path (334 ps against 320 ps) and static IR drop (0.81%
-  against 0.6%, in bank channel B). Records: [runs/ptw_slice/route.rst](runs/ptw_slice/route.rst).
-- Slice run 13 (clock balance on global-route parasitics) reads -146.0 ps after extraction against run 11's
-  -235.5 ps, but has no final database: its ECO stopped in the resizer (`RSZ-0074`) and then three times with
-  `DRT-1231` on one scan flop's `SE` pin. Not tried again in this session. The slice's sign-off figures stay run 11's.
-- Top runs 11 and 12 (design review rows 27 and 28) put the register file and its ring node at the band's centre,
-  the walk cache in the channel east of the third column, and a new grid: M9 strips under each bump's pad (M9's
-  2 um width limit kept), dense M8 and denser M7. Global-route overflow fell from 8,770 (run 10) to 1,773 (run 12),
-  and the top's IR drop from 4.71% to 2.31% (limit 1.8%).
-- Top run 12 also has a trunk of `BUFx24` and a column balance with a fixed target: the top's clock on global-route
-  estimates is 486.8 to 589.9 ps, and after routing, flat with the slices, 582.8 to 716.5 ps with 133.7 ps of skew
-  (limits 595 and 100; `make clock-insertion` fails). The routed clock is some 127 ps later than its estimate.
-- Top run 12's detailed route, bounded at eight iterations, leaves 3,569 markers: M5 end-of-line and width markers
-  along the band, shorts and spacing on M2 to M6 beside the walk cache's channel, 1,020 of them with a supply net.
-  LVS finds 4 shorts. DRC on the deck's sampled windows fails 14 of 17 rule items (run 9: 25 of 28): M9 now keeps
-  its width limit, but the new 0.864 um M7 straps break M7's 0.64 um limit (269 places), a grid fault to fix next;
-  the rest lie at routing markers.
-- The top's ECO with repair ran for the first time and stopped three times: twice in detailed route with `DRT-1231`
-  on the same untouched flop's `SI` pin (the second time with the nets of 5,196 neighbouring cells rerouted too), and
-  once with a Tcl error after legalisation whose cause was not found. Run 12's final database is therefore its
-  routed one, with no repair: setup -56.9 ps, hold -21.0 ps in func and -43.6 ps in shift and capture (`rst_n` into
-  its synchronizer), 35 pins of slew. Records: [runs/ptw_top/route.rst](runs/ptw_top/route.rst).
-- Flat timing now times the registers behind clock gates in shift mode (the clock gates' `when` condition is
-  dropped from copies of the sequential libraries, as OpenSTA passes no edge through a gate held open); shift at SS
-  has no unconstrained endpoint, against 26,448 before. Flat timing fails on the slices' setup (-243.1 ps) and the
-  top's unrepaired hold.
-- `make signoff` has not passed as a whole target: its sign-off and script steps were run one by one for top run 12.
-  `make handoff` has not run.
+  endpoints), three pins of slew on that path (334 ps against 320 ps) and static IR drop (0.81% against 0.6%, in
+  bank channel B). Records: [runs/ptw_slice/route.rst](runs/ptw_slice/route.rst).
+- Slice run 13's ECO now routes: it is split into a repair session and a route session, and the route is tried again
+  after `DRT-1231` with the wires near the named pin cleared (one retry, then no marker). Its setup is -139.7 ps
+  after extraction, from a miss-table key compare of about 25 cells to the resolve stage with 62 ps of skew against
+  it; threshold swaps cannot close that, which needs a register in the compare path or useful skew. Run 13 has no
+  GDS, abstract or `signoff` run yet, and the top is still built on run 11.
+- Top run 13 (design review rows 29 to 31): M7 straps of 0.544 um every 1.69 um (run 12's 0.864 um straps broke M7's
+  width limit), two-cut stacks from the rails, the clock trunk at 0.16 um on M6 (double width is not a width ASAP7
+  allows), and the slice's abstract pins with their M5 wire. IR drop fell to 1.60% and 1.58% (limit 1.8%; pending
+  rows removed), M5 end-of-line markers from 1,387 to 124, M5 Rect Only from 537 to none, M3 shorts from 970 to 375.
+  M6 shorts rose from 177 to 583, mostly in the walk cache's channel. Global-route overflow is 2,415.
+- The top's full ECO (`TOP_ECO_REPAIR=1`) now gets past `DRT-1231` (split sessions and retries), but on run 13 its
+  rerouted nets detoured through the congested band (a 50 um net routed over 544 um) and setup fell to -579 ps. Run
+  13c therefore takes threshold swaps alone (`TOP_ECO_REPAIR=2`), made on the routed database with its wires kept:
+  func setup and hold inside the top are met. Left open: the two reset synchronizers' hold in shift and capture
+  (-42 ps, needs buffers), 180 slew pins, one scan output at -0.03 ps.
+- The flow now gives the resets the test modes' hold when test inputs are free, so a full ECO repairs them (run 13's
+  full ECO did); sign-off reads the SDC unchanged.
+- Top routing: 2,576 markers after eight iterations; LVS 84 shorts at routing markers (one joins VDD and VSS through
+  a signal); DRC on run 13b's GDS fails 15 of 18 rule items at routing markers, plus 112 V8.AUX.1 cuts from the
+  1.984 um M8 straps. M8 is back at 1.6 um in the flow (IR trial 1.64% and 1.57%), which has not run.
+- Top clock: 587.4 to 717.9 ps with 130.4 ps of skew, flat at SS (limits 595 and 100). On run 12 the trunk alone
+  took about 380 ps to the farthest tap, in seven `BUFx24` stages from the west edge.
+- `make signoff` has not passed as a whole target: its sign-off and script steps were run one by one for top run
+  13. `make handoff` has not run. Since the SDC changed, every top stage's digest has moved, so a plain `make` of a
+  top target rebuilds the top from synthesis.
 - Mutants that survive the bench are listed in [runs/bench.rst](runs/bench.rst); no bench run races a walk against a
   table-base write.
-- The CI dry run of commit 44457ec passed 11 of 11 steps in a clean clone; the commits after it change records,
-  this README and `signoff/pending`.
