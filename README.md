@@ -44,7 +44,7 @@ uncertainty.
 | utilization | 54% per slice | 54.01% (`make utilization-channels` passes) | slice 11 |
 | top channels | at most 12 um | channels 10.314 um, walker band 11.88 um (`make utilization-channels` passes) | top 13c |
 | layers | slice M1-M6, top M1-M7, M8-M9 power | slice routed on M2 to M6 with no marker, DRC and LVS pass; top routed on M2 to M7 with 2,576 markers left (2,404 by `signoff`; LVS finds 84 shorts; DRC fails 15 of 18 rule items on sampled windows) | slice 11, top 13b/13c (`signoff`) |
-| static IR drop | at most 3% per rail at 1.25 x peak, shared 0.6% slice and 1.8% top at peak | slice VDD 0.81%, VSS 0.70% at the workload's 40.2 mW (1.01% and 0.87% at 1.25 times); top VDD 1.60%, VSS 1.58% at the workload (run 12: 2.31% and 2.10%); `make ir-maps-top`: see below | slice 11, top 13c (`signoff`, `make ir-maps`) |
+| static IR drop | at most 3% per rail at 1.25 x peak, shared 0.6% slice and 1.8% top at peak | slice VDD 0.81%, VSS 0.70% at the workload's 40.2 mW (1.01% and 0.87% at 1.25 times); top VDD 1.60%, VSS 1.58% at the workload (run 12: 2.31% and 2.10%), 1.995% and 1.974% at 1.25 times against 2.25%, and with the slice's own VDD 3.005% against 3% (`make ir-maps` fails by 0.005%) | slice 11, top 13c (`signoff`, `make ir-maps`) |
 | hit latency | at most 9 cycles | 7 cycles (`bench_hit_latency_cycles`) | bench |
 | hit throughput | one quad per cycle per slice | 1,000 quads per 1,000 cycles (`bench_quads_per_kcycle`) | bench |
 | sustained workload | every slice offered a quad, a fill every cycle | 827 quads per 1,000 cycles accepted per slice (installs take bubbles) | bench |
