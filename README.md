@@ -6,9 +6,7 @@ pipeline's quads of four page probes through a 1,024-entry, four-bank, two-way c
 macros. The top (`ptw_top`) holds the shared three-level walker with its walk cache, the AXI4 read master to the L2,
 the fill broadcast and the register ring. The specification is in [doc/](doc/index.rst).
 
-![routed slice, run 11](runs/ptw_slice/final_run11.png)
-
-![routed top, run 13: M2 to M6](runs/ptw_top/wires_run13.png)
+![routed top, run 13, with the eight slices of run 11: M2 to M6](runs/ptw_top/wires_run13.png)
 
 **Status: not signed off.** Both levels are routed to GDS and have been through `signoff`, with their misses listed
 in `signoff/pending`. The slice (run 11) is routed with no marker, passes DRC and LVS, and misses setup (-245.0 ps),
@@ -67,7 +65,7 @@ report, a review row or a failing test, named in its commit.
 | `bash .ci/run` | the landing checks (runs `make ci`); this is the project's test command |
 | `make ci` | `signoff` lock, design, bench and mutants at both levels, the unit and case checks, the slice through global placement with its floorplan and scan checks, and `signoff --early` at both levels |
 | `make slice-synth slice-floorplan slice-gpl slice-place slice-cts slice-grt slice-route slice-fill slice-eco slice-gds slice-abstract` | the slice's flow stages, under `build/ptw_slice/` |
-| `make top-synth top-floorplan top-place top-scan top-cts top-grt top-route top-eco top-gds` | the top's flow stages, under `build/ptw_top/` |
+| `make top-synth top-floorplan top-place top-scan top-cts top-grt top-route top-eco top-gds` | the top's flow stages, under `build/ptw_top/`; `TOP_ECO_REPAIR` sets the ECO (0 none, 1 full repair, 2 threshold swaps alone); `make top-wires-image` draws the routed wires |
 | `make signoff` | both levels to GDS and views, `signoff` at each level, and the project's own sign-off scripts with their failing-input tests |
 | `make flat-timing clock-insertion ir-maps slvt-share utilization-channels bist-netlist` | the project's own sign-off scripts, each with a `-test` target that plants a fault |
 | `make model` | the Murphi protocol models with rumur (not in CI; `apt-get install rumur`) |
