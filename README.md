@@ -13,8 +13,9 @@ in `signoff/pending`. The slice (run 11) is routed with no marker, passes DRC an
 IR drop (0.81% against 0.6%) and three slews. The top (run 13c, on slice run 11's views) routes with 2,576 markers
 left by a bounded detailed route (run 12: 3,569), and its ECO swapped 151 cells to faster thresholds without routing
 anything again. Its `signoff` run passes the logic, crossing, clock, power, grid, IR (1.60% against 1.8%), constraint
-and parasitics checks and meets func setup and hold inside the top. It fails routing, LVS (84 shorts at routing
-markers), one scan output by 0.03 ps, hold in the test modes at the two reset synchronizers (-42 ps) and 180 slews.
+and parasitics checks and meets func setup and hold inside the top. It misses one scan output by 0.03 ps, hold in
+the test modes at the two reset synchronizers (-42 ps), 180 slews and the levels check (the slice's own misses);
+routing, LVS (84 shorts at routing markers) and DRC fail on run 13b, which has the same wires.
 Its clock, flat with the slices, reaches 717.9 ps with 130.4 ps of skew (limits 595 and 100). The RTL is frozen.
 
 ## Targets and measured results
@@ -33,7 +34,7 @@ uncertainty.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| main clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | slice -245.0 ps with the M6 lane (run 11), -58.6 ps without it (run 9, all from clock skew), on extracted parasitics; slice run 13 -139.7 ps after its ECO (no sign-off run); top met inside the top after the ECO's threshold swaps (-60.1 ps before), one scan output -0.03 ps; flat, top and slices: see `make flat-timing` below | slice 11 and 9 (`signoff`), top 13c (`signoff`) |
+| main clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | slice -245.0 ps with the M6 lane (run 11), -58.6 ps without it (run 9, all from clock skew), on extracted parasitics; slice run 13 -139.7 ps after its ECO (no sign-off run); top met inside the top after the ECO's threshold swaps (-60.1 ps before), one scan output -0.03 ps; flat, top and slices, -244.6 ps (inside the slices; `make flat-timing`) | slice 11 and 9 (`signoff`), top 13c (`signoff`, `make flat-timing`) |
 | hold | at SS and FF, 8 ps uncertainty | slice met at every corner and mode (+4.4 ps worst); top func met at every corner (+2.1 ps FF worst in the flow's report); shift and capture -42.0 ps SS, -43.0 ps TT, -42.3 ps FF at the two reset synchronizers' first stages | slice 11, top 13c (`signoff`) |
 | ring clock, scan shift | 100 MHz, asynchronous; shift its own mode | slice met in `shift` and `capture`; every chain of the slice's final netlist shifts, and all eight top chains (64 to 71) of the top's final netlist shift; `signoff --early` passes at both levels | slice 11, top 13c, CI |
 | insertion delay, skew | at most 595 ps, 100 ps, to every sink | slice alone 205 to 281 ps, skew 77 ps; flat, top and slices: 587.4 to 717.9 ps, skew 130.4 ps, 49,174 sinks over 595 ps (`make clock-insertion` fails; run 12: 582.8 to 716.5 ps); `signoff` clocks passes | slice 11, top 13c |
@@ -128,3 +129,5 @@ State at this commit:
   top target rebuilds the top from synthesis.
 - Mutants that survive the bench are listed in [runs/bench.rst](runs/bench.rst); no bench run races a walk against a
   table-base write.
+- The CI dry run of commit 36c64df passed 11 of 11 steps in a clean clone; the commits after it change records,
+  this README and `signoff/pending`.
