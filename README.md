@@ -13,10 +13,11 @@ in `signoff/pending`. The slice (run 11) is routed with no marker, passes DRC an
 IR drop (0.81% against 0.6%) and three slews. The top (run 13c, on slice run 11's views) routes with 2,576 markers
 left by a bounded detailed route (run 12: 3,569), and its ECO swapped 151 cells to faster thresholds without routing
 anything again. Its `signoff` run passes the logic, crossing, clock, power, grid, IR (1.60% against 1.8%), constraint
-and parasitics checks and meets func setup and hold inside the top. It misses one scan output by 0.03 ps, hold in
-the test modes at the two reset synchronizers (-42 ps), 180 slews and the levels check (the slice's own misses);
-routing, LVS (84 shorts at routing markers) and DRC fail on run 13b, which has the same wires.
-Its clock, flat with the slices, reaches 717.9 ps with 130.4 ps of skew (limits 595 and 100). The RTL is frozen.
+and parasitics checks and gatesim (24 of 24), and meets func setup and hold inside the top. It misses one scan
+output by 0.03 ps, hold in the test modes at the two reset synchronizers (-42 ps), 180 slews and the levels check
+(the slice's own misses); routing, LVS (84 shorts at routing markers) and DRC fail on run 13b, which has the same
+wires. Its clock, flat with the slices, reaches 717.9 ps with 130.4 ps of skew (limits 595 and 100). The RTL is
+frozen.
 
 ## Targets and measured results
 
