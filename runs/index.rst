@@ -118,7 +118,7 @@ files beside them.
      - not routed
      - 65.5% in global placement outside the strip
    * - slice 13 (clock balance on global-route parasitics)
-     - ECO (threshold swaps) routed after one DRT-1231 retry; no GDS or ``signoff``
+     - ECO (threshold swaps) routed after one DRT-1231 retry, GDS, ``signoff`` (no abstract)
      - -139.7 ps (-146.0 ps before the ECO)
      - -144.7 ns
      - +17.8 ps SS, +4.8 ps FF

@@ -428,5 +428,13 @@ table entry's key register through its compare, about 25 cells, to a
 resolve stage register (``u_resolve.xlat_attr[30]``), with the launch
 clock 62 ps later than the capture clock. Threshold swaps and repair
 cannot close 140 ps on a path of that depth; it needs a register in the
-compare path or useful skew. Run 13 has no GDS, abstract or ``signoff``
-run yet, and the top is still built on run 11.
+compare path or useful skew.
+
+Run 13 then went to GDS and through ``signoff``
+(``runs/ptw_slice/signoff_run13.txt``). It passes 19 checks, routing, DRC,
+LVS and gatesim (24 of 24) among them. Open: setup (-139.7 ps over 1,948
+endpoints, against run 11's -245.0 ps over 2,155), IR drop (0.79% and
+0.68% against 0.6%; run 11: 0.81% and 0.70%) and slews (17 pins at SS,
+worst 438 ps on the scan enable pins of ``u_lookup.c_vpn``, against run
+11's 3 pins at 334 ps). Its abstract was not written, so the top is still
+built on run 11.

@@ -106,8 +106,9 @@ State at this commit:
 - Slice run 13's ECO now routes: it is split into a repair session and a route session, and the route is tried again
   after `DRT-1231` with the wires near the named pin cleared (one retry, then no marker). Its setup is -139.7 ps
   after extraction, from a miss-table key compare of about 25 cells to the resolve stage with 62 ps of skew against
-  it; threshold swaps cannot close that, which needs a register in the compare path or useful skew. Run 13 has no
-  GDS, abstract or `signoff` run yet, and the top is still built on run 11.
+  it; threshold swaps cannot close that, which needs a register in the compare path or useful skew. Its `signoff`
+  run passes routing, DRC, LVS and gatesim and misses setup, IR (0.79% and 0.68%) and 17 slews (worst 438 ps, scan
+  enable pins); its abstract was not written, so the top is still built on run 11.
 - Top run 13 (design review rows 29 to 31): M7 straps of 0.544 um every 1.69 um (run 12's 0.864 um straps broke M7's
   width limit), two-cut stacks from the rails, the clock trunk at 0.16 um on M6 (double width is not a width ASAP7
   allows), and the slice's abstract pins with their M5 wire. IR drop fell to 1.60% and 1.58% (limit 1.8%; pending
