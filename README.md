@@ -35,7 +35,7 @@ uncertainty.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| main clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | slice -245.0 ps with the M6 lane (run 11), -58.6 ps without it (run 9, all from clock skew), on extracted parasitics; slice run 13 -139.7 ps after its ECO (no sign-off run); top met inside the top after the ECO's threshold swaps (-60.1 ps before), one scan output -0.03 ps; flat, top and slices, -244.6 ps (inside the slices; `make flat-timing`) | slice 11 and 9 (`signoff`), top 13c (`signoff`, `make flat-timing`) |
+| main clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | slice -245.0 ps with the M6 lane (run 11), -58.6 ps without it (run 9, all from clock skew), on extracted parasitics; slice run 13 -139.7 ps after its ECO (its own `signoff` run; the top is built on run 11); top met inside the top after the ECO's threshold swaps (-60.1 ps before), one scan output -0.03 ps; flat, top and slices, -244.6 ps (inside the slices; `make flat-timing`) | slice 11, 9 and 13 (`signoff`), top 13c (`signoff`, `make flat-timing`) |
 | hold | at SS and FF, 8 ps uncertainty | slice met at every corner and mode (+4.4 ps worst); top func met at every corner (+2.1 ps FF worst in the flow's report); shift and capture -42.0 ps SS, -43.0 ps TT, -42.3 ps FF at the two reset synchronizers' first stages | slice 11, top 13c (`signoff`) |
 | ring clock, scan shift | 100 MHz, asynchronous; shift its own mode | slice met in `shift` and `capture`; every chain of the slice's final netlist shifts, and all eight top chains (64 to 71) of the top's final netlist shift; `signoff --early` passes at both levels | slice 11, top 13c, CI |
 | insertion delay, skew | at most 595 ps, 100 ps, to every sink | slice alone 205 to 281 ps, skew 77 ps; flat, top and slices: 587.4 to 717.9 ps, skew 130.4 ps, 49,174 sinks over 595 ps (`make clock-insertion` fails; run 12: 582.8 to 716.5 ps); `signoff` clocks passes | slice 11, top 13c |
