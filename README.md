@@ -131,5 +131,5 @@ State at this commit:
   top target rebuilds the top from synthesis.
 - Mutants that survive the bench are listed in [runs/bench.rst](runs/bench.rst); no bench run races a walk against a
   table-base write.
-- The CI dry run of commit 0c6590a passed 11 of 11 steps in a clean clone; the commit after it changes
+- The CI dry run of commit 0c6590a passed 11 of 11 steps in a clean clone; the commits after it change
   this README only.
