@@ -147,6 +147,11 @@ proc scan_ports {chains} {
   }
   return $names
 }
+# the M5 tracks, on which the scan ports are placed
+set m5_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+lassign [$m5_grid getGridPatternX 0] m5_origin m5_count m5_step
+set m5_offset [um $m5_origin]
+set m5_pitch [um $m5_step]
 for {set index 0} {$index < 8} {incr index} {
   set inst $slice_by_index($index)
   set box [$inst getBBox]
@@ -154,29 +159,40 @@ for {set index 0} {$index < 8} {incr index} {
   set names [concat [ports_matching "quad${index}_*"] [ports_matching "xlat${index}_*"]]
   set_io_pin_constraint -pin_names $names -region $edge:[um [$box xMin]]-[um [$box xMax]]
 
-  # A slice's scan chains reach the die edge nearest to it, centred over
-  # the slice's own scan pins on its band edge, so each route crosses
-  # the slice once on M7 instead of running along the band to the west.
-  set sum 0.0
-  set count 0
+  # A slice's scan chains reach the die edge nearest to it, over the
+  # slice's own scan pins on its band edge, so each route crosses the
+  # slice once on M7 instead of running along the band. Over a slice, M7
+  # has one signal track between each pair of its supply straps (one every
+  # 0.845 um), and top run 13's crossings, with their ports packed into
+  # 24 um, found too few of them: they jogged over the slice on M5 and M6,
+  # against its obstructions, for about 400 of the route's M6 shorts. The
+  # ports stand 3 um apart in the order of the slice's pins, so that the
+  # crossings spread over some 45 um and do not cross one another; each
+  # jog is made in the edge strip or the slice's lane, where the
+  # horizontal layers are free.
+  set scan_pins {}
   foreach term [$inst getITerms] {
-    if {![string match scan_* [[$term getMTerm] getName]]} continue
+    set pin_name [[$term getMTerm] getName]
+    if {![regexp {^scan_(in|out)\[(\d)\]$} $pin_name -> direction chain]} continue
     lassign [$term getAvgXY] found x y
-    if {$found} {
-      set sum [expr {$sum + [um $x]}]
-      incr count
+    if {!$found} {
+      error "[$inst getName]/$pin_name is not placed"
     }
+    lappend scan_pins [list [um $x] "scan_$direction\[[expr {8 * $index + $chain}]\]"]
   }
-  if {!$count} {
-    error "[$inst getName] has no placed scan pins"
+  if {[llength $scan_pins] != 16} {
+    error "[$inst getName] has [llength $scan_pins] scan pins, expected 16"
   }
-  set centre [expr {$sum / $count}]
-  set chains {}
-  for {set chain 0} {$chain < 8} {incr chain} {
-    lappend chains [expr {8 * $index + $chain}]
+  set scan_pins [lsort -real -index 0 $scan_pins]
+  set sum 0.0
+  foreach entry $scan_pins { set sum [expr {$sum + [lindex $entry 0]}] }
+  set centre [expr {$sum / 16}]
+  set port_y [expr {$index < 4 ? $die_height : 0}]
+  for {set i 0} {$i < 16} {incr i} {
+    set port_x [expr {$m5_offset + round(($centre + ($i - 7.5) * 3.0 - $m5_offset) / $m5_pitch) * $m5_pitch}]
+    place_pin -pin_name [lindex $scan_pins $i 1] -layer M5 -location [list $port_x $port_y] \
+      -pin_size {0.024 0.240} -force_to_die_boundary
   }
-  set_io_pin_constraint -pin_names [scan_ports $chains] \
-    -region $edge:[expr {$centre - 12.0}]-[expr {$centre + 12.0}]
 }
 set_io_pin_constraint -pin_names [ports_matching axi_*] -region right:*
 set west_names [concat [ports_matching ring_*] rst_n test_mode scan_en]
@@ -410,6 +426,79 @@ foreach inst $slices {
   }
 }
 puts "M6 closed over [llength $slices] slices outside their [format %.1f $top_lane_height] um lanes"
+
+# M5 over each slice, but the pins at its edges, is closed as well
+# The slice's own M5 shapes stand over it as obstructions, and the global
+# router counted the gaps between them as tracks. Top run 14's scan
+# crossings, routed through those gaps, zigzagged over the slices with
+# jogs on M6 against its closure (173 of the global route's reported
+# overflow). The top reaches a slice's pins from outside its edge, so M5
+# is closed from 1.2 um inside each edge, around the few pins that run
+# deeper.
+set m5 [[ord::get_db_tech] findLayer M5]
+set edge_margin [dbu 1.2]
+set pin_clearance [dbu 0.3]
+set deep_pins {}
+foreach mterm [$slice_master getMTerms] {
+  if {[$mterm getSigType] in {POWER GROUND}} continue
+  foreach mpin [$mterm getMPins] {
+    foreach geometry [$mpin getGeometry] {
+      if {[[$geometry getTechLayer] getName] ne "M5"} continue
+      set y1 [$geometry yMin]
+      set y2 [$geometry yMax]
+      if {$y1 < $edge_margin && $y2 > $edge_margin - $pin_clearance} {
+        lappend deep_pins [list south [$geometry xMin] [$geometry xMax] $y2]
+      } elseif {$y2 > $slice_height_dbu - $edge_margin && $y1 < $slice_height_dbu - $edge_margin + $pin_clearance} {
+        lappend deep_pins [list north [$geometry xMin] [$geometry xMax] $y1]
+      }
+    }
+  }
+}
+puts "slice pins deeper than the M5 margin: [llength $deep_pins]"
+set slice_width_dbu [$slice_master getWidth]
+set m5_rectangles 0
+foreach inst $slices {
+  set box [$inst getBBox]
+  set x0 [$box xMin]
+  set y0 [$box yMin]
+  # the closure in the slice's own coordinates: one band, with a notch
+  # beside each deep pin
+  set cuts {}
+  foreach pin $deep_pins {
+    lassign $pin side x1 x2 depth
+    lappend cuts [list [expr {$x1 - $pin_clearance}] [expr {$x2 + $pin_clearance}] $side $depth]
+  }
+  set cuts [lsort -integer -index 0 $cuts]
+  set rectangles {}
+  set low $edge_margin
+  set high [expr {$slice_height_dbu - $edge_margin}]
+  set start 0
+  foreach cut $cuts {
+    lassign $cut cx1 cx2 side depth
+    if {$cx1 > $start} {
+      lappend rectangles [list $start $low $cx1 $high]
+    }
+    if {$side eq "south"} {
+      lappend rectangles [list $cx1 [expr {$depth + $pin_clearance}] $cx2 $high]
+    } else {
+      lappend rectangles [list $cx1 $low $cx2 [expr {$depth - $pin_clearance}]]
+    }
+    set start [expr {max($start, $cx2)}]
+  }
+  lappend rectangles [list $start $low $slice_width_dbu $high]
+  foreach rectangle $rectangles {
+    lassign $rectangle rx1 ry1 rx2 ry2
+    if {$rx2 <= $rx1 || $ry2 <= $ry1} continue
+    switch [$inst getOrient] {
+      R0 { odb::dbObstruction_create $block $m5 [expr {$x0 + $rx1}] [expr {$y0 + $ry1}] [expr {$x0 + $rx2}] [expr {$y0 + $ry2}] }
+      MX { odb::dbObstruction_create $block $m5 [expr {$x0 + $rx1}] [expr {$y0 + $slice_height_dbu - $ry2}] \
+             [expr {$x0 + $rx2}] [expr {$y0 + $slice_height_dbu - $ry1}] }
+      default { error "[$inst getName]: orientation [$inst getOrient] has no M5 closure" }
+    }
+    incr m5_rectangles
+  }
+}
+puts "M5 closed over [llength $slices] slices in $m5_rectangles rectangles"
 
 write_db floorplan.odb
 write_def floorplan.def

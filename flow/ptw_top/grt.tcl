@@ -34,7 +34,11 @@ write_db grt_route.odb
 estimate_parasitics -global_routing
 set stage grt_route
 source [file join [file dirname [info script]] clock_report.tcl]
-repair_design -slew_margin 20 -cap_margin 20
+# Detailed routing lengthens the band's nets: on run 13 the walker's and
+# the register node's inputs read up to 55% more slew after the route than
+# here, and 181 pins broke the limit (worst 496 ps against 320). Their
+# drivers are sized here for a slew a third under the limit.
+repair_design -slew_margin 35 -cap_margin 20
 repair_timing -setup -setup_margin 10 -repair_tns 0 -max_passes 30 -skip_last_gasp
 repair_timing -hold -hold_margin 10
 global_route -start_incremental

@@ -14,19 +14,25 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M7 straps are 0.544 um: M7 is at most 0.64 um wide, may not be an even
 # multiple of its 32 nm minimum (the deck's M7.W.2 and M7.W.3), and 0.544
 # is on the width table of the kit's technology file. Top run 12's 0.864 um
-# straps broke the first rule. M7 carries few of the top's signals (2% of
-# its tracks at run 12's global route), so its straps are dense: the
-# slices' current reaches their M6 pins over M7, and the drop at the
-# slices' centres follows M7's share of metal. M8 and M9 carry power
-# only. Each 1.6 um M8 strap has one of the other net 1 um away, the
-# spacing that the kit asks of shapes that wide. Top run 13's 1.984 um M8
-# straps left 112 M8 to M9 cuts outside M8 or M9 (the deck's V8.AUX.1);
-# at 1.6 um, sign-off's IR script on run 12's database read 1.64% and
-# 1.57% with these M7 straps.
+# straps broke the first rule. Over the slices M7 carries few of the top's
+# signals, so its straps there are dense (one of each net every 1.69 um):
+# the slices' current reaches their M6 pins over M7, and the drop at the
+# slices' centres follows M7's share of metal. Those straps belong to the
+# slices' grid below. In the band and the channels, where the top's own
+# cells sit, the core grid's M7 straps are sparser (M7_CORE_PITCH). Each
+# of them stacks down to every rail of its net, and the stacks' M3 to M6
+# shapes close the tracks that they stand on: with run 13's 1.69 um there,
+# the walk cache's channel held about 300 of the global route's overflow,
+# and a trial on run 13's placement with 6.76 um left none there.
+# M8 and M9 carry power only. Each 1.6 um M8 strap has one of the other
+# net 1 um away, the spacing that the kit asks of shapes that wide. Top
+# run 13's 1.984 um M8 straps left 112 M8 to M9 cuts outside M8 or M9 (the
+# deck's V8.AUX.1).
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.301 -pitch 1.69 -offset 0.301
+set m7_core_pitch 3.38
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.301 -pitch $m7_core_pitch -offset 0.301
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 5.2 -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}
 # The stack from the rails to M7 is two cuts wide. At the strap's full
@@ -38,10 +44,13 @@ add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078 -max_columns 2
 add_pdn_connect -grid top -layers {M7 M8}
 
-# slices: M7 straps land on their M6 supply pins
+# slices: dense M7 straps over each slice land on its M6 supply pins and
+# join the core grid's M8
 define_pdn_grid -name slices -macro -cells ptw_slice -grid_over_boundary -halo {0 0 0 0}
+add_pdn_stripe -grid slices -layer M7 -width 0.544 -spacing 0.301 -pitch 1.69 -offset 0.301
 # the V6 cuts keep the deck's spacing only at this pitch
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid slices -layers {M7 M8}
 
 pdngen
 
