@@ -203,3 +203,152 @@ proc slice_clock_pins {block clock column} {
   }
   return $pins
 }
+
+# gated and free branches of each column
+# The tree builder balances a column's free leaves against the trees of
+# its clock gates only coarsely, and the gated branches come out later on
+# global-route parasitics than on placement estimates. At top run 15's
+# global route the free registers arrived at 473 to 529 ps at SS and most
+# gated ones at 520 to 582 ps, and the clock tree stage's hold repair took
+# 7,815 buffers. Each free leaf and each early gate takes delay buffers up
+# to its column's gated mean, one for each 20 ps. A gated register's
+# capture edge is its early arrival, which runs ahead of the late one
+# through the gate's conditional arcs, so gated sinks are judged by their
+# early arrival and free ones by their late arrival.
+proc clock_column {net} {
+  while {$net ne "NULL"} {
+    if {[regexp {^clk_group([0-9])$} [$net getName] -> column]} {
+      return $column
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} break
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+proc branch_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    if {[string match BUF* [$master getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend sinks {*}[branch_sinks $output]
+      }
+    } elseif {![string match ICG* [$master getName]]} {
+      lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return $sinks
+}
+
+proc slow_arrival_mean {pins min_max} {
+  set arrivals {}
+  foreach pin $pins {
+    set sta_pin [get_pins $pin]
+    get_property $sta_pin arrival_max_rise
+    set vertex [lindex [$sta_pin vertices] 0]
+    set best ""
+    set paths [$vertex path_iterator rise $min_max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[lindex [$path tag] 1] ne "slow"} continue
+      set arrival [expr {[$path arrival] * 1e12}]
+      if {$best eq "" || ($min_max eq "min" ? $arrival < $best : $arrival > $best)} {
+        set best $arrival
+      }
+    }
+    $paths finish
+    if {$best ne ""} {
+      lappend arrivals $best
+    }
+  }
+  if {![llength $arrivals]} {
+    return ""
+  }
+  return [mean $arrivals]
+}
+
+# Every decision is made on one timing, with the given parasitics, and
+# the buffers go in on placement parasitics (insert_buffer stops with
+# EST-0104 on global-route ones). Returns the number of buffers.
+proc balance_gated_free {block parasitics} {
+  estimate_parasitics $parasitics
+  set gates {}
+  set gated {}
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set column [clock_column [[$inst findITerm CLK] getNet]]
+    if {$column eq ""} continue
+    set sinks [branch_sinks [[$inst findITerm GCLK] getNet]]
+    if {![llength $sinks]} continue
+    set arrival [slow_arrival_mean $sinks min]
+    if {$arrival eq ""} continue
+    lappend gates $inst $column $arrival
+    dict lappend gated $column {*}[lrepeat [llength $sinks] $arrival]
+  }
+  set targets {}
+  dict for {column arrivals} $gated {
+    dict set targets $column [mean $arrivals]
+  }
+
+  set plan {}
+  foreach {inst column arrival} $gates {
+    set early [expr {[dict get $targets $column] - $arrival}]
+    if {$early > 15} {
+      lappend plan "[$inst getName]/CLK" [expr {int(($early + 5) / 20)}]
+    }
+  }
+  set leaves 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set buffer [$driver getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} continue
+    set sinks {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] || [regexp {^(BUF|ICG)} [$master getName]]} {
+        set leaf 0
+        break
+      }
+      lappend sinks "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    if {!$leaf || ![llength $sinks]} continue
+    set column [clock_column $net]
+    if {$column eq "" || ![dict exists $targets $column]} continue
+    incr leaves
+    set arrival [slow_arrival_mean $sinks max]
+    if {$arrival eq ""} continue
+    set early [expr {[dict get $targets $column] - $arrival}]
+    if {$early > 15} {
+      lappend plan "[$buffer getName]/A" [expr {int(($early + 5) / 20)}]
+    }
+  }
+
+  estimate_parasitics -placement
+  set inserted 0
+  foreach {pin count} $plan {
+    for {set step 0} {$step < $count} {incr step} {
+      set clock_net [get_full_name [get_nets -of_objects [get_pins $pin]]]
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net $clock_net -load_pins [list $pin] \
+        -buffer_name clock_delay -net_name clock_delay_net
+      incr inserted
+    }
+  }
+  dict for {column target} $targets {
+    puts [format "clk column %s: gated mean %.1f ps at SS" $column $target]
+  }
+  puts [format "gated and free balance: %d delay buffers ahead of %d of %d free leaves and of the early gates" \
+    $inserted [expr {[llength $plan] / 2}] $leaves]
+  return $inserted
+}

@@ -79,7 +79,7 @@ set clock_buffer BUFx12_ASAP7_75t_SL
 # 374 ps from the port to the taps (top run 10, global route).
 set trunk_buffer_cell BUFx24_ASAP7_75t_SL
 set group_nets {}
-proc build_trunk {clock y} {
+proc build_trunk {clock y border_at_channel} {
   set columns {}
   foreach pin [dict get $::slice_pins $clock] {
     set box [$pin getBBox]
@@ -92,8 +92,26 @@ proc build_trunk {clock y} {
   }
 
   # the top's own sinks, by column
-  # Each sink goes to the column whose tap is nearest in x; the borders
-  # fall in the channels between slices.
+  # Each sink goes to the column whose tap is nearest in x. The clk taps
+  # stand at the slices' middles, so those borders would fall in the
+  # middles of the channels: there top run 15 split the walk cache's clock
+  # gates between two columns, and one of them took its clock from a leaf
+  # of the western column 140 um away (620 ps at global route, against
+  # some 550 ps for the other gated registers). With border_at_channel,
+  # the border is the east edge of the western column's slices, so a
+  # channel's cells join the column east of it.
+  set borders {}
+  foreach x [lrange $xs 0 end-1] next_x [lrange $xs 1 end] {
+    if {$border_at_channel} {
+      set east 0.0
+      foreach pin [dict get $columns $x] {
+        set east [expr {max($east, [[[$pin getInst] getBBox] xMax] / double($::dbu))}]
+      }
+      lappend borders $east
+    } else {
+      lappend borders [expr {($x + $next_x) / 2.0}]
+    }
+  }
   set port_net [[$::block findBTerm $clock] getNet]
   set groups {}
   foreach iterm [$port_net getITerms] {
@@ -101,8 +119,8 @@ proc build_trunk {clock y} {
     set box [[$iterm getInst] getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}]
     set column 0
-    foreach border [lrange $xs 1 end] previous [lrange $xs 0 end-1] {
-      if {$x > ($border + $previous) / 2.0} {
+    foreach border $borders {
+      if {$x > $border} {
         incr column
       }
     }
@@ -156,8 +174,8 @@ proc build_trunk {clock y} {
 }
 
 set slice_columns {}
-build_trunk clk $band_middle
-build_trunk ring_clk [expr {$band_middle - 3.0}]
+build_trunk clk $band_middle 1
+build_trunk ring_clk [expr {$band_middle - 3.0}] 0
 top_detailed_placement
 
 
@@ -221,6 +239,8 @@ puts "clock_trunk rule on $rule_nets nets"
 
 # balance at the slow corner
 set_propagated_clock [all_clocks]
+balance_gated_free $block -placement
+top_detailed_placement
 foreach clock {clk ring_clk} {
   balance_columns $clock -placement
 }

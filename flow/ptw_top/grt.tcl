@@ -30,6 +30,18 @@ global_route -resistance_aware -congestion_iterations $::env(TOP_GRT_ITERATIONS)
   -congestion_report_file reports/grt_congestion.rpt -verbose
 write_db grt_route.odb
 
+# clock balance on global-route parasitics
+# The gated branches come out later here than on placement estimates, so
+# the clock tree stage's balance of gated and free branches is done again.
+# Its buffers go in outside the incremental router, and the design is then
+# routed again whole.
+if {[balance_gated_free $block -global_routing]} {
+  top_detailed_placement
+  global_route -resistance_aware -congestion_iterations $::env(TOP_GRT_ITERATIONS) -allow_congestion \
+    -congestion_report_file reports/grt_congestion_balance.rpt -verbose
+  write_db grt_route.odb
+}
+
 # repair on global-route parasitics
 estimate_parasitics -global_routing
 set stage grt_route
