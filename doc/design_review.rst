@@ -397,3 +397,39 @@ converge, with the same method.
      - The abstract gives each such rectangle to its pin
        (``flow/ptw_slice/abstract_pins.py``), which is the same net's metal.
      - ``signoff`` routing check of the top
+   * - 32
+     - Row 29's 1.69 um M7 straps stacked down to every rail of their net
+       in the band and the channels as well, and each stack's M3 to M6
+       shapes closed the horizontal tracks that it stood on. The walk
+       cache's channel ran out of horizontal capacity (about 300 of top run
+       13's reported global-route overflow) and 171 of its M6 shorts lay
+       beside it.
+     - serious
+     - The core grid's M7 straps stand every 3.38 um. The slices keep
+       1.69 um straps in a macro grid of their own, joined to their M6
+       pins and to M8. With sign-off's solver and power on run 12's
+       database, the drop is 1.58% and 1.56%.
+     - ``signoff`` routing and IR drop checks of the top
+   * - 33
+     - The top saw the slice's own M5 shapes over it as obstructions, and
+       the global router counted the gaps between them as tracks. The
+       scan chains that cross a slice on M7 zigzagged through those gaps
+       with jogs on M6 against the slice's closure: 408 of top run 13's
+       583 M6 shorts lay over the slices.
+     - serious
+     - M5 is closed over each slice from 1.2 um inside its edges, with a
+       notch beside each pin that runs deeper, and each slice's scan ports
+       stand 3 um apart in the order of its pins. Top run 15 routes to 279
+       markers (run 13: 2,576).
+     - ``signoff`` routing check of the top
+   * - 34
+     - The top's clk columns split at the middles of the channels, which
+       is where the walk cache sits. One of its clock gates fell to the
+       column west of its neighbours and took its clock from a leaf 140 um
+       away, 40 to 70 ps after the other gated registers at top run 15's
+       global route.
+     - moderate
+     - A clk column ends at the east edge of its slices, so a channel's
+       cells join the column east of it. Top run 16's registers span
+       99 ps at global route (run 15: 148 ps).
+     - ``make clock-insertion``; ``signoff`` timing of the top
