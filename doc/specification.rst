@@ -387,8 +387,10 @@ height, 236.52 um              2 slices of 107.19 um, a band of 11.88 um and
 The quad and translation ports sit in the north and south strips next to
 their slice's pins, the AXI4 ports at the east end of the band, and the ring,
 clock and reset ports at its west end. Each slice's scan ports sit on the die
-edge beside its quad edge, centred over the slice's own scan pins, so a chain
-crosses its slice once instead of running along the band. The top's own
+edge beside its quad edge, 3 um apart in the order of the slice's own scan
+pins and centred over them, so a chain crosses its slice once on M7 instead
+of running along the band. M5 and M6 are closed to the top over each slice,
+but M6 in the slice's lane and both within 1.2 um of its edges. The top's own
 chains enter at the band's ends, the ring chain and four ``clk`` chains at
 the west end and the other three ``clk`` chains at the east end.
 
@@ -449,7 +451,11 @@ is the same distance from the port. Each tap also heads the register tree
 of the top's own sinks in its column's part of the band, behind delay
 buffers that bring their mean arrival to that of the slices' registers at
 SS. No tree of the top's registers therefore spans more than a column
-(181 um). Inside a slice
+(181 um). A column of ``clk`` ends at the east edge of its slices, so the
+cells of a channel, the walk cache's among them, join the column east of
+it. Inside each column, free leaves and clock gates that arrive more than
+15 ps before the column's gated registers take delay buffers, at the clock
+tree stage and again at global route. Inside a slice
 the tree is built by clock tree synthesis from that pin. SRAM clock pins hang
 on the register tree. Clock gates with a test enable (``ptw_clock_gate``
 around an ``ICGx1_ASAP7_75t_R``) gate the replay buffer, miss table, walk
@@ -478,10 +484,11 @@ this kit, and a column of bumps alternates nets, so each bump lands on six
 1.6 um M9 strips of its own net under its 16 um pad, 44 um long and cut
 between the bumps of a column. Full-height M9 straps of both nets fill the
 space between the columns. M8 straps of both nets run 1 um apart (1.6 um
-wide, a 5.2 um pitch for each net), and M7 straps of 0.544 um every
-1.69 um for each net reach the slices' M6 pins and the band's rails. M7 also
-carries the top's signals, which use little of it. The stacks from the rails
-to M7 are two cuts wide, so that they close few M3 tracks. A slice's
+wide, a 5.2 um pitch for each net). M7 straps of 0.544 um every 1.69 um for
+each net reach the slices' M6 pins, and every 3.38 um in the band and the
+channels they reach the rails. M7 also carries the top's signals, which use
+little of it. The stacks from the rails to M7 are two cuts wide, and sparse,
+so that they close few M3 to M6 tracks where the top's cells sit. A slice's
 grid has M1 and M2 rails and M5 and M6 straps, with M5 straps over the SRAMs'
 M4 supply pins. M8 and M9 carry power only.
 
