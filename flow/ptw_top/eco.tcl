@@ -132,8 +132,20 @@ if {$::env(TOP_ECO_REPAIR)} {
       dpl::set_padding_inst $inst 2 2
     }
   }
-  utl::info FLW 84 "ECO: [llength $padded] new or resized cells legalised with two sites of padding"
-  top_detailed_placement
+  # Where a region has no room for the padding (DPL-0017 in a link stage's
+  # region on top run 15), the padding shrinks to one site, then none.
+  set padding 2
+  while {[catch {top_detailed_placement} message]} {
+    if {!$padding} {
+      error $message
+    }
+    incr padding -1
+    utl::warn FLW 97 "ECO legalisation failed ($message), padding now $padding sites"
+    foreach inst $padded {
+      dpl::set_padding_inst $inst $padding $padding
+    }
+  }
+  utl::info FLW 84 "ECO: [llength $padded] new or resized cells legalised with $padding sites of padding"
   foreach inst $padded {
     dpl::set_padding_inst $inst 0 0
   }
