@@ -6,45 +6,44 @@ pipeline's quads of four page probes through a 1,024-entry, four-bank, two-way c
 macros. The top (`ptw_top`) holds the shared three-level walker with its walk cache, the AXI4 read master to the L2,
 the fill broadcast and the register ring. The specification is in [doc/](doc/index.rst).
 
-![routed top, run 13, with the eight slices of run 11: M2 to M6](runs/ptw_top/wires_run13.png)
+![routed top, run 16, with the eight slices of run 13: M2 to M6](runs/ptw_top/wires_run16.png)
 
 **Status: not signed off.** Both levels are routed to GDS and have been through `signoff`, with their misses listed
-in `signoff/pending`. The slice (run 11) is routed with no marker, passes DRC and LVS, and misses setup (-245.0 ps),
-IR drop (0.81% against 0.6%) and three slews. The top (run 13c, on slice run 11's views) routes with 2,576 markers
-left by a bounded detailed route (run 12: 3,569), and its ECO swapped 151 cells to faster thresholds without routing
-anything again. Its `signoff` run passes the logic, crossing, clock, power, grid, IR (1.60% against 1.8%), constraint
-and parasitics checks and gatesim (24 of 24), and meets func setup and hold inside the top. It misses one scan
-output by 0.03 ps, hold in the test modes at the two reset synchronizers (-42 ps), 180 slews and the levels check
-(the slice's own misses); routing, LVS (84 shorts at routing markers) and DRC fail on run 13b, which has the same
-wires. Its clock, flat with the slices, reaches 717.9 ps with 130.4 ps of skew (limits 595 and 100). The RTL is
-frozen.
+in `signoff/pending`. The slice (run 13) is routed with no marker and passes DRC, LVS and gatesim, and misses setup
+(-139.7 ps), IR drop (0.79% against 0.6%) and 17 slews. The top (run 16, on slice run 13's views) routes to 86
+markers (run 13: 2,576) after a grid that leaves the band's horizontal tracks open, M5 closed over the slices and
+clock columns that keep the walk cache in one tree. Its `signoff` run meets setup in every mode, passes the logic,
+crossing, grid, power, IR, corner, SDC, constraint and exception checks, and misses hold by 0.96 ps at one endpoint
+and 7.6 ps at one scan output at FF, two pins' slew by up to 3.9 ps, four clock pins' slew at TT, and routing,
+LVS and parasitics: four clock trunk nets are open in sign-off's trace though the router reported none, and LVS finds
+11 shorts (run 13: 84). Its clock, flat with the slices, reaches 712.8 ps with 135.1 ps of skew (limits 595 and
+100). The RTL is frozen.
 
 ## Targets and measured results
 
-Figures name their run ([runs/index.rst](runs/index.rst)). Slice run 11 is the final slice of the flow of commit
-062a841 ([runs/ptw_slice/signoff_run11.txt](runs/ptw_slice/signoff_run11.txt)); slice run 9 is the one before the
-M6 lane, of commit e8c0d9d ([runs/ptw_slice/signoff_run1.txt](runs/ptw_slice/signoff_run1.txt)). Top run 13 is
-placed and routed by the flow of commit df963b5 on slice run 11's views, with the abstract's signal pins extended by
-`flow/ptw_slice/abstract_pins.py`. Run 13c is its routed database through the ECO of commit 0003a4e with
-`TOP_ECO_REPAIR=2` (threshold swaps alone) in `build/ptw_top_run13c`; run 13b is the same routed database written
-out without repair, on which `signoff`'s routing, LVS and DRC checks ran, since run 13c has the same wires
-([runs/ptw_top/signoff_run13.txt](runs/ptw_top/signoff_run13.txt), [runs/ptw_top/route.rst](runs/ptw_top/route.rst)).
-Top run 12 is the one before the grid and trunk changes
-([runs/ptw_top/signoff_run12.txt](runs/ptw_top/signoff_run12.txt)). Timing is at SS with 5% OCV and 35 ps of setup
-uncertainty.
+Figures name their run ([runs/index.rst](runs/index.rst)). Slice run 13 is slice run 11's placement with the
+clock balance of commit 0c6590a, through its ECO and GDS in `build/ptw_slice_run13`
+([runs/ptw_slice/signoff_run13.txt](runs/ptw_slice/signoff_run13.txt)); slice run 11 is the one before
+([runs/ptw_slice/signoff_run11.txt](runs/ptw_slice/signoff_run11.txt)). Top run 16 is placed by the flow of commit
+26c79c8 (run 15's placement and scan), built from its clock tree on by the flow of commit 788a44d, and taken
+through the ECO of commit fdd2c68 with `TOP_ECO_REPAIR=1` and `TOP_DRT_ITERATIONS=15`, on slice run 13's views, in
+`build/ptw_top_run16` ([runs/ptw_top/signoff_run16.txt](runs/ptw_top/signoff_run16.txt),
+[runs/ptw_top/route.rst](runs/ptw_top/route.rst)). Top run 13c is the one before the grid, crossing and clock
+column changes ([runs/ptw_top/signoff_run13.txt](runs/ptw_top/signoff_run13.txt)). Timing is at SS with 5% OCV
+and 35 ps of setup uncertainty.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| main clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | slice -245.0 ps with the M6 lane (run 11), -58.6 ps without it (run 9, all from clock skew), on extracted parasitics; slice run 13 -139.7 ps after its ECO (its own `signoff` run; the top is built on run 11); top met inside the top after the ECO's threshold swaps (-60.1 ps before), one scan output -0.03 ps; flat, top and slices, -244.6 ps (inside the slices; `make flat-timing`) | slice 11, 9 and 13 (`signoff`), top 13c (`signoff`, `make flat-timing`) |
-| hold | at SS and FF, 8 ps uncertainty | slice met at every corner and mode (+4.4 ps worst); top func met at every corner (+2.1 ps FF worst in the flow's report); shift and capture -42.0 ps SS, -43.0 ps TT, -42.3 ps FF at the two reset synchronizers' first stages | slice 11, top 13c (`signoff`) |
-| ring clock, scan shift | 100 MHz, asynchronous; shift its own mode | slice met in `shift` and `capture`; every chain of the slice's final netlist shifts, and all eight top chains (64 to 71) of the top's final netlist shift; `signoff --early` passes at both levels | slice 11, top 13c, CI |
-| insertion delay, skew | at most 595 ps, 100 ps, to every sink | slice alone 205 to 281 ps, skew 77 ps; flat, top and slices: 587.4 to 717.9 ps, skew 130.4 ps, 49,174 sinks over 595 ps (`make clock-insertion` fails; run 12: 582.8 to 716.5 ps); `signoff` clocks passes | slice 11, top 13c |
+| main clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | slice -139.7 ps over 1,948 endpoints after its ECO (run 11: -245.0 ps), from a miss-table key compare into the resolve stage with 53 to 62 ps of skew against it; top met in every mode (run 13c: one scan output -0.03 ps); flat, top and slices, FLAT_SETUP | slice 13, top 16 (`signoff`, `make flat-timing`) |
+| hold | at SS and FF, 8 ps uncertainty | slice met at every corner and mode; top met at SS, and at FF but for one SI endpoint (-0.96 ps) and `scan_out[71]` (-7.6 ps) in every mode (run 13c: -42 ps at the resets in shift and capture); FLAT_HOLD | slice 13, top 16 (`signoff`) |
+| ring clock, scan shift | 100 MHz, asynchronous; shift its own mode | slice met in `shift` and `capture`; every chain of the slice's final netlist shifts, and all eight top chains (64 to 71) of the top's final netlist shift (1,011 cycles); `signoff --early` passes at both levels | slice 11, top 16, CI |
+| insertion delay, skew | at most 595 ps, 100 ps, to every sink | slice alone 204 to 271 ps, skew 67 ps (run 13 after routing); flat, top and slices: `clk` 577.7 to 712.8 ps, skew 135.1 ps, 44,234 sinks over 595 ps, and `ring_clk` skew 154.8 ps, with four trunk nets read without parasitics (`make clock-insertion` fails; run 13c: 587.4 to 717.9 ps, 130.4 ps); `signoff` clocks fails on four pins' clock slew at TT | slice 13, top 16 |
 | port budgets | quad 530 ps, translation 470 ps, AXI 640 ps, ring 4 ns | slice: `signoff` clocks and SDC checks pass; the worst setup path is internal | slice 11 (`signoff`) |
-| SLVT share | at most 32% of cells | top 14.6%, top and slices 21.4% (`make slvt-share` passes) | slice 11, top 13c |
-| utilization | 54% per slice | 54.01% (`make utilization-channels` passes) | slice 11 |
-| top channels | at most 12 um | channels 10.314 um, walker band 11.88 um (`make utilization-channels` passes) | top 13c |
-| layers | slice M1-M6, top M1-M7, M8-M9 power | slice routed on M2 to M6 with no marker, DRC and LVS pass; top routed on M2 to M7 with 2,576 markers left (2,404 by `signoff`; LVS finds 84 shorts; DRC fails 15 of 18 rule items on sampled windows) | slice 11, top 13b/13c (`signoff`) |
-| static IR drop | at most 3% per rail at 1.25 x peak, shared 0.6% slice and 1.8% top at peak | slice VDD 0.81%, VSS 0.70% at the workload's 40.2 mW (1.01% and 0.87% at 1.25 times); top VDD 1.60%, VSS 1.58% at the workload (run 12: 2.31% and 2.10%), 1.995% and 1.974% at 1.25 times against 2.25%, and with the slice's own VDD 3.005% against 3% (`make ir-maps` fails by 0.005%) | slice 11, top 13c (`signoff`, `make ir-maps`) |
+| SLVT share | at most 32% of cells | top 14.8%, top and slices 21.0% (`make slvt-share` passes) | slice 13, top 16 |
+| utilization | 54% per slice | 54.02% (`make utilization-channels` passes) | slice 13 |
+| top channels | at most 12 um | channels 10.314 um, walker band 11.88 um (`make utilization-channels` passes) | top 16 |
+| layers | slice M1-M6, top M1-M7, M8-M9 power | slice routed on M2 to M6 with no marker, DRC and LVS pass; top routed on M2 to M7 with 138 markers left by its ECO (86 after the route stage); `signoff` finds 288 markers, 39 shorts and four open clock trunk nets, LVS 11 shorts and the same opens (run 13b: 2,404 markers, 519 shorts, LVS 84 shorts); DRC DRC_FIGURES | slice 13, top 16 (`signoff`) |
+| static IR drop | at most 3% per rail at 1.25 x peak, shared 0.6% slice and 1.8% top at peak | slice VDD 0.79%, VSS 0.68% at the workload; top VDD 1.63%, VSS 1.56% at the workload (run 13c: 1.60% and 1.58%), 2.035% and 1.952% at 1.25 times against 2.25%, and with the slice's own drop VDD 3.027% against 3% (`make ir-maps` fails; the slice alone 0.99% and 0.86% at 1.25 times against 0.75%) | slice 13, top 16 (`signoff`, `make ir-maps`) |
 | hit latency | at most 9 cycles | 7 cycles (`bench_hit_latency_cycles`) | bench |
 | hit throughput | one quad per cycle per slice | 1,000 quads per 1,000 cycles (`bench_quads_per_kcycle`) | bench |
 | sustained workload | every slice offered a quad, a fill every cycle | 827 quads per 1,000 cycles accepted per slice (installs take bubbles) | bench |
