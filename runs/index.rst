@@ -238,6 +238,30 @@ files beside them.
      - 2,415
      - 2,576 (run 13's wires)
      - 724.03 x 236.52 um
+   * - top 14 (slice run 13's views, core M7 straps every 3.38 um, scan ports spread over their slice's pins)
+     - global route, then stopped
+     - +14.2 ps (global route)
+     - 0
+     - +25.6 ps SS, +8.9 ps FF (global route)
+     - 2,123
+     - not routed
+     - 724.03 x 236.52 um
+   * - top 15 (run 14 with M5 closed over the slices)
+     - final database after a full ECO, GDS, ``signoff``
+     - -77.7 ps
+     - -3,603 ps
+     - met at every corner and mode
+     - 1,710
+     - 279 after 8 iterations, 316 after the ECO (434 by ``signoff``)
+     - 724.03 x 236.52 um
+   * - top 16 (run 15's placement, clk columns ending at the channels' west edges)
+     - final database after a full ECO, GDS, ``signoff``
+     - met (+4.3 ps in the flow's report)
+     - 0
+     - -0.96 ps at one SI endpoint and -7.6 ps at ``scan_out[71]``, FF
+     - 1,864
+     - 86 after 16 iterations, 138 after the ECO (288 by ``signoff``)
+     - 724.03 x 236.52 um
 
 The figures of slice 5 and top 5 come from commits bbae1da and 1e9eeba. SLVT
 cells at placement, counted on the placed databases of those runs: slice
