@@ -42,7 +42,7 @@ and 35 ps of setup uncertainty.
 | SLVT share | at most 32% of cells | top 14.8%, top and slices 21.0% (`make slvt-share` passes) | slice 13, top 16 |
 | utilization | 54% per slice | 54.02% (`make utilization-channels` passes) | slice 13 |
 | top channels | at most 12 um | channels 10.314 um, walker band 11.88 um (`make utilization-channels` passes) | top 16 |
-| layers | slice M1-M6, top M1-M7, M8-M9 power | slice routed on M2 to M6 with no marker, DRC and LVS pass; top routed on M2 to M7 with 138 markers left by its ECO (86 after the route stage); `signoff` finds 288 markers, 39 shorts and four open clock trunk nets, LVS 11 shorts and the same opens (run 13b: 2,404 markers, 519 shorts, LVS 84 shorts); DRC DRC_FIGURES | slice 13, top 16 (`signoff`) |
+| layers | slice M1-M6, top M1-M7, M8-M9 power | slice routed on M2 to M6 with no marker, DRC and LVS pass; top routed on M2 to M7 with 138 markers left by its ECO (86 after the route stage); `signoff` finds 288 markers, 39 shorts and four open clock trunk nets, LVS 11 shorts and the same opens (run 13b: 2,404 markers, 519 shorts, LVS 84 shorts); DRC fails 7 of 10 items with 38 markers at routing markers on the sampled windows (run 13b: 15 of 18) | slice 13, top 16 (`signoff`) |
 | static IR drop | at most 3% per rail at 1.25 x peak, shared 0.6% slice and 1.8% top at peak | slice VDD 0.79%, VSS 0.68% at the workload; top VDD 1.63%, VSS 1.56% at the workload (run 13c: 1.60% and 1.58%), 2.035% and 1.952% at 1.25 times against 2.25%, and with the slice's own drop VDD 3.027% against 3% (`make ir-maps` fails; the slice alone 0.99% and 0.86% at 1.25 times against 0.75%) | slice 13, top 16 (`signoff`, `make ir-maps`) |
 | hit latency | at most 9 cycles | 7 cycles (`bench_hit_latency_cycles`) | bench |
 | hit throughput | one quad per cycle per slice | 1,000 quads per 1,000 cycles (`bench_quads_per_kcycle`) | bench |
@@ -98,37 +98,34 @@ rumur for the protocol models.
 
 State at this commit:
 
-- Slice run 11 (every fix of run 9's sign-off, and the M6 lane from the floorplan) is routed with no marker, through
-  its ECO and to GDS. `signoff` passes DRC and LVS among its other checks. It misses setup (-245.0 ps over 2,155
-  endpoints), three pins of slew on that path (334 ps against 320 ps) and static IR drop (0.81% against 0.6%, in
-  bank channel B). Records: [runs/ptw_slice/route.rst](runs/ptw_slice/route.rst).
-- Slice run 13's ECO now routes: it is split into a repair session and a route session, and the route is tried again
-  after `DRT-1231` with the wires near the named pin cleared (one retry, then no marker). Its setup is -139.7 ps
-  after extraction, from a miss-table key compare of about 25 cells to the resolve stage with 62 ps of skew against
-  it; threshold swaps cannot close that, which needs a register in the compare path or useful skew. Its `signoff`
-  run passes routing, DRC, LVS and gatesim and misses setup, IR (0.79% and 0.68%) and 17 slews (worst 438 ps, scan
-  enable pins); its abstract was not written, so the top is still built on run 11.
-- Top run 13 (design review rows 29 to 31): M7 straps of 0.544 um every 1.69 um (run 12's 0.864 um straps broke M7's
-  width limit), two-cut stacks from the rails, the clock trunk at 0.16 um on M6 (double width is not a width ASAP7
-  allows), and the slice's abstract pins with their M5 wire. IR drop fell to 1.60% and 1.58% (limit 1.8%; pending
-  rows removed), M5 end-of-line markers from 1,387 to 124, M5 Rect Only from 537 to none, M3 shorts from 970 to 375.
-  M6 shorts rose from 177 to 583, mostly in the walk cache's channel. Global-route overflow is 2,415.
-- The top's full ECO (`TOP_ECO_REPAIR=1`) now gets past `DRT-1231` (split sessions and retries), but on run 13 its
-  rerouted nets detoured through the congested band (a 50 um net routed over 544 um) and setup fell to -579 ps. Run
-  13c therefore takes threshold swaps alone (`TOP_ECO_REPAIR=2`), made on the routed database with its wires kept:
-  func setup and hold inside the top are met. Left open: the two reset synchronizers' hold in shift and capture
-  (-42 ps, needs buffers), 180 slew pins, one scan output at -0.03 ps.
-- The flow now gives the resets the test modes' hold when test inputs are free, so a full ECO repairs them (run 13's
-  full ECO did); sign-off reads the SDC unchanged.
-- Top routing: 2,576 markers after eight iterations; LVS 84 shorts at routing markers (one joins VDD and VSS through
-  a signal); DRC on run 13b's GDS fails 15 of 18 rule items at routing markers, plus 112 V8.AUX.1 cuts from the
-  1.984 um M8 straps. M8 is back at 1.6 um in the flow (IR trial 1.64% and 1.57%), which has not run.
-- Top clock: 587.4 to 717.9 ps with 130.4 ps of skew, flat at SS (limits 595 and 100). On run 12 the trunk alone
-  took about 380 ps to the farthest tap, in seven `BUFx24` stages from the west edge.
+- Slice run 13 is the slice of record: slice run 11's placement with the clock balance on global-route parasitics,
+  routed with no marker, through its split ECO (one `DRT-1231` retry) and GDS. Its `signoff` run passes routing,
+  DRC, LVS and gatesim and misses setup (-139.7 ps over 1,948 endpoints, a miss-table key compare of about 25 cells
+  into the resolve stage with 53 to 62 ps of skew against it), IR drop (0.79% and 0.68% against 0.6%) and 17 slews
+  (worst 438 ps, scan-enable pins of `u_lookup`). Its sign-off run was made with `--only`, so the top's levels
+  check reads it as partial. Records: [runs/ptw_slice/route.rst](runs/ptw_slice/route.rst).
+- Top runs 14 to 16 (design review rows 32 to 34, [runs/ptw_top/route.rst](runs/ptw_top/route.rst)): the core grid's
+  M7 straps stand every 3.38 um in the band and channels and the slices keep 1.69 um straps in their own grid; each
+  slice's scan ports stand 3 um apart over its pins; M5 is closed over the slices; the `clk` columns end at the
+  channels' west edges. Global-route overflow fell from 2,415 to 1,710 (run 15), the detailed route from 2,576
+  markers after eight iterations to 279 (run 15) and to 86 after sixteen (run 16), and the full ECO now routes
+  without the detours of run 13.
+- Top run 16's `signoff`: setup met, hold missed by 0.96 ps at one SI endpoint and by 7.6 ps at `scan_out[71]` at
+  FF, two pins' slew at SS by up to 3.9 ps, clock slew at four register pins at TT (79.8 ps against 60 ps),
+  routing (288 markers, 39 shorts), LVS (11 shorts) and the levels check. DRC on its GDS fails 7 of 10 items with 38 markers on the deck's sampled windows, at routing markers (run 13b: 15
+  of 18, with 112 V8.AUX.1 cuts that the 1.6 um M8 straps no longer leave).
+- Four clock trunk nets of run 16 are open in sign-off's trace and extraction: each route stops at a lone M6 patch
+  and resumes tens of microns on, and the detailed router reported no marker for it (run 15 had three such nets).
+  This fails the routing, LVS and parasitics checks and leaves those nets without parasitics in `make
+  clock-insertion` and `make flat-timing`. The cause is not found; routing the trunks on their own ahead of the
+  signal nets is the next step.
+- Top clock, flat at SS: 577.7 to 712.8 ps with 135.1 ps of skew (limits 595 and 100). The trunk from the west edge
+  reaches the slices' clock pins at 398.6 to 466.4 ps against the plan's 330 ps, and the slices add 159 to 229 ps.
+- `make ir-maps` fails by 0.027%: the top's VDD drop at 1.25 times peak power is 2.035%, now worst at the trunk's
+  buffers in the band where the core M7 straps are sparser, and with the slice's 0.99% it reaches 3.027%.
 - `make signoff` has not passed as a whole target: its sign-off and script steps were run one by one for top run
-  13. `make handoff` has not run. Since the SDC changed, every top stage's digest has moved, so a plain `make` of a
-  top target rebuilds the top from synthesis.
+  16. `make handoff` has not run. Top stages were run with `make -o` on earlier stages' files where a build folder
+  was copied, since a top stage's digest names its input files' paths.
 - Mutants that survive the bench are listed in [runs/bench.rst](runs/bench.rst); no bench run races a walk against a
   table-base write.
-- The CI dry run of commit 0c6590a passed 11 of 11 steps in a clean clone; the commits after it change
-  this README only.
+- The CI dry run of commit fdd2c68 passed 11 of 11 steps in a clean clone; CI_LATER
