@@ -3,6 +3,17 @@
 # stage (global-route parasitics), where the gated branches come out
 # later than on placement estimates.
 
+# Useful skew for the translation registers
+# On slice run 13 all but 34 of the 1,948 failing paths (-139.7 ps after
+# extraction) started at a miss-table key register, clocked about 250 ps,
+# and the worst of them ended at a translation register clocked near
+# 186 ps, 53 to 62 ps earlier. The translation registers drive only the
+# xlat ports (376 ps of slack there), so their leaves are delayed toward
+# 20 ps after the registers' mean, inside the 30 ps that the port budgets
+# allow. The balance below leaves them alone.
+set skew_late_registers {u_resolve.xlat_*}
+set skew_late_offset 20
+
 proc balance_mean {values} {
   set values [lsearch -all -inline -not -exact $values ""]
   if {![llength $values]} {
@@ -112,7 +123,7 @@ proc balance_early_sinks {block} {
     if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
     set sinks {}
     foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
+      if {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
         lappend sinks "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
       }
     }
@@ -146,4 +157,48 @@ proc balance_early_sinks {block} {
   puts [format "clock balance: %.1f ps gated mean at SS, %.1f ps free mean, %d gates moved up, %d delay buffers ahead of %d leaves and gates" \
     $target $free_mean [expr {[llength $late_pins] / 2}] $inserted [expr {[llength $plan] / 2}]]
   return [expr {$inserted + [llength $late_pins] / 2}]
+}
+
+# Useful skew edits, made once on the balanced tree at the clock tree
+# stage: each leaf's translation registers get a chain of delay buffers,
+# one for each 27 ps (a BUFx2 at SS on placement parasitics), that ends at
+# most 8 ps past the target. Returns the number of buffers.
+proc useful_skew {block} {
+  set registers {}
+  foreach pin [all_registers -clock clk -clock_pins] {
+    set name [get_full_name $pin]
+    if {![string match */clk $name]} {
+      lappend registers [string map {[ \\[ ] \\]} $name]
+    }
+  }
+  set target [expr {[balance_mean [slow_arrivals $registers max]] + $::skew_late_offset}]
+  set plan {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match $::skew_late_registers [[$iterm getInst] getName]]} {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+    if {![llength $pins]} continue
+    set early [expr {$target - [balance_mean [slow_arrivals $pins max]]}]
+    set count [expr {int(($early + 8) / 27)}]
+    if {$count > 0} {
+      lappend plan $pins $count
+    }
+  }
+  set delay_buffer BUFx2_ASAP7_75t_L
+  set inserted 0
+  foreach {pins count} $plan {
+    for {set step 0} {$step < $count} {incr step} {
+      set clock_net [get_full_name [get_nets -of_objects [get_pins [lindex $pins 0]]]]
+      insert_buffer -buffer_cell $delay_buffer -net $clock_net -load_pins $pins \
+        -buffer_name skew_delay -net_name skew_delay_net
+      incr inserted
+    }
+  }
+  puts [format "useful skew: %d delay buffers ahead of %d groups of translation registers, target %.1f ps at SS" \
+    $inserted [expr {[llength $plan] / 2}] $target]
+  return $inserted
 }

@@ -148,6 +148,12 @@ balance_early_sinks $block
 detailed_placement
 estimate_parasitics -placement
 
+# useful skew, ahead of timing repair
+if {[useful_skew $block]} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # setup, then hold at both corners
 # SRAM inputs need 50 ps of hold at every corner, and the block keeps
 # 10 ps for the top's flat timing. Setup repair works on the worst

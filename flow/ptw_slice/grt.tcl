@@ -51,6 +51,18 @@ detailed_placement
 global_route -end_incremental -resistance_aware -congestion_report_file $reports/5_grt_congestion_repair.rpt
 check_placement -verbose
 
+# slews on the final routes
+# On slice run 13 the routes after timing repair left nine pins, seven of
+# them scan-enable pins in u_lookup, at up to 384 ps of slew (440 ps once
+# extracted) against 320 ps, since repair_design ran only ahead of timing
+# repair.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
+detailed_placement
+global_route -end_incremental -resistance_aware -congestion_report_file $reports/5_grt_congestion_slew.rpt
+check_placement -verbose
+
 # antennas
 # ASAP7's technology LEF has no antenna rules, so this normally finds
 # nothing. A violation is repaired with the kit's own diode, if it has one.

@@ -438,3 +438,163 @@ endpoints, against run 11's -245.0 ps over 2,155), IR drop (0.79% and
 worst 438 ps on the scan enable pins of ``u_lookup.c_vpn``, against run
 11's 3 pins at 334 ps). Its abstract was not written, so the top is still
 built on run 11.
+
+Slice run 14: row-end straps, useful skew at the translation registers
+----------------------------------------------------------------------
+
+Run 14 starts again from the floorplan, since the grid changed, with the
+flow of run 13 otherwise. Its placement stage ends at +8.6 ps, as run 11's
+did.
+
+On run 13's final database (its SPEF, ``func`` at SS) 1,728 of the 1,948
+failing endpoints are the replay buffer's probe registers (worst
+-116.2 ps), 128 are the translation registers of ``u_resolve``
+(``xlat_ppn``, ``xlat_attr``, ``xlat_status``, worst -139.7 ps), and the
+rest lie in the miss table and the retry lane. All but 34 of their worst
+paths start at a miss-table key register (``entry_key_q``, late arrival
+about 251 ps), and the others at the miss table's valid bits, at
+``u_lookup.c_valid`` and at the replay state. The translation
+registers were clocked about 30 ps ahead of the registers' mean (early
+arrival near 186 ps), and they drive only the ``xlat`` ports, whose paths
+had 376 ps of slack. The replay registers are clocked at the gated mean
+(219 ps early), so their misses come from the length of the compare path
+itself: about 25 cells, with a key net whose wire takes 127 ps.
+
+The clock tree stage now gives the translation registers of each leaf a
+delay buffer (``BUFx2``) of their own, one for each 27 ps that the group
+lies below the registers' mean plus 20 ps (``useful_skew`` in
+``flow/ptw_slice/clock_balance.tcl``), so that they stay within 30 ps of
+the mean. On run 14 one buffer went in at each of the 14 leaves, and the
+registers' late arrival on placement parasitics moved from 225.9 ps (run
+13) to 261.6 ps, against a mean of 243.3 ps. The balance at global route skips
+the delay buffers. Two ways of clocking the key registers earlier were
+tried on run 13's clock tree database and dropped: hanging the 16 key
+gates one buffer nearer the root made their registers later (248.4 ps to
+251.7 ps), since the gates then sat on a longer and heavier net, and
+taking out each gate's own root buffer made them later still (310 ps, or
+253 ps with ``ICGx3``).
+
+The drop of run 13 came from two places. Rows end at the macros' halos,
+and where a regular M5 strap fell inside a halo the rail's last feed was up
+to 5 um from the row end. At the west end of a channel B row the clock leaf
+buffer ``clkbuf_leaf_192_clk_regs`` dropped 5.55 mV, and the drop fell by
+about 0.75 mV per micron toward the next strap. The upper ways' supplies
+dropped 4.36 mV (0.62%), most of it in the few M5 to M6 vias over each
+macro's middle, one of which carried 1.15 mA. The grid now puts a strap
+pair 0.6 um inside every row end that lies more than 2 um from a regular
+pair (both ends of channel B, the east end of the middle column and the west
+end of the east strip), and the M5 straps over the macros run every 2 um.
+A first try with every core strap at a 3.6 um pitch stopped in global
+route:
+
+.. code-block:: text
+
+   Total          1991451        869778           43.68%             3 /  0 /  8
+   [INFO GRT-0018] Total wirelength: 624746 um
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+Its via stacks took M3 and M4 tracks (M3 demand +22%, wire length +11%
+against run 13's 561,147 um). With the row-end pairs the first global route
+of run 14 has no overflow and 560,437 um of wire. The drop was estimated
+with run 13's workload power on each clock tree database, with the solver
+and supply sources of ``signoff``'s IR check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid, on a clock tree database
+     - VDD
+     - VSS
+   * - run 13
+     - 6.09 mV, ``clkbuf_leaf_192_clk_regs``
+     - 4.90 mV, the same buffer
+   * - straps every 3.6 um, SRAM straps every 2 um (run 13's placement)
+     - 2.80 mV, upper SRAM ways
+     - 3.49 mV, ``clkbuf_leaf_155_clk_regs``
+   * - run 14: row-end pairs, SRAM straps every 2 um
+     - 2.80 mV (0.40%), upper SRAM ways
+     - 3.81 mV (0.54%), ``clkbuf_leaf_155_clk_regs`` above bank 1
+
+Of the 17 slew pins of run 13, seven are scan-enable pins of ``u_lookup``
+on ``net743`` (22 loads, up to 438 ps) and nine are loads of ``net4714``
+(21 loads, up to 329 ps). The first already read 384 ps on run 13's final
+global route, since the stage ran ``repair_design`` only ahead of timing
+repair and its incremental routes. The global route stage now runs
+``repair_design`` once more on its final routes: on run 14 it found 3
+violations and added 4 buffers, and no pin of the final global route is
+over 320 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS / TNS at SS
+     - hold SS / FF
+     - insertion at SS, skew
+   * - clock tree, run 13
+     - -21.0 ps / -0.42 ns
+     - +17.9 / +10.0 ps
+     - 214.0 to 273.7 ps, 59.8 ps
+   * - clock tree, run 14
+     - -2.4 ps / -0.01 ns
+     - +17.9 / +10.0 ps
+     - 214.0 to 273.7 ps, 59.8 ps
+   * - global route, run 13
+     - -92.5 ps / -71.1 ns
+     - +21.1 / +9.8 ps
+     - 217.6 to 276.1 ps, 58.4 ps
+   * - global route, run 14
+     - -95.0 ps / -117.5 ns
+     - +22.6 / +6.3 ps
+     - 218.6 to 277.7 ps, 59.1 ps
+
+At global route the translation registers of run 14 capture at about
+227 to 234 ps (early arrival) against 197 to 203 ps on run 13, but their
+worst path moved only from -92.5 ps to -90.2 ps: its data path, from
+another key register, is 1,197 ps against 1,156 ps on run 13, with a 130 ps
+key wire to its XOR, as in run 13's routed worst path. The key-to-replay
+paths set the worst slack (-95.0 ps over 1,632 endpoints, against -87.3 ps
+on run 13) and raised the TNS from -71.1 ns to -117.5 ns. The placement is
+run 11's in both runs, so the longer paths come from the repair at the
+clock tree and global route stages. Why they came out longer is not found.
+Useful skew at the translation registers takes back their own skew but not
+the slice's miss, which lies in the compare path from the miss table to the
+replay buffer.
+
+Detailed route of run 14 was stopped twice by the machine's out-of-memory
+killer, while the router held 17 to 19 GB and other jobs ran on the same
+machine: 15 minutes in (0th iteration, 14,518 markers at 90%) and
+40 minutes in (1st iteration, 6,653 markers at 60%). A third start was
+stopped with the session, so run 14 has no routed database, GDS or
+``signoff`` run, and its sign-off figures are open:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 13 (final database, ``signoff``)
+     - run 14 (global route, the flow's estimates)
+   * - setup WNS / TNS at SS
+     - -139.7 ps / -144.7 ns, 1,948 endpoints
+     - -95.0 ps / -117.5 ns (run 13 at global route: -92.5 ps / -71.1 ns),
+       not measured after routing
+   * - hold
+     - met, +5.0 ps worst (flow: +17.8 ps SS, +4.8 ps FF)
+     - +22.6 ps SS, +6.3 ps FF
+   * - ``clk`` insertion at SS, skew
+     - 204.2 to 271.2 ps, 67.0 ps
+     - 218.6 to 277.7 ps, 59.1 ps, port registers within 28.3 ps of the
+       mean
+   * - static IR drop, VDD / VSS
+     - 0.79% / 0.68% (limit 0.6%)
+     - 0.40% / 0.54%, estimated on the clock tree database with run 13's
+       power, not measured by ``signoff``
+   * - slew pins over 320 ps at SS
+     - 17, worst 438 ps
+     - none on the final global route, not measured after extraction
+   * - routing markers
+     - 0
+     - not routed
+
+Not run on run 14: detailed route, fill and extraction, the ECO, GDS, and
+every check of ``signoff``, DRC and LVS among them.
