@@ -34,8 +34,8 @@ and 35 ps of setup uncertainty.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| main clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | slice -139.7 ps over 1,948 endpoints after its ECO (run 11: -245.0 ps), from a miss-table key compare into the resolve stage with 53 to 62 ps of skew against it; top met in every mode (run 13c: one scan output -0.03 ps); flat, top and slices, FLAT_SETUP | slice 13, top 16 (`signoff`, `make flat-timing`) |
-| hold | at SS and FF, 8 ps uncertainty | slice met at every corner and mode; top met at SS, and at FF but for one SI endpoint (-0.96 ps) and `scan_out[71]` (-7.6 ps) in every mode (run 13c: -42 ps at the resets in shift and capture); FLAT_HOLD | slice 13, top 16 (`signoff`) |
+| main clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | slice -139.7 ps over 1,948 endpoints after its ECO (run 11: -245.0 ps), from a miss-table key compare into the resolve stage with 53 to 62 ps of skew against it; top met in every mode (run 13c: one scan output -0.03 ps); flat, top and slices, -139.2 ps at SS (inside the slices; `make flat-timing`, with four trunk nets read without parasitics) | slice 13, top 16 (`signoff`, `make flat-timing`) |
+| hold | at SS and FF, 8 ps uncertainty | slice met at every corner and mode; top met at SS, and at FF but for one SI endpoint (-0.96 ps) and `scan_out[71]` (-7.6 ps) in every mode (run 13c: -42 ps at the resets in shift and capture); flat, top and slices, -21.8 ps at FF at `scan_out[71]` and about -6 ps at 202 slice intake registers from the `quad2_*` and `quad5_*` ports, in every mode | slice 13, top 16 (`signoff`) |
 | ring clock, scan shift | 100 MHz, asynchronous; shift its own mode | slice met in `shift` and `capture`; every chain of the slice's final netlist shifts, and all eight top chains (64 to 71) of the top's final netlist shift (1,011 cycles); `signoff --early` passes at both levels | slice 11, top 16, CI |
 | insertion delay, skew | at most 595 ps, 100 ps, to every sink | slice alone 204 to 271 ps, skew 67 ps (run 13 after routing); flat, top and slices: `clk` 577.7 to 712.8 ps, skew 135.1 ps, 44,234 sinks over 595 ps, and `ring_clk` skew 154.8 ps, with four trunk nets read without parasitics (`make clock-insertion` fails; run 13c: 587.4 to 717.9 ps, 130.4 ps); `signoff` clocks fails on four pins' clock slew at TT | slice 13, top 16 |
 | port budgets | quad 530 ps, translation 470 ps, AXI 640 ps, ring 4 ns | slice: `signoff` clocks and SDC checks pass; the worst setup path is internal | slice 11 (`signoff`) |
@@ -104,6 +104,12 @@ State at this commit:
   into the resolve stage with 53 to 62 ps of skew against it), IR drop (0.79% and 0.68% against 0.6%) and 17 slews
   (worst 438 ps, scan-enable pins of `u_lookup`). Its sign-off run was made with `--only`, so the top's levels
   check reads it as partial. Records: [runs/ptw_slice/route.rst](runs/ptw_slice/route.rst).
+- Slice run 14 (the slice flow at this commit: strap pairs at the row ends, M5 straps every 2 um over the SRAMs,
+  useful skew at the translation registers, `repair_design` on the final global routes) reached global route only.
+  There its IR drop was estimated at 0.40% and 0.54% and no pin was over the slew limit, but setup read -95.0 ps
+  (run 13: -92.5 ps): the slice's miss lies in the miss table's compare path to the replay buffer, which useful
+  skew does not reach. Its detailed route was stopped twice by the out-of-memory killer (17 to 19 GB while the
+  top's jobs ran) and once with the session.
 - Top runs 14 to 16 (design review rows 32 to 34, [runs/ptw_top/route.rst](runs/ptw_top/route.rst)): the core grid's
   M7 straps stand every 3.38 um in the band and channels and the slices keep 1.69 um straps in their own grid; each
   slice's scan ports stand 3 um apart over its pins; M5 is closed over the slices; the `clk` columns end at the
@@ -119,6 +125,11 @@ State at this commit:
   This fails the routing, LVS and parasitics checks and leaves those nets without parasitics in `make
   clock-insertion` and `make flat-timing`. The cause is not found; routing the trunks on their own ahead of the
   signal nets is the next step.
+- A trial on run 16's final database (`flow/ptw_top/trunk_reroute.tcl`, not yet a stage of the flow; run 16r in
+  `build/ptw_top_run16r`) took the wires off the four open trunk nets and routed them again with every other net in
+  place: all four came out whole, the router's markers fell from 138 to 52, and `signoff` then passes parasitics
+  and finds no LVS open, with 6 shorts (one joins VDD to `clk_trunk_centre`). Its other checks were not run, so
+  run 16 stays the top of record.
 - Top clock, flat at SS: 577.7 to 712.8 ps with 135.1 ps of skew (limits 595 and 100). The trunk from the west edge
   reaches the slices' clock pins at 398.6 to 466.4 ps against the plan's 330 ps, and the slices add 159 to 229 ps.
 - `make ir-maps` fails by 0.027%: the top's VDD drop at 1.25 times peak power is 2.035%, now worst at the trunk's
@@ -128,4 +139,5 @@ State at this commit:
   was copied, since a top stage's digest names its input files' paths.
 - Mutants that survive the bench are listed in [runs/bench.rst](runs/bench.rst); no bench run races a walk against a
   table-base write.
-- The CI dry run of commit fdd2c68 passed 11 of 11 steps in a clean clone; CI_LATER
+- The CI dry runs of commits fdd2c68 and 558735d passed 11 of 11 steps in a clean clone; the commits after
+  558735d change records, the README and the trial script `flow/ptw_top/trunk_reroute.tcl`, which CI does not run.
