@@ -16,7 +16,7 @@ clock columns that keep the walk cache in one tree. Its `signoff` run meets setu
 crossing, grid, power, IR, corner, SDC, constraint and exception checks, and misses hold by 0.96 ps at one endpoint
 and 7.6 ps at one scan output at FF, two pins' slew by up to 3.9 ps, four clock pins' slew at TT, and routing,
 LVS and parasitics: four clock trunk nets are open in sign-off's trace though the router reported none, and LVS finds
-11 shorts (run 13: 84). Its clock, flat with the slices, reaches 712.8 ps with 135.1 ps of skew (limits 595 and
+11 shorts (run 13b: 84). Its clock, flat with the slices, reaches 712.8 ps with 135.1 ps of skew (limits 595 and
 100). The RTL is frozen.
 
 ## Targets and measured results
