@@ -39,6 +39,34 @@ proc top_set_rc {} {
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
 }
 
+# Parasitics of the routed top by OpenRCX, written to SPEF. ASAP7 has one
+# set of rules, which serves every corner. The technology LEF gives the cut
+# layers no resistance, so each via would count as none: the cuts take the
+# platform's via resistances (set_layer_rc -via in its setRC.tcl, in kohm),
+# as sign-off's extraction sets them (its parasitics scripts), so that the
+# ECO repairs on the resistances that sign-off times.
+proc top_extract {spef} {
+  global platform
+  set handle [open $platform/setRC.tcl]
+  set text [read $handle]
+  close $handle
+  set cuts 0
+  foreach {- layer kohm} [regexp -all -inline {set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $text] {
+    set tech_layer [[ord::get_db_tech] findLayer $layer]
+    if {$tech_layer eq "NULL"} {
+      utl::error FLW 99 "extraction: no cut layer $layer"
+    }
+    $tech_layer setResistance [expr {$kohm * 1000.0}]
+    incr cuts
+  }
+  if {$cuts < 7} {
+    utl::error FLW 100 "extraction: only $cuts via resistances read from the platform"
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+}
+
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
 
 # Cells made after the floorplan (buffers, tree cells) join no group, and

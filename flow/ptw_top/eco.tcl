@@ -5,6 +5,17 @@ source views/slice_fast.tcl
 set scenes {slow fast}
 
 read_db route.odb
+# parasitics of the routed top at each corner (top_extract, common.tcl),
+# read before the constraints: the port budgets' reference registers
+# (at_mean_arrival) are chosen on the clock arrivals as they stand when the
+# SDC is read, as sign-off reads them. On top run 16, whose sessions read
+# them after, the final report took another register for scan_out[71]
+# than sign-off did, and the ECO left the port's hold miss (11 ps in the
+# final report, 7.6 ps in sign-off).
+top_extract eco_in.spef
+foreach scene $scenes {
+  read_spef -corner $scene eco_in.spef
+}
 set ::clock_tree_built 1
 top_flow_sdc
 top_set_rc
@@ -17,10 +28,6 @@ if {$::eco_db eq "" || $::eco_db eq "NULL"} {
 }
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 
-# extracted parasitics of the routed top at each corner
-foreach scene $scenes {
-  read_spef -corner $scene route.spef
-}
 set stage eco_before
 source [file join [file dirname [info script]] clock_report.tcl]
 
@@ -109,7 +116,11 @@ if {$::env(TOP_ECO_REPAIR)} {
     utl::info FLW 89 "ECO: [llength $swaps] threshold swaps written to eco_swaps.txt, $left_out sized cells left out"
     exit
   } else {
-    repair_timing -hold -hold_margin 10
+    # 20 ps of margin: with 10 ps, top run 16 kept a hold miss of 1 ps at a
+    # scan input after its route, and the flat timing of the two levels
+    # found some 6 ps of hold missing at slice inputs that the slice's
+    # Liberty view does not show at this level
+    repair_timing -hold -hold_margin 20
   }
   set locked {}
   foreach inst [$block getInsts] {

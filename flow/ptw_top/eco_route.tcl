@@ -131,9 +131,7 @@ write_def 6_final.def
 write_verilog 6_final.v
 write_verilog -include_pwr_gnd 6_final_pg.v
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-write_spef 6_final.spef
+top_extract 6_final.spef
 foreach scene $scenes {
   read_spef -corner $scene 6_final.spef
 }

@@ -26,17 +26,20 @@ source views/slice_$corner.tcl
 source [file join [file dirname [info script]] clocks.tcl]
 
 read_db $::env(TOP_DB)
+
+# extracted parasitics, or placement estimates for a database not yet
+# routed (TOP_SPEF empty); the SPEF is read before the constraints, as
+# sign-off reads it, so that the port budgets' reference registers are
+# chosen on the same clock arrivals
+if {$::env(TOP_SPEF) ne ""} {
+  read_spef -corner $corner $::env(TOP_SPEF)
+  set source "extracted parasitics"
+}
 set ::test_inputs_free 0
 set ::clock_tree_built 1
 read_sdc $root/sdc/ptw_top.sdc
 set_propagated_clock [all_clocks]
-
-# extracted parasitics, or placement estimates for a database not yet
-# routed (TOP_SPEF empty)
-if {$::env(TOP_SPEF) ne ""} {
-  read_spef -corner $corner $::env(TOP_SPEF)
-  set source "extracted parasitics"
-} else {
+if {$::env(TOP_SPEF) eq ""} {
   source $platform/setRC.tcl
   set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10

@@ -55,11 +55,8 @@ check_placement -verbose
 global_connect
 write_db route.odb
 
-# parasitics of the routed top by OpenRCX; ASAP7 has one set of rules,
-# which serves both corners
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-write_spef route.spef
+# parasitics of the routed top (top_extract, common.tcl)
+top_extract route.spef
 foreach scene $scenes {
   read_spef -corner $scene route.spef
 }

@@ -31,7 +31,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # A stage is redone when the content of its inputs changes: each stage
 # depends on a digest file that is rewritten only when the digest moves.
 top_digest = @mkdir -p $(dir $@); \
-	{ sha256sum $(filter-out FORCE,$^); echo '$(TOP_DONT_USE)'; } | sha256sum > $@.new; \
+	{ sha256sum $(filter-out FORCE,$^) | cut -d' ' -f1; echo '$(TOP_DONT_USE)'; } | sha256sum > $@.new; \
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(TOP_BUILD)/synth.digest: $(TOP_RTL) sdc/ptw_top.sdc $(TOP_FLOW)/config.mk $(TOP_FLOW)/synth_canonicalize.tcl FORCE
@@ -147,6 +147,8 @@ TOP_ECO_DRT_ITERATIONS ?= 5
 TOP_ECO_REPAIR ?= 1
 # tries of the ECO's route session (eco_route.tcl) after DRT-1231
 TOP_ECO_ROUTE_TRIES ?= 4
+# routes of the nets that the final extraction finds open (open_reroute.tcl)
+TOP_OPEN_REROUTE_TRIES ?= 2
 export TOP_GRT_ITERATIONS TOP_DRT_ITERATIONS TOP_ECO_DRT_ITERATIONS TOP_ECO_REPAIR
 
 TOP_STAGE_INPUTS = $(TOP_FLOW)/common.tcl $(TOP_FLOW)/stages.tcl $(TOP_FLOW)/clocks.tcl \
@@ -155,7 +157,7 @@ TOP_STAGE_INPUTS = $(TOP_FLOW)/common.tcl $(TOP_FLOW)/stages.tcl $(TOP_FLOW)/clo
 # global route, repair on its parasitics, antenna check
 $(TOP_BUILD)/grt.digest: $(TOP_BUILD)/cts.odb $(TOP_FLOW)/grt.tcl $(TOP_STAGE_INPUTS) FORCE
 	@mkdir -p $(dir $@); \
-	{ sha256sum $(filter-out FORCE,$^); echo '$(TOP_DONT_USE) $(TOP_GRT_ITERATIONS)'; } | sha256sum > $@.new; \
+	{ sha256sum $(filter-out FORCE,$^) | cut -d' ' -f1; echo '$(TOP_DONT_USE) $(TOP_GRT_ITERATIONS)'; } | sha256sum > $@.new; \
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(TOP_BUILD)/grt.odb: $(TOP_BUILD)/grt.digest
@@ -170,7 +172,7 @@ TOP_ROUTE_OPENROAD = cd $(TOP_BUILD) && TOP_ROOT=$(CURDIR) $(TOP_SLICE_ENV) \
 	SLICE_LIB_SS=$(CURDIR)/$(TOP_VIEWS)/ptw_slice_ss.lib SLICE_LIB_FF=$(CURDIR)/$(TOP_VIEWS)/ptw_slice_ff.lib \
 	openroad -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit
 top_route_digest = @mkdir -p $(dir $@); \
-	{ sha256sum $(filter-out FORCE,$^); echo '$(TOP_DONT_USE) $(TOP_ROUTE_THREADS) $(1)'; } | sha256sum > $@.new; \
+	{ sha256sum $(filter-out FORCE,$^) | cut -d' ' -f1; echo '$(TOP_DONT_USE) $(TOP_ROUTE_THREADS) $(1)'; } | sha256sum > $@.new; \
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # detailed route, fill, extracted parasitics
@@ -187,8 +189,9 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.digest
 # and corner is then reported in a session of its own.
 $(TOP_BUILD)/eco.digest: $(TOP_BUILD)/route.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_route.tcl \
 		$(TOP_FLOW)/restore_slice_obs.tcl $(TOP_FLOW)/final_report.tcl \
+		$(TOP_FLOW)/open_reroute.tcl flow/common/spef_opens.py \
 		$(TOP_STAGE_INPUTS) $(TOP_SLICE_LEF) FORCE
-	$(call top_route_digest,$(TOP_ECO_DRT_ITERATIONS) $(TOP_ECO_REPAIR))
+	$(call top_route_digest,$(TOP_ECO_DRT_ITERATIONS) $(TOP_ECO_REPAIR) $(TOP_OPEN_REROUTE_TRIES))
 
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/eco.digest
 	rm -f $(TOP_BUILD)/eco_access_pins.txt $(TOP_BUILD)/eco_route_*.log
@@ -206,6 +209,21 @@ $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/eco.digest
 	  echo "$$pin" >> $(TOP_BUILD)/eco_access_pins.txt; \
 	done; \
 	if [ $$routed != 1 ]; then echo "ECO route: DRT-1231 after $(TOP_ECO_ROUTE_TRIES) tries"; exit 1; fi
+	@# Nets that the final extraction finds open (spef_opens.py) lose their
+	@# wires and are routed again on the final database (open_reroute.tcl),
+	@# at most TOP_OPEN_REROUTE_TRIES times; the stage fails while one is
+	@# left open, or when the SPEF can't be read.
+	@for try in $$(seq 0 $(TOP_OPEN_REROUTE_TRIES)); do \
+	  $(PYTHON_EXE) flow/common/spef_opens.py $(TOP_BUILD)/6_final.spef --nets-out $(TOP_BUILD)/open_nets.txt \
+	    > $(TOP_BUILD)/reports/final_opens.txt; status=$$?; \
+	  tail -1 $(TOP_BUILD)/reports/final_opens.txt; \
+	  if [ $$status = 0 ]; then break; fi; \
+	  if [ $$status != 1 ] || [ $$try = $(TOP_OPEN_REROUTE_TRIES) ]; then cat $(TOP_BUILD)/reports/final_opens.txt; exit 1; fi; \
+	  echo "open nets routed again, try $$((try + 1)):"; grep '^open' $(TOP_BUILD)/reports/final_opens.txt; \
+	  log=$(CURDIR)/$(TOP_BUILD)/open_reroute_$$((try + 1)).log; \
+	  (export OPEN_NETS=open_nets.txt; $(TOP_ROUTE_OPENROAD) $(CURDIR)/$(TOP_FLOW)/open_reroute.tcl) \
+	    > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	done
 	for mode in func shift capture; do \
 	  for corner in slow fast; do \
 	    (export TOP_MODE=$$mode TOP_CORNER=$$corner TOP_DB=6_final.odb TOP_SPEF=6_final.spef TOP_STAGE=final; \
