@@ -33,7 +33,7 @@ SLICE_GRT_INPUTS = $(SLICE_BUILD)/4_cts.odb $(SLICE_COMMON) \
 SLICE_ROUTE_INPUTS = $(SLICE_BUILD)/5_grt.odb $(SLICE_COMMON) \
   flow/ptw_slice/settings.tcl flow/ptw_slice/route.tcl
 SLICE_FILL_INPUTS = $(SLICE_BUILD)/6_route.odb $(SLICE_COMMON) \
-  flow/ptw_slice/settings.tcl flow/ptw_slice/fill.tcl flow/ptw_slice/clock_report.tcl
+  flow/ptw_slice/settings.tcl flow/ptw_slice/fill.tcl flow/ptw_slice/extract.tcl flow/ptw_slice/clock_report.tcl
 # detailed routing runs on its own pinned thread count
 SLICE_ROUTE_THREADS ?= 8
 
@@ -76,7 +76,7 @@ $(SLICE_BUILD)/route.sum: $(SLICE_ROUTE_INPUTS) slice-force
 $(SLICE_BUILD)/fill.sum: $(SLICE_FILL_INPUTS) slice-force
 	$(call slice_sum)
 $(SLICE_BUILD)/eco.sum: $(SLICE_BUILD)/6_1_fill.odb $(SLICE_COMMON) flow/ptw_slice/settings.tcl \
-  flow/ptw_slice/eco.tcl flow/ptw_slice/eco_route.tcl flow/ptw_slice/top_lane.tcl \
+  flow/ptw_slice/eco.tcl flow/ptw_slice/eco_route.tcl flow/ptw_slice/extract.tcl flow/ptw_slice/top_lane.tcl \
   flow/ptw_slice/clock_report.tcl slice-force
 	$(call slice_sum,$(SLICE_ROUTE_THREADS))
 

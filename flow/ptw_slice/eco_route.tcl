@@ -98,9 +98,8 @@ write_def $build/6_final.def
 write_verilog $build/6_final.v
 write_verilog -include_pwr_gnd $build/6_final_pg.v
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/6_final.spef
+source flow/ptw_slice/extract.tcl
+slice_extract $build/6_final.spef
 read_spef $build/6_final.spef
 lassign [slacks] setup_after hold_fast_after hold_slow_after
 puts [format "after ECO: setup %.1f ps at SS, hold %.1f ps at FF, %.1f ps at SS" \

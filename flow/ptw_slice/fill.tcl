@@ -27,9 +27,8 @@ check_supplies
 write_db $build/6_1_fill.odb
 
 # timing on the router's wires, extracted by OpenRCX
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/6_1_fill.spef
+source flow/ptw_slice/extract.tcl
+slice_extract $build/6_1_fill.spef
 read_spef $build/6_1_fill.spef
 set stage 6_1_fill
 source flow/ptw_slice/clock_report.tcl
