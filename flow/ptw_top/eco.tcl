@@ -5,14 +5,13 @@ source views/slice_fast.tcl
 set scenes {slow fast}
 
 read_db route.odb
-# parasitics of the routed top at each corner (top_extract, common.tcl),
-# read before the constraints: the port budgets' reference registers
+# parasitics of the routed top at each corner (extract.tcl, top.mk), read
+# before the constraints: the port budgets' reference registers
 # (at_mean_arrival) are chosen on the clock arrivals as they stand when the
 # SDC is read, as sign-off reads them. On top run 16, whose sessions read
 # them after, the final report took another register for scan_out[71]
 # than sign-off did, and the ECO left the port's hold miss (11 ps in the
 # final report, 7.6 ps in sign-off).
-top_extract eco_in.spef
 foreach scene $scenes {
   read_spef -corner $scene eco_in.spef
 }
@@ -116,11 +115,16 @@ if {$::env(TOP_ECO_REPAIR)} {
     utl::info FLW 89 "ECO: [llength $swaps] threshold swaps written to eco_swaps.txt, $left_out sized cells left out"
     exit
   } else {
-    # 20 ps of margin: with 10 ps, top run 16 kept a hold miss of 1 ps at a
-    # scan input after its route, and the flat timing of the two levels
-    # found some 6 ps of hold missing at slice inputs that the slice's
-    # Liberty view does not show at this level
-    repair_timing -hold -hold_margin 20
+    # The slice's Liberty view shows more hold slack at its inputs than the
+    # flat timing of both levels does: on top run 16 the flat run missed
+    # hold by about 6 ps at 202 slice intake registers that this level saw
+    # met. Captures at the slices' clk pins get 12 ps more hold uncertainty,
+    # in this session only. The margin is 12 ps: with 10 ps, run 16 kept a
+    # miss of 1 ps at a scan input after its route; with 20 ps, 4,316
+    # endpoints fall short, mostly scan inputs, too many to buffer and
+    # route again on the routed top.
+    set_clock_uncertainty -hold 20 [get_pins u_slice*/clk]
+    repair_timing -hold -hold_margin 12
   }
   set locked {}
   foreach inst [$block getInsts] {

@@ -189,12 +189,14 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.digest
 # and corner is then reported in a session of its own.
 $(TOP_BUILD)/eco.digest: $(TOP_BUILD)/route.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_route.tcl \
 		$(TOP_FLOW)/restore_slice_obs.tcl $(TOP_FLOW)/final_report.tcl \
-		$(TOP_FLOW)/open_reroute.tcl flow/common/spef_opens.py \
+		$(TOP_FLOW)/open_reroute.tcl $(TOP_FLOW)/extract.tcl flow/common/spef_opens.py \
 		$(TOP_STAGE_INPUTS) $(TOP_SLICE_LEF) FORCE
 	$(call top_route_digest,$(TOP_ECO_DRT_ITERATIONS) $(TOP_ECO_REPAIR) $(TOP_OPEN_REROUTE_TRIES))
 
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/eco.digest
-	rm -f $(TOP_BUILD)/eco_access_pins.txt $(TOP_BUILD)/eco_route_*.log
+	rm -f $(TOP_BUILD)/eco_access_pins.txt $(TOP_BUILD)/eco_route_*.log $(TOP_BUILD)/open_reroute_*.log
+	(export EXTRACT_DB=route.odb EXTRACT_SPEF=eco_in.spef; $(TOP_ROUTE_OPENROAD) $(CURDIR)/$(TOP_FLOW)/extract.tcl) \
+		> $(CURDIR)/$(TOP_BUILD)/eco_extract.log 2>&1 || { tail -20 $(CURDIR)/$(TOP_BUILD)/eco_extract.log; exit 1; }
 	$(TOP_ROUTE_OPENROAD) $(CURDIR)/$(TOP_FLOW)/eco.tcl > $(CURDIR)/$(TOP_BUILD)/eco.log 2>&1 || \
 		{ tail -20 $(CURDIR)/$(TOP_BUILD)/eco.log; exit 1; }
 	@# The route session is tried again, at most TOP_ECO_ROUTE_TRIES times,
