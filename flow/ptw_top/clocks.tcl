@@ -156,9 +156,13 @@ proc column_means {clock parasitics} {
 # clock pins. The target is the latest mean before the balance. Taken
 # again after each pass, it rose with every group that a step carried past
 # it (top run 10: from group 2's mean to slices 0, then slices 1).
+# A group takes as many buffers as bring it nearest the target, counted
+# in the delay of one buffer on its side. With one step of 18 ps for both
+# sides, slices 1 to 3 of top run 16, 9 to 12 ps early, each took a BUFx12
+# of some 30 ps and ended 15 to 25 ps late.
 proc balance_columns {clock parasitics} {
   set block [ord::get_db_block]
-  set step 18.0
+  set steps {group 22.0 slices 30.0}
   for {set pass 0} {$pass < 4} {incr pass} {
     set means [column_means $clock $parasitics]
     if {!$pass} {
@@ -167,7 +171,7 @@ proc balance_columns {clock parasitics} {
     set inserted 0
     dict for {key mean} $means {
       regexp {^(group|slices)([0-9])$} $key -> side column
-      set count [expr {max(0, round(($target - $mean) / $step))}]
+      set count [expr {max(0, round(($target - $mean) / [dict get $steps $side]))}]
       puts [format "%s %s: %.1f ps before the target, %d delay buffers" $clock $key [expr {$target - $mean}] $count]
       if {!$count} continue
       set group_inst [$block findInst ${clock}_group${column}_buffer]
@@ -211,10 +215,12 @@ proc slice_clock_pins {block clock column} {
 # global route the free registers arrived at 473 to 529 ps at SS and most
 # gated ones at 520 to 582 ps, and the clock tree stage's hold repair took
 # 7,815 buffers. Each free leaf and each early gate takes delay buffers up
-# to its column's gated mean, one for each 20 ps. A gated register's
-# capture edge is its early arrival, which runs ahead of the late one
-# through the gate's conditional arcs, so gated sinks are judged by their
-# early arrival and free ones by their late arrival.
+# to its column's gated mean, one for each 20 ps. Both kinds are judged by
+# their late arrival, as the clock reports and sign-off's skew read them.
+# Run 16 judged the gated sinks by their early arrival, which the 5%
+# derates put about 50 ps ahead of the late one, so it found no free leaf
+# early while its free registers arrived 40 to 60 ps ahead of the gated
+# ones at global route.
 proc clock_column {net} {
   while {$net ne "NULL"} {
     if {[regexp {^clk_group([0-9])$} [$net getName] -> column]} {
@@ -288,7 +294,7 @@ proc balance_gated_free {block parasitics} {
     if {$column eq ""} continue
     set sinks [branch_sinks [[$inst findITerm GCLK] getNet]]
     if {![llength $sinks]} continue
-    set arrival [slow_arrival_mean $sinks min]
+    set arrival [slow_arrival_mean $sinks max]
     if {$arrival eq ""} continue
     lappend gates $inst $column $arrival
     dict lappend gated $column {*}[lrepeat [llength $sinks] $arrival]

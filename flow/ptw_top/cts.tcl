@@ -52,14 +52,13 @@ set band_middle [expr {($band_top + $band_bottom) / 2}]
 
 # trunks
 # Each clock runs east along the band on one line: from a root buffer at
-# the west end, through repeaters at most 120 um apart, to the band's
-# centre, where it splits west and east. Each half runs through a
-# repeater to its side's middle and splits again to a tap on each slice
-# column. A tap feeds the clock pins of the north and south
-# slice of its column, which face each other across the band, and the
-# register tree of the top's own sinks in that column's part of the band.
-# Every tap is therefore the same distance from the port, and no tree of
-# the top's registers spans more than a column.
+# the west end, through a repeater, to the band's centre, where it splits
+# west and east to a buffer at each side's middle, which splits again to a
+# tap on each slice column. A tap feeds the clock pins of the north and
+# south slice of its column, which face each other across the band, and
+# the register tree of the top's own sinks in that column's part of the
+# band. Every tap is therefore the same distance from the port, and no
+# tree of the top's registers spans more than a column.
 set trunk_nets {}
 proc trunk_buffer {name x y input} {
   set inst [odb::dbInst_create $::block [$::db findMaster $::trunk_buffer_cell] ${name}_buffer]
@@ -73,11 +72,70 @@ proc trunk_buffer {name x y input} {
   return $net
 }
 
+# trunk corridors in the grid
+# Each M7 strap of the band stacks down to every rail of its net, so M6
+# holds a pad on each rail every 3.38 um, and the 0.27 um between rails
+# leave no room for a 0.16 um wire at its 0.072 um spacing. Run 16's
+# detailed route took the trunks around each pad on M3 to M5, some 430
+# pieces for a 120 um net, and its extracted trunk reached the slice pins
+# 107 to 136 ps later than global route had estimated. On the trunk's rail
+# the stacks now stop at M5, and an M5 jumper joins each of them to the
+# stack on the next rail of its net, away from the other trunk.
+proc clear_trunk_corridor {y x_min x_max step} {
+  set m5 [[ord::get_db_tech] findLayer M5]
+  lassign [[$::block findTrackGrid $m5] getGridPatternX 0] track_origin - track_step
+  set rail [dbu $y]
+  set doomed {}
+  set jumpers {}
+  foreach name {VDD VSS} {
+    foreach swire [[$::block findNet $name] getSWires] {
+      foreach box [$swire getWires] {
+        if {abs(([$box yMin] + [$box yMax]) / 2 - $rail) > [dbu 0.05]} continue
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        if {$x < [dbu $x_min] || $x > [dbu $x_max]} continue
+        if {[$box isVia]} {
+          set via [$box getBlockVia]
+          if {$via eq "NULL"} continue
+          set bottom [[$via getBottomLayer] getName]
+          if {$bottom ni {M5 M6}} continue
+          # a minimum-width M5 wire on the track nearest the stack, from
+          # the M5 pad left on this rail to the next rail's stack
+          if {$bottom eq "M5"} {
+            lassign [$box getViaXY] via_x via_y
+            set track [expr {$track_origin + round(double($via_x - $track_origin) / $track_step) * $track_step}]
+            set pad [expr {($step > 0 ? 1 : -1) * [dbu 0.023]}]
+            set ends [list [expr {$via_y - $pad}] [expr {$via_y + [dbu $step] + $pad}]]
+            lappend jumpers [list $swire [expr {$track - [dbu 0.012]}] [tcl::mathfunc::min {*}$ends] \
+              [expr {$track + [dbu 0.012]}] [tcl::mathfunc::max {*}$ends]]
+          }
+          lappend doomed $box
+        } elseif {[[$box getTechLayer] getName] eq "M6"} {
+          lappend doomed $box
+        }
+      }
+    }
+  }
+  foreach box $doomed {
+    odb::dbSBox_destroy $box
+  }
+  foreach jumper $jumpers {
+    lassign $jumper swire x1 y1 x2 y2
+    odb::dbSBox_create $swire $m5 $x1 $y1 $x2 $y2 STRIPE
+  }
+  puts [format "trunk corridor at y %.2f um: %d grid shapes off M6, %d M5 jumpers" $y [llength $doomed] [llength $jumpers]]
+}
+
 set clock_buffer BUFx12_ASAP7_75t_SL
-# The trunk's stages drive up to 120 um of wire, or two branches from the
-# centre and the sides: at BUFx12 they took 45 to 79 ps each at SS, 354 to
-# 374 ps from the port to the taps (top run 10, global route).
+# The trunk's stages drive long wires, or two branches from the centre and
+# the sides: at BUFx12 they took 45 to 79 ps each at SS, 354 to 374 ps
+# from the port to the taps (top run 10, global route).
 set trunk_buffer_cell BUFx24_ASAP7_75t_SL
+# In its corridor a trunk segment is a straight 0.16 um M6 wire, which run
+# 16's global route put at 8 to 16 ps for 90 to 120 um, against about
+# 30 ps for a BUFx24 stage. The run to the centre is therefore cut into
+# segments of up to 180 um, not 120, and the centre drives the two sides'
+# buffers, 181 um away, with no buffer between.
+set trunk_segment 180.0
 set group_nets {}
 proc build_trunk {clock y border_at_channel} {
   set columns {}
@@ -131,15 +189,14 @@ proc build_trunk {clock y border_at_channel} {
   set centre_x [expr {([lindex $xs 0] + [lindex $xs 3]) / 2.0}]
   set net [trunk_buffer ${clock}_trunk_root $root_x $y $port_net]
   set span [expr {$centre_x - $root_x}]
-  set repeaters [expr {int(ceil($span / 120.0)) - 1}]
+  set repeaters [expr {int(ceil($span / $::trunk_segment)) - 1}]
   for {set index 1} {$index <= $repeaters} {incr index} {
     set net [trunk_buffer ${clock}_trunk_repeater$index [expr {$root_x + $index * $span / ($repeaters + 1)}] $y $net]
   }
   set centre [trunk_buffer ${clock}_trunk_centre $centre_x $y $net]
   foreach side {west east} pair {{0 1} {2 3}} {
     set side_x [expr {([lindex $xs [lindex $pair 0]] + [lindex $xs [lindex $pair 1]]) / 2.0}]
-    set middle_net [trunk_buffer ${clock}_trunk_${side}_middle [expr {($centre_x + $side_x) / 2.0}] $y $centre]
-    set side_net [trunk_buffer ${clock}_trunk_$side $side_x $y $middle_net]
+    set side_net [trunk_buffer ${clock}_trunk_$side $side_x $y $centre]
     foreach column $pair {
       set x [lindex $xs $column]
       set tap [trunk_buffer ${clock}_trunk_tap$column $x $y $side_net]
@@ -171,11 +228,18 @@ proc build_trunk {clock y border_at_channel} {
   }
   puts [format "%s trunk at y %.2f um: root at x %.1f, %d repeaters, centre at x %.1f, taps at x %s" \
     $clock $y $root_x $repeaters $centre_x $xs]
+  return [list $root_x [lindex $xs end]]
 }
 
+# Both trunks run on rails of one net, 12 rows apart, so that each
+# corridor costs one rail its M6 pads and the jumpers lead away from the
+# other trunk.
 set slice_columns {}
-build_trunk clk $band_middle 1
-build_trunk ring_clk [expr {$band_middle - 3.0}] 0
+set ring_y [expr {$band_middle - 3.24}]
+lassign [build_trunk clk $band_middle 1] west east
+clear_trunk_corridor $band_middle [expr {$west - 5}] [expr {$east + 5}] 0.54
+lassign [build_trunk ring_clk $ring_y 0] west east
+clear_trunk_corridor $ring_y [expr {$west - 5}] [expr {$east + 5}] -0.54
 top_detailed_placement
 
 
@@ -192,13 +256,76 @@ foreach inst [$block getInsts] {
     lappend gated_nets [$net getName]
   }
 }
+
+# The builder's repair of long clock wires is left out: on run 16 it found
+# none in the register trees, and here it would buffer the trunk's longer
+# segments (it stops with RSZ-3006 on the trunk nets, which are kept from
+# repair below).
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -clk_nets [join [concat $group_nets $gated_nets]] \
   -sink_clustering_enable -macro_clustering_size 4 -macro_clustering_max_diameter 40 \
-  -repair_clock_nets -apply_ndr none
+  -apply_ndr none
 write_db cts_tree.odb
 
-# The trunk is balanced by its shape, nets of at most 181 um that split
-# evenly about the centre, so no later repair may buffer one side alone.
+# wide leaves split
+# Run 16's worst clock slews were at leaves whose registers spread far in
+# x: the 13 leaves spanning 80 um or more read up to 85 ps at SS on its
+# extracted parasitics, and sign-off read 79.8 ps at TT against 60 ps at
+# one of them. A leaf whose registers span more than 40 um keeps its
+# western half, and a copy of its buffer on the same input net takes the
+# eastern half, so that both halves keep their depth in the tree.
+set wide_leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [regexp {^(BUF|ICG|HB)} [$master getName]]} {
+      set sinks {}
+      break
+    }
+    lappend sinks [list {*}[[$iterm getInst] getLocation] $iterm]
+  }
+  if {[llength $sinks] < 4} continue
+  set sinks [lsort -integer -index 0 $sinks]
+  if {[lindex $sinks end 0] - [lindex $sinks 0 0] > [dbu 40]} {
+    lappend wide_leaves [list $net [$driver getInst] $sinks]
+  }
+}
+proc centroid {sinks} {
+  set x 0
+  set y 0
+  foreach sink $sinks {
+    set x [expr {$x + [lindex $sink 0]}]
+    set y [expr {$y + [lindex $sink 1]}]
+  }
+  return [list [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]]
+}
+foreach leaf $wide_leaves {
+  lassign $leaf net buffer sinks
+  set half [expr {[llength $sinks] / 2}]
+  set west [lrange $sinks 0 [expr {$half - 1}]]
+  set east [lrange $sinks $half end]
+  set copy [odb::dbInst_create $block [$buffer getMaster] [$buffer getName]_east]
+  [$copy findITerm A] connect [[$buffer findITerm A] getNet]
+  set east_net [odb::dbNet_create $block [$net getName]_east]
+  $east_net setSigType CLOCK
+  [$copy findITerm Y] connect $east_net
+  foreach sink $east {
+    set iterm [lindex $sink 2]
+    $iterm disconnect
+    $iterm connect $east_net
+  }
+  $copy setLocation {*}[centroid $east]
+  $copy setPlacementStatus PLACED
+  $buffer setLocation {*}[centroid $west]
+}
+puts "wide clock leaves split: [llength $wide_leaves]"
+
+# The trunk is balanced by its shape, nets that split evenly about the
+# centre, so no later repair may buffer one side alone.
 foreach name $trunk_nets {
   set net [$block findNet $name]
   foreach iterm [$net getITerms] {
