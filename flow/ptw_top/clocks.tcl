@@ -178,15 +178,21 @@ proc balance_columns {clock parasitics} {
       # The slices' clock pins load a buffer with some 20 fF each, which
       # took about 100 ps through a BUFx2 at SS, so their steps use the
       # trunk's buffer.
+      # A slices' step stands at the column's tap, beside their pins: at
+      # the group's buffer, which legalisation may move away from the tap,
+      # column 0's stood 31 um east of its pins and gave them 96 ps of slew
+      # (run 18, placement).
       if {$side eq "group"} {
         set loads [list [$group_inst getName]/A]
         set cell BUFx2_ASAP7_75t_L
+        set location [$group_inst getLocation]
       } else {
         set loads [slice_clock_pins $block $clock $column]
         set cell $::clock_buffer
+        set location [[$block findInst ${clock}_trunk_tap${column}_buffer] getLocation]
       }
       for {set index 0} {$index < $count} {incr index} {
-        insert_delay_buffer $block $loads ${clock}_${side}${column}_delay [$group_inst getLocation] $cell
+        insert_delay_buffer $block $loads ${clock}_${side}${column}_delay $location $cell
         incr inserted
       }
     }

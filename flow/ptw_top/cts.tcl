@@ -266,6 +266,27 @@ clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -clk_nets [
   -apply_ndr none
 write_db cts_tree.odb
 
+# tree roots
+# Under each column's buffer the builder puts a root buffer for the tree
+# of the clock gates and a fanout-1 buffer ahead of the register tree's
+# own root, both beside the column's buffer. Each is a stage of some 25 to
+# 30 ps that only delays the column's registers, which the balance then
+# matched by a BUFx12 ahead of every column's slices (run 18a). They come
+# out, and the column's buffer drives their loads.
+foreach name $group_nets {
+  set roots {}
+  foreach iterm [[$block findNet $name] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      lappend roots $inst
+    }
+  }
+  foreach inst $roots {
+    remove_delay_buffer $inst
+  }
+  puts "$name: [llength $roots] root buffers of the tree builder removed"
+}
+
 # wide leaves split
 # Run 16's worst clock slews were at leaves whose registers spread far in
 # x: the 13 leaves spanning 80 um or more read up to 85 ps at SS on its
