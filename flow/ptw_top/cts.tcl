@@ -76,11 +76,12 @@ proc trunk_buffer {name x y input} {
 # Each M7 strap of the band stacks down to every rail of its net, so M6
 # holds a pad on each rail every 3.38 um, and the 0.27 um between rails
 # leave no room for a 0.16 um wire at its 0.072 um spacing. Run 16's
-# detailed route took the trunks around each pad on M3 to M5, some 430
-# pieces for a 120 um net, and its extracted trunk reached the slice pins
-# 107 to 136 ps later than global route had estimated. On the trunk's rail
-# the stacks now stop at M5, and an M5 jumper joins each of them to the
-# stack on the next rail of its net, away from the other trunk.
+# detailed route took the trunks around each pad on M3 to M5, in 374
+# pieces for the 120 um of clk_trunk_repeater1, and its final trunk
+# reached the slice pins 107 to 136 ps later than global route had
+# estimated. On the trunk's rail the stacks now stop at M5, and an M5
+# jumper joins each of them to the stack on the next rail of its net, away
+# from the other trunk.
 proc clear_trunk_corridor {y x_min x_max step} {
   set m5 [[ord::get_db_tech] findLayer M5]
   lassign [[$::block findTrackGrid $m5] getGridPatternX 0] track_origin - track_step
