@@ -433,3 +433,16 @@ converge, with the same method.
        cells join the column east of it. Top run 16's registers span
        99 ps at global route (run 15: 148 ps).
      - ``make clock-insertion``; ``signoff`` timing of the top
+   * - 35
+     - Each core M7 strap stacks down to every rail of its net, so the band
+       holds an M6 pad on every rail every 3.38 um, and no M6 line in it
+       leaves the 0.304 um that a 0.16 um trunk needs with its spacing. Top
+       run 16's router took the trunks round each pad on M3 to M5, and the
+       slices' clock pins came 398.6 to 466.4 ps after the port, against
+       330 ps planned and 291.3 to 330.7 ps at its global route.
+     - serious
+     - On each trunk's rail the band's stacks stop at M5, and an M5 jumper
+       joins each of them to the stack on the next rail of its net. Every
+       VDD and VSS shape of top run 18b stays connected.
+     - ``make clock-insertion`` on the routed top; ``signoff`` grid, IR
+       drop and DRC checks of the top

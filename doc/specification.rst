@@ -447,7 +447,9 @@ band's centre line on M6 (horizontal in ASAP7), 0.16 um wide with 0.072 um
 spacing (the next width that the kit's M6 table allows after the minimum),
 and short M7 taps reach the middle of each slice's link edge. The trunk
 splits at the band's centre and again for each slice column, so every tap
-is the same distance from the port. Each tap also heads the register tree
+is the same distance from the port. Each trunk runs on a VDD rail, where
+the band's grid stacks stop at M5 and join the next VDD rail's stacks on
+M5, so that M6 is free along it. Each tap also heads the register tree
 of the top's own sinks in its column's part of the band, behind delay
 buffers that bring their mean arrival to that of the slices' registers at
 SS. No tree of the top's registers therefore spans more than a column
