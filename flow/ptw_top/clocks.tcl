@@ -177,11 +177,10 @@ proc balance_columns {clock parasitics} {
       set group_inst [$block findInst ${clock}_group${column}_buffer]
       # The slices' clock pins load a buffer with some 20 fF each, which
       # took about 100 ps through a BUFx2 at SS, so their steps use the
-      # trunk's buffer.
-      # A slices' step stands at the column's tap, beside their pins: at
-      # the group's buffer, which legalisation may move away from the tap,
-      # column 0's stood 31 um east of its pins and gave them 96 ps of slew
-      # (run 18, placement).
+      # trunk's buffer. They stand at the column's tap, beside the pins.
+      # Placed at the group's buffer, which legalisation had moved, run
+      # 18a's step for column 0 stood 31 um from its pins and gave them
+      # 96 ps of slew on placement parasitics.
       if {$side eq "group"} {
         set loads [list [$group_inst getName]/A]
         set cell BUFx2_ASAP7_75t_L

@@ -270,8 +270,8 @@ write_db cts_tree.odb
 # tree roots
 # Under each column's buffer the builder puts a root buffer for the tree
 # of the clock gates and a fanout-1 buffer ahead of the register tree's
-# own root, both beside the column's buffer. Each is a stage of some 25 to
-# 30 ps that only delays the column's registers, which the balance then
+# own root, mostly beside the column's buffer. Each is a stage of some 25
+# to 30 ps that only delays the column's registers, which the balance then
 # matched by a BUFx12 ahead of every column's slices (run 18a). They come
 # out, and the column's buffer drives their loads.
 foreach name $group_nets {
