@@ -11,8 +11,8 @@ Run 18: clock insertion
 Run 18 takes top run 16's placement and scan and builds the clock tree and
 the global route again, on slice run 13's views and 4 threads
 (``build/ptw_top_run18``). It was made twice: run 18a with the flow of
-commit e0db6d0, and run 18b with that of ec7e72c (cc0563d after it changes
-one comment). The folder holds run 18b's databases and reports, and run
+commit e0db6d0, and run 18b with that of ec7e72c (cc0563d and 4f114e8
+after it change comments only). The folder holds run 18b's databases and reports, and run
 18a's reports and logs are kept in its ``run18a`` folder. Neither was routed
 in detail.
 
