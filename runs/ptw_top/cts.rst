@@ -208,6 +208,8 @@ Not run or not checked:
   repair buffered nothing.
 - Clock slew at TT, which sign-off judges against 60 ps. The flow times SS
   and FF only, where run 18b reads 41.9 ps and 33.4 ps at global route.
-- Sign-off's DRC, grid and IR drop checks on the M5 jumpers, and the
-  project's ``make clock-insertion`` and flat timing, which need the routed
-  top.
+- Sign-off's DRC, grid and IR drop checks on the M5 jumpers, its check
+  that the registers on port paths lie within 30 ps of the mean arrival,
+  and the project's ``make clock-insertion`` and flat timing, which need
+  the routed top.
+- The shift and capture modes, which the flow's stages do not time apart.
