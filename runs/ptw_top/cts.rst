@@ -188,6 +188,24 @@ Its skew is 11 ps worse than run 18a's. The slices' own registers span
 registers on the tree stage's estimates, on which the columns are
 balanced, came out 15 ps after it at global route.
 
+Each mode and corner of the tree stage's database in a session of its own,
+with ``scan_en`` and ``test_mode`` held as sign-off holds them and clock
+wires on M5 (``make top-cts-report`` for run 18b, the same script on run
+16's ``cts.odb``), worst setup and hold slack:
+
+.. code-block:: text
+
+   mode      corner   run 16 setup / hold      run 18b setup / hold
+   func      SS         +49.7 / -1.6 ps           +35.4 / +24.0 ps
+   func      FF        +251.2 / -1.4 ps          +272.9 / +8.5 ps
+   shift     SS        +950.9 / +28.8 ps         +946.1 / +27.6 ps
+   shift     FF       +1061.9 / -2.6 ps         +1059.3 / +8.5 ps
+   capture   SS        +950.9 / -1.6 ps          +946.1 / +24.0 ps
+   capture   FF       +1061.9 / -1.4 ps         +1059.3 / +8.5 ps
+
+Run 16's hold misses on this estimate are those that its repair, on
+51 ohm/um, did not see.
+
 Run 18b's setup slack before repair was -60.3 ps (walker to
 ``g_link[1].u_queue/count_q[1]``), and one threshold swap closed it. Hold
 repair at global route left endpoints inside its 10 ps margin in both runs
@@ -212,4 +230,5 @@ Not run or not checked:
   that the registers on port paths lie within 30 ps of the mean arrival,
   and the project's ``make clock-insertion`` and flat timing, which need
   the routed top.
-- The shift and capture modes, which the flow's stages do not time apart.
+- The shift and capture modes at global route, which the flow's stages do
+  not time apart.
