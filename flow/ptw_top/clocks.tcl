@@ -174,24 +174,8 @@ proc balance_columns {clock parasitics} {
       set count [expr {max(0, round(($target - $mean) / [dict get $steps $side]))}]
       puts [format "%s %s: %.1f ps before the target, %d delay buffers" $clock $key [expr {$target - $mean}] $count]
       if {!$count} continue
-      set group_inst [$block findInst ${clock}_group${column}_buffer]
-      # The slices' clock pins load a buffer with some 20 fF each, which
-      # took about 100 ps through a BUFx2 at SS, so their steps use the
-      # trunk's buffer. They stand at the column's tap, beside the pins.
-      # Placed at the group's buffer, which legalisation had moved, run
-      # 18a's step for column 0 stood 31 um from its pins and gave them
-      # 96 ps of slew on placement parasitics.
-      if {$side eq "group"} {
-        set loads [list [$group_inst getName]/A]
-        set cell BUFx2_ASAP7_75t_L
-        set location [$group_inst getLocation]
-      } else {
-        set loads [slice_clock_pins $block $clock $column]
-        set cell $::clock_buffer
-        set location [[$block findInst ${clock}_trunk_tap${column}_buffer] getLocation]
-      }
       for {set index 0} {$index < $count} {incr index} {
-        insert_delay_buffer $block $loads ${clock}_${side}${column}_delay $location $cell
+        add_column_step $block $clock $side $column
         incr inserted
       }
     }
@@ -200,6 +184,92 @@ proc balance_columns {clock parasitics} {
   dict for {key mean} [column_means $clock $parasitics] {
     puts [format "%s %s: mean %.1f ps at SS after the balance" $clock $key $mean]
   }
+}
+
+# one delay step ahead of a column's register tree or its slices' pins
+proc add_column_step {block clock side column} {
+  # The slices' clock pins load a buffer with some 20 fF each, which took
+  # about 100 ps through a BUFx2 at SS, so their steps use the trunk's
+  # buffer. They stand at the column's tap, beside the pins. Placed at the
+  # group's buffer, which legalisation had moved, run 18a's step for column
+  # 0 stood 31 um from its pins and gave them 96 ps of slew on placement
+  # parasitics.
+  set group_inst [$block findInst ${clock}_group${column}_buffer]
+  if {$side eq "group"} {
+    set loads [list [$group_inst getName]/A]
+    set cell BUFx2_ASAP7_75t_L
+    set location [$group_inst getLocation]
+  } else {
+    set loads [slice_clock_pins $block $clock $column]
+    set cell BUFx12_ASAP7_75t_SL
+    set location [[$block findInst ${clock}_trunk_tap${column}_buffer] getLocation]
+  }
+  insert_delay_buffer $block $loads ${clock}_${side}${column}_delay $location $cell
+}
+
+# delay steps that a group (group0, slices2 and so on) holds
+proc column_delays {block clock key} {
+  set steps {}
+  foreach inst [$block getInsts] {
+    if {[regexp "^${clock}_${key}_delay\[0-9\]+\$" [$inst getName]]} {
+      lappend steps $inst
+    }
+  }
+  return $steps
+}
+
+# The column of each slice, read from the netlist in a later session: the
+# tap above its clock pin, through any delay steps.
+proc find_slice_columns {block} {
+  set ::slice_columns {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach clock {clk ring_clk} {
+      set net [[$inst findITerm $clock] getNet]
+      while {$net ne "NULL" && ![regexp "^${clock}_trunk_tap(\[0-9\])\$" [$net getName] -> column]} {
+        set net [[[$net getFirstOutput] getInst] findITerm A]
+        set net [$net getNet]
+      }
+      if {$net eq "NULL"} {
+        utl::error FLW 62 "[$inst getName]/$clock reaches no trunk tap"
+      }
+      dict set ::slice_columns $clock [$inst getName] $column
+    }
+  }
+}
+
+# The columns' steps checked again on other parasitics. A group whose
+# mean lies past the latest mean of the groups without steps gives steps
+# back. No step is added here, since every step raises the insertion and
+# a slices' step, some 38 ps at global route against 30 ps on placement
+# estimates, would overshoot most gaps that it could close. Returns the
+# steps to remove, so that they can be taken out after other decisions on
+# the same timing.
+proc column_steps {clock parasitics} {
+  set block [ord::get_db_block]
+  set step_delays {group 22.0 slices 30.0}
+  set means [column_means $clock $parasitics]
+  set fixed {}
+  dict for {key mean} $means {
+    if {![llength [column_delays $block $clock $key]]} {
+      lappend fixed $mean
+    }
+  }
+  if {![llength $fixed]} {
+    set fixed [dict values $means]
+  }
+  set target [tcl::mathfunc::max {*}$fixed]
+  set plan {}
+  dict for {key mean} $means {
+    regexp {^(group|slices)} $key side
+    set delays [column_delays $block $clock $key]
+    set count [expr {min([llength $delays], max(0, round(($mean - $target) / [dict get $step_delays $side])))}]
+    foreach inst [lrange $delays 0 [expr {$count - 1}]] {
+      lappend plan [$inst getName]
+    }
+    puts [format "%s %s: %.1f ps past the target, %d of %d steps back" $clock $key [expr {$mean - $target}] $count [llength $delays]]
+  }
+  return $plan
 }
 
 # clock pins of a column's slices, by the tap that feeds them

@@ -33,9 +33,24 @@ write_db grt_route.odb
 # clock balance on global-route parasitics
 # The gated branches come out later here than on placement estimates, so
 # the clock tree stage's balance of gated and free branches is done again.
-# Its buffers go in outside the incremental router, and the design is then
-# routed again whole.
-if {[balance_gated_free $block -global_routing]} {
+# The columns' steps are checked again too: on run 18b's placement
+# estimates column 0, whose gates' tree hangs 110 um east of its column
+# buffer, was the latest and column 2 took a step to reach it, while here
+# column 2 came out 12 ps after the next latest column. Both are decided
+# on this timing before either changes the netlist. The buffers go in and
+# out outside the incremental router, and the design is then routed again
+# whole.
+find_slice_columns $block
+set column_plan {}
+foreach clock {clk ring_clk} {
+  lappend column_plan {*}[column_steps $clock -global_routing]
+}
+set balance_buffers [balance_gated_free $block -global_routing]
+foreach name $column_plan {
+  remove_delay_buffer [$block findInst $name]
+}
+incr balance_buffers [llength $column_plan]
+if {$balance_buffers} {
   top_detailed_placement
   global_route -resistance_aware -congestion_iterations $::env(TOP_GRT_ITERATIONS) -allow_congestion \
     -congestion_report_file reports/grt_congestion_balance.rpt -verbose
