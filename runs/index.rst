@@ -262,12 +262,12 @@ files beside them.
      - 1,864
      - 86 after 16 iterations, 138 after the ECO (288 by ``signoff``)
      - 724.03 x 236.52 um
-   * - top 18b (run 16's placement and scan, trunk corridors in the band's grid, five-stage trunk, ``ptw_top/cts.rst``)
+   * - top 18c (run 16's placement and scan, trunk corridors in the band's grid, five-stage trunk, ``ptw_top/cts.rst``)
      - global route
-     - +28.9 ps (global route)
+     - +28.4 ps (global route)
      - 0
-     - +24.5 ps SS, +6.8 ps FF (global route)
-     - 1,321 (1,722 after the balance's second route)
+     - +25.8 ps SS, +7.2 ps FF (global route)
+     - 1,321 (1,456 after the balance's second route)
      - not routed
      - 724.03 x 236.52 um
 

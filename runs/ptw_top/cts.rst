@@ -10,11 +10,13 @@ Run 18: clock insertion
 
 Run 18 takes top run 16's placement and scan and builds the clock tree and
 the global route again, on slice run 13's views and 4 threads
-(``build/ptw_top_run18``). It was made twice: run 18a with the flow of
-commit e0db6d0, and run 18b with that of ec7e72c (cc0563d and 4f114e8
-after it change comments only). The folder holds run 18b's databases and reports, and run
-18a's reports and logs are kept in its ``run18a`` folder. Neither was routed
-in detail.
+(``build/ptw_top_run18``). It was made three times: run 18a with the flow
+of commit e0db6d0, run 18b with that of ec7e72c (cc0563d and 4f114e8 after
+it change comments only), and run 18c with that of 1725cca. The folder
+holds run 18c's databases and reports, and the reports and logs of runs
+18a and 18b are kept in its ``run18a`` and ``run18b`` folders. Run 18c's
+clock tree stage gave exactly run 18b's report, so the two differ at
+global route alone. None was routed in detail.
 
 Run 16's final report put ``clk`` at the slices' pins at 398.6 to 466.4 ps
 and at the top's registers at 587.1 to 701.6 ps at SS, while its global
@@ -103,6 +105,13 @@ The fixes, all in the clock tree stage:
 - Gated and free branches are both judged by their late arrival.
 - A leaf whose registers span more than 40 um is split in two (58 leaves).
 - The repair session estimates clock wires on M5.
+- Global route checks the columns' steps on its own parasitics and takes
+  out those of a group that lies past the latest group without steps (run
+  18c). It adds none, since a slices' step takes some 38 ps there. In run
+  18b column 2, which the tree stage had delayed by one step to reach
+  column 0, came out 12 ps after the next latest column. Column 0's gates'
+  tree hangs 110 um east of its column buffer, and the placement estimate
+  puts that wire on M5.
 
 Results at SS. The clock tree rows are on placement parasitics with clock
 wires on M5, read for run 16 by ``final_report.tcl`` on its ``cts.odb``
@@ -118,80 +127,104 @@ at a register or slice clock pin.
      - run 16
      - run 18a
      - run 18b
+     - run 18c
    * - clk at the slice pins, tree
      - 376.1 to 410.3 ps
      - 406.2 to 433.4 ps
+     - 380.5 to 383.9 ps
      - 380.5 to 383.9 ps
    * - clk at the top's registers, tree
      - 534.8 to 647.4 ps
      - 573.9 to 628.7 ps
      - 557.2 to 612.1 ps
+     - 557.2 to 612.1 ps
    * - clk at every sink, largest, and skew, tree
      - 647.4 ps, 112.6 ps
      - 662.4 ps, 97.0 ps
+     - 612.9 ps, 73.2 ps
      - 612.9 ps, 73.2 ps
    * - clock slew, tree
      - 83.4 ps
      - 95.8 ps
      - 41.9 ps
+     - 41.9 ps
    * - ring_clk skew, tree
      - 76.5 ps
      - 54.2 ps
+     - 18.4 ps
      - 18.4 ps
    * - setup WNS, hold WNS SS / FF, tree
      - +15.5 ps, +12.6 / +9.3 ps
      - +43.0 ps, +19.8 / +4.8 ps
      - +35.4 ps, +24.0 / +8.5 ps
+     - +35.4 ps, +24.0 / +8.5 ps
    * - hold buffers, tree
      - 5,057
      - 4,827
+     - 4,082
      - 4,082
    * - clk at the slice pins, global route
      - 291.3 to 330.7 ps
      - 297.0 to 300.2 ps
      - 261.7 to 266.7 ps
+     - 264.6 to 277.1 ps
    * - clk at the top's registers, global route
      - 467.5 to 566.3 ps (mean 518.0)
      - 470.3 to 520.3 ps (mean 503.8)
      - 448.5 to 505.3 ps (mean 473.5)
+     - 450.6 to 498.3 ps (mean 474.5)
    * - clk at every sink, largest, and skew, global route
      - 566.3 ps, 115.8 ps
      - 529.2 ps, 73.0 ps
      - 505.3 ps, 84.4 ps
+     - 506.1 ps, 82.3 ps
    * - clock slew, global route
      - 59.9 ps
      - 60.9 ps
      - 41.9 ps
+     - 38.1 ps
    * - ring_clk at its registers and skew, global route
      - 386.2 to 426.7 ps, 77.2 ps
      - 336.5 to 350.1 ps, 44.3 ps
      - 317.4 to 329.2 ps, 19.4 ps
+     - 319.1 to 330.7 ps, 24.5 ps
    * - setup WNS, hold WNS SS / FF, global route
      - +47.5 ps, +27.5 / +8.6 ps
      - +56.4 ps, +29.0 / +5.4 ps
      - +28.9 ps, +24.5 / +6.8 ps
+     - +28.4 ps, +25.8 / +7.2 ps
    * - buffers at global route (design rules, hold)
      - 359, 78
      - 385, 0
      - 358, 0
+     - 356, 1
    * - overflow (first route, route after the balance)
      - 1,864, none
      - 1,484, 1,619
      - 1,321, 1,722
+     - 1,321, 1,456
 
 The registers inside the slices are counted at their pin plus the
 insertion of slice run 13's view, so the figures for every sink are
-estimates. On them run 18b meets the plan's 330 ps to the slice pins and
-30 ps between them, and the limits of 595 ps and 100 ps, at global route.
-Its skew is 11 ps worse than run 18a's. The slices' own registers span
-70 ps, and the mean of the top's registers, 4 ps after that of the slices'
-registers on the tree stage's estimates, on which the columns are
-balanced, came out 15 ps after it at global route.
+estimates. On them runs 18b and 18c meet the plan's 330 ps to the slice
+pins and 30 ps between them, and the limits of 595 ps and 100 ps, at
+global route. Their skew is 9 to 11 ps worse than run 18a's. The slices'
+own registers span 70 ps, and in run 18b the mean of the top's registers,
+4 ps after that of the slices' registers on the tree stage's estimates, on
+which the columns are balanced, came out 15 ps after it at global route.
+Run 18c took column 2's step out, and its top registers end at 498.3 ps
+(run 18b: 505.3 ps). Its second global route, though, put the east half of
+the trunk 10 ps behind the west half (``clk_trunk_tap3_buffer/A`` at
+234.2 ps, ``clk_trunk_tap0_buffer/A`` at 224.0 ps), where run 18b's had
+them within 5 ps. The trunk is symmetric as built, and both routes dropped
+the rule on the same ten trunk nets, so this is the router's estimate of
+one route against another, and the skew gained only 2.1 ps.
 
 Each mode and corner of the tree stage's database in a session of its own,
 with ``scan_en`` and ``test_mode`` held as sign-off holds them and clock
-wires on M5 (``make top-cts-report`` for run 18b, the same script on run
-16's ``cts.odb``), worst setup and hold slack:
+wires on M5 (``make top-cts-report`` for run 18b, which holds for run 18c
+too, and the same script on run 16's ``cts.odb``), worst setup and hold
+slack:
 
 .. code-block:: text
 
@@ -206,11 +239,12 @@ wires on M5 (``make top-cts-report`` for run 18b, the same script on run
 Run 16's hold misses on this estimate are those that its repair, on
 51 ohm/um, did not see.
 
-Run 18b's setup slack before repair was -60.3 ps (walker to
-``g_link[1].u_queue/count_q[1]``), and one threshold swap closed it. Hold
-repair at global route left endpoints inside its 10 ps margin in both runs
-(``RSZ-0064``), at +24.5 ps (SS) and +6.8 ps (FF) in run 18b. Run 18b is
-the database to route next.
+The setup slack before repair at global route was -60.3 ps in run 18b and
+-65.1 ps in run 18c, both from the walker to
+``g_link[1].u_queue/count_q[1]``, and repair closed it (one threshold swap
+in run 18b). Hold repair at global route left endpoints inside its 10 ps
+margin in every run (``RSZ-0064``), at +25.8 ps (SS) and +7.2 ps (FF) in
+run 18c. Run 18c is the database to route next.
 
 Not run or not checked:
 
@@ -225,7 +259,7 @@ Not run or not checked:
   column buffer to its gates' tree at x = 234 um, as in run 16, where that
   repair buffered nothing.
 - Clock slew at TT, which sign-off judges against 60 ps. The flow times SS
-  and FF only, where run 18b reads 41.9 ps and 33.4 ps at global route.
+  and FF only, where run 18c reads 38.1 ps and 31.2 ps at global route.
 - Sign-off's DRC, grid and IR drop checks on the M5 jumpers, its check
   that the registers on port paths lie within 30 ps of the mean arrival,
   and the project's ``make clock-insertion`` and flat timing, which need
