@@ -156,9 +156,13 @@ proc column_means {clock parasitics} {
 # clock pins. The target is the latest mean before the balance. Taken
 # again after each pass, it rose with every group that a step carried past
 # it (top run 10: from group 2's mean to slices 0, then slices 1).
+# A group takes as many buffers as bring it nearest the target, counted
+# in the delay of one buffer on its side. With one step of 18 ps for both
+# sides, slices 1 to 3 of top run 16, 9 to 12 ps early, each took a BUFx12
+# of some 30 ps and ended 15 to 25 ps late.
 proc balance_columns {clock parasitics} {
   set block [ord::get_db_block]
-  set step 18.0
+  set steps {group 22.0 slices 30.0}
   for {set pass 0} {$pass < 4} {incr pass} {
     set means [column_means $clock $parasitics]
     if {!$pass} {
@@ -167,22 +171,11 @@ proc balance_columns {clock parasitics} {
     set inserted 0
     dict for {key mean} $means {
       regexp {^(group|slices)([0-9])$} $key -> side column
-      set count [expr {max(0, round(($target - $mean) / $step))}]
+      set count [expr {max(0, round(($target - $mean) / [dict get $steps $side]))}]
       puts [format "%s %s: %.1f ps before the target, %d delay buffers" $clock $key [expr {$target - $mean}] $count]
       if {!$count} continue
-      set group_inst [$block findInst ${clock}_group${column}_buffer]
-      # The slices' clock pins load a buffer with some 20 fF each, which
-      # took about 100 ps through a BUFx2 at SS, so their steps use the
-      # trunk's buffer.
-      if {$side eq "group"} {
-        set loads [list [$group_inst getName]/A]
-        set cell BUFx2_ASAP7_75t_L
-      } else {
-        set loads [slice_clock_pins $block $clock $column]
-        set cell $::clock_buffer
-      }
       for {set index 0} {$index < $count} {incr index} {
-        insert_delay_buffer $block $loads ${clock}_${side}${column}_delay [$group_inst getLocation] $cell
+        add_column_step $block $clock $side $column
         incr inserted
       }
     }
@@ -191,6 +184,92 @@ proc balance_columns {clock parasitics} {
   dict for {key mean} [column_means $clock $parasitics] {
     puts [format "%s %s: mean %.1f ps at SS after the balance" $clock $key $mean]
   }
+}
+
+# one delay step ahead of a column's register tree or its slices' pins
+proc add_column_step {block clock side column} {
+  # The slices' clock pins load a buffer with some 20 fF each, which took
+  # about 100 ps through a BUFx2 at SS, so their steps use the trunk's
+  # buffer. They stand at the column's tap, beside the pins. Placed at the
+  # group's buffer, which legalisation had moved, run 18a's step for column
+  # 0 stood 31 um from its pins and gave them 96 ps of slew on placement
+  # parasitics.
+  set group_inst [$block findInst ${clock}_group${column}_buffer]
+  if {$side eq "group"} {
+    set loads [list [$group_inst getName]/A]
+    set cell BUFx2_ASAP7_75t_L
+    set location [$group_inst getLocation]
+  } else {
+    set loads [slice_clock_pins $block $clock $column]
+    set cell BUFx12_ASAP7_75t_SL
+    set location [[$block findInst ${clock}_trunk_tap${column}_buffer] getLocation]
+  }
+  insert_delay_buffer $block $loads ${clock}_${side}${column}_delay $location $cell
+}
+
+# delay steps that a group (group0, slices2 and so on) holds
+proc column_delays {block clock key} {
+  set steps {}
+  foreach inst [$block getInsts] {
+    if {[regexp "^${clock}_${key}_delay\[0-9\]+\$" [$inst getName]]} {
+      lappend steps $inst
+    }
+  }
+  return $steps
+}
+
+# The column of each slice, read from the netlist in a later session: the
+# tap above its clock pin, through any delay steps.
+proc find_slice_columns {block} {
+  set ::slice_columns {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach clock {clk ring_clk} {
+      set net [[$inst findITerm $clock] getNet]
+      while {$net ne "NULL" && ![regexp "^${clock}_trunk_tap(\[0-9\])\$" [$net getName] -> column]} {
+        set net [[[$net getFirstOutput] getInst] findITerm A]
+        set net [$net getNet]
+      }
+      if {$net eq "NULL"} {
+        utl::error FLW 62 "[$inst getName]/$clock reaches no trunk tap"
+      }
+      dict set ::slice_columns $clock [$inst getName] $column
+    }
+  }
+}
+
+# The columns' steps checked again on other parasitics. A group whose
+# mean lies past the latest mean of the groups without steps gives steps
+# back. No step is added here, since every step raises the insertion and
+# a slices' step, some 38 ps at global route against 30 ps on placement
+# estimates, would overshoot most gaps that it could close. Returns the
+# steps to remove, so that they can be taken out after other decisions on
+# the same timing.
+proc column_steps {clock parasitics} {
+  set block [ord::get_db_block]
+  set step_delays {group 22.0 slices 30.0}
+  set means [column_means $clock $parasitics]
+  set fixed {}
+  dict for {key mean} $means {
+    if {![llength [column_delays $block $clock $key]]} {
+      lappend fixed $mean
+    }
+  }
+  if {![llength $fixed]} {
+    set fixed [dict values $means]
+  }
+  set target [tcl::mathfunc::max {*}$fixed]
+  set plan {}
+  dict for {key mean} $means {
+    regexp {^(group|slices)} $key side
+    set delays [column_delays $block $clock $key]
+    set count [expr {min([llength $delays], max(0, round(($mean - $target) / [dict get $step_delays $side])))}]
+    foreach inst [lrange $delays 0 [expr {$count - 1}]] {
+      lappend plan [$inst getName]
+    }
+    puts [format "%s %s: %.1f ps past the target, %d of %d steps back" $clock $key [expr {$mean - $target}] $count [llength $delays]]
+  }
+  return $plan
 }
 
 # clock pins of a column's slices, by the tap that feeds them
@@ -211,10 +290,12 @@ proc slice_clock_pins {block clock column} {
 # global route the free registers arrived at 473 to 529 ps at SS and most
 # gated ones at 520 to 582 ps, and the clock tree stage's hold repair took
 # 7,815 buffers. Each free leaf and each early gate takes delay buffers up
-# to its column's gated mean, one for each 20 ps. A gated register's
-# capture edge is its early arrival, which runs ahead of the late one
-# through the gate's conditional arcs, so gated sinks are judged by their
-# early arrival and free ones by their late arrival.
+# to its column's gated mean, one for each 20 ps. Both kinds are judged by
+# their late arrival, as the clock reports and sign-off's skew read them.
+# Run 16 judged the gated sinks by their early arrival, which the 5%
+# derates put about 50 ps ahead of the late one, so it found no free leaf
+# early while its free registers arrived 40 to 60 ps ahead of the gated
+# ones at global route.
 proc clock_column {net} {
   while {$net ne "NULL"} {
     if {[regexp {^clk_group([0-9])$} [$net getName] -> column]} {
@@ -288,7 +369,7 @@ proc balance_gated_free {block parasitics} {
     if {$column eq ""} continue
     set sinks [branch_sinks [[$inst findITerm GCLK] getNet]]
     if {![llength $sinks]} continue
-    set arrival [slow_arrival_mean $sinks min]
+    set arrival [slow_arrival_mean $sinks max]
     if {$arrival eq ""} continue
     lappend gates $inst $column $arrival
     dict lappend gated $column {*}[lrepeat [llength $sinks] $arrival]
