@@ -446,3 +446,47 @@ converge, with the same method.
        VDD and VSS shape of top run 18b stays connected.
      - ``make clock-insertion`` on the routed top; ``signoff`` grid, IR
        drop and DRC checks of the top
+   * - 36
+     - Four clock trunk nets of top run 16 were open in sign-off's trace
+       and extraction, each broken between lone M6 patches, and the
+       detailed router had reported no marker for them. They failed the
+       routing, LVS and parasitics checks and were timed without
+       parasitics.
+     - serious
+     - The ECO stage reads its final SPEF for nets whose resistors do not
+       join all their pins (``flow/common/spef_opens.py``), takes their
+       wires off and routes them again on the final database
+       (``flow/ptw_top/open_reroute.tcl``), and fails while one is left
+       open. Routed again so on run 16's database, all four came out whole.
+     - ``make spef-opens-test``; the ECO stage; ``signoff`` routing, LVS
+       and parasitics checks of the top
+   * - 37
+     - The flow's OpenRCX extraction counted every via as 0 ohm, since the
+       technology LEF gives the cut layers no resistance, while sign-off's
+       extraction gives each cut layer the platform's via resistance. The
+       ECO repaired on parasitics lighter than the ones that sign-off
+       times.
+     - moderate
+     - Both levels set the cut layers' resistances from the platform's
+       values before every extraction.
+     - ``signoff`` timing and electrical checks of both levels
+   * - 38
+     - The port budgets count from a register at the mean clock arrival,
+       chosen when the SDC is read. The flow read the SDC before the
+       parasitics, so its sessions chose on arrivals without wires: top
+       run 16's final report and sign-off named different registers for
+       ``scan_out[71]``, and the ECO left that port's hold miss.
+     - moderate
+     - The ECO and the final reports read the SPEF before the SDC, as
+       sign-off does.
+     - ``signoff`` hold check of the top
+   * - 39
+     - OpenRCX orders the wires of the nets that it extracts. An ECO that
+       extracted the routed top in its own session and saved the database
+       afterwards gave its route session some 100,000 violations in the
+       first pass, against 90 on run 16.
+     - moderate
+     - Every extraction follows the last write of its database, and the
+       ECO's parasitics come from a session of their own that writes none
+       (``flow/ptw_top/extract.tcl``).
+     - the ECO stage's route log
