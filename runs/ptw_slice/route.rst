@@ -565,36 +565,76 @@ Detailed route of run 14 was stopped twice by the machine's out-of-memory
 killer, while the router held 17 to 19 GB and other jobs ran on the same
 machine: 15 minutes in (0th iteration, 14,518 markers at 90%) and
 40 minutes in (1st iteration, 6,653 markers at 60%). A third start was
-stopped with the session, so run 14 has no routed database, GDS or
-``signoff`` run, and its sign-off figures are open:
+stopped with the session. The fourth, on 6 threads and started with 39 GB
+free, routed with no marker in 13 iterations and 89 minutes, at a peak of
+19.1 GB (``build/ptw_slice_run14/make_gds_try2.log``):
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 23132.
+   [INFO DRT-0199]   Number of violations = 7702.
+   [INFO DRT-0199]   Number of violations = 6436.
+   [INFO DRT-0199]   Number of violations = 725.
+   ...
+   [INFO DRT-0199]   Number of violations = 3.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 06:47:35, elapsed time = 01:29:01, memory = 15607.65 (MB), peak = 19083.11 (MB)
+
+From run 14 on, the fill and ECO stages give each cut layer the platform's
+via resistance before they extract (``flow/ptw_slice/extract.tcl``), as
+sign-off's extraction does. Run 13's flow figures after routing counted
+every via as 0 ohm, so they compare with run 14's only roughly. The
+sign-off figures of both runs come from the same extraction.
+
+After fill and extraction setup read -148.3 ps at SS with a TNS of
+-196.0 ns over 2,025 endpoints (run 13: -146.0 ps, -163.7 ns, 2,008), and
+hold +17.4 ps at SS and +4.1 ps at FF. The ECO swapped the threshold of
+386 cells in place (11 cells that repair had sized up got their old masters
+back) and routed again the 24 nets that cross the top's lane. Its first
+route session was killed by the out-of-memory killer after its 0th
+iteration (10,129 markers), with a top ECO route and a top route beside
+it. Started again with 30 GB free, the route stopped with ``DRT-1231`` on
+the same scan flop's ``SE`` pin as in run 13
+(``u_fill_queue.g_entry[6].entry_data_q[0]``). The retry, with 203 of the
+205 nets near that flop cleared, routed with no marker in 10 passes
+(11,613, 2,305, 1,590, 365, 125, 74, 11, 9, 9, 0) and 52 minutes.
+
+.. code-block:: text
+
+   before ECO: setup -148.3 ps at SS, hold 4.1 ps at FF, 17.4 ps at SS
+   after ECO: setup -152.7 ps at SS, hold 3.8 ps at FF, 16.4 ps at SS
+
+The swaps were judged on global-route parasitics, where repair reached
+-123.8 ps. Routed and extracted, the slice lost 4.4 ps instead. Which of
+the nets routed again (24 across the lane, 203 near the flop) cost it was
+not traced. The worst path is run
+13's kind: a miss-table key register (``g_entry[14].entry_key_q[33]``,
+clocked at 242.2 ps) through a 139.9 ps key wire to its XOR and about 25
+cells into ``u_resolve.xlat_attr[25]``, clocked at 215.7 ps. ``clk``
+reaches the 5,511 sinks at 204.0 to 271.1 ps at SS (skew 67.1 ps), as in
+run 13 (204.2 to 271.2 ps).
 
 .. list-table::
    :header-rows: 1
 
-   * - figure
-     - run 13 (final database, ``signoff``)
-     - run 14 (global route, the flow's estimates)
-   * - setup WNS / TNS at SS
-     - -139.7 ps / -144.7 ns, 1,948 endpoints
-     - -95.0 ps / -117.5 ns (run 13 at global route: -92.5 ps / -71.1 ns),
-       not measured after routing
-   * - hold
-     - met, +5.0 ps worst (flow: +17.8 ps SS, +4.8 ps FF)
-     - +22.6 ps SS, +6.3 ps FF
-   * - ``clk`` insertion at SS, skew
-     - 204.2 to 271.2 ps, 67.0 ps
-     - 218.6 to 277.7 ps, 59.1 ps, port registers within 28.3 ps of the
-       mean
-   * - static IR drop, VDD / VSS
-     - 0.79% / 0.68% (limit 0.6%)
-     - 0.40% / 0.54%, estimated on the clock tree database with run 13's
-       power, not measured by ``signoff``
-   * - slew pins over 320 ps at SS
-     - 17, worst 438 ps
-     - none on the final global route, not measured after extraction
-   * - routing markers
-     - 0
+   * - stage of run 14
+     - setup WNS / TNS at SS
+     - failing endpoints
+     - hold SS / FF
+     - markers
+   * - global route
+     - -95.0 ps / -117.5 ns
+     - not counted by the flow; 1,879 on a fresh global route of
+       ``5_grt.odb`` (-105.2 ps / -128.5 ns)
+     - +22.6 / +6.3 ps
      - not routed
-
-Not run on run 14: detailed route, fill and extraction, the ECO, GDS, and
-every check of ``signoff``, DRC and LVS among them.
+   * - detailed route, fill, extraction
+     - -148.3 ps / -196.0 ns
+     - 2,025
+     - +17.4 / +4.1 ps
+     - 0
+   * - ECO (final)
+     - -152.7 ps / -198.4 ns
+     - see the sign-off run below
+     - +16.4 / +3.8 ps
+     - 0
