@@ -125,6 +125,14 @@ files beside them.
      - 0
      - 0
      - 9 gates moved up, 6 delay buffers
+   * - slice 14 (row-end strap pairs, useful skew at the translation registers)
+     - ECO (threshold swaps) routed after one DRT-1231 retry, GDS, abstract, whole ``signoff`` run
+     - -152.7 ps (-148.3 ps before the ECO, -95.0 ps at global route)
+     - -198.4 ns, 1,976 endpoints
+     - +16.4 ps SS, +3.8 ps FF (``signoff``: +5.3 ps)
+     - 0
+     - 0
+     - 40.3 mW, IR 0.40% / 0.50%
    * - top 1 (stand-in slice views)
      - placed
      - -116 ps (scan out); +25 ps otherwise

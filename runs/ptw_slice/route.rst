@@ -635,6 +635,78 @@ run 13 (204.2 to 271.2 ps).
      - 0
    * - ECO (final)
      - -152.7 ps / -198.4 ns
-     - see the sign-off run below
+     - 1,976
      - +16.4 / +3.8 ps
      - 0
+
+Its abstract was written with each corner's timing view in a session of
+its own (``make slice-abstract``, ``build/ptw_slice_run14/abstract``).
+``xlat_valid``'s clock-to-output at the smallest load reads 234.7 ps in the
+FF view, 301.6 ps at TT and 421.7 ps at SS.
+
+A whole ``signoff`` run on run 14's final database
+(``signoff_run14.txt``, ``-j 6``, 24 minutes) ends in ``SIGNOFF FAIL``. The
+one failed check is IR, and only because the pending rows for run 13's
+drop now have nothing under them. Setup and slews stay open:
+
+.. code-block:: text
+
+   OPEN  slack        53 of 54 items passed, 610 s
+           fail setup/func/SS: -0.15269 ns (at least 0), u_miss_table.g_entry[14].entry_key_q[33]$_DFF_P_/QN to u_resolve.xlat_attr[25]$_SDFF_PN0_/D; 1976 of 11874 endpoints miss, by 198.4 ns in all
+   FAIL  ir           2 of 4 items passed, 1334 s
+           fail pending/drop/VDD: nothing fails under the pending row ptw_slice:ir:drop/VDD: remove the row
+   SIGNOFF FAIL ptw_slice (not signed off): 25 passed; failed: ir; open: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Sign-off's setup figures equal the flow's after the ECO, to the tenth of a
+picosecond, now that both extract with the same via resistances. Of the
+1,976 failing endpoints (counted on the flow's SPEF), 1,742 are the replay buffer's probe registers, 108
+the translation registers of ``u_resolve``, 117 the miss table's and 9 in
+the fill queue and the replay state. The drop is 0.40% on VDD (2.8 mV at
+the SRAM of bank 3, way 1) and 0.50% on VSS (3.53 mV at
+``u_fill_queue.install_valid``), against 0.6%. The ten slew pins at SS are
+``A2`` inputs of ``OA222x2`` gates on ``net4573``, which a ``BUFx8``
+(``place4578``) at the south edge drives over about 55 um to 32 such
+gates, at up to 357.9 ps against 320 ps. Run 13's scan-enable pins in
+``u_lookup`` are no longer over.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off figure
+     - run 13
+     - run 14
+   * - setup WNS / TNS at SS
+     - -139.7 ps / -144.7 ns, 1,948 endpoints
+     - -152.7 ps / -198.4 ns, 1,976 endpoints
+   * - hold, worst
+     - +5.0 ps
+     - +5.3 ps at FF
+   * - slew pins over 320 ps (SS / TT / FF)
+     - 17 / 14 / 24, worst 437.7 ps
+     - 10 / 10 / 17, worst 357.9 ps
+   * - static IR drop, VDD / VSS
+     - 0.79% / 0.68% (fail)
+     - 0.40% / 0.50% (pass)
+   * - routing markers, DRC, LVS
+     - 0, pass, pass
+     - 0, pass (40 of 198 windows), pass
+   * - gatesim, power
+     - 24 of 24, 40.2 mW
+     - 24 of 24, 40.3 mW
+   * - checks passed
+     - 24 (whole run)
+     - 25 (whole run)
+
+So the grid of run 14 meets the slice's share of the drop, and the
+scan-enable slews are gone since the second ``repair_design``. Setup is
+13 ps worse than run 13's, and the useful skew did not keep the
+translation registers off the worst path (captured at 215.7 ps, against
+185.9 ps on run 13's routed worst path). The miss stays in the key compare
+from the miss table to the replay buffer and the resolve stage.
+
+Not run or not checked on run 14: flat timing of the top with this slice,
+the top's build on its abstract, ``make ir-maps`` at 1.25 times peak power,
+the scan shift and BIST simulations on its final netlist
+(``scripts/scan_shift.sh``, ``make bist-netlist``), the SLVT share and
+utilization scripts, and DRC on the 158 windows that the deck did not
+draw. The slice of record stays run 13.
