@@ -270,6 +270,14 @@ files beside them.
      - 1,864
      - 86 after 16 iterations, 138 after the ECO (288 by ``signoff``)
      - 724.03 x 236.52 um
+   * - top 17 (run 16's routed database, ECO with via resistances, 12 ps hold margin and open trunks routed again)
+     - final database after a full ECO and one reroute of open nets, GDS, ``signoff`` by groups
+     - met (+0.0 ps, ``signoff``)
+     - 0
+     - met at every corner and mode (+9.0 ps at FF)
+     - 1,864 (run 16's global route)
+     - 79 after the ECO's ten iterations, 8 after the reroute of three open trunk nets; one trunk net open
+     - 724.03 x 236.52 um
    * - top 18c (run 16's placement and scan, trunk corridors in the band's grid, five-stage trunk, ``ptw_top/cts.rst``)
      - global route
      - +28.4 ps (global route)
