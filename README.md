@@ -46,7 +46,7 @@ Timing is at SS with 5% OCV and 35 ps of setup uncertainty.
 | SLVT share | at most 32% of cells | top 14.0%, top and slices 20.9% (`make slvt-share` passes) | slice 13, top 17 |
 | utilization | 54% per slice | 54.02% (`make utilization-channels` passes) | slice 13 |
 | top channels | at most 12 um | channels 10.314 um, walker band 11.88 um (`make utilization-channels` passes) | top 17 |
-| layers | slice M1-M6, top M1-M7, M8-M9 power | slice routed on M2 to M6 with no marker, DRC and LVS pass; top routed on M2 to M7 with 138 markers left by its ECO (86 after the route stage); `signoff` finds 288 markers, 39 shorts and four open clock trunk nets, LVS 11 shorts and the same opens (run 13b: 2,404 markers, 519 shorts, LVS 84 shorts); DRC fails 7 of 10 items with 38 markers at routing markers on the sampled windows (run 13b: 15 of 18) | slice 13, top 16 (`signoff`) |
+| layers | slice M1-M6, top M1-M7, M8-M9 power | slice routed on M2 to M6 with no marker, DRC and LVS pass; top routed on M2 to M7 with 79 markers left by its ECO and 8 after the reroute of three open trunk nets; `signoff` finds 212 markers (202 M6 spacing beside the trunks' wires, held to the LEF's spacing), no short and one open trunk net, and LVS no short and that open (run 16: 288 markers, 39 shorts, 4 open nets, LVS 11 shorts); DRC: see the run's record | slice 13, top 17 (`signoff`) |
 | static IR drop | at most 3% per rail at 1.25 x peak, shared 0.6% slice and 1.8% top at peak | slice VDD 0.79%, VSS 0.68% at the workload; top VDD 1.63%, VSS 1.56% at the workload (run 13c: 1.60% and 1.58%), 2.035% and 1.952% at 1.25 times against 2.25%, and with the slice's own drop VDD 3.027% against 3% (`make ir-maps` fails; the slice alone 0.99% and 0.86% at 1.25 times against 0.75%) | slice 13, top 16 (`signoff`, `make ir-maps`) |
 | hit latency | at most 9 cycles | 7 cycles (`bench_hit_latency_cycles`) | bench |
 | hit throughput | one quad per cycle per slice | 1,000 quads per 1,000 cycles (`bench_quads_per_kcycle`) | bench |
