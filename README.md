@@ -47,7 +47,7 @@ Timing is at SS with 5% OCV and 35 ps of setup uncertainty.
 | utilization | 54% per slice | 54.02% (`make utilization-channels` passes) | slice 13 |
 | top channels | at most 12 um | channels 10.314 um, walker band 11.88 um (`make utilization-channels` passes) | top 17 |
 | layers | slice M1-M6, top M1-M7, M8-M9 power | slice routed on M2 to M6 with no marker, DRC and LVS pass; top routed on M2 to M7 with 79 markers left by its ECO and 8 after the reroute of three open trunk nets; `signoff` finds 212 markers (202 M6 spacing beside the trunks' wires, held to the LEF's spacing), no short and one open trunk net, and LVS no short and that open (run 16: 288 markers, 39 shorts, 4 open nets, LVS 11 shorts); DRC: see the run's record | slice 13, top 17 (`signoff`) |
-| static IR drop | at most 3% per rail at 1.25 x peak, shared 0.6% slice and 1.8% top at peak | slice VDD 0.79%, VSS 0.68% at the workload; top VDD 1.63%, VSS 1.56% at the workload (run 13c: 1.60% and 1.58%), 2.035% and 1.952% at 1.25 times against 2.25%, and with the slice's own drop VDD 3.027% against 3% (`make ir-maps` fails; the slice alone 0.99% and 0.86% at 1.25 times against 0.75%) | slice 13, top 16 (`signoff`, `make ir-maps`) |
+| static IR drop | at most 3% per rail at 1.25 x peak, shared 0.6% slice and 1.8% top at peak | slice VDD 0.79%, VSS 0.68% at the workload (run 14: 0.40% and 0.50%); top VDD 1.66%, VSS 1.56% at the workload (run 16: 1.63% and 1.56%), 2.081% and 1.952% at 1.25 times against 2.25%, and with the slice's own drop VDD 3.072% against 3% (`make ir-maps` fails; the slice alone 0.99% and 0.86% at 1.25 times against 0.75%) | slice 13, top 17 (`signoff`, `make ir-maps`) |
 | hit latency | at most 9 cycles | 7 cycles (`bench_hit_latency_cycles`) | bench |
 | hit throughput | one quad per cycle per slice | 1,000 quads per 1,000 cycles (`bench_quads_per_kcycle`) | bench |
 | sustained workload | every slice offered a quad, a fill every cycle | 827 quads per 1,000 cycles accepted per slice (installs take bubbles) | bench |
@@ -134,8 +134,9 @@ State at this commit:
   17 fails: `clk` 609.0 to 727.0 ps with 118.0 ps of skew, `ring_clk` skew 101.1 ps (run 16: 135.1 ps and 154.8 ps),
   with `ring_clk_trunk_repeater1` read without parasitics. Its first try was stopped by the out-of-memory killer
   beside sign-off runs.
-- `make flat-timing` was not run on run 17 for the same reason; its last figures are run 16's. `make ir-maps` was not
-  run on run 17 either; on run 16 it failed by 0.027% with the slice's drop added.
+- `make flat-timing` was not run on run 17 for the same reason; its last figures are run 16's. `make ir-maps` on run 17
+  fails by 0.072%: the top's VDD drop at 1.25 times peak power is 2.081%, worst at a trunk buffer in the band, and
+  with the slice's 0.99% it reaches 3.072% (run 16: 3.027%).
 - DRC of run 17's GDS: see [runs/ptw_top/signoff_run17.txt](runs/ptw_top/signoff_run17.txt).
 - `make signoff` has not passed as a whole target, and no whole `signoff` run of the top has recorded its figures in
   `runs/signoff.csv`: its checks were run by groups on run 17. `make handoff` has not run.
