@@ -75,9 +75,9 @@ report, a review row or a failing test, named in its commit.
 | `make flat-timing clock-insertion ir-maps slvt-share utilization-channels bist-netlist` | the project's own sign-off scripts, each with a `-test` target that plants a fault |
 | `make model` | the Murphi protocol models with rumur (not in CI; `apt-get install rumur`) |
 | `make xcheck`, `make slice-scan-shift` | four-state reset simulation of the top; shift through every scan chain of the placed slice |
-| `make unit`, `make cases` | unit testbenches of the shared blocks; the reference model against the committed case files |
+| `make unit`, `make cases`, `make spef-opens-test` | unit testbenches of the shared blocks; the reference model against the committed case files; the ECO's open-net check on planted faults |
 
-Every stage is redone when the content of its inputs changes. `build/` may be a link to a cache folder.
+Every stage is redone when the content of its inputs changes (a top stage's digest hashes its inputs' contents, not their paths). `build/` may be a link to a cache folder.
 
 Tools needed: the `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off), OpenROAD-flow-scripts
 with its ASAP7 platform (`$FLOW_HOME`), OpenROAD, Yosys with `read_slang`, Verilator 5, Icarus Verilog, Python 3, and
