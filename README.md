@@ -38,8 +38,8 @@ Timing is at SS with 5% OCV and 35 ps of setup uncertainty.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| main clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | slice -139.7 ps over 1,948 endpoints after its ECO (run 11: -245.0 ps; run 14: -152.7 ps), from a miss-table key compare into the resolve stage with 53 to 62 ps of skew against it; top met in every mode, +0.0 ps at SS (run 16: met); flat, top and slices, -139.2 ps at SS on top run 16 (inside the slices; `make flat-timing`, with four trunk nets read without parasitics; not run on top run 17) | slice 13, top 17 (`signoff`), top 16 (`make flat-timing`) |
-| hold | at SS and FF, 8 ps uncertainty | slice met at every corner and mode; top met at every corner and mode, +9.0 ps at FF (run 16: -0.96 ps at one SI endpoint and -7.6 ps at `scan_out[71]`); flat, top and slices, on top run 16: -21.8 ps at FF at `scan_out[71]` and about -6 ps at 202 slice intake registers from the `quad2_*` and `quad5_*` ports, in every mode (not run on top run 17) | slice 13, top 17 (`signoff`), top 16 (`make flat-timing`) |
+| main clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | slice -139.7 ps over 1,948 endpoints after its ECO (run 11: -245.0 ps; run 14: -152.7 ps), from a miss-table key compare into the resolve stage with 53 to 62 ps of skew against it; top met in every mode, +0.0 ps at SS (run 16: met); flat, top and slices, -139.2 ps at SS on top run 17 (inside the slices; `make flat-timing` in `func` mode, with one trunk net read without parasitics) | slice 13, top 17 (`signoff`, `make flat-timing`) |
+| hold | at SS and FF, 8 ps uncertainty | slice met at every corner and mode; top met at every corner and mode, +9.0 ps at FF (run 16: -0.96 ps at one SI endpoint and -7.6 ps at `scan_out[71]`); flat, top and slices, on top run 17 in `func` mode: +3.8 ps at FF (run 16: -21.8 ps at `scan_out[71]` and about -6 ps at 202 slice intake registers); `shift` and `capture` not run flat on run 17 | slice 13, top 17 (`signoff`, `make flat-timing`) |
 | ring clock, scan shift | 100 MHz, asynchronous; shift its own mode | slice met in `shift` and `capture`; every chain of the slice's final netlist shifts, and all eight top chains (64 to 71) of the top's final netlist shift (1,011 cycles); `signoff --early` passes at both levels | slice 11, top 16, CI |
 | insertion delay, skew | at most 595 ps, 100 ps, to every sink | slice alone 204 to 271 ps, skew 67 ps (run 13 after routing); flat, top and slices, on top run 17: `clk` 609.0 to 727.0 ps, skew 118.0 ps, 49,356 sinks over 595 ps, and `ring_clk` skew 101.1 ps, with one trunk net read without parasitics (`make clock-insertion` fails; run 16: 577.7 to 712.8 ps, 135.1 ps); top run 17's flow report gives the slices' pins 434.4 to 480.6 ps; top run 18c at global route (not routed): slices' pins 264.6 to 277.1 ps, every sink by 506.1 ps, skew 82.3 ps; `signoff` clocks fails on five pins' clock slew at TT (80.1 ps against 60 ps) | slice 13, top 17, 18c |
 | port budgets | quad 530 ps, translation 470 ps, AXI 640 ps, ring 4 ns | slice: `signoff` clocks and SDC checks pass; the worst setup path is internal | slice 11 (`signoff`) |
@@ -134,7 +134,9 @@ State at this commit:
   17 fails: `clk` 609.0 to 727.0 ps with 118.0 ps of skew, `ring_clk` skew 101.1 ps (run 16: 135.1 ps and 154.8 ps),
   with `ring_clk_trunk_repeater1` read without parasitics. Its first try was stopped by the out-of-memory killer
   beside sign-off runs.
-- `make flat-timing` was not run on run 17 for the same reason; its last figures are run 16's. `make ir-maps` on run 17
+- `make flat-timing` on run 17 ran in `func` mode only (`FLAT_MODES=func`), since its first try was stopped by the
+  out-of-memory killer: setup -139.2 ps at SS inside the slices, hold met (+3.8 ps at FF; run 16: -21.8 ps at
+  `scan_out[71]` and about -6 ps at 202 slice intake registers). `shift` and `capture` were not run. `make ir-maps` on run 17
   fails by 0.072%: the top's VDD drop at 1.25 times peak power is 2.081%, worst at a trunk buffer in the band, and
   with the slice's 0.99% it reaches 3.072% (run 16: 3.027%).
 - DRC of run 17's GDS: see [runs/ptw_top/signoff_run17.txt](runs/ptw_top/signoff_run17.txt).
