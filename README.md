@@ -12,7 +12,7 @@ the fill broadcast and the register ring. The specification is in [doc/](doc/ind
 in `signoff/pending`. The slice (run 13) routes with no marker, and its whole `signoff` run is OPEN on setup
 (-139.7 ps), IR drop (0.79% against 0.6%) and 17 slews. The top (run 17: run 16's routed database through the ECO
 of commit 3ac1f4c, on slice run 13's views) meets setup and hold in every mode and corner, with no pin over its slew
-limit, and its LVS finds no short. It misses one open clock trunk net (`ring_clk_trunk_repeater1`, in the routing,
+limit, its LVS finds no short, and DRC passes on the sampled windows. It misses one open clock trunk net (`ring_clk_trunk_repeater1`, in the routing,
 LVS and parasitics checks), the clock slew at five register pins at TT (80.1 ps against 60 ps) and the levels check,
 which needs the slice's own run to pass. Its clock, flat with the slices, reaches 712.8 ps with 135.1 ps of skew on
 run 16 (limits 595 and 100). The trunk work merged at commit bae01ba brings the slices' clock pins to 264.6 to
@@ -46,7 +46,7 @@ Timing is at SS with 5% OCV and 35 ps of setup uncertainty.
 | SLVT share | at most 32% of cells | top 14.0%, top and slices 20.9% (`make slvt-share` passes) | slice 13, top 17 |
 | utilization | 54% per slice | 54.02% (`make utilization-channels` passes) | slice 13 |
 | top channels | at most 12 um | channels 10.314 um, walker band 11.88 um (`make utilization-channels` passes) | top 17 |
-| layers | slice M1-M6, top M1-M7, M8-M9 power | slice routed on M2 to M6 with no marker, DRC and LVS pass; top routed on M2 to M7 with 79 markers left by its ECO and 8 after the reroute of three open trunk nets; `signoff` finds 212 markers (202 M6 spacing beside the trunks' wires, held to the LEF's spacing), no short and one open trunk net, and LVS no short and that open (run 16: 288 markers, 39 shorts, 4 open nets, LVS 11 shorts); DRC: see the run's record | slice 13, top 17 (`signoff`) |
+| layers | slice M1-M6, top M1-M7, M8-M9 power | slice routed on M2 to M6 with no marker, DRC and LVS pass; top routed on M2 to M7 with 79 markers left by its ECO and 8 after the reroute of three open trunk nets; `signoff` finds 212 markers (202 M6 spacing beside the trunks' wires, held to the LEF's spacing), no short and one open trunk net, and LVS no short and that open (run 16: 288 markers, 39 shorts, 4 open nets, LVS 11 shorts); DRC passes on the deck's 351 sampled windows (run 16: 38 markers) | slice 13, top 17 (`signoff`) |
 | static IR drop | at most 3% per rail at 1.25 x peak, shared 0.6% slice and 1.8% top at peak | slice VDD 0.79%, VSS 0.68% at the workload (run 14: 0.40% and 0.50%); top VDD 1.66%, VSS 1.56% at the workload (run 16: 1.63% and 1.56%), 2.081% and 1.952% at 1.25 times against 2.25%, and with the slice's own drop VDD 3.072% against 3% (`make ir-maps` fails; the slice alone 0.99% and 0.86% at 1.25 times against 0.75%) | slice 13, top 17 (`signoff`, `make ir-maps`) |
 | hit latency | at most 9 cycles | 7 cycles (`bench_hit_latency_cycles`) | bench |
 | hit throughput | one quad per cycle per slice | 1,000 quads per 1,000 cycles (`bench_quads_per_kcycle`) | bench |
@@ -139,7 +139,8 @@ State at this commit:
   `scan_out[71]` and about -6 ps at 202 slice intake registers). `shift` and `capture` were not run. `make ir-maps` on run 17
   fails by 0.072%: the top's VDD drop at 1.25 times peak power is 2.081%, worst at a trunk buffer in the band, and
   with the slice's 0.99% it reaches 3.072% (run 16: 3.027%).
-- DRC of run 17's GDS: see [runs/ptw_top/signoff_run17.txt](runs/ptw_top/signoff_run17.txt).
+- DRC of run 17's GDS passes every judged rule on the deck's 351 sampled windows of 1,752 (run 16: 7 of 10 items
+  failed with 38 markers); the other windows were not run.
 - `make signoff` has not passed as a whole target, and no whole `signoff` run of the top has recorded its figures in
   `runs/signoff.csv`: its checks were run by groups on run 17. `make handoff` has not run.
 - Mutants that survive the bench are listed in [runs/bench.rst](runs/bench.rst); no bench run races a walk against a
