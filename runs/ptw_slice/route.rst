@@ -710,3 +710,68 @@ the scan shift and BIST simulations on its final netlist
 (``scripts/scan_shift.sh``, ``make bist-netlist``), the SLVT share and
 utilization scripts, and DRC on the 158 windows that the deck did not
 draw. The slice of record stays run 13.
+
+Setup misses of run 13 by register class
+----------------------------------------
+
+``tests/probes/slice_setup_classes.tcl`` reads a routed slice's final
+database and SPEF, counts every failing endpoint at SS by its start and end
+register class, and gives each class of the RESOLVE window its clock range
+and its worst slack in and out. It then tries, in memory only, to swap
+every LVT and RVT cell on the failing paths to SLVT. On slice run 13
+(``setup_classes_run13.txt``; excerpt):
+
+.. code-block:: text
+
+   failing endpoints at SS: 1948
+    worst ps  count  start class -> end class
+      -139.7     26  u_miss_table.g_entry.entry_key_q -> u_resolve.xlat_attr
+      -126.1     71  u_miss_table.g_entry.entry_key_q -> u_resolve.xlat_ppn
+      -116.2   1632  u_miss_table.g_entry.entry_key_q -> u_replay.g_entry.g_probe.probe_data_q
+      -114.5      6  u_miss_table.g_entry.entry_key_q -> u_resolve.xlat_status
+      -100.6     96  u_miss_table.g_entry.entry_key_q -> u_replay.g_entry.g_probe.probe_state_q
+       -70.9     22  u_miss_table.valid_q -> u_resolve.xlat_ppn
+       -49.0     41  u_miss_table.g_entry.entry_key_q -> u_miss_table.g_entry.entry_key_q
+       -42.9     21  u_miss_table.g_entry.entry_key_q -> u_replay.g_entry.g_probe.u_probe_gate.u_icg
+       -22.9      7  u_replay.g_entry.g_probe.probe_state_q -> u_replay.retry_key
+   (7 smaller pairs, down to -2.9 ps)
+   class           cells  clock at SS ps   worst in ps  worst out ps
+   miss_keys         544     242.2-270.9         -49.0        -139.7
+   xlat              143     211.0-221.0        -139.7         376.3
+   probe_state        96     236.0-269.3        -100.6         -22.9
+   probe_data       1632     231.9-269.3        -116.2         278.6
+   retry_key          34     206.5-224.7         -22.9         -77.3
+   threshold swap round 1: 5413 cells on failing paths, 509 swapped to SLVT; setup SS -136.0 ps, hold FF 4.8 ps, hold SS 17.8 ps
+   threshold swap round 2: 4639 cells on failing paths, 34 swapped to SLVT; setup SS -132.6 ps, hold FF 4.8 ps, hold SS 17.8 ps
+   threshold swap round 3: 4563 cells on failing paths, 19 swapped to SLVT; setup SS -132.6 ps, hold FF 4.8 ps, hold SS 17.8 ps
+   threshold swap round 4: 4509 cells on failing paths, 10 swapped to SLVT; setup SS -132.6 ps, hold FF 4.8 ps, hold SS 17.8 ps
+
+What this says about closing the slice:
+
+- 1,914 of the 1,948 failing endpoints start at a miss-table key register. The
+  keys are clocked 242 to 271 ps, behind their entry's clock gate, and
+  are the latest class in the window.
+- Threshold swaps are spent: the paths are SLVT already but for 572
+  cells, and swapping those gains 7.1 ps.
+- Clock skew alone cannot close it. The key registers miss 49.0 ps into
+  themselves (the compare feeds the allocate, which writes the keys), so
+  moving their clock moves one miss onto the other. The translation
+  registers drive the ``xlat`` ports, and sign-off holds port registers
+  within 30 ps of the mean at ASAP7, so they can take at most about 30 ps
+  of useful skew. The replay buffer's data registers (1,632 endpoints)
+  have 278.6 ps of slack out and could take about 120 ps.
+- Sizing has room in the logic: the worst key-to-key path drives the
+  allocate through two ``BUFx2_ASAP7_75t_L`` in series with fanouts of 15
+  and 19 and 148 and 171 ps of slew, 196 ps for the pair. But the slice
+  stands at 54.02% against the specification's 54%, which rounds away at
+  54.5%: about 85 um2 of growth is left.
+- The setup that the flow reads at the clock tree stage (-2.4 ps on run
+  14) is 93 ps better than at global route (-95.0 ps), so the stages
+  before global route repair against parasitics that are far too light.
+
+So the slice needs a shorter compare (the RESOLVE restructure on branch
+``slice-compare`` gained 37.6 ps at placement), useful skew on the replay
+buffer's data registers, and repair against parasitics that match global
+route, together. A placement and global route of the restructured RESOLVE
+on the present flow was started to judge the first
+(``build/ptw_slice_rtl2g``).
