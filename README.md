@@ -134,9 +134,10 @@ State at this commit:
   17 fails: `clk` 609.0 to 727.0 ps with 118.0 ps of skew, `ring_clk` skew 101.1 ps (run 16: 135.1 ps and 154.8 ps),
   with `ring_clk_trunk_repeater1` read without parasitics. Its first try was stopped by the out-of-memory killer
   beside sign-off runs.
-- `make flat-timing` on run 17 ran in `func` mode only (`FLAT_MODES=func`), since its first try was stopped by the
-  out-of-memory killer: setup -139.2 ps at SS inside the slices, hold met (+3.8 ps at FF; run 16: -21.8 ps at
-  `scan_out[71]` and about -6 ps at 202 slice intake registers). `shift` and `capture` were not run. `make ir-maps` on run 17
+- `make flat-timing` on run 17 ran `func` first and then `shift` and `capture` (`FLAT_MODES`), since its first try
+  was stopped by the out-of-memory killer: setup -139.2 ps at SS in `func` inside the slices and +930.9 ps in the test
+  modes, hold met in all three (+18.3 ps at SS, +3.8 ps at FF; run 16: -21.8 ps at `scan_out[71]` and about -6 ps at
+  202 slice intake registers). Every session also fails on the open trunk net, read without parasitics. `make ir-maps` on run 17
   fails by 0.072%: the top's VDD drop at 1.25 times peak power is 2.081%, worst at a trunk buffer in the band, and
   with the slice's 0.99% it reaches 3.072% (run 16: 3.027%).
 - DRC of run 17's GDS passes every judged rule on the deck's 351 sampled windows of 1,752 (run 16: 7 of 10 items
