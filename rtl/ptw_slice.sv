@@ -285,6 +285,8 @@ module ptw_slice #(
   logic             arrival_install_ok;
   logic [3:0]       lane_lookup;
   logic [3:0][33:0] lane_key;
+  logic [3:0]       lane_held;
+  logic [3:0]       lane_queued;
   logic [3:0]       lane_found;
   logic [3:0][33:0] lane_result;
   logic [3:0]       lane_wait;
@@ -315,6 +317,8 @@ module ptw_slice #(
     .arrival_take       (arrival_take),
     .arrival_install_ok (arrival_install_ok),
     .lane_key           (lane_key),
+    .lane_held          (lane_held),
+    .lane_queued        (lane_queued),
     .lane_found         (lane_found),
     .lane_result        (lane_result),
     .retry_key          (retry_key),
@@ -341,7 +345,9 @@ module ptw_slice #(
     .scan_en         (scan_en),
     .lane_lookup     (lane_lookup),
     .lane_key        (lane_key),
-    .lane_found      (lane_found),
+    .lane_leader     (c_leader),
+    .lane_queued     (lane_queued),
+    .lane_held       (lane_held),
     .lane_wait       (lane_wait),
     .lane_index      (lane_index),
     .retry_lookup    (retry_valid && !arrival_take),

@@ -18,6 +18,8 @@ module ptw_slice_fill_queue (
   input  logic             arrival_install_ok,
 
   input  logic [3:0][33:0] lane_key,
+  input  logic [3:0]       lane_held,
+  output logic [3:0]       lane_queued,
   output logic [3:0]       lane_found,
   output logic [3:0][33:0] lane_result,
   input  logic [33:0]      retry_key,
@@ -202,22 +204,32 @@ module ptw_slice_fill_queue (
   // bypass compares
   // A lookup that missed may have read its bank before one of these fills was written: the fill
   // taken this cycle, a queued or staged install, or the install written in the cycle before.
+  // A lane takes the arriving fill when an entry holds its page, which is exactly when the fill is
+  // taken, and this keeps the fill's own compare off the lane's path.
+  logic [3:0][33:0] queued_result;
+  logic [3:0]       arrival_hit;
+  logic             retry_queued;
+  logic [33:0]      retry_queued_result;
+  logic             retry_arrival;
+
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      {lane_found[p], lane_result[p]} = bypass(lane_key[p]);
+      {lane_queued[p], queued_result[p]} = queued(lane_key[p]);
+      arrival_hit[p] = arrival_valid && lane_held[p] && arrival_key == lane_key[p];
+      lane_found[p] = arrival_hit[p] || lane_queued[p];
+      lane_result[p] = (arrival_hit[p] ? arrival_result : 34'd0) | queued_result[p];
     end
-    {retry_found, retry_result} = bypass(retry_key);
+    {retry_queued, retry_queued_result} = queued(retry_key);
+    retry_arrival = arrival_valid && arrival_take && arrival_key == retry_key;
+    retry_found = retry_arrival || retry_queued;
+    retry_result = (retry_arrival ? arrival_result : 34'd0) | retry_queued_result;
   end
 
-  function automatic logic [34:0] bypass(input logic [33:0] key);
+  function automatic logic [34:0] queued(input logic [33:0] key);
     logic        found;
     logic [33:0] result;
     found = 1'b0;
     result = '0;
-    if (arrival_valid && arrival_take && arrival_key == key) begin
-      found = 1'b1;
-      result = result | arrival_result;
-    end
     for (int e = 0; e < ENTRIES; e++) begin
       if (valid_q[e] && key_q[e] == key) begin
         found = 1'b1;

@@ -5,7 +5,9 @@ module ptw_slice_miss_table (
 
   input  logic [3:0]       lane_lookup,
   input  logic [3:0][33:0] lane_key,
-  input  logic [3:0]       lane_found,
+  input  logic [3:0][1:0]  lane_leader,
+  input  logic [3:0]       lane_queued,
+  output logic [3:0]       lane_held,
   output logic [3:0]       lane_wait,
   output logic [3:0][3:0]  lane_index,
 
@@ -59,6 +61,8 @@ module ptw_slice_miss_table (
     end
   endgenerate
 
+  assign lane_held = lane_hit;
+
   assign retry_hit = |retry_match;
   assign fill_take = |fill_match;
   assign fill_install_ok = |(fill_match & ~no_install_q);
@@ -108,7 +112,9 @@ module ptw_slice_miss_table (
   logic [3:0][ENTRIES-1:0]   lane_alloc;
   logic [3:0]                lane_alloc_ok;
 
-  assign lane_request = lane_lookup & ~lane_found & ~lane_hit;
+  // A page found in the fill queue, the install stage or the last install does not allocate. The
+  // fill taken in this cycle needs no term here, because it answers only pages that an entry holds.
+  assign lane_request = lane_lookup & ~lane_queued & ~lane_hit;
 
   always_comb begin
     lane_slot[0] = 3'd0;
@@ -158,11 +164,33 @@ module ptw_slice_miss_table (
     return index;
   endfunction
 
-  // lane and retry outcomes
+  // free entries by rank
+  logic [3:0]                free_more;
+  logic [3:0][3:0]           free_index;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      free_more[k] = |rank_is[k];
+      free_index[k] = encode(rank_is[k]);
+    end
+  end
+
+  // outcome of each lane's page
+  // Every lane, duplicates included, gets the entry of its page. A page's allocation slot counts the
+  // requests of the lanes below its leader, and the entry of that rank is known from the table's
+  // state alone, so only the slot waits for the compare.
+  logic [3:0][1:0]           page_slot;
+
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      lane_wait[p] = lane_lookup[p] && !lane_found[p] && (lane_hit[p] || lane_alloc_ok[p]);
-      lane_index[p] = lane_hit[p] ? encode(lane_match[p]) : encode(lane_alloc[p]);
+      page_slot[p] = '0;
+      for (int q = 0; q < 3; q++) begin
+        if (2'(q) < lane_leader[p]) begin
+          page_slot[p] = page_slot[p] + 2'(lane_request[q]);
+        end
+      end
+      lane_wait[p] = lane_lookup[lane_leader[p]] && (lane_hit[p] || free_more[page_slot[p]]);
+      lane_index[p] = lane_hit[p] ? encode(lane_match[p]) : free_index[page_slot[p]];
     end
   end
 
@@ -230,36 +258,51 @@ module ptw_slice_miss_table (
   assign empty = ~|valid_q;
 
   // miss link, round robin over unsent entries
-  logic [ENTRIES-1:0]        send_candidate;
-  logic [ENTRIES-1:0]        send_upper;
+  // The first two unsent entries in round-robin order are picked without the fill compare, and the
+  // second is sent when the fill of this cycle answers the first. No two valid entries hold one
+  // key, so the fill answers at most one of them.
+  logic [ENTRIES-1:0]        send_waiting;
+  logic [ENTRIES-1:0]        send_first;
+  logic [ENTRIES-1:0]        send_second;
+  logic                      send_first_answered;
   logic [3:0]                send_pointer_q;
   logic [2:0]                credit_q;
   logic                      credit_return_q;
   logic                      send;
 
-  assign send_candidate = valid_q & ~sent_q & ~fill_match;
-
-  always_comb begin
-    for (int e = 0; e < ENTRIES; e++) begin
-      send_upper[e] = send_candidate[e] && 4'(e) >= send_pointer_q;
-    end
-  end
-
-  assign send_select = (credit_q != 3'd0) ? (|send_upper ? lowest(send_upper) : lowest(send_candidate)) : '0;
+  assign send_waiting = (credit_q != 3'd0) ? valid_q & ~sent_q : '0;
+  assign send_first = round_robin(send_waiting, send_pointer_q);
+  assign send_second = round_robin(send_waiting & ~send_first, send_pointer_q);
+  assign send_first_answered = |(send_first & fill_match);
+  assign send_select = send_first_answered ? send_second : send_first;
   assign send = |send_select;
 
   function automatic logic [ENTRIES-1:0] lowest(input logic [ENTRIES-1:0] request);
     return request & ~(request - ENTRIES'(1));
   endfunction
 
+  function automatic logic [ENTRIES-1:0] round_robin(input logic [ENTRIES-1:0] request, input logic [3:0] pointer);
+    logic [ENTRIES-1:0] upper;
+    for (int e = 0; e < ENTRIES; e++) begin
+      upper[e] = request[e] && 4'(e) >= pointer;
+    end
+    return |upper ? lowest(upper) : lowest(request);
+  endfunction
+
+  logic [33:0] send_first_key;
+  logic [33:0] send_second_key;
   logic [33:0] send_key;
 
   always_comb begin
-    send_key = '0;
+    send_first_key = '0;
+    send_second_key = '0;
     for (int e = 0; e < ENTRIES; e++) begin
-      send_key = send_key | (send_select[e] ? key_q[e] : '0);
+      send_first_key = send_first_key | (send_first[e] ? key_q[e] : '0);
+      send_second_key = send_second_key | (send_second[e] ? key_q[e] : '0);
     end
   end
+
+  assign send_key = send_first_answered ? send_second_key : send_first_key;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -63,35 +63,25 @@ module ptw_slice_resolve (
     end
   end
 
-  // outcome of each unique page
-  logic [3:0][1:0]  own_state;
-  logic [3:0][33:0] own_data;
+  // outcome of each probe
+  // Duplicates read the compare of their own lane, which holds their leader's key, and the miss
+  // table gives every lane its page's entry, so nothing is copied across lanes after the compare.
+  // A probe that is not done keeps its page key above the entry index, also while it waits: the
+  // replay buffer reads only the low four bits of a waiting probe, and the upper bits then need
+  // no allocation result.
+  logic [3:0][33:0] found_data;
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      if (c_hit[p]) begin
-        own_state[p] = DONE;
-        own_data[p] = {STATUS_OK, c_data[p]};
-      end else if (lane_found[p]) begin
-        own_state[p] = DONE;
-        own_data[p] = lane_result[p];
-      end else if (lane_wait[p]) begin
-        own_state[p] = WAIT;
-        own_data[p] = {30'd0, lane_index[p]};
-      end else begin
-        own_state[p] = PARKED;
-        own_data[p] = lane_key[p];
-      end
-    end
-  end
-
-  // duplicates copy their page's outcome
-
-  always_comb begin
-    for (int p = 0; p < 4; p++) begin
+      found_data[p] = c_hit[p] ? {STATUS_OK, c_data[p]} : lane_result[p];
       if (c_active[p]) begin
-        write_state[p] = own_state[c_leader[p]];
-        write_data[p] = own_data[c_leader[p]];
+        if (c_hit[p] || lane_found[p]) begin
+          write_state[p] = DONE;
+          write_data[p] = found_data[p];
+        end else begin
+          write_state[p] = lane_wait[p] ? WAIT : PARKED;
+          write_data[p] = {lane_key[p][33:4], lane_wait[p] ? lane_index[p] : lane_key[p][3:0]};
+        end
       end else if (c_range[p]) begin
         write_state[p] = DONE;
         write_data[p] = {STATUS_RANGE, 32'd0};
@@ -115,12 +105,9 @@ module ptw_slice_resolve (
     if (retry_found) begin
       retry_state = DONE;
       retry_data = retry_result;
-    end else if (retry_wait) begin
-      retry_state = WAIT;
-      retry_data = {30'd0, retry_index};
     end else begin
-      retry_state = PARKED;
-      retry_data = retry_key;
+      retry_state = retry_wait ? WAIT : PARKED;
+      retry_data = {retry_key[33:4], retry_wait ? retry_index : retry_key[3:0]};
     end
   end
 
@@ -146,7 +133,17 @@ module ptw_slice_resolve (
     end
   endgenerate
 
-  assign out_result = direct ? write_data : return_result;
+  // A direct quad holds only hits and RANGE faults, so its translation is formed from the lookup
+  // alone and stays off the miss-table compare.
+  logic [3:0][33:0] direct_data;
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      direct_data[p] = c_range[p] ? {STATUS_RANGE, 32'd0} : {STATUS_OK, c_data[p]};
+    end
+  end
+
+  assign out_result = direct ? direct_data : return_result;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
