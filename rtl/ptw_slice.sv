@@ -430,7 +430,6 @@ module ptw_slice #(
     .lane_result   (lane_result),
     .lane_wait     (lane_wait),
     .lane_index    (lane_index),
-    .retry_key     (retry_key),
     .retry_found   (retry_found),
     .retry_result  (retry_result),
     .retry_wait    (retry_wait),

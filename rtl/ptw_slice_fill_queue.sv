@@ -205,7 +205,8 @@ module ptw_slice_fill_queue (
   // A lookup that missed may have read its bank before one of these fills was written: the fill
   // taken this cycle, a queued or staged install, or the install written in the cycle before.
   // A lane takes the arriving fill when an entry holds its page, which is exactly when the fill is
-  // taken, and this keeps the fill's own compare off the lane's path.
+  // taken, and this keeps the fill's own compare off the lane's path. A page that nothing answers
+  // gets its key as the result, and the arriving fill is selected last, after the miss-table compare.
   logic [3:0][33:0] queued_result;
   logic [3:0]       arrival_hit;
   logic             retry_queued;
@@ -217,12 +218,14 @@ module ptw_slice_fill_queue (
       {lane_queued[p], queued_result[p]} = queued(lane_key[p]);
       arrival_hit[p] = arrival_valid && lane_held[p] && arrival_key == lane_key[p];
       lane_found[p] = arrival_hit[p] || lane_queued[p];
-      lane_result[p] = (arrival_hit[p] ? arrival_result : 34'd0) | queued_result[p];
+      lane_result[p] = arrival_hit[p] ? arrival_result | queued_result[p]
+                                      : lane_queued[p] ? queued_result[p] : lane_key[p];
     end
     {retry_queued, retry_queued_result} = queued(retry_key);
     retry_arrival = arrival_valid && arrival_take && arrival_key == retry_key;
     retry_found = retry_arrival || retry_queued;
-    retry_result = (retry_arrival ? arrival_result : 34'd0) | retry_queued_result;
+    retry_result = retry_arrival ? arrival_result | retry_queued_result
+                                 : retry_queued ? retry_queued_result : retry_key;
   end
 
   function automatic logic [34:0] queued(input logic [33:0] key);

@@ -110,7 +110,6 @@ module ptw_slice_miss_table (
   logic [3:0]                lane_request;
   logic [3:0][2:0]           lane_slot;
   logic [3:0][ENTRIES-1:0]   lane_alloc;
-  logic [3:0]                lane_alloc_ok;
 
   // A page found in the fill queue, the install stage or the last install does not allocate. The
   // fill taken in this cycle needs no term here, because it answers only pages that an entry holds.
@@ -123,27 +122,23 @@ module ptw_slice_miss_table (
     lane_slot[3] = 3'(lane_request[0]) + 3'(lane_request[1]) + 3'(lane_request[2]);
     for (int p = 0; p < 4; p++) begin
       lane_alloc[p] = lane_request[p] ? rank_is[lane_slot[p]] : '0;
-      lane_alloc_ok[p] = |lane_alloc[p];
     end
   end
 
   // retry lane, after the quad's lanes
   logic [3:0]                retry_same_lane;
   logic                      retry_merge;
-  logic                      retry_merge_ok;
-  logic [3:0]                retry_merge_index;
+  logic [2:0]                retry_merge_slot;
   logic                      retry_request;
   logic [2:0]                retry_slot;
   logic [ENTRIES-1:0]        retry_alloc;
 
   always_comb begin
-    retry_merge_ok = 1'b0;
-    retry_merge_index = '0;
+    retry_merge_slot = '0;
     for (int p = 0; p < 4; p++) begin
       retry_same_lane[p] = lane_request[p] && lane_key[p] == retry_key;
       if (retry_same_lane[p]) begin
-        retry_merge_ok = retry_merge_ok | lane_alloc_ok[p];
-        retry_merge_index = retry_merge_index | encode(lane_alloc[p]);
+        retry_merge_slot = retry_merge_slot | lane_slot[p];
       end
     end
   end
@@ -165,11 +160,11 @@ module ptw_slice_miss_table (
   endfunction
 
   // free entries by rank
-  logic [3:0]                free_more;
-  logic [3:0][3:0]           free_index;
+  logic [4:0]                free_more;
+  logic [4:0][3:0]           free_index;
 
   always_comb begin
-    for (int k = 0; k < 4; k++) begin
+    for (int k = 0; k < 5; k++) begin
       free_more[k] = |rank_is[k];
       free_index[k] = encode(rank_is[k]);
     end
@@ -189,13 +184,18 @@ module ptw_slice_miss_table (
           page_slot[p] = page_slot[p] + 2'(lane_request[q]);
         end
       end
-      lane_wait[p] = lane_lookup[lane_leader[p]] && (lane_hit[p] || free_more[page_slot[p]]);
-      lane_index[p] = lane_hit[p] ? encode(lane_match[p]) : free_index[page_slot[p]];
+      lane_wait[p] = lane_lookup[lane_leader[p]] && (lane_hit[p] || free_more[3'(page_slot[p])]);
+      lane_index[p] = lane_hit[p] ? encode(lane_match[p]) : free_index[3'(page_slot[p])];
     end
   end
 
-  assign retry_wait = retry_lookup && !retry_found && (retry_hit || (retry_merge && retry_merge_ok) || |retry_alloc);
-  assign retry_index = retry_hit ? encode(retry_match) : retry_merge ? retry_merge_index : encode(retry_alloc);
+  // A parked probe that merges with a lane takes that lane's slot, and any other takes the slot after
+  // the lanes.
+  logic [2:0]                retry_page_slot;
+
+  assign retry_page_slot = retry_merge ? retry_merge_slot : retry_slot;
+  assign retry_wait = retry_lookup && !retry_found && (retry_hit || free_more[retry_page_slot]);
+  assign retry_index = retry_hit ? encode(retry_match) : free_index[retry_page_slot];
   assign fill_index = encode(fill_match);
 
   // entry writes

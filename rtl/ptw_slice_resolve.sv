@@ -21,7 +21,6 @@ module ptw_slice_resolve (
   input  logic [3:0]       lane_wait,
   input  logic [3:0][3:0]  lane_index,
 
-  input  logic [33:0]      retry_key,
   input  logic             retry_found,
   input  logic [33:0]      retry_result,
   input  logic             retry_wait,
@@ -68,19 +67,19 @@ module ptw_slice_resolve (
   // table gives every lane its page's entry, so nothing is copied across lanes after the compare.
   // A probe that is not done keeps its page key above the entry index, also while it waits: the
   // replay buffer reads only the low four bits of a waiting probe, and the upper bits then need
-  // no allocation result.
-  logic [3:0][33:0] found_data;
-
+  // no allocation result. The bypass result of a page that nothing answered is its key.
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      found_data[p] = c_hit[p] ? {STATUS_OK, c_data[p]} : lane_result[p];
       if (c_active[p]) begin
-        if (c_hit[p] || lane_found[p]) begin
+        if (c_hit[p]) begin
           write_state[p] = DONE;
-          write_data[p] = found_data[p];
+          write_data[p] = {STATUS_OK, c_data[p]};
+        end else if (lane_found[p]) begin
+          write_state[p] = DONE;
+          write_data[p] = lane_result[p];
         end else begin
           write_state[p] = lane_wait[p] ? WAIT : PARKED;
-          write_data[p] = {lane_key[p][33:4], lane_wait[p] ? lane_index[p] : lane_key[p][3:0]};
+          write_data[p] = {lane_result[p][33:4], lane_wait[p] ? lane_index[p] : lane_result[p][3:0]};
         end
       end else if (c_range[p]) begin
         write_state[p] = DONE;
@@ -107,7 +106,7 @@ module ptw_slice_resolve (
       retry_data = retry_result;
     end else begin
       retry_state = retry_wait ? WAIT : PARKED;
-      retry_data = {retry_key[33:4], retry_wait ? retry_index : retry_key[3:0]};
+      retry_data = {retry_result[33:4], retry_wait ? retry_index : retry_result[3:0]};
     end
   end
 
