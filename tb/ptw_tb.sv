@@ -950,6 +950,64 @@ module ptw_tb;
         push(0, footprint_quad(hot[i % 4], 0));
       end
       quiesce(5000);
+
+      fill_every_set();
+    endtask
+
+    // four pages of one row, one in each bank, as a 2x2 footprint
+    static function quad_t row_quad(input logic [1:0] ctx, input logic [31:0] region, input int row);
+      resource_t resource;
+      quad_t     quad;
+      resource = '{ctx: ctx, base: region + 32'(4 * row), width_log2: 4'd1, height_log2: 4'd1, tail_level: 4'd15};
+      quad = make_quad(resource);
+      for (int p = 0; p < 4; p++) begin
+        set_probe(quad, p, 0, p % 2, p / 2);
+      end
+      return quad;
+    endfunction
+
+    // two pages in every set of every slice
+    // The second install of a set must take the way that the first left free, so both pages hit
+    // afterwards and no walk is made.
+    static task fill_every_set();
+      logic [31:0] regions [2];
+      int          reads;
+
+      regions = '{32'h7000_0000, 32'h7000_0200};
+      foreach (regions[r]) begin
+        for (int page = 0; page < 512; page++) begin
+          map_page(2'd0, regions[r] + 32'(page), default_ppn(2'd0, regions[r] + 32'(page)), 8'h3C);
+        end
+      end
+      l2_latency_min = 1;
+      l2_latency_max = 2;
+      broadcast_change(REG_INVALIDATE, 32'd0, 1'b1);
+      wait_ready(8'hFF, 2000);
+
+      // one row at a time, so that no fill finds the fill queue full
+      foreach (regions[r]) begin
+        for (int row = 0; row < 128; row++) begin
+          for (int s = 0; s < SLICES; s++) begin
+            push(s, row_quad(2'd0, regions[r], row));
+          end
+          drain(3000);
+        end
+      end
+      quiesce(20000);
+      clk_cycles(80);
+
+      reads = l2_reads;
+      foreach (regions[r]) begin
+        for (int row = 0; row < 128; row++) begin
+          for (int s = 0; s < SLICES; s++) begin
+            push(s, row_quad(2'd0, regions[r], row));
+          end
+        end
+      end
+      quiesce(20000);
+      if (l2_reads != reads) begin
+        fail($sformatf("two pages of one set: %0d reads after both were installed", l2_reads - reads));
+      end
     endtask
 
     static task run_case_file(input string name);
