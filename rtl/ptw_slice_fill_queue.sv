@@ -204,9 +204,8 @@ module ptw_slice_fill_queue (
   // bypass compares
   // A lookup that missed may have read its bank before one of these fills was written: the fill
   // taken this cycle, a queued or staged install, or the install written in the cycle before.
-  // A lane takes the arriving fill when an entry holds its page, which is exactly when the fill is
-  // taken, and this keeps the fill's own compare off the lane's path. A page that nothing answers
-  // gets its key as the result, and the arriving fill is selected last, after the miss-table compare.
+  // A lane takes the arriving fill when an entry holds its page, which is when the fill is taken.
+  // A page that nothing answers gets its key as the result.
   logic [3:0][33:0] queued_result;
   logic [3:0]       arrival_hit;
   logic             retry_queued;

@@ -171,9 +171,8 @@ module ptw_slice_miss_table (
   end
 
   // outcome of each lane's page
-  // Every lane, duplicates included, gets the entry of its page. A page's allocation slot counts the
-  // requests of the lanes below its leader, and the entry of that rank is known from the table's
-  // state alone, so only the slot waits for the compare.
+  // Every lane, duplicates included, takes its page's entry by the slot of its leader, which counts
+  // the requests of the lanes below. The entry of each slot comes from the valid bits alone.
   logic [3:0][1:0]           page_slot;
 
   always_comb begin

@@ -63,11 +63,9 @@ module ptw_slice_resolve (
   end
 
   // outcome of each probe
-  // Duplicates read the compare of their own lane, which holds their leader's key, and the miss
-  // table gives every lane its page's entry, so nothing is copied across lanes after the compare.
-  // A probe that is not done keeps its page key above the entry index, also while it waits: the
-  // replay buffer reads only the low four bits of a waiting probe, and the upper bits then need
-  // no allocation result. The bypass result of a page that nothing answered is its key.
+  // Duplicates read their own lane's compare, which holds their leader's key, so nothing is copied
+  // across lanes after it. A probe that is not done keeps its page key above the entry index, since
+  // the replay buffer reads only the low four bits of a waiting probe.
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       if (c_active[p]) begin

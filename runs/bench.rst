@@ -68,5 +68,38 @@ logic (85%). Survivors and why they survive:
      - the configuration is sent again every ``ring_clk`` cycle with the
        same value, and the specification gives only a latest arrival time
 
+Slice draw after the RESOLVE restructure
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The restructured RESOLVE (``ptw_slice/resolve.rst``) changed the slice's
+own draw (``signoff run signoff/ptw_slice.toml --only
+design,bench,coverage,mutants``), which then caught 25 of 30. A check was
+added for the new survivor in the replacement bits: ``+test=hits`` installs
+two pages in every set of every slice and expects both to hit with no walk,
+which catches the bit of set 188 stuck at its reset value. The draw now
+catches 26 of 30 (86.7%) and 19 of 20 in control logic (95%), with lines at
+99.3% and branches at 98.9%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - why it survives
+   * - miss table ``entry_no_install_q`` of entry 7 inverted
+     - its fill is not cached, so a later quad misses and walks again with
+       the same result; no run counts the walks behind eight misses
+   * - merge ``is_leader`` condition stuck at 1
+     - a duplicate then counts as a page of its own bank, so its quad takes
+       an extra issue cycle with the same results
+   * - replay-return slot count in the bubble request
+     - as above, adds bubbles only
+   * - fill queue compare of one entry stuck at 0 for the retry lane
+     - a parked probe then misses its page in that queue entry and walks
+       again with the same result; no run retries a parked probe while its
+       own slice holds the page in the fill queue
+   * - replay ``write_first`` stuck at 0 in the piece write (control)
+     - the piece entry register is zero at every first write, so the
+       extra term never writes
+
 Not run: gate-level simulation of the bench on any netlist, and the scan
 shift simulation.

@@ -125,6 +125,22 @@ files beside them.
      - 0
      - 0
      - 9 gates moved up, 6 delay buffers
+   * - slice, frozen RTL placed again by the flow of commit f4dfa21 (``build/ptw_slice_rtl0``, ``ptw_slice/resolve.rst``)
+     - placed
+     - +8.6 ps (-48.9 ps before setup repair)
+     - 0 (-22.4 ns before setup repair)
+     - not run
+     - not routed
+     - not routed
+     - 42,453 cells at synthesis, 9,301 um2 placed, 52%
+   * - slice, RESOLVE restructured (``build/ptw_slice_rtl2``, ``ptw_slice/resolve.rst``)
+     - placed
+     - +46.2 ps (+43.9 ps before setup repair)
+     - 0
+     - not run
+     - not routed
+     - not routed
+     - 42,644 cells at synthesis, 9,174 um2 placed, 51%
    * - top 1 (stand-in slice views)
      - placed
      - -116 ps (scan out); +25 ps otherwise

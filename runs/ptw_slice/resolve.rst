@@ -1,0 +1,206 @@
+RESOLVE after the miss-table compare
+====================================
+
+Slice run 13's ``signoff`` run misses setup at SS by -139.7 ps over 1,948
+endpoints (``signoff_run13.txt``). Nearly all of them lie behind the miss
+table's key compare in RESOLVE: 1,751 in the replay entries' probe data,
+128 in the translation registers, 41 in the miss table's own entry keys and
+15 in the miss link. A worst path, read again with OpenROAD on run 13's
+final database and SPEF:
+
+.. code-block:: text
+
+   251.85 ^ u_miss_table.g_entry[5].entry_key_q[19]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+   511.00 v _44825_/Y (XOR2x2_ASAP7_75t_SL)
+   776.39 v _45518_/Y (AND4x2_ASAP7_75t_SL)
+   886.57 ^ _48344_/Y (XNOR2x1_ASAP7_75t_SL)
+  1107.02 ^ _48523_/Y (OA31x2_ASAP7_75t_SL)
+  1445.35 ^ u_replay.g_entry[10].g_probe[2].probe_data_q[0]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+  1329.17   data required time
+  -116.18   slack (VIOLATED)
+
+The entry key launches behind its clock gate about 50 ps after the capture
+registers. The compare ends at 776 ps, and the remaining 670 ps went to
+the allocation slot, the selection of a free entry, the outcome of the
+unique page, the copy of that outcome to its duplicates, and the replay
+entry's write multiplexer. The worst translation paths ran the same way
+into ``xlat_*``, since a straight-through quad's data was selected from the
+same outcome.
+
+The RTL was restructured in RESOLVE, the miss table and the fill queue so
+that the compare is followed by fewer levels. Nothing was pipelined, and
+the compare and allocate still take one cycle.
+
+Changes
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - change
+     - effect on the path
+     - why the ports see no difference
+   * - A direct quad's translation is formed from ``c_hit``, ``c_data`` and
+       ``c_range`` alone.
+     - The translation registers no longer depend on the miss table.
+     - A direct quad has only hits and RANGE faults, and a duplicate's hit
+       and data are those of its leader, since both read the same bank.
+   * - Every lane, duplicates included, takes its page's outcome from its
+       own compare and bypass, and the miss table gives each lane the
+       entry of its page.
+     - The 4:1 copy of 34-bit outcomes after the compare is gone.
+     - A duplicate is issued with its leader and carries the same context
+       and VPN, so its compare, bypass and lookup results equal the
+       leader's.
+   * - The entry of each allocation rank (``free_index``) and whether it
+       exists (``free_more``) are formed from the valid bits alone, and a
+       page selects by its slot, the number of requests below its leader.
+       The retry lane does the same with the slot after the lanes, or the
+       slot of the lane that it merges with.
+     - The 16-bit allocation vectors and their encoders leave the outcome
+       path. Allocation itself is unchanged.
+     - The slot's entry is the one that the allocation vectors select. At
+       most one lane of a quad requests a given page, so a retry merges
+       with at most one lane.
+   * - The allocation request no longer waits for the arriving fill's
+       bypass term.
+     - The request follows the compare by one gate.
+     - The arriving fill is taken only when an entry holds its page, so
+       that term can be true only for a lane that already found its entry.
+       A lane takes the arriving fill when its own compare hits instead of
+       when the fill's compare does, which is the same condition.
+   * - A probe that is not done keeps its page key above the entry index,
+       also while it waits, and the fill queue returns the key as the
+       bypass result of a page that nothing answered, with the arriving
+       fill selected last.
+     - Only the state and the low four bits of a replay probe wait for the
+       allocation. The upper 30 bits follow the compare.
+     - The replay buffer reads a waiting probe's low four bits alone (the
+       fill match). Its upper bits were 0 before and are never read.
+   * - The miss link picks the first two unsent entries in round-robin
+       order without the fill compare, and sends the second when the fill
+       of the cycle answers the first.
+     - ``miss_vpn`` no longer waits for the fill compare.
+     - No two valid entries hold one key, so the fill answers at most one
+       of them, and the pick equals the round robin over the entries that
+       the fill leaves.
+   * - The testbench installs two pages in every set of every slice and
+       then expects both to hit with no walk (``+test=hits``).
+     - none
+     - The new mutant draw left the replacement bit of set 188 stuck at
+       its reset value as a survivor.
+
+Verification
+------------
+
+``signoff run signoff/ptw_slice.toml --only design,bench,coverage,mutants``
+passes on the new RTL: every bench run, hit latency 7 cycles, 1,000 quads
+per 1,000 cycles and 827 in the workload as before, lines at 99.3% and
+branches at 98.9%, and mutants 26 of 30 and 19 of 20 in control logic
+(``runs/bench.rst``).
+
+The new RTL was also compared with the frozen RTL of commit 24610fc by
+``tests/equiv/run.sh``. Both slices are read flat by Yosys, the eight SRAMs
+and the register node are cut out so that their outputs become inputs
+common to both designs, and each register behind a ``ptw_clock_gate`` takes
+the gate's enable on ``clk``. Every register then becomes a state input and
+a next-state output. One cycle of both designs is checked from every state
+that satisfies these facts of the frozen design:
+
+* in MERGE, READ and CMP, an issued probe's leader is issued too, is its
+  own leader, has the same VPN and is not RANGE-faulted, the stage is valid,
+  and no two issued leaders share a VPN,
+* in CMP, a probe's hit and data equal its leader's, and a hit is issued,
+* no two valid miss-table entries hold the same key,
+
+with both designs in the same state, except that a waiting replay probe of
+the new design may differ from the frozen one above its low four bits. The
+check requires every port, every SRAM and register-node pin, every next
+register and the same relation of the replay probes to match in the next
+cycle, and the facts to hold again there. By induction the ports of the
+two designs then match for every input sequence, resets included, from any
+common start state that satisfies the facts, such as all registers at zero,
+with any SRAM read data and any register-node output.
+
+The 597 checks run in chunks of 25 under Yosys ``sat`` with every fact
+assumed. Two runs show that the check can fail: the facts alone have a
+model, and a copy of the new RTL with the page slot counting one lane too
+many fails the first replay probe's check.
+
+Placement
+---------
+
+The frozen RTL and the new RTL were each synthesized and placed by ``make
+slice-place`` with 4 threads in their own build folders, by the flow of
+commit f4dfa21. The frozen RTL's placement gives exactly slice run 11's
+figures, on which run 13 was built (+8.640 ps, TNS 0). Timing is at SS with
+placement parasitics and ideal clocks. The endpoint counts and group
+figures come from ``find_timing_paths`` on each ``3_place.odb``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - figure
+     - frozen RTL (``ptw_slice_rtl0``)
+     - new RTL (``ptw_slice_rtl2``)
+   * - cells at synthesis
+     - 42,453
+     - 42,644
+   * - placed area, utilization
+     - 9,301 um2, 52%
+     - 9,174 um2, 51%
+   * - WNS, TNS before setup repair
+     - -48.9 ps, -22.38 ns
+     - +43.9 ps, 0
+   * - endpoints inside the repair margin (10 ps)
+     - 1,727
+     - 0
+   * - setup repair
+     - 229 cells resized, 16 buffers, 4 clones
+     - none needed
+   * - WNS, TNS placed
+     - +8.6 ps, 0
+     - +46.2 ps, 0
+   * - failing endpoints placed
+     - 0
+     - 0
+   * - endpoints under 50, 100, 150 ps
+     - 1,723, 1,901, 2,070
+     - 19, 473, 1,718
+   * - worst replay probe data, upper 30 bits
+     - 8.6 ps
+     - 102.0 ps
+   * - worst replay probe data, low 4 bits
+     - 13.8 ps
+     - 46.2 ps
+   * - worst translation register
+     - 21.4 ps, from the miss table
+     - 69.2 ps, from the ``rst_n`` input
+   * - worst from the entry keys to probe data, probe state, translation
+       registers, entry keys and miss link
+     - 17.0, 20.5, 22.8, 90.3, 112.7 ps
+     - 83.1, 104.7, no path, 116.5, 168.4 ps
+
+A first pass without the retry lane's slots and the key as bypass result
+(``ptw_slice_rtl1``) placed at +17.8 ps, with its worst paths in the retry
+lane's outcome and the found select of the replay writes.
+
+The worst paths now start at the CMP stage's VPN registers and end in the
+low four bits and the state of the replay probes, through the compare, the
+allocation slot and the selection of the free entry. Run 13 lost 148 ps
+between its placement (+8.6 ps) and sign-off (-139.7 ps), about 50 ps of it
+in the late launch of the gated entry keys. The paths from the entry keys
+gained 66 ps or more here, but the new RTL has not been taken through the
+clock tree, routing or extraction, so its sign-off slack is not known. If
+the same 148 ps were lost, setup would still fail by about 100 ps.
+
+Not checked
+-----------
+
+* clock tree, global and detailed route, extraction and ``signoff`` of the
+  new RTL, and its power and IR drop
+* gate-level simulation of the new netlist, scan shift, and the four-state
+  reset simulation
+* the survivor in the fill queue's compare for the retry lane (``runs/bench.rst``)
