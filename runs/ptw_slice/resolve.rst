@@ -98,35 +98,81 @@ Verification
 passes on the new RTL: every bench run, hit latency 7 cycles, 1,000 quads
 per 1,000 cycles and 827 in the workload as before, lines at 99.3% and
 branches at 98.9%, and mutants 26 of 30 and 19 of 20 in control logic
-(``runs/bench.rst``).
+(``runs/bench.rst``). The same run of ``signoff/ptw_top.toml`` passes
+design, bench and coverage but fails mutants with 25 of 30 (at least 26):
+its draw now holds a bit of fill-queue entry 5's key stuck at 1 in the
+lanes' bypass compare, which makes a lookup miss a page held in that entry
+for one cycle and walk it again with the same result. No run reaches
+RESOLVE in that cycle, and a check for it was not found in time.
 
-The new RTL was also compared with the frozen RTL of commit 24610fc by
-``tests/equiv/run.sh``. Both slices are read flat by Yosys, the eight SRAMs
-and the register node are cut out so that their outputs become inputs
-common to both designs, and each register behind a ``ptw_clock_gate`` takes
-the gate's enable on ``clk``. Every register then becomes a state input and
-a next-state output. One cycle of both designs is checked from every state
-that satisfies these facts of the frozen design:
+The new RTL was compared with the frozen RTL of commit 24610fc in two
+ways, with the scripts in ``tests/equiv``. Both slices are read flat by
+Yosys, the eight SRAMs and the register node are cut out so that their
+outputs become inputs and their inputs become compared outputs, and each
+register behind a ``ptw_clock_gate`` takes the gate's enable on ``clk``.
+
+Co-simulation (``tests/equiv/cosim.sh``) runs both designs in Verilator
+from a common reset, each with its own behavioural SRAMs, on random quads
+with duplicates, conflicts and RANGE faults, fills of the requested pages in
+random order with every status, fills that match nothing, delayed credits,
+invalidates, enable changes and resets, and compares every port and every
+SRAM and register-node pin in every cycle. BIST was not started. Over 32
+seeds of 2,000,000 cycles in four mixes of fill rate and page spread, no
+cycle differed, with 27.6 million translations, 4.1 million miss requests,
+1.9 million cycles with the miss table full, 0.6 million with the retry
+lane busy and 1.6 million issued duplicates. A copy of the new RTL with the
+page slot counting one lane too many differs in cycle 145 of the first
+seed.
+
+The induction (``tests/equiv/run.sh``) makes every register a state input
+and a next-state output and checks one cycle of both designs from every
+state that satisfies these facts of the frozen design:
 
 * in MERGE, READ and CMP, an issued probe's leader is issued too, is its
   own leader, has the same VPN and is not RANGE-faulted, the stage is valid,
-  and no two issued leaders share a VPN,
+  no two issued leaders share a VPN, and no lane's leader is above it,
 * in CMP, a probe's hit and data equal its leader's, and a hit is issued,
 * no two valid miss-table entries hold the same key,
 
 with both designs in the same state, except that a waiting replay probe of
 the new design may differ from the frozen one above its low four bits. The
-check requires every port, every SRAM and register-node pin, every next
+checks require every port, every SRAM and register-node pin, every next
 register and the same relation of the replay probes to match in the next
-cycle, and the facts to hold again there. By induction the ports of the
-two designs then match for every input sequence, resets included, from any
-common start state that satisfies the facts, such as all registers at zero,
-with any SRAM read data and any register-node output.
+cycle, and the facts to hold again there. If they all passed, the ports of
+the two designs would match for every input sequence, resets included, from
+any common start state that satisfies the facts, such as all registers at
+zero, with any SRAM read data and any register-node output.
 
-The 597 checks run in chunks of 25 under Yosys ``sat`` with every fact
-assumed. Two runs show that the check can fail: the facts alone have a
-model, and a copy of the new RTL with the page slot counting one lane too
-many fails the first replay probe's check.
+The checks run under Yosys ``sat``. Two signals are first proved equal in
+every state, with no fact assumed: the allocation request and the bypass
+hit of each lane, each split on whether the arriving fill carries the
+lane's key (16 proofs). They are then given to the solver in the other
+checks, and each replay probe's data is split the same way on its own lane.
+The facts alone have a model, and the copy with the wrong page slot fails
+the first replay probe's check. Of the 611 checks, 403 were proved and 208
+were undecided when the runs were stopped (each had 25 to 35 minutes):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - checks
+     - result
+   * - every port, SRAM and register-node pin, the translation registers,
+       the miss table's valid bits, keys and sent bits, the fill queue, the
+       retry lane, the replay buffer's headers, the data of lane 0's twelve
+       replay probes and of one probe of lane 1, one probe's state, MERGE,
+       READ, CMP, the control and BIST registers, and the facts of MERGE and
+       READ
+     - 403 proved
+   * - the state of 47 replay probes and the data of 35 probes of lanes 1 to
+       3, where a duplicate's outcome must be matched to its leader's
+     - 82 undecided
+   * - the miss link (``miss_*``, send pointer, credits), which needs the
+       unique keys
+     - 6 undecided
+   * - the facts again one cycle on: 26 of CMP and 94 of the unique keys
+     - 120 undecided
 
 Placement
 ---------
@@ -199,8 +245,12 @@ the same 148 ps were lost, setup would still fail by about 100 ps.
 Not checked
 -----------
 
+* The equivalence is not proved: 208 checks of the induction are
+  undecided, and the co-simulation is a test. The top's mutant check fails
+  with the new draw.
 * clock tree, global and detailed route, extraction and ``signoff`` of the
   new RTL, and its power and IR drop
 * gate-level simulation of the new netlist, scan shift, and the four-state
   reset simulation
-* the survivor in the fill queue's compare for the retry lane (``runs/bench.rst``)
+* BIST in the co-simulation, and the survivors in the fill queue's compares
+  (``runs/bench.rst``)

@@ -3,6 +3,8 @@ import re
 import sys
 
 source, target, name = sys.argv[1:4]
+cut_points = [item for item in sys.argv[4:] if not item.startswith("+")]
+observed = [item[1:] for item in sys.argv[4:] if item.startswith("+")]
 text = open(source).read()
 lines = text.split("\n")
 start = next(i for i, line in enumerate(lines) if line.startswith("module "))
@@ -63,6 +65,32 @@ while i < len(body):
         continue
     output.append(line)
     i += 1
+
+# a cut point drives a check output, and both designs read it from one common input
+for item in cut_points:
+    wire, _, alias = item.partition("=")
+    alias = alias or wire
+    pattern = re.compile(r"(    connect \\(?:Y|Q) )\\" + re.escape(wire) + r"( \[\d+\])?$")
+    drivers = [index for index, line in enumerate(output) if pattern.fullmatch(line)]
+    if not drivers:
+        sys.exit(f"cut point {wire}: no driver")
+    for index in drivers:
+        match = pattern.fullmatch(output[index])
+        output[index] = match.group(1) + "\\cut_driver." + alias + (match.group(2) or "")
+    declaration = next(index for index, line in enumerate(output)
+                       if re.fullmatch(r"  wire (width \d+ )?\\" + re.escape(wire), line))
+    width = widths["\\" + wire]
+    port_count += 2
+    output[declaration] += f"\n  wire width {width} input {port_count - 1} \\cut.{alias}" \
+        f"\n  wire width {width} output {port_count} \\cut_driver.{alias}"
+    new_cells.append(f"  connect \\{wire} \\cut.{alias}")
+
+# an observed wire drives a check output of its own
+for wire in observed:
+    port_count += 1
+    width = widths["\\" + wire]
+    new_wires.append(f"  wire width {width} output {port_count} \\observe.{wire}")
+    new_cells.append(f"  connect \\observe.{wire} \\{wire}")
 
 result = lines[:start] + [f"module \\{name}"] + output + new_wires + new_cells + ["end", ""]
 open(target, "w").write("\n".join(result))
