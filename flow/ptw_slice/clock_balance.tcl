@@ -140,9 +140,31 @@ proc balance_early_sinks {block} {
   # moved: insert_buffer stopped with EST-0104 (inconsistent parasitics)
   # on global-route parasitics in the incremental router, and on
   # parasitics estimated before the moves.
+  set left_nets {}
   foreach {clock_pin upper} $late_pins {
+    lappend left_nets [$clock_pin getNet]
     $clock_pin disconnect
     $clock_pin connect $upper
+  }
+  # A leaf whose every gate moved up is left driving nothing, and the
+  # detailed router stops on its output pin with DRT-0222 (no guide), as
+  # the RESOLVE restructure's global route did with two leaves. Such a
+  # leaf buffer and its net go.
+  set emptied 0
+  foreach net [lsort -unique $left_nets] {
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads || [llength [$net getBTerms]]} continue
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+      odb::dbInst_destroy [$driver getInst]
+    }
+    odb::dbNet_destroy $net
+    incr emptied
   }
   estimate_parasitics -placement
   set inserted 0
@@ -154,8 +176,8 @@ proc balance_early_sinks {block} {
       incr inserted
     }
   }
-  puts [format "clock balance: %.1f ps gated mean at SS, %.1f ps free mean, %d gates moved up, %d delay buffers ahead of %d leaves and gates" \
-    $target $free_mean [expr {[llength $late_pins] / 2}] $inserted [expr {[llength $plan] / 2}]]
+  puts [format "clock balance: %.1f ps gated mean at SS, %.1f ps free mean, %d gates moved up, %d emptied leaves removed, %d delay buffers ahead of %d leaves and gates" \
+    $target $free_mean [expr {[llength $late_pins] / 2}] $emptied $inserted [expr {[llength $plan] / 2}]]
   return [expr {$inserted + [llength $late_pins] / 2}]
 }
 
