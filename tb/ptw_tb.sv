@@ -1328,6 +1328,179 @@ module ptw_tb;
       end
     endtask
 
+    // one page on the lanes from lane up, with the lanes below it outside the resource
+    static function quad_t lane_quad(input logic [1:0] ctx, input logic [31:0] vpn, input int lane);
+      quad_t quad;
+      quad = page_quad(ctx, vpn);
+      for (int p = 0; p < lane; p++) begin
+        set_probe(quad, p, 0, 1, 0);
+      end
+      return quad;
+    endfunction
+
+    // four pages of two rows, one in each bank and each on a leaf beat of its own
+    static function quad_t beat_quad(input logic [1:0] ctx, input logic [31:0] first_page);
+      quad_t quad;
+      quad = make_quad('{ctx: ctx, base: first_page, width_log2: 4'd2, height_log2: 4'd1, tail_level: 4'd15});
+      set_probe(quad, 0, 0, 0, 0);
+      set_probe(quad, 1, 0, 0, 1);
+      set_probe(quad, 2, 0, 3, 0);
+      set_probe(quad, 3, 0, 3, 1);
+      return quad;
+    endfunction
+
+    static task wait_translation(input int s, input logic [1:0] ctx, input logic [31:0] vpn, input int limit,
+                                 output longint unsigned at);
+      logic [23:0] ppn;
+      int          waited;
+      ppn = default_ppn(ctx, vpn);
+      waited = 0;
+      while (!(xlat_valid[s] && xlat_status[s][1:0] == ST_OK && xlat_ppn[s][23:0] == ppn)) begin
+        @(posedge clk);
+        waited++;
+        if (waited > limit) begin
+          fail($sformatf("slice %0d: page %08h of context %0d was not translated", s, vpn, ctx));
+          break;
+        end
+      end
+      at = cycle;
+    endtask
+
+    static task wait_taken(input int s, input logic [1:0] ctx, input logic [31:0] vpn, input int limit,
+                           output longint unsigned at);
+      int waited;
+      waited = 0;
+      while (!(quad_valid[s] && quad_ready[s] && quad_ctx[s] == ctx && quad_base[s] == vpn)) begin
+        @(posedge clk);
+        waited++;
+        if (waited > limit) begin
+          fail($sformatf("slice %0d: no quad on page %08h of context %0d was taken", s, vpn, ctx));
+          break;
+        end
+      end
+      at = cycle;
+    endtask
+
+    // Quads on the target reach RESOLVE, six cycles after they are taken, in the cycles after its
+    // fill while the fill waits in the queue behind another install, so they must take its result
+    // and send no miss. An idle slice waiting on the same page returns it at least two cycles
+    // after the fill, which bounds the fill's cycle. Nine installs a round move the target through
+    // every queue entry, and the last eight rounds use the complement of each key.
+    static task fill_queue_bypass(input int s, input int idle);
+      logic [31:0]     hit_region;
+      logic [31:0]     filler_region;
+      logic [33:0]     key;
+      logic [1:0]      ctx;
+      logic [31:0]     target;
+      logic [31:0]     first;
+      logic [31:0]     fillers [$];
+      int              lead;
+      int              send;
+      longint unsigned released;
+      longint unsigned answered;
+      longint unsigned taken;
+
+      hit_region = 32'h0680_0000;
+      filler_region = 32'h0690_0000 + 32'(s) * 32'h0001_0000;
+      l2_latency_min = 1;
+      l2_latency_max = 1;
+      l2_reorder = 0;
+
+      // hits on row 4, which no later page uses
+      for (int b = 0; b < 4; b++) begin
+        map_page(2'd0, hit_region + 32'(16 + b), default_ppn(2'd0, hit_region + 32'(16 + b)), 8'h39);
+      end
+      push(s, row_quad(2'd0, hit_region, 4));
+      quiesce(5000);
+      clk_cycles(80);
+
+      // cycles from the release of a held leaf read to the translation in an idle slice
+      target = filler_region + 32'h0000_F000;
+      map_page(2'd0, target, default_ppn(2'd0, target), 8'h93);
+      l2_hold_beats.push_back(leaf_beat(2'd0, target));
+      push(idle, page_quad(2'd0, target));
+      wait_held(1, 2000);
+      l2_release_beats.push_back(leaf_beat(2'd0, target));
+      released = cycle;
+      wait_translation(idle, 2'd0, target, 500, answered);
+      lead = int'(answered - released);
+      quiesce(5000);
+
+      for (int round = 0; round < 16; round++) begin
+        key = {2'(s % 4), 32'h6A3C_9000 + 32'(s) * 32'h0010_0000 + 32'(4 * (32 + round % 8) + round % 4)};
+        if (round >= 8) begin
+          key = ~key;
+        end
+        ctx = key[33:32];
+        target = key[31:0];
+        map_page(ctx, target, default_ppn(ctx, target), 8'h93);
+
+        // eight pages in rows 8 to 11 and the target, with their leaf reads held
+        fillers.delete();
+        for (int q = 0; q < 2; q++) begin
+          first = filler_region + 32'(512 * round + 32 + 8 * q);
+          fillers.push_back(first);
+          fillers.push_back(first + 32'd2);
+          fillers.push_back(first + 32'd5);
+          fillers.push_back(first + 32'd7);
+          push(s, beat_quad(2'd0, first));
+        end
+        foreach (fillers[i]) begin
+          map_page(2'd0, fillers[i], default_ppn(2'd0, fillers[i]), 8'h95);
+          l2_hold_beats.push_back(leaf_beat(2'd0, fillers[i]));
+        end
+        l2_hold_beats.push_back(leaf_beat(ctx, target));
+        push(s, lane_quad(ctx, target, 0));
+        push(idle, lane_quad(ctx, target, 0));
+        wait_held(9, 2000);
+        for (int i = 0; i < 40; i++) begin
+          push(s, row_quad(2'd0, hit_region, 4));
+        end
+        clk_cycles(10);
+
+        // one filler, then the target, then the other seven, with the quads on the target taken
+        // to reach RESOLVE in the four cycles after the fill
+        send = (lead > 18) ? 15 : (lead < 3) ? 0 : lead - 3;
+        fork
+          begin
+            for (int step = 0; step < 16; step++) begin
+              if (step == send) begin
+                for (int lane = 3; lane >= 0; lane--) begin
+                  quad_queue[s].push_front(lane_quad(ctx, target, lane));
+                end
+              end
+              if (step == 4) begin
+                l2_release_beats.push_back(leaf_beat(2'd0, fillers[0]));
+              end
+              if (step == 5) begin
+                l2_release_beats.push_back(leaf_beat(ctx, target));
+                released = cycle;
+              end
+              if (step == 6) begin
+                for (int i = 1; i < 8; i++) begin
+                  l2_release_beats.push_back(leaf_beat(2'd0, fillers[i]));
+                end
+              end
+              clk_cycles(1);
+            end
+          end
+          wait_translation(idle, ctx, target, 500, answered);
+          wait_taken(s, ctx, target, 500, taken);
+        join
+        if (taken + 6 < answered - 1) begin
+          fail($sformatf("slice %0d round %0d: quads on page %08h reached RESOLVE %0d cycles too early to be checked",
+                         s, round, target, answered - 7 - taken));
+        end
+        lead = int'(answered - released);
+        quiesce(5000);
+        expect_reads(ctx, target, 1, $sformatf("slice %0d round %0d: page taken from the fill queue", s, round));
+        foreach (fillers[i]) begin
+          expect_reads(2'd0, fillers[i], 1, $sformatf("slice %0d round %0d: page in the fill queue", s, round));
+        end
+      end
+      l2_reorder = 1;
+    endtask
+
     static task run_merge();
       logic [31:0] page;
       logic [31:0] neighbour;
@@ -1456,6 +1629,12 @@ module ptw_tb;
         expect_walk(2'd3, region + 32'(k) * 32'h0040_0000, 3, "new level-1 prefix");
       end
       expect_walk(2'd3, region + 32'h1800, 2, "level-1 entry kept with 16 keys held");
+
+      // lookups meeting their page's fill in every fill-queue entry of every slice
+      note("fill queue bypass");
+      for (int s = 0; s < SLICES; s++) begin
+        fill_queue_bypass(s, (s + 1) % SLICES);
+      end
 
       // shared resources across slices and contexts
       l2_latency_min = 2;
