@@ -101,5 +101,91 @@ catches 26 of 30 (86.7%) and 19 of 20 in control logic (95%), with lines at
      - the piece entry register is zero at every first write, so the
        extra term never writes
 
+Top draw after the RESOLVE restructure
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At commit bd5af66 the top's draw (``signoff run signoff/ptw_top.toml --only
+lock,design,bench,coverage,mutants``, in ``build/signoff/cmp_top_fn0``)
+caught 25 of 30, one short of the bar:
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 1079 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+           note: survivor 29 (all): rtl/ptw_slice_fill_queue.sv:236: u_slice0.u_fill_queue.key_q[185] stuck at 1 in 'key_q[e] == key', in the logic of u_slice0.u_fill_queue.lane_queued (Yosys's $eq, pin A, bit 15 of 34)
+
+The new survivor holds bit 15 of fill-queue entry 5's key at 1 in a lane's
+bypass compare in slice 0. A probe that reaches RESOLVE while its page's fill
+waits in that entry misses it and walks again, and the second walk returns
+the same result. No run reached RESOLVE in that window. A slice asks for a
+bubble as soon as a fill is queued, so an install waits about five cycles,
+and only quads taken before the fill arrived can compare in that time.
+
+``+test=merge`` now runs a fill-queue case in every slice. The slice streams
+conflict-free hits while the leaf reads of eight pages and a target page are
+held. One page is released first and the target next, so the target's fill
+waits in the queue behind the first install. Four quads on the target, led
+from lanes 0 to 3, are taken so that they reach RESOLVE in the four cycles
+after the fill. A quad taken in cycle x compares in cycle x + 6, and an idle
+slice waiting on the same page returns it at least two cycles after the fill,
+so the bench shows that every such quad compares after the fill, and a round
+where it cannot fails. Each leaf must then be read once. Nine installs a
+round move the target through all eight queue entries, and eight more rounds
+use the complement of each key, so every key bit of every entry is compared
+at 0 and at 1. The case takes the merge run from 10,049 to 24,572 cycles
+(1.05 s to 2.56 s). The twelve runs took 23.2 s together after the change
+and 27.5 s before it (``rtl_simulation_s``), as the shared machine's load
+varied.
+
+A copy of the RTL with that bit stuck at 1 in one lane's compare of slice 0,
+with the RTL's assertions off as the mutant runs have them, fails the merge
+run for each of the four lanes:
+
+.. code-block:: text
+
+   BENCH FAIL at cycle 7944: slice 0 round 13: page taken from the fill queue: leaf of page 95c36f6a read 2 times, expected 1
+
+With the assertions on, the check on every fill write stops the run first,
+since the second walk writes the page into the other way of its set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - folder (``build/signoff/``)
+     - all
+     - control
+     - lines, branches
+     - mutant check
+   * - top before
+     - bd5af66
+     - ``cmp_top_fn0``
+     - 25 of 30 (83.3%), fail
+     - 17 of 20 (85%)
+     - 99.4%, 98.7%
+     - 1,079 s
+   * - top after
+     - b202f83
+     - ``cmp_top_fn1``
+     - 26 of 30 (86.7%)
+     - 17 of 20 (85%)
+     - 99.4%, 98.7%
+     - 978 s
+   * - slice after
+     - b202f83
+     - ``cmp_slice_fn1``
+     - 26 of 30 (86.7%)
+     - 19 of 20 (95%)
+     - 99.3%, 98.9%
+     - 375 s
+
+Each run used four jobs and took 18 min 1 s, 16 min 20 s and 6 min 17 s.
+At the top the merge run catches survivor 29. The four survivors left in
+that draw and the three in control logic are those of the first draw's table
+above. The slice's draw still leaves the five survivors of its table above,
+the retry lane's fill-queue compare among them. The slice's draw was not run
+again before the change.
+
 Not run: gate-level simulation of the bench on any netlist, and the scan
 shift simulation.
