@@ -5,7 +5,9 @@ module ptw_slice_miss_table (
 
   input  logic [3:0]       lane_lookup,
   input  logic [3:0][33:0] lane_key,
-  input  logic [3:0]       lane_found,
+  input  logic [3:0][1:0]  lane_leader,
+  input  logic [3:0]       lane_queued,
+  output logic [3:0]       lane_held,
   output logic [3:0]       lane_wait,
   output logic [3:0][3:0]  lane_index,
 
@@ -59,6 +61,8 @@ module ptw_slice_miss_table (
     end
   endgenerate
 
+  assign lane_held = lane_hit;
+
   assign retry_hit = |retry_match;
   assign fill_take = |fill_match;
   assign fill_install_ok = |(fill_match & ~no_install_q);
@@ -106,9 +110,10 @@ module ptw_slice_miss_table (
   logic [3:0]                lane_request;
   logic [3:0][2:0]           lane_slot;
   logic [3:0][ENTRIES-1:0]   lane_alloc;
-  logic [3:0]                lane_alloc_ok;
 
-  assign lane_request = lane_lookup & ~lane_found & ~lane_hit;
+  // A page found in the fill queue, the install stage or the last install does not allocate. The
+  // fill taken in this cycle needs no term here, because it answers only pages that an entry holds.
+  assign lane_request = lane_lookup & ~lane_queued & ~lane_hit;
 
   always_comb begin
     lane_slot[0] = 3'd0;
@@ -117,27 +122,23 @@ module ptw_slice_miss_table (
     lane_slot[3] = 3'(lane_request[0]) + 3'(lane_request[1]) + 3'(lane_request[2]);
     for (int p = 0; p < 4; p++) begin
       lane_alloc[p] = lane_request[p] ? rank_is[lane_slot[p]] : '0;
-      lane_alloc_ok[p] = |lane_alloc[p];
     end
   end
 
   // retry lane, after the quad's lanes
   logic [3:0]                retry_same_lane;
   logic                      retry_merge;
-  logic                      retry_merge_ok;
-  logic [3:0]                retry_merge_index;
+  logic [2:0]                retry_merge_slot;
   logic                      retry_request;
   logic [2:0]                retry_slot;
   logic [ENTRIES-1:0]        retry_alloc;
 
   always_comb begin
-    retry_merge_ok = 1'b0;
-    retry_merge_index = '0;
+    retry_merge_slot = '0;
     for (int p = 0; p < 4; p++) begin
       retry_same_lane[p] = lane_request[p] && lane_key[p] == retry_key;
       if (retry_same_lane[p]) begin
-        retry_merge_ok = retry_merge_ok | lane_alloc_ok[p];
-        retry_merge_index = retry_merge_index | encode(lane_alloc[p]);
+        retry_merge_slot = retry_merge_slot | lane_slot[p];
       end
     end
   end
@@ -158,16 +159,42 @@ module ptw_slice_miss_table (
     return index;
   endfunction
 
-  // lane and retry outcomes
+  // free entries by rank
+  logic [4:0]                free_more;
+  logic [4:0][3:0]           free_index;
+
   always_comb begin
-    for (int p = 0; p < 4; p++) begin
-      lane_wait[p] = lane_lookup[p] && !lane_found[p] && (lane_hit[p] || lane_alloc_ok[p]);
-      lane_index[p] = lane_hit[p] ? encode(lane_match[p]) : encode(lane_alloc[p]);
+    for (int k = 0; k < 5; k++) begin
+      free_more[k] = |rank_is[k];
+      free_index[k] = encode(rank_is[k]);
     end
   end
 
-  assign retry_wait = retry_lookup && !retry_found && (retry_hit || (retry_merge && retry_merge_ok) || |retry_alloc);
-  assign retry_index = retry_hit ? encode(retry_match) : retry_merge ? retry_merge_index : encode(retry_alloc);
+  // outcome of each lane's page
+  // Every lane, duplicates included, takes its page's entry by the slot of its leader, which counts
+  // the requests of the lanes below. The entry of each slot comes from the valid bits alone.
+  logic [3:0][1:0]           page_slot;
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      page_slot[p] = '0;
+      for (int q = 0; q < 3; q++) begin
+        if (2'(q) < lane_leader[p]) begin
+          page_slot[p] = page_slot[p] + 2'(lane_request[q]);
+        end
+      end
+      lane_wait[p] = lane_lookup[lane_leader[p]] && (lane_hit[p] || free_more[3'(page_slot[p])]);
+      lane_index[p] = lane_hit[p] ? encode(lane_match[p]) : free_index[3'(page_slot[p])];
+    end
+  end
+
+  // A parked probe that merges with a lane takes that lane's slot, and any other takes the slot after
+  // the lanes.
+  logic [2:0]                retry_page_slot;
+
+  assign retry_page_slot = retry_merge ? retry_merge_slot : retry_slot;
+  assign retry_wait = retry_lookup && !retry_found && (retry_hit || free_more[retry_page_slot]);
+  assign retry_index = retry_hit ? encode(retry_match) : free_index[retry_page_slot];
   assign fill_index = encode(fill_match);
 
   // entry writes
@@ -230,36 +257,51 @@ module ptw_slice_miss_table (
   assign empty = ~|valid_q;
 
   // miss link, round robin over unsent entries
-  logic [ENTRIES-1:0]        send_candidate;
-  logic [ENTRIES-1:0]        send_upper;
+  // The first two unsent entries in round-robin order are picked without the fill compare, and the
+  // second is sent when the fill of this cycle answers the first. No two valid entries hold one
+  // key, so the fill answers at most one of them.
+  logic [ENTRIES-1:0]        send_waiting;
+  logic [ENTRIES-1:0]        send_first;
+  logic [ENTRIES-1:0]        send_second;
+  logic                      send_first_answered;
   logic [3:0]                send_pointer_q;
   logic [2:0]                credit_q;
   logic                      credit_return_q;
   logic                      send;
 
-  assign send_candidate = valid_q & ~sent_q & ~fill_match;
-
-  always_comb begin
-    for (int e = 0; e < ENTRIES; e++) begin
-      send_upper[e] = send_candidate[e] && 4'(e) >= send_pointer_q;
-    end
-  end
-
-  assign send_select = (credit_q != 3'd0) ? (|send_upper ? lowest(send_upper) : lowest(send_candidate)) : '0;
+  assign send_waiting = (credit_q != 3'd0) ? valid_q & ~sent_q : '0;
+  assign send_first = round_robin(send_waiting, send_pointer_q);
+  assign send_second = round_robin(send_waiting & ~send_first, send_pointer_q);
+  assign send_first_answered = |(send_first & fill_match);
+  assign send_select = send_first_answered ? send_second : send_first;
   assign send = |send_select;
 
   function automatic logic [ENTRIES-1:0] lowest(input logic [ENTRIES-1:0] request);
     return request & ~(request - ENTRIES'(1));
   endfunction
 
+  function automatic logic [ENTRIES-1:0] round_robin(input logic [ENTRIES-1:0] request, input logic [3:0] pointer);
+    logic [ENTRIES-1:0] upper;
+    for (int e = 0; e < ENTRIES; e++) begin
+      upper[e] = request[e] && 4'(e) >= pointer;
+    end
+    return |upper ? lowest(upper) : lowest(request);
+  endfunction
+
+  logic [33:0] send_first_key;
+  logic [33:0] send_second_key;
   logic [33:0] send_key;
 
   always_comb begin
-    send_key = '0;
+    send_first_key = '0;
+    send_second_key = '0;
     for (int e = 0; e < ENTRIES; e++) begin
-      send_key = send_key | (send_select[e] ? key_q[e] : '0);
+      send_first_key = send_first_key | (send_first[e] ? key_q[e] : '0);
+      send_second_key = send_second_key | (send_second[e] ? key_q[e] : '0);
     end
   end
+
+  assign send_key = send_first_answered ? send_second_key : send_first_key;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

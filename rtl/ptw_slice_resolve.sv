@@ -21,7 +21,6 @@ module ptw_slice_resolve (
   input  logic [3:0]       lane_wait,
   input  logic [3:0][3:0]  lane_index,
 
-  input  logic [33:0]      retry_key,
   input  logic             retry_found,
   input  logic [33:0]      retry_result,
   input  logic             retry_wait,
@@ -63,35 +62,23 @@ module ptw_slice_resolve (
     end
   end
 
-  // outcome of each unique page
-  logic [3:0][1:0]  own_state;
-  logic [3:0][33:0] own_data;
-
-  always_comb begin
-    for (int p = 0; p < 4; p++) begin
-      if (c_hit[p]) begin
-        own_state[p] = DONE;
-        own_data[p] = {STATUS_OK, c_data[p]};
-      end else if (lane_found[p]) begin
-        own_state[p] = DONE;
-        own_data[p] = lane_result[p];
-      end else if (lane_wait[p]) begin
-        own_state[p] = WAIT;
-        own_data[p] = {30'd0, lane_index[p]};
-      end else begin
-        own_state[p] = PARKED;
-        own_data[p] = lane_key[p];
-      end
-    end
-  end
-
-  // duplicates copy their page's outcome
-
+  // outcome of each probe
+  // Duplicates read their own lane's compare, which holds their leader's key, so nothing is copied
+  // across lanes after it. A probe that is not done keeps its page key above the entry index, since
+  // the replay buffer reads only the low four bits of a waiting probe.
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       if (c_active[p]) begin
-        write_state[p] = own_state[c_leader[p]];
-        write_data[p] = own_data[c_leader[p]];
+        if (c_hit[p]) begin
+          write_state[p] = DONE;
+          write_data[p] = {STATUS_OK, c_data[p]};
+        end else if (lane_found[p]) begin
+          write_state[p] = DONE;
+          write_data[p] = lane_result[p];
+        end else begin
+          write_state[p] = lane_wait[p] ? WAIT : PARKED;
+          write_data[p] = {lane_result[p][33:4], lane_wait[p] ? lane_index[p] : lane_result[p][3:0]};
+        end
       end else if (c_range[p]) begin
         write_state[p] = DONE;
         write_data[p] = {STATUS_RANGE, 32'd0};
@@ -115,12 +102,9 @@ module ptw_slice_resolve (
     if (retry_found) begin
       retry_state = DONE;
       retry_data = retry_result;
-    end else if (retry_wait) begin
-      retry_state = WAIT;
-      retry_data = {30'd0, retry_index};
     end else begin
-      retry_state = PARKED;
-      retry_data = retry_key;
+      retry_state = retry_wait ? WAIT : PARKED;
+      retry_data = {retry_result[33:4], retry_wait ? retry_index : retry_result[3:0]};
     end
   end
 
@@ -146,7 +130,17 @@ module ptw_slice_resolve (
     end
   endgenerate
 
-  assign out_result = direct ? write_data : return_result;
+  // A direct quad holds only hits and RANGE faults, so its translation is formed from the lookup
+  // alone and stays off the miss-table compare.
+  logic [3:0][33:0] direct_data;
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      direct_data[p] = c_range[p] ? {STATUS_RANGE, 32'd0} : {STATUS_OK, c_data[p]};
+    end
+  end
+
+  assign out_result = direct ? direct_data : return_result;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
