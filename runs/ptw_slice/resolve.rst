@@ -242,14 +242,56 @@ gained 66 ps or more here, but the new RTL has not been taken through the
 clock tree, routing or extraction, so its sign-off slack is not known. If
 the same 148 ps were lost, setup would still fail by about 100 ps.
 
+Global route
+------------
+
+The new RTL was taken from synthesis through global route by the slice
+flow of commit f4dfa21 in ``build/ptw_slice_rtl2g`` (slice run 15). The
+first global route read +15.5 ps at SS, against -95.0 ps for slice run 14
+at the same stage. Detailed route then stopped with DRT-0222 on the
+outputs of two leaf buffers of ``clk``: the clock balance had moved seven
+replay-probe gates one buffer up, and two leaves were left driving
+nothing. The balance now removes such a leaf with its net (commit
+bd4e28a). The clock tree and global route were run again with that fix:
+
+.. list-table::
+   :header-rows: 1
+
+   * - global route
+     - setup WNS at SS
+     - ``clk`` at SS
+     - port registers from the mean
+   * - slice run 14, frozen RTL
+     - -95.0 ps
+     - 218.6 to 277.7 ps, skew 59.1 ps
+     - 28.3 ps
+   * - slice run 15, first
+     - +15.5 ps
+     - 216.1 to 279.7 ps, skew 63.6 ps
+     - 37.9 ps
+   * - slice run 15, with the emptied leaves removed
+     - -69.7 ps
+     - 216.1 to 280.2 ps, skew 64.1 ps
+     - 38.7 ps
+
+Both runs of slice run 15 met +11.3 to +16.4 ps after setup repair on
+global-route parasitics. The second lost it in the incremental routes that
+follow the repair: its worst path (``u_lookup.c_vpn[70]`` to a miss-table
+key) runs through an ``OR4x1_ASAP7_75t_L`` that drives 24.6 fF at 239.7 ps
+of slew (124.3 ps), a net that the last incremental route lengthened. The
+flow does not repair timing after those routes. The port registers stand
+up to 38.7 ps from the registers' mean, against sign-off's 30 ps.
+
+With the bench's fill-queue bypass case (commit b202f83), the top's
+mutant draw catches 26 of 30 (``runs/bench.rst``).
+
 Not checked
 -----------
 
 * The equivalence is not proved: 208 checks of the induction are
-  undecided, and the co-simulation is a test. The top's mutant check fails
-  with the new draw.
-* clock tree, global and detailed route, extraction and ``signoff`` of the
-  new RTL, and its power and IR drop
+  undecided, and the co-simulation is a test.
+* detailed route, extraction and ``signoff`` of the new RTL, and its
+  power and IR drop
 * gate-level simulation of the new netlist, scan shift, and the four-state
   reset simulation
 * BIST in the co-simulation, and the survivors in the fill queue's compares
