@@ -58,10 +58,18 @@ Timing is at SS with 5% OCV and 35 ps of setup uncertainty.
 
 ## RTL freeze
 
-The RTL is frozen at commit 24610fc, the last change under `rtl/`: the slice synthesizes to 42,445 cells (5,603
-flip-flops) with `REPLAY_DEPTH` 12, the top's own logic to 19,852 cells, and the slice's outline is 170.694 x
-107.19 um. Coverage runs in CI at both levels (`--only coverage`). From here an RTL change needs a reason from a
-report, a review row or a failing test, named in its commit.
+The RTL was frozen at commit 24610fc: the slice synthesized to 42,445 cells (5,603 flip-flops) with `REPLAY_DEPTH`
+12, the top's own logic to 19,852 cells, and the slice's outline is 170.694 x 107.19 um. Coverage runs in CI at both
+levels (`--only coverage`). From there an RTL change needs a reason from a report, a review row or a failing test,
+named in its commit.
+
+One change has been made since, merged at commit ac6a13b: the RESOLVE restructure of the slice
+([runs/ptw_slice/resolve.rst](runs/ptw_slice/resolve.rst)), for slice run 13's sign-off setup miss of 139.7 ps from
+the miss-table keys into RESOLVE. Every port keeps its behaviour, the compare and allocate stay in one cycle, and the
+outline and `REPLAY_DEPTH` are unchanged. The slice now synthesizes to 42,644 cells (5,603 flip-flops), and the top's
+own logic is unchanged. Its equivalence with the frozen RTL is not proved (208 of 611 one-cycle induction checks
+undecided); 32 co-simulation runs of 2 M cycles agree. The slice of record (run 13) and the tops built on it are of
+the frozen RTL.
 
 ## Using the repository
 
