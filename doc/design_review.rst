@@ -490,3 +490,20 @@ converge, with the same method.
        ECO's parasitics come from a session of their own that writes none
        (``flow/ptw_top/extract.tcl``).
      - the ECO stage's route log
+   * - 40
+     - Each trunk corridor joins the grid's stacks across rails by M5
+       jumpers one track wide. They meet the 0.102 um M5 pads of the stacks
+       at both ends, and top run 18's DRC found 1,220 M5.AUX.3 markers (M5
+       may not bend) at those corners.
+     - serious
+     - Each jumper is the bounding box of the M5 pads that it joins, so
+       pads and jumper make one straight shape.
+     - ``tests/probes/corridor_jumpers.tcl`` on a top floorplan (fails on
+       the single-track jumpers); DRC of the next top run
+   * - 41
+     - A clock-tree leaf whose every gate the slice's clock balance moves
+       one buffer up is left driving nothing, and detailed route stops on
+       its output with DRT-0222.
+     - moderate
+     - The balance removes such a leaf buffer with its net.
+     - slice run 15's route

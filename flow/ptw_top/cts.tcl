@@ -81,14 +81,40 @@ proc trunk_buffer {name x y input} {
 # reached the slice pins 107 to 136 ps later than global route had
 # estimated. On the trunk's rail the stacks now stop at M5, and an M5
 # jumper joins each of them to the stack on the next rail of its net, away
-# from the other trunk.
+# from the other trunk. The jumper covers both stacks' M5 pads, so that
+# the three make one straight shape: top run 18's single-track jumpers met
+# the 0.102 um pads in 1,220 M5.AUX.3 markers (M5 may not bend).
+# M5 rectangles of a net's grid: its M5 wires and the M5 layers of its vias
+proc grid_m5_shapes {net} {
+  set shapes {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} continue
+        lassign [$box getViaXY] via_x via_y
+        foreach layer_box [$via getBoxes] {
+          set layer [$layer_box getTechLayer]
+          if {$layer ne "NULL" && [$layer getName] eq "M5"} {
+            lappend shapes [list [expr {[$layer_box xMin] + $via_x}] [expr {[$layer_box yMin] + $via_y}] \
+              [expr {[$layer_box xMax] + $via_x}] [expr {[$layer_box yMax] + $via_y}]]
+          }
+        }
+      } elseif {[[$box getTechLayer] getName] eq "M5"} {
+        lappend shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $shapes
+}
+
 proc clear_trunk_corridor {y x_min x_max step} {
   set m5 [[ord::get_db_tech] findLayer M5]
-  lassign [[$::block findTrackGrid $m5] getGridPatternX 0] track_origin - track_step
   set rail [dbu $y]
   set doomed {}
   set jumpers {}
   foreach name {VDD VSS} {
+    set m5_shapes [grid_m5_shapes [$::block findNet $name]]
     foreach swire [[$::block findNet $name] getSWires] {
       foreach box [$swire getWires] {
         if {abs(([$box yMin] + [$box yMax]) / 2 - $rail) > [dbu 0.05]} continue
@@ -99,15 +125,26 @@ proc clear_trunk_corridor {y x_min x_max step} {
           if {$via eq "NULL"} continue
           set bottom [[$via getBottomLayer] getName]
           if {$bottom ni {M5 M6}} continue
-          # a minimum-width M5 wire on the track nearest the stack, from
-          # the M5 pad left on this rail to the next rail's stack
+          # the bounding box of the M5 pads on this rail and on the next
+          # rail's stack
           if {$bottom eq "M5"} {
             lassign [$box getViaXY] via_x via_y
-            set track [expr {$track_origin + round(double($via_x - $track_origin) / $track_step) * $track_step}]
-            set pad [expr {($step > 0 ? 1 : -1) * [dbu 0.023]}]
-            set ends [list [expr {$via_y - $pad}] [expr {$via_y + [dbu $step] + $pad}]]
-            lappend jumpers [list $swire [expr {$track - [dbu 0.012]}] [tcl::mathfunc::min {*}$ends] \
-              [expr {$track + [dbu 0.012]}] [tcl::mathfunc::max {*}$ends]]
+            set next_y [expr {$via_y + [dbu $step]}]
+            set xs {}
+            set ys {}
+            foreach shape $m5_shapes {
+              lassign $shape x1 y1 x2 y2
+              if {abs(($x1 + $x2) / 2 - $via_x) > [dbu 0.06]} continue
+              set centre_y [expr {($y1 + $y2) / 2}]
+              if {abs($centre_y - $via_y) > [dbu 0.05] && abs($centre_y - $next_y) > [dbu 0.05]} continue
+              lappend xs $x1 $x2
+              lappend ys $y1 $y2
+            }
+            if {![llength $xs]} {
+              utl::error FLW 27 "trunk corridor: no M5 pad at the stack at [expr {$via_x / $::dbu}] [expr {$via_y / $::dbu}] um"
+            }
+            lappend jumpers [list $swire [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+              [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
           }
           lappend doomed $box
         } elseif {[[$box getTechLayer] getName] eq "M6"} {
