@@ -149,6 +149,14 @@ files beside them.
      - not routed
      - not routed
      - 42,644 cells at synthesis, 9,174 um2 placed, 51%
+   * - slice 15 (RESOLVE restructured, flow of commit bd4e28a, ``build/ptw_slice_rtl2g``, ``ptw_slice/resolve.rst``)
+     - global route (a first global route at +15.5 ps stopped detailed route with DRT-0222)
+     - -69.7 ps (global route; +11.3 ps after repair, before the last incremental routes)
+     - -18.2 ns
+     - +24.6 ps SS, +10.0 ps FF (global route)
+     - 0
+     - routed with the stage's default of 64 iterations
+     - 42,644 cells at synthesis
    * - top 1 (stand-in slice views)
      - placed
      - -116 ps (scan out); +25 ps otherwise
@@ -301,6 +309,14 @@ files beside them.
      - +25.8 ps SS, +7.2 ps FF (global route)
      - 1,321 (1,456 after the balance's second route)
      - not routed
+     - 724.03 x 236.52 um
+   * - top 18 (run 18c through detailed route, the ECO and a reroute of five trunk nets that the ECO's route opened, ``ptw_top/route.rst``)
+     - final database, GDS, whole ``signoff`` run with ``--record``
+     - -14.3 ps (``signoff``; reset synchronizer into the walker's slot valid bits)
+     - -0.04 ns, 11 endpoints
+     - met at every corner and mode (+1.4 ps at FF)
+     - 1,321 (run 18c's global route)
+     - 74 after route, 81 after the ECO, 10 after the reroute; ``signoff`` 183, no open, no short; DRC 1,220 M5.AUX.3 at the corridors' jumpers
      - 724.03 x 236.52 um
 
 The figures of slice 5 and top 5 come from commits bbae1da and 1e9eeba. SLVT
