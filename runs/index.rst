@@ -155,7 +155,7 @@ files beside them.
      - -18.2 ns
      - +24.6 ps SS, +10.0 ps FF (global route)
      - 0
-     - routed with the stage's default of 64 iterations
+     - detailed route not finished at this row's commit
      - 42,644 cells at synthesis
    * - top 1 (stand-in slice views)
      - placed
