@@ -9,15 +9,15 @@ the fill broadcast and the register ring. The specification is in [doc/](doc/ind
 ![routed top, run 17, with the eight slices of run 13: M2 to M6](runs/ptw_top/wires_run17.png)
 
 **Status: not signed off.** Both levels are routed to GDS and have been through `signoff`, with their misses listed
-in `signoff/pending`. The slice (run 13) routes with no marker, and its whole `signoff` run is OPEN on setup
-(-139.7 ps), IR drop (0.79% against 0.6%) and 17 slews. The top (run 17: run 16's routed database through the ECO
-of commit 3ac1f4c, on slice run 13's views) meets setup and hold in every mode and corner, with no pin over its slew
-limit, its LVS finds no short, and DRC passes on the sampled windows. It misses one open clock trunk net (`ring_clk_trunk_repeater1`, in the routing,
-LVS and parasitics checks), the clock slew at five register pins at TT (80.1 ps against 60 ps) and the levels check,
-which needs the slice's own run to pass. Its clock, flat with the slices, reaches 712.8 ps with 135.1 ps of skew on
-run 16 (limits 595 and 100). The trunk work merged at commit bae01ba brings the slices' clock pins to 264.6 to
-277.1 ps at global route (run 18c), against 291.3 to 330.7 ps for run 16, and has not been routed. The RTL is
-frozen.
+in `signoff/pending`. The slice of record (run 13, frozen RTL) routes with no marker, and its whole `signoff` run is
+OPEN on setup (-139.7 ps), IR drop (0.79% against 0.6%) and 17 slews. The top of record is run 18 (the clock trunk in
+corridors of the grid, on slice run 13's views). Its whole `signoff` run passes clocks, LVS, parasitics, IR drop,
+gatesim and mutants, with 183 routing markers and no open or short. It misses DRC (1,220 M5.AUX.3 markers where the
+corridors' M5 jumpers meet the grid's pads, fixed in the flow since but not yet run), setup by 14.3 ps, four slew pins
+and the levels check. Flat with the slices, its `clk` reaches every sink at 518.6 to 600.3 ps with 81.7 ps of skew
+(limits 595 and 100; run 17: 609.0 to 727.0 ps, 118.0 ps). The slice's RESOLVE stage was restructured after the RTL
+freeze to close its setup miss (merged at ac6a13b); the restructured slice (run 15) is being routed and has not been
+through sign-off.
 
 ## Targets and measured results
 
@@ -32,29 +32,35 @@ through the ECO of commit fdd2c68 with `TOP_ECO_REPAIR=1` and `TOP_DRT_ITERATION
 commit 3ac1f4c with `TOP_ECO_REPAIR=1` and `TOP_ECO_DRT_ITERATIONS=10`, in `build/ptw_top_run17`, with its route
 and reroute sessions run by hand with the recipe's commands after an out-of-memory stop, and its last reroute stopped
 for time ([runs/ptw_top/signoff_run17.txt](runs/ptw_top/signoff_run17.txt), run 17 in
+[runs/ptw_top/route.rst](runs/ptw_top/route.rst)). Top run 18 is run 18c's global route (the clock trunk flow of commit bae01ba)
+through detailed route, the ECO with `TOP_ECO_REPAIR=1` and `TOP_ECO_DRT_ITERATIONS=10`, and one reroute of open
+trunk nets, in `build/ptw_top_run18`; its whole `signoff` run was made at commit ceb8f9e with `--record`
+([runs/ptw_top/signoff_run18.txt](runs/ptw_top/signoff_run18.txt), run 18 in
 [runs/ptw_top/route.rst](runs/ptw_top/route.rst)). Slice run 14 is the slice flow of commit f4dfa21 from its
 floorplan on ([runs/ptw_slice/signoff_run14.txt](runs/ptw_slice/signoff_run14.txt)); the top is not built on it.
+Slice run 15 is the restructured RESOLVE from synthesis by the slice flow of commit bd4e28a, in
+`build/ptw_slice_rtl2g` ([runs/ptw_slice/resolve.rst](runs/ptw_slice/resolve.rst)).
 Timing is at SS with 5% OCV and 35 ps of setup uncertainty.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| main clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | slice -139.7 ps over 1,948 endpoints after its ECO (run 11: -245.0 ps; run 14: -152.7 ps), from a miss-table key compare into the resolve stage with 53 to 62 ps of skew against it; top met in every mode, +0.0 ps at SS (run 16: met); flat, top and slices, -139.2 ps at SS on top run 17 (inside the slices; `make flat-timing` in `func` mode, with one trunk net read without parasitics) | slice 13, top 17 (`signoff`, `make flat-timing`) |
-| hold | at SS and FF, 8 ps uncertainty | slice met at every corner and mode; top met at every corner and mode, +9.0 ps at FF (run 16: -0.96 ps at one SI endpoint and -7.6 ps at `scan_out[71]`); flat, top and slices, on top run 17 in `func` mode: +3.8 ps at FF (run 16: -21.8 ps at `scan_out[71]` and about -6 ps at 202 slice intake registers); `shift` and `capture` not run flat on run 17 | slice 13, top 17 (`signoff`, `make flat-timing`) |
+| main clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | slice -139.7 ps over 1,948 endpoints after its ECO (run 11: -245.0 ps; run 14: -152.7 ps), 1,914 of them from the miss-table keys (`tests/probes/slice_setup_classes.tcl`); restructured slice at global route -69.7 ps (a first global route +15.5 ps; run 14: -95.0 ps); top -14.3 ps at SS over 11 endpoints, from the reset synchronizer into the walker (run 17: met); flat, top and slices, -139.2 ps at SS on top run 17 (inside the slices) | slice 13, 15, top 18 (`signoff`), top 17 (`make flat-timing`) |
+| hold | at SS and FF, 8 ps uncertainty | slice met at every corner and mode; top met at every corner and mode, +1.4 ps at FF (run 17: +9.0 ps); flat, top and slices, on top run 17 in all three modes: +3.8 ps at FF, +18.3 ps at SS (run 16: -21.8 ps at `scan_out[71]` and about -6 ps at 202 slice intake registers) | slice 13, top 18 (`signoff`), top 17 (`make flat-timing`) |
 | ring clock, scan shift | 100 MHz, asynchronous; shift its own mode | slice met in `shift` and `capture`; every chain of the slice's final netlist shifts, and all eight top chains (64 to 71) of the top's final netlist shift (1,011 cycles); `signoff --early` passes at both levels | slice 11, top 16, CI |
-| insertion delay, skew | at most 595 ps, 100 ps, to every sink | slice alone 204 to 271 ps, skew 67 ps (run 13 after routing); flat, top and slices, on top run 17: `clk` 609.0 to 727.0 ps, skew 118.0 ps, 49,356 sinks over 595 ps, and `ring_clk` skew 101.1 ps, with one trunk net read without parasitics (`make clock-insertion` fails; run 16: 577.7 to 712.8 ps, 135.1 ps); top run 17's flow report gives the slices' pins 434.4 to 480.6 ps; top run 18c at global route (not routed): slices' pins 264.6 to 277.1 ps, every sink by 506.1 ps, skew 82.3 ps; `signoff` clocks fails on five pins' clock slew at TT (80.1 ps against 60 ps) | slice 13, top 17, 18c |
+| insertion delay, skew | at most 595 ps, 100 ps, to every sink | slice alone 204 to 271 ps, skew 67 ps (run 13 after routing); flat, top and slices, on top run 18: `clk` 518.6 to 600.3 ps, skew 81.7 ps, 826 sinks over 595 ps, and `ring_clk` 473.7 to 602.0 ps, skew 128.3 ps (`make clock-insertion` fails; run 17: `clk` 609.0 to 727.0 ps, 118.0 ps); `signoff` clocks passes on run 18 (run 17: five pins' clock slew at TT) | slice 13, top 18 |
 | port budgets | quad 530 ps, translation 470 ps, AXI 640 ps, ring 4 ns | slice: `signoff` clocks and SDC checks pass; the worst setup path is internal | slice 11 (`signoff`) |
 | SLVT share | at most 32% of cells | top 14.0%, top and slices 20.9% (`make slvt-share` passes) | slice 13, top 17 |
 | utilization | 54% per slice | 54.02% (`make utilization-channels` passes) | slice 13 |
 | top channels | at most 12 um | channels 10.314 um, walker band 11.88 um (`make utilization-channels` passes) | top 17 |
-| layers | slice M1-M6, top M1-M7, M8-M9 power | slice routed on M2 to M6 with no marker, DRC and LVS pass; top routed on M2 to M7 with 79 markers left by its ECO and 8 after the reroute of three open trunk nets; `signoff` finds 212 markers (202 M6 spacing beside the trunks' wires, held to the LEF's spacing), no short and one open trunk net, and LVS no short and that open (run 16: 288 markers, 39 shorts, 4 open nets, LVS 11 shorts); DRC passes on the deck's 351 sampled windows (run 16: 38 markers) | slice 13, top 17 (`signoff`) |
-| static IR drop | at most 3% per rail at 1.25 x peak, shared 0.6% slice and 1.8% top at peak | slice VDD 0.79%, VSS 0.68% at the workload (run 14: 0.40% and 0.50%); top VDD 1.66%, VSS 1.56% at the workload (run 16: 1.63% and 1.56%), 2.081% and 1.952% at 1.25 times against 2.25%, and with the slice's own drop VDD 3.072% against 3% (`make ir-maps` fails; the slice alone 0.99% and 0.86% at 1.25 times against 0.75%) | slice 13, top 17 (`signoff`, `make ir-maps`) |
+| layers | slice M1-M6, top M1-M7, M8-M9 power | slice routed on M2 to M6 with no marker, DRC and LVS pass; top run 18 routed on M2 to M7 with 74 markers, 81 after its ECO and 10 after the reroute of five trunk nets that the ECO's route opened; `signoff` finds 183 markers (169 M6 spacing beside the trunks' wires, held to the LEF's spacing), no short and no open, and LVS passes (run 17: 212 markers, one open net); DRC on the deck's 351 sampled windows finds 1,220 M5.AUX.3 at the corridors' jumpers and 2 M4.S.1 (run 17: passes) | slice 13, top 18 (`signoff`) |
+| static IR drop | at most 3% per rail at 1.25 x peak, shared 0.6% slice and 1.8% top at peak | slice VDD 0.79%, VSS 0.68% at the workload (run 14: 0.40% and 0.50%); top VDD 1.58%, VSS 1.56% at the workload on run 18 (run 17: 1.66% and 1.56%); at 1.25 times on run 17 2.081% and 1.952% against 2.25%, and with the slice's own drop VDD 3.072% against 3% (`make ir-maps` fails; the slice alone 0.99% and 0.86% at 1.25 times against 0.75%) | slice 13, top 17, 18 (`signoff`, `make ir-maps`) |
 | hit latency | at most 9 cycles | 7 cycles (`bench_hit_latency_cycles`) | bench |
 | hit throughput | one quad per cycle per slice | 1,000 quads per 1,000 cycles (`bench_quads_per_kcycle`) | bench |
 | sustained workload | every slice offered a quad, a fill every cycle | 827 quads per 1,000 cycles accepted per slice (installs take bubbles) | bench |
-| cells | slice about 26,000 (limit file: 52,000), top about 15,000 | slice 42,445 at synthesis, top's own 19,852 at synthesis | `signoff` size |
+| cells | slice about 26,000 (limit file: 52,000), top about 15,000 | slice 42,445 at synthesis (frozen RTL), 42,644 with the RESOLVE restructure; top's own 19,852 at synthesis (`signoff` size counts 19,477) | `signoff` size, slice 15 |
 | BIST | March FD, 35 operations per word, both backgrounds | all eight SRAMs pass on the final netlists of slice runs 9 and 11 in 9,152 cycles; an injected fault fails on RTL, in `make bist-netlist-test` and in gatesim's `+test=bist_fault` on both slice netlists of run 11 | `make bist-netlist`, bench `+test=bist_fault` |
 | coverage | 90% of lines and branches | 99.4% lines, 98.7% branches | `--only coverage` |
-| mutants | 85% of 30, 70% of 20 in control | top 86.7% and 85%; slice passes | CI |
+| mutants | 85% of 30, 70% of 20 in control | top 86.7% (26 of 30) and 85% with the restructured RESOLVE and the bench's fill-queue bypass case (25 of 30 without it); slice 86.7% and 95% | top 18 `signoff`, `--only mutants` |
 
 ## RTL freeze
 
