@@ -116,49 +116,37 @@ rumur for the protocol models.
 
 State at this commit:
 
-- Slice run 13 is the slice of record: slice run 11's placement with the clock balance on global-route parasitics,
-  routed with no marker, through its split ECO and GDS. Its whole `signoff` run (figures recorded in
-  `runs/signoff.csv`) is OPEN: 24 checks pass, and it misses setup (-139.7 ps over 1,948 endpoints, a miss-table key
-  compare of about 25 cells into the resolve stage with 53 to 62 ps of skew against it), IR drop (0.79% and 0.68%
-  against 0.6%) and 17 slews (worst 438 ps, scan-enable pins of `u_lookup`). Records:
-  [runs/ptw_slice/route.rst](runs/ptw_slice/route.rst).
-- Slice run 14 (the slice flow of commit f4dfa21: row-end strap pairs, M5 straps every 2 um over the SRAMs, useful
-  skew at the translation registers, `repair_design` on the final global routes, via resistances in the extraction)
-  is routed with no marker and through GDS and abstract. Its whole `signoff` run passes IR drop (0.40% and 0.50%) and
-  brings the slews down to 10 pins at 358 ps, and misses setup by -152.7 ps over 1,976 endpoints. It fails on the
-  pending rows of run 13's IR drop, which it no longer has. The top is not built on it.
-- The slice's setup miss is the miss table's compare into the replay buffer and the resolve stage, which the
-  requirements keep in one cycle. A restructure of RESOLVE that keeps every port's behaviour, with the compare off
-  the translation path and a compare of each lane's own, is kept on the branch `slice-compare`: at
-  placement it gains about 38 ps (+46.2 ps against +8.6 ps), but its equivalence with the frozen RTL is not proved
-  (208 of 611 one-cycle induction checks undecided; 32 random co-simulation runs of 2 M cycles agree), and the top's
-  mutant draw catches 25 of 30 of its mutants, below the 26 needed.
-- Top run 17's `signoff` ([runs/ptw_top/signoff_run17.txt](runs/ptw_top/signoff_run17.txt)): setup and hold met in
-  every mode and corner (+0.0 ps at SS, +9.0 ps at FF), no slew over its limit, LVS with no short, IR drop 1.66% and
-  1.56%, gatesim 24 of 24. It misses the open net `ring_clk_trunk_repeater1` (routing, LVS, parasitics), the clock
-  slew at five pins at TT and the levels check. The ECO's 1,977 hold buffers came from 12 ps of margin and 12 ps more
-  hold uncertainty at the slices' clock pins, against the flat-only misses of run 16.
-- Clock trunk nets break without a marker from the detailed router. The ECO stage now finds such nets in its final
-  SPEF and routes them again (design review row 36). On run 17 three were routed whole, another then showed open, and
-  its reroute was stopped for the session's time. Run 18's trunk corridors (row 35) take away the power pads that the
-  trunks were routed round; run 18c has reached global route only.
-- Top clock: the plan gives 330 ps to the slices' pins. Run 16 and 17 reach them at 398.6 to 480.6 ps after the
-  router took the trunks round the grid's M6 pads on M3 to M5. Run 18c (commit bae01ba) reaches them at 264.6 to
-  277.1 ps and every sink by 506.1 ps with 82.3 ps of skew, at global route. The flat `make clock-insertion` on run
-  17 fails: `clk` 609.0 to 727.0 ps with 118.0 ps of skew, `ring_clk` skew 101.1 ps (run 16: 135.1 ps and 154.8 ps),
-  with `ring_clk_trunk_repeater1` read without parasitics. Its first try was stopped by the out-of-memory killer
-  beside sign-off runs.
-- `make flat-timing` on run 17 ran `func` first and then `shift` and `capture` (`FLAT_MODES`), since its first try
-  was stopped by the out-of-memory killer: setup -139.2 ps at SS in `func` inside the slices and +930.9 ps in the test
-  modes, hold met in all three (+18.3 ps at SS, +3.8 ps at FF; run 16: -21.8 ps at `scan_out[71]` and about -6 ps at
-  202 slice intake registers). Every session also fails on the open trunk net, read without parasitics. `make ir-maps` on run 17
-  fails by 0.072%: the top's VDD drop at 1.25 times peak power is 2.081%, worst at a trunk buffer in the band, and
-  with the slice's 0.99% it reaches 3.072% (run 16: 3.027%).
-- DRC of run 17's GDS passes every judged rule on the deck's 351 sampled windows of 1,752 (run 16: 7 of 10 items
-  failed with 38 markers); the other windows were not run.
-- `make signoff` has not passed as a whole target, and no whole `signoff` run of the top has recorded its figures in
-  `runs/signoff.csv`: its checks were run by groups on run 17. `make handoff` has not run.
+- Slice run 13 is the slice of record, on the frozen RTL: slice run 11's placement with the clock balance on
+  global-route parasitics, routed with no marker, through its split ECO and GDS. Its whole `signoff` run (figures in
+  `runs/signoff.csv`) is OPEN: it misses setup (-139.7 ps over 1,948 endpoints), IR drop (0.79% and 0.68% against
+  0.6%) and 17 slews. Records: [runs/ptw_slice/route.rst](runs/ptw_slice/route.rst).
+- Slice setup. 1,914 of run 13's 1,948 failing endpoints start at the miss table's key registers
+  (`tests/probes/slice_setup_classes.tcl`). Threshold swaps gain only 7.1 ps, the keys miss 49.0 ps into
+  themselves, and the slice has about 85 um2 left before its utilization stops rounding to 54%. The RESOLVE
+  restructure, merged at ac6a13b, takes the compare off the translation path. Its first global route read +15.5 ps
+  (run 14: -95.0 ps). After the fix for emptied clock leaves, the global route read -69.7 ps from one net that the
+  last incremental route lengthened. Slice run 15's detailed route had not finished at this commit. Its equivalence
+  with the frozen RTL is not proved (208 of 611 induction checks undecided), and 32 co-simulation runs agree.
+- Slice run 14 (frozen RTL, flow of commit f4dfa21) is through GDS, abstract and a whole `signoff` run. It passes IR
+  drop (0.40% and 0.50%), has 10 slew pins at 358 ps and misses setup by -152.7 ps.
+- Top run 18's whole `signoff` run ([runs/ptw_top/signoff_run18.txt](runs/ptw_top/signoff_run18.txt)) misses:
+  - DRC: 1,220 M5.AUX.3 markers at the trunk corridors' M5 jumpers, which meet the grid's 0.102 um pads at their
+    ends. The clock tree stage now draws each jumper as the bounding box of its pads (design review row 40,
+    `tests/probes/corridor_jumpers.tcl`), but no top has been built with it. Two M4.S.1 markers sit at a routing
+    marker.
+  - Setup by 14.3 ps, from `u_reset/core_rst_n` (clocked at 545.3 ps) into the walker's slot valid bits (485.6 ps).
+    The reroute of five trunk nets after the ECO moved the slices' clock pins 30 ps earlier and left this skew.
+  - Four slew pins at SS, among them `ring_clk_trunk_east_buffer/A` at 354.6 ps at every corner.
+  - 183 routing markers (169 of them M6 spacing beside the trunks' NDR wires, held to the LEF's spacing), and the
+    levels check.
+- The ECO's detailed route opens clock trunk nets that it was not asked to touch: five on run 18, four on run 16.
+  The stage finds them in its final SPEF and routes them again, and the reroute then changes the clock. A way to
+  keep the trunks out of the ECO's route was not found.
+- Flat scripts on run 18: `make clock-insertion` fails on `clk` (600.3 ps at 826 sinks, skew 81.7 ps passes) and on
+  `ring_clk` (skew 128.3 ps). `make flat-timing`, `make ir-maps`, `make slvt-share` and
+  `make utilization-channels` figures are from run 17. On run 17, flat timing met hold in all three modes and missed
+  setup only inside the slices, and `make ir-maps` failed by 0.072% (VDD 3.072% with the slice's drop).
+- `make signoff` has not passed as a whole target, and `make handoff` has not run. The top's whole `signoff` run
+  has now recorded its figures (`runs/signoff.csv`).
 - Mutants that survive the bench are listed in [runs/bench.rst](runs/bench.rst); no bench run races a walk against a
   table-base write.
-- The CI dry run of commit 59f8b8a passed 11 of 11 steps in a clean clone; the later commits change records, the
-  README and `signoff/pending`.
