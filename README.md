@@ -6,7 +6,7 @@ pipeline's quads of four page probes through a 1,024-entry, four-bank, two-way c
 macros. The top (`ptw_top`) holds the shared three-level walker with its walk cache, the AXI4 read master to the L2,
 the fill broadcast and the register ring. The specification is in [doc/](doc/index.rst).
 
-![routed top, run 17, with the eight slices of run 13: M2 to M6](runs/ptw_top/wires_run17.png)
+![routed top, run 18, with the eight slices of run 13: M2 to M6](runs/ptw_top/wires_run18.png)
 
 **Status: not signed off.** Both levels are routed to GDS and have been through `signoff`, with their misses listed
 in `signoff/pending`. The slice of record (run 13, frozen RTL) routes with no marker, and its whole `signoff` run is
