@@ -49,11 +49,11 @@ Timing is at SS with 5% OCV and 35 ps of setup uncertainty.
 | ring clock, scan shift | 100 MHz, asynchronous; shift its own mode | slice met in `shift` and `capture`; every chain of the slice's final netlist shifts, and all eight top chains (64 to 71) of the top's final netlist shift (1,011 cycles); `signoff --early` passes at both levels | slice 11, top 16, CI |
 | insertion delay, skew | at most 595 ps, 100 ps, to every sink | slice alone 204 to 271 ps, skew 67 ps (run 13 after routing); flat, top and slices, on top run 18: `clk` 518.6 to 600.3 ps, skew 81.7 ps, 826 sinks over 595 ps, and `ring_clk` 473.7 to 602.0 ps, skew 128.3 ps (`make clock-insertion` fails; run 17: `clk` 609.0 to 727.0 ps, 118.0 ps); `signoff` clocks passes on run 18 (run 17: five pins' clock slew at TT) | slice 13, top 18 |
 | port budgets | quad 530 ps, translation 470 ps, AXI 640 ps, ring 4 ns | slice: `signoff` clocks and SDC checks pass; the worst setup path is internal | slice 11 (`signoff`) |
-| SLVT share | at most 32% of cells | top 14.0%, top and slices 20.9% (`make slvt-share` passes) | slice 13, top 17 |
+| SLVT share | at most 32% of cells | top 15.2%, top and slices 21.0% (`make slvt-share` passes; run 17: 14.0%, 20.9%) | slice 13, top 18 |
 | utilization | 54% per slice | 54.02% (`make utilization-channels` passes) | slice 13 |
-| top channels | at most 12 um | channels 10.314 um, walker band 11.88 um (`make utilization-channels` passes) | top 17 |
+| top channels | at most 12 um | channels 10.314 um, walker band 11.88 um (`make utilization-channels` passes) | top 18 |
 | layers | slice M1-M6, top M1-M7, M8-M9 power | slice routed on M2 to M6 with no marker, DRC and LVS pass; top run 18 routed on M2 to M7 with 74 markers, 81 after its ECO and 10 after the reroute of five trunk nets that the ECO's route opened; `signoff` finds 183 markers (169 M6 spacing beside the trunks' wires, held to the LEF's spacing), no short and no open, and LVS passes (run 17: 212 markers, one open net); DRC on the deck's 351 sampled windows finds 1,220 M5.AUX.3 at the corridors' jumpers and 2 M4.S.1 (run 17: passes) | slice 13, top 18 (`signoff`) |
-| static IR drop | at most 3% per rail at 1.25 x peak, shared 0.6% slice and 1.8% top at peak | slice VDD 0.79%, VSS 0.68% at the workload (run 14: 0.40% and 0.50%); top VDD 1.58%, VSS 1.56% at the workload on run 18 (run 17: 1.66% and 1.56%); at 1.25 times on run 17 2.081% and 1.952% against 2.25%, and with the slice's own drop VDD 3.072% against 3% (`make ir-maps` fails; the slice alone 0.99% and 0.86% at 1.25 times against 0.75%) | slice 13, top 17, 18 (`signoff`, `make ir-maps`) |
+| static IR drop | at most 3% per rail at 1.25 x peak, shared 0.6% slice and 1.8% top at peak | slice VDD 0.79%, VSS 0.68% at the workload (run 14: 0.40% and 0.50%); top VDD 1.58%, VSS 1.56% at the workload on run 18 (run 17: 1.66% and 1.56%); at 1.25 times the top's VDD 1.972% and VSS 1.951% against 2.25%, and with the slice's own drop VDD 2.964% and VSS 2.807% against 3% (`make ir-maps-top` passes; run 17: 3.072%); the slice alone 0.99% and 0.86% at 1.25 times against 0.75%, so `make ir-maps` fails on the slice | slice 13, top 18 (`signoff`, `make ir-maps`) |
 | hit latency | at most 9 cycles | 7 cycles (`bench_hit_latency_cycles`) | bench |
 | hit throughput | one quad per cycle per slice | 1,000 quads per 1,000 cycles (`bench_quads_per_kcycle`) | bench |
 | sustained workload | every slice offered a quad, a fill every cycle | 827 quads per 1,000 cycles accepted per slice (installs take bubbles) | bench |
@@ -142,10 +142,11 @@ State at this commit:
 - The ECO's detailed route opens clock trunk nets that it was not asked to touch: five on run 18, four on run 16.
   The stage finds them in its final SPEF and routes them again, and the reroute then changes the clock. A way to
   keep the trunks out of the ECO's route was not found.
-- Flat scripts on run 18: `make clock-insertion` fails on `clk` (600.3 ps at 826 sinks, skew 81.7 ps passes) and on
-  `ring_clk` (skew 128.3 ps). `make flat-timing`, `make ir-maps`, `make slvt-share` and
-  `make utilization-channels` figures are from run 17. On run 17, flat timing met hold in all three modes and missed
-  setup only inside the slices, and `make ir-maps` failed by 0.072% (VDD 3.072% with the slice's drop).
+- Scripts on run 18: `make clock-insertion` fails on `clk` (600.3 ps at 826 sinks; its skew of 81.7 ps passes) and on
+  `ring_clk` (skew 128.3 ps). `make ir-maps-top` passes (VDD 2.964% with the slice's drop; run 17: 3.072%), while the
+  slice's own maps still fail (0.99% against 0.75%). `make slvt-share` and `make utilization-channels` pass.
+  `make flat-timing` figures are from run 17, where hold was met in all three modes and setup missed only inside the
+  slices.
 - `make signoff` has not passed as a whole target, and `make handoff` has not run. The top's whole `signoff` run
   has now recorded its figures (`runs/signoff.csv`).
 - Mutants that survive the bench are listed in [runs/bench.rst](runs/bench.rst); no bench run races a walk against a
