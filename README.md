@@ -44,8 +44,8 @@ Timing is at SS with 5% OCV and 35 ps of setup uncertainty.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| main clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | slice -139.7 ps over 1,948 endpoints after its ECO (run 11: -245.0 ps; run 14: -152.7 ps), 1,914 of them from the miss-table keys (`tests/probes/slice_setup_classes.tcl`); restructured slice at global route -69.7 ps (a first global route +15.5 ps; run 14: -95.0 ps); top -14.3 ps at SS over 11 endpoints, from the reset synchronizer into the walker (run 17: met); flat, top and slices, -139.2 ps at SS on top run 17 (inside the slices) | slice 13, 15, top 18 (`signoff`), top 17 (`make flat-timing`) |
-| hold | at SS and FF, 8 ps uncertainty | slice met at every corner and mode; top met at every corner and mode, +1.4 ps at FF (run 17: +9.0 ps); flat, top and slices, on top run 17 in all three modes: +3.8 ps at FF, +18.3 ps at SS (run 16: -21.8 ps at `scan_out[71]` and about -6 ps at 202 slice intake registers) | slice 13, top 18 (`signoff`), top 17 (`make flat-timing`) |
+| main clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | slice -139.7 ps over 1,948 endpoints after its ECO (run 11: -245.0 ps; run 14: -152.7 ps), 1,914 of them from the miss-table keys (`tests/probes/slice_setup_classes.tcl`); restructured slice at global route -69.7 ps (a first global route +15.5 ps; run 14: -95.0 ps); top -14.3 ps at SS over 11 endpoints, from the reset synchronizer into the walker (run 17: met); flat, top and slices, -137.5 ps at SS on top run 18 (inside the slices) | slice 13, 15, top 18 (`signoff`, `make flat-timing`) |
+| hold | at SS and FF, 8 ps uncertainty | slice met at every corner and mode; top met at every corner and mode, +1.4 ps at FF (run 17: +9.0 ps); flat, top and slices, on top run 18 in all three modes: +1.4 ps at FF, +20.0 ps at SS (run 16: -21.8 ps at `scan_out[71]` and about -6 ps at 202 slice intake registers) | slice 13, top 18 (`signoff`, `make flat-timing`) |
 | ring clock, scan shift | 100 MHz, asynchronous; shift its own mode | slice met in `shift` and `capture`; every chain of the slice's final netlist shifts, and all eight top chains (64 to 71) of the top's final netlist shift (1,011 cycles); `signoff --early` passes at both levels | slice 11, top 16, CI |
 | insertion delay, skew | at most 595 ps, 100 ps, to every sink | slice alone 204 to 271 ps, skew 67 ps (run 13 after routing); flat, top and slices, on top run 18: `clk` 518.6 to 600.3 ps, skew 81.7 ps, 826 sinks over 595 ps, and `ring_clk` 473.7 to 602.0 ps, skew 128.3 ps (`make clock-insertion` fails; run 17: `clk` 609.0 to 727.0 ps, 118.0 ps); `signoff` clocks passes on run 18 (run 17: five pins' clock slew at TT) | slice 13, top 18 |
 | port budgets | quad 530 ps, translation 470 ps, AXI 640 ps, ring 4 ns | slice: `signoff` clocks and SDC checks pass; the worst setup path is internal | slice 11 (`signoff`) |
@@ -145,8 +145,8 @@ State at this commit:
 - Scripts on run 18: `make clock-insertion` fails on `clk` (600.3 ps at 826 sinks; its skew of 81.7 ps passes) and on
   `ring_clk` (skew 128.3 ps). `make ir-maps-top` passes (VDD 2.964% with the slice's drop; run 17: 3.072%), while the
   slice's own maps still fail (0.99% against 0.75%). `make slvt-share` and `make utilization-channels` pass.
-  `make flat-timing` figures are from run 17, where hold was met in all three modes and setup missed only inside the
-  slices.
+  `make flat-timing` fails only in `func` at SS, by 137.5 ps inside the slices; its other five sessions pass, with
+  hold met in every mode (+1.4 ps at FF).
 - `make signoff` has not passed as a whole target, and `make handoff` has not run. The top's whole `signoff` run
   has now recorded its figures (`runs/signoff.csv`).
 - Mutants that survive the bench are listed in [runs/bench.rst](runs/bench.rst); no bench run races a walk against a
