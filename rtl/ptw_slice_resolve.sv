@@ -77,7 +77,8 @@ module ptw_slice_resolve (
           write_data[p] = lane_result[p];
         end else begin
           write_state[p] = lane_wait[p] ? WAIT : PARKED;
-          write_data[p] = {lane_result[p][33:4], lane_wait[p] ? lane_index[p] : lane_result[p][3:0]};
+          // masked rather than part-selected, since Icarus rejects a part-select of a word picked by p
+          write_data[p] = lane_wait[p] ? (lane_result[p] & ~34'hf) | {30'd0, lane_index[p]} : lane_result[p];
         end
       end else if (c_range[p]) begin
         write_state[p] = DONE;
