@@ -74,8 +74,10 @@ One change has been made since, merged at commit ac6a13b: the RESOLVE restructur
 the miss-table keys into RESOLVE. Every port keeps its behaviour, the compare and allocate stay in one cycle, and the
 outline and `REPLAY_DEPTH` are unchanged. The slice now synthesizes to 42,644 cells (5,603 flip-flops), and the top's
 own logic is unchanged. Its equivalence with the frozen RTL is not proved (208 of 611 one-cycle induction checks
-undecided); 32 co-simulation runs of 2 M cycles agree. The slice of record (run 13) and the tops built on it are of
-the frozen RTL.
+undecided); 32 co-simulation runs of 2 M cycles agree. Commit 6fd4bce then rewrote one part-select of the restructure as a
+mask, with the same function, since Icarus rejected it and the four-state reset simulation (`make xcheck`) could not
+build. The slice of record (run 13) and the tops built on it are of the frozen RTL; slice run 15 was synthesized
+before that rewrite.
 
 ## Using the repository
 
