@@ -285,6 +285,37 @@ up to 38.7 ps from the registers' mean, against sign-off's 30 ps.
 With the bench's fill-queue bypass case (commit b202f83), the top's
 mutant draw catches 26 of 30 (``runs/bench.rst``).
 
+Detailed route
+--------------
+
+Slice run 15 routed to no marker in 2 h 9 min (peak 20.0 GB, 8 threads).
+Filled and extracted, it misses setup by 148.7 ps at SS, over a TNS of
+-75.2 ns (run 14 at the same stage: -148.3 ps and -196.0 ns; run 13 signed
+off at -139.7 ps). The restructure has cut the total miss by more than
+half but not the worst path. That path now runs from a miss-table key
+(``g_entry[10].entry_key_q[1]``) through the compare and the allocation to
+the table's own ``valid_q[7]``, and loses most of its time in two long
+wires that nothing rebuffered:
+
+.. code-block:: text
+
+   Fanout    Cap   Slew  Delay   Time   Description
+        4   18.3  236.3  155.3  419.0 ^ u_miss_table.g_entry[10].entry_key_q[1]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+        1   27.2  262.7  131.8  731.6 v _43321_/Y (OR4x1_ASAP7_75t_L)
+        2    1.3   27.7  109.3  841.0 v _43400_/Y (OA21x2_ASAP7_75t_SL)
+                      263.7  263.7   clock network delay (propagated), launch
+                      190.4 1366.4   clock network delay (propagated), capture
+                             -148.7   slack (VIOLATED)
+
+The key register drives 18.3 fF itself, and an ``OR4x1`` of the LVT
+library drives 27.2 fF; both slews stay under the slice's 320 ps limit,
+so ``repair_design`` leaves them, and setup repair at global route works
+on the worst endpoint only. The launch is also 73.3 ps after the capture.
+A global route with ``repair_design`` held to half the slew limit
+(``-slew_margin 50``) was started on run 15's clock tree database to see
+whether early buffering of such nets closes the gap
+(``build/ptw_slice_rtl2s``).
+
 Not checked
 -----------
 
