@@ -150,12 +150,12 @@ files beside them.
      - not routed
      - 42,644 cells at synthesis, 9,174 um2 placed, 51%
    * - slice 15 (RESOLVE restructured, flow of commit bd4e28a, ``build/ptw_slice_rtl2g``, ``ptw_slice/resolve.rst``)
-     - global route (a first global route at +15.5 ps stopped detailed route with DRT-0222)
-     - -69.7 ps (global route; +11.3 ps after repair, before the last incremental routes)
-     - -18.2 ns
-     - +24.6 ps SS, +10.0 ps FF (global route)
+     - final database after the ECO, GDS (a first global route at +15.5 ps stopped detailed route with DRT-0222); no abstract, no ``signoff``
+     - -101.6 ps (-148.7 ps before the ECO, -69.7 ps at global route)
+     - -41.8 ns
+     - +21.9 ps SS, +4.0 ps FF
      - 0
-     - detailed route not finished at this row's commit
+     - 0 after route, 11 after the ECO's route
      - 42,644 cells at synthesis
    * - top 1 (stand-in slice views)
      - placed

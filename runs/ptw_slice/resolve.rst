@@ -311,18 +311,48 @@ The key register drives 18.3 fF itself, and an ``OR4x1`` of the LVT
 library drives 27.2 fF; both slews stay under the slice's 320 ps limit,
 so ``repair_design`` leaves them, and setup repair at global route works
 on the worst endpoint only. The launch is also 73.3 ps after the capture.
-A global route with ``repair_design`` held to half the slew limit
-(``-slew_margin 50``) was started on run 15's clock tree database to see
-whether early buffering of such nets closes the gap
-(``build/ptw_slice_rtl2s``).
+The ECO's threshold swaps and the route of the 16 nets across the top's
+lane took the final database to -101.6 ps over a TNS of -41.8 ns (slice
+run 13: -139.7 ps and -144.7 ns), with hold met (+4.0 ps at FF, +21.9 ps
+at SS) and 11 routing markers left by the ECO's route. ``clk`` reaches the
+5,511 sinks at 204.2 to 267.6 ps at SS (skew 63.4 ps), and the port
+registers stand up to 34.3 ps from the mean. The worst final path ends at
+a replay probe's data register, from a lookup VPN through the compare; the
+key-to-allocation paths follow at -98.0 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slice, setup at SS
+     - global route
+     - filled and extracted
+     - final, after the ECO
+   * - run 13 (frozen RTL)
+     - -92.5 ps
+     - -146.0 ps, -163.7 ns
+     - -139.7 ps, -144.7 ns
+   * - run 14 (frozen RTL)
+     - -95.0 ps
+     - -148.3 ps, -196.0 ns
+     - -152.7 ps, -198.4 ns
+   * - run 15 (restructured RESOLVE)
+     - -69.7 ps
+     - -148.7 ps, -75.2 ns
+     - -101.6 ps, -41.8 ns
+
+Run 15's GDS was written, but its abstract and its ``signoff`` run were
+not made, so the top is not built on it. A global route with
+``repair_design`` held to half the slew limit (``-slew_margin 50``) was
+started on run 15's clock tree database to see whether early buffering of
+such nets closes the gap (``build/ptw_slice_rtl2s``); it had not finished.
 
 Not checked
 -----------
 
 * The equivalence is not proved: 208 checks of the induction are
   undecided, and the co-simulation is a test.
-* detailed route, extraction and ``signoff`` of the new RTL, and its
-  power and IR drop
+* the abstract and ``signoff`` of the new RTL (slice run 15), its power,
+  IR drop, slews and DRC
 * gate-level simulation of the new netlist, scan shift, and the four-state
   reset simulation
 * BIST in the co-simulation, and the survivors in the fill queue's compares
