@@ -16,8 +16,8 @@ gatesim and mutants, with 183 routing markers and no open or short. It misses DR
 corridors' M5 jumpers meet the grid's pads, fixed in the flow since but not yet run), setup by 14.3 ps, four slew pins
 and the levels check. Flat with the slices, its `clk` reaches every sink at 518.6 to 600.3 ps with 81.7 ps of skew
 (limits 595 and 100; run 17: 609.0 to 727.0 ps, 118.0 ps). The slice's RESOLVE stage was restructured after the RTL
-freeze to close its setup miss (merged at ac6a13b); the restructured slice (run 15) is being routed and has not been
-through sign-off.
+freeze to close its setup miss (merged at ac6a13b). The restructured slice (run 15) is routed through its ECO and GDS
+at -101.6 ps of setup and -41.8 ns of TNS (run 13: -139.7 ps, -144.7 ns), and has not been through sign-off.
 
 ## Targets and measured results
 
@@ -44,7 +44,7 @@ Timing is at SS with 5% OCV and 35 ps of setup uncertainty.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| main clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | slice -139.7 ps over 1,948 endpoints after its ECO (run 11: -245.0 ps; run 14: -152.7 ps), 1,914 of them from the miss-table keys (`tests/probes/slice_setup_classes.tcl`); restructured slice at global route -69.7 ps (a first global route +15.5 ps; run 14: -95.0 ps); top -14.3 ps at SS over 11 endpoints, from the reset synchronizer into the walker (run 17: met); flat, top and slices, -137.5 ps at SS on top run 18 (inside the slices) | slice 13, 15, top 18 (`signoff`, `make flat-timing`) |
+| main clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | slice -139.7 ps over 1,948 endpoints after its ECO (run 11: -245.0 ps; run 14: -152.7 ps), 1,914 of them from the miss-table keys (`tests/probes/slice_setup_classes.tcl`); restructured slice (run 15) -101.6 ps over -41.8 ns after its ECO, in the flow's report (run 13: -144.7 ns); top -14.3 ps at SS over 11 endpoints, from the reset synchronizer into the walker (run 17: met); flat, top and slices, -137.5 ps at SS on top run 18 (inside the slices) | slice 13, 15, top 18 (`signoff`, `make flat-timing`) |
 | hold | at SS and FF, 8 ps uncertainty | slice met at every corner and mode; top met at every corner and mode, +1.4 ps at FF (run 17: +9.0 ps); flat, top and slices, on top run 18 in all three modes: +1.4 ps at FF, +20.0 ps at SS (run 16: -21.8 ps at `scan_out[71]` and about -6 ps at 202 slice intake registers) | slice 13, top 18 (`signoff`, `make flat-timing`) |
 | ring clock, scan shift | 100 MHz, asynchronous; shift its own mode | slice met in `shift` and `capture`; every chain of the slice's final netlist shifts, and all eight top chains (64 to 71) of the top's final netlist shift (1,011 cycles); `signoff --early` passes at both levels | slice 11, top 16, CI |
 | insertion delay, skew | at most 595 ps, 100 ps, to every sink | slice alone 204 to 271 ps, skew 67 ps (run 13 after routing); flat, top and slices, on top run 18: `clk` 518.6 to 600.3 ps, skew 81.7 ps, 826 sinks over 595 ps, and `ring_clk` 473.7 to 602.0 ps, skew 128.3 ps (`make clock-insertion` fails; run 17: `clk` 609.0 to 727.0 ps, 118.0 ps); `signoff` clocks passes on run 18 (run 17: five pins' clock slew at TT) | slice 13, top 18 |
@@ -127,8 +127,12 @@ State at this commit:
   themselves, and the slice has about 85 um2 left before its utilization stops rounding to 54%. The RESOLVE
   restructure, merged at ac6a13b, takes the compare off the translation path. Its first global route read +15.5 ps
   (run 14: -95.0 ps). After the fix for emptied clock leaves, the global route read -69.7 ps from one net that the
-  last incremental route lengthened. Slice run 15's detailed route had not finished at this commit. Its equivalence
-  with the frozen RTL is not proved (208 of 611 induction checks undecided), and 32 co-simulation runs agree.
+  last incremental route lengthened. Slice run 15 then routed with no marker and, after its ECO, reads -101.6 ps over
+  -41.8 ns, with 11 markers left by the ECO's route. Its worst paths run through long wires that a key register and an
+  LVT `OR4x1` drive unbuffered, under the 320 ps slew limit, with 73 ps of skew against them. Its abstract and
+  `signoff` run were not made, and a global route with `repair_design` at half the slew limit
+  (`build/ptw_slice_rtl2s`) had not finished. Its equivalence with the frozen RTL is not proved (208 of 611 induction
+  checks undecided), and 32 co-simulation runs agree.
 - Slice run 14 (frozen RTL, flow of commit f4dfa21) is through GDS, abstract and a whole `signoff` run. It passes IR
   drop (0.40% and 0.50%), has 10 slew pins at 358 ps and misses setup by -152.7 ps.
 - Top run 18's whole `signoff` run ([runs/ptw_top/signoff_run18.txt](runs/ptw_top/signoff_run18.txt)) misses:
@@ -153,3 +157,5 @@ State at this commit:
   has now recorded its figures (`runs/signoff.csv`).
 - Mutants that survive the bench are listed in [runs/bench.rst](runs/bench.rst); no bench run races a walk against a
   table-base write.
+- The CI dry run of commit 6fd4bce passed 11 of 11 steps in a clean clone, after the run before it had found
+  `make xcheck` unable to build the restructured RTL in Icarus. The later commits change records and the README.
