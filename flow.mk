@@ -6,7 +6,11 @@ endif
 SLICE_THREADS ?= 6
 SLICE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 SLICE_OPENROAD = openroad -no_splash -exit -threads $(SLICE_THREADS)
-SLICE_ENV = SLICE_BUILD=$(SLICE_BUILD) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7
+# The ECO buffers each output on a failing path whose slew at SS is over
+# this many ps (flow/ptw_slice/eco.tcl).
+SLICE_ECO_DRIVER_SLEW ?= 150
+SLICE_ENV = SLICE_BUILD=$(SLICE_BUILD) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+  SLICE_ECO_DRIVER_SLEW=$(SLICE_ECO_DRIVER_SLEW)
 
 SLICE_ORFS = $(MAKE) -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/ptw_slice/config.mk \
@@ -78,7 +82,7 @@ $(SLICE_BUILD)/fill.sum: $(SLICE_FILL_INPUTS) slice-force
 $(SLICE_BUILD)/eco.sum: $(SLICE_BUILD)/6_1_fill.odb $(SLICE_COMMON) flow/ptw_slice/settings.tcl \
   flow/ptw_slice/eco.tcl flow/ptw_slice/eco_route.tcl flow/ptw_slice/extract.tcl flow/ptw_slice/top_lane.tcl \
   flow/ptw_slice/clock_report.tcl slice-force
-	$(call slice_sum,$(SLICE_ROUTE_THREADS))
+	$(call slice_sum,$(SLICE_ROUTE_THREADS) $(SLICE_ECO_DRIVER_SLEW))
 
 $(SLICE_BUILD)/1_synth.v: $(SLICE_BUILD)/synth.sum
 	@test -n "$(SLICE_RTL)" || { echo "no RTL under rtl/"; exit 1; }

@@ -3,16 +3,51 @@
 # stage (global-route parasitics), where the gated branches come out
 # later than on placement estimates.
 
-# Useful skew for the translation registers
-# On slice run 13 all but 34 of the 1,948 failing paths (-139.7 ps after
-# extraction) started at a miss-table key register, clocked about 250 ps,
-# and the worst of them ended at a translation register clocked near
-# 186 ps, 53 to 62 ps earlier. The translation registers drive only the
-# xlat ports (376 ps of slack there), so their leaves are delayed toward
-# 20 ps after the registers' mean, inside the 30 ps that the port budgets
-# allow. The balance below leaves them alone.
-set skew_late_registers {u_resolve.xlat_*}
-set skew_late_offset 20
+# Useful skew
+# Each group of registers below is clocked later than the registers' mean
+# at SS by its offset in ps.
+# - Translation registers: on slice run 13 all but 34 of the 1,948
+#   failing paths (-139.7 ps after extraction) started at a miss-table key
+#   register, clocked about 250 ps, and the worst of them ended at a
+#   translation register clocked near 186 ps, 53 to 62 ps earlier. They
+#   drive only the xlat ports (376 ps of slack there), so they are delayed
+#   toward 20 ps, inside the 30 ps that the port budgets allow.
+# - Replay probe data: on slice run 15 after its ECO, paths into them
+#   missed by up to 101.6 ps, and paths out of them had 297.3 ps of slack.
+# - Miss-table sent bits: into them -98.0 ps, out of them +169.3 ps.
+# Free registers take delay buffers ahead of their leaf, and gated ones
+# ahead of their clock gate, when every register of the gate is in the
+# group; the gate's enable then has as much more time. The balance below
+# leaves every such gate and register alone.
+set skew_late_groups {
+  {u_resolve.xlat_*} 20
+  {u_replay.g_entry*.g_probe*.probe_data_q*} 80
+  {u_miss_table.sent_q*} 60
+}
+
+# the offset of the group that a register belongs to, or ""
+proc skew_offset {inst_name} {
+  foreach {pattern offset} $::skew_late_groups {
+    if {[string match $pattern $inst_name]} {
+      return $offset
+    }
+  }
+  return ""
+}
+
+# the offset of a clock gate whose every register is in one group, or ""
+proc skew_gate_offset {sinks} {
+  set offsets {}
+  foreach sink $sinks {
+    set inst_name [string range $sink 0 [expr {[string last / $sink] - 1}]]
+    lappend offsets [skew_offset [string map {\\ ""} $inst_name]]
+  }
+  set offsets [lsort -unique $offsets]
+  if {[llength $offsets] == 1} {
+    return [lindex $offsets 0]
+  }
+  return ""
+}
 
 proc balance_mean {values} {
   set values [lsearch -all -inline -not -exact $values ""]
@@ -76,7 +111,7 @@ proc late_gates {block target} {
   foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
     set sinks [gated_sinks [[$inst findITerm GCLK] getNet]]
-    if {![llength $sinks]} continue
+    if {![llength $sinks] || [skew_gate_offset $sinks] ne ""} continue
     set late [expr {[balance_mean [slow_arrivals $sinks min]] - $target}]
     if {$late < 15} continue
     set clock_pin [$inst findITerm CLK]
@@ -102,6 +137,7 @@ proc balance_early_sinks {block} {
   foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
     set sinks [gated_sinks [[$inst findITerm GCLK] getNet]]
+    if {![llength $sinks] || [skew_gate_offset $sinks] ne ""} continue
     lappend gates $inst $sinks
     lappend gated_pins {*}$sinks
   }
@@ -123,7 +159,8 @@ proc balance_early_sinks {block} {
     if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
     set sinks {}
     foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      if {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]] &&
+          [skew_offset [[$iterm getInst] getName]] eq ""} {
         lappend sinks "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
       }
     }
@@ -182,9 +219,10 @@ proc balance_early_sinks {block} {
 }
 
 # Useful skew edits, made once on the balanced tree at the clock tree
-# stage: each leaf's translation registers get a chain of delay buffers,
-# one for each 27 ps (a BUFx2 at SS on placement parasitics), that ends at
-# most 8 ps past the target. Returns the number of buffers.
+# stage: each leaf's registers of a group, and each clock gate whose
+# registers are all of one group, get a chain of delay buffers, one for
+# each 27 ps (a BUFx2 at SS on placement parasitics), that ends at most
+# 8 ps past the group's target. Returns the number of buffers.
 proc useful_skew {block} {
   set registers {}
   foreach pin [all_registers -clock clk -clock_pins] {
@@ -193,21 +231,40 @@ proc useful_skew {block} {
       lappend registers [string map {[ \\[ ] \\]} $name]
     }
   }
-  set target [expr {[balance_mean [slow_arrivals $registers max]] + $::skew_late_offset}]
+  set mean [balance_mean [slow_arrivals $registers max]]
   set plan {}
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
-    set pins {}
+    set groups {}
     foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [string match $::skew_late_registers [[$iterm getInst] getName]]} {
-        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match ICG* [[$inst getMaster] getName]]} continue
+      set offset [skew_offset [$inst getName]]
+      if {$offset ne ""} {
+        dict lappend groups $offset "[$inst getName]/[[$iterm getMTerm] getName]"
       }
     }
-    if {![llength $pins]} continue
-    set early [expr {$target - [balance_mean [slow_arrivals $pins max]]}]
+    dict for {offset pins} $groups {
+      set early [expr {$mean + $offset - [balance_mean [slow_arrivals $pins max]]}]
+      set count [expr {int(($early + 8) / 27)}]
+      if {$count > 0} {
+        lappend plan $pins $count
+      }
+    }
+  }
+  set gates 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set sinks [gated_sinks [[$inst findITerm GCLK] getNet]]
+    if {![llength $sinks]} continue
+    set offset [skew_gate_offset $sinks]
+    if {$offset eq ""} continue
+    set early [expr {$mean + $offset - [balance_mean [slow_arrivals $sinks max]]}]
     set count [expr {int(($early + 8) / 27)}]
     if {$count > 0} {
-      lappend plan $pins $count
+      lappend plan [list "[$inst getName]/CLK"] $count
+      incr gates
     }
   }
   set delay_buffer BUFx2_ASAP7_75t_L
@@ -220,7 +277,7 @@ proc useful_skew {block} {
       incr inserted
     }
   }
-  puts [format "useful skew: %d delay buffers ahead of %d groups of translation registers, target %.1f ps at SS" \
-    $inserted [expr {[llength $plan] / 2}] $target]
+  puts [format "useful skew: %d delay buffers ahead of %d groups of registers, %d of them clock gates, register mean %.1f ps at SS" \
+    $inserted [expr {[llength $plan] / 2}] $gates $mean]
   return $inserted
 }

@@ -88,6 +88,43 @@ if {$setup_before < 0 || $hold_fast_before < 0 || $hold_slow_before < 0 || [llen
     }
   }
   puts "ECO: $reverted sized cells given their old masters back"
+
+  # a buffer at each slow driver on a failing path
+  # On slice run 15 every worst path ran through one OR4x1 driving
+  # 27.9 fF, 140 ps in the gate and 110 ps in the next at 269 ps of slew,
+  # and most began at a key register whose QN drove 18.4 fF at 236 ps of
+  # slew. Threshold swaps can't reach them, and the repair's own buffering
+  # stopped the incremental router (above). Each output pin on the worst
+  # path of a failing endpoint whose slew at SS is over
+  # SLICE_ECO_DRIVER_SLEW gets one buffer beside it that takes every load.
+  set driver_slew $::env(SLICE_ECO_DRIVER_SLEW)
+  set driver_buffer BUFx4_ASAP7_75t_SL
+  set slow_drivers {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 3000 -endpoint_path_count 1 \
+      -slack_max 0 -scene slow] {
+    foreach pin [[$path_end path] pins] {
+      if {[get_property $pin direction] ne "output"} continue
+      if {[get_property $pin is_clock]} break
+      if {[get_property $pin slew_max] <= $driver_slew} continue
+      dict set slow_drivers [get_full_name $pin] 1
+    }
+  }
+  set buffered 0
+  foreach pin_name [dict keys $slow_drivers] {
+    set pin [get_pins $pin_name]
+    set net [get_nets -of_objects $pin]
+    set loads [get_pins -of_objects $net -filter "direction==input"]
+    if {![llength $loads] || [llength [get_ports -quiet -of_objects $net]]} continue
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell $driver_buffer -net [get_full_name $net] -load_pins $loads \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+      -buffer_name eco_driver -net_name eco_driver_net
+    incr buffered
+    puts [format "ECO: buffer after %s (%.1f ps of slew, %d loads)" $pin_name \
+      [get_property $pin slew_max] [llength $loads]]
+  }
+  puts "ECO: $buffered slow drivers on failing paths buffered"
   # hold repair only where hold is missed
   lassign [slacks] setup_now hold_fast_now hold_slow_now
   if {$hold_fast_now < 0 || $hold_slow_now < 0} {

@@ -63,6 +63,19 @@ detailed_placement
 global_route -end_incremental -resistance_aware -congestion_report_file $reports/5_grt_congestion_slew.rpt
 check_placement -verbose
 
+# timing on the final routes
+# On slice run 15 timing repair reached +11.3 ps at SS, and the two
+# incremental routes after it took setup to -69.7 ps: they lengthened the
+# miss table's hit reduction, one OR4x1, to 24.6 fF. Setup and hold are
+# repaired once more on the routes as they now are.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -skip_buffer_removal -setup_margin 10 -repair_tns 0 -max_passes 30 -skip_last_gasp -verbose
+repair_timing -hold -hold_margin 10
+detailed_placement
+global_route -end_incremental -resistance_aware -congestion_report_file $reports/5_grt_congestion_final.rpt
+check_placement -verbose
+
 # antennas
 # ASAP7's technology LEF has no antenna rules, so this normally finds
 # nothing. A violation is repaired with the kit's own diode, if it has one.

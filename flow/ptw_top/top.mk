@@ -138,10 +138,12 @@ $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.digest
 # so the first pass to GDS bounds both routers and leaves what is left to
 # sign-off's routing and DRC checks. Top run 12's ECO, after its first
 # pass alone, left some 18,000 markers, so the ECO's route runs on for
-# several passes as well.
+# several passes as well. The detailed route's 15 and the ECO route's 10
+# are the bounds of the top of record (run 18), which took its markers
+# from 20,436 after the first pass to 74 (runs/ptw_top/route.rst).
 TOP_GRT_ITERATIONS ?= 5
-TOP_DRT_ITERATIONS ?= 7
-TOP_ECO_DRT_ITERATIONS ?= 5
+TOP_DRT_ITERATIONS ?= 15
+TOP_ECO_DRT_ITERATIONS ?= 10
 # 0 writes the routed top out as the final one without repair, 2 repairs
 # by threshold swaps alone, which route nothing again (eco.tcl)
 TOP_ECO_REPAIR ?= 1
