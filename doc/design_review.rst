@@ -507,3 +507,27 @@ converge, with the same method.
      - moderate
      - The balance removes such a leaf buffer with its net.
      - slice run 15's route
+   * - 42
+     - Nothing repairs timing after the top's reroute of open nets. On top
+       run 18 that reroute moved the slices' clock pins 30 ps earlier and
+       left setup at -14.3 ps from the reset synchronizer into the walker,
+       which the ECO's repair had met.
+     - serious
+     - The ECO stage ends with setup repair by threshold swaps alone on the
+       final database, which keep every wire and the SPEF
+       (``flow/ptw_top/final_swaps.tcl``). On a copy of run 18's final
+       database it made 15 swaps and read +12.4 ps at SS, hold unchanged.
+     - the ECO stage's log of the next top run; ``signoff`` setup check
+   * - 43
+     - The slice's ECO swaps thresholds only, and slice run 15 kept
+       -101.6 ps after it, through an OR4x1 driving 27.9 fF and key
+       registers driving 18.4 fF at up to 269 ps of slew. Paths out of the
+       replay probe data and the miss-table sent bits, which end most
+       failing paths, have 297.3 ps and 169.3 ps of slack.
+     - serious
+     - The ECO buffers each output over 150 ps of slew on a failing path.
+       The clock tree stage delays the probe data's clock gates by 80 ps
+       and the sent bits by 60 ps past the registers' mean, and the global
+       route stage repairs setup and hold once more on its final routes.
+     - slice runs 15b (ECO only) and 16; ``signoff`` setup check of the
+       slice

@@ -191,7 +191,7 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.digest
 # and corner is then reported in a session of its own.
 $(TOP_BUILD)/eco.digest: $(TOP_BUILD)/route.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_route.tcl \
 		$(TOP_FLOW)/restore_slice_obs.tcl $(TOP_FLOW)/final_report.tcl \
-		$(TOP_FLOW)/open_reroute.tcl $(TOP_FLOW)/extract.tcl flow/common/spef_opens.py \
+		$(TOP_FLOW)/open_reroute.tcl $(TOP_FLOW)/final_swaps.tcl $(TOP_FLOW)/extract.tcl flow/common/spef_opens.py \
 		$(TOP_STAGE_INPUTS) $(TOP_SLICE_LEF) FORCE
 	$(call top_route_digest,$(TOP_ECO_DRT_ITERATIONS) $(TOP_ECO_REPAIR) $(TOP_OPEN_REROUTE_TRIES))
 
@@ -228,6 +228,16 @@ $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/eco.digest
 	  (export OPEN_NETS=open_nets.txt; $(TOP_ROUTE_OPENROAD) $(CURDIR)/$(TOP_FLOW)/open_reroute.tcl) \
 	    > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 	done
+	@# Setup repair by threshold swaps alone on the final database, which
+	@# keep every wire and the SPEF (final_swaps.tcl): the swaps are found
+	@# in one session and made in another.
+	$(TOP_ROUTE_OPENROAD) $(CURDIR)/$(TOP_FLOW)/final_swaps.tcl > $(CURDIR)/$(TOP_BUILD)/final_swaps.log 2>&1 || \
+		{ tail -20 $(CURDIR)/$(TOP_BUILD)/final_swaps.log; exit 1; }
+	grep "^final swaps" $(TOP_BUILD)/final_swaps.log
+	if [ -s $(TOP_BUILD)/final_swaps.txt ]; then \
+	  (export FINAL_SWAPS_APPLY=1; $(TOP_ROUTE_OPENROAD) $(CURDIR)/$(TOP_FLOW)/final_swaps.tcl) \
+	    > $(CURDIR)/$(TOP_BUILD)/final_swaps_apply.log 2>&1 || { tail -20 $(CURDIR)/$(TOP_BUILD)/final_swaps_apply.log; exit 1; }; \
+	fi
 	for mode in func shift capture; do \
 	  for corner in slow fast; do \
 	    (export TOP_MODE=$$mode TOP_CORNER=$$corner TOP_DB=6_final.odb TOP_SPEF=6_final.spef TOP_STAGE=final; \
