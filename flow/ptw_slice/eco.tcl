@@ -23,11 +23,13 @@ puts [format "before ECO: setup %.1f ps at SS, hold %.1f ps at FF, %.1f ps at SS
 
 # M6 lane for the top
 # A database routed before the lane was kept gets it here, and the nets
-# that crossed it on M6 are routed again with the ECO's nets.
+# whose wires run on M6 inside it are routed again with the ECO's nets
+# (none, when the route kept to the obstruction).
 set block [ord::get_db_block]
 source flow/ptw_slice/top_lane.tcl
-set lane_nets [reserve_top_lane $block]
-puts "ECO: [llength $lane_nets] nets cross the top's M6 lane"
+reserve_top_lane $block
+set lane_nets [top_lane_wired_nets $block]
+puts "ECO: [llength $lane_nets] nets have M6 wires in the top's lane"
 
 # repair
 # Unchanged cells are locked, so legalization moves only new and resized
@@ -105,8 +107,9 @@ if {$setup_before < 0 || $hold_fast_before < 0 || $hold_slow_before < 0 || [llen
     foreach pin [[$path_end path] pins] {
       if {[get_property $pin direction] ne "output"} continue
       if {[get_property $pin is_clock]} break
-      if {[get_property $pin slew_max] <= $driver_slew} continue
-      dict set slow_drivers [get_full_name $pin] 1
+      set slew [get_property $pin slew_max]
+      if {$slew <= $driver_slew} continue
+      dict set slow_drivers [get_full_name $pin] $slew
     }
   }
   set buffered 0
@@ -121,8 +124,8 @@ if {$setup_before < 0 || $hold_fast_before < 0 || $hold_slow_before < 0 || [llen
       -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
       -buffer_name eco_driver -net_name eco_driver_net
     incr buffered
-    puts [format "ECO: buffer after %s (%.1f ps of slew, %d loads)" $pin_name \
-      [get_property $pin slew_max] [llength $loads]]
+    puts [format "ECO: buffer after %s (%.1f ps of slew before, %d loads)" $pin_name \
+      [dict get $slow_drivers $pin_name] [llength $loads]]
   }
   puts "ECO: $buffered slow drivers on failing paths buffered"
   # hold repair only where hold is missed

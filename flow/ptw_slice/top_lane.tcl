@@ -59,3 +59,38 @@ proc open_top_lane {block} {
   }
   return $removed
 }
+
+# the signal nets whose routed wires run on the strip's layer inside it
+# The global route's guides are no measure: on slice run 15, 16 nets had
+# M6 guides in the strip and no M6 wire there, since the detailed router
+# keeps to the obstruction; the ECO routed them again all the same, and
+# its route left 11 markers where they crowded M2 to M5 at the south edge.
+proc top_lane_wired_nets {block} {
+  set layer [[[$block getDataBase] getTech] findLayer $::top_lane_layer]
+  lassign [top_lane_box $block] x0 y0 x1 y1
+  set decoder [odb::dbWireDecoder]
+  set wired {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    $decoder begin $wire
+    set current ""
+    while 1 {
+      set op [$decoder next]
+      if {$op == $odb::dbWireDecoder_END_DECODE} break
+      if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION ||
+          $op == $odb::dbWireDecoder_SHORT} {
+        set current [$decoder getLayer]
+      } elseif {($op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT) &&
+                $current eq $layer} {
+        lassign [$decoder getPoint] x y
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+          lappend wired $net
+          break
+        }
+      }
+    }
+  }
+  return $wired
+}
