@@ -340,19 +340,46 @@ key-to-allocation paths follow at -98.0 ps.
      - -148.7 ps, -75.2 ns
      - -101.6 ps, -41.8 ns
 
-Run 15's GDS was written, but its abstract and its ``signoff`` run were
-not made, so the top is not built on it. A global route with
-``repair_design`` held to half the slew limit (``-slew_margin 50``) was
-started on run 15's clock tree database to see whether early buffering of
-such nets closes the gap (``build/ptw_slice_rtl2s``); it had not finished.
+The global route with ``repair_design`` held to half the slew limit
+(``-slew_margin 50``), started on run 15's clock tree database
+(``build/ptw_slice_rtl2s``), was stopped after its first repair: that added
+2,047 buffers and 2.4% of cell area, more than the outline leaves, so it was
+not routed.
+
+Sign-off of run 15
+------------------
+
+Run 15's abstract was written one corner a session, and its whole
+``signoff`` run was made with ``--record`` at commit 9596714
+(``runs/ptw_slice/signoff_run15.txt``, build/signoff/ptw_slice15). It is
+SIGNOFF FAIL with 22 checks passed:
+
+* Setup (OPEN): -101.6 ps at SS, 1,037 of 11,874 endpoints, -41.84 ns in
+  all, from ``u_lookup.c_vpn[72]`` to a replay probe's data register
+  (run 13: -139.7 ps over 1,948 endpoints, -144.7 ns). Hold is met (+5.6 ps).
+* IR drop passes; the pending rows for both rails, written for run 13, are
+  now reported as having nothing under them.
+* Slews (OPEN): 14 pins over 320 ps at SS, worst ``_43400_/A2`` at 380.7 ps,
+  the load of the OR4x1 named above (run 13: 17 pins, worst 437.7 ps).
+* Routing and LVS fail on the 11 markers that the ECO's route left at x 119
+  to 128 um, y 7 to 20 um: 2 shorts (net5583 to net7327 on M2, VDD to
+  net6515 on M3) and 4 M3 spacing markers against the rails.
+* DRC, gatesim (24 of 24), mutants, power (40.0 mW), equivalence, coverage
+  and the rest pass.
+
+The project's utilization check (``make utilization-channels``) fails on
+run 15: its cells take 6,614.3 um2 against run 13's 6,748.0 um2, so the
+slice fills 53.27% of its core, which does not round to the specification's
+54%.
+
+Run 15 is the first slice of the restructured RTL through sign-off, and its
+views carry top run 19.
 
 Not checked
 -----------
 
 * The equivalence is not proved: 208 checks of the induction are
   undecided, and the co-simulation is a test.
-* the abstract and ``signoff`` of the new RTL (slice run 15), its power,
-  IR drop, slews and DRC
 * gate-level simulation of the new netlist, scan shift, and the four-state
   reset simulation
 * BIST in the co-simulation, and the survivors in the fill queue's compares
