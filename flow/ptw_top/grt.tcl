@@ -85,6 +85,74 @@ if {$antenna_violations} {
 puts "antenna violations $antenna_violations"
 global_connect
 
+# trunk guides in the corridors
+# The global router leaves the trunks' corridors on M6 for rows beside
+# them: on run 19 clk_trunk_root ran on M6 in the gcell row 2.3 um south,
+# with M7 jogs at both ends, and the detailed router, unable to lay the
+# 0.16 um wire among that row's signals, made it of M2 and M4 pieces. The
+# slices' clock pins then came 391 to 475 ps after the port, against 257
+# to 275 ps here. Each trunk net whose buffers all stand in one gcell row
+# (all but the taps, which run to the slices) gets guides of its own: a
+# stack from M1 to M6 over each pin's gcell and one M6 run along the row
+# from the first pin to the last.
+proc corridor_trunk_guides {block} {
+  set tech [[$block getDataBase] getTech]
+  set grid [$block getGCellGrid]
+  set grid_x [$grid getGridX]
+  set grid_y [$grid getGridY]
+  set m6 [$tech findLayer M6]
+  set stack {}
+  foreach name {M1 M2 M3 M4 M5} {
+    lappend stack [$tech findLayer $name]
+  }
+  set guided 0
+  foreach net [$block getNets] {
+    if {![regexp {^(clk|ring_clk)_trunk_(root|repeater[0-9]+|centre|west|east)$} [$net getName]]} continue
+    set cells {}
+    set rows {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        utl::error FLW 113 "trunk guides: no shape for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+      set gx [expr {[lsearch -sorted -integer -bisect $grid_x $x]}]
+      set gy [expr {[lsearch -sorted -integer -bisect $grid_y $y]}]
+      lappend cells [list $gx $gy]
+      dict set rows $gy 1
+    }
+    # pins on both sides of a row boundary take both rows
+    set gy_min [tcl::mathfunc::min {*}[dict keys $rows]]
+    set gy_max [tcl::mathfunc::max {*}[dict keys $rows]]
+    if {$gy_max - $gy_min > 1} {
+      utl::warn FLW 114 "trunk guides: [$net getName] spans [expr {$gy_max - $gy_min + 1}] gcell rows, its global route kept"
+      continue
+    }
+    set y1 [lindex $grid_y $gy_min]
+    set y2 [expr {$gy_max + 1 < [llength $grid_y] ? [lindex $grid_y [expr {$gy_max + 1}]] : [[$block getDieArea] yMax]}]
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
+    }
+    set first ""
+    set last ""
+    foreach cell $cells {
+      set gx [lindex $cell 0]
+      set x1 [lindex $grid_x $gx]
+      set x2 [expr {$gx + 1 < [llength $grid_x] ? [lindex $grid_x [expr {$gx + 1}]] : [[$block getDieArea] xMax]}]
+      set box [odb::new_Rect $x1 $y1 $x2 $y2]
+      foreach layer $stack {
+        odb::dbGuide_create $net $layer $layer $box 0
+      }
+      odb::dbGuide_create $net $m6 [lindex $stack end] $box 0
+      if {$first eq "" || $x1 < $first} { set first $x1 }
+      if {$last eq "" || $x2 > $last} { set last $x2 }
+    }
+    odb::dbGuide_create $net $m6 $m6 [odb::new_Rect $first $y1 $last $y2] 0
+    incr guided
+  }
+  return $guided
+}
+puts "trunk guides: [corridor_trunk_guides $block] trunk nets guided along their corridors"
+
 # trunk layers
 set report [open reports/grt_trunk_layers.txt w]
 foreach net [$block getNets] {
