@@ -531,3 +531,25 @@ converge, with the same method.
        route stage repairs setup and hold once more on its final routes.
      - slice runs 15b (ECO only) and 16; ``signoff`` setup check of the
        slice
+   * - 44
+     - The slice's ECO routed again every net whose global-route guide
+       crossed the top's M6 lane, though the detailed router keeps to the
+       lane's obstruction: on slice run 15, 16 nets with no M6 wire in the
+       lane were routed again, and the ECO's route left 11 markers, 2 of
+       them shorts, where they crowded M2 to M5 at the south edge.
+     - serious
+     - The ECO routes again only nets whose routed wires run on M6 inside
+       the lane (``top_lane_wired_nets``).
+     - slice run 15c's ECO log (0 such nets); ``signoff`` routing and LVS
+       checks of the slice
+   * - 45
+     - The top's global router leaves a trunk's corridor for a gcell row
+       beside it, and the detailed router breaks the 0.16 um M6 trunk into
+       M2 and M4 pieces among that row's signals. On top run 19 the slices'
+       clock pins came 391 to 475 ps after the port once routed, against
+       257 to 275 ps at global route.
+     - serious
+     - The global route stage gives each trunk net in a corridor guides of
+       its own along the corridor's row.
+     - the route stage's clock report of top run 20;
+       ``make clock-insertion``
