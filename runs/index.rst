@@ -150,13 +150,37 @@ files beside them.
      - not routed
      - 42,644 cells at synthesis, 9,174 um2 placed, 51%
    * - slice 15 (RESOLVE restructured, flow of commit bd4e28a, ``build/ptw_slice_rtl2g``, ``ptw_slice/resolve.rst``)
-     - final database after the ECO, GDS (a first global route at +15.5 ps stopped detailed route with DRT-0222); no abstract, no ``signoff``
-     - -101.6 ps (-148.7 ps before the ECO, -69.7 ps at global route)
+     - final database after the ECO, GDS, abstract, whole ``signoff`` run with ``--record`` (a first global route at +15.5 ps stopped detailed route with DRT-0222)
+     - -101.6 ps (``signoff``, 1,037 endpoints; -148.7 ps before the ECO, -69.7 ps at global route)
      - -41.8 ns
-     - +21.9 ps SS, +4.0 ps FF
+     - +21.9 ps SS, +4.0 ps FF (+5.6 ps in ``signoff``)
      - 0
-     - 0 after route, 11 after the ECO's route
-     - 42,644 cells at synthesis
+     - 0 after route, 11 after the ECO's route; ``signoff`` routing and LVS: 2 shorts; DRC passes
+     - 42,644 cells at synthesis, 6,614.3 um2 of cells after the ECO, 53.27% of the core
+   * - slice 15b (run 15's filled database through the ECO of commit c716e22: slow drivers on failing paths buffered, ``build/ptw_slice_run15b``)
+     - final database, GDS; no abstract, no ``signoff``
+     - -82.7 ps (a replay probe's clock-gate enable, from a key register)
+     - -2.7 ns
+     - +22.0 ps SS, +4.1 ps FF
+     - 0
+     - 138 after the ECO's route, at the south edge, where the ECO routed again 16 nets for the top's lane
+     - 13 buffers added
+   * - slice 15c (run 15b's ECO with the lane nets found by their wires, commit 8c24912, ``build/ptw_slice_run15c``)
+     - ECO's route (its first try stopped by the out-of-memory killer, routed again)
+     - not read
+     - not read
+     - not read
+     - 0
+     - not read
+     - 26 nets rerouted, against 42 on run 15b
+   * - slice 16 (synthesis of commit 6fd4bce's RTL with useful skew on the probe data and sent bits and a last repair at global route, flow of commit c716e22, ``build/ptw_slice_run16``)
+     - clock tree; global route stopped with GRT-0116
+     - +24.3 ps (clock tree)
+     - 0
+     - +19.7 ps SS, +9.2 ps FF (clock tree)
+     - 62 (662,325 um of wire, against 562,274 um on run 15; 596,825 um and no overflow when its placement is routed alone)
+     - not routed
+     - 42,963 cells at synthesis; 445 useful-skew buffers; clock skew 127.6 ps at the clock tree stage, port registers 51.3 ps from the mean
    * - top 1 (stand-in slice views)
      - placed
      - -116 ps (scan out); +25 ps otherwise
@@ -318,6 +342,30 @@ files beside them.
      - 1,321 (run 18c's global route)
      - 74 after route, 81 after the ECO, 10 after the reroute; ``signoff`` 183, no open, no short; DRC 1,220 M5.AUX.3 at the corridors' jumpers
      - 724.03 x 236.52 um
+   * - top 18s (run 18's final database with the final threshold swaps of commit 29986b8, ``build/ptw_top_run18s``)
+     - final database, GDS, whole ``signoff`` run with ``--record``
+     - +12.4 ps in the flow's session (15 swaps); ``signoff``: see ``ptw_top/route.rst``
+     - 0
+     - +1.4 ps at FF
+     - as run 18
+     - as run 18 (the swaps keep every wire)
+     - 724.03 x 236.52 um
+   * - top 19 (slice run 15's views, corridor jumpers as the bounding box of their pads, flow of commit c716e22, ``build/ptw_top_run19``)
+     - detailed route; its ECO was stopped
+     - +23.4 ps at global route; -87.7 ps after route
+     - -0.56 ns after route
+     - +7.5 ps FF at global route; -77.6 ps FF after route
+     - 1,360
+     - 78 after route
+     - slices' clock pins 257.0 to 275.1 ps at global route, 391.1 to 474.5 ps after route (trunks off their corridors)
+   * - top 20 (run 19's clock tree with trunk guides along the corridors, commit 96a9372, ``build/ptw_top_run20``)
+     - global route
+     - +23.4 ps (global route)
+     - 0
+     - +7.5 ps FF (global route)
+     - 1,360
+     - not routed
+     - 10 trunk nets guided
 
 The figures of slice 5 and top 5 come from commits bbae1da and 1e9eeba. SLVT
 cells at placement, counted on the placed databases of those runs: slice

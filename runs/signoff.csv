@@ -29,7 +29,7 @@ ptw_top,hold_slack_ns,0.001385
 ptw_top,max_delays_ns,1.176
 ptw_top,period_ns,1.176
 ptw_top,power_mw,330.074
-ptw_top,setup_slack_ns,-0.014348
+ptw_top,setup_slack_ns,0.012421
 ptw_top,synth_cells,19477
 ptw_top,timed_endpoints,43025
 ptw_top,wire_length_um,383973
