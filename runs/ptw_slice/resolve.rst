@@ -375,6 +375,56 @@ slice fills 53.27% of its core, which does not round to the specification's
 Run 15 is the first slice of the restructured RTL through sign-off, and its
 views carry top run 19.
 
+ECO runs on run 15's routes (15b, 15c)
+--------------------------------------
+
+The ECO now buffers each output pin on the worst path of a failing
+endpoint whose slew at SS is over 150 ps (``SLICE_ECO_DRIVER_SLEW``), one
+``BUFx4`` of the SLVT library beside it taking every load (design review
+row 43). On run 15's filled database (``build/ptw_slice_run15b``) it
+buffered 13 drivers, among them the ``OR4x1`` and four key registers'
+``QN``. After its route the slice read -82.7 ps over a TNS of -2.7 ns
+(run 15: -101.6 ps, -41.8 ns), hold +4.1 ps at FF. The worst path is now a
+replay probe's clock-gate enable, from a key register clocked at 261.8 ps
+into an ``ICGx1`` clocked at 119.2 ps, whose setup time at 131 ps of slew
+is 82.7 ps.
+
+The ECO's route left 138 markers, 22 of them shorts, all at x 110 to
+130 um, y 5 to 20 um, where run 15's left its 11. Both ECOs routed again 16
+nets whose global-route guides crossed the top's M6 lane, though none had
+an M6 wire there (read on run 15's filled database): the detailed router
+had kept to the lane's obstruction. Pushed onto M2 to M5 at the south
+edge, they crowded that corner. The ECO now takes only nets whose wires
+run on M6 inside the lane (design review row 44). Run 15c
+(``build/ptw_slice_run15c``) is run 15b's ECO with that check: it found 0
+such nets and routed 26 nets again instead of 42. Its first route was
+stopped by the out-of-memory killer beside the top's sign-off run and was
+started again; its result is not read here.
+
+Run 16: useful skew and a last repair, from synthesis
+-----------------------------------------------------
+
+Run 16 (``build/ptw_slice_run16``) is the present RTL (after the mask
+rewrite of commit 6fd4bce) from synthesis by the flow of commit c716e22: the
+clock tree stage delays the replay probe data by 80 ps and the miss-table
+sent bits by 60 ps past the registers' mean, and the global route stage
+repairs setup and hold once more on its final routes. It synthesized to
+42,963 cells (run 15: 42,644). The useful skew took 445 delay buffers, on
+the leaves of the probes' gated trees, not ahead of their gates: no
+probe gate drives only probe data registers. At the clock tree stage it
+read +24.3 ps, with 127.6 ps of skew by design and the port registers up
+to 51.3 ps from the registers' mean, which the skew moved (the
+specification's 30 ps is missed).
+
+Its global route stopped with GRT-0116: 62 overflow after 30 congestion
+passes and 662,325 um of wire, against 562,274 um on run 15. With clock
+nets routed as signals the clock tree database still took 658,480 um and
+67 overflow, so the clock's layer rule is not the cause. Routed alone,
+run 16's placement takes 596,825 um and run 15's 565,999 um, so its
+placement is 5% longer to route, and its clock tree stage adds most of the
+rest. Which edit of that stage does it was not found. Run 16 was not
+routed further.
+
 Not checked
 -----------
 
