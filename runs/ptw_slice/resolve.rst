@@ -410,8 +410,9 @@ clock tree stage delays the replay probe data by 80 ps and the miss-table
 sent bits by 60 ps past the registers' mean, and the global route stage
 repairs setup and hold once more on its final routes. It synthesized to
 42,963 cells (run 15: 42,644). The useful skew took 445 delay buffers, on
-the leaves of the probes' gated trees, not ahead of their gates: no
-probe gate drives only probe data registers. At the clock tree stage it
+the leaves of the probes' gated trees, not ahead of their gates: the rule for
+gates found no gate whose registers are all probe data (why was not
+read). At the clock tree stage it
 read +24.3 ps, with 127.6 ps of skew by design and the port registers up
 to 51.3 ps from the registers' mean, which the skew moved (the
 specification's 30 ps is missed).
