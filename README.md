@@ -9,15 +9,17 @@ the fill broadcast and the register ring. The specification is in [doc/](doc/ind
 ![routed top, run 18, with the eight slices of run 13: M2 to M6](runs/ptw_top/wires_run18.png)
 
 **Status: not signed off.** Both levels are routed to GDS and have been through `signoff`, with their misses listed
-in `signoff/pending`. The slice of record (run 13, frozen RTL) routes with no marker, and its whole `signoff` run is
-OPEN on setup (-139.7 ps), IR drop (0.79% against 0.6%) and 17 slews. The top of record is run 18 (the clock trunk in
-corridors of the grid, on slice run 13's views). Its whole `signoff` run passes clocks, LVS, parasitics, IR drop,
-gatesim and mutants, with 183 routing markers and no open or short. It misses DRC (1,220 M5.AUX.3 markers where the
-corridors' M5 jumpers meet the grid's pads, fixed in the flow since but not yet run), setup by 14.3 ps, four slew pins
-and the levels check. Flat with the slices, its `clk` reaches every sink at 518.6 to 600.3 ps with 81.7 ps of skew
-(limits 595 and 100; run 17: 609.0 to 727.0 ps, 118.0 ps). The slice's RESOLVE stage was restructured after the RTL
-freeze to close its setup miss (merged at ac6a13b). The restructured slice (run 15) is routed through its ECO and GDS
-at -101.6 ps of setup and -41.8 ns of TNS (run 13: -139.7 ps, -144.7 ns), and has not been through sign-off.
+in `signoff/pending`. The slice of record is run 15, the restructured RESOLVE (the present RTL up to one rewrite of
+the same function), through its ECO, GDS, abstract and a whole `signoff` run: SIGNOFF FAIL on routing and LVS (two
+shorts that its ECO's route left), OPEN on setup (-101.6 ps over 1,037 endpoints; run 13, frozen RTL: -139.7 ps over
+1,948) and 14 slews; IR drop now passes, and the slice fills 53.27% of its core against 54%. The top of record is run
+18s: run 18 (the clock trunk in corridors of the grid, on slice run 13's views) with threshold swaps after its last
+reroute. Its whole `signoff` run passes setup and hold in every mode, clocks, LVS, parasitics, IR drop, gatesim and
+mutants; it is OPEN on 183 routing markers (no open, no short), DRC (1,220 M5.AUX.3 where the corridors' M5 jumpers
+meet the grid's pads), 3 slew pins and the levels check. Flat with the slices (run 18), `clk` reaches every sink at
+518.6 to 600.3 ps with 81.7 ps of skew (limits 595 and 100). The jumper fix and the first top on slice run 15's
+views (run 19) showed that the global router leaves the trunks' corridors; the flow now guides the trunks along them
+(run 20, routing at this commit).
 
 ## Targets and measured results
 
@@ -39,28 +41,33 @@ trunk nets, in `build/ptw_top_run18`; its whole `signoff` run was made at commit
 [runs/ptw_top/route.rst](runs/ptw_top/route.rst)). Slice run 14 is the slice flow of commit f4dfa21 from its
 floorplan on ([runs/ptw_slice/signoff_run14.txt](runs/ptw_slice/signoff_run14.txt)); the top is not built on it.
 Slice run 15 is the restructured RESOLVE from synthesis by the slice flow of commit bd4e28a, in
-`build/ptw_slice_rtl2g` ([runs/ptw_slice/resolve.rst](runs/ptw_slice/resolve.rst)).
+`build/ptw_slice_rtl2g`; its whole `signoff` run was made at commit 9596714 with `--record`
+([runs/ptw_slice/signoff_run15.txt](runs/ptw_slice/signoff_run15.txt),
+[runs/ptw_slice/resolve.rst](runs/ptw_slice/resolve.rst)). Top run 18s is run 18's final database with the final
+threshold swaps of commit 29986b8, in `build/ptw_top_run18s`; its whole `signoff` run was made at commit 20462dd with
+`--record` ([runs/ptw_top/signoff_run18s.txt](runs/ptw_top/signoff_run18s.txt)). The figures in
+`runs/signoff.csv` are those of slice run 15 and top run 18s.
 Timing is at SS with 5% OCV and 35 ps of setup uncertainty.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| main clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | slice -139.7 ps over 1,948 endpoints after its ECO (run 11: -245.0 ps; run 14: -152.7 ps), 1,914 of them from the miss-table keys (`tests/probes/slice_setup_classes.tcl`); restructured slice (run 15) -101.6 ps over -41.8 ns after its ECO, in the flow's report (run 13: -144.7 ns); top -14.3 ps at SS over 11 endpoints, from the reset synchronizer into the walker (run 17: met); flat, top and slices, -137.5 ps at SS on top run 18 (inside the slices) | slice 13, 15, top 18 (`signoff`, `make flat-timing`) |
-| hold | at SS and FF, 8 ps uncertainty | slice met at every corner and mode; top met at every corner and mode, +1.4 ps at FF (run 17: +9.0 ps); flat, top and slices, on top run 18 in all three modes: +1.4 ps at FF, +20.0 ps at SS (run 16: -21.8 ps at `scan_out[71]` and about -6 ps at 202 slice intake registers) | slice 13, top 18 (`signoff`, `make flat-timing`) |
-| ring clock, scan shift | 100 MHz, asynchronous; shift its own mode | slice met in `shift` and `capture`; every chain of the slice's final netlist shifts, and all eight top chains (64 to 71) of the top's final netlist shift (1,011 cycles); `signoff --early` passes at both levels | slice 11, top 16, CI |
-| insertion delay, skew | at most 595 ps, 100 ps, to every sink | slice alone 204 to 271 ps, skew 67 ps (run 13 after routing); flat, top and slices, on top run 18: `clk` 518.6 to 600.3 ps, skew 81.7 ps, 826 sinks over 595 ps, and `ring_clk` 473.7 to 602.0 ps, skew 128.3 ps (`make clock-insertion` fails; run 17: `clk` 609.0 to 727.0 ps, 118.0 ps); `signoff` clocks passes on run 18 (run 17: five pins' clock slew at TT) | slice 13, top 18 |
+| main clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | slice -101.6 ps over 1,037 endpoints, -41.8 ns (run 15, restructured RESOLVE; run 13, frozen RTL: -139.7 ps over 1,948, -144.7 ns), from a lookup VPN through the miss table's hit reduction into a replay probe's data; with the ECO's driver buffers on run 15's routes (run 15b) -82.7 ps over -2.7 ns, in the flow's report; top met at SS, +12.4 ps (run 18s; run 18: -14.3 ps); flat, top and slices, -137.5 ps at SS on top run 18 with slice run 13 (inside the slices) | slice 15, 15b, top 18s (`signoff`), top 18 (`make flat-timing`) |
+| hold | at SS and FF, 8 ps uncertainty | slice met at every corner and mode (+5.6 ps, run 15); top met at every corner and mode, +1.4 ps at FF (run 18s); flat, top and slices, on top run 18 in all three modes: +1.4 ps at FF, +20.0 ps at SS (run 16: -21.8 ps at `scan_out[71]` and about -6 ps at 202 slice intake registers) | slice 15, top 18s (`signoff`), top 18 (`make flat-timing`) |
+| ring clock, scan shift | 100 MHz, asynchronous; shift its own mode | slice met in `shift` and `capture`; every chain of slice run 15's final netlist shifts (8 chains, 1,043 cycles), and all eight top chains (64 to 71) of top run 16's final netlist shift (1,011 cycles); `signoff --early` passes at both levels | slice 15, top 16, CI |
+| insertion delay, skew | at most 595 ps, 100 ps, to every sink | slice alone 204.2 to 267.6 ps, skew 63.4 ps (run 15 after its ECO; run 13: 204 to 271 ps, 67 ps); flat, top and slices, on top run 18: `clk` 518.6 to 600.3 ps, skew 81.7 ps, 826 sinks over 595 ps, and `ring_clk` 473.7 to 602.0 ps, skew 128.3 ps (`make clock-insertion` fails; run 17: `clk` 609.0 to 727.0 ps, 118.0 ps); `signoff` clocks passes on run 18 (run 17: five pins' clock slew at TT) | slice 13, top 18 |
 | port budgets | quad 530 ps, translation 470 ps, AXI 640 ps, ring 4 ns | slice: `signoff` clocks and SDC checks pass; the worst setup path is internal | slice 11 (`signoff`) |
-| SLVT share | at most 32% of cells | top 15.2%, top and slices 21.0% (`make slvt-share` passes; run 17: 14.0%, 20.9%) | slice 13, top 18 |
-| utilization | 54% per slice | 54.02% (`make utilization-channels` passes) | slice 13 |
+| SLVT share | at most 32% of cells | slice run 15 16.5%, top run 18s 15.2%, top and slices 16.4% (`make slvt-share` passes; slice 13 with top 18: 21.0% chip) | slice 15, top 18s |
+| utilization | 54% per slice | 53.27% on slice run 15, which does not round to 54% (`make utilization-channels` fails; run 13: 54.02%) | slice 15 |
 | top channels | at most 12 um | channels 10.314 um, walker band 11.88 um (`make utilization-channels` passes) | top 18 |
-| layers | slice M1-M6, top M1-M7, M8-M9 power | slice routed on M2 to M6 with no marker, DRC and LVS pass; top run 18 routed on M2 to M7 with 74 markers, 81 after its ECO and 10 after the reroute of five trunk nets that the ECO's route opened; `signoff` finds 183 markers (169 M6 spacing beside the trunks' wires, held to the LEF's spacing), no short and no open, and LVS passes (run 17: 212 markers, one open net); DRC on the deck's 351 sampled windows finds 1,220 M5.AUX.3 at the corridors' jumpers and 2 M4.S.1 (run 17: passes) | slice 13, top 18 (`signoff`) |
-| static IR drop | at most 3% per rail at 1.25 x peak, shared 0.6% slice and 1.8% top at peak | slice VDD 0.79%, VSS 0.68% at the workload (run 14: 0.40% and 0.50%); top VDD 1.58%, VSS 1.56% at the workload on run 18 (run 17: 1.66% and 1.56%); at 1.25 times the top's VDD 1.972% and VSS 1.951% against 2.25%, and with the slice's own drop VDD 2.964% and VSS 2.807% against 3% (`make ir-maps-top` passes; run 17: 3.072%); the slice alone 0.99% and 0.86% at 1.25 times against 0.75%, so `make ir-maps` fails on the slice | slice 13, top 18 (`signoff`, `make ir-maps`) |
+| layers | slice M1-M6, top M1-M7, M8-M9 power | slice run 15 routed on M2 to M6 with no marker, and its ECO's route left 11, among them 2 shorts that `signoff`'s routing and LVS checks fail on (its DRC passes; run 13: routing, DRC and LVS pass); top run 18 (and 18s, the same wires) routed on M2 to M7 with 74 markers, 81 after its ECO and 10 after the reroute of five trunk nets that the ECO's route opened; `signoff` finds 183 markers (169 M6 spacing beside the trunks' wires, held to the LEF's spacing), no short and no open, and LVS passes (run 17: 212 markers, one open net); DRC on the deck's 351 sampled windows finds 1,220 M5.AUX.3 at the corridors' jumpers and 2 M4.S.1 (run 17: passes) | slice 13, top 18 (`signoff`) |
+| static IR drop | at most 3% per rail at 1.25 x peak, shared 0.6% slice and 1.8% top at peak | slice passes at the workload on run 15 (run 13: 0.79% and 0.68%), and at 1.25 times 0.500% and 0.550% against 0.75% (`make ir-maps-slice` passes; run 13: 0.99%); top VDD 1.58%, VSS 1.56% at the workload on run 18 (run 18s passes with the same grid); at 1.25 times the top's VDD 1.972% and VSS 1.951% against 2.25%, and with slice run 13's drop VDD 2.964% and VSS 2.807% against 3% (`make ir-maps-top` passes) | slice 15, top 18, 18s (`signoff`, `make ir-maps`) |
 | hit latency | at most 9 cycles | 7 cycles (`bench_hit_latency_cycles`) | bench |
 | hit throughput | one quad per cycle per slice | 1,000 quads per 1,000 cycles (`bench_quads_per_kcycle`) | bench |
 | sustained workload | every slice offered a quad, a fill every cycle | 827 quads per 1,000 cycles accepted per slice (installs take bubbles) | bench |
 | cells | slice about 26,000 (limit file: 52,000), top about 15,000 | slice 42,445 at synthesis (frozen RTL), 42,644 with the RESOLVE restructure; top's own 19,852 at synthesis (`signoff` size counts 19,477) | `signoff` size, slice 15 |
-| BIST | March FD, 35 operations per word, both backgrounds | all eight SRAMs pass on the final netlists of slice runs 9 and 11 in 9,152 cycles; an injected fault fails on RTL, in `make bist-netlist-test` and in gatesim's `+test=bist_fault` on both slice netlists of run 11 | `make bist-netlist`, bench `+test=bist_fault` |
+| BIST | March FD, 35 operations per word, both backgrounds | all eight SRAMs pass on the final netlists of slice runs 9, 11 and 15 in 9,152 cycles; an injected fault fails on RTL, in `make bist-netlist-test` and in gatesim's `+test=bist_fault` on both slice netlists of run 11 | `make bist-netlist`, bench `+test=bist_fault` |
 | coverage | 90% of lines and branches | 99.4% lines, 98.7% branches | `--only coverage` |
-| mutants | 85% of 30, 70% of 20 in control | top 86.7% (26 of 30) and 85% with the restructured RESOLVE and the bench's fill-queue bypass case (25 of 30 without it); slice 86.7% and 95% | top 18 `signoff`, `--only mutants` |
+| mutants | 85% of 30, 70% of 20 in control | top 86.7% (26 of 30) and 85% with the restructured RESOLVE and the bench's fill-queue bypass case (25 of 30 without it); slice 86.7% and 95% | top 18, 18s `signoff`, `--only mutants` |
 
 ## RTL freeze
 
@@ -76,8 +83,8 @@ outline and `REPLAY_DEPTH` are unchanged. The slice now synthesizes to 42,644 ce
 own logic is unchanged. Its equivalence with the frozen RTL is not proved (208 of 611 one-cycle induction checks
 undecided); 32 co-simulation runs of 2 M cycles agree. Commit 6fd4bce then rewrote one part-select of the restructure as a
 mask, with the same function, since Icarus rejected it and the four-state reset simulation (`make xcheck`) could not
-build. The slice of record (run 13) and the tops built on it are of the frozen RTL; slice run 15 was synthesized
-before that rewrite.
+build. Slice run 13 and the tops built on it, up to run 18s, are of the frozen RTL. Slice
+run 15, the slice of record, was synthesized before that rewrite; top runs 19 and 20 stand on its views.
 
 ## Using the repository
 
@@ -116,46 +123,44 @@ rumur for the protocol models.
 
 ## Open items
 
-State at this commit:
+State at this commit (links in the cache folder: `build/ptw_slice` to slice run 15, `build/ptw_top` to top run 18s):
 
-- Slice run 13 is the slice of record, on the frozen RTL: slice run 11's placement with the clock balance on
-  global-route parasitics, routed with no marker, through its split ECO and GDS. Its whole `signoff` run (figures in
-  `runs/signoff.csv`) is OPEN: it misses setup (-139.7 ps over 1,948 endpoints), IR drop (0.79% and 0.68% against
-  0.6%) and 17 slews. Records: [runs/ptw_slice/route.rst](runs/ptw_slice/route.rst).
-- Slice setup. 1,914 of run 13's 1,948 failing endpoints start at the miss table's key registers
-  (`tests/probes/slice_setup_classes.tcl`). Threshold swaps gain only 7.1 ps, the keys miss 49.0 ps into
-  themselves, and the slice has about 85 um2 left before its utilization stops rounding to 54%. The RESOLVE
-  restructure, merged at ac6a13b, takes the compare off the translation path. Its first global route read +15.5 ps
-  (run 14: -95.0 ps). After the fix for emptied clock leaves, the global route read -69.7 ps from one net that the
-  last incremental route lengthened. Slice run 15 then routed with no marker and, after its ECO, reads -101.6 ps over
-  -41.8 ns, with 11 markers left by the ECO's route. Its worst paths run through long wires that a key register and an
-  LVT `OR4x1` drive unbuffered, under the 320 ps slew limit, with 73 ps of skew against them. Its abstract and
-  `signoff` run were not made, and a global route with `repair_design` at half the slew limit
-  (`build/ptw_slice_rtl2s`) had not finished. Its equivalence with the frozen RTL is not proved (208 of 611 induction
-  checks undecided), and 32 co-simulation runs agree.
-- Slice run 14 (frozen RTL, flow of commit f4dfa21) is through GDS, abstract and a whole `signoff` run. It passes IR
-  drop (0.40% and 0.50%), has 10 slew pins at 358 ps and misses setup by -152.7 ps.
-- Top run 18's whole `signoff` run ([runs/ptw_top/signoff_run18.txt](runs/ptw_top/signoff_run18.txt)) misses:
-  - DRC: 1,220 M5.AUX.3 markers at the trunk corridors' M5 jumpers, which meet the grid's 0.102 um pads at their
-    ends. The clock tree stage now draws each jumper as the bounding box of its pads (design review row 40,
-    `tests/probes/corridor_jumpers.tcl`), but no top has been built with it. Two M4.S.1 markers sit at a routing
-    marker.
-  - Setup by 14.3 ps, from `u_reset/core_rst_n` (clocked at 545.3 ps) into the walker's slot valid bits (485.6 ps).
-    The reroute of five trunk nets after the ECO moved the slices' clock pins 30 ps earlier and left this skew.
-  - Four slew pins at SS, among them `ring_clk_trunk_east_buffer/A` at 354.6 ps at every corner.
-  - 183 routing markers (169 of them M6 spacing beside the trunks' NDR wires, held to the LEF's spacing), and the
-    levels check.
-- The ECO's detailed route opens clock trunk nets that it was not asked to touch: five on run 18, four on run 16.
-  The stage finds them in its final SPEF and routes them again, and the reroute then changes the clock. A way to
-  keep the trunks out of the ECO's route was not found.
-- Scripts on run 18: `make clock-insertion` fails on `clk` (600.3 ps at 826 sinks; its skew of 81.7 ps passes) and on
-  `ring_clk` (skew 128.3 ps). `make ir-maps-top` passes (VDD 2.964% with the slice's drop; run 17: 3.072%), while the
-  slice's own maps still fail (0.99% against 0.75%). `make slvt-share` and `make utilization-channels` pass.
-  `make flat-timing` fails only in `func` at SS, by 137.5 ps inside the slices; its other five sessions pass, with
-  hold met in every mode (+1.4 ps at FF).
-- `make signoff` has not passed as a whole target, and `make handoff` has not run. The top's whole `signoff` run
-  has now recorded its figures (`runs/signoff.csv`).
+- Slice setup. Run 15 misses by 101.6 ps, through the miss table's hit reduction: an `OR4x1` driving 27.9 fF and key
+  registers driving 18.4 fF, under the 320 ps slew limit, with up to 73 ps of skew against them. The ECO now buffers
+  slow drivers on failing paths (design review row 43). On run 15's routes (run 15b) that read -82.7 ps over -2.7 ns,
+  and the worst path became a replay probe's clock-gate enable, from a key register clocked at 261.8 ps into a gate
+  clocked at 119.2 ps. Run 15b's ECO route left 138 markers, because the ECO routed again 16 nets for the top's lane
+  that had no M6 wire in it; the ECO now takes only nets with such wires (row 44). Run 15c, the ECO with both changes,
+  was routing at this commit, after its first route was stopped by the out-of-memory killer. Its sign-off is not made.
+- Slice run 16 (present RTL from synthesis, with useful skew on the probe data and sent bits and a last repair at
+  global route) stopped at global route with 62 overflow and 662,325 um of wire against run 15's 562,274 um. Its
+  placement alone routes 5% longer than run 15's; what in its clock tree stage adds the rest was not found. The
+  useful skew moved the registers' mean, and the port registers stand 51.3 ps from it against the specification's
+  30 ps (run 15: 34.3 ps, also over).
+- Slice utilization is 53.27% on run 15: the restructure removed 134 um2 of cells, so `make utilization-channels`
+  fails until cells are added or the outline is derived again from the restructured RTL, which moves the top's
+  floorplan.
+- Slice run 15's routing and LVS fail on the 2 shorts of its ECO's route, and 14 pins are over the slew limit (worst
+  380.7 ps at the `OR4x1`'s load).
+- Top run 18s misses DRC (1,220 M5.AUX.3 at the corridors' single-track jumpers, 2 M4.S.1), 183 routing markers
+  (169 M6 spacing beside the trunks' NDR wires, held to the LEF's spacing), 3 slew pins (worst
+  `ring_clk_trunk_east_buffer/A` at 354.6 ps, behind a trunk net that the ECO's route took off its corridor) and the
+  levels check (it stands on slice run 13's views, of the frozen RTL).
+- The jumpers are drawn as the bounding box of their pads since commit 3c8dab4 (row 40), first in top
+  run 19, on slice run 15's views. Run 19's global route put the trunks beside their corridors, and its detailed
+  route made them of M2 and M4 pieces: the slices' clock pins came 391 to 475 ps after the port, setup -87.7 ps and
+  hold -77.6 ps at FF after route. Its ECO was stopped. The global route stage now guides each corridor trunk along
+  its corridor (row 45); run 20 is that stage on run 19's clock tree and was in detailed route at this commit.
+- The ECO's detailed route still opens clock trunk nets that it was not asked to touch (five on run 18); the stage
+  routes them again, and the final threshold swaps (row 42) repair the setup that the reroute costs, not its slews.
+- Scripts. On top run 18 with slice run 13: `make clock-insertion` fails on `clk` (600.3 ps at 826 sinks; skew
+  81.7 ps passes) and on `ring_clk` (skew 128.3 ps); `make flat-timing` fails only in `func` at SS, by 137.5 ps inside
+  the slices, with hold met in every mode. `make ir-maps-top` passes; `make ir-maps-slice` passes on slice run 15
+  (0.500% and 0.550% against 0.75%) and fails on run 13. `make slvt-share` passes (slice run 15 with top run 18s).
+  `make bist-netlist` and `make slice-scan-shift-final` pass on slice run 15's final netlist. The flat scripts have
+  not run on slice run 15 or top run 18s.
+- `make signoff` has not passed as a whole target, and `make handoff` has not run.
 - Mutants that survive the bench are listed in [runs/bench.rst](runs/bench.rst); no bench run races a walk against a
   table-base write.
-- The CI dry run of commit 6fd4bce passed 11 of 11 steps in a clean clone, after the run before it had found
-  `make xcheck` unable to build the restructured RTL in Icarus. The later commits change records and the README.
+- Later sessions: a top on slice run 15's (or 15c's) views through its ECO and sign-off needs that slice's own
+  `signoff` run under `build/signoff/ptw_slice`, which the top's levels check reads.
