@@ -166,13 +166,13 @@ files beside them.
      - 138 after the ECO's route, at the south edge, where the ECO routed again 16 nets for the top's lane
      - 13 buffers added
    * - slice 15c (run 15b's ECO with the lane nets found by their wires, commit 8c24912, ``build/ptw_slice_run15c``)
-     - ECO's route (its first try stopped by the out-of-memory killer, routed again)
-     - not read
-     - not read
-     - not read
+     - final database, GDS, abstract, whole ``signoff`` run with ``--record`` (its ECO's first route was stopped by the out-of-memory killer and run again)
+     - -85.1 ps (``signoff``, 125 endpoints; a replay probe's clock-gate enable)
+     - -2.84 ns
+     - +22.0 ps SS, +4.0 ps FF
      - 0
-     - not read
-     - 26 nets rerouted, against 42 on run 15b
+     - 8 after the ECO's route (26 nets rerouted, against 42 on run 15b); ``signoff`` routing 3 (M3 spacing and end-of-line against VSS), no short; LVS and DRC pass
+     - 13 buffers added; 53.28% of the core
    * - slice 16 (synthesis of commit 6fd4bce's RTL with useful skew on the probe data and sent bits and a last repair at global route, flow of commit c716e22, ``build/ptw_slice_run16``)
      - clock tree; global route stopped with GRT-0116
      - +24.3 ps (clock tree)

@@ -3,19 +3,19 @@ ptw_slice,bench_cycles,5188
 ptw_slice,bench_hit_latency_cycles,7
 ptw_slice,bench_quads_per_kcycle,1000
 ptw_slice,bench_workload_quads_per_kcycle,827
-ptw_slice,cell_area_um2,6614.26
+ptw_slice,cell_area_um2,6615.59
 ptw_slice,core_area_um2,17997.7
 ptw_slice,die_area_um2,18296.7
 ptw_slice,excepted_endpoints,180
 ptw_slice,exceptions,10
-ptw_slice,hold_slack_ns,0.005628
+ptw_slice,hold_slack_ns,0.005613
 ptw_slice,max_delays_ns,1.176
 ptw_slice,period_ns,1.176
-ptw_slice,power_mw,40.0037
-ptw_slice,setup_slack_ns,-0.101619
+ptw_slice,power_mw,40.0041
+ptw_slice,setup_slack_ns,-0.085057
 ptw_slice,synth_cells,42636
 ptw_slice,timed_endpoints,36178
-ptw_slice,wire_length_um,461470
+ptw_slice,wire_length_um,461272
 ptw_top,bench_cycles,5188
 ptw_top,bench_hit_latency_cycles,7
 ptw_top,bench_quads_per_kcycle,1000

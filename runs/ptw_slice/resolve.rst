@@ -399,7 +399,20 @@ run on M6 inside the lane (design review row 44). Run 15c
 (``build/ptw_slice_run15c``) is run 15b's ECO with that check: it found 0
 such nets and routed 26 nets again instead of 42. Its first route was
 stopped by the out-of-memory killer beside the top's sign-off run and was
-started again; its result is not read here.
+started again. It ended with 8 markers, at x 119 to 122 um, y 12 to 14 um,
+none of them a short, and the slice read -85.1 ps over -2.84 ns.
+
+Run 15c's whole ``signoff`` run with ``--record`` (commit eb4b8a6,
+``runs/ptw_slice/signoff_run15c.txt``) is SIGNOFF FAIL only on LVS, through
+the pending row for run 15's shorts, which now has nothing under it and is
+removed. LVS, DRC, IR drop, gatesim and mutants pass. It is OPEN on setup
+(-85.1 ps over 125 endpoints, -2.84 ns), 7 slew pins at SS (worst 371.9 ps)
+and 3 routing markers (2 M3 spacing and 1 M3 end-of-line keep-out against
+VSS). The worst path runs from the fill queue's arrival key, clocked at
+220.1 ps, into a replay probe's clock-gate enable, whose gate is clocked at
+119.2 ps and takes 82.7 ps of setup at the 131.5 ps slew of its enable.
+Run 15c is the slice of record; its utilization is 53.28%.
+
 
 Run 16: useful skew and a last repair, from synthesis
 -----------------------------------------------------

@@ -9,17 +9,18 @@ the fill broadcast and the register ring. The specification is in [doc/](doc/ind
 ![routed top, run 18, with the eight slices of run 13: M2 to M6](runs/ptw_top/wires_run18.png)
 
 **Status: not signed off.** Both levels are routed to GDS and have been through `signoff`, with their misses listed
-in `signoff/pending`. The slice of record is run 15, the restructured RESOLVE (the present RTL up to one rewrite of
-the same function), through its ECO, GDS, abstract and a whole `signoff` run: SIGNOFF FAIL on routing and LVS (two
-shorts that its ECO's route left), OPEN on setup (-101.6 ps over 1,037 endpoints; run 13, frozen RTL: -139.7 ps over
-1,948) and 14 slews; IR drop now passes, and the slice fills 53.27% of its core against 54%. The top of record is run
-18s: run 18 (the clock trunk in corridors of the grid, on slice run 13's views) with threshold swaps after its last
+in `signoff/pending`. The slice of record is run 15c: the restructured RESOLVE (the present RTL up to one rewrite of
+the same function) through an ECO that buffers slow drivers on failing paths. Its whole `signoff` run passes LVS, DRC,
+IR drop, gatesim and mutants, and is OPEN on setup (-85.1 ps over 125 endpoints, -2.84 ns in all; run 13, frozen RTL:
+-139.7 ps over 1,948, -144.7 ns), 7 slews and 3 routing markers; the LVS verdict fails only on a pending row that
+had nothing under it and is removed. The slice fills 53.28% of its core against 54%. The top of record is run 18s:
+run 18 (the clock trunk in corridors of the grid, on slice run 13's views) with threshold swaps after its last
 reroute. Its whole `signoff` run passes setup and hold in every mode, clocks, LVS, parasitics, IR drop, gatesim and
 mutants; it is OPEN on 183 routing markers (no open, no short), DRC (1,220 M5.AUX.3 where the corridors' M5 jumpers
 meet the grid's pads), 3 slew pins and the levels check. Flat with the slices (run 18), `clk` reaches every sink at
-518.6 to 600.3 ps with 81.7 ps of skew (limits 595 and 100). The jumper fix and the first top on slice run 15's
-views (run 19) showed that the global router leaves the trunks' corridors; the flow now guides the trunks along them
-(run 20, routing at this commit).
+518.6 to 600.3 ps with 81.7 ps of skew (limits 595 and 100). The jumper fix and the first top on the restructured
+slice's views (run 19) showed that the global router leaves the trunks' corridors; the flow now guides the trunks
+along them (run 20, routing at this commit).
 
 ## Targets and measured results
 
@@ -45,21 +46,23 @@ Slice run 15 is the restructured RESOLVE from synthesis by the slice flow of com
 ([runs/ptw_slice/signoff_run15.txt](runs/ptw_slice/signoff_run15.txt),
 [runs/ptw_slice/resolve.rst](runs/ptw_slice/resolve.rst)). Top run 18s is run 18's final database with the final
 threshold swaps of commit 29986b8, in `build/ptw_top_run18s`; its whole `signoff` run was made at commit 20462dd with
-`--record` ([runs/ptw_top/signoff_run18s.txt](runs/ptw_top/signoff_run18s.txt)). The figures in
-`runs/signoff.csv` are those of slice run 15 and top run 18s.
+`--record` ([runs/ptw_top/signoff_run18s.txt](runs/ptw_top/signoff_run18s.txt)). Slice run 15c is run 15's
+filled database through the ECO of commit 8c24912, in `build/ptw_slice_run15c`; its whole `signoff` run was made at
+commit eb4b8a6 with `--record` ([runs/ptw_slice/signoff_run15c.txt](runs/ptw_slice/signoff_run15c.txt)). The
+figures in `runs/signoff.csv` are those of slice run 15c and top run 18s.
 Timing is at SS with 5% OCV and 35 ps of setup uncertainty.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| main clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | slice -101.6 ps over 1,037 endpoints, -41.8 ns (run 15, restructured RESOLVE; run 13, frozen RTL: -139.7 ps over 1,948, -144.7 ns), from a lookup VPN through the miss table's hit reduction into a replay probe's data; with the ECO's driver buffers on run 15's routes (run 15b) -82.7 ps over -2.7 ns, in the flow's report; top met at SS, +12.4 ps (run 18s; run 18: -14.3 ps); flat, top and slices, -137.5 ps at SS on top run 18 with slice run 13 (inside the slices) | slice 15, 15b, top 18s (`signoff`), top 18 (`make flat-timing`) |
-| hold | at SS and FF, 8 ps uncertainty | slice met at every corner and mode (+5.6 ps, run 15); top met at every corner and mode, +1.4 ps at FF (run 18s); flat, top and slices, on top run 18 in all three modes: +1.4 ps at FF, +20.0 ps at SS (run 16: -21.8 ps at `scan_out[71]` and about -6 ps at 202 slice intake registers) | slice 15, top 18s (`signoff`), top 18 (`make flat-timing`) |
+| main clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | slice -85.1 ps over 125 endpoints, -2.84 ns (run 15c), into a replay probe's clock-gate enable; run 15, before the ECO's driver buffers, -101.6 ps over 1,037 endpoints, -41.8 ns; run 13, frozen RTL, -139.7 ps over 1,948, -144.7 ns; top met at SS, +12.4 ps (run 18s; run 18: -14.3 ps); flat, top and slices, -137.5 ps at SS on top run 18 with slice run 13 (inside the slices) | slice 15c, 15, top 18s (`signoff`), top 18 (`make flat-timing`) |
+| hold | at SS and FF, 8 ps uncertainty | slice met at every corner and mode (run 15c; run 15: +5.6 ps); top met at every corner and mode, +1.4 ps at FF (run 18s); flat, top and slices, on top run 18 in all three modes: +1.4 ps at FF, +20.0 ps at SS (run 16: -21.8 ps at `scan_out[71]` and about -6 ps at 202 slice intake registers) | slice 15c, top 18s (`signoff`), top 18 (`make flat-timing`) |
 | ring clock, scan shift | 100 MHz, asynchronous; shift its own mode | slice met in `shift` and `capture`; every chain of slice run 15's final netlist shifts (8 chains, 1,043 cycles), and all eight top chains (64 to 71) of top run 16's final netlist shift (1,011 cycles); `signoff --early` passes at both levels | slice 15, top 16, CI |
-| insertion delay, skew | at most 595 ps, 100 ps, to every sink | slice alone 204.2 to 267.6 ps, skew 63.4 ps (run 15 after its ECO; run 13: 204 to 271 ps, 67 ps); flat, top and slices, on top run 18: `clk` 518.6 to 600.3 ps, skew 81.7 ps, 826 sinks over 595 ps, and `ring_clk` 473.7 to 602.0 ps, skew 128.3 ps (`make clock-insertion` fails; run 17: `clk` 609.0 to 727.0 ps, 118.0 ps); `signoff` clocks passes on run 18 (run 17: five pins' clock slew at TT) | slice 13, top 18 |
+| insertion delay, skew | at most 595 ps, 100 ps, to every sink | slice alone 204.1 to 271.0 ps, skew 66.9 ps (run 15c; run 13: 204 to 271 ps, 67 ps); flat, top and slices, on top run 18: `clk` 518.6 to 600.3 ps, skew 81.7 ps, 826 sinks over 595 ps, and `ring_clk` 473.7 to 602.0 ps, skew 128.3 ps (`make clock-insertion` fails; run 17: `clk` 609.0 to 727.0 ps, 118.0 ps); `signoff` clocks passes on run 18 (run 17: five pins' clock slew at TT) | slice 13, top 18 |
 | port budgets | quad 530 ps, translation 470 ps, AXI 640 ps, ring 4 ns | slice: `signoff` clocks and SDC checks pass; the worst setup path is internal | slice 11 (`signoff`) |
 | SLVT share | at most 32% of cells | slice run 15 16.5%, top run 18s 15.2%, top and slices 16.4% (`make slvt-share` passes; slice 13 with top 18: 21.0% chip) | slice 15, top 18s |
-| utilization | 54% per slice | 53.27% on slice run 15, which does not round to 54% (`make utilization-channels` fails; run 13: 54.02%) | slice 15 |
+| utilization | 54% per slice | 53.28% on slice run 15c (53.27% on run 15), which does not round to 54% (`make utilization-channels` fails; run 13: 54.02%) | slice 15c |
 | top channels | at most 12 um | channels 10.314 um, walker band 11.88 um (`make utilization-channels` passes) | top 18 |
-| layers | slice M1-M6, top M1-M7, M8-M9 power | slice run 15 routed on M2 to M6 with no marker, and its ECO's route left 11, among them 2 shorts that `signoff`'s routing and LVS checks fail on (its DRC passes; run 13: routing, DRC and LVS pass); top run 18 (and 18s, the same wires) routed on M2 to M7 with 74 markers, 81 after its ECO and 10 after the reroute of five trunk nets that the ECO's route opened; `signoff` finds 183 markers (169 M6 spacing beside the trunks' wires, held to the LEF's spacing), no short and no open, and LVS passes (run 17: 212 markers, one open net); DRC on the deck's 351 sampled windows finds 1,220 M5.AUX.3 at the corridors' jumpers and 2 M4.S.1 (run 17: passes) | slice 13, top 18 (`signoff`) |
+| layers | slice M1-M6, top M1-M7, M8-M9 power | slice run 15 routed on M2 to M6 with no marker; run 15c's ECO route left 8, of which `signoff` finds 3 (M3 spacing and end-of-line against VSS, no short), and LVS and DRC pass (run 15: 2 shorts; run 13: routing, DRC and LVS pass); top run 18 (and 18s, the same wires) routed on M2 to M7 with 74 markers, 81 after its ECO and 10 after the reroute of five trunk nets that the ECO's route opened; `signoff` finds 183 markers (169 M6 spacing beside the trunks' wires, held to the LEF's spacing), no short and no open, and LVS passes (run 17: 212 markers, one open net); DRC on the deck's 351 sampled windows finds 1,220 M5.AUX.3 at the corridors' jumpers and 2 M4.S.1 (run 17: passes) | slice 13, top 18 (`signoff`) |
 | static IR drop | at most 3% per rail at 1.25 x peak, shared 0.6% slice and 1.8% top at peak | slice passes at the workload on run 15 (run 13: 0.79% and 0.68%), and at 1.25 times 0.500% and 0.550% against 0.75% (`make ir-maps-slice` passes; run 13: 0.99%); top VDD 1.58%, VSS 1.56% at the workload on run 18 (run 18s passes with the same grid); at 1.25 times the top's VDD 1.972% and VSS 1.951% against 2.25%, and with slice run 13's drop VDD 2.964% and VSS 2.807% against 3% (`make ir-maps-top` passes) | slice 15, top 18, 18s (`signoff`, `make ir-maps`) |
 | hit latency | at most 9 cycles | 7 cycles (`bench_hit_latency_cycles`) | bench |
 | hit throughput | one quad per cycle per slice | 1,000 quads per 1,000 cycles (`bench_quads_per_kcycle`) | bench |
@@ -123,25 +126,26 @@ rumur for the protocol models.
 
 ## Open items
 
-State at this commit (links in the cache folder: `build/ptw_slice` to slice run 15, `build/ptw_top` to top run 18s):
+State at this commit (links in the cache folder: `build/ptw_slice` to slice run 15c, `build/ptw_top` to top run 18s):
 
-- Slice setup. Run 15 misses by 101.6 ps, through the miss table's hit reduction: an `OR4x1` driving 27.9 fF and key
+- Slice setup. Run 15 missed by 101.6 ps through the miss table's hit reduction: an `OR4x1` driving 27.9 fF and key
   registers driving 18.4 fF, under the 320 ps slew limit, with up to 73 ps of skew against them. The ECO now buffers
-  slow drivers on failing paths (design review row 43). On run 15's routes (run 15b) that read -82.7 ps over -2.7 ns,
-  and the worst path became a replay probe's clock-gate enable, from a key register clocked at 261.8 ps into a gate
-  clocked at 119.2 ps. Run 15b's ECO route left 138 markers, because the ECO routed again 16 nets for the top's lane
-  that had no M6 wire in it; the ECO now takes only nets with such wires (row 44). Run 15c, the ECO with both changes,
-  was routing at this commit, after its first route was stopped by the out-of-memory killer. Its sign-off is not made.
+  slow drivers on failing paths (design review row 43), and routes again only nets with M6 wires in the top's lane
+  (row 44; run 15b, with the old lane rule, was left with 138 markers). Run 15c, both changes on run 15's routes,
+  misses by 85.1 ps over 125 endpoints: the worst path now ends at a replay probe's clock-gate enable, whose gate is
+  clocked at 119.2 ps, 100.9 ps before the register that launches into it, and takes 82.7 ps of setup at the
+  131.5 ps slew of its enable. Delaying those gates' clocks, or a stronger driver of their enables, is not in the
+  flow.
 - Slice run 16 (present RTL from synthesis, with useful skew on the probe data and sent bits and a last repair at
   global route) stopped at global route with 62 overflow and 662,325 um of wire against run 15's 562,274 um. Its
   placement alone routes 5% longer than run 15's; what in its clock tree stage adds the rest was not found. The
   useful skew moved the registers' mean, and the port registers stand 51.3 ps from it against the specification's
   30 ps (run 15: 34.3 ps, also over).
-- Slice utilization is 53.27% on run 15: the restructure removed 134 um2 of cells, so `make utilization-channels`
+- Slice utilization is 53.28% on run 15c: the restructure removed 134 um2 of cells, so `make utilization-channels`
   fails until cells are added or the outline is derived again from the restructured RTL, which moves the top's
   floorplan.
-- Slice run 15's routing and LVS fail on the 2 shorts of its ECO's route, and 14 pins are over the slew limit (worst
-  380.7 ps at the `OR4x1`'s load).
+- Slice run 15c keeps 3 routing markers against VSS at x 119 to 122 um, y 12 to 14 um, where every ECO route of run
+  15 left its markers, and 7 pins over the slew limit at SS (worst 371.9 ps).
 - Top run 18s misses DRC (1,220 M5.AUX.3 at the corridors' single-track jumpers, 2 M4.S.1), 183 routing markers
   (169 M6 spacing beside the trunks' NDR wires, held to the LEF's spacing), 3 slew pins (worst
   `ring_clk_trunk_east_buffer/A` at 354.6 ps, behind a trunk net that the ECO's route took off its corridor) and the
@@ -162,5 +166,6 @@ State at this commit (links in the cache folder: `build/ptw_slice` to slice run 
 - `make signoff` has not passed as a whole target, and `make handoff` has not run.
 - Mutants that survive the bench are listed in [runs/bench.rst](runs/bench.rst); no bench run races a walk against a
   table-base write.
-- Later sessions: a top on slice run 15's (or 15c's) views through its ECO and sign-off needs that slice's own
-  `signoff` run under `build/signoff/ptw_slice`, which the top's levels check reads.
+- Later sessions: runs 19 and 20 stand on slice run 15's views, not 15c's (the ECO changes timing inside the slice
+  and 26 nets). A top through its ECO and sign-off needs its slice's own `signoff` run under
+  `build/signoff/ptw_slice`, which the top's levels check reads.
