@@ -412,6 +412,8 @@ VSS). The worst path runs from the fill queue's arrival key, clocked at
 220.1 ps, into a replay probe's clock-gate enable, whose gate is clocked at
 119.2 ps and takes 82.7 ps of setup at the 131.5 ps slew of its enable.
 Run 15c is the slice of record; its utilization is 53.28%.
+``runs/ptw_slice/wires_run15c.png`` draws its routed wires, M2 to M6, from
+its GDS (``flow/common/gds_image.py``).
 
 
 Run 16: useful skew and a last repair, from synthesis
