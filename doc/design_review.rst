@@ -550,6 +550,9 @@ converge, with the same method.
        257 to 275 ps at global route.
      - serious
      - The global route stage gives each trunk net in a corridor guides of
-       its own along the corridor's row.
-     - the route stage's clock report of top run 20;
+       its own along the corridor's row. On top run 20 that held the roots
+       of both trunks on M6 but not their middle stages (pins 443.6 to
+       479.1 ps after route), so the fault stays open: the trunks need a
+       route of their own ahead of the signals.
+     - the route stage's clock report of top run 20 (fails);
        ``make clock-insertion``

@@ -359,13 +359,13 @@ files beside them.
      - 78 after route
      - slices' clock pins 257.0 to 275.1 ps at global route, 391.1 to 474.5 ps after route (trunks off their corridors)
    * - top 20 (run 19's clock tree with trunk guides along the corridors, commit 96a9372, ``build/ptw_top_run20``)
-     - global route
-     - +23.4 ps (global route)
-     - 0
-     - +7.5 ps FF (global route)
+     - detailed route; its ECO started, not finished
+     - +23.4 ps at global route; -65.1 ps after route
+     - -0.23 ns after route
+     - +7.5 ps FF at global route; -23.5 ps FF after route
      - 1,360
-     - not routed
-     - 10 trunk nets guided
+     - 65 after route
+     - 10 trunk nets guided; slices' clock pins 443.6 to 479.1 ps after route (the trunks' middle stages still in M2 and M4 pieces)
 
 The figures of slice 5 and top 5 come from commits bbae1da and 1e9eeba. SLVT
 cells at placement, counted on the placed databases of those runs: slice

@@ -19,8 +19,9 @@ reroute. Its whole `signoff` run passes setup and hold in every mode, clocks, LV
 mutants; it is OPEN on 183 routing markers (no open, no short), DRC (1,220 M5.AUX.3 where the corridors' M5 jumpers
 meet the grid's pads), 3 slew pins and the levels check. Flat with the slices (run 18), `clk` reaches every sink at
 518.6 to 600.3 ps with 81.7 ps of skew (limits 595 and 100). The jumper fix and the first top on the restructured
-slice's views (run 19) showed that the global router leaves the trunks' corridors; the flow now guides the trunks
-along them (run 20, routing at this commit).
+slice's views (run 19) showed that the global router leaves the trunks' corridors. Guiding the trunks along them
+(run 20) kept the roots on M6 but not the middle stages, so the slices' clock pins still come 444 to 479 ps after
+the port once routed; the trunks need a route of their own ahead of the signals.
 
 ## Targets and measured results
 
@@ -154,7 +155,10 @@ State at this commit (links in the cache folder: `build/ptw_slice` to slice run 
   run 19, on slice run 15's views. Run 19's global route put the trunks beside their corridors, and its detailed
   route made them of M2 and M4 pieces: the slices' clock pins came 391 to 475 ps after the port, setup -87.7 ps and
   hold -77.6 ps at FF after route. Its ECO was stopped. The global route stage now guides each corridor trunk along
-  its corridor (row 45); run 20 is that stage on run 19's clock tree and was in detailed route at this commit.
+  its corridor (row 45). On run 20, that stage on run 19's clock tree, the roots came out as straight M6 but the
+  centres, sides and repeaters kept 58 to 106 um of M4 each; after route the slices' clock pins stood at 443.6 to
+  479.1 ps, setup -65.1 ps and hold -23.5 ps at FF, with 65 markers. A route of the trunk nets alone ahead of the
+  signals is the next step. Run 20's ECO was started and not finished.
 - The ECO's detailed route still opens clock trunk nets that it was not asked to touch (five on run 18); the stage
   routes them again, and the final threshold swaps (row 42) repair the setup that the reroute costs, not its slews.
 - Scripts. On top run 18 with slice run 13: `make clock-insertion` fails on `clk` (600.3 ps at 826 sinks; skew
