@@ -168,6 +168,8 @@ State at this commit (links in the cache folder: `build/ptw_slice` to slice run 
   `make bist-netlist` and `make slice-scan-shift-final` pass on slice run 15's final netlist. The flat scripts have
   not run on slice run 15 or top run 18s.
 - `make signoff` has not passed as a whole target, and `make handoff` has not run.
+- The CI dry runs of commits eb4b8a6 and c9060ca passed 11 of 11 steps in a clean clone; the later commits change
+  records, the design review and the README only.
 - Mutants that survive the bench are listed in [runs/bench.rst](runs/bench.rst); no bench run races a walk against a
   table-base write.
 - Later sessions: runs 19 and 20 stand on slice run 15's views, not 15c's (the ECO changes timing inside the slice
