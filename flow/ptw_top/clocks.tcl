@@ -433,3 +433,74 @@ proc balance_gated_free {block parasitics} {
     $inserted [expr {[llength $plan] / 2}] $leaves]
   return $inserted
 }
+
+# trunk corridors
+# A trunk runs on the rail that the clock tree stage cleared of M6 pads:
+# the edge that all of its buffers share with no M6 grid shape along it.
+proc trunk_corridors {block} {
+  set dbu [$block getDbUnitsPerMicron]
+  set corridors {}
+  foreach clock {clk ring_clk} {
+    set edges {}
+    set x_min ""
+    set x_max ""
+    foreach inst [$block getInsts] {
+      if {![regexp "^${clock}_trunk_\[a-z0-9\]+_buffer\$" [$inst getName]]} continue
+      set box [$inst getBBox]
+      set own [list [$box yMin] [$box yMax]]
+      if {$x_min eq ""} {
+        set edges $own
+        set x_min [$box xMin]
+        set x_max [$box xMax]
+      } else {
+        set edges [lmap edge $edges {expr {$edge in $own ? $edge : [continue]}}]
+        set x_min [expr {min($x_min, [$box xMin])}]
+        set x_max [expr {max($x_max, [$box xMax])}]
+      }
+    }
+    set rails {}
+    foreach edge $edges {
+      set pads 0
+      foreach name {VDD VSS} {
+        foreach swire [[$block findNet $name] getSWires] {
+          foreach shape [$swire getWires] {
+            if {[$shape isVia] || [[$shape getTechLayer] getName] ne "M6"} continue
+            if {[$shape xMax] < $x_min || [$shape xMin] > $x_max} continue
+            if {abs(([$shape yMin] + [$shape yMax]) / 2 - $edge) < [expr {$dbu / 20}]} {
+              incr pads
+            }
+          }
+        }
+      }
+      if {$pads == 0} {
+        lappend rails $edge
+      }
+    }
+    if {[llength $rails] != 1} {
+      utl::error FLW 115 "trunk corridors: $clock buffers share [llength $rails] rails clear of M6, expected 1"
+    }
+    dict set corridors $clock [list [expr {[lindex $rails 0] / double($dbu)}] \
+      [expr {$x_min / double($dbu)}] [expr {$x_max / double($dbu)}]]
+  }
+  return $corridors
+}
+
+# The signals' global route keeps off M6 along each corridor: on run 20 the
+# corridor rows held M6 guides of some 500 other nets each, and the detailed
+# router gave the trunks' 0.16 um wires way to them. The reserve takes the
+# trunk's wire and its spacing on either side of the rail. The global
+# router leaves the first and last gcell rows of a region at full capacity
+# when the adjustment is 1 (run 21's first global route kept 420 nets on
+# the rail), so the region reaches one gcell (0.57 um) beyond the reserve
+# each way.
+set corridor_reserve 0.2
+proc reserve_trunk_corridors {corridors} {
+  set gcell 0.6
+  set margin [expr {$::corridor_reserve + $gcell}]
+  dict for {clock corridor} $corridors {
+    lassign $corridor rail x_min x_max
+    set_global_routing_region_adjustment \
+      [list [expr {$x_min - $gcell}] [expr {$rail - $margin}] [expr {$x_max + $gcell}] [expr {$rail + $margin}]] \
+      -layer M6 -adjustment 1.0
+  }
+}

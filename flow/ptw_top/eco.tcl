@@ -79,6 +79,8 @@ if {$::env(TOP_ECO_REPAIR)} {
   # cells are locked, so that only new and resized cells move.
   remove_fillers
   lassign [snapshot] cells_before nets_before
+  # the ECO's nets keep off the trunk corridors too
+  reserve_trunk_corridors [trunk_corridors $block]
   global_route -start_incremental
   if {!$swaps_only} {
     repair_design -slew_margin 20 -cap_margin 20

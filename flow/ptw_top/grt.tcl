@@ -18,6 +18,13 @@ set block [ord::get_db_block]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 
+# trunk corridors
+set corridors [trunk_corridors $block]
+dict for {clock corridor} $corridors {
+  puts [format "%s corridor on the rail at y %.3f um, x %.2f to %.2f um" $clock {*}$corridor]
+}
+reserve_trunk_corridors $corridors
+
 # global route
 # Resistance-aware layer assignment takes the long runs of the band (fill
 # broadcast, miss links, scan chains) to the upper layers. A route left
@@ -95,7 +102,7 @@ global_connect
 # (all but the taps, which run to the slices) gets guides of its own: a
 # stack from M1 to M6 over each pin's gcell and one M6 run along the row
 # from the first pin to the last.
-proc corridor_trunk_guides {block} {
+proc corridor_trunk_guides {block corridors} {
   set tech [[$block getDataBase] getTech]
   set grid [$block getGCellGrid]
   set grid_x [$grid getGridX]
@@ -120,7 +127,13 @@ proc corridor_trunk_guides {block} {
       lappend cells [list $gx $gy]
       dict set rows $gy 1
     }
-    # pins on both sides of a row boundary take both rows
+    # the run along the corridor takes the rows of the rail and its reserve
+    # as well as the pins' rows
+    set clock [lindex [regexp -inline {^(clk|ring_clk)_trunk_} [$net getName]] 1]
+    set rail [lindex [dict get $corridors $clock] 0]
+    foreach y [list [expr {$rail - $::corridor_reserve}] [expr {$rail + $::corridor_reserve}]] {
+      dict set rows [expr {[lsearch -sorted -integer -bisect $grid_y [expr {round($y * [$block getDbUnitsPerMicron])}]]}] 1
+    }
     set gy_min [tcl::mathfunc::min {*}[dict keys $rows]]
     set gy_max [tcl::mathfunc::max {*}[dict keys $rows]]
     if {$gy_max - $gy_min > 1} {
@@ -151,7 +164,7 @@ proc corridor_trunk_guides {block} {
   }
   return $guided
 }
-puts "trunk guides: [corridor_trunk_guides $block] trunk nets guided along their corridors"
+puts "trunk guides: [corridor_trunk_guides $block $corridors] trunk nets guided along their corridors"
 
 # trunk layers
 set report [open reports/grt_trunk_layers.txt w]
@@ -164,6 +177,26 @@ foreach net [$block getNets] {
     dict incr lengths [[$guide getLayer] getName] [expr {round($length)}]
   }
   puts $report "[$net getName] [$net getNonDefaultRule] $lengths"
+}
+
+# other nets guided on M6 along the corridors
+set m6 [[ord::get_db_tech] findLayer M6]
+set dbu [$block getDbUnitsPerMicron]
+dict for {clock corridor} $corridors {
+  lassign $corridor rail x_min x_max
+  set others 0
+  foreach net [$block getNets] {
+    if {[regexp {_trunk_} [$net getName]]} continue
+    foreach guide [$net getGuides] {
+      if {[$guide getLayer] ne $m6} continue
+      set box [$guide getBox]
+      if {[$box yMax] <= round($rail * $dbu) || [$box yMin] >= round($rail * $dbu)} continue
+      if {[$box xMax] <= round($x_min * $dbu) || [$box xMin] >= round($x_max * $dbu)} continue
+      incr others
+      break
+    }
+  }
+  puts $report "$clock corridor at y $rail um: $others other nets with M6 guides across the rail"
 }
 close $report
 
