@@ -550,9 +550,12 @@ converge, with the same method.
        257 to 275 ps at global route.
      - serious
      - The global route stage gives each trunk net in a corridor guides of
-       its own along the corridor's row. On top run 20 that held the roots
-       of both trunks on M6 but not their middle stages (pins 443.6 to
-       479.1 ps after route), so the fault stays open: the trunks need a
-       route of their own ahead of the signals.
-     - the route stage's clock report of top run 20 (fails);
-       ``make clock-insertion``
+       its own along the corridor's row, and keeps other nets' M6 routes
+       out of the corridor's rows. On top runs 20 and 21 the roots held to
+       M6 but not the middle stages, and routed alone on run 21 they still
+       left the rail: the tree of a feed, a centre and two sides put three
+       of its nets over the same 90 um of a corridor one wire wide. Each
+       trunk is now a chain of stages along its corridor, one net to each
+       stretch, with the early columns delayed by the column balance.
+     - the route stage's clock report of top runs 20 and 21 (fail) and of
+       run 22; ``make clock-insertion``

@@ -435,52 +435,31 @@ proc balance_gated_free {block parasitics} {
 }
 
 # trunk corridors
-# A trunk runs on the rail that the clock tree stage cleared of M6 pads:
-# the edge that all of its buffers share with no M6 grid shape along it.
+# The clock tree stage records the rail that it cleared for each trunk
+# (clk_trunk_rail, ring_clk_trunk_rail). The corridor runs along it over
+# the trunk's buffers.
 proc trunk_corridors {block} {
   set dbu [$block getDbUnitsPerMicron]
   set corridors {}
   foreach clock {clk ring_clk} {
-    set edges {}
+    set rail [odb::dbDoubleProperty_find $block ${clock}_trunk_rail]
+    if {$rail eq "NULL"} {
+      utl::error FLW 115 "trunk corridors: the database records no rail for the $clock trunk"
+    }
     set x_min ""
     set x_max ""
     foreach inst [$block getInsts] {
       if {![regexp "^${clock}_trunk_\[a-z0-9\]+_buffer\$" [$inst getName]]} continue
       set box [$inst getBBox]
-      set own [list [$box yMin] [$box yMax]]
       if {$x_min eq ""} {
-        set edges $own
         set x_min [$box xMin]
         set x_max [$box xMax]
       } else {
-        set edges [lmap edge $edges {expr {$edge in $own ? $edge : [continue]}}]
         set x_min [expr {min($x_min, [$box xMin])}]
         set x_max [expr {max($x_max, [$box xMax])}]
       }
     }
-    set rails {}
-    foreach edge $edges {
-      set pads 0
-      foreach name {VDD VSS} {
-        foreach swire [[$block findNet $name] getSWires] {
-          foreach shape [$swire getWires] {
-            if {[$shape isVia] || [[$shape getTechLayer] getName] ne "M6"} continue
-            if {[$shape xMax] < $x_min || [$shape xMin] > $x_max} continue
-            if {abs(([$shape yMin] + [$shape yMax]) / 2 - $edge) < [expr {$dbu / 20}]} {
-              incr pads
-            }
-          }
-        }
-      }
-      if {$pads == 0} {
-        lappend rails $edge
-      }
-    }
-    if {[llength $rails] != 1} {
-      utl::error FLW 115 "trunk corridors: $clock buffers share [llength $rails] rails clear of M6, expected 1"
-    }
-    dict set corridors $clock [list [expr {[lindex $rails 0] / double($dbu)}] \
-      [expr {$x_min / double($dbu)}] [expr {$x_max / double($dbu)}]]
+    dict set corridors $clock [list [$rail getValue] [expr {$x_min / double($dbu)}] [expr {$x_max / double($dbu)}]]
   }
   return $corridors
 }

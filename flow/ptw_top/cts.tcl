@@ -168,12 +168,14 @@ set clock_buffer BUFx12_ASAP7_75t_SL
 # the sides: at BUFx12 they took 45 to 79 ps each at SS, 354 to 374 ps
 # from the port to the taps (top run 10, global route).
 set trunk_buffer_cell BUFx24_ASAP7_75t_SL
-# In its corridor a trunk segment is a straight 0.16 um M6 wire, which run
-# 16's global route put at 8 to 16 ps for 90 to 120 um, against about
-# 30 ps for a BUFx24 stage. The run to the centre is therefore cut into
-# segments of up to 180 um, not 120, and the centre drives the two sides'
-# buffers, 181 um away, with no buffer between.
-set trunk_segment 180.0
+# The trunk is a chain along its corridor: the root drives a stage at the
+# first column, each stage drives its column's tap and the run to the next
+# column, and the last column's tap hangs on the run from the stage before.
+# The corridor holds one 0.16 um M6 wire, and no two nets of the chain share
+# any of it. Run 21's tree, a feed to a centre that drove two sides and
+# their taps, laid three nets over the same 90 um west of the centre, and
+# even routed alone its middle stages went to M4. The early columns are
+# brought to the latest by the column balance below.
 set group_nets {}
 proc build_trunk {clock y border_at_channel} {
   set columns {}
@@ -224,48 +226,44 @@ proc build_trunk {clock y border_at_channel} {
   }
 
   set root_x 6.0
-  set centre_x [expr {([lindex $xs 0] + [lindex $xs 3]) / 2.0}]
   set net [trunk_buffer ${clock}_trunk_root $root_x $y $port_net]
-  set span [expr {$centre_x - $root_x}]
-  set repeaters [expr {int(ceil($span / $::trunk_segment)) - 1}]
-  for {set index 1} {$index <= $repeaters} {incr index} {
-    set net [trunk_buffer ${clock}_trunk_repeater$index [expr {$root_x + $index * $span / ($repeaters + 1)}] $y $net]
-  }
-  set centre [trunk_buffer ${clock}_trunk_centre $centre_x $y $net]
-  foreach side {west east} pair {{0 1} {2 3}} {
-    set side_x [expr {([lindex $xs [lindex $pair 0]] + [lindex $xs [lindex $pair 1]]) / 2.0}]
-    set side_net [trunk_buffer ${clock}_trunk_$side $side_x $y $centre]
-    foreach column $pair {
-      set x [lindex $xs $column]
-      set tap [trunk_buffer ${clock}_trunk_tap$column $x $y $side_net]
-      foreach pin [dict get $columns $x] {
-        $pin connect $tap
-        dict set ::slice_columns $clock [[$pin getInst] getName] $column
-      }
-      if {![dict exists $groups $column]} continue
-
-      # the column's own tree hangs on a buffer of its own, so that
-      # delay ahead of it moves the column's registers alone
-      set group_inst [odb::dbInst_create $::block [$::db findMaster $::clock_buffer] ${clock}_group${column}_buffer]
-      $group_inst setLocation [dbu $x] [dbu $y]
-      $group_inst setPlacementStatus PLACED
-      [$group_inst findITerm A] connect $tap
-      set group_net [odb::dbNet_create $::block ${clock}_group$column]
-      $group_net setSigType CLOCK
-      [$group_inst findITerm Y] connect $group_net
-      foreach iterm [dict get $groups $column] {
-        $iterm disconnect
-        $iterm connect $group_net
-      }
-      lappend ::group_nets ${clock}_group$column
-      utl::info FLW 25 "$clock column $column at x $x um: [llength [dict get $groups $column]] sinks of the top"
+  # each buffer stands clear of the one before it, so that all keep the
+  # corridor's row
+  set last_x $root_x
+  foreach column_x $xs column {0 1 2 3} {
+    set x [expr {max($column_x, $last_x + 2.0)}]
+    if {$column < 3} {
+      set net [trunk_buffer ${clock}_trunk_stage$column $x $y $net]
+      set x [expr {$x + 2.0}]
     }
+    set tap [trunk_buffer ${clock}_trunk_tap$column $x $y $net]
+    set last_x $x
+    foreach pin [dict get $columns $column_x] {
+      $pin connect $tap
+      dict set ::slice_columns $clock [[$pin getInst] getName] $column
+    }
+    if {![dict exists $groups $column]} continue
+
+    # the column's own tree hangs on a buffer of its own, so that
+    # delay ahead of it moves the column's registers alone
+    set group_inst [odb::dbInst_create $::block [$::db findMaster $::clock_buffer] ${clock}_group${column}_buffer]
+    $group_inst setLocation [dbu [expr {$x + 2.0}]] [dbu $y]
+    $group_inst setPlacementStatus PLACED
+    [$group_inst findITerm A] connect $tap
+    set group_net [odb::dbNet_create $::block ${clock}_group$column]
+    $group_net setSigType CLOCK
+    [$group_inst findITerm Y] connect $group_net
+    foreach iterm [dict get $groups $column] {
+      $iterm disconnect
+      $iterm connect $group_net
+    }
+    lappend ::group_nets ${clock}_group$column
+    utl::info FLW 25 "$clock column $column at x $column_x um: [llength [dict get $groups $column]] sinks of the top"
   }
   if {[llength [$port_net getITerms]] != 1} {
     utl::error FLW 26 "$clock port net keeps [llength [$port_net getITerms]] loads besides the trunk"
   }
-  puts [format "%s trunk at y %.2f um: root at x %.1f, %d repeaters, centre at x %.1f, taps at x %s" \
-    $clock $y $root_x $repeaters $centre_x $xs]
+  puts [format "%s trunk at y %.2f um: root at x %.1f, a chain of stages and taps at x %s" $clock $y $root_x $xs]
   return [list $root_x [lindex $xs end]]
 }
 
@@ -276,8 +274,10 @@ set slice_columns {}
 set ring_y [expr {$band_middle - 3.24}]
 lassign [build_trunk clk $band_middle 1] west east
 clear_trunk_corridor $band_middle [expr {$west - 5}] [expr {$east + 5}] 0.54
+odb::dbDoubleProperty_create $block clk_trunk_rail $band_middle
 lassign [build_trunk ring_clk $ring_y 0] west east
 clear_trunk_corridor $ring_y [expr {$west - 5}] [expr {$east + 5}] -0.54
+odb::dbDoubleProperty_create $block ring_clk_trunk_rail $ring_y
 top_detailed_placement
 
 

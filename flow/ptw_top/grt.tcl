@@ -114,7 +114,7 @@ proc corridor_trunk_guides {block corridors} {
   }
   set guided 0
   foreach net [$block getNets] {
-    if {![regexp {^(clk|ring_clk)_trunk_(root|repeater[0-9]+|centre|west|east)$} [$net getName]]} continue
+    if {![regexp {^(clk|ring_clk)_trunk_(root|stage[0-9]+)$} [$net getName]]} continue
     set cells {}
     set rows {}
     foreach iterm [$net getITerms] {

@@ -416,6 +416,34 @@ Run 15c is the slice of record; its utilization is 53.28%.
 its GDS (``flow/common/gds_image.py``).
 
 
+Run 15d: a lower slew threshold for the ECO's buffers
+-----------------------------------------------------
+
+Run 15d (``build/ptw_slice_run15d``) is run 15c's ECO with
+``SLICE_ECO_DRIVER_SLEW=100``. It buffered 96 drivers instead of 13, most
+of them the single gates that drive a replay probe's clock-gate enable,
+and routed 192 nets again. The slice then read -80.5 ps over -2.80 ns in
+the flow's own report (run 15c: -85.1 ps, -2.84 ns), and the ECO's route
+ended with 139 markers, shorts among them, at the south edge where every
+ECO route of run 15 has left its markers. The worst path had moved to a
+miss-table key register, an ``SDFHx1`` of the LVT library that takes
+172 ps to drive 21.9 fF at 281 ps of slew, through the broadcast of the
+hit result into another probe's ``ICGx1`` enable, whose setup is 79.3 ps:
+
+::
+
+     4   21.9  281.2  172.0  419.0 ^ u_miss_table.g_entry[15].entry_key_q[7]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+    41   50.3  116.1   46.7 1036.0 v eco_driver9755/Y (BUFx4_ASAP7_75t_SL)
+     1    8.6  101.8   54.4 1267.8 ^ _77520_/Y (AO221x1_ASAP7_75t_SL)
+               102.3    4.4 1272.2 ^ u_replay.g_entry[11].g_probe[3].u_probe_gate.u_icg/ENA (ICGx1_ASAP7_75t_R)
+                      -79.3 1191.7   library setup time
+                             -80.5   slack (VIOLATED)
+
+More buffers moved the miss by 4.6 ps and cost the route, so the default
+stays at 150 ps and run 15d was taken no further. Scan flops and clock
+gates had kept the threshold that placement gave them, since the flow bars
+``SDF*`` and ``ICG*`` from repair everywhere.
+
 Run 16: useful skew and a last repair, from synthesis
 -----------------------------------------------------
 
