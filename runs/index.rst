@@ -173,6 +173,22 @@ files beside them.
      - 0
      - 8 after the ECO's route (26 nets rerouted, against 42 on run 15b); ``signoff`` routing 3 (M3 spacing and end-of-line against VSS), no short; LVS and DRC pass
      - 13 buffers added; 53.28% of the core
+   * - slice 15d (run 15c's ECO with ``SLICE_ECO_DRIVER_SLEW=100``, ``build/ptw_slice_run15d``)
+     - final database; no GDS, no ``signoff``
+     - -80.5 ps (flow's report; a replay probe's clock-gate enable, from a miss-table key register)
+     - -2.80 ns
+     - +22.2 ps SS, +4.0 ps FF
+     - 0
+     - 139 after the ECO's route (192 nets rerouted), shorts among them, at the south edge
+     - 96 buffers added
+   * - slice 15e (run 15c's ECO with scan flops and clock gates free for threshold swaps, ``build/ptw_slice_run15e``)
+     - final database; no GDS, no ``signoff``
+     - -85.2 ps (flow's report; the failing paths' flops and gates kept their thresholds)
+     - -2.95 ns
+     - +22.0 ps SS, +4.2 ps FF
+     - 0
+     - 5 after the ECO's route (28 nets rerouted)
+     - 14 buffers added; 316 swaps in place
    * - slice 16 (synthesis of commit 6fd4bce's RTL with useful skew on the probe data and sent bits and a last repair at global route, flow of commit c716e22, ``build/ptw_slice_run16``)
      - clock tree; global route stopped with GRT-0116
      - +24.3 ps (clock tree)

@@ -444,6 +444,15 @@ stays at 150 ps and run 15d was taken no further. Scan flops and clock
 gates had kept the threshold that placement gave them, since the flow bars
 ``SDF*`` and ``ICG*`` from repair everywhere.
 
+Run 15e (``build/ptw_slice_run15e``) is run 15c's ECO with scan flops
+and clock gates (``SDFH*``, ``ICG*``) freed for the repair's threshold
+swaps. The repair made 316 swaps in place against 279, but none at the
+flops and gates of the failing paths: the worst path still starts at an
+``SDFHx1`` of the LVT library (132.2 ps to drive 13.1 fF) and ends at an
+``ICGx1`` of the RVT library, and the slice read -85.2 ps over -2.95 ns
+with 5 markers after the ECO's route. Why the repair passed them over was
+not read. The change was not kept.
+
 Run 16: useful skew and a last repair, from synthesis
 -----------------------------------------------------
 
