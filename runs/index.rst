@@ -382,6 +382,22 @@ files beside them.
      - 1,360
      - 65 after route
      - 10 trunk nets guided; slices' clock pins 443.6 to 479.1 ps after route (the trunks' middle stages still in M2 and M4 pieces)
+   * - top 21 (the flow of commit b8be98a, corridors reserved at global route, slice run 15c's views, ``build/ptw_top_run21``)
+     - final database with ``TOP_ECO_REPAIR=0`` and the final swaps, GDS, whole ``signoff`` run without ``--record``
+     - +17.9 ps at global route; -43.2 ps after route; +8.0 ps after 81 final swaps (``signoff``: setup passes)
+     - 0 after the swaps
+     - -78.8 ps FF (``signoff``: 741 endpoints at FF)
+     - 1,420
+     - 80 after route; ``signoff`` 54 (20 shorts, 18 of them M7 at the die's edges), LVS 2 shorts; DRC 17, no M5.AUX.3
+     - slices' clock pins 268.0 to 277.1 ps at global route, 380.9 to 472.7 ps after route (the tree's nets share the corridor)
+   * - top 22 (run 21's scan database through the chain trunks of commit 706a773, ``build/ptw_top_run22``)
+     - detailed route; its ECO started
+     - +0.2 ps at global route; -46.6 ps after route
+     - -0.47 ns after route
+     - +2.8 ps FF at global route; -4.8 ps FF after route
+     - 1,329
+     - 139 after route
+     - 81 column delay buffers; slices' clock pins 330.4 to 366.4 ps at global route, 306.8 to 361.1 ps after route; top's registers to 596.2 ps, skew 130.9 ps
 
 The figures of slice 5 and top 5 come from commits bbae1da and 1e9eeba. SLVT
 cells at placement, counted on the placed databases of those runs: slice

@@ -18,10 +18,16 @@ run 18 (the clock trunk in corridors of the grid, on slice run 13's views) with 
 reroute. Its whole `signoff` run passes setup and hold in every mode, clocks, LVS, parasitics, IR drop, gatesim and
 mutants; it is OPEN on 183 routing markers (no open, no short), DRC (1,220 M5.AUX.3 where the corridors' M5 jumpers
 meet the grid's pads), 3 slew pins and the levels check. Flat with the slices (run 18), `clk` reaches every sink at
-518.6 to 600.3 ps with 81.7 ps of skew (limits 595 and 100). The jumper fix and the first top on the restructured
-slice's views (run 19) showed that the global router leaves the trunks' corridors. Guiding the trunks along them
-(run 20) kept the roots on M6 but not the middle stages, so the slices' clock pins still come 444 to 479 ps after
-the port once routed; the trunks need a route of their own ahead of the signals.
+518.6 to 600.3 ps with 81.7 ps of skew (limits 595 and 100).
+
+Top run 21, the first top on slice run 15c's views through a whole `signoff` run, passes setup, slews, IR drop,
+gatesim and mutants, and its DRC has no M5.AUX.3 marker left (the jumper fix of design review row 40). It fails LVS
+(2 shorts, one of them at the grid's M7 straps on the die's edges) and hold (-78.8 ps at FF), since its clock trunks
+broke in the detailed route: the trunk's tree laid up to three of its nets over a corridor one wire wide. The trunks
+are now chains along their corridors (row 45). Top run
+22, the first with them, routes its trunks as straight M6 and keeps the clock that the global route estimated: the
+slices' clock pins come 306.8 to 361.1 ps after the port (run 21: 380.9 to 472.7 ps), hold -4.8 ps at FF, setup
+-46.6 ps at SS before its ECO, with 130.9 ps of skew and the latest register at 596.2 ps, both over the limits.
 
 ## Targets and measured results
 
@@ -49,7 +55,11 @@ Slice run 15 is the restructured RESOLVE from synthesis by the slice flow of com
 threshold swaps of commit 29986b8, in `build/ptw_top_run18s`; its whole `signoff` run was made at commit 20462dd with
 `--record` ([runs/ptw_top/signoff_run18s.txt](runs/ptw_top/signoff_run18s.txt)). Slice run 15c is run 15's
 filled database through the ECO of commit 8c24912, in `build/ptw_slice_run15c`; its whole `signoff` run was made at
-commit eb4b8a6 with `--record` ([runs/ptw_slice/signoff_run15c.txt](runs/ptw_slice/signoff_run15c.txt)). The
+commit eb4b8a6 with `--record` ([runs/ptw_slice/signoff_run15c.txt](runs/ptw_slice/signoff_run15c.txt)). Top run
+21 is the flow of commit b8be98a from the floorplan on, on slice run 15c's views, taken to GDS with
+`TOP_ECO_REPAIR=0` and the final swaps, in `build/ptw_top_run21`; its whole `signoff` run was made at commit b8be98a
+without `--record` ([runs/ptw_top/signoff_run21.txt](runs/ptw_top/signoff_run21.txt)). Top run 22 is run 21's scan
+database through the clock tree stage of commit 706a773 and on to detailed route, in `build/ptw_top_run22`. The
 figures in `runs/signoff.csv` are those of slice run 15c and top run 18s.
 Timing is at SS with 5% OCV and 35 ps of setup uncertainty.
 
@@ -58,12 +68,12 @@ Timing is at SS with 5% OCV and 35 ps of setup uncertainty.
 | main clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | slice -85.1 ps over 125 endpoints, -2.84 ns (run 15c), into a replay probe's clock-gate enable; run 15, before the ECO's driver buffers, -101.6 ps over 1,037 endpoints, -41.8 ns; run 13, frozen RTL, -139.7 ps over 1,948, -144.7 ns; top met at SS, +12.4 ps (run 18s; run 18: -14.3 ps); flat, top and slices, -137.5 ps at SS on top run 18 with slice run 13 (inside the slices) | slice 15c, 15, top 18s (`signoff`), top 18 (`make flat-timing`) |
 | hold | at SS and FF, 8 ps uncertainty | slice met at every corner and mode (run 15c; run 15: +5.6 ps); top met at every corner and mode, +1.4 ps at FF (run 18s); flat, top and slices, on top run 18 in all three modes: +1.4 ps at FF, +20.0 ps at SS (run 16: -21.8 ps at `scan_out[71]` and about -6 ps at 202 slice intake registers) | slice 15c, top 18s (`signoff`), top 18 (`make flat-timing`) |
 | ring clock, scan shift | 100 MHz, asynchronous; shift its own mode | slice met in `shift` and `capture`; every chain of slice run 15's final netlist shifts (8 chains, 1,043 cycles), and all eight top chains (64 to 71) of top run 16's final netlist shift (1,011 cycles); `signoff --early` passes at both levels | slice 15, top 16, CI |
-| insertion delay, skew | at most 595 ps, 100 ps, to every sink | slice alone 204.1 to 271.0 ps, skew 66.9 ps (run 15c; run 13: 204 to 271 ps, 67 ps); flat, top and slices, on top run 18: `clk` 518.6 to 600.3 ps, skew 81.7 ps, 826 sinks over 595 ps, and `ring_clk` 473.7 to 602.0 ps, skew 128.3 ps (`make clock-insertion` fails; run 17: `clk` 609.0 to 727.0 ps, 118.0 ps); `signoff` clocks passes on run 18 (run 17: five pins' clock slew at TT) | slice 13, top 18 |
+| insertion delay, skew | at most 595 ps, 100 ps, to every sink | slice alone 204.1 to 271.0 ps, skew 66.9 ps (run 15c; run 13: 204 to 271 ps, 67 ps); flat, top and slices, on top run 18: `clk` 518.6 to 600.3 ps, skew 81.7 ps, 826 sinks over 595 ps, and `ring_clk` 473.7 to 602.0 ps, skew 128.3 ps (`make clock-insertion` fails; run 17: `clk` 609.0 to 727.0 ps, 118.0 ps); `signoff` clocks passes on run 18 (run 17: five pins' clock slew at TT); the top's own registers after detailed route, on the slices' views: run 21 573.8 to 721.9 ps, skew 182.6 ps (trunks broken), run 22 (chain trunks) 513.3 to 596.2 ps, skew 130.9 ps, slices' clock pins 306.8 to 361.1 ps (flow's clock report, before the ECO) | slice 13, top 18, 21, 22 |
 | port budgets | quad 530 ps, translation 470 ps, AXI 640 ps, ring 4 ns | slice: `signoff` clocks and SDC checks pass; the worst setup path is internal | slice 11 (`signoff`) |
 | SLVT share | at most 32% of cells | slice run 15 16.5%, top run 18s 15.2%, top and slices 16.4% (`make slvt-share` passes; slice 13 with top 18: 21.0% chip) | slice 15, top 18s |
 | utilization | 54% per slice | 53.28% on slice run 15c (53.27% on run 15), which does not round to 54% (`make utilization-channels` fails; run 13: 54.02%) | slice 15c |
 | top channels | at most 12 um | channels 10.314 um, walker band 11.88 um (`make utilization-channels` passes) | top 18 |
-| layers | slice M1-M6, top M1-M7, M8-M9 power | slice run 15 routed on M2 to M6 with no marker; run 15c's ECO route left 8, of which `signoff` finds 3 (M3 spacing and end-of-line against VSS, no short), and LVS and DRC pass (run 15: 2 shorts; run 13: routing, DRC and LVS pass); top run 18 (and 18s, the same wires) routed on M2 to M7 with 74 markers, 81 after its ECO and 10 after the reroute of five trunk nets that the ECO's route opened; `signoff` finds 183 markers (169 M6 spacing beside the trunks' wires, held to the LEF's spacing), no short and no open, and LVS passes (run 17: 212 markers, one open net); DRC on the deck's 351 sampled windows finds 1,220 M5.AUX.3 at the corridors' jumpers and 2 M4.S.1 (run 17: passes) | slice 13, top 18 (`signoff`) |
+| layers | slice M1-M6, top M1-M7, M8-M9 power | slice run 15 routed on M2 to M6 with no marker; run 15c's ECO route left 8, of which `signoff` finds 3 (M3 spacing and end-of-line against VSS, no short), and LVS and DRC pass (run 15: 2 shorts; run 13: routing, DRC and LVS pass); top run 18 (and 18s, the same wires) routed on M2 to M7 with 74 markers, 81 after its ECO and 10 after the reroute of five trunk nets that the ECO's route opened; `signoff` finds 183 markers (169 M6 spacing beside the trunks' wires, held to the LEF's spacing), no short and no open, and LVS passes (run 17: 212 markers, one open net); DRC on the deck's 351 sampled windows finds 1,220 M5.AUX.3 at the corridors' jumpers and 2 M4.S.1 (run 17: passes); top run 21 (jumpers over their pads): `signoff` routing 54 markers with 20 shorts (18 M7 at the die's edges), LVS 2 shorts, DRC 17 markers and no M5.AUX.3 | slice 13, top 18, 21 (`signoff`) |
 | static IR drop | at most 3% per rail at 1.25 x peak, shared 0.6% slice and 1.8% top at peak | slice passes at the workload on run 15 (run 13: 0.79% and 0.68%), and at 1.25 times 0.500% and 0.550% against 0.75% (`make ir-maps-slice` passes; run 13: 0.99%); top VDD 1.58%, VSS 1.56% at the workload on run 18 (run 18s passes with the same grid); at 1.25 times the top's VDD 1.972% and VSS 1.951% against 2.25%, and with slice run 13's drop VDD 2.964% and VSS 2.807% against 3% (`make ir-maps-top` passes) | slice 15, top 18, 18s (`signoff`, `make ir-maps`) |
 | hit latency | at most 9 cycles | 7 cycles (`bench_hit_latency_cycles`) | bench |
 | hit throughput | one quad per cycle per slice | 1,000 quads per 1,000 cycles (`bench_quads_per_kcycle`) | bench |
@@ -127,7 +137,8 @@ rumur for the protocol models.
 
 ## Open items
 
-State at this commit (links in the cache folder: `build/ptw_slice` to slice run 15c, `build/ptw_top` to top run 18s):
+State at this commit (links in the cache folder: `build/ptw_slice` to slice run 15c, `build/ptw_top` to top run 21;
+`build/signoff/ptw_slice` holds slice run 15c's `signoff` run for the top's levels check):
 
 - Slice setup. Run 15 missed by 101.6 ps through the miss table's hit reduction: an `OR4x1` driving 27.9 fF and key
   registers driving 18.4 fF, under the 320 ps slew limit, with up to 73 ps of skew against them. The ECO now buffers
@@ -151,14 +162,22 @@ State at this commit (links in the cache folder: `build/ptw_slice` to slice run 
   (169 M6 spacing beside the trunks' NDR wires, held to the LEF's spacing), 3 slew pins (worst
   `ring_clk_trunk_east_buffer/A` at 354.6 ps, behind a trunk net that the ECO's route took off its corridor) and the
   levels check (it stands on slice run 13's views, of the frozen RTL).
-- The jumpers are drawn as the bounding box of their pads since commit 3c8dab4 (row 40), first in top
-  run 19, on slice run 15's views. Run 19's global route put the trunks beside their corridors, and its detailed
-  route made them of M2 and M4 pieces: the slices' clock pins came 391 to 475 ps after the port, setup -87.7 ps and
-  hold -77.6 ps at FF after route. Its ECO was stopped. The global route stage now guides each corridor trunk along
-  its corridor (row 45). On run 20, that stage on run 19's clock tree, the roots came out as straight M6 but the
-  centres, sides and repeaters kept 58 to 106 um of M4 each; after route the slices' clock pins stood at 443.6 to
-  479.1 ps, setup -65.1 ps and hold -23.5 ps at FF, with 65 markers. A route of the trunk nets alone ahead of the
-  signals is the next step. Run 20's ECO was started and not finished.
+- Clock trunks (row 45). Runs 19 to 21 routed the trunks' middle stages off their corridors into M2 and M4, and
+  run 21's trunk nets, routed alone, showed why: the tree of a feed, a centre and two sides put up to three of its
+  nets over the same stretch of a corridor that holds one 0.16 um wire. Run 21 also keeps other nets' M6 routes out
+  of the corridors at global route (3 and 4 such runs left, against 407 and 302 on run 20). The trunks are now chains
+  (commit 706a773), and on run 22 they route as straight M6. The chain's length and the 81 delay buffers that balance
+  its columns leave 130.9 ps of skew and the latest register at 596.2 ps after route (limits 100 and 595 ps, before
+  the slices' own insertion is added). Run 22's ECO was started at this commit and is not finished; nothing after
+  its detailed route has been run or checked. Two corridors per clock, one for the feed and one for the branches,
+  would keep the balanced tree and is not built.
+- Top run 21's `signoff` run fails LVS on 20 shorts: 18 on M7 where the grid's M7 straps end at the die's north
+  and south edges beside the quad ports' wires (run 20's route had the same 20), and 2 on M3 at the clk trunk's
+  bent centre. The M7 ones were not traced; they came with slice run 15's views or the flow of run 19.
+- Slice ECO trials on run 15's routes: a 100 ps driver-slew threshold (run 15d) buffered 96 drivers and moved the
+  miss by 4.6 ps at the cost of 139 route markers, and freeing scan flops and clock gates for threshold swaps (run
+  15e) swapped none of those on the failing paths (-85.2 ps). Scan flops and clock gates stay barred from repair
+  in every stage, so the key registers (`SDFHx1`) and the probes' `ICGx1` keep their first size and threshold.
 - The ECO's detailed route still opens clock trunk nets that it was not asked to touch (five on run 18); the stage
   routes them again, and the final threshold swaps (row 42) repair the setup that the reroute costs, not its slews.
 - Scripts. On top run 18 with slice run 13: `make clock-insertion` fails on `clk` (600.3 ps at 826 sinks; skew
@@ -168,10 +187,9 @@ State at this commit (links in the cache folder: `build/ptw_slice` to slice run 
   `make bist-netlist` and `make slice-scan-shift-final` pass on slice run 15's final netlist. The flat scripts have
   not run on slice run 15 or top run 18s.
 - `make signoff` has not passed as a whole target, and `make handoff` has not run.
-- The CI dry runs of commits eb4b8a6 and c9060ca passed 11 of 11 steps in a clean clone; the later commits change
-  records, the design review and the README only.
+- The CI dry run of commit 706a773 passed 11 of 11 steps in a clean clone; the later commits change records, the
+  design review and the README only.
 - Mutants that survive the bench are listed in [runs/bench.rst](runs/bench.rst); no bench run races a walk against a
   table-base write.
-- Later sessions: runs 19 and 20 stand on slice run 15's views, not 15c's (the ECO changes timing inside the slice
-  and 26 nets). A top through its ECO and sign-off needs its slice's own `signoff` run under
-  `build/signoff/ptw_slice`, which the top's levels check reads.
+- Later sessions: runs 19 and 20 stand on slice run 15's views, runs 21 and 22 on 15c's. A top through its ECO and
+  sign-off needs its slice's own `signoff` run under `build/signoff/ptw_slice`, which the top's levels check reads.
