@@ -171,6 +171,9 @@ State at this commit (links in the cache folder: `build/ptw_slice` to slice run 
   the slices' own insertion is added). Run 22's ECO was started at this commit and is not finished; nothing after
   its detailed route has been run or checked. Two corridors per clock, one for the feed and one for the branches,
   would keep the balanced tree and is not built.
+- The detailed router reads a net's existing wires at the layer's default width, since it does not read the non-default
+  rule in the wire (seen in its source, not tested here): a trunk laid in ahead of the route as wires would look
+  narrow to it, and so may the trunk wires that an ECO route keeps.
 - Top run 21's `signoff` run fails LVS on 20 shorts: 18 on M7 where the grid's M7 straps end at the die's north
   and south edges beside the quad ports' wires (run 20's route had the same 20), and 2 on M3 at the clk trunk's
   bent centre. The M7 ones were not traced; they came with slice run 15's views or the flow of run 19.
