@@ -391,7 +391,7 @@ files beside them.
      - 80 after route; ``signoff`` 54 (20 shorts, 18 of them M7 at the die's edges), LVS 2 shorts; DRC 17, no M5.AUX.3
      - slices' clock pins 268.0 to 277.1 ps at global route, 380.9 to 472.7 ps after route (the tree's nets share the corridor)
    * - top 22 (run 21's scan database through the chain trunks of commit 706a773, ``build/ptw_top_run22``)
-     - detailed route; its ECO started
+     - detailed route; its ECO stopped in its route with DRT-1231 at a slice pin in each try
      - +0.2 ps at global route; -46.6 ps after route
      - -0.47 ns after route
      - +2.8 ps FF at global route; -4.8 ps FF after route

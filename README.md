@@ -168,8 +168,9 @@ State at this commit (links in the cache folder: `build/ptw_slice` to slice run 
   of the corridors at global route (3 and 4 such runs left, against 407 and 302 on run 20). The trunks are now chains
   (commit 706a773), and on run 22 they route as straight M6. The chain's length and the 81 delay buffers that balance
   its columns leave 130.9 ps of skew and the latest register at 596.2 ps after route (limits 100 and 595 ps, before
-  the slices' own insertion is added). Run 22's ECO was started at this commit and is not finished; nothing after
-  its detailed route has been run or checked. Two corridors per clock, one for the feed and one for the branches,
+  the slices' own insertion is added). Run 22's ECO (606 cells added, 1,212 nets rerouted) stopped in its route with
+  DRT-1231 at a slice pin (`u_slice5/fill_vpn[19]` has no access point) in each try; nothing after its detailed
+  route has a database, GDS or `signoff` run. Two corridors per clock, one for the feed and one for the branches,
   would keep the balanced tree and is not built.
 - The detailed router reads a net's existing wires at the layer's default width, since it does not read the non-default
   rule in the wire (seen in its source, not tested here): a trunk laid in ahead of the route as wires would look
