@@ -60,7 +60,24 @@ if {[file exists eco_swaps.txt]} {
       if {$inst eq "NULL"} {
         utl::error FLW 86 "DRT-1231 pin $pin: no cell $inst_name"
       }
+      # A slice's pin (the router names the slice's own pin) is sought
+      # around the pin's shapes, not the slice's outline: along the outline
+      # the first tries of top run 22 took the wires off 1,897 nets and not
+      # the pin's own, and stopped on the same pin four times. The pin's own
+      # net loses its wires too, so that it is routed from its guide.
       set box [$inst getBBox]
+      if {[[$inst getMaster] isBlock]} {
+        set term_name [string range $pin [expr {[string last / $pin] + 1}] end]
+        set iterm [$inst findITerm [string map {\\ ""} $term_name]]
+        if {$iterm eq "NULL"} {
+          utl::error FLW 116 "DRT-1231 pin $pin: no pin $term_name on [$inst getName]"
+        }
+        set box [$iterm getBBox]
+        set net [$iterm getNet]
+        if {$net ne "NULL"} {
+          dict set cleared [$net getName] 1
+        }
+      }
       set x1 [expr {[$box xMin] - 2000}]
       set y1 [expr {[$box yMin] - 2000}]
       set x2 [expr {[$box xMax] + 2000}]
