@@ -7,6 +7,7 @@
 # trunk nets. Routed again on the final database (run 16r), all four came
 # out whole (runs/ptw_top/route.rst).
 source [file join [file dirname [info script]] stages.tcl]
+source [file join [file dirname [info script]] access_clear.tcl]
 read_db 6_final.odb
 set block [ord::get_db_block]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
@@ -31,6 +32,11 @@ foreach name $names {
   }
 }
 utl::info FLW 102 "open net reroute: [llength $names] nets lose their wires: [join $names {, }]"
+# Pins that an earlier try named in DRT-1231: top run 22c's first reroute
+# of three open trunk nets stopped on a flop's SE pin elsewhere.
+if {[file exists open_access_pins.txt]} {
+  clear_access_pins $block open_access_pins.txt
+}
 detailed_route -output_drc reports/open_reroute_drc.rpt -droute_end_iter $::env(TOP_ECO_DRT_ITERATIONS) -verbose 1
 puts "detailed route violations [detailed_route_num_drvs]"
 

@@ -191,12 +191,13 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.digest
 # and corner is then reported in a session of its own.
 $(TOP_BUILD)/eco.digest: $(TOP_BUILD)/route.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_route.tcl \
 		$(TOP_FLOW)/restore_slice_obs.tcl $(TOP_FLOW)/final_report.tcl \
-		$(TOP_FLOW)/open_reroute.tcl $(TOP_FLOW)/final_swaps.tcl $(TOP_FLOW)/extract.tcl flow/common/spef_opens.py \
+		$(TOP_FLOW)/open_reroute.tcl $(TOP_FLOW)/access_clear.tcl $(TOP_FLOW)/final_swaps.tcl $(TOP_FLOW)/extract.tcl flow/common/spef_opens.py \
 		$(TOP_STAGE_INPUTS) $(TOP_SLICE_LEF) FORCE
 	$(call top_route_digest,$(TOP_ECO_DRT_ITERATIONS) $(TOP_ECO_REPAIR) $(TOP_OPEN_REROUTE_TRIES))
 
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/eco.digest
-	rm -f $(TOP_BUILD)/eco_access_pins.txt $(TOP_BUILD)/eco_route_*.log $(TOP_BUILD)/open_reroute_*.log
+	rm -f $(TOP_BUILD)/eco_access_pins.txt $(TOP_BUILD)/open_access_pins.txt $(TOP_BUILD)/eco_route_*.log \
+	  $(TOP_BUILD)/open_reroute_*.log
 	(export EXTRACT_DB=route.odb EXTRACT_SPEF=eco_in.spef; $(TOP_ROUTE_OPENROAD) $(CURDIR)/$(TOP_FLOW)/extract.tcl) \
 		> $(CURDIR)/$(TOP_BUILD)/eco_extract.log 2>&1 || { tail -20 $(CURDIR)/$(TOP_BUILD)/eco_extract.log; exit 1; }
 	$(TOP_ROUTE_OPENROAD) $(CURDIR)/$(TOP_FLOW)/eco.tcl > $(CURDIR)/$(TOP_BUILD)/eco.log 2>&1 || \
@@ -224,9 +225,17 @@ $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/eco.digest
 	  if [ $$status = 0 ]; then break; fi; \
 	  if [ $$status != 1 ] || [ $$try = $(TOP_OPEN_REROUTE_TRIES) ]; then cat $(TOP_BUILD)/reports/final_opens.txt; exit 1; fi; \
 	  echo "open nets routed again, try $$((try + 1)):"; grep '^open' $(TOP_BUILD)/reports/final_opens.txt; \
-	  log=$(CURDIR)/$(TOP_BUILD)/open_reroute_$$((try + 1)).log; \
-	  (export OPEN_NETS=open_nets.txt; $(TOP_ROUTE_OPENROAD) $(CURDIR)/$(TOP_FLOW)/open_reroute.tcl) \
-	    > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	  rm -f $(TOP_BUILD)/open_access_pins.txt; routed=0; \
+	  for access in $$(seq 1 $(TOP_ECO_ROUTE_TRIES)); do \
+	    log=$(CURDIR)/$(TOP_BUILD)/open_reroute_$$((try + 1))_$$access.log; \
+	    if (export OPEN_NETS=open_nets.txt; $(TOP_ROUTE_OPENROAD) $(CURDIR)/$(TOP_FLOW)/open_reroute.tcl) \
+	      > $$log 2>&1; then routed=1; break; fi; \
+	    pin=$$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$log | head -1); \
+	    if [ -z "$$pin" ]; then tail -20 $$log; exit 1; fi; \
+	    echo "open net reroute stopped with DRT-1231 on $$pin"; \
+	    echo "$$pin" >> $(TOP_BUILD)/open_access_pins.txt; \
+	  done; \
+	  if [ $$routed != 1 ]; then echo "open net reroute: DRT-1231 after $(TOP_ECO_ROUTE_TRIES) tries"; exit 1; fi; \
 	done
 	@# Setup repair by threshold swaps alone on the final database, which
 	@# keep every wire and the SPEF (final_swaps.tcl): the swaps are found
