@@ -9,14 +9,8 @@ SLICE_OPENROAD = openroad -no_splash -exit -threads $(SLICE_THREADS)
 # The ECO buffers each output on a failing path whose slew at SS is over
 # this many ps (flow/ptw_slice/eco.tcl).
 SLICE_ECO_DRIVER_SLEW ?= 150
-# It also buffers the driver of each pin over this many ps of slew in any
-# corner, and delays a failing clock gate's clock while the registers
-# behind it keep this many ps of setup slack (flow/ptw_slice/eco.tcl).
-SLICE_ECO_SLEW_LIMIT ?= 290
-SLICE_ECO_GATE_MARGIN ?= 15
 SLICE_ENV = SLICE_BUILD=$(SLICE_BUILD) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-  SLICE_ECO_DRIVER_SLEW=$(SLICE_ECO_DRIVER_SLEW) SLICE_ECO_SLEW_LIMIT=$(SLICE_ECO_SLEW_LIMIT) \
-  SLICE_ECO_GATE_MARGIN=$(SLICE_ECO_GATE_MARGIN)
+  SLICE_ECO_DRIVER_SLEW=$(SLICE_ECO_DRIVER_SLEW)
 
 SLICE_ORFS = $(MAKE) -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/ptw_slice/config.mk \
@@ -88,7 +82,7 @@ $(SLICE_BUILD)/fill.sum: $(SLICE_FILL_INPUTS) slice-force
 $(SLICE_BUILD)/eco.sum: $(SLICE_BUILD)/6_1_fill.odb $(SLICE_COMMON) flow/ptw_slice/settings.tcl \
   flow/ptw_slice/eco.tcl flow/ptw_slice/eco_route.tcl flow/ptw_slice/extract.tcl flow/ptw_slice/top_lane.tcl \
   flow/ptw_slice/clock_report.tcl slice-force
-	$(call slice_sum,$(SLICE_ROUTE_THREADS) $(SLICE_ECO_DRIVER_SLEW) $(SLICE_ECO_SLEW_LIMIT) $(SLICE_ECO_GATE_MARGIN))
+	$(call slice_sum,$(SLICE_ROUTE_THREADS) $(SLICE_ECO_DRIVER_SLEW))
 
 $(SLICE_BUILD)/1_synth.v: $(SLICE_BUILD)/synth.sum
 	@test -n "$(SLICE_RTL)" || { echo "no RTL under rtl/"; exit 1; }

@@ -65,80 +65,6 @@ if {$setup_before < 0 || $hold_fast_before < 0 || $hold_slow_before < 0 || [llen
     return [list [$master getWidth] [$master getHeight] [lsort $shapes]]
   }
   global_route -start_incremental
-
-  # useful skew at the clock gates
-  # On slice run 15c every path over 20 ps late ended at a replay probe's
-  # clock-gate enable (u_probe_gate.u_icg/ENA, -85.1 ps): the gate stands
-  # at a leaf of its own tree, about 100 ps before the registers that
-  # launch into it, while the registers behind it keep about 52 to 460 ps
-  # on the paths they start (tests/probes/clock_gate_skew.tcl). Each gate
-  # whose enable fails at SS gets buffers in front of its clock pin, one
-  # at a time, while its enable still fails and the registers behind it
-  # keep SLICE_ECO_GATE_MARGIN ps on the paths they start. That delays
-  # those registers by as much, so hold into them is repaired below.
-  set gate_margin $::env(SLICE_ECO_GATE_MARGIN)
-  set gate_buffer BUFx2_ASAP7_75t_R
-  proc gated_registers {net} {
-    set found {}
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-        foreach out [$inst getITerms] {
-          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-            lappend found {*}[gated_registers [$out getNet]]
-          }
-        }
-      } else {
-        lappend found $inst
-      }
-    }
-    return $found
-  }
-  proc pin_slack {pin} {
-    set slack [get_property $pin slack_max]
-    return [expr {$slack eq "INF" ? 1e6 : $slack}]
-  }
-  set gate_buffers 0
-  set gates_skewed 0
-  foreach gate [get_cells -hierarchical *u_icg] {
-    set gate_name [get_full_name $gate]
-    set enable [get_pins $gate_name/ENA]
-    if {[pin_slack $enable] >= 0} continue
-    set outputs {}
-    foreach inst [gated_registers [[[sta::sta_to_db_inst $gate] findITerm GCLK] getNet]] {
-      foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-          lappend outputs [get_pins "[string map {\\ ""} [$inst getName]]/[[$iterm getMTerm] getName]"]
-        }
-      }
-    }
-    set added 0
-    set start [pin_slack $enable]
-    while {$added < 6} {
-      set enable_slack [pin_slack $enable]
-      set out_slack 1e6
-      foreach pin $outputs {
-        set out_slack [expr {min($out_slack, [pin_slack $pin])}]
-      }
-      if {$enable_slack >= 5 || $out_slack < $gate_margin + 30} break
-      set clock_pin [get_pins $gate_name/CLK]
-      set inst [sta::sta_to_db_inst $gate]
-      lassign [$inst getLocation] x y
-      insert_buffer -buffer_cell $gate_buffer -net [get_full_name [get_nets -of_objects $clock_pin]] \
-        -load_pins $clock_pin -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-        -buffer_name eco_gate_delay -net_name eco_gate_delay_net
-      incr added
-    }
-    if {$added} {
-      incr gates_skewed
-      incr gate_buffers $added
-      puts [format "ECO: %d buffers before %s/CLK: enable %.1f to %.1f ps, registers behind it %.1f ps" \
-        $added $gate_name $start [pin_slack $enable] $out_slack]
-    }
-  }
-  puts "ECO: $gate_buffers buffers before the clock pins of $gates_skewed clock gates"
-
   # Setup repair sizes and swaps threshold only. On slice run 13 the
   # first buffering move stopped the incremental global router with
   # RSZ-0074 (a rebuffered net's route reached 1 of its 3 pins); with
@@ -186,30 +112,6 @@ if {$setup_before < 0 || $hold_fast_before < 0 || $hold_slow_before < 0 || [llen
       dict set slow_drivers [get_full_name $pin] $slew
     }
   }
-  # Slice run 15c left 7 pins over the SS limit of 320 ps and 8 at FF
-  # in sign-off, on paths with slack. The driver of every pin whose slew
-  # is over SLICE_ECO_SLEW_LIMIT ps in any corner is buffered as well.
-  set slew_limit $::env(SLICE_ECO_SLEW_LIMIT)
-  set high_slew 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || [[$inst getMaster] isFiller]} continue
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-      set pin [get_pins "[string map {\\ ""} [$inst getName]]/[[$iterm getMTerm] getName]"]
-      if {[get_property $pin is_clock]} continue
-      set slew [get_property $pin slew_max]
-      if {$slew eq "INF" || $slew <= $slew_limit} continue
-      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
-        if {![dict exists $slow_drivers [get_full_name $driver]]} {
-          dict set slow_drivers [get_full_name $driver] [get_property $driver slew_max]
-          incr high_slew
-        }
-      }
-    }
-  }
-  puts "ECO: $high_slew more drivers of pins over $slew_limit ps of slew"
   set buffered 0
   foreach pin_name [dict keys $slow_drivers] {
     set pin [get_pins $pin_name]
