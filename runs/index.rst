@@ -189,6 +189,14 @@ files beside them.
      - 0
      - 5 after the ECO's route (28 nets rerouted)
      - 14 buffers added; 316 swaps in place
+   * - slice 15f (run 15's filled database through the ECO of commit 7f13ede: buffers ahead of the failing clock gates and at drivers of pins over 290 ps, ``build/ptw_slice_run15f``)
+     - final database; no GDS, no ``signoff``; the ECO additions taken out again
+     - -329.1 ps (flow's report; three slew buffers' nets routed 150.8 to 476.6 um)
+     - -434.9 ns
+     - -7.2 ps SS, -1.5 ps FF
+     - 0
+     - 1 after the ECO's route (875 nets rerouted)
+     - 187 gate delay buffers, 23 driver buffers, 315 hold buffers; clock 204.0 to 400.1 ps (196.1 ps of skew), port registers 59.1 ps from the mean
    * - slice 16 (synthesis of commit 6fd4bce's RTL with useful skew on the probe data and sent bits and a last repair at global route, flow of commit c716e22, ``build/ptw_slice_run16``)
      - clock tree; global route stopped with GRT-0116
      - +24.3 ps (clock tree)

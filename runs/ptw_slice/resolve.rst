@@ -453,6 +453,43 @@ flops and gates of the failing paths: the worst path still starts at an
 with 5 markers after the ECO's route. Why the repair passed them over was
 not read. The change was not kept.
 
+Run 15f: useful skew at the probes' clock gates
+-----------------------------------------------
+
+``tests/probes/clock_gate_skew.tcl`` read each clock gate of run 15c: the 48
+replay probe gates stand at leaves of their own tree, at about 119 ps at SS
+against some 220 ps for the registers that launch into their enables, and
+their enables read -27.3 to -85.1 ps. The 36 registers behind each gate keep
+52.5 to 461.2 ps on the paths they start, so each gate's clock could come
+later by up to that, less a margin, with hold into its registers (7.8 to
+16.5 ps at FF) to be repaired.
+
+Run 15f (``build/ptw_slice_run15f``) is run 15's filled database through the
+ECO of commit 7f13ede, which put ``BUFx2`` cells ahead of each failing gate's
+clock pin while its enable failed and the registers behind it kept 15 ps
+plus one buffer, and buffered the driver of every pin over 290 ps of slew.
+On run 15's parasitics the 187 buffers took the enables from -54.6 to
+-107.7 ps to between -45.8 and +25.4 ps (the gates of entries 0 to 3 stopped
+early, at their registers' margin). The ECO then made 264 threshold swaps,
+buffered 23 drivers (17 for slew) and 315 hold endpoints, and rerouted 875
+nets; its route ended with 1 marker after 15 iterations (2 h 24 min on 8 threads, peak 21.9 GB).
+
+Extracted, it read -329.1 ps at SS over -434.9 ns, hold -1.5 ps at FF and
+-7.2 ps at SS. Three of the new slew buffers' nets had been routed 150.8 to
+476.6 um, mostly on M2 and M3, for pins 39.4 to 110.6 um apart
+(``eco_driver_net9923``: a 1,106.8 ps slew and 369.4 ps of wire at the next
+gate). The clock also left the specification: the slice alone spread over
+204.0 to 400.1 ps (196.1 ps against the 100 ps to every sink), and the port
+registers stood 59.1 ps from the registers' mean, against 58.8 ps.
+
+Useful skew on the gates can't close the miss inside the skew limit: the
+slice's own skew of 66.9 ps leaves some 30 ps for it, against 85.1 ps
+needed. Both ECO additions were taken out (commit 50b095f), and no abstract,
+GDS or ``signoff`` run was made of run 15f. The enables need a shorter path
+in the RTL: the fill's 34-bit key compare in the miss table, the index
+encode, its broadcast to 48 probes and each probe's index compare now lie in
+one cycle ahead of the gate.
+
 Run 16: useful skew and a last repair, from synthesis
 -----------------------------------------------------
 
