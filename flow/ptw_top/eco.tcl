@@ -65,41 +65,6 @@ proc pin_shapes {master} {
 }
 set pin_shape_cache [dict create]
 
-# The slices' clk columns on the extracted parasitics: each column whose
-# slices' registers come earlier than the latest column's takes delay
-# steps (add_column_step, clocks.tcl) ahead of its slices' clock pins, as
-# many as bring it nearest. The top's own register groups are left as
-# they are. After top run 22's detailed route the clk pins stood at 306.8
-# ps (column 2) to 361.1 ps (column 0) at SS, though global route had read
-# 330 to 366 ps, and the earliest slice registers set the skew (130.9 ps).
-proc balance_slice_columns {clock} {
-  set block [ord::get_db_block]
-  set step 30.0
-  lassign [clock_sinks $clock slow] registers slices
-  lassign $::slice_insertion(slow,$clock) inside_min inside_max
-  set inside [expr {($inside_min + $inside_max) / 2.0}]
-  set by_column {}
-  dict for {name column} [dict get $::slice_columns $clock] {
-    dict lappend by_column $column [expr {[lindex [dict get $slices $name/$clock] 0] + $inside}]
-  }
-  set means {}
-  dict for {column arrivals} $by_column {
-    dict set means $column [mean $arrivals]
-  }
-  set target [tcl::mathfunc::max {*}[dict values $means]]
-  set inserted 0
-  dict for {column mean} $means {
-    set count [expr {max(0, round(($target - $mean) / $step))}]
-    puts [format "ECO: %s slices of column %s %.1f ps before the latest column, %d delay steps" \
-      $clock $column [expr {$target - $mean}] $count]
-    for {set index 0} {$index < $count} {incr index} {
-      add_column_step $block $clock slices $column
-      incr inserted
-    }
-  }
-  return $inserted
-}
-
 # TOP_ECO_REPAIR (top.mk) set to 0 writes the routed database out as the
 # final one, with no repair, reroute or new fill: a first pass to GDS and
 # sign-off when the time for repair is not there. Set to 2, the ECO only
@@ -118,10 +83,6 @@ if {$::env(TOP_ECO_REPAIR)} {
   reserve_trunk_corridors [trunk_corridors $block]
   global_route -start_incremental
   if {!$swaps_only} {
-    # the slices' clk columns brought together on the extracted parasitics
-    find_slice_columns $block
-    set steps [balance_slice_columns clk]
-    utl::info FLW 117 "ECO: $steps delay steps ahead of the slices' clk pins"
     repair_design -slew_margin 20 -cap_margin 20
   }
   # Setup repair keeps each cell's footprint and adds no buffer: on slice
