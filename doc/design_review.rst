@@ -558,4 +558,7 @@ converge, with the same method.
        trunk is now a chain of stages along its corridor, one net to each
        stretch, with the early columns delayed by the column balance.
      - the route stage's clock report of top runs 20 and 21 (fail) and of
-       run 22; ``make clock-insertion``
+       run 22 (every chain stage on M6; the slices' clock pins 306.8 to
+       361.1 ps after route against 330 to 366 ps at global route);
+       ``make clock-insertion`` on run 22 (fail: skew 117.1 ps, latest
+       sink 605.0 ps), so the balance is still open

@@ -399,13 +399,21 @@ files beside them.
      - 80 after route; ``signoff`` 54 (20 shorts, 18 of them M7 at the die's edges), LVS 2 shorts; DRC 17, no M5.AUX.3
      - slices' clock pins 268.0 to 277.1 ps at global route, 380.9 to 472.7 ps after route (the tree's nets share the corridor)
    * - top 22 (run 21's scan database through the chain trunks of commit 706a773, ``build/ptw_top_run22``)
-     - detailed route; its ECO stopped in its route with DRT-1231 at a slice pin in each try
-     - +0.2 ps at global route; -46.6 ps after route
-     - -0.47 ns after route
-     - +2.8 ps FF at global route; -4.8 ps FF after route
+     - final database (ECO of commit 9b8294b, ``TOP_ECO_REPAIR=1``), GDS, ``signoff`` run without the function groups and without ``--record``
+     - +0.2 ps at global route; -46.6 ps after route; +5.5 ps after the ECO (``signoff``: setup passes in every mode)
+     - 0 after the ECO
+     - +2.8 ps FF at global route; -4.8 ps FF after route; -29.5 ps FF after the ECO (``signoff``: 2 ``ring_clk`` scan inputs)
      - 1,329
-     - 139 after route
-     - 81 column delay buffers; slices' clock pins 330.4 to 366.4 ps at global route, 306.8 to 361.1 ps after route; top's registers to 596.2 ps, skew 130.9 ps
+     - 139 after route, 152 after the ECO's route, 41 after the reroute of three opened trunk nets; ``signoff`` routing 148 M6 spacing and 11 shorts at the band's east end, LVS 4 shorts, DRC 2 M4.S.1
+     - 81 column delay buffers; 606 ECO cells; slices' clock pins 310.9 to 360.6 ps and ``clk`` skew 130.0 ps after the ECO; flat ``clk`` 487.9 to 605.0 ps, skew 117.1 ps
+   * - top 22c (run 22's routed database through the ECO of commit bf43aa7, delay steps ahead of the early columns' slice pins, ``build/ptw_top_run22c``)
+     - final database; no GDS, no ``signoff``; the balance taken out again
+     - -526.8 ps after the ECO (-59.9 ps after the final swaps' estimate)
+     - -1.85 ns
+     - -113.1 ps FF
+     - 1,329
+     - its ECO's route needed three tries, its reroute of three opened trunk nets three more
+     - 4 delay steps; slices' clock pins 356.4 to 473.4 ps with up to 373.9 ps of clock slew; ``clk`` skew 188.0 ps
 
 The figures of slice 5 and top 5 come from commits bbae1da and 1e9eeba. SLVT
 cells at placement, counted on the placed databases of those runs: slice

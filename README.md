@@ -6,28 +6,29 @@ pipeline's quads of four page probes through a 1,024-entry, four-bank, two-way c
 macros. The top (`ptw_top`) holds the shared three-level walker with its walk cache, the AXI4 read master to the L2,
 the fill broadcast and the register ring. The specification is in [doc/](doc/index.rst).
 
-![routed top, run 18, with the eight slices of run 13: M2 to M6](runs/ptw_top/wires_run18.png)
+![routed top, run 22, with the eight slices of run 15c: M2 to M6](runs/ptw_top/wires_run22.png)
 
 **Status: not signed off.** Both levels are routed to GDS and have been through `signoff`, with their misses listed
 in `signoff/pending`. The slice of record is run 15c: the restructured RESOLVE (the present RTL up to one rewrite of
 the same function) through an ECO that buffers slow drivers on failing paths. Its whole `signoff` run passes LVS, DRC,
 IR drop, gatesim and mutants, and is OPEN on setup (-85.1 ps over 125 endpoints, -2.84 ns in all; run 13, frozen RTL:
 -139.7 ps over 1,948, -144.7 ns), 7 slews and 3 routing markers; the LVS verdict fails only on a pending row that
-had nothing under it and is removed. The slice fills 53.28% of its core against 54%. The top of record is run 18s:
-run 18 (the clock trunk in corridors of the grid, on slice run 13's views) with threshold swaps after its last
-reroute. Its whole `signoff` run passes setup and hold in every mode, clocks, LVS, parasitics, IR drop, gatesim and
-mutants; it is OPEN on 183 routing markers (no open, no short), DRC (1,220 M5.AUX.3 where the corridors' M5 jumpers
-meet the grid's pads), 3 slew pins and the levels check. Flat with the slices (run 18), `clk` reaches every sink at
-518.6 to 600.3 ps with 81.7 ps of skew (limits 595 and 100).
+had nothing under it and is removed. The slice fills 53.28% of its core against 54%. Its setup miss lies in the RTL:
+every path over 20 ps late ends at a replay probe's clock-gate enable, behind the fill's key compare, the index
+encode, its broadcast to 48 probes and each probe's index compare in one cycle. Useful skew on those gates (slice
+run 15f) would need 85 ps inside a skew budget of some 30 ps, and was taken out again.
 
-Top run 21, the first top on slice run 15c's views through a whole `signoff` run, passes setup, slews, IR drop,
-gatesim and mutants, and its DRC has no M5.AUX.3 marker left (the jumper fix of design review row 40). It fails LVS
-(2 shorts, one of them at the grid's M7 straps on the die's edges) and hold (-78.8 ps at FF), since its clock trunks
-broke in the detailed route: the trunk's tree laid up to three of its nets over a corridor one wire wide. The trunks
-are now chains along their corridors (row 45). Top run
-22, the first with them, routes its trunks as straight M6 and keeps the clock that the global route estimated: the
-slices' clock pins come 306.8 to 361.1 ps after the port (run 21: 380.9 to 472.7 ps), hold -4.8 ps at FF, setup
--46.6 ps at SS before its ECO, with 130.9 ps of skew and the latest register at 596.2 ps, both over the limits.
+The latest top is run 22, the first with chain trunks (design review row 45) and the first top on the present RTL's
+slice views (run 15c) to go through its ECO, GDS and `signoff` (every check but the function groups, which CI runs
+on every landing; [runs/ptw_top/signoff_run22.txt](runs/ptw_top/signoff_run22.txt)). It passes setup in every mode,
+clocks (the port registers' skew too), IR drop, parasitics, gatesim, crossings, equivalence and 12 more checks. It
+fails hold at FF at two `ring_clk` scan inputs of slices 3 and 4 (-29.5 ps) and LVS on 4 shorts at the east end of
+the band, and is OPEN on routing (148 M6 spacing markers beside the trunks' NDR wires and 11 shorts at that same
+spot), 2 DRC markers there, 1 clock slew pin (334.4 ps) and levels. Flat with slice run 15c (`make clock-insertion`),
+`clk` reaches every sink at 487.9 to 605.0 ps with 117.1 ps of skew, against 595 ps and 100 ps. The top of record
+in `runs/signoff.csv` stays run 18s (slice run 13's views, the RTL before the RESOLVE restructure), whose whole
+`signoff` run passes setup and hold and is OPEN on routing, DRC (1,220 M5.AUX.3 at the corridors' jumpers), 3 slews
+and levels.
 
 ## Targets and measured results
 
@@ -59,21 +60,26 @@ commit eb4b8a6 with `--record` ([runs/ptw_slice/signoff_run15c.txt](runs/ptw_sli
 21 is the flow of commit b8be98a from the floorplan on, on slice run 15c's views, taken to GDS with
 `TOP_ECO_REPAIR=0` and the final swaps, in `build/ptw_top_run21`; its whole `signoff` run was made at commit b8be98a
 without `--record` ([runs/ptw_top/signoff_run21.txt](runs/ptw_top/signoff_run21.txt)). Top run 22 is run 21's scan
-database through the clock tree stage of commit 706a773 and on to detailed route, in `build/ptw_top_run22`. The
+database through the clock tree stage of commit 706a773 and on to detailed route, in `build/ptw_top_run22`, then
+through the ECO of commit 9b8294b (with `TOP_ECO_REPAIR=1`; the steps after its reroute of open nets were run from
+a copy of the recipe's commands, [runs/ptw_top/route.rst](runs/ptw_top/route.rst)) and to GDS; its `signoff` run
+(every check but `design`, `bench`, `coverage` and `mutants`, without `--record`) was made at commit a51d7f6
+([runs/ptw_top/signoff_run22.txt](runs/ptw_top/signoff_run22.txt)), and `make clock-insertion` and `make
+flat-timing` ran on it with slice run 15c at commit 1e8cfa3. The
 figures in `runs/signoff.csv` are those of slice run 15c and top run 18s.
 Timing is at SS with 5% OCV and 35 ps of setup uncertainty.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| main clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | slice -85.1 ps over 125 endpoints, -2.84 ns (run 15c), into a replay probe's clock-gate enable; run 15, before the ECO's driver buffers, -101.6 ps over 1,037 endpoints, -41.8 ns; run 13, frozen RTL, -139.7 ps over 1,948, -144.7 ns; top met at SS, +12.4 ps (run 18s; run 18: -14.3 ps); flat, top and slices, -137.5 ps at SS on top run 18 with slice run 13 (inside the slices) | slice 15c, 15, top 18s (`signoff`), top 18 (`make flat-timing`) |
-| hold | at SS and FF, 8 ps uncertainty | slice met at every corner and mode (run 15c; run 15: +5.6 ps); top met at every corner and mode, +1.4 ps at FF (run 18s); flat, top and slices, on top run 18 in all three modes: +1.4 ps at FF, +20.0 ps at SS (run 16: -21.8 ps at `scan_out[71]` and about -6 ps at 202 slice intake registers) | slice 15c, top 18s (`signoff`), top 18 (`make flat-timing`) |
+| main clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | slice -85.1 ps over 125 endpoints, -2.84 ns (run 15c), into a replay probe's clock-gate enable; run 15, before the ECO's driver buffers, -101.6 ps over 1,037 endpoints, -41.8 ns; run 13, frozen RTL, -139.7 ps over 1,948, -144.7 ns; top met at SS, +12.4 ps (run 18s; run 18: -14.3 ps), and met in every mode on run 22 (+5.5 ps in func); flat, top and slices, -137.5 ps at SS on top run 18 with slice run 13 (inside the slices) | slice 15c, 15, top 18s, 22 (`signoff`), top 18 (`make flat-timing`) |
+| hold | at SS and FF, 8 ps uncertainty | slice met at every corner and mode (run 15c; run 15: +5.6 ps); top met at every corner and mode, +1.4 ps at FF (run 18s); top run 22 -29.5 ps at FF at 2 `ring_clk` scan inputs of slices 3 and 4, and flat with slice run 15c -14.7 ps at FF at 3 endpoints; flat, top and slices, on top run 18 in all three modes: +1.4 ps at FF, +20.0 ps at SS (run 16: -21.8 ps at `scan_out[71]` and about -6 ps at 202 slice intake registers) | slice 15c, top 18s, 22 (`signoff`), top 18, 22 (`make flat-timing`) |
 | ring clock, scan shift | 100 MHz, asynchronous; shift its own mode | slice met in `shift` and `capture`; every chain of slice run 15's final netlist shifts (8 chains, 1,043 cycles), and all eight top chains (64 to 71) of top run 16's final netlist shift (1,011 cycles); `signoff --early` passes at both levels | slice 15, top 16, CI |
-| insertion delay, skew | at most 595 ps, 100 ps, to every sink | slice alone 204.1 to 271.0 ps, skew 66.9 ps (run 15c; run 13: 204 to 271 ps, 67 ps); flat, top and slices, on top run 18: `clk` 518.6 to 600.3 ps, skew 81.7 ps, 826 sinks over 595 ps, and `ring_clk` 473.7 to 602.0 ps, skew 128.3 ps (`make clock-insertion` fails; run 17: `clk` 609.0 to 727.0 ps, 118.0 ps); `signoff` clocks passes on run 18 (run 17: five pins' clock slew at TT); the top's own registers after detailed route, on the slices' views: run 21 573.8 to 721.9 ps, skew 182.6 ps (trunks broken), run 22 (chain trunks) 513.3 to 596.2 ps, skew 130.9 ps, slices' clock pins 306.8 to 361.1 ps (flow's clock report, before the ECO) | slice 13, top 18, 21, 22 |
+| insertion delay, skew | at most 595 ps, 100 ps, to every sink | slice alone 204.1 to 271.0 ps, skew 66.9 ps (run 15c; run 13: 204 to 271 ps, 67 ps); flat, top and slices, on top run 18: `clk` 518.6 to 600.3 ps, skew 81.7 ps, 826 sinks over 595 ps, and `ring_clk` 473.7 to 602.0 ps, skew 128.3 ps (`make clock-insertion` fails; run 17: `clk` 609.0 to 727.0 ps, 118.0 ps); `signoff` clocks passes on run 18 (run 17: five pins' clock slew at TT); the top's own registers after detailed route, on the slices' views: run 21 573.8 to 721.9 ps, skew 182.6 ps (trunks broken), run 22 (chain trunks) 513.3 to 596.2 ps, skew 130.9 ps, slices' clock pins 306.8 to 361.1 ps (flow's clock report, before the ECO); flat, top run 22 with slice run 15c: `clk` 487.9 to 605.0 ps, skew 117.1 ps, 529 sinks over 595 ps, `ring_clk` skew 179.1 ps (`make clock-insertion` fails); `signoff` clocks passes on run 22 | slice 13, top 18, 21, 22 |
 | port budgets | quad 530 ps, translation 470 ps, AXI 640 ps, ring 4 ns | slice: `signoff` clocks and SDC checks pass; the worst setup path is internal | slice 11 (`signoff`) |
 | SLVT share | at most 32% of cells | slice run 15 16.5%, top run 18s 15.2%, top and slices 16.4% (`make slvt-share` passes; slice 13 with top 18: 21.0% chip) | slice 15, top 18s |
 | utilization | 54% per slice | 53.28% on slice run 15c (53.27% on run 15), which does not round to 54% (`make utilization-channels` fails; run 13: 54.02%) | slice 15c |
 | top channels | at most 12 um | channels 10.314 um, walker band 11.88 um (`make utilization-channels` passes) | top 18 |
-| layers | slice M1-M6, top M1-M7, M8-M9 power | slice run 15 routed on M2 to M6 with no marker; run 15c's ECO route left 8, of which `signoff` finds 3 (M3 spacing and end-of-line against VSS, no short), and LVS and DRC pass (run 15: 2 shorts; run 13: routing, DRC and LVS pass); top run 18 (and 18s, the same wires) routed on M2 to M7 with 74 markers, 81 after its ECO and 10 after the reroute of five trunk nets that the ECO's route opened; `signoff` finds 183 markers (169 M6 spacing beside the trunks' wires, held to the LEF's spacing), no short and no open, and LVS passes (run 17: 212 markers, one open net); DRC on the deck's 351 sampled windows finds 1,220 M5.AUX.3 at the corridors' jumpers and 2 M4.S.1 (run 17: passes); top run 21 (jumpers over their pads): `signoff` routing 54 markers with 20 shorts (18 M7 at the die's edges), LVS 2 shorts, DRC 17 markers and no M5.AUX.3 | slice 13, top 18, 21 (`signoff`) |
+| layers | slice M1-M6, top M1-M7, M8-M9 power | slice run 15 routed on M2 to M6 with no marker; run 15c's ECO route left 8, of which `signoff` finds 3 (M3 spacing and end-of-line against VSS, no short), and LVS and DRC pass (run 15: 2 shorts; run 13: routing, DRC and LVS pass); top run 18 (and 18s, the same wires) routed on M2 to M7 with 74 markers, 81 after its ECO and 10 after the reroute of five trunk nets that the ECO's route opened; `signoff` finds 183 markers (169 M6 spacing beside the trunks' wires, held to the LEF's spacing), no short and no open, and LVS passes (run 17: 212 markers, one open net); DRC on the deck's 351 sampled windows finds 1,220 M5.AUX.3 at the corridors' jumpers and 2 M4.S.1 (run 17: passes); top run 21 (jumpers over their pads): `signoff` routing 54 markers with 20 shorts (18 M7 at the die's edges), LVS 2 shorts, DRC 17 markers and no M5.AUX.3; top run 22: 41 markers after its last reroute, `signoff` routing 148 M6 spacing beside the trunks and 11 shorts at the band's east end (x 714.5 to 718.0 um), no M7 short at the die's edges, LVS 4 shorts there, DRC 2 M4.S.1 there | slice 13, top 18, 21, 22 (`signoff`) |
 | static IR drop | at most 3% per rail at 1.25 x peak, shared 0.6% slice and 1.8% top at peak | slice passes at the workload on run 15 (run 13: 0.79% and 0.68%), and at 1.25 times 0.500% and 0.550% against 0.75% (`make ir-maps-slice` passes; run 13: 0.99%); top VDD 1.58%, VSS 1.56% at the workload on run 18 (run 18s passes with the same grid); at 1.25 times the top's VDD 1.972% and VSS 1.951% against 2.25%, and with slice run 13's drop VDD 2.964% and VSS 2.807% against 3% (`make ir-maps-top` passes) | slice 15, top 18, 18s (`signoff`, `make ir-maps`) |
 | hit latency | at most 9 cycles | 7 cycles (`bench_hit_latency_cycles`) | bench |
 | hit throughput | one quad per cycle per slice | 1,000 quads per 1,000 cycles (`bench_quads_per_kcycle`) | bench |
@@ -137,63 +143,58 @@ rumur for the protocol models.
 
 ## Open items
 
-State at this commit (links in the cache folder: `build/ptw_slice` to slice run 15c, `build/ptw_top` to top run 21;
+State at this commit (links in the cache folder: `build/ptw_slice` to slice run 15c, `build/ptw_top` to top run 22;
 `build/signoff/ptw_slice` holds slice run 15c's `signoff` run for the top's levels check):
 
-- Slice setup. Run 15 missed by 101.6 ps through the miss table's hit reduction: an `OR4x1` driving 27.9 fF and key
-  registers driving 18.4 fF, under the 320 ps slew limit, with up to 73 ps of skew against them. The ECO now buffers
-  slow drivers on failing paths (design review row 43), and routes again only nets with M6 wires in the top's lane
-  (row 44; run 15b, with the old lane rule, was left with 138 markers). Run 15c, both changes on run 15's routes,
-  misses by 85.1 ps over 125 endpoints: the worst path now ends at a replay probe's clock-gate enable, whose gate is
-  clocked at 119.2 ps, 100.9 ps before the register that launches into it, and takes 82.7 ps of setup at the
-  131.5 ps slew of its enable. Delaying those gates' clocks, or a stronger driver of their enables, is not in the
-  flow.
+- Slice setup, -85.1 ps on run 15c. Every path over 20 ps late ends at a replay probe's clock-gate enable: the fill's
+  34-bit key compare in the miss table, the index encode, its broadcast to 48 probes and each probe's index compare
+  lie in one cycle ahead of the gate, whose clock comes about 100 ps before the registers that launch into it
+  (`tests/probes/clock_gate_skew.tcl`). Delaying the gates' clocks (slice run 15f, [runs/ptw_slice/resolve.rst](runs/ptw_slice/resolve.rst))
+  needs 85.1 ps (up to 107.7 ps on run 15's parasitics), and the specification's skew of 100 ps to every sink leaves the slice some 30 ps; run 15f also
+  routed three new nets over 150 to 477 um and read -329.1 ps. The change left to make is in the RTL: a probe's
+  gate enable from the fill's match vector (one-hot, picked by the probe's own index) in place of the encoded index
+  and its compare, or the match registered a cycle ahead. Either changes the slice's netlist and needs a run from
+  synthesis and a new top.
 - Slice run 16 (present RTL from synthesis, with useful skew on the probe data and sent bits and a last repair at
-  global route) stopped at global route with 62 overflow and 662,325 um of wire against run 15's 562,274 um. Its
-  placement alone routes 5% longer than run 15's; what in its clock tree stage adds the rest was not found. The
-  useful skew moved the registers' mean, and the port registers stand 51.3 ps from it against the specification's
-  30 ps (run 15: 34.3 ps, also over).
+  global route) stopped at global route with 62 overflow and 662,325 um of wire against run 15's 562,274 um; what in
+  its clock tree stage adds the wire was not found.
 - Slice utilization is 53.28% on run 15c: the restructure removed 134 um2 of cells, so `make utilization-channels`
   fails until cells are added or the outline is derived again from the restructured RTL, which moves the top's
   floorplan.
-- Slice run 15c keeps 3 routing markers against VSS at x 119 to 122 um, y 12 to 14 um, where every ECO route of run
-  15 left its markers, and 7 pins over the slew limit at SS (worst 371.9 ps).
-- Top run 18s misses DRC (1,220 M5.AUX.3 at the corridors' single-track jumpers, 2 M4.S.1), 183 routing markers
-  (169 M6 spacing beside the trunks' NDR wires, held to the LEF's spacing), 3 slew pins (worst
-  `ring_clk_trunk_east_buffer/A` at 354.6 ps, behind a trunk net that the ECO's route took off its corridor) and the
-  levels check (it stands on slice run 13's views, of the frozen RTL).
-- Clock trunks (row 45). Runs 19 to 21 routed the trunks' middle stages off their corridors into M2 and M4, and
-  run 21's trunk nets, routed alone, showed why: the tree of a feed, a centre and two sides put up to three of its
-  nets over the same stretch of a corridor that holds one 0.16 um wire. Run 21 also keeps other nets' M6 routes out
-  of the corridors at global route (3 and 4 such runs left, against 407 and 302 on run 20). The trunks are now chains
-  (commit 706a773), and on run 22 they route as straight M6. The chain's length and the 81 delay buffers that balance
-  its columns leave 130.9 ps of skew and the latest register at 596.2 ps after route (limits 100 and 595 ps, before
-  the slices' own insertion is added). Run 22's ECO (606 cells added, 1,212 nets rerouted) stopped in its route with
-  DRT-1231 at a slice pin (`u_slice5/fill_vpn[19]` has no access point) in each try; nothing after its detailed
-  route has a database, GDS or `signoff` run. Two corridors per clock, one for the feed and one for the branches,
-  would keep the balanced tree and is not built.
-- The detailed router reads a net's existing wires at the layer's default width, since it does not read the non-default
-  rule in the wire (seen in its source, not tested here): a trunk laid in ahead of the route as wires would look
-  narrow to it, and so may the trunk wires that an ECO route keeps.
-- Top run 21's `signoff` run fails LVS on 20 shorts: 18 on M7 where the grid's M7 straps end at the die's north
-  and south edges beside the quad ports' wires (run 20's route had the same 20), and 2 on M3 at the clk trunk's
-  bent centre. The M7 ones were not traced; they came with slice run 15's views or the flow of run 19.
-- Slice ECO trials on run 15's routes: a 100 ps driver-slew threshold (run 15d) buffered 96 drivers and moved the
-  miss by 4.6 ps at the cost of 139 route markers, and freeing scan flops and clock gates for threshold swaps (run
-  15e) swapped none of those on the failing paths (-85.2 ps). Scan flops and clock gates stay barred from repair
-  in every stage, so the key registers (`SDFHx1`) and the probes' `ICGx1` keep their first size and threshold.
-- The ECO's detailed route still opens clock trunk nets that it was not asked to touch (five on run 18); the stage
-  routes them again, and the final threshold swaps (row 42) repair the setup that the reroute costs, not its slews.
-- Scripts. On top run 18 with slice run 13: `make clock-insertion` fails on `clk` (600.3 ps at 826 sinks; skew
-  81.7 ps passes) and on `ring_clk` (skew 128.3 ps); `make flat-timing` fails only in `func` at SS, by 137.5 ps inside
-  the slices, with hold met in every mode. `make ir-maps-top` passes; `make ir-maps-slice` passes on slice run 15
-  (0.500% and 0.550% against 0.75%) and fails on run 13. `make slvt-share` passes (slice run 15 with top run 18s).
-  `make bist-netlist` and `make slice-scan-shift-final` pass on slice run 15's final netlist. The flat scripts have
-  not run on slice run 15 or top run 18s.
-- `make signoff` has not passed as a whole target, and `make handoff` has not run.
-- The CI dry run of commit 706a773 passed 11 of 11 steps in a clean clone; the later commits change records, the
-  design review and the README only.
+- Slice run 15c keeps 3 routing markers against VSS at x 119 to 122 um, y 12 to 14 um, and 7 pins over the slew limit
+  at SS (worst 371.9 ps). Scan flops and clock gates stay barred from repair in every stage (runs 15d and 15e).
+- Top run 22 (`signoff`, commit a51d7f6): hold at FF misses by 29.5 ps at `scan_in[31]` and `scan_in[39]`, whose
+  slices' `ring_clk` pins (column 3) come 94 ps after the ports' reference register. The ECO's hold repair runs with
+  both corners loaded and read +10.2 ps there, while the one-corner report and `signoff` read -29.5 ps; its hold
+  repair needs the one-corner timing, or these two inputs a delay cell each.
+- Top run 22's routing: 11 shorts and 2 DRC markers at the band's east end (x 714.5 to 718.0 um, y 115.8 to
+  118.5 um), where the AXI read data, the `axi_araddr` ports and two clk leaf nets meet the grid's M3 rails; the
+  router's 41 markers left there were not cleared by its iterations. 148 M6 spacing markers stand beside the trunks'
+  NDR wires, held by the checker to the LEF's spacing. The 18 M7 shorts at the die's edges of runs 20 and 21 are not
+  in run 22.
+- Top clock. On run 22 the slices' `clk` pins stand 50 ps apart (310.9 to 360.6 ps) though global route read 36 ps,
+  and flat with slice run 15c `clk` spans 487.9 to 605.0 ps (117.1 ps of skew, 529 sinks over 595 ps) and `ring_clk`
+  179.1 ps. Delay steps ahead of the early columns' slice pins, put in by the ECO (run 22c), drove those pins at up
+  to 373.9 ps of slew after their route and took setup to -526.8 ps, so they came out again. The balance has to be
+  settled before the route: two corridors per clock (a feed and the branches) would keep a balanced tree, and a
+  chain's last run (`ring_clk_trunk_tap3_buffer/A`, 334.4 ps of slew) needs a stage of its own.
+- The ECO's route opens trunk nets that it was not asked to touch (three on run 22 and on 22c); their reroute on
+  the filled database takes a whole pass of the router (1 h 30 min on run 22). The detailed router reads a net's
+  existing wires at the layer's default width, since it does not read the wire's non-default rule (seen in its
+  source, not tested), which may be why.
+- DRT-1231 in the ECO's route and in the reroute of open nets is now retried with the wires around the named pin
+  and the pin's own net cleared (commits 9b8294b and 94962b6); run 22 needed three tries, and run 22c three in each.
+- Scripts. On top run 22 with slice run 15c: `make clock-insertion` fails (above); `make flat-timing` fails in
+  `func` at SS by 83.7 ps inside the slices (842 endpoints) and at FF by 14.7 ps (3 endpoints), and shift passes at
+  SS. `make ir-maps-top` passes on run 18s; `make ir-maps-slice` passes on slice run 15 and was not run on 15c.
+  `make slvt-share` passes (slice run 15 with top run 18s). `make bist-netlist` and `make slice-scan-shift-final`
+  pass on slice run 15's final netlist.
+- `make signoff` has not passed as a whole target, and `make handoff` has not run. Top run 22's `signoff` run left
+  out the function groups, so its `goals` check found no bench figures, and it has no `--record`: the top of record
+  in `runs/signoff.csv` stays run 18s.
 - Mutants that survive the bench are listed in [runs/bench.rst](runs/bench.rst); no bench run races a walk against a
   table-base write.
-- Later sessions: runs 19 and 20 stand on slice run 15's views, runs 21 and 22 on 15c's. A top through its ECO and
-  sign-off needs its slice's own `signoff` run under `build/signoff/ptw_slice`, which the top's levels check reads.
+- Later sessions: runs 19 and 20 stand on slice run 15's views, runs 21, 22 and 22c on 15c's. A top through its ECO
+  and sign-off needs its slice's own `signoff` run under `build/signoff/ptw_slice`, which the top's levels check
+  reads. A script that a running session reads must not be edited until the session ends: run 22's reroute read on
+  past the old end of `open_reroute.tcl`.
