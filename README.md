@@ -185,8 +185,8 @@ State at this commit (links in the cache folder: `build/ptw_slice` to slice run 
 - DRT-1231 in the ECO's route and in the reroute of open nets is now retried with the wires around the named pin
   and the pin's own net cleared (commits 9b8294b and 94962b6); run 22 needed three tries, and run 22c three in each.
 - Scripts. On top run 22 with slice run 15c: `make clock-insertion` fails (above); `make flat-timing` fails in
-  `func` at SS by 83.7 ps inside the slices (842 endpoints) and at FF by 14.7 ps (3 endpoints), and shift passes at
-  SS. `make ir-maps-top` passes on run 18s; `make ir-maps-slice` passes on slice run 15 and was not run on 15c.
+  `func` at SS by 83.7 ps inside the slices (842 endpoints) and, in every mode, hold at FF by 14.7 ps (the two scan inputs
+  above, and 1.0 ps at `scan_out[71]`); shift and capture pass at SS. `make ir-maps-top` passes on run 18s; `make ir-maps-slice` passes on slice run 15 and was not run on 15c.
   `make slvt-share` passes (slice run 15 with top run 18s). `make bist-netlist` and `make slice-scan-shift-final`
   pass on slice run 15's final netlist.
 - `make signoff` has not passed as a whole target, and `make handoff` has not run. Top run 22's `signoff` run left
