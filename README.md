@@ -166,8 +166,9 @@ State at this commit (links in the cache folder: `build/ptw_slice` to slice run 
 - Top run 22 (`signoff`, commit a51d7f6): hold at FF misses by 29.5 ps at `scan_in[31]` and `scan_in[39]`, whose
   slices' `ring_clk` pins (column 3) come 94 ps after the ports' reference register. The ECO's own session (both
   corners loaded, the flow's SDC with the test inputs free) read +10.2 ps of hold at FF and did not repair them,
-  while the one-corner reports and `signoff` read -29.5 ps; which of the two differences hides them was not traced.
-  The two inputs need a delay cell each.
+  while the one-corner reports and `signoff` read -29.5 ps. A one-corner session with the test inputs free also reads
+  -29.5 ps, so the session with both corners loaded is the likely cause (the trap that `signoff help closing` names
+  for partitions' views); the ECO's hold repair needs a fast-corner session. The two inputs need a delay cell each.
 - Top run 22's routing: 11 shorts and 2 DRC markers at the band's east end (x 714.5 to 718.0 um, y 115.8 to
   118.5 um), where the AXI read data, the `axi_araddr` ports and two clk leaf nets meet the grid's M3 rails; the
   router's 41 markers left there were not cleared by its iterations. 148 M6 spacing markers stand beside the trunks'
