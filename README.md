@@ -76,11 +76,11 @@ Timing is at SS with 5% OCV and 35 ps of setup uncertainty.
 | ring clock, scan shift | 100 MHz, asynchronous; shift its own mode | slice met in `shift` and `capture`; every chain of slice run 15's final netlist shifts (8 chains, 1,043 cycles), and all eight top chains (64 to 71) of top run 16's final netlist shift (1,011 cycles); `signoff --early` passes at both levels | slice 15, top 16, CI |
 | insertion delay, skew | at most 595 ps, 100 ps, to every sink | slice alone 204.1 to 271.0 ps, skew 66.9 ps (run 15c; run 13: 204 to 271 ps, 67 ps); flat, top and slices, on top run 18: `clk` 518.6 to 600.3 ps, skew 81.7 ps, 826 sinks over 595 ps, and `ring_clk` 473.7 to 602.0 ps, skew 128.3 ps (`make clock-insertion` fails; run 17: `clk` 609.0 to 727.0 ps, 118.0 ps); `signoff` clocks passes on run 18 (run 17: five pins' clock slew at TT); the top's own registers after detailed route, on the slices' views: run 21 573.8 to 721.9 ps, skew 182.6 ps (trunks broken), run 22 (chain trunks) 513.3 to 596.2 ps, skew 130.9 ps, slices' clock pins 306.8 to 361.1 ps (flow's clock report, before the ECO); flat, top run 22 with slice run 15c: `clk` 487.9 to 605.0 ps, skew 117.1 ps, 529 sinks over 595 ps, `ring_clk` skew 179.1 ps (`make clock-insertion` fails); `signoff` clocks passes on run 22 | slice 13, top 18, 21, 22 |
 | port budgets | quad 530 ps, translation 470 ps, AXI 640 ps, ring 4 ns | slice: `signoff` clocks and SDC checks pass; the worst setup path is internal | slice 11 (`signoff`) |
-| SLVT share | at most 32% of cells | slice run 15 16.5%, top run 18s 15.2%, top and slices 16.4% (`make slvt-share` passes; slice 13 with top 18: 21.0% chip) | slice 15, top 18s |
+| SLVT share | at most 32% of cells | slice run 15c 16.5%, top run 22 15.2%, top and slices 16.4% (`make slvt-share` passes; slice 13 with top 18: 21.0% chip) | slice 15c, top 22 |
 | utilization | 54% per slice | 53.28% on slice run 15c (53.27% on run 15), which does not round to 54% (`make utilization-channels` fails; run 13: 54.02%) | slice 15c |
 | top channels | at most 12 um | channels 10.314 um, walker band 11.88 um (`make utilization-channels` passes) | top 18 |
 | layers | slice M1-M6, top M1-M7, M8-M9 power | slice run 15 routed on M2 to M6 with no marker; run 15c's ECO route left 8, of which `signoff` finds 3 (M3 spacing and end-of-line against VSS, no short), and LVS and DRC pass (run 15: 2 shorts; run 13: routing, DRC and LVS pass); top run 18 (and 18s, the same wires) routed on M2 to M7 with 74 markers, 81 after its ECO and 10 after the reroute of five trunk nets that the ECO's route opened; `signoff` finds 183 markers (169 M6 spacing beside the trunks' wires, held to the LEF's spacing), no short and no open, and LVS passes (run 17: 212 markers, one open net); DRC on the deck's 351 sampled windows finds 1,220 M5.AUX.3 at the corridors' jumpers and 2 M4.S.1 (run 17: passes); top run 21 (jumpers over their pads): `signoff` routing 54 markers with 20 shorts (18 M7 at the die's edges), LVS 2 shorts, DRC 17 markers and no M5.AUX.3; top run 22: 41 markers after its last reroute, `signoff` routing 148 M6 spacing beside the trunks and 11 shorts at the band's east end (x 714.5 to 718.0 um), no M7 short at the die's edges, LVS 4 shorts there, DRC 2 M4.S.1 there | slice 13, top 18, 21, 22 (`signoff`) |
-| static IR drop | at most 3% per rail at 1.25 x peak, shared 0.6% slice and 1.8% top at peak | slice passes at the workload on run 15 (run 13: 0.79% and 0.68%), and at 1.25 times 0.500% and 0.550% against 0.75% (`make ir-maps-slice` passes; run 13: 0.99%); top VDD 1.58%, VSS 1.56% at the workload on run 18 (run 18s passes with the same grid); at 1.25 times the top's VDD 1.972% and VSS 1.951% against 2.25%, and with slice run 13's drop VDD 2.964% and VSS 2.807% against 3% (`make ir-maps-top` passes) | slice 15, top 18, 18s (`signoff`, `make ir-maps`) |
+| static IR drop | at most 3% per rail at 1.25 x peak, shared 0.6% slice and 1.8% top at peak | slice passes at the workload on run 15 (run 13: 0.79% and 0.68%), and at 1.25 times 0.500% and 0.550% against 0.75% (`make ir-maps-slice` passes, on run 15c too; run 13: 0.99%); top VDD 1.58%, VSS 1.56% at the workload on run 18 (run 18s passes with the same grid); at 1.25 times the top's VDD 1.972% and VSS 1.951% against 2.25%, and with slice run 13's drop VDD 2.964% and VSS 2.807% against 3% (`make ir-maps-top` passes); top run 22 with slice run 15c: VDD 1.963% and VSS 1.941%, with the slice's drop 2.463% and 2.491% (passes) | slice 15, top 18, 18s (`signoff`, `make ir-maps`) |
 | hit latency | at most 9 cycles | 7 cycles (`bench_hit_latency_cycles`) | bench |
 | hit throughput | one quad per cycle per slice | 1,000 quads per 1,000 cycles (`bench_quads_per_kcycle`) | bench |
 | sustained workload | every slice offered a quad, a fill every cycle | 827 quads per 1,000 cycles accepted per slice (installs take bubbles) | bench |
@@ -188,8 +188,9 @@ State at this commit (links in the cache folder: `build/ptw_slice` to slice run 
   and the pin's own net cleared (commits 9b8294b and 94962b6); run 22 needed three tries, and run 22c three in each.
 - Scripts. On top run 22 with slice run 15c: `make clock-insertion` fails (above); `make flat-timing` fails in
   `func` at SS by 83.7 ps inside the slices (842 endpoints) and, in every mode, hold at FF by 14.7 ps (the two scan inputs
-  above, and 1.0 ps at `scan_out[71]`); shift and capture pass at SS. `make ir-maps-top` passes on run 18s; `make ir-maps-slice` passes on slice run 15 and was not run on 15c.
-  `make slvt-share` passes (slice run 15 with top run 18s). `make bist-netlist` and `make slice-scan-shift-final`
+  above, and 1.0 ps at `scan_out[71]`); shift and capture pass at SS. `make ir-maps` passes on run 22 with slice run 15c (slice 0.500% and 0.550% against 0.75%; top
+  1.963% and 1.941% against 2.25%, with the slice's drop 2.463% and 2.491% against 3%), and `make slvt-share` passes
+  (slice 16.5%, top 15.2%, chip 16.4% of cells). `make bist-netlist` and `make slice-scan-shift-final`
   pass on slice run 15's final netlist.
 - `make signoff` has not passed as a whole target, and `make handoff` has not run. Top run 22's `signoff` run left
   out the function groups, so its `goals` check found no bench figures, and it has no `--record`: the top of record
