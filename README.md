@@ -85,7 +85,7 @@ Timing is at SS with 5% OCV and 35 ps of setup uncertainty.
 | hit throughput | one quad per cycle per slice | 1,000 quads per 1,000 cycles (`bench_quads_per_kcycle`) | bench |
 | sustained workload | every slice offered a quad, a fill every cycle | 827 quads per 1,000 cycles accepted per slice (installs take bubbles) | bench |
 | cells | slice about 26,000 (limit file: 52,000), top about 15,000 | slice 42,445 at synthesis (frozen RTL), 42,644 with the RESOLVE restructure; top's own 19,852 at synthesis (`signoff` size counts 19,477) | `signoff` size, slice 15 |
-| BIST | March FD, 35 operations per word, both backgrounds | all eight SRAMs pass on the final netlists of slice runs 9, 11 and 15 in 9,152 cycles; an injected fault fails on RTL, in `make bist-netlist-test` and in gatesim's `+test=bist_fault` on both slice netlists of run 11 | `make bist-netlist`, bench `+test=bist_fault` |
+| BIST | March FD, 35 operations per word, both backgrounds | all eight SRAMs pass on the final netlists of slice runs 9, 11, 15 and 15c in 9,152 cycles; an injected fault fails on RTL, in `make bist-netlist-test` and in gatesim's `+test=bist_fault` on both slice netlists of run 11 | `make bist-netlist`, bench `+test=bist_fault` |
 | coverage | 90% of lines and branches | 99.4% lines, 98.7% branches | `--only coverage` |
 | mutants | 85% of 30, 70% of 20 in control | top 86.7% (26 of 30) and 85% with the restructured RESOLVE and the bench's fill-queue bypass case (25 of 30 without it); slice 86.7% and 95% | top 18, 18s `signoff`, `--only mutants` |
 
@@ -191,7 +191,7 @@ State at this commit (links in the cache folder: `build/ptw_slice` to slice run 
   above, and 1.0 ps at `scan_out[71]`); shift and capture pass at SS. `make ir-maps` passes on run 22 with slice run 15c (slice 0.500% and 0.550% against 0.75%; top
   1.963% and 1.941% against 2.25%, with the slice's drop 2.463% and 2.491% against 3%), and `make slvt-share` passes
   (slice 16.5%, top 15.2%, chip 16.4% of cells). `make bist-netlist` and `make slice-scan-shift-final`
-  pass on slice run 15's final netlist.
+  pass on the final netlists of slice runs 15 and 15c (all eight SRAMs; 8 chains, 1,043 shift cycles).
 - `make signoff` has not passed as a whole target, and `make handoff` has not run. Top run 22's `signoff` run left
   out the function groups, so its `goals` check found no bench figures, and it has no `--record`: the top of record
   in `runs/signoff.csv` stays run 18s.
@@ -202,4 +202,6 @@ State at this commit (links in the cache folder: `build/ptw_slice` to slice run 
 - Later sessions: runs 19 and 20 stand on slice run 15's views, runs 21, 22 and 22c on 15c's. A top through its ECO
   and sign-off needs its slice's own `signoff` run under `build/signoff/ptw_slice`, which the top's levels check
   reads. A script that a running session reads must not be edited until the session ends: run 22's reroute read on
-  past the old end of `open_reroute.tcl`.
+  past the old end of `open_reroute.tcl`. Slice run 15c was synthesized before commit 6fd4bce's rewrite, so a slice
+  target on it re-synthesizes unless its final database is named old (`make slice-scan-shift-final -o
+  build/ptw_slice/6_final.odb`).
