@@ -73,7 +73,7 @@ Timing is at SS with 5% OCV and 35 ps of setup uncertainty.
 | --- | --- | --- | --- |
 | main clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | slice -85.1 ps over 125 endpoints, -2.84 ns (run 15c), into a replay probe's clock-gate enable; run 15, before the ECO's driver buffers, -101.6 ps over 1,037 endpoints, -41.8 ns; run 13, frozen RTL, -139.7 ps over 1,948, -144.7 ns; top met at SS, +12.4 ps (run 18s; run 18: -14.3 ps), and met in every mode on run 22 (+5.5 ps in func); flat, top and slices, -137.5 ps at SS on top run 18 with slice run 13 (inside the slices) | slice 15c, 15, top 18s, 22 (`signoff`), top 18 (`make flat-timing`) |
 | hold | at SS and FF, 8 ps uncertainty | slice met at every corner and mode (run 15c; run 15: +5.6 ps); top met at every corner and mode, +1.4 ps at FF (run 18s); top run 22 -29.5 ps at FF at 2 `ring_clk` scan inputs of slices 3 and 4, and flat with slice run 15c -14.7 ps at FF at 3 endpoints; flat, top and slices, on top run 18 in all three modes: +1.4 ps at FF, +20.0 ps at SS (run 16: -21.8 ps at `scan_out[71]` and about -6 ps at 202 slice intake registers) | slice 15c, top 18s, 22 (`signoff`), top 18, 22 (`make flat-timing`) |
-| ring clock, scan shift | 100 MHz, asynchronous; shift its own mode | slice met in `shift` and `capture`; every chain of slice run 15's final netlist shifts (8 chains, 1,043 cycles), and all eight top chains (64 to 71) of top run 16's final netlist shift (1,011 cycles); `signoff --early` passes at both levels | slice 15, top 16, CI |
+| ring clock, scan shift | 100 MHz, asynchronous; shift its own mode | slice met in `shift` and `capture`; every chain of slice runs 15's and 15c's final netlists shifts (8 chains, 1,043 cycles), and all eight top chains (64 to 71) of top run 16's final netlist shift (1,011 cycles); `signoff --early` passes at both levels | slice 15, top 16, CI |
 | insertion delay, skew | at most 595 ps, 100 ps, to every sink | slice alone 204.1 to 271.0 ps, skew 66.9 ps (run 15c; run 13: 204 to 271 ps, 67 ps); flat, top and slices, on top run 18: `clk` 518.6 to 600.3 ps, skew 81.7 ps, 826 sinks over 595 ps, and `ring_clk` 473.7 to 602.0 ps, skew 128.3 ps (`make clock-insertion` fails; run 17: `clk` 609.0 to 727.0 ps, 118.0 ps); `signoff` clocks passes on run 18 (run 17: five pins' clock slew at TT); the top's own registers after detailed route, on the slices' views: run 21 573.8 to 721.9 ps, skew 182.6 ps (trunks broken), run 22 (chain trunks) 513.3 to 596.2 ps, skew 130.9 ps, slices' clock pins 306.8 to 361.1 ps (flow's clock report, before the ECO); flat, top run 22 with slice run 15c: `clk` 487.9 to 605.0 ps, skew 117.1 ps, 529 sinks over 595 ps, `ring_clk` skew 179.1 ps (`make clock-insertion` fails); `signoff` clocks passes on run 22 | slice 13, top 18, 21, 22 |
 | port budgets | quad 530 ps, translation 470 ps, AXI 640 ps, ring 4 ns | slice: `signoff` clocks and SDC checks pass; the worst setup path is internal | slice 11 (`signoff`) |
 | SLVT share | at most 32% of cells | slice run 15c 16.5%, top run 22 15.2%, top and slices 16.4% (`make slvt-share` passes; slice 13 with top 18: 21.0% chip) | slice 15c, top 22 |
