@@ -171,7 +171,9 @@ State at this commit (links in the cache folder: `build/ptw_slice` to slice run 
   for partitions' views); the ECO's hold repair needs a fast-corner session. The two inputs need a delay cell each.
 - Top run 22's routing: 11 shorts and 2 DRC markers at the band's east end (x 714.5 to 718.0 um, y 115.8 to
   118.5 um), where the AXI read data, the `axi_araddr` ports and two clk leaf nets meet the grid's M3 rails; the
-  router's 41 markers left there were not cleared by its iterations. 148 M6 spacing markers stand beside the trunks'
+  router's 41 markers left there were not cleared by its iterations. Run 22's global route already overflowed 34
+  gcells at x 710 to 720 um (the AXI read data `beat_data`, walker nets and the group 3 clock), beside 93 near
+  x 250 um and 95 near x 600 um. 148 M6 spacing markers stand beside the trunks'
   NDR wires, held by the checker to the LEF's spacing. The 18 M7 shorts at the die's edges of runs 20 and 21 are not
   in run 22.
 - Top clock. On run 22 the slices' `clk` pins stand 50 ps apart (310.9 to 360.6 ps) though global route read 36 ps,
