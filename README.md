@@ -197,8 +197,8 @@ State at this commit (links in the cache folder: `build/ptw_slice` to slice run 
 - `make signoff` has not passed as a whole target, and `make handoff` has not run. Top run 22's `signoff` run left
   out the function groups, so its `goals` check found no bench figures, and it has no `--record`: the top of record
   in `runs/signoff.csv` stays run 18s.
-- The CI dry run of commit 8e38cf0 passed 11 of 11 steps in a clean clone; the later commits change the README,
-  the run records and `signoff/pending` only.
+- The CI dry run of commit 832cb8b passed 11 of 11 steps in a clean clone (and that of 8e38cf0 before it); the
+  later commits change the README only.
 - Mutants that survive the bench are listed in [runs/bench.rst](runs/bench.rst); no bench run races a walk against a
   table-base write.
 - Later sessions: runs 19 and 20 stand on slice run 15's views, runs 21, 22 and 22c on 15c's. A top through its ECO
