@@ -281,7 +281,7 @@ module ptw_slice #(
   logic [33:0]      arrival_key;
   logic [33:0]      arrival_result;
   logic             arrival_take;
-  logic [3:0]       arrival_index;
+  logic [15:0]      arrival_entry;
   logic             arrival_install_ok;
   logic [3:0]       lane_lookup;
   logic [3:0][33:0] lane_key;
@@ -358,7 +358,7 @@ module ptw_slice #(
     .fill_valid      (arrival_valid),
     .fill_key        (arrival_key),
     .fill_take       (arrival_take),
-    .fill_index      (arrival_index),
+    .fill_entry      (arrival_entry),
     .fill_install_ok (arrival_install_ok),
     .invalidate      (cmd_invalidate),
     .empty           (miss_empty),
@@ -395,7 +395,7 @@ module ptw_slice #(
     .write_state    (write_state),
     .write_data     (write_data),
     .fill_take      (arrival_take),
-    .fill_index     (arrival_index),
+    .fill_entry     (arrival_entry),
     .fill_result    (arrival_result),
     .retry_valid    (retry_valid),
     .retry_key      (retry_key),

@@ -20,7 +20,7 @@ module ptw_slice_miss_table (
   input  logic             fill_valid,
   input  logic [33:0]      fill_key,
   output logic             fill_take,
-  output logic [3:0]       fill_index,
+  output logic [15:0]      fill_entry,
   output logic             fill_install_ok,
 
   input  logic             invalidate,
@@ -195,7 +195,9 @@ module ptw_slice_miss_table (
   assign retry_page_slot = retry_merge ? retry_merge_slot : retry_slot;
   assign retry_wait = retry_lookup && !retry_found && (retry_hit || free_more[retry_page_slot]);
   assign retry_index = retry_hit ? encode(retry_match) : free_index[retry_page_slot];
-  assign fill_index = encode(fill_match);
+  // The replay probes pick their own entry's bit of the match, so the fill reaches their clock gates
+  // without an index encode and compare.
+  assign fill_entry = fill_match;
 
   // entry writes
   logic [ENTRIES-1:0]        alloc_any;
@@ -255,6 +257,18 @@ module ptw_slice_miss_table (
   endgenerate
 
   assign empty = ~|valid_q;
+
+  // no two valid entries hold one key, so a fill matches at most one entry
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        for (int other = entry + 1; other < ENTRIES; other++) begin
+          assert (!(valid_q[entry] && valid_q[other] && key_q[entry] == key_q[other]))
+            else $error("miss table holds a key twice");
+        end
+      end
+    end
+  end
 
   // miss link, round robin over unsent entries
   // The first two unsent entries in round-robin order are picked without the fill compare, and the

@@ -14,7 +14,7 @@ module ptw_slice_replay #(
   input  logic [3:0][33:0]        write_data,
 
   input  logic                    fill_take,
-  input  logic [3:0]              fill_index,
+  input  logic [15:0]             fill_entry,
   input  logic [33:0]             fill_result,
 
   output logic                    retry_valid,
@@ -212,7 +212,9 @@ module ptw_slice_replay #(
         logic [33:0] probe_data_q;
 
         assign own_write = (first_write[ge] || piece_write[ge]) && write_mask[gq];
-        assign fill_hit = fill_take && valid_q[ge] && probe_state_q == WAIT && probe_data_q[3:0] == fill_index;
+        // A waiting probe holds its miss-table entry in its low data bits, and the fill's one-hot
+        // entry match is picked by that index (the miss table holds no key twice).
+        assign fill_hit = valid_q[ge] && probe_state_q == WAIT && fill_entry[probe_data_q[3:0]];
         assign retry_hit = retry_valid_q && !fill_take && retry_entry_q == INDEX_WIDTH'(ge) && retry_probe_q == 2'(gq);
 
         ptw_clock_gate u_probe_gate (

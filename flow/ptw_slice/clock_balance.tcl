@@ -12,16 +12,18 @@
 #   translation register clocked near 186 ps, 53 to 62 ps earlier. They
 #   drive only the xlat ports (376 ps of slack there), so they are delayed
 #   toward 20 ps, inside the 30 ps that the port budgets allow.
-# - Replay probe data: on slice run 15 after its ECO, paths into them
-#   missed by up to 101.6 ps, and paths out of them had 297.3 ps of slack.
-# - Miss-table sent bits: into them -98.0 ps, out of them +169.3 ps.
+# - Miss-table sent bits: on slice run 15 after its ECO, paths into them
+#   missed by up to 98.0 ps, and paths out of them had 169.3 ps of slack.
+# The replay probes' group (80 ps ahead of their clock gates, run 16) is
+# gone: its 445 buffers came with run 16's global-route overflow, and the
+# probes' gate enables now take the fill's one-hot entry match, without
+# the index encode and compare that made those paths long.
 # Free registers take delay buffers ahead of their leaf, and gated ones
 # ahead of their clock gate, when every register of the gate is in the
 # group; the gate's enable then has as much more time. The balance below
 # leaves every such gate and register alone.
 set skew_late_groups {
   {u_resolve.xlat_*} 20
-  {u_replay.g_entry*.g_probe*.probe_data_q*} 80
   {u_miss_table.sent_q*} 60
 }
 
