@@ -164,11 +164,11 @@ State at this commit (links in the cache folder: `build/ptw_slice` to slice run 
 - Slice run 15c keeps 3 routing markers against VSS at x 119 to 122 um, y 12 to 14 um, and 7 pins over the slew limit
   at SS (worst 371.9 ps). Scan flops and clock gates stay barred from repair in every stage (runs 15d and 15e).
 - Top run 22 (`signoff`, commit a51d7f6): hold at FF misses by 29.5 ps at `scan_in[31]` and `scan_in[39]`, whose
-  slices' `ring_clk` pins (column 3) come 94 ps after the ports' reference register. The ECO's own session (both
-  corners loaded, the flow's SDC with the test inputs free) read +10.2 ps of hold at FF and did not repair them,
-  while the one-corner reports and `signoff` read -29.5 ps. A one-corner session with the test inputs free also reads
-  -29.5 ps, so the session with both corners loaded is the likely cause (the trap that `signoff help closing` names
-  for partitions' views); the ECO's hold repair needs a fast-corner session. The two inputs need a delay cell each.
+  slices' `ring_clk` pins (column 3) come 94 ps after the ports' reference register. The ECO's hold repair saw them
+  met, and `tests/probes/hold_sessions.tcl` shows why: before the ECO they read +5.0 ps at FF in a one-corner session
+  and +5.1 ps with both corners loaded, and the final database reads -29.5 ps. The reroute of the three trunk nets
+  that the ECO's route opened came after the hold repair and moved column 3's `ring_clk` pins from 252.9 to 314.4 ps
+  at FF. A hold repair after that reroute, or an ECO route that opens no trunk net, is needed.
 - Top run 22's routing: 11 shorts and 2 DRC markers at the band's east end (x 714.5 to 718.0 um, y 115.8 to
   118.5 um), where the AXI read data, the `axi_araddr` ports and two clk leaf nets meet the grid's M3 rails; the
   router's 41 markers left there were not cleared by its iterations. Run 22's global route already overflowed 34
