@@ -526,9 +526,10 @@ converge, with the same method.
        failing paths, have 297.3 ps and 169.3 ps of slack.
      - serious
      - The ECO buffers each output over 150 ps of slew on a failing path.
-       The clock tree stage delays the probe data's clock gates by 80 ps
-       and the sent bits by 60 ps past the registers' mean, and the global
-       route stage repairs setup and hold once more on its final routes.
+       The clock tree stage delays the sent bits by 60 ps past the
+       registers' mean, and the global route stage repairs setup and hold
+       once more on its final routes. The probe data's 80 ps (slice run 16)
+       came out again with row 46.
      - slice runs 15b (ECO only) and 16; ``signoff`` setup check of the
        slice
    * - 44
@@ -562,3 +563,18 @@ converge, with the same method.
        361.1 ps after route against 330 to 366 ps at global route);
        ``make clock-insertion`` on run 22 (fail: skew 117.1 ps, latest
        sink 605.0 ps), so the balance is still open
+   * - 46
+     - A replay probe's clock-gate enable took the fill's encoded miss-table
+       index and compared it with the probe's own: the fill's 34-bit key
+       compare, the encode, its broadcast to 48 probes and the 4-bit compare
+       in one cycle, ahead of a gate clocked about 100 ps before the
+       registers that launch into it. Slice run 15c missed setup by 85.1 ps
+       there, and delaying the gates' clocks (slice run 15f) needs more than
+       the 100 ps skew limit leaves.
+     - serious
+     - The miss table gives the replay buffer its one-hot entry match, and
+       each probe picks its own entry's bit by the index that it holds. The
+       miss table asserts in simulation that no two valid entries hold one
+       key, so the match is one-hot and the enable keeps its function.
+     - slice bench, coverage and mutants; slice run 17's ``signoff`` setup
+       check
