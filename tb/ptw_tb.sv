@@ -384,6 +384,8 @@ module ptw_tb;
   logic [63:0] expect_words [EXPECT_WORDS];
   logic [31:0] fresh_next = 32'h5000_0000;
   longint unsigned bist_command_cycle [SLICES];
+  // walk-cache keys as the interface describes them, oldest first
+  logic [23:0] walk_cache_keys [$];
 
   // the test program is a class, so that its tasks are called rather than inlined at every call
   class TestProgram;
@@ -1501,6 +1503,184 @@ module ptw_tb;
       l2_reorder = 1;
     endtask
 
+    // walk cache
+
+    static function logic [23:0] walk_key(input bit level2, input logic [1:0] ctx, input logic [31:0] vpn);
+      return {level2, ctx, level2 ? vpn[31:11] : {vpn[31:22], 11'd0}};
+    endfunction
+
+    static function bit walk_cache_holds(input logic [23:0] key);
+      foreach (walk_cache_keys[i]) begin
+        if (walk_cache_keys[i] == key) begin
+          return 1'b1;
+        end
+      end
+      return 1'b0;
+    endfunction
+
+    // round robin over 16 entries that only a clear empties, so the oldest key goes first
+    static function void walk_cache_insert(input logic [23:0] key);
+      if (walk_cache_holds(key)) begin
+        return;
+      end
+      if (walk_cache_keys.size() == 16) begin
+        void'(walk_cache_keys.pop_front());
+      end
+      walk_cache_keys.push_back(key);
+    endfunction
+
+    // first level that a new walk reads: 0 for level 1, 1 for level 2, 2 for the leaf
+    static function int walk_start(input logic [1:0] ctx, input logic [31:0] vpn);
+      if (walk_cache_holds(walk_key(1'b1, ctx, vpn))) begin
+        return 2;
+      end
+      if (walk_cache_holds(walk_key(1'b0, ctx, vpn))) begin
+        return 1;
+      end
+      return 0;
+    endfunction
+
+    // reads of a walk from its first level, inserting the valid directory entries that it reads
+    static function int walk_finish(input logic [1:0] ctx, input logic [31:0] vpn, input int start);
+      bit [39:0] table_address;
+      bit [63:0] entry;
+      bit [10:0] index;
+      int        reads;
+      table_address = {table_base[ctx], 12'd0};
+      reads = 0;
+      for (int level = 0; level < 3; level++) begin
+        index = (level == 0) ? {1'b0, vpn[31:22]} : (level == 1) ? vpn[21:11] : vpn[10:0];
+        entry = read_word(table_address + {26'd0, index, 3'd0}, 1'b0);
+        if (level >= start) begin
+          reads++;
+          if (entry[0] && level < 2) begin
+            walk_cache_insert(walk_key(level == 1, ctx, vpn));
+          end
+        end
+        if (!entry[0]) begin
+          break;
+        end
+        table_address = {entry[39:12], 12'd0};
+      end
+      return reads;
+    endfunction
+
+    static task expect_model_walk(input logic [1:0] ctx, input logic [31:0] vpn, input string what);
+      int reads;
+      int expected;
+      expected = walk_finish(ctx, vpn, walk_start(ctx, vpn));
+      reads = l2_reads;
+      push(0, page_quad(ctx, vpn));
+      drain(2000);
+      if (l2_reads - reads != expected) begin
+        fail($sformatf("%s: walk of page %08h made %0d reads, expected %0d", what, vpn, l2_reads - reads, expected));
+      end
+    endtask
+
+    // Two walks that both missed a level-2 key read its entry, the second long after the first
+    // inserted it. The oldest key must then still hit, since a second copy of the key would have
+    // taken its entry. A round adds one key, or two or three when it needs a new level-1 key or
+    // checks one, so over 32 rounds the key read twice lands in every entry counted from the clear.
+    static task walk_cache_rounds();
+      logic [1:0]  ctx;
+      logic [31:0] region;
+      logic [31:0] anchor;
+      logic [31:0] first;
+      logic [31:0] page;
+      logic [23:0] oldest;
+      bit [39:0]   address;
+      bit [35:0]   beat;
+      int          directories;
+      int          prefixes;
+      int          reads;
+      int          expected;
+      int          start_first;
+      int          start_second;
+      int          waited;
+      bit          found;
+
+      ctx = 2'd1;
+      region = 32'h7400_0000;
+      prefixes = 0;
+      l2_latency_min = 1;
+      l2_latency_max = 2;
+      broadcast_change(REG_INVALIDATE, 32'd0, 1'b1);
+      walk_cache_keys.delete();
+      wait_ready(8'hFF, 2000);
+
+      // one level-1 key and fifteen level-2 keys below it
+      anchor = region;
+      for (int q = 0; q < 15; q++) begin
+        page = anchor + 32'(q) * 32'h800;
+        map_page(ctx, page, default_ppn(ctx, page), 8'h5E);
+        expect_model_walk(ctx, page, "walk cache filled");
+      end
+      prefixes = 15;
+
+      for (int round = 0; round < 32; round++) begin
+        // the youngest level-1 key, or a new one whose walk faults at level 2 and so inserts only
+        // that key
+        found = 1'b0;
+        foreach (walk_cache_keys[i]) begin
+          if (!walk_cache_keys[i][23]) begin
+            anchor = {walk_cache_keys[i][20:11], 22'd0};
+            found = 1'b1;
+          end
+        end
+        if (!found) begin
+          anchor = region + 32'(round + 1) * 32'h0040_0000;
+          page = anchor + 32'(prefixes) * 32'h800;
+          prefixes++;
+          void'(directory({table_base[ctx], 12'd0}, {1'b0, anchor[31:22]}));
+          expect_model_walk(ctx, page, $sformatf("round %0d: new level-1 key", round));
+        end
+
+        // a new level-2 key read by two walks, the first held at that read
+        first = anchor + 32'(prefixes) * 32'h800;
+        prefixes++;
+        map_page(ctx, first, default_ppn(ctx, first), 8'h5E);
+        map_page(ctx, first + 32'd2, default_ppn(ctx, first + 32'd2), 8'h5E);
+        start_first = walk_start(ctx, first);
+        start_second = walk_start(ctx, first + 32'd2);
+        expected = walk_finish(ctx, first, start_first) + walk_finish(ctx, first + 32'd2, start_second);
+        address = directory({table_base[ctx], 12'd0}, {1'b0, first[31:22]}) + {26'd0, first[21:11], 3'd0};
+        beat = address[39:4];
+        reads = l2_reads;
+        directories = l2_reads_of.exists(beat) ? int'(l2_reads_of[beat]) : 0;
+        l2_hold_beats.push_back(beat);
+        push(0, page_quad(ctx, first));
+        push(1, page_quad(ctx, first + 32'd2));
+        wait_held(1, 2000);
+        waited = 0;
+        while (outstanding_total() > 1 && waited < 2000) begin
+          @(posedge clk);
+          waited++;
+        end
+        clk_cycles(4);
+        l2_release = 1'b1;
+        drain(2000);
+        if (int'(l2_reads_of[beat]) - directories != 2) begin
+          fail($sformatf("round %0d: directory entry of page %08h read %0d times, so the case was not reached", round,
+                         first, int'(l2_reads_of[beat]) - directories));
+        end
+        if (l2_reads - reads != expected) begin
+          fail($sformatf("round %0d: two walks below one new level-2 key made %0d reads, expected %0d", round,
+                         l2_reads - reads, expected));
+        end
+
+        // a walk on the oldest key
+        oldest = walk_cache_keys[0];
+        if (oldest[23]) begin
+          page = {oldest[20:0], 11'd4};
+        end else begin
+          page = {oldest[20:11], 22'd0} + 32'(prefixes) * 32'h800;
+          prefixes++;
+        end
+        map_page(ctx, page, default_ppn(ctx, page), 8'h5E);
+        expect_model_walk(ctx, page, $sformatf("round %0d: oldest key after a key read twice", round));
+      end
+    endtask
+
     static task run_merge();
       logic [31:0] page;
       logic [31:0] neighbour;
@@ -1629,6 +1809,7 @@ module ptw_tb;
         expect_walk(2'd3, region + 32'(k) * 32'h0040_0000, 3, "new level-1 prefix");
       end
       expect_walk(2'd3, region + 32'h1800, 2, "level-1 entry kept with 16 keys held");
+      walk_cache_rounds();
 
       // lookups meeting their page's fill in every fill-queue entry of every slice
       note("fill queue bypass");
@@ -1654,6 +1835,67 @@ module ptw_tb;
         end
         clk_cycles(1);
       end
+    endtask
+
+    // Two quads on one page park behind a full miss table of held walks. One entry is then
+    // freed, the first retry takes it for the page, and the second must join that entry, so the
+    // page is walked once. A probe left parked would allocate again after the page's fill. The
+    // table fills in lane order from empty, so the freed entry is the one that held page number
+    // entry of the sixteen.
+    static task parked_pair(input int s, input int entry);
+      logic [31:0] region;
+      logic [31:0] target;
+      logic [31:0] held_pages [$];
+      int          waited;
+
+      region = 32'h7C00_0000 + 32'(2 * s + entry % 2) * 32'h800;
+      target = region + 32'h100;
+      l2_latency_min = 1;
+      l2_latency_max = 2;
+
+      // the level-2 key in the walk cache, so that every walk below reads only its leaf
+      map_page(2'd2, region, default_ppn(2'd2, region), 8'h6D);
+      map_page(2'd2, target, default_ppn(2'd2, target), 8'h6D);
+      push(s, page_quad(2'd2, region));
+      quiesce(5000);
+
+      held_pages.delete();
+      for (int q = 0; q < 4; q++) begin
+        held_pages.push_back(region + 32'(8 + 8 * q));
+        held_pages.push_back(region + 32'(10 + 8 * q));
+        held_pages.push_back(region + 32'(13 + 8 * q));
+        held_pages.push_back(region + 32'(15 + 8 * q));
+      end
+      foreach (held_pages[i]) begin
+        map_page(2'd2, held_pages[i], default_ppn(2'd2, held_pages[i]), 8'h6D);
+      end
+      l2_hold_all = 1'b1;
+      for (int q = 0; q < 4; q++) begin
+        push(s, beat_quad(2'd2, region + 32'(8 + 8 * q)));
+      end
+      wait_held(16, 3000);
+      push(s, page_quad(2'd2, target));
+      push(s, page_quad(2'd2, target));
+      clk_cycles(60);
+      expect_reads(2'd2, target, 0, $sformatf("slice %0d entry %0d: page parked twice behind a full miss table", s,
+                                              entry));
+
+      // one entry freed, then the page's walk ended while the other fifteen stay held
+      l2_release_beats.push_back(leaf_beat(2'd2, held_pages[entry]));
+      waited = 0;
+      while (reads_of(2'd2, target) == 0 && waited < 500) begin
+        @(posedge clk);
+        waited++;
+      end
+      clk_cycles(30);
+      l2_release_beats.push_back(leaf_beat(2'd2, target));
+      clk_cycles(60);
+      expect_reads(2'd2, target, 1, $sformatf("slice %0d entry %0d: page of two parked quads after one entry was freed",
+                                              s, entry));
+      l2_hold_all = 1'b0;
+      l2_release = 1'b1;
+      quiesce(5000);
+      expect_reads(2'd2, target, 1, $sformatf("slice %0d entry %0d: page of two parked quads", s, entry));
     endtask
 
     static task run_full();
@@ -1821,6 +2063,13 @@ module ptw_tb;
         push(2, page_quad(2'd2, target));
       end
       quiesce(5000);
+
+      // each miss-table entry in one slice, two entries a slice
+      note("two quads parked on one page");
+      for (int s = 0; s < SLICES; s++) begin
+        parked_pair(s, 2 * s);
+        parked_pair(s, 2 * s + 1);
+      end
     endtask
 
     static task run_invalidate();
