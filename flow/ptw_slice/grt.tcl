@@ -15,7 +15,11 @@ set_propagated_clock [all_clocks]
 # Signals use M2 to M6, and M1 only inside the cells' pins. The clock
 # trunks were estimated on M5 and are kept off M2 and M3.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+# At 0.25 the first route of slice runs 16 and 17 ended with 62 and 2
+# gcells over, at the miss table's key clocks on the south edge, after 30
+# rounds of detours that left 644,306 um of wire (run 15: 562,274 um);
+# the router itself asked for 0.20 (GRT-0704).
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.20
 
 # global route
 # No pin_access here: the router then keeps access points of cells that
