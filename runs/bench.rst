@@ -187,5 +187,101 @@ above. The slice's draw still leaves the five survivors of its table above,
 the retry lane's fill-queue compare among them. The slice's draw was not run
 again before the change.
 
+Top draw after the RTL change of commit eab018c
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL change of the replay probes' fill match moved the top's draw, which
+then caught 25 of 30 (``build/sig_fn_t17``):
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 592 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+           note: survivor 3 (all): rtl/ptw_slice_miss_table.sv:56: 'key_q[ge] == retry_key' stuck at 0, in the logic of u_slice5.u_miss_table.retry_match
+           note: survivor 20 (all): rtl/ptw_walk_cache.sv:95: 'entry_tag_q[entry] == stage1_tag_q' stuck at 0, in the logic of u_walker.u_walk_cache.stage1_match
+
+Survivor 20 is the walk cache's insert compare of entry 14, the fault of the
+first draw's table in another entry. The check added then puts the key read
+by two walks in entry 3 only. ``+test=merge`` now keeps a model of the walk
+cache as section "Walk cache" of the interface gives it (16 keys, round-robin
+replacement, a key inserted only when it is not held) and checks the AXI
+reads of every walk against it: 3 with no key, 2 with a level-1 key and 1
+with a level-2 key. After an invalidate-all, 32 rounds each read a new
+level-2 key with two walks, the first held at its directory read until the
+second has finished, and then walk on the oldest key, which must still hit.
+A second copy of the key would have evicted it. A round adds one to three
+keys, so the key read twice lands in every entry counted from the clear. The
+bench also checks that both walks read the directory entry, and fails the
+round as not reached otherwise.
+
+Survivor 3 is the retry lane's compare of miss-table entry 10 in slice 5.
+A parked probe then misses the entry that already holds its page. The
+specification (section "Miss table") gives a parked probe's retry the same
+compare as a quad's lanes, so the retry joins that entry, and the interface
+("Requests that meet", two quads of one slice on the same missing page) has
+one fill answer both quads. ``+test=full`` now parks two quads on one page
+behind a full miss table of sixteen held walks, frees one entry, and
+releases the page's walk while the other fifteen stay held. The page's leaf
+must be read once. A retry that does not join stays parked until the fill
+and then walks the page again. The table fills in lane order from empty, so
+the bench picks the entry that is freed. It uses entries 2K and 2K + 1 in
+slice K, so each entry index is used in one slice and not in all eight.
+
+Both checks fail on the drawn mutants in a bench built from the mutant
+netlist of ``build/sig_fn_t17``, and the same build passes with no mutant:
+
+.. code-block:: text
+
+   BENCH FAIL at cycle 8737: round 13: oldest key after a key read twice: walk of page 74007004 made 3 reads, expected 1
+   BENCH FAIL at cycle 21037: slice 5 entry 10: page of two parked quads after one entry was freed: leaf of page 7c005100 read 2 times, expected 1
+
+``signoff`` lists mutant 20 as caught by ``test=merge,seed=5`` and mutant 3
+by ``test=full,seed=6``. The merge run grows from 24,572 to 28,892 cycles
+and the full run from 17,463 to 22,930. In the top's run the twelve runs
+took 32.4 s together (``rtl_simulation_s``), against 39.1 s before the
+change, as the machine's load varied.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - folder (``build/``)
+     - all
+     - control
+     - lines, branches
+     - mutant check
+   * - top before
+     - 5228cfa
+     - ``sig_fn_t17``
+     - 25 of 30 (83.3%), fail
+     - 17 of 20 (85%)
+     - 99.4%, 98.7%
+     - 592 s
+   * - top after
+     - 0c08a40
+     - ``sig_fn_t17b``
+     - 27 of 30 (90%)
+     - 17 of 20 (85%)
+     - 99.4%, 98.7%
+     - 612 s
+   * - slice after
+     - 0c08a40
+     - ``sig_fn_s17b``
+     - 26 of 30 (86.7%)
+     - 19 of 20 (95%)
+     - 99.3%, 99.0%
+     - 240 s
+
+The top's run took 12 min 40 s with four jobs, and the slice's 7 min 21 s.
+The slice's run measured the twelve runs at 41.5 s together while other
+flows loaded the machine, over the 40 s that the bench should keep. The
+slice's draw leaves the five survivors of its table above.
+The top's three survivors are those of the first draw's table: the lookup's
+``r_bank_read`` reset in slice 1, the miss table's ``empty`` without entry 3
+in slice 6, and the replay-return slot count in slice 6. The first two are
+not visible at the ports, and the third adds bubbles only. The survivors in
+control logic are also those of that table.
+
 Not run: gate-level simulation of the bench on any netlist, and the scan
 shift simulation.
