@@ -1,0 +1,93 @@
+Replay probe enables from the one-hot entry match
+=================================================
+
+Slice run 15c's ``signoff`` run misses setup at SS by 85.1 ps over 125
+endpoints, and every path more than 20 ps late ends at the enable of a
+replay probe's clock gate (``u_replay.g_entry*.g_probe*.u_probe_gate.u_icg/ENA``).
+A worst path from its setup report:
+
+.. code-block:: text
+
+   0.2201 ^ u_fill_queue.arrival_key[5]$_SDFF_PN0_/CLK (SDFHx1_ASAP7_75t_L)
+   0.7424 ^ _49346_/Y (AND4x1_ASAP7_75t_SL)         fill key compare, one entry
+   0.8700 v _49483_/Y (NOR2x2_ASAP7_75t_SL)         index encode
+   1.0568 v place4437/Y (BUFx3_ASAP7_75t_SL)        broadcast to 48 probes
+   1.2625 ^ u_replay.g_entry[8].g_probe[3].u_probe_gate.u_icg/ENA (ICGx1_ASAP7_75t_R)
+   1.2952   clock at the gate's CLK (119.2 ps after the port)
+   1.1775   data required time
+  -0.0851   slack (VIOLATED)
+
+The enable held the fill's whole decision: the 34-bit key compare in each
+miss-table entry, the encode of the matching entry's index, its broadcast
+to the 48 probes, and each probe's compare of that index with the entry
+index it waits on. The gate is clocked about 100 ps before the registers
+that launch into it, and its setup time at an enable slew of 131.5 ps is
+82.7 ps. Delaying the gates' clocks (slice run 15f) needs 85 to 108 ps,
+more than the 100 ps skew limit leaves, so the change was made in the RTL
+(design review row 46).
+
+Change
+------
+
+The miss table gives the replay buffer its one-hot match vector
+(``fill_entry``) in place of the encoded index (``fill_index``). A probe
+that waits holds its miss-table entry in its low four data bits, and picks
+that entry's bit of the vector. The encode and the 4-bit compare are gone,
+and the fill-take term falls away, since a set bit already means that the
+fill matched a valid entry. The old and new enables are equal wherever at
+most one entry matches, and the miss table holds no key twice: it now
+asserts that in simulation for every pair of valid entries. The slice's
+clock balance no longer delays the probes' gates (the 80 ps group of slice
+run 16, 445 buffers).
+
+Verification
+------------
+
+The slice's ``signoff`` function groups pass on the new RTL (lock, design,
+bench, coverage, mutants; ``build/sig_fn_s17``), and ``make xcheck
+xcheck-test`` passes. The top's draw fell to 25 of 30 caught mutants with
+the new RTL, since the draw follows the RTL, and the bench's walk-cache
+model and parked-quad case took it to 27 of 30 (``runs/bench.rst``).
+
+Co-simulation against the frozen RTL of commit 24610fc
+(``tests/equiv/cosim.sh``, ``LAST_SEED=108``) ran 8 seeds of 2,000,000
+cycles in the four mixes, with 6.9 million translations, 1.0 million miss
+requests and 0.49 million cycles with the miss table full, and found no
+differing cycle. The one-cycle induction of ``tests/equiv/run.sh`` was not
+run on this change.
+
+Slice run 17
+------------
+
+Slice run 17 is the new RTL from synthesis with the present flow, in
+``build/ptw_slice_run17``. It synthesized to 44,066 cells (8,551.6 um2;
+run 15: 42,644 cells, 8,430.0 um2). At the clock tree stage the worst
+path before repair was a probe's gate enable at -120.2 ps on placement
+parasitics, and repair reached +13.7 ps with 775 threshold swaps. The
+enable's path there runs from the fill compare through two buffers to the
+48 probes and then through the 16-to-1 selection, which synthesis built
+nine gates deep:
+
+.. code-block:: text
+
+   702.4 v _51071_/Y (OR4x1_ASAP7_75t_SL)          fill key compare
+   731.7 ^ _51072_/Y (NOR2x1_ASAP7_75t_SL)         one entry's match
+   870.9 ^ place5060/Y (BUFx5_ASAP7_75t_SL)        broadcast
+  1231.1 ^ u_replay.g_entry[8].g_probe[0].u_probe_gate.u_icg/ENA
+    25.9   slack (MET)
+
+Its first global route at the stage's layer adjustment of 0.25 ended with
+2 gcells over capacity after 30 rounds of detours and 644,306 um of wire,
+at the miss table's key clocks on the south edge (x 103 um, y 11 um), and
+stopped with GRT-0116, as slice run 16 had with 62 gcells and 662,325 um.
+The router asked for a smaller adjustment (GRT-0704). At 0.20 the first
+route converged in 16 rounds to 559,518 um (run 15: 562,274 um at 0.25),
+and the stage ended at +18.3 ps at SS and +10.0 ps of hold at FF (run 15:
+-69.7 ps).
+
+A trial with the probe's index decoded from its register and ANDed with
+the match vector (slice run 17b, ``build/ptw_slice_run17b``) shortened the
+selection to five gates, and read -96.4 ps before repair and +15.1 ps after
+it at the clock tree stage, and +12.2 ps at the end of global route. It was
+not kept, since the worst paths at both stages then end at the probes' data
+inputs through the retry compare, which the trial does not touch.

@@ -87,7 +87,7 @@ Timing is at SS with 5% OCV and 35 ps of setup uncertainty.
 | cells | slice about 26,000 (limit file: 52,000), top about 15,000 | slice 42,445 at synthesis (frozen RTL), 42,644 with the RESOLVE restructure; top's own 19,852 at synthesis (`signoff` size counts 19,477) | `signoff` size, slice 15 |
 | BIST | March FD, 35 operations per word, both backgrounds | all eight SRAMs pass on the final netlists of slice runs 9, 11, 15 and 15c in 9,152 cycles; an injected fault fails on RTL, in `make bist-netlist-test` and in gatesim's `+test=bist_fault` on both slice netlists of run 11 | `make bist-netlist`, bench `+test=bist_fault` |
 | coverage | 90% of lines and branches | 99.4% lines, 98.7% branches | `--only coverage` |
-| mutants | 85% of 30, 70% of 20 in control | top 86.7% (26 of 30) and 85% with the restructured RESOLVE and the bench's fill-queue bypass case (25 of 30 without it); slice 86.7% and 95% | top 18, 18s `signoff`, `--only mutants` |
+| mutants | 85% of 30, 70% of 20 in control | top 90% (27 of 30) and 85% (17 of 20) on the present RTL with the bench's walk-cache model and parked-quad case (25 of 30 without them); slice 86.7% and 95% | `--only mutants` at commit cef951e ([runs/bench.rst](runs/bench.rst)) |
 
 ## RTL freeze
 
@@ -105,6 +105,14 @@ undecided); 32 co-simulation runs of 2 M cycles agree. Commit 6fd4bce then rewro
 mask, with the same function, since Icarus rejected it and the four-state reset simulation (`make xcheck`) could not
 build. Slice run 13 and the tops built on it, up to run 18s, are of the frozen RTL. Slice
 run 15, the slice of record, was synthesized before that rewrite; top runs 19 and 20 stand on its views.
+
+A second change was made at commit eab018c, for slice run 15c's sign-off setup miss of 85.1 ps into the replay
+probes' clock-gate enables (design review row 46, [runs/ptw_slice/fill_enable.rst](runs/ptw_slice/fill_enable.rst)).
+The miss table hands the replay buffer its one-hot entry match in place of the encoded index, and each waiting probe
+picks its own entry's bit. Its ports, cycles and outline are unchanged, and the slice now synthesizes to 44,066 cells.
+The miss table asserts in simulation that it never holds a key twice, which makes the two enables equal. Co-simulation
+against the frozen RTL (8 seeds of 2 M cycles, `tests/equiv/cosim.sh`) found no differing cycle; the one-cycle
+induction was not run on it.
 
 ## Using the repository
 
