@@ -194,7 +194,55 @@ for {set index 0} {$index < 8} {incr index} {
       -pin_size {0.024 0.240} -force_to_die_boundary
   }
 }
-set_io_pin_constraint -pin_names [ports_matching axi_*] -region right:*
+
+# east edge ports
+# The east edge's ports stand six M4 tracks apart, centred on the band:
+# the ports of the three east scan chains in the middle, then the AXI
+# outputs, then the AXI inputs that the top reads. Left to the pin placer
+# on top run 22, they were packed two tracks apart into 14 um at the band's
+# end, and the read inputs' hold buffers (about five an input) filled the
+# band's mouth beneath its last M7 straps, where global route overflowed
+# and the route left 11 shorts. Spread out, each input's buffers stand in
+# the strip beside its own pin.
+set m4_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+lassign [$m4_grid getGridPatternY 0] m4_origin m4_count m4_step
+set m4_offset [um $m4_origin]
+set m4_pitch [um $m4_step]
+set axi_pins {}
+set axi_unread {}
+foreach term [$block getBTerms] {
+  set name [$term getName]
+  if {![string match axi_* $name]} continue
+  if {![llength [[$term getNet] getITerms]]} {
+    lappend axi_unread $name
+    continue
+  }
+  regexp {^([^\[]+)(?:\[(\d+)\])?$} $name -> base bit
+  if {$bit eq ""} {
+    set bit 0
+  }
+  lappend axi_pins [list [expr {[$term getIoType] eq "OUTPUT" ? 0 : 1}] $base $bit $name]
+}
+set axi_pins [lsort -integer -index 0 [lsort -index 1 [lsort -integer -index 2 $axi_pins]]]
+set east_pins [scan_ports {68 69 70}]
+foreach entry $axi_pins {
+  lappend east_pins [lindex $entry 3]
+}
+set band_middle [expr {($band_top + $band_bottom) / 2}]
+set east_pitch [expr {6 * $m4_pitch}]
+for {set i 0} {$i < [llength $east_pins]} {incr i} {
+  set side [expr {$i % 2 ? -1 : 1}]
+  set y [expr {$band_middle + $side * ($i / 2 + 0.5) * $east_pitch}]
+  set y [expr {$m4_offset + round(($y - $m4_offset) / $m4_pitch) * $m4_pitch}]
+  place_pin -pin_name [lindex $east_pins $i] -layer M4 -location [list $die_width $y] \
+    -pin_size {0.240 0.024} -force_to_die_boundary
+}
+puts [format "east edge: %d ports %.3f um apart about y %.3f um, %d unread AXI inputs left to the pin placer" \
+  [llength $east_pins] $east_pitch $band_middle [llength $axi_unread]]
+if {[llength $axi_unread]} {
+  set_io_pin_constraint -pin_names $axi_unread -region right:*
+}
+
 set west_names [concat [ports_matching ring_*] rst_n test_mode scan_en]
 set_io_pin_constraint -pin_names $west_names -region left:*
 
@@ -204,8 +252,6 @@ set_io_pin_constraint -pin_names $west_names -region left:*
 # interface.
 set band_region "[expr {$band_bottom + 1.0}]-[expr {$band_top - 1.0}]"
 set_io_pin_constraint -pin_names [scan_ports {64 65 66 67 71}] -region left:$band_region
-set_io_pin_constraint -pin_names [scan_ports {68 69 70}] -region right:$band_region
-set band_middle [expr {($band_top + $band_bottom) / 2}]
 place_pin -pin_name clk -layer M4 -location [list 0 $band_middle] -pin_size {0.240 0.024} -force_to_die_boundary
 place_pin -pin_name ring_clk -layer M4 -location [list 0 [expr {$band_middle - 2.0}]] \
   -pin_size {0.240 0.024} -force_to_die_boundary
@@ -323,11 +369,13 @@ set band_east [expr {[lindex $columns 3] + $slice_width}]
 # interface.
 
 # AXI interface at the east end, ring node and reset synchronizers at the west end
+# The AXI group ends at the slices' east edge, so that the strip at the
+# band's mouth keeps room for the AXI ports' buffers and their hold buffers.
 foreach {unit side} {east east west west} {
   set length 10.0
   while 1 {
     if {$side eq "east"} {
-      set boxes [list [list [snap_down [expr {$band_east - $length}] $site_width] $band_bottom $die_width $band_top]]
+      set boxes [list [list [snap_down [expr {$band_east - $length}] $site_width] $band_bottom $band_east $band_top]]
     } else {
       set boxes [list [list 0 $band_bottom [snap_up [expr {$band_west + $length}] $site_width] $band_top]]
     }
