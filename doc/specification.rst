@@ -385,8 +385,11 @@ height, 236.52 um              2 slices of 107.19 um, a band of 11.88 um and
 =============================  ==============================================
 
 The quad and translation ports sit in the north and south strips next to
-their slice's pins, the AXI4 ports at the east end of the band, and the ring,
-clock and reset ports at its west end. Each slice's scan ports sit on the die
+their slice's pins, and the ring, clock and reset ports at the band's west
+end. The AXI4 ports stand on the east edge, centred on the band and six M4
+tracks apart (about 43 um in all), with the outputs nearest the band, so that
+the hold buffers of the read inputs stand in the east strip beside their
+pins and not in the band's mouth. Each slice's scan ports sit on the die
 edge beside its quad edge, 3 um apart in the order of the slice's own scan
 pins and centred over them, so a chain crosses its slice once on M7 instead
 of running along the band. M5 and M6 are closed to the top over each slice,
