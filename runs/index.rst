@@ -414,7 +414,7 @@ files beside them.
      - 1,329
      - its ECO's route needed three tries, its reroute of three opened trunk nets three more
      - 4 delay steps; slices' clock pins 356.4 to 473.4 ps with up to 373.9 ps of clock slew; ``clk`` skew 188.0 ps
-   * - top 22e (the flow of commit 760365d from synthesis with the east edge's ports spread, ``build_east/ptw_top_east``, against run 22b, main's flow run the same way, which matched run 22, ``ptw_top/route.rst``)
+   * - top 22e (the flow of commit d3134b2 from synthesis with the east edge's ports spread, ``build_east/ptw_top_east``, against run 22b, main's flow run the same way, which matched run 22, ``ptw_top/route.rst``)
      - global route
      - -50.1 ps before repair, +20.0 ps after
      - 0 after repair
