@@ -181,7 +181,12 @@ State at this commit (links in the cache folder: `build/ptw_slice` to slice run 
   118.5 um), where the AXI read data, the `axi_araddr` ports and two clk leaf nets meet the grid's M3 rails; the
   router's 41 markers left there were not cleared by its iterations. Run 22's global route already overflowed 34
   gcells at x 710 to 720 um (the AXI read data `beat_data`, walker nets and the group 3 clock), beside 93 near
-  x 250 um and 95 near x 600 um. 148 M6 spacing markers stand beside the trunks'
+  x 250 um and 95 near x 600 um. The cause was the pin placer's packing of the 145 AXI ports two M4 tracks apart
+  into 14 um at the band's end, with about 800 hold buffers of the read inputs beneath the band's last M7 straps.
+  The floorplan now places the east edge's ports six tracks apart about the band (commit d3134b2): on run 22e,
+  the same flow to global route, no gcell overflows at the east end (run 22b: 34) and setup after repair reads
+  +20.0 ps (+0.2 ps), but `clk` skew at global route rose from 122.7 to 170.4 ps, and run 22e was not routed in
+  detail ([runs/ptw_top/route.rst](runs/ptw_top/route.rst)). 148 M6 spacing markers stand beside the trunks'
   NDR wires, held by the checker to the LEF's spacing. The 18 M7 shorts at the die's edges of runs 20 and 21 are not
   in run 22.
 - Top clock. On run 22 the slices' `clk` pins stand 50 ps apart (310.9 to 360.6 ps) though global route read 36 ps,
@@ -193,7 +198,10 @@ State at this commit (links in the cache folder: `build/ptw_slice` to slice run 
 - The ECO's route opens trunk nets that it was not asked to touch (three on run 22 and on 22c); their reroute on
   the filled database takes a whole pass of the router (1 h 30 min on run 22). The detailed router reads a net's
   existing wires at the layer's default width, since it does not read the wire's non-default rule (seen in its
-  source, not tested), which may be why.
+  source, not tested), which may be why. The same source marks a net whose wires are encoded as FIXED as a fixed
+  net and then rips up only incrementally, which is the next thing to try on the trunks (not tested). On run 22 the
+  reroute came after the ECO's hold repair and moved column 3's `ring_clk` pins 61.5 ps later at FF, which is the
+  hold miss above.
 - DRT-1231 in the ECO's route and in the reroute of open nets is now retried with the wires around the named pin
   and the pin's own net cleared (commits 9b8294b and 94962b6); run 22 needed three tries, and run 22c three in each.
 - Scripts. On top run 22 with slice run 15c: `make clock-insertion` fails (above); `make flat-timing` fails in
