@@ -39,6 +39,27 @@ foreach clock {clk ring_clk} {
       $low $high $all_mean [expr {$high - $low}] $slew]
   }
 }
+# trunk by column, at the slow corner when it is loaded
+if {"slow" in $scenes} {
+  find_slice_columns [ord::get_db_block]
+  puts $report ""
+  puts $report [format "%-9s %-10s %13s %13s %13s %13s" clock "at SS" "column 0" "column 1" "column 2" "column 3"]
+  foreach clock {clk ring_clk} {
+    set taps {}
+    set pins {}
+    foreach column {0 1 2 3} {
+      lappend taps [format %13.1f [slow_arrival_mean [list ${clock}_trunk_tap${column}_buffer/A] max]]
+      set arrivals {}
+      foreach name [lsort [slice_clock_pins [ord::get_db_block] $clock $column]] {
+        lappend arrivals [format %.1f [slow_arrival_mean [list $name] max]]
+      }
+      lappend pins [format %13s [join $arrivals " "]]
+    }
+    puts $report [format "%-9s %-10s %s" $clock "tap input" [join $taps " "]]
+    puts $report [format "%-9s %-10s %s" $clock "slice pins" [join $pins " "]]
+  }
+}
+
 puts $report ""
 puts $report "Arrivals are late arrivals of the rising edge from the clock port, in ps."
 puts $report "regs: the top's own registers. pin: the slices' clock pins. all: every"

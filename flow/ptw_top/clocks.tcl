@@ -117,10 +117,40 @@ proc remove_delay_buffer {inst} {
   odb::dbNet_destroy $output_net
 }
 
+# trunk taps at the corridor's RC
+# The global router lays a trunk's runs on M4 or M6 as congestion leaves
+# room, while the detailed router keeps them to the corridor's M6 rail.
+# Runs 22 and 22e had the same trunk, but the global route put 134 um of
+# clk_trunk_stage0 on M4 in one and 10 um in the other, and its parasitics
+# divide an M6 run's resistance by the rule's width (0.16 um against
+# 0.032 um), which OpenRCX does not. On global-route parasitics each column
+# is therefore moved by the difference between its tap's arrival there and
+# on placement parasitics, which take the trunk as one M6 run and read
+# the routed taps of run 22's columns 0 to 2 within 2 ps.
+proc tap_arrivals {clock} {
+  set arrivals {}
+  foreach column {0 1 2 3} {
+    dict set arrivals $column [slow_arrival_mean [list ${clock}_trunk_tap${column}_buffer/A] max]
+  }
+  return $arrivals
+}
+
 # mean arrival at SS, in ps, of each column's own registers (group) and
 # of the registers inside its slices (slices)
 proc column_means {clock parasitics} {
-  estimate_parasitics $parasitics
+  set offsets {0 0.0 1 0.0 2 0.0 3 0.0}
+  if {$parasitics eq "-global_routing"} {
+    estimate_parasitics -placement
+    set placed [tap_arrivals $clock]
+    estimate_parasitics -global_routing
+    dict for {column arrival} [tap_arrivals $clock] {
+      dict set offsets $column [expr {[dict get $placed $column] - $arrival}]
+      puts [format "%s tap %d: %.1f ps at SS on the corridor, %.1f ps on the global route" \
+        $clock $column [dict get $placed $column] $arrival]
+    }
+  } else {
+    estimate_parasitics $parasitics
+  }
   lassign [clock_sinks $clock slow] registers slices
   lassign $::slice_insertion(slow,$clock) inside_min inside_max
   set inside [expr {($inside_min + $inside_max) / 2.0}]
@@ -131,7 +161,7 @@ proc column_means {clock parasitics} {
   set means {}
   set block [ord::get_db_block]
   dict for {name column} [dict get $::slice_columns $clock] {
-    dict lappend slice_arrivals $column [expr {[lindex [dict get $slices $name/$clock] 0] + $inside}]
+    dict lappend slice_arrivals $column [expr {[lindex [dict get $slices $name/$clock] 0] + $inside + [dict get $offsets $column]}]
   }
   dict for {column arrivals} $slice_arrivals {
     dict set means slices$column [mean $arrivals]
@@ -145,7 +175,7 @@ proc column_means {clock parasitics} {
       }
     }
     if {[llength $arrivals]} {
-      dict set means group$column [mean $arrivals]
+      dict set means group$column [expr {[mean $arrivals] + [dict get $offsets $column]}]
     }
   }
   return $means
@@ -240,14 +270,15 @@ proc find_slice_columns {block} {
 
 # The columns' steps checked again on other parasitics. A group whose
 # mean lies past the latest mean of the groups without steps gives steps
-# back. No step is added here, since every step raises the insertion and
-# a slices' step, some 38 ps at global route against 30 ps on placement
-# estimates, would overshoot most gaps that it could close. Returns the
-# steps to remove, so that they can be taken out after other decisions on
-# the same timing.
+# back, and one that falls short of it by more than half a step takes
+# more. Run 22e could only give steps back, and its columns 2 and 3 stayed
+# 75 to 90 ps ahead of columns 0 and 1. A slices' step takes some 38 ps
+# at global route. Returns the steps to remove and the steps to add (side
+# and column), so that both can be made after other decisions on the same
+# timing.
 proc column_steps {clock parasitics} {
   set block [ord::get_db_block]
-  set step_delays {group 22.0 slices 30.0}
+  set step_delays {group 22.0 slices 38.0}
   set means [column_means $clock $parasitics]
   set fixed {}
   dict for {key mean} $means {
@@ -259,17 +290,23 @@ proc column_steps {clock parasitics} {
     set fixed [dict values $means]
   }
   set target [tcl::mathfunc::max {*}$fixed]
-  set plan {}
+  set removals {}
+  set additions {}
   dict for {key mean} $means {
-    regexp {^(group|slices)} $key side
+    regexp {^(group|slices)([0-9])$} $key -> side column
     set delays [column_delays $block $clock $key]
-    set count [expr {min([llength $delays], max(0, round(($mean - $target) / [dict get $step_delays $side])))}]
+    set count [expr {round(($mean - $target) / [dict get $step_delays $side])}]
+    set count [expr {min($count, [llength $delays])}]
     foreach inst [lrange $delays 0 [expr {$count - 1}]] {
-      lappend plan [$inst getName]
+      lappend removals [$inst getName]
     }
-    puts [format "%s %s: %.1f ps past the target, %d of %d steps back" $clock $key [expr {$mean - $target}] $count [llength $delays]]
+    for {set index $count} {$index < 0} {incr index} {
+      lappend additions $side $column
+    }
+    puts [format "%s %s: %.1f ps past the target, %d steps, %+d" $clock $key [expr {$mean - $target}] \
+      [llength $delays] [expr {-$count}]]
   }
-  return $plan
+  return [list $removals $additions]
 }
 
 # clock pins of a column's slices, by the tap that feeds them

@@ -16,9 +16,13 @@ proc dbu {value} { return [expr {round($value * $::dbu)}] }
 
 # clock wires
 # The platform estimates clock wires at 51 ohm/um. The register trees run
-# on M4 and M5 (19 ohm/um on M5) and the trunks on M6, so the trees are
-# built against M5.
-set_wire_rc -clock -layer M5
+# on M4 and M5 and the trunks on M6, so clock wires are estimated at M6's
+# RC across and M5's along. On M5 alone each 180 um run of the trunk read
+# 13 to 16 ps slower than OpenRCX extracted it on top run 22 (column 2's
+# tap 271 ps against 224 ps), and the column balance delayed the early
+# columns for delay that the routed trunk did not have. At M6 the tap
+# read 225 ps.
+set_wire_rc -clock -layers {M6 M5}
 
 # slice clock pins off the trees
 # The tree builder would put the slices on a macro tree of their own. They

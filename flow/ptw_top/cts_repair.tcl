@@ -8,10 +8,10 @@ read_db cts_balanced.odb
 top_set_rc
 # The platform's setRC.tcl sets clock wires to 51 ohm/um, and this session
 # took them so until run 16, where the tree had been built and balanced
-# against M5 (cts.tcl): the slices' pins read 534 to 569 ps here against
-# 376 to 410 ps on M5, and hold repair took 5,057 buffers against the
-# skews of that estimate.
-set_wire_rc -clock -layer M5
+# against M5: the slices' pins read 534 to 569 ps here against 376 to
+# 410 ps on M5, and hold repair took 5,057 buffers against the skews of
+# that estimate. The wires are estimated as the tree was built (cts.tcl).
+set_wire_rc -clock -layers {M6 M5}
 set_dont_use $dont_use
 
 # constraints again

@@ -43,7 +43,7 @@ if {$::env(TOP_SPEF) eq ""} {
   source $platform/setRC.tcl
   set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
-  set_wire_rc -clock -layer M5
+  set_wire_rc -clock -layers {M6 M5}
   estimate_parasitics -placement
   set source "placement parasitics"
 }

@@ -12,6 +12,25 @@ set_dont_use $dont_use
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
+# The trunk's taps are also timed on placement parasitics (column_means),
+# with the clock tree stage's wires.
+set_wire_rc -clock -layers {M6 M5}
+
+# trunk rule off for the global route
+# The global route's parasitics divide the resistance of an M6 run under
+# the trunk's rule by the rule's width, five times, while OpenRCX and
+# sign-off extract the 0.16 um wire at M6's 11.9 ohm/um. The trunk nets are
+# routed and timed here without the rule, which goes back on before the
+# guides are written for the detailed router.
+set trunk_rules {}
+foreach net [$block getNets] {
+  if {[string match *_trunk_* [$net getName]] && [$net getNonDefaultRule] ne "NULL"} {
+    dict set trunk_rules [$net getName] [$net getNonDefaultRule]
+    $net setNonDefaultRule NULL
+  }
+}
+puts "trunk rule off on [dict size $trunk_rules] nets"
+
 # routing layers
 # Signals use M2 to M7, and M1 only inside the cells' pins. M8 and M9
 # carry the grid alone. Clock nets are kept off M2 and M3.
@@ -48,15 +67,23 @@ write_db grt_route.odb
 # out outside the incremental router, and the design is then routed again
 # whole.
 find_slice_columns $block
-set column_plan {}
+set removals {}
+set additions {}
 foreach clock {clk ring_clk} {
-  lappend column_plan {*}[column_steps $clock -global_routing]
+  lassign [column_steps $clock -global_routing] remove add
+  lappend removals {*}$remove
+  foreach {side column} $add {
+    lappend additions $clock $side $column
+  }
 }
 set balance_buffers [balance_gated_free $block -global_routing]
-foreach name $column_plan {
+foreach name $removals {
   remove_delay_buffer [$block findInst $name]
 }
-incr balance_buffers [llength $column_plan]
+foreach {clock side column} $additions {
+  add_column_step $block $clock $side $column
+}
+incr balance_buffers [expr {[llength $removals] + [llength $additions] / 3}]
 if {$balance_buffers} {
   top_detailed_placement
   global_route -resistance_aware -congestion_iterations $::env(TOP_GRT_ITERATIONS) -allow_congestion \
@@ -91,6 +118,19 @@ if {$antenna_violations} {
 }
 puts "antenna violations $antenna_violations"
 global_connect
+
+# trunk layers as the global router laid them
+set report [open reports/grt_trunk_layers.txt w]
+foreach net [$block getNets] {
+  if {![regexp {_trunk_} [$net getName]]} continue
+  set lengths {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set length [expr {max([$box dx], [$box dy]) / double([$block getDbUnitsPerMicron])}]
+    dict incr lengths [[$guide getLayer] getName] [expr {round($length)}]
+  }
+  puts $report "[$net getName] $lengths"
+}
 
 # trunk guides in the corridors
 # The global router leaves the trunks' corridors on M6 for rows beside
@@ -166,19 +206,6 @@ proc corridor_trunk_guides {block corridors} {
 }
 puts "trunk guides: [corridor_trunk_guides $block $corridors] trunk nets guided along their corridors"
 
-# trunk layers
-set report [open reports/grt_trunk_layers.txt w]
-foreach net [$block getNets] {
-  if {![regexp {_trunk_} [$net getName]]} continue
-  set lengths {}
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    set length [expr {max([$box dx], [$box dy]) / double([$block getDbUnitsPerMicron])}]
-    dict incr lengths [[$guide getLayer] getName] [expr {round($length)}]
-  }
-  puts $report "[$net getName] [$net getNonDefaultRule] $lengths"
-}
-
 # other nets guided on M6 along the corridors
 set m6 [[ord::get_db_tech] findLayer M6]
 set dbu [$block getDbUnitsPerMicron]
@@ -200,8 +227,19 @@ dict for {clock corridor} $corridors {
 }
 close $report
 
+# columns with the trunk on its corridor
+foreach clock {clk ring_clk} {
+  dict for {key mean} [column_means $clock -global_routing] {
+    puts [format "%s %s: mean %.1f ps at SS with the trunk on its corridor" $clock $key $mean]
+  }
+}
+
 estimate_parasitics -global_routing
-write_guides grt.guide
-write_db grt.odb
 set stage grt
 source [file join [file dirname [info script]] clock_report.tcl]
+
+dict for {name rule} $trunk_rules {
+  [$block findNet $name] setNonDefaultRule $rule
+}
+write_guides grt.guide
+write_db grt.odb
