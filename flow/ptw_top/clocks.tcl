@@ -117,40 +117,86 @@ proc remove_delay_buffer {inst} {
   odb::dbNet_destroy $output_net
 }
 
-# trunk taps at the corridor's RC
-# The global router lays a trunk's runs on M4 or M6 as congestion leaves
-# room, while the detailed router keeps them to the corridor's M6 rail.
-# Runs 22 and 22e had the same trunk, but the global route put 134 um of
-# clk_trunk_stage0 on M4 in one and 10 um in the other, and its parasitics
-# divide an M6 run's resistance by the rule's width (0.16 um against
-# 0.032 um), which OpenRCX does not. On global-route parasitics each column
-# is therefore moved by the difference between its tap's arrival there and
-# on placement parasitics, which take the trunk as one M6 run and read
-# the routed taps of run 22's columns 0 to 2 within 2 ps.
-proc tap_arrivals {clock} {
-  set arrivals {}
-  foreach column {0 1 2 3} {
-    dict set arrivals $column [slow_arrival_mean [list ${clock}_trunk_tap${column}_buffer/A] max]
+# trunk runs along their corridors
+# The global router lays a trunk's runs wherever congestion leaves room,
+# while the detailed router keeps them to the corridor's M6 rail. On run
+# 22f's global route the clk stage nets ran on M6 up to 17 um off the band,
+# over the slices, with M7 jogs, and column 3's tap came 58 ps later there
+# than along the corridor. Runs 22 and 22e differed the same way (134 um of
+# clk_trunk_stage0 on M4 in one, 10 um in the other). The runs' wire delays
+# and load slews are therefore taken on placement parasitics, which lay
+# each run as one M6 wire and read run 22's routed taps of columns 0 to 2
+# within 2 ps, and assigned for the global route's timing. The assigned
+# values live in the session only and are not written to the database.
+proc pin_arrival {pin scene edge min_max} {
+  set sta_pin [get_pins $pin]
+  get_property $sta_pin arrival_max_rise
+  set vertex [lindex [$sta_pin vertices] 0]
+  set best ""
+  set paths [$vertex path_iterator $edge $min_max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[lindex [$path tag] 1] ne $scene} continue
+    set arrival [expr {[$path arrival] * 1e12}]
+    if {$best eq "" || ($min_max eq "min" ? $arrival < $best : $arrival > $best)} {
+      set best $arrival
+    }
   }
-  return $arrivals
+  $paths finish
+  return $best
+}
+
+# Each run's driver delay (its buffer's, which depends on the run's load)
+# and its wire delays and slews to its loads, for every corner and edge.
+# Arrivals carry the constraints' 5% derates, which an assigned delay
+# takes again, so they are divided out.
+proc trunk_run_timing {block} {
+  set derates {min 0.95 max 1.05}
+  set arcs {}
+  foreach net [$block getNets] {
+    if {![regexp {_trunk_(root|stage[0-9]+)$} [$net getName]]} continue
+    set buffer [[$net getFirstOutput] getInst]
+    set pairs [list cell [$buffer getName]/A [$buffer getName]/Y]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend pairs net [$buffer getName]/Y [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      }
+    }
+    foreach {kind from to} $pairs {
+      set vertex [lindex [[get_pins $to] vertices] 0]
+      foreach scene $::scenes {
+        foreach edge {rise fall} {
+          foreach min_max {min max} {
+            set delay [expr {([pin_arrival $to $scene $edge $min_max] - [pin_arrival $from $scene $edge $min_max]) \
+              / [dict get $derates $min_max]}]
+            set slew [sta::Vertex_slew_scenes_string $vertex $edge [list [sta::find_scene $scene]] $min_max 0 3]
+            lappend arcs [list $kind $from $to $scene $edge $min_max $delay $slew]
+          }
+        }
+      }
+    }
+  }
+  return $arcs
+}
+
+proc assign_trunk_runs {block} {
+  estimate_parasitics -placement
+  set arcs [trunk_run_timing $block]
+  estimate_parasitics -global_routing
+  foreach arc $arcs {
+    lassign $arc kind from to scene edge min_max delay slew
+    set_assigned_delay -$kind -from $from -to $to -scene $scene -$edge -$min_max $delay
+    if {$kind eq "net"} {
+      set_assigned_transition -scene $scene -$edge -$min_max $slew $to
+    }
+  }
+  puts "trunk arcs assigned along their corridors: [expr {[llength $arcs] / 8}]"
 }
 
 # mean arrival at SS, in ps, of each column's own registers (group) and
 # of the registers inside its slices (slices)
 proc column_means {clock parasitics} {
-  set offsets {0 0.0 1 0.0 2 0.0 3 0.0}
-  if {$parasitics eq "-global_routing"} {
-    estimate_parasitics -placement
-    set placed [tap_arrivals $clock]
-    estimate_parasitics -global_routing
-    dict for {column arrival} [tap_arrivals $clock] {
-      dict set offsets $column [expr {[dict get $placed $column] - $arrival}]
-      puts [format "%s tap %d: %.1f ps at SS on the corridor, %.1f ps on the global route" \
-        $clock $column [dict get $placed $column] $arrival]
-    }
-  } else {
-    estimate_parasitics $parasitics
-  }
+  estimate_parasitics $parasitics
   lassign [clock_sinks $clock slow] registers slices
   lassign $::slice_insertion(slow,$clock) inside_min inside_max
   set inside [expr {($inside_min + $inside_max) / 2.0}]
@@ -161,7 +207,7 @@ proc column_means {clock parasitics} {
   set means {}
   set block [ord::get_db_block]
   dict for {name column} [dict get $::slice_columns $clock] {
-    dict lappend slice_arrivals $column [expr {[lindex [dict get $slices $name/$clock] 0] + $inside + [dict get $offsets $column]}]
+    dict lappend slice_arrivals $column [expr {[lindex [dict get $slices $name/$clock] 0] + $inside}]
   }
   dict for {column arrivals} $slice_arrivals {
     dict set means slices$column [mean $arrivals]
@@ -175,7 +221,7 @@ proc column_means {clock parasitics} {
       }
     }
     if {[llength $arrivals]} {
-      dict set means group$column [expr {[mean $arrivals] + [dict get $offsets $column]}]
+      dict set means group$column [mean $arrivals]
     }
   }
   return $means

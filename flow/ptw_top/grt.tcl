@@ -12,8 +12,8 @@ set_dont_use $dont_use
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# The trunk's taps are also timed on placement parasitics (column_means),
-# with the clock tree stage's wires.
+# The trunk's runs are timed on placement parasitics with the clock tree
+# stage's wires (assign_trunk_runs, clocks.tcl).
 set_wire_rc -clock -layers {M6 M5}
 
 # trunk rule off for the global route
@@ -55,6 +55,7 @@ reserve_trunk_corridors $corridors
 global_route -resistance_aware -congestion_iterations $::env(TOP_GRT_ITERATIONS) -allow_congestion \
   -congestion_report_file reports/grt_congestion.rpt -verbose
 write_db grt_route.odb
+assign_trunk_runs $block
 
 # clock balance on global-route parasitics
 # The gated branches come out later here than on placement estimates, so
@@ -226,13 +227,6 @@ dict for {clock corridor} $corridors {
   puts $report "$clock corridor at y $rail um: $others other nets with M6 guides across the rail"
 }
 close $report
-
-# columns with the trunk on its corridor
-foreach clock {clk ring_clk} {
-  dict for {key mean} [column_means $clock -global_routing] {
-    puts [format "%s %s: mean %.1f ps at SS with the trunk on its corridor" $clock $key $mean]
-  }
-}
 
 estimate_parasitics -global_routing
 set stage grt
