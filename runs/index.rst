@@ -422,6 +422,22 @@ files beside them.
      - 1,929 (124 gcells in the report, none at the east end)
      - not routed
      - 430,299 um of wire; slices' clock pins 266.3 to 367.1 ps, skew 170.4 ps
+   * - top 22f (run 22e's scan database through the trunk estimated at M6 of commit a601dbf, ``build_clock2/ptw_top_c1``, ``ptw_top/route.rst``)
+     - global route
+     - -66.0 ps before repair, -4.1 ps after
+     - -50.8 ps after repair
+     - +1.4 ps FF
+     - 2,811
+     - not routed
+     - slices' clock pins 288.8 to 308.2 ps after the tree; at global route 319.6 to 364.5 ps as the stretches were laid, 299.9 to 312.4 ps along the corridors
+   * - top 22g (the same with the trunk's stretches assigned along their corridors, commit 1dfc394, ``build_clock2/ptw_top_c3``)
+     - global route
+     - -15.4 ps before repair, +12.1 ps after
+     - 0 after repair
+     - +4.1 ps FF
+     - 2,480
+     - not routed
+     - 417,749 um of wire; slices' clock pins 299.4 to 311.8 ps, top's registers 486.7 to 551.7 ps, skew 93.9 ps
 
 The figures of slice 5 and top 5 come from commits bbae1da and 1e9eeba. SLVT
 cells at placement, counted on the placed databases of those runs: slice

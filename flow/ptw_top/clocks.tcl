@@ -117,17 +117,18 @@ proc remove_delay_buffer {inst} {
   odb::dbNet_destroy $output_net
 }
 
-# trunk runs along their corridors
-# The global router lays a trunk's runs wherever congestion leaves room,
-# while the detailed router keeps them to the corridor's M6 rail. On run
-# 22f's global route the clk stage nets ran on M6 up to 17 um off the band,
-# over the slices, with M7 jogs, and column 3's tap came 58 ps later there
-# than along the corridor. Runs 22 and 22e differed the same way (134 um of
-# clk_trunk_stage0 on M4 in one, 10 um in the other). The runs' wire delays
-# and load slews are therefore taken on placement parasitics, which lay
-# each run as one M6 wire and read run 22's routed taps of columns 0 to 2
-# within 2 ps, and assigned for the global route's timing. The assigned
-# values live in the session only and are not written to the database.
+# trunk stretches along their corridors
+# The global router lays a trunk's stretches wherever congestion leaves
+# room, while the detailed router keeps them to the corridor's M6 rail. On
+# run 22f's global route the clk stage nets ran on M6 up to 17 um off the
+# rail, over the slices, with M7 jogs, and column 3's tap came 58 ps later
+# there than along the corridor. Runs 22 and 22e differed the same way
+# (134 um of clk_trunk_stage0 on M4 in one, 10 um in the other). The
+# stretches' driver and wire delays and load slews are therefore taken on
+# placement parasitics, which lay each stretch as one M6 wire and read run
+# 22's routed taps of columns 0 to 2 within 2 ps, and assigned for the
+# global route's timing. The assigned values live in the session only and
+# are not written to the database.
 proc pin_arrival {pin scene edge min_max} {
   set sta_pin [get_pins $pin]
   get_property $sta_pin arrival_max_rise
@@ -146,11 +147,12 @@ proc pin_arrival {pin scene edge min_max} {
   return $best
 }
 
-# Each run's driver delay (its buffer's, which depends on the run's load)
-# and its wire delays and slews to its loads, for every corner and edge.
+# Each stretch's driver delay (its buffer's, which depends on the
+# stretch's load) and its wire delays and slews to its loads, for every
+# corner and edge.
 # Arrivals carry the constraints' 5% derates, which an assigned delay
 # takes again, so they are divided out.
-proc trunk_run_timing {block} {
+proc trunk_stretch_timing {block} {
   set derates {min 0.95 max 1.05}
   set arcs {}
   foreach net [$block getNets] {
@@ -179,9 +181,9 @@ proc trunk_run_timing {block} {
   return $arcs
 }
 
-proc assign_trunk_runs {block} {
+proc assign_trunk_stretches {block} {
   estimate_parasitics -placement
-  set arcs [trunk_run_timing $block]
+  set arcs [trunk_stretch_timing $block]
   estimate_parasitics -global_routing
   foreach arc $arcs {
     lassign $arc kind from to scene edge min_max delay slew

@@ -12,12 +12,12 @@ set_dont_use $dont_use
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# The trunk's runs are timed on placement parasitics with the clock tree
-# stage's wires (assign_trunk_runs, clocks.tcl).
+# The trunk's stretches are timed on placement parasitics with the clock
+# tree stage's wires (assign_trunk_stretches, clocks.tcl).
 set_wire_rc -clock -layers {M6 M5}
 
 # trunk rule off for the global route
-# The global route's parasitics divide the resistance of an M6 run under
+# The global route's parasitics divide the resistance of an M6 segment under
 # the trunk's rule by the rule's width, five times, while OpenRCX and
 # sign-off extract the 0.16 um wire at M6's 11.9 ohm/um. The trunk nets are
 # routed and timed here without the rule, which goes back on before the
@@ -55,7 +55,7 @@ reserve_trunk_corridors $corridors
 global_route -resistance_aware -congestion_iterations $::env(TOP_GRT_ITERATIONS) -allow_congestion \
   -congestion_report_file reports/grt_congestion.rpt -verbose
 write_db grt_route.odb
-assign_trunk_runs $block
+assign_trunk_stretches $block
 
 # clock balance on global-route parasitics
 # The gated branches come out later here than on placement estimates, so
