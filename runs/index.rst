@@ -205,6 +205,22 @@ files beside them.
      - 62 (662,325 um of wire, against 562,274 um on run 15; 596,825 um and no overflow when its placement is routed alone)
      - not routed
      - 42,963 cells at synthesis; 445 useful-skew buffers; clock skew 127.6 ps at the clock tree stage, port registers 51.3 ps from the mean
+   * - slice 17 (commit eab018c's RTL, the replay probes' enable from the one-hot entry match, from synthesis; global route at an adjustment of 0.20, commit 7215c99; ``build/ptw_slice_run17``, ``ptw_slice/fill_enable.rst``)
+     - detailed route running (1,341 markers after 10 iterations, 623 after 12, at x 90 to 130 um, y 0 to 30 um)
+     - +18.3 ps (global route; +13.7 ps at the clock tree stage)
+     - 0
+     - +29.4 ps SS, +10.0 ps FF (global route)
+     - 0 (559,518 um; 644,306 um and 2 gcells over at 0.25)
+     - not finished
+     - 44,066 cells at synthesis
+   * - slice 17b (run 17's RTL with each probe's index decoded and ANDed with the match, a trial not committed, ``build/ptw_slice_run17b``, ``ptw_slice/fill_enable.rst``)
+     - global route
+     - +12.2 ps (global route; +15.1 ps at the clock tree stage, -96.4 ps there before repair)
+     - 0
+     - +10.0 ps FF
+     - 0 (558,142 um)
+     - not routed
+     - 44,039 cells at synthesis
    * - top 1 (stand-in slice views)
      - placed
      - -116 ps (scan out); +25 ps otherwise
@@ -422,7 +438,7 @@ files beside them.
      - 1,929 (124 gcells in the report, none at the east end)
      - not routed
      - 430,299 um of wire; slices' clock pins 266.3 to 367.1 ps, skew 170.4 ps
-   * - top 22f (run 22e's scan database through the trunk estimated at M6 of commit a601dbf, ``build_clock2/ptw_top_c1``, ``ptw_top/route.rst``)
+   * - top 22f (run 22e's scan database through the trunk estimated at M6 of commit 22eee6b, ``build_clock2/ptw_top_c1``, ``ptw_top/route.rst``)
      - global route
      - -66.0 ps before repair, -4.1 ps after
      - -50.8 ps after repair
@@ -430,7 +446,7 @@ files beside them.
      - 2,811
      - not routed
      - slices' clock pins 288.8 to 308.2 ps after the tree; at global route 319.6 to 364.5 ps as the stretches were laid, 299.9 to 312.4 ps along the corridors
-   * - top 22g (the same with the trunk's stretches assigned along their corridors, commit 1dfc394, ``build_clock2/ptw_top_c3``)
+   * - top 22g (the same with the trunk's stretches assigned along their corridors, commit 194e33b, ``build_clock2/ptw_top_c3``)
      - global route
      - -15.4 ps before repair, +12.1 ps after
      - 0 after repair
