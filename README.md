@@ -192,9 +192,15 @@ State at this commit (links in the cache folder: `build/ptw_slice` to slice run 
 - Top clock. On run 22 the slices' `clk` pins stand 50 ps apart (310.9 to 360.6 ps) though global route read 36 ps,
   and flat with slice run 15c `clk` spans 487.9 to 605.0 ps (117.1 ps of skew, 529 sinks over 595 ps) and `ring_clk`
   179.1 ps. Delay steps ahead of the early columns' slice pins, put in by the ECO (run 22c), drove those pins at up
-  to 373.9 ps of slew after their route and took setup to -526.8 ps, so they came out again. The balance has to be
-  settled before the route: two corridors per clock (a feed and the branches) would keep a balanced tree, and a
-  chain's last run (`ring_clk_trunk_tap3_buffer/A`, 334.4 ps of slew) needs a stage of its own.
+  to 373.9 ps of slew after their route and took setup to -526.8 ps, so they came out again. The stages had timed
+  the trunk three ways: at M5's RC at the clock tree stage, at a fifth of its resistance (the rule's width) on
+  whatever layer the global router chose, and at M6's minimum-width resistance once extracted. The clock tree stage
+  now estimates clock wires at M6 and M5, and the global route stage times each trunk stretch as laid along its
+  corridor and adds or removes column steps (commits 22eee6b and 194e33b). On run 22g, the same flow to global
+  route, the slices' `clk` pins stand 299.4 to 311.8 ps apart by 12.4 ps and the skew to every sink reads 93.9 ps
+  with the slices' views (run 22e: 266.3 to 367.1 ps, 170.4 ps). It has not been routed in detail, and a chain's
+  last run (`ring_clk_trunk_tap3_buffer/A`, 334.4 ps of slew on run 22) and `ring_clk_trunk_stage2`, which the
+  router takes off its M6 rail, are still open.
 - The ECO's route opens trunk nets that it was not asked to touch (three on run 22 and on 22c); their reroute on
   the filled database takes a whole pass of the router (1 h 30 min on run 22). The detailed router reads a net's
   existing wires at the layer's default width, since it does not read the wire's non-default rule (seen in its
