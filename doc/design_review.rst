@@ -562,7 +562,10 @@ converge, with the same method.
        run 22 (every chain stage on M6; the slices' clock pins 306.8 to
        361.1 ps after route against 330 to 366 ps at global route);
        ``make clock-insertion`` on run 22 (fail: skew 117.1 ps, latest
-       sink 605.0 ps), so the balance is still open
+       sink 605.0 ps); the clock report of run 22g at global route, with
+       the trunk timed as laid along its corridors (slices' pins within
+       12.4 ps, skew 93.9 ps), not yet routed, so the balance is still
+       open
    * - 46
      - A replay probe's clock-gate enable took the fill's encoded miss-table
        index and compared it with the probe's own: the fill's 34-bit key
