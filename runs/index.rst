@@ -206,13 +206,21 @@ files beside them.
      - not routed
      - 42,963 cells at synthesis; 445 useful-skew buffers; clock skew 127.6 ps at the clock tree stage, port registers 51.3 ps from the mean
    * - slice 17 (commit eab018c's RTL, the replay probes' enable from the one-hot entry match, from synthesis; global route at an adjustment of 0.20, commit 7215c99; ``build/ptw_slice_run17``, ``ptw_slice/fill_enable.rst``)
-     - detailed route running (1,341 markers after 10 iterations, 623 after 12, at x 90 to 130 um, y 0 to 30 um)
+     - detailed route running (1,341 markers after 10 rounds, 412 after 16, all at x 92 to 133 um, y 2 to 24 um)
      - +18.3 ps (global route; +13.7 ps at the clock tree stage)
      - 0
      - +29.4 ps SS, +10.0 ps FF (global route)
      - 0 (559,518 um; 644,306 um and 2 gcells over at 0.25)
      - not finished
      - 44,066 cells at synthesis
+   * - slice 17d (run 17's clock tree database, global route with a region adjustment of 0.35 on M2 to M5 over x 85 to 135 um, y 0 to 30 um, a trial not committed, ``build/ptw_slice_run17d``)
+     - first global route stopped after 13 rounds in 29 minutes
+     - not read
+     - not read
+     - not read
+     - not converged
+     - not routed
+     - as run 17
    * - slice 17b (run 17's RTL with each probe's index decoded and ANDed with the match, a trial not committed, ``build/ptw_slice_run17b``, ``ptw_slice/fill_enable.rst``)
      - global route
      - +12.2 ps (global route; +15.1 ps at the clock tree stage, -96.4 ps there before repair)

@@ -91,3 +91,52 @@ selection to five gates, and read -96.4 ps before repair and +15.1 ps after
 it at the clock tree stage, and +12.2 ps at the end of global route. It was
 not kept, since the worst paths at both stages then end at the probes' data
 inputs through the retry compare, which the trial does not touch.
+
+Detailed route
+--------------
+
+Run 17's detailed route (8 threads, from the global route stage's guides)
+converged far more slowly than run 15's, and every marker after the first
+rounds lay in one spot of the south edge, x 92 to 133 um and y 2 to 24 um,
+where the miss table's gated key clocks meet the south pins under the top's
+M6 lane (the report written after round 10 holds 1,341 markers: 630
+end-of-line keep-out, 272 shorts, 174 spacing, on M2 to M5):
+
+.. list-table::
+   :header-rows: 1
+
+   * - markers after round
+     - 1
+     - 4
+     - 9
+     - 12
+     - 16
+   * - slice run 15 (adjustment 0.25)
+     - 26,062
+     - 2,369
+     - 235
+     - 75
+     - 16
+   * - slice run 17 (adjustment 0.20)
+     - 29,252
+     - 5,079
+     - 1,870
+     - 623
+     - 412
+
+At 0.20 the global router reads more room everywhere, so it also packs
+that spot tighter than at 0.25, and the cell density there (52 to 63% of
+each 10 um square) is no higher than around it. A trial with a region
+adjustment of 0.35 on M2 to M5 over x 85 to 135 um and y 0 to 30 um (run
+17d, from run 17's clock tree database, ``build/ptw_slice_run17d``) ground
+through 13 rounds of its first global route in 29 minutes without ending,
+since the spot had overflowed at 0.25 already, and was stopped. Room for
+that spot at placement (a density limit or padding for the miss table's
+key clock buffers there) is the next thing to try.
+
+Not run
+-------
+
+At this commit run 17 has no routed database: its detailed route was still
+running. Its extraction, ECO, GDS, abstract and ``signoff`` run, the
+slice's own scripts on its final netlist, and a top on its views remain.

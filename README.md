@@ -18,6 +18,13 @@ every path over 20 ps late ends at a replay probe's clock-gate enable, behind th
 encode, its broadcast to 48 probes and each probe's index compare in one cycle. Useful skew on those gates (slice
 run 15f) would need 85 ps inside a skew budget of some 30 ps, and was taken out again.
 
+That RTL change is now made (commit eab018c): each probe takes its own entry's bit of the fill's one-hot match. Slice
+run 17, the present RTL from synthesis, reads +13.7 ps at the clock tree stage and +18.3 ps at global route (run 15:
+-69.7 ps), with 44,066 cells at synthesis. Its global route needed a layer adjustment of 0.20 (commit 7215c99), and
+its detailed route then converged slowly on one spot of the south edge (x 90 to 130 um below y 30 um, 412 markers
+after 16 rounds): at this commit it has no routed database, extraction, ECO or `signoff` run, so run 15c stays the
+slice of record ([runs/ptw_slice/fill_enable.rst](runs/ptw_slice/fill_enable.rst)).
+
 The latest top is run 22, the first with chain trunks (design review row 45) and the first top on the present RTL's
 slice views (run 15c) to go through its ECO, GDS and `signoff` (every check but the function groups, which CI runs
 on every landing; [runs/ptw_top/signoff_run22.txt](runs/ptw_top/signoff_run22.txt)). It passes setup in every mode,
@@ -159,16 +166,20 @@ State at this commit (links in the cache folder: `build/ptw_slice` to slice run 
   lie in one cycle ahead of the gate, whose clock comes about 100 ps before the registers that launch into it
   (`tests/probes/clock_gate_skew.tcl`). Delaying the gates' clocks (slice run 15f, [runs/ptw_slice/resolve.rst](runs/ptw_slice/resolve.rst))
   needs 85.1 ps (up to 107.7 ps on run 15's parasitics), and the specification's skew of 100 ps to every sink leaves the slice some 30 ps; run 15f also
-  routed three new nets over 150 to 477 um and read -329.1 ps. The change left to make is in the RTL: a probe's
-  gate enable from the fill's match vector (one-hot, picked by the probe's own index) in place of the encoded index
-  and its compare, or the match registered a cycle ahead. Either changes the slice's netlist and needs a run from
-  synthesis and a new top.
-- Slice run 16 (present RTL from synthesis, with useful skew on the probe data and sent bits and a last repair at
-  global route) stopped at global route with 62 overflow and 662,325 um of wire against run 15's 562,274 um; what in
-  its clock tree stage adds the wire was not found.
+  routed three new nets over 150 to 477 um and read -329.1 ps. The RTL change is made (commit eab018c, above), and
+  slice run 17 carries it to +18.3 ps at global route. Its detailed route (8 threads, started at global route's
+  guides) had 29,252 markers after the first round and 412 after 16, every one of them at x 90 to 130 um below
+  y 30 um, where the miss table's key clocks meet the south pins under the top's M6 lane; slice run 15 had
+  235 after 9 rounds there at an adjustment of 0.25. A region of 0.35 over that spot at global route (run 17d) did
+  not converge in 13 rounds and was stopped. The spot needs room at placement, or the route has to be left to
+  finish (run 15's took 2 h 9 min). Then the ECO, the abstract, `signoff` and a new top on its views.
+- Slice run 16 and run 17 at 0.25: the first global route of the present RTL ends with gcells over capacity
+  (62 and 2) after 30 rounds of detours (662,325 and 644,306 um of wire, against 562,274 um on run 15), which
+  is why the adjustment is now 0.20.
 - Slice utilization is 53.28% on run 15c: the restructure removed 134 um2 of cells, so `make utilization-channels`
   fails until cells are added or the outline is derived again from the restructured RTL, which moves the top's
-  floorplan.
+  floorplan. Slice run 17 synthesizes to 121.6 um2 more than run 15 (8,551.6 against 8,430.0 um2); its routed
+  utilization is not yet measured.
 - Slice run 15c keeps 3 routing markers against VSS at x 119 to 122 um, y 12 to 14 um, and 7 pins over the slew limit
   at SS (worst 371.9 ps). Scan flops and clock gates stay barred from repair in every stage (runs 15d and 15e).
 - Top run 22 (`signoff`, commit a51d7f6): hold at FF misses by 29.5 ps at `scan_in[31]` and `scan_in[39]`, whose
