@@ -124,9 +124,10 @@ end-of-line keep-out, 272 shorts, 174 spacing, on M2 to M5):
      - 623
      - 412
 
-At 0.20 the global router reads more room everywhere, so it also packs
-that spot tighter than at 0.25, and the cell density there (52 to 63% of
-each 10 um square) is no higher than around it. A trial with a region
+At 0.20 the global router reads more room everywhere, which likely let it
+pack that spot tighter than at 0.25 (not traced net by net). The cell
+density there (52 to 63% of each 10 um square) is no higher than around
+it. A trial with a region
 adjustment of 0.35 on M2 to M5 over x 85 to 135 um and y 0 to 30 um (run
 17d, from run 17's clock tree database, ``build/ptw_slice_run17d``) ground
 through 13 rounds of its first global route in 29 minutes without ending,
