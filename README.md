@@ -21,8 +21,8 @@ run 15f) would need 85 ps inside a skew budget of some 30 ps, and was taken out 
 That RTL change is now made (commit eab018c): each probe takes its own entry's bit of the fill's one-hot match. Slice
 run 17, the present RTL from synthesis, reads +13.7 ps at the clock tree stage and +18.3 ps at global route (run 15:
 -69.7 ps), with 44,066 cells at synthesis. Its global route needed a layer adjustment of 0.20 (commit 7215c99), and
-its detailed route then converged slowly on one spot of the south edge (x 90 to 130 um below y 30 um, 412 markers
-after 16 rounds): at this commit it has no routed database, extraction, ECO or `signoff` run, so run 15c stays the
+its detailed route then converged slowly on one spot of the south edge (x 90 to 130 um below y 30 um, 379 markers
+after 18 rounds): at this commit it has no routed database, extraction, ECO or `signoff` run, so run 15c stays the
 slice of record ([runs/ptw_slice/fill_enable.rst](runs/ptw_slice/fill_enable.rst)).
 
 The latest top is run 22, the first with chain trunks (design review row 45) and the first top on the present RTL's
@@ -168,7 +168,7 @@ State at this commit (links in the cache folder: `build/ptw_slice` to slice run 
   needs 85.1 ps (up to 107.7 ps on run 15's parasitics), and the specification's skew of 100 ps to every sink leaves the slice some 30 ps; run 15f also
   routed three new nets over 150 to 477 um and read -329.1 ps. The RTL change is made (commit eab018c, above), and
   slice run 17 carries it to +18.3 ps at global route. Its detailed route (8 threads, started at global route's
-  guides) had 29,252 markers after the first round and 412 after 16, every one of them at x 90 to 130 um below
+  guides) had 29,252 markers after the first round, 412 after 16 and 379 after 18, every one of them at x 90 to 130 um below
   y 30 um, where the miss table's key clocks meet the south pins under the top's M6 lane; slice run 15 had
   235 after 9 rounds there at an adjustment of 0.25. A region of 0.35 over that spot at global route (run 17d) did
   not converge in 13 rounds and was stopped. The spot needs room at placement, or the route has to be left to
@@ -230,7 +230,7 @@ State at this commit (links in the cache folder: `build/ptw_slice` to slice run 
 - `make signoff` has not passed as a whole target, and `make handoff` has not run. Top run 22's `signoff` run left
   out the function groups, so its `goals` check found no bench figures, and it has no `--record`: the top of record
   in `runs/signoff.csv` stays run 18s.
-- The CI dry run of commit 832cb8b passed 11 of 11 steps in a clean clone (and that of 8e38cf0 before it); the
+- The CI dry run of commit 53a2156 passed 11 of 11 steps in a clean clone (and that of fd9f6be before it); the
   later commits change the README only.
 - Mutants that survive the bench are listed in [runs/bench.rst](runs/bench.rst); no bench run races a walk against a
   table-base write.
