@@ -11,13 +11,14 @@ include tests/signoff_scripts.mk
 include tests/signoff_checks.mk
 include flow/handoff.mk
 
-.PHONY: help ci unit cases spef-opens-test
+.PHONY: help ci unit cases spef-opens-test wire-type-test
 
 help:
 	@echo "make ci             checks run on every landing (the README's test command)"
 	@echo "make unit           unit testbenches of the shared blocks"
 	@echo "make cases          reference model against the committed expected results"
 	@echo "make spef-opens-test the final extraction's open-net check on planted faults"
+	@echo "make wire-type-test  the ECO route's FIXED trunk wires on a small net"
 	@echo "make model          protocol models (rumur; not in CI)"
 	@echo "make xcheck         four-state reset simulation of the top in Icarus (xcheck-test: seen to fail)"
 	@echo "make slice-scan-shift   shift through every scan chain of the placed slice (slice-scan-shift-test: seen to fail)"
@@ -49,6 +50,13 @@ spef-opens-test:
 	grep -q "resistor line with 3 fields" $(SPEF_TEST)/cut.txt
 	@echo "spef_opens.py caught the open trunk and the cut resistor line"
 
+# the ECO route's FIXED trunk wires (flow/ptw_top/wire_type.tcl) on a
+# small net, and its check seen to fail on a wire read back without its
+# rectangle
+wire-type-test:
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 openroad -no_splash -exit tests/cases/wire_type.tcl
+	@echo "wire_type.tcl encoded a trunk FIXED and caught the bad encoding"
+
 # every landing: sign-off function groups, the slice through global
 # placement, early timing checks of both levels and the floorplan checks
 CI_OUT := build/ci
@@ -56,7 +64,7 @@ ci:
 	scripts/run_steps.sh $(CI_OUT)/logs \
 	  "lock|signoff lock" \
 	  "unit|$(MAKE) --no-print-directory unit" \
-	  "cases|$(MAKE) --no-print-directory cases spef-opens-test" \
+	  "cases|$(MAKE) --no-print-directory cases spef-opens-test wire-type-test" \
 	  "xcheck|$(MAKE) --no-print-directory xcheck xcheck-test" \
 	  "top-function|signoff run signoff/ptw_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ptw_top.function" \
 	  "slice-function|signoff run signoff/ptw_slice.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ptw_slice.function" \

@@ -6,6 +6,7 @@
 source [file join [file dirname [info script]] stages.tcl]
 source [file join [file dirname [info script]] clocks.tcl]
 source [file join [file dirname [info script]] access_clear.tcl]
+source [file join [file dirname [info script]] wire_type.tcl]
 source views/slice_slow.tcl
 source views/slice_fast.tcl
 set scenes {slow fast}
@@ -49,6 +50,9 @@ if {[file exists eco_swaps.txt]} {
   if {[file exists eco_access_pins.txt]} {
     clear_access_pins $block eco_access_pins.txt
   }
+
+  # The trunk nets keep the route stage's wires (wire_type.tcl).
+  fix_trunk_wires $block
 
   # bounded as the route stage is (TOP_ECO_DRT_ITERATIONS, top.mk); an
   # ECO that changed no net (threshold swaps only) is not routed again
