@@ -258,9 +258,18 @@ module ptw_slice_miss_table (
 
   assign empty = ~|valid_q;
 
+  // Checks start once a reset has been seen, since a random start state
+  // breaks them before the first reset reaches this block.
+  logic checks_armed = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // no two valid entries hold one key, so a fill matches at most one entry
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       for (int entry = 0; entry < ENTRIES; entry++) begin
         for (int other = entry + 1; other < ENTRIES; other++) begin
           assert (!(valid_q[entry] && valid_q[other] && key_q[entry] == key_q[other]))
