@@ -206,13 +206,21 @@ files beside them.
      - not routed
      - 42,963 cells at synthesis; 445 useful-skew buffers; clock skew 127.6 ps at the clock tree stage, port registers 51.3 ps from the mean
    * - slice 17 (commit eab018c's RTL, the replay probes' enable from the one-hot entry match, from synthesis; global route at an adjustment of 0.20, commit 7215c99; ``build/ptw_slice_run17``, ``ptw_slice/fill_enable.rst``)
-     - detailed route running (1,341 markers after 10 rounds, 412 after 16, all at x 92 to 133 um, y 2 to 24 um)
+     - detailed route stopped with its session in round 20 (1,341 markers after round 11, 412 after 16, 289 after 19, all at x 92 to 133 um, y 2 to 24 um); no routed database
      - +18.3 ps (global route; +13.7 ps at the clock tree stage)
      - 0
      - +29.4 ps SS, +10.0 ps FF (global route)
      - 0 (559,518 um; 644,306 um and 2 gcells over at 0.25)
      - not finished
      - 44,066 cells at synthesis
+   * - slice 18 (run 17's synthesis and floorplan, second global placement pass routability- and timing-driven, commit 513c5ef, ``build/ptw_slice_run18``, ``ptw_slice/fill_enable.rst``)
+     - GDS, abstract, ``signoff`` with ``--record`` (``ptw_slice/signoff_run18.txt``)
+     - +10.3 ps at global route; -90.1 ps after detailed route and fill (TNS -28.9 ns, 1,134 endpoints); -44.2 ps after the ECO and at sign-off (338 endpoints)
+     - -5.19 ns at sign-off
+     - +10.0 ps FF at global route; -4.0 ps FF after fill; +5.9 ps FF after the ECO, met at every corner at sign-off
+     - 0 at 0.20 (579,948 um)
+     - 0 markers after 15 rounds (1 h 50 min, 482,662 um); 3 after the ECO's route, 2 in sign-off's check (M3 and M4 spacing), 2 M4.S.1 in DRC; LVS passes
+     - 54% at global route (9,711 um2 of 17,997.7 um2); 53.97% of the core on the final database (``make utilization-channels`` passes); 48 slews over 320 ps at SS (scan enable of the miss table's key registers)
    * - slice 17d (run 17's clock tree database, global route with a region adjustment of 0.35 on M2 to M5 over x 85 to 135 um, y 0 to 30 um, a trial not committed, ``build/ptw_slice_run17d``)
      - first global route stopped after 13 rounds in 29 minutes
      - not read
@@ -462,6 +470,14 @@ files beside them.
      - 2,480
      - not routed
      - 417,749 um of wire; slices' clock pins 299.4 to 311.8 ps, top's registers 486.7 to 551.7 ps, skew 93.9 ps
+   * - top 23 (run 22g's scan database, clock tree and global route again by commit 6cfd753, detailed route, the ECO of commit 73b263d with the trunk nets' wires encoded FIXED, GDS; slice run 15c's views; ``build/ptw_top_run23``, ``ptw_top/route.rst``, ``ptw_top/signoff_run23.txt``)
+     - GDS, ``signoff`` with ``--record``
+     - -39.1 ps after detailed route; +6.3 ps final (func, SS)
+     - 0 final
+     - -18.2 ps FF after detailed route; -2.1 ps FF final (2 endpoints, TNS -3.5 ps)
+     - not read
+     - 71 markers after detailed route, 76 after the ECO's route; sign-off: 160 M6 spacing, 31 M7 shorts, 12 M7 spacing, 2 M7 end-of-line, no open; LVS 7 shorts; DRC 18 M7.AUX.3 and 10 M7.S.1 on the sampled windows
+     - 942 hold buffers in the ECO; no net open in the final extraction; slices' clk pins 297.8 to 311.3 ps, top's registers 488.9 to 566.2 ps
 
 The figures of slice 5 and top 5 come from commits bbae1da and 1e9eeba. SLVT
 cells at placement, counted on the placed databases of those runs: slice

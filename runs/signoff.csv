@@ -3,33 +3,33 @@ ptw_slice,bench_cycles,5188
 ptw_slice,bench_hit_latency_cycles,7
 ptw_slice,bench_quads_per_kcycle,1000
 ptw_slice,bench_workload_quads_per_kcycle,827
-ptw_slice,cell_area_um2,6615.59
+ptw_slice,cell_area_um2,6739.72
 ptw_slice,core_area_um2,17997.7
 ptw_slice,die_area_um2,18296.7
 ptw_slice,excepted_endpoints,180
 ptw_slice,exceptions,10
-ptw_slice,hold_slack_ns,0.005613
+ptw_slice,hold_slack_ns,0.006252
 ptw_slice,max_delays_ns,1.176
 ptw_slice,period_ns,1.176
-ptw_slice,power_mw,40.0041
-ptw_slice,setup_slack_ns,-0.085057
-ptw_slice,synth_cells,42636
+ptw_slice,power_mw,40.0424
+ptw_slice,setup_slack_ns,-0.044159
+ptw_slice,synth_cells,44058
 ptw_slice,timed_endpoints,36178
-ptw_slice,wire_length_um,461272
+ptw_slice,wire_length_um,482602
 ptw_top,bench_cycles,5188
 ptw_top,bench_hit_latency_cycles,7
 ptw_top,bench_quads_per_kcycle,1000
 ptw_top,bench_workload_quads_per_kcycle,827
-ptw_top,cell_area_um2,4358.24
+ptw_top,cell_area_um2,4334.24
 ptw_top,core_area_um2,170755
 ptw_top,die_area_um2,171248
 ptw_top,excepted_endpoints,722
 ptw_top,exceptions,12
-ptw_top,hold_slack_ns,0.001385
+ptw_top,hold_slack_ns,-0.002096
 ptw_top,max_delays_ns,1.176
 ptw_top,period_ns,1.176
-ptw_top,power_mw,330.074
-ptw_top,setup_slack_ns,0.012421
+ptw_top,power_mw,328.323
+ptw_top,setup_slack_ns,0.006283
 ptw_top,synth_cells,19477
 ptw_top,timed_endpoints,43025
-ptw_top,wire_length_um,383973
+ptw_top,wire_length_um,376189

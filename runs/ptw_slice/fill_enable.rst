@@ -99,7 +99,7 @@ Run 17's detailed route (8 threads, from the global route stage's guides)
 converged far more slowly than run 15's, and every marker after the first
 rounds lay in one spot of the south edge, x 92 to 133 um and y 2 to 24 um,
 where the miss table's gated key clocks meet the south pins under the top's
-M6 lane (the report written after round 10 holds 1,341 markers: 630
+M6 lane (the report written after round 11, the router's iteration 10, holds 1,341 markers: 630
 end-of-line keep-out, 272 shorts, 174 spacing, on M2 to M5):
 
 .. list-table::
@@ -116,13 +116,19 @@ end-of-line keep-out, 272 shorts, 174 spacing, on M2 to M5):
      - 2,369
      - 235
      - 75
-     - 16
+     - 9
    * - slice run 17 (adjustment 0.20)
      - 29,252
      - 5,079
      - 1,870
-     - 623
+     - 865
      - 412
+   * - slice run 18 (0.20, routability-driven placement, below)
+     - 25,926
+     - 1,397
+     - 128
+     - 29
+     - 0 after round 15
 
 At 0.20 the global router reads more room everywhere, which likely let it
 pack that spot tighter than at 0.25 (not traced net by net). The cell
@@ -135,9 +141,86 @@ since the spot had overflowed at 0.25 already, and was stopped. Room for
 that spot at placement (a density limit or padding for the miss table's
 key clock buffers there) is the next thing to try.
 
+Run 17's route stopped with the session that ran it, in its 20th round
+(379 markers after round 18 and 289 after round 19, every one in that
+spot; those two rounds took 12 and 20 minutes), and has no routed
+database. Two figures of the table above were read from the router's logs
+again for this record: an earlier version gave 16 for run 15's round 16
+(its round 17) and 623 for run 17's round 12 (its round 13).
+
+Slice run 18: routability-driven placement
+------------------------------------------
+
+Run 17's global placement was timing-driven only; the placer's routability
+mode had not been used. Slice run 18 (commit 513c5ef, in
+``build/ptw_slice_run18``) is run 17's synthesis and floorplan with the
+second global placement pass both timing- and routability-driven (RUDY on
+M2 to M6). The placer's weighted routing congestion fell from 1.167 to
+1.125 over 16 rounds, with 3.25% of inflation where demand was highest,
+without reaching its target. Its figures against run 17:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - slice run 17
+     - slice run 18
+   * - global route (adjustment 0.20)
+     - no overflow, 559,518 um, +18.3 ps SS, hold +10.0 ps FF
+     - no overflow, 579,948 um, +10.3 ps SS, hold +10.0 ps FF
+   * - utilization at global route
+     - not read
+     - 54% (9,711 um2 of 17,997.7 um2)
+   * - detailed route, markers after rounds 1, 4, 9, 12, 15
+     - 29,252; 5,079; 1,870; 865; 524 (not finished in 19 rounds)
+     - 25,926; 1,397; 128; 29; 0 (1 h 50 min on 8 threads, peak 19.7 GB, 482,662 um)
+
+Run 15 (0.25, timing-driven placement) routed in 2 h 9 min to 0 markers
+with 461,290 um.
+
+After detailed route and fill, on extracted parasitics, run 18 reads
+-90.1 ps at SS over 1,134 endpoints (TNS -28.9 ns) and -4.0 ps of hold
+at FF: global route had read it 100 ps better. Its worst path runs from a
+miss-table key register (``u_miss_table.g_entry[13].entry_key_q[1]``,
+SDFHx1, 331 ps of slew at QN into 26.1 fF, launched at 281.0 ps against the
+capture's 240.6 ps) through the key compare and the new miss's duplicate
+check to another entry's key register, with an OR3x1 and a BUFx2 driving
+12 and 8 loads at 243 ps of slew on the way; the next paths end at the
+replay probes' data registers (``probe_data_q[3]``, ``probe_data_q[15]``).
+The clock gates' enables no longer appear among the worst paths.
+
+The ECO (the slice's ECO stage, unchanged since run 15c) swapped 339 cells
+to other thresholds in place, buffered 24 slow drivers on failing paths
+(among them the QN of seven miss-table key registers at 190 to 332 ps of slew) and
+added one hold buffer, and routed 50 nets again. Its route's first try
+stopped with DRT-1231 on a fill-queue register's D pin after two
+iterations; the second, with the nets around that pin cleared, ended with
+3 markers (two spacing against VDD and VSS on M3 and M4, one on a clock
+leaf net on M2, at x 103 to 125 um, y 6 to 15 um) in 1 h 8 min. After the
+ECO the stage's own report reads -44.2 ps at SS over the failing
+endpoints (TNS -5.19 ns; run 15c: -85.1 ps), +5.9 ps of hold at FF and
++23.8 ps at SS. The worst path now runs from a key register of entry 14
+into a replay probe's data register (``probe_data_q[0]``), and the next
+ones end at a probe's gate enable and at other probes' data. The flat
+utilization check reads 53.97% of the core on run 18's final database
+(6,739.7 um2 of cells, 84.8 um2 of taps, 2,889.2 um2 of macros), which
+rounds to the specification's 54%.
+
+Run 18's whole ``signoff`` run with ``--record`` (commit 349d338,
+``runs/ptw_slice/signoff_run18.txt``) is SIGNOFF FAIL with 23 checks
+passed: LVS, equivalence with the present RTL, gatesim (24 of 24), mutants,
+bench, coverage, crossings, IR drop, clocks and hold at every corner and
+mode pass. Setup at SS misses by 44.2 ps over 338 endpoints (-5.19 ns in
+all), 48 pins at SS are over the 320 ps slew limit (the scan enable of
+the miss table's key registers, up to 380.2 ps, and 389.2 ps at FF), and
+the routing check finds 2 of the ECO's 3 markers. DRC fails on 2 M4.S.1 at
+(109.03, 6.77) um, the routing check's M4 marker, for which a pending row
+was added after the run. ``make bist-netlist`` (all eight SRAMs) and ``make
+slice-scan-shift-final`` (8 chains, 1,043 shift cycles) pass on its final
+netlist. Run 18 is now the slice of record in
+``runs/signoff.csv``; top run 23 stands on slice run 15c's views, and no
+top has been built on run 18's.
 Not run
 -------
 
-At this commit run 17 has no routed database: its detailed route was still
-running. Its extraction, ECO, GDS, abstract and ``signoff`` run, the
-slice's own scripts on its final netlist, and a top on its views remain.
+Run 17 has no routed database. A top on run 18's views was not built, and run 18 was not timed flat with a top.

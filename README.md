@@ -6,36 +6,47 @@ pipeline's quads of four page probes through a 1,024-entry, four-bank, two-way c
 macros. The top (`ptw_top`) holds the shared three-level walker with its walk cache, the AXI4 read master to the L2,
 the fill broadcast and the register ring. The specification is in [doc/](doc/index.rst).
 
-![routed top, run 22, with the eight slices of run 15c: M2 to M6](runs/ptw_top/wires_run22.png)
+![routed top, run 23, with the eight slices of run 15c: M2 to M6](runs/ptw_top/wires_run23.png)
 
 **Status: not signed off.** Both levels are routed to GDS and have been through `signoff`, with their misses listed
-in `signoff/pending`. The slice of record is run 15c: the restructured RESOLVE (the present RTL up to one rewrite of
-the same function) through an ECO that buffers slow drivers on failing paths. Its whole `signoff` run passes LVS, DRC,
-IR drop, gatesim and mutants, and is OPEN on setup (-85.1 ps over 125 endpoints, -2.84 ns in all; run 13, frozen RTL:
--139.7 ps over 1,948, -144.7 ns), 7 slews and 3 routing markers; the LVS verdict fails only on a pending row that
-had nothing under it and is removed. The slice fills 53.28% of its core against 54%. Its setup miss lies in the RTL:
-every path over 20 ps late ends at a replay probe's clock-gate enable, behind the fill's key compare, the index
-encode, its broadcast to 48 probes and each probe's index compare in one cycle. Useful skew on those gates (slice
-run 15f) would need 85 ps inside a skew budget of some 30 ps, and was taken out again.
+in `signoff/pending`. The slice of record is now run 18 (below). The one before, run 15c, is the restructured
+RESOLVE through an ECO that buffers slow drivers on failing paths; its whole `signoff` run passes LVS, DRC, IR drop,
+gatesim and mutants, and is OPEN on setup (-85.1 ps over 125 endpoints, -2.84 ns in all), 7 slews and 3 routing
+markers, and it fills 53.28% of its core against 54%. Every path of run 15c over 20 ps late ends at a replay probe's
+clock-gate enable, which the RTL change of commit eab018c takes out of the fill's path
+([runs/ptw_slice/fill_enable.rst](runs/ptw_slice/fill_enable.rst)). The top of record, run 23, stands on run 15c's
+views.
 
-That RTL change is now made (commit eab018c): each probe takes its own entry's bit of the fill's one-hot match. Slice
-run 17, the present RTL from synthesis, reads +13.7 ps at the clock tree stage and +18.3 ps at global route (run 15:
--69.7 ps), with 44,066 cells at synthesis. Its global route needed a layer adjustment of 0.20 (commit 7215c99), and
-its detailed route then converged slowly on one spot of the south edge (x 90 to 130 um below y 30 um, 379 markers
-after 18 rounds): at this commit it has no routed database, extraction, ECO or `signoff` run, so run 15c stays the
-slice of record ([runs/ptw_slice/fill_enable.rst](runs/ptw_slice/fill_enable.rst)).
+Slice run 18 is that RTL from synthesis with a routability-driven global placement (commit 513c5ef). Slice run 17,
+placed for timing alone, never finished its detailed route: its markers piled up at the miss table on the south
+edge (289 after 19 rounds). Run 18 routed to no marker in 15 rounds (1 h 50 min) and reads 54% utilization at global
+route, but its setup after detailed route and fill is -90.1 ps at SS over 1,134 endpoints (+10.3 ps at global
+route), on miss-table key paths and the replay probes' data registers rather than the gates' enables.
+Its ECO (buffers at slow drivers and threshold swaps, as on run 15c) took it to -44.2 ps over 338 endpoints (-5.19 ns
+in all; run 15c: -85.1 ps), and its whole `signoff` run with `--record`
+([runs/ptw_slice/signoff_run18.txt](runs/ptw_slice/signoff_run18.txt)) passes LVS, IR drop, gatesim, equivalence,
+crossings and hold at every corner, and is OPEN on setup, 48 slews (the scan enable of the miss table's key
+registers, up to 389 ps at FF), 2 routing markers, and FAILs on DRC at one of them (2 M4.S.1, for which a pending
+row is now added). It fills 53.97% of its core, which passes `make utilization-channels`. Run 18 is now the slice of
+record in `runs/signoff.csv`; no top has been built on its views yet.
 
-The latest top is run 22, the first with chain trunks (design review row 45) and the first top on the present RTL's
-slice views (run 15c) to go through its ECO, GDS and `signoff` (every check but the function groups, which CI runs
-on every landing; [runs/ptw_top/signoff_run22.txt](runs/ptw_top/signoff_run22.txt)). It passes setup in every mode,
-clocks (the port registers' skew too), IR drop, parasitics, gatesim, crossings, equivalence and 12 more checks. It
-fails hold at FF at two `ring_clk` scan inputs of slices 3 and 4 (-29.5 ps) and LVS on 4 shorts at the east end of
-the band, and is OPEN on routing (148 M6 spacing markers beside the trunks' NDR wires and 11 shorts at that same
-spot), 2 DRC markers there, 1 clock slew pin (334.4 ps) and levels. Flat with slice run 15c (`make clock-insertion`),
-`clk` reaches every sink at 487.9 to 605.0 ps with 117.1 ps of skew, against 595 ps and 100 ps. The top of record
-in `runs/signoff.csv` stays run 18s (slice run 13's views, the RTL before the RESOLVE restructure), whose whole
-`signoff` run passes setup and hold and is OPEN on routing, DRC (1,220 M5.AUX.3 at the corridors' jumpers), 3 slews
-and levels.
+The latest top is run 23 (commit 73b263d's ECO, on slice run 15c's views), the first with the east edge's ports
+spread and the trunk timed along its corridors to be routed in detail. Before its ECO's route the trunk nets' wires
+are encoded FIXED, so that the router does not open them: the final extraction found no open net, and no trunk was
+routed again (run 22: three, which caused its hold miss of 29.5 ps). Its whole `signoff` run with `--record`
+(commit 513c5ef; [runs/ptw_top/signoff_run23.txt](runs/ptw_top/signoff_run23.txt)) passes setup in every mode
+(+6.3 ps at SS in func), clocks, IR drop, mutants, electrical slews (the pending slew row had nothing under it and is
+removed), bench, coverage, equivalence, crossings and power. It misses hold at FF by 2.1 ps at 2 endpoints inside the top, and is OPEN on routing
+(160 M6 spacing beside the trunks' wires, 31 M7 shorts and 12 M7 spacing at the die's north and south edges and at
+one spot of the walker band, no open), LVS (7 shorts at those M7 shorts), DRC (18 M7.AUX.3 and 10 M7.S.1 at the walker band's spot and the north edge, on the
+deck's sampled windows) and levels (the slice's sign-off run predates the RTL of this commit). Its gatesim failed
+in every run from all ones on a simulation check of the miss table's RTL that fired before the first reset; commit
+349d338 arms that check at reset, and gatesim then passes 24 of 24 (`--only gatesim` with the function groups,
+`build/signoff/ptw_top_fn24`). Flat with slice run 15c, `make
+clock-insertion` passes for the first time: `clk` reaches its 49,356 sinks (64 SRAMs) at 474.9 to 566.2 ps, skew
+91.3 ps, and `ring_clk` at 313.8 to 401.1 ps, skew 87.3 ps, against 595 ps and 100 ps. `make flat-timing` fails on
+slice run 15c's own setup miss (-83.7 ps at SS in func, inside the slices) and on the top's two hold misses
+(-2.1 ps); the two `ring_clk` scan inputs of run 22 now pass.
 
 ## Targets and measured results
 
@@ -73,28 +84,28 @@ a copy of the recipe's commands, [runs/ptw_top/route.rst](runs/ptw_top/route.rst
 (every check but `design`, `bench`, `coverage` and `mutants`, without `--record`) was made at commit a51d7f6
 ([runs/ptw_top/signoff_run22.txt](runs/ptw_top/signoff_run22.txt)), and `make clock-insertion` and `make
 flat-timing` ran on it with slice run 15c at commit 1e8cfa3. The
-figures in `runs/signoff.csv` are those of slice run 15c and top run 18s.
+figures in `runs/signoff.csv` are those of slice run 18 and top run 23 (top run 23 stands on slice run 15c's views). Slice run 18 is run 17's synthesis (commit eab018c's RTL) placed by the flow of commit 513c5ef and taken through its ECO, GDS and abstract in `build/ptw_slice_run18`; its whole `signoff` run with `--record` was made at commit 349d338 ([runs/ptw_slice/signoff_run18.txt](runs/ptw_slice/signoff_run18.txt)). Top run 23 is run 22g's scan database through the flow of commit 6cfd753 from the clock tree on and the ECO of commit 73b263d, in `build/ptw_top_run23`; its whole `signoff` run with `--record` was made at commit 513c5ef ([runs/ptw_top/signoff_run23.txt](runs/ptw_top/signoff_run23.txt)), and `make clock-insertion`, `make flat-timing`, `make ir-maps` and `make slvt-share` ran on it with slice run 15c at commit 349d338.
 Timing is at SS with 5% OCV and 35 ps of setup uncertainty.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| main clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | slice -85.1 ps over 125 endpoints, -2.84 ns (run 15c), into a replay probe's clock-gate enable; run 15, before the ECO's driver buffers, -101.6 ps over 1,037 endpoints, -41.8 ns; run 13, frozen RTL, -139.7 ps over 1,948, -144.7 ns; top met at SS, +12.4 ps (run 18s; run 18: -14.3 ps), and met in every mode on run 22 (+5.5 ps in func); flat, top and slices, -137.5 ps at SS on top run 18 with slice run 13 (inside the slices) | slice 15c, 15, top 18s, 22 (`signoff`), top 18 (`make flat-timing`) |
-| hold | at SS and FF, 8 ps uncertainty | slice met at every corner and mode (run 15c; run 15: +5.6 ps); top met at every corner and mode, +1.4 ps at FF (run 18s); top run 22 -29.5 ps at FF at 2 `ring_clk` scan inputs of slices 3 and 4, and flat with slice run 15c -14.7 ps at FF at 3 endpoints; flat, top and slices, on top run 18 in all three modes: +1.4 ps at FF, +20.0 ps at SS (run 16: -21.8 ps at `scan_out[71]` and about -6 ps at 202 slice intake registers) | slice 15c, top 18s, 22 (`signoff`), top 18, 22 (`make flat-timing`) |
+| main clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | slice -44.2 ps over 338 endpoints, -5.19 ns (run 18, from miss-table key registers into the replay probes' data), top +6.3 ps at SS in func and met in every mode (run 23); slice -85.1 ps over 125 endpoints, -2.84 ns (run 15c), into a replay probe's clock-gate enable; run 15, before the ECO's driver buffers, -101.6 ps over 1,037 endpoints, -41.8 ns; run 13, frozen RTL, -139.7 ps over 1,948, -144.7 ns; top met at SS, +12.4 ps (run 18s; run 18: -14.3 ps), and met in every mode on run 22 (+5.5 ps in func); flat, top and slices, -137.5 ps at SS on top run 18 with slice run 13 (inside the slices) | slice 18, top 23 (`signoff`), slice 15c, 15, top 18s, 22 (`signoff`), top 18 (`make flat-timing`) |
+| hold | at SS and FF, 8 ps uncertainty | slice met at every corner and mode (run 18); top run 23 -2.1 ps at FF at 2 endpoints inside the top, and the same flat with slice run 15c; slice met at every corner and mode (run 15c; run 15: +5.6 ps); top met at every corner and mode, +1.4 ps at FF (run 18s); top run 22 -29.5 ps at FF at 2 `ring_clk` scan inputs of slices 3 and 4, and flat with slice run 15c -14.7 ps at FF at 3 endpoints; flat, top and slices, on top run 18 in all three modes: +1.4 ps at FF, +20.0 ps at SS (run 16: -21.8 ps at `scan_out[71]` and about -6 ps at 202 slice intake registers) | slice 18, top 23, slice 15c, top 18s, 22 (`signoff`), top 18, 22 (`make flat-timing`) |
 | ring clock, scan shift | 100 MHz, asynchronous; shift its own mode | slice met in `shift` and `capture`; every chain of slice runs 15's and 15c's final netlists shifts (8 chains, 1,043 cycles), and all eight top chains (64 to 71) of top run 16's final netlist shift (1,011 cycles); `signoff --early` passes at both levels | slice 15, top 16, CI |
-| insertion delay, skew | at most 595 ps, 100 ps, to every sink | slice alone 204.1 to 271.0 ps, skew 66.9 ps (run 15c; run 13: 204 to 271 ps, 67 ps); flat, top and slices, on top run 18: `clk` 518.6 to 600.3 ps, skew 81.7 ps, 826 sinks over 595 ps, and `ring_clk` 473.7 to 602.0 ps, skew 128.3 ps (`make clock-insertion` fails; run 17: `clk` 609.0 to 727.0 ps, 118.0 ps); `signoff` clocks passes on run 18 (run 17: five pins' clock slew at TT); the top's own registers after detailed route, on the slices' views: run 21 573.8 to 721.9 ps, skew 182.6 ps (trunks broken), run 22 (chain trunks) 513.3 to 596.2 ps, skew 130.9 ps, slices' clock pins 306.8 to 361.1 ps (flow's clock report, before the ECO); flat, top run 22 with slice run 15c: `clk` 487.9 to 605.0 ps, skew 117.1 ps, 529 sinks over 595 ps, `ring_clk` skew 179.1 ps (`make clock-insertion` fails); `signoff` clocks passes on run 22 | slice 13, top 18, 21, 22 |
+| insertion delay, skew | at most 595 ps, 100 ps, to every sink | flat, top run 23 with slice run 15c: `clk` 474.9 to 566.2 ps over 49,356 sinks, skew 91.3 ps, `ring_clk` 313.8 to 401.1 ps, skew 87.3 ps (`make clock-insertion` passes); slice run 18 alone 204.9 to 289.3 ps, skew 84.4 ps (flow's report); slice alone 204.1 to 271.0 ps, skew 66.9 ps (run 15c; run 13: 204 to 271 ps, 67 ps); flat, top and slices, on top run 18: `clk` 518.6 to 600.3 ps, skew 81.7 ps, 826 sinks over 595 ps, and `ring_clk` 473.7 to 602.0 ps, skew 128.3 ps (`make clock-insertion` fails; run 17: `clk` 609.0 to 727.0 ps, 118.0 ps); `signoff` clocks passes on run 18 (run 17: five pins' clock slew at TT); the top's own registers after detailed route, on the slices' views: run 21 573.8 to 721.9 ps, skew 182.6 ps (trunks broken), run 22 (chain trunks) 513.3 to 596.2 ps, skew 130.9 ps, slices' clock pins 306.8 to 361.1 ps (flow's clock report, before the ECO); flat, top run 22 with slice run 15c: `clk` 487.9 to 605.0 ps, skew 117.1 ps, 529 sinks over 595 ps, `ring_clk` skew 179.1 ps (`make clock-insertion` fails); `signoff` clocks passes on run 22 | top 23, slice 18, slice 13, top 18, 21, 22 |
 | port budgets | quad 530 ps, translation 470 ps, AXI 640 ps, ring 4 ns | slice: `signoff` clocks and SDC checks pass; the worst setup path is internal | slice 11 (`signoff`) |
 | SLVT share | at most 32% of cells | slice run 15c 16.5%, top run 22 15.2%, top and slices 16.4% (`make slvt-share` passes; slice 13 with top 18: 21.0% chip) | slice 15c, top 22 |
-| utilization | 54% per slice | 53.28% on slice run 15c (53.27% on run 15), which does not round to 54% (`make utilization-channels` fails; run 13: 54.02%) | slice 15c |
+| utilization | 54% per slice | 53.97% on slice run 18 (`make utilization-channels` passes with it); 53.28% on slice run 15c (53.27% on run 15), which does not round to 54% (`make utilization-channels` fails; run 13: 54.02%) | slice 18, slice 15c |
 | top channels | at most 12 um | channels 10.314 um, walker band 11.88 um (`make utilization-channels` passes) | top 18 |
-| layers | slice M1-M6, top M1-M7, M8-M9 power | slice run 15 routed on M2 to M6 with no marker; run 15c's ECO route left 8, of which `signoff` finds 3 (M3 spacing and end-of-line against VSS, no short), and LVS and DRC pass (run 15: 2 shorts; run 13: routing, DRC and LVS pass); top run 18 (and 18s, the same wires) routed on M2 to M7 with 74 markers, 81 after its ECO and 10 after the reroute of five trunk nets that the ECO's route opened; `signoff` finds 183 markers (169 M6 spacing beside the trunks' wires, held to the LEF's spacing), no short and no open, and LVS passes (run 17: 212 markers, one open net); DRC on the deck's 351 sampled windows finds 1,220 M5.AUX.3 at the corridors' jumpers and 2 M4.S.1 (run 17: passes); top run 21 (jumpers over their pads): `signoff` routing 54 markers with 20 shorts (18 M7 at the die's edges), LVS 2 shorts, DRC 17 markers and no M5.AUX.3; top run 22: 41 markers after its last reroute, `signoff` routing 148 M6 spacing beside the trunks and 11 shorts at the band's east end (x 714.5 to 718.0 um), no M7 short at the die's edges, LVS 4 shorts there, DRC 2 M4.S.1 there | slice 13, top 18, 21, 22 (`signoff`) |
+| layers | slice M1-M6, top M1-M7, M8-M9 power | slice run 18 routed on M2 to M6 with no marker, its ECO's route left 3, `signoff` finds 2 (M3 and M4 spacing against VSS and VDD) and DRC 2 M4.S.1 at one of them, LVS passes; top run 23: 71 markers after detailed route, 76 after the ECO's route, `signoff` finds 160 M6 spacing beside the trunks, 31 M7 shorts and 12 M7 spacing at the die's north and south edges and at x 615 to 624 um in the walker band, no open, LVS 7 shorts and DRC 18 M7.AUX.3 and 10 M7.S.1 there; slice run 15 routed on M2 to M6 with no marker; run 15c's ECO route left 8, of which `signoff` finds 3 (M3 spacing and end-of-line against VSS, no short), and LVS and DRC pass (run 15: 2 shorts; run 13: routing, DRC and LVS pass); top run 18 (and 18s, the same wires) routed on M2 to M7 with 74 markers, 81 after its ECO and 10 after the reroute of five trunk nets that the ECO's route opened; `signoff` finds 183 markers (169 M6 spacing beside the trunks' wires, held to the LEF's spacing), no short and no open, and LVS passes (run 17: 212 markers, one open net); DRC on the deck's 351 sampled windows finds 1,220 M5.AUX.3 at the corridors' jumpers and 2 M4.S.1 (run 17: passes); top run 21 (jumpers over their pads): `signoff` routing 54 markers with 20 shorts (18 M7 at the die's edges), LVS 2 shorts, DRC 17 markers and no M5.AUX.3; top run 22: 41 markers after its last reroute, `signoff` routing 148 M6 spacing beside the trunks and 11 shorts at the band's east end (x 714.5 to 718.0 um), no M7 short at the die's edges, LVS 4 shorts there, DRC 2 M4.S.1 there | slice 18, top 23, slice 13, top 18, 21, 22 (`signoff`) |
 | static IR drop | at most 3% per rail at 1.25 x peak, shared 0.6% slice and 1.8% top at peak | slice passes at the workload on run 15 (run 13: 0.79% and 0.68%), and at 1.25 times 0.500% and 0.550% against 0.75% (`make ir-maps-slice` passes, on run 15c too; run 13: 0.99%); top VDD 1.58%, VSS 1.56% at the workload on run 18 (run 18s passes with the same grid); at 1.25 times the top's VDD 1.972% and VSS 1.951% against 2.25%, and with slice run 13's drop VDD 2.964% and VSS 2.807% against 3% (`make ir-maps-top` passes); top run 22 with slice run 15c: VDD 1.963% and VSS 1.941%, with the slice's drop 2.463% and 2.491% (passes) | slice 15, top 18, 18s (`signoff`, `make ir-maps`) |
 | hit latency | at most 9 cycles | 7 cycles (`bench_hit_latency_cycles`) | bench |
 | hit throughput | one quad per cycle per slice | 1,000 quads per 1,000 cycles (`bench_quads_per_kcycle`) | bench |
 | sustained workload | every slice offered a quad, a fill every cycle | 827 quads per 1,000 cycles accepted per slice (installs take bubbles) | bench |
 | cells | slice about 26,000 (limit file: 52,000), top about 15,000 | slice 42,445 at synthesis (frozen RTL), 42,644 with the RESOLVE restructure; top's own 19,852 at synthesis (`signoff` size counts 19,477) | `signoff` size, slice 15 |
-| BIST | March FD, 35 operations per word, both backgrounds | all eight SRAMs pass on the final netlists of slice runs 9, 11, 15 and 15c in 9,152 cycles; an injected fault fails on RTL, in `make bist-netlist-test` and in gatesim's `+test=bist_fault` on both slice netlists of run 11 | `make bist-netlist`, bench `+test=bist_fault` |
+| BIST | March FD, 35 operations per word, both backgrounds | all eight SRAMs pass on the final netlists of slice runs 9, 11, 15, 15c and 18 in 9,152 cycles; an injected fault fails on RTL, in `make bist-netlist-test` and in gatesim's `+test=bist_fault` on both slice netlists of run 11 | `make bist-netlist`, bench `+test=bist_fault` |
 | coverage | 90% of lines and branches | 99.4% lines, 98.7% branches | `--only coverage` |
-| mutants | 85% of 30, 70% of 20 in control | top 90% (27 of 30) and 85% (17 of 20) on the present RTL with the bench's walk-cache model and parked-quad case (25 of 30 without them); slice 86.7% and 95% | `--only mutants` at commit cef951e ([runs/bench.rst](runs/bench.rst)) |
+| mutants | 85% of 30, 70% of 20 in control | top 90% (27 of 30) and 85% (17 of 20) on the present RTL with the bench's walk-cache model and parked-quad case (25 of 30 without them); slice 86.7% and 95% | `--only mutants` at commit cef951e ([runs/bench.rst](runs/bench.rst)); top again 27 of 30 and 17 of 20 at commit 349d338 ([runs/ptw_top/signoff_run23_fn.txt](runs/ptw_top/signoff_run23_fn.txt)) |
 
 ## RTL freeze
 
@@ -158,85 +169,51 @@ rumur for the protocol models.
 
 ## Open items
 
-State at this commit (links in the cache folder: `build/ptw_slice` to slice run 15c, `build/ptw_top` to top run 22;
-`build/signoff/ptw_slice` holds slice run 15c's `signoff` run for the top's levels check):
+State at this commit (links in the cache folder: `build/ptw_slice` to slice run 18, `build/ptw_top` to top run 23,
+which was built, signed off and timed flat while `build/ptw_slice` pointed at slice run 15c, in
+`build/ptw_slice_run15c`; `build/signoff/ptw_slice` holds slice run 18's `signoff` run, and
+`build/signoff/ptw_slice15c` run 15c's):
 
-- Slice setup, -85.1 ps on run 15c. Every path over 20 ps late ends at a replay probe's clock-gate enable: the fill's
-  34-bit key compare in the miss table, the index encode, its broadcast to 48 probes and each probe's index compare
-  lie in one cycle ahead of the gate, whose clock comes about 100 ps before the registers that launch into it
-  (`tests/probes/clock_gate_skew.tcl`). Delaying the gates' clocks (slice run 15f, [runs/ptw_slice/resolve.rst](runs/ptw_slice/resolve.rst))
-  needs 85.1 ps (up to 107.7 ps on run 15's parasitics), and the specification's skew of 100 ps to every sink leaves the slice some 30 ps; run 15f also
-  routed three new nets over 150 to 477 um and read -329.1 ps. The RTL change is made (commit eab018c, above), and
-  slice run 17 carries it to +18.3 ps at global route. Its detailed route (8 threads, started at global route's
-  guides) had 29,252 markers after the first round, 412 after 16 and 379 after 18, every one of them at x 90 to 130 um below
-  y 30 um, where the miss table's key clocks meet the south pins under the top's M6 lane; slice run 15 had
-  235 after 9 rounds there at an adjustment of 0.25. A region of 0.35 over that spot at global route (run 17d) did
-  not converge in 13 rounds and was stopped. The spot needs room at placement, or the route has to be left to
-  finish (run 15's took 2 h 9 min). Then the ECO, the abstract, `signoff` and a new top on its views.
-- Slice run 16 and run 17 at 0.25: the first global route of the present RTL ends with gcells over capacity
-  (62 and 2) after 30 rounds of detours (662,325 and 644,306 um of wire, against 562,274 um on run 15), which
-  is why the adjustment is now 0.20.
-- Slice utilization is 53.28% on run 15c: the restructure removed 134 um2 of cells, so `make utilization-channels`
-  fails until cells are added or the outline is derived again from the restructured RTL, which moves the top's
-  floorplan. Slice run 17 synthesizes to 121.6 um2 more than run 15 (8,551.6 against 8,430.0 um2); its routed
-  utilization is not yet measured.
+- Slice setup. Run 15c, the slice of record, misses by 85.1 ps into the replay probes' clock-gate enables; the RTL
+  change of commit eab018c removes that path. Slice run 18, the new RTL with routability-driven placement, routes
+  clean but reads -90.1 ps after detailed route and fill against +10.3 ps at global route: the worst paths start at
+  miss-table key registers (SDFHx1, whose QN drives up to 26 fF at 331 ps of slew, launched 40 ps after the
+  capture's clock) and run through the key compare into another entry's key register or into the replay probes'
+  data registers; weak drivers (an OR3x1 and a BUFx2 on 12 and 8 loads at 243 ps) sit on them. Scan flops and
+  clock gates stay barred from sizing in every stage, and the ECO keeps to buffers at slow drivers and threshold
+  swaps. Run 18's ECO took it from -90.1 ps to -44.2 ps.
+- Global route reads the slice 100 ps better than the extracted route (run 18); run 15 read -69.7 ps at global
+  route and -101.6 ps at sign-off. The stage's parasitics are no guide to closure at this level: judge a change at
+  the routed stage, or correlate the estimate first.
+- Slice utilization is 53.28% on run 15c, which does not round to 54% (`make utilization-channels` fails); slice
+  run 18 reads 54% (9,711 of 17,997.7 um2) at global route.
 - Slice run 15c keeps 3 routing markers against VSS at x 119 to 122 um, y 12 to 14 um, and 7 pins over the slew limit
-  at SS (worst 371.9 ps). Scan flops and clock gates stay barred from repair in every stage (runs 15d and 15e).
-- Top run 22 (`signoff`, commit a51d7f6): hold at FF misses by 29.5 ps at `scan_in[31]` and `scan_in[39]`, whose
-  slices' `ring_clk` pins (column 3) come 94 ps after the ports' reference register. The ECO's hold repair saw them
-  met, and `tests/probes/hold_sessions.tcl` shows why: before the ECO they read +5.0 ps at FF in a one-corner session
-  and +5.1 ps with both corners loaded, and the final database reads -29.5 ps. The reroute of the three trunk nets
-  that the ECO's route opened came after the hold repair and moved column 3's `ring_clk` pins from 252.9 to 314.4 ps
-  at FF. A hold repair after that reroute, or an ECO route that opens no trunk net, is needed.
-- Top run 22's routing: 11 shorts and 2 DRC markers at the band's east end (x 714.5 to 718.0 um, y 115.8 to
-  118.5 um), where the AXI read data, the `axi_araddr` ports and two clk leaf nets meet the grid's M3 rails; the
-  router's 41 markers left there were not cleared by its iterations. Run 22's global route already overflowed 34
-  gcells at x 710 to 720 um (the AXI read data `beat_data`, walker nets and the group 3 clock), beside 93 near
-  x 250 um and 95 near x 600 um. The cause was the pin placer's packing of the 145 AXI ports two M4 tracks apart
-  into 14 um at the band's end, with about 800 hold buffers of the read inputs beneath the band's last M7 straps.
-  The floorplan now places the east edge's ports six tracks apart about the band (commit d3134b2): on run 22e,
-  the same flow to global route, no gcell overflows at the east end (run 22b: 34) and setup after repair reads
-  +20.0 ps (+0.2 ps), but `clk` skew at global route rose from 122.7 to 170.4 ps, and run 22e was not routed in
-  detail ([runs/ptw_top/route.rst](runs/ptw_top/route.rst)). 148 M6 spacing markers stand beside the trunks'
-  NDR wires, held by the checker to the LEF's spacing. The 18 M7 shorts at the die's edges of runs 20 and 21 are not
-  in run 22.
-- Top clock. On run 22 the slices' `clk` pins stand 50 ps apart (310.9 to 360.6 ps) though global route read 36 ps,
-  and flat with slice run 15c `clk` spans 487.9 to 605.0 ps (117.1 ps of skew, 529 sinks over 595 ps) and `ring_clk`
-  179.1 ps. Delay steps ahead of the early columns' slice pins, put in by the ECO (run 22c), drove those pins at up
-  to 373.9 ps of slew after their route and took setup to -526.8 ps, so they came out again. The stages had timed
-  the trunk three ways: at M5's RC at the clock tree stage, at a fifth of its resistance (the rule's width) on
-  whatever layer the global router chose, and at M6's minimum-width resistance once extracted. The clock tree stage
-  now estimates clock wires at M6 and M5, and the global route stage times each trunk stretch as laid along its
-  corridor and adds or removes column steps (commits 22eee6b and 194e33b). On run 22g, the same flow to global
-  route, the slices' `clk` pins stand 299.4 to 311.8 ps apart by 12.4 ps and the skew to every sink reads 93.9 ps
-  with the slices' views (run 22e: 266.3 to 367.1 ps, 170.4 ps). It has not been routed in detail, and a chain's
-  last run (`ring_clk_trunk_tap3_buffer/A`, 334.4 ps of slew on run 22) and `ring_clk_trunk_stage2`, which the
-  router takes off its M6 rail, are still open.
-- The ECO's route opens trunk nets that it was not asked to touch (three on run 22 and on 22c); their reroute on
-  the filled database takes a whole pass of the router (1 h 30 min on run 22). The detailed router reads a net's
-  existing wires at the layer's default width, since it does not read the wire's non-default rule (seen in its
-  source, not tested), which may be why. The same source marks a net whose wires are encoded as FIXED as a fixed
-  net and then rips up only incrementally, which is the next thing to try on the trunks (not tested). On run 22 the
-  reroute came after the ECO's hold repair and moved column 3's `ring_clk` pins 61.5 ps later at FF, which is the
-  hold miss above.
-- DRT-1231 in the ECO's route and in the reroute of open nets is now retried with the wires around the named pin
-  and the pin's own net cleared (commits 9b8294b and 94962b6); run 22 needed three tries, and run 22c three in each.
-- Scripts. On top run 22 with slice run 15c: `make clock-insertion` fails (above); `make flat-timing` fails in
-  `func` at SS by 83.7 ps inside the slices (842 endpoints) and, in every mode, hold at FF by 14.7 ps (the two scan inputs
-  above, and 1.0 ps at `scan_out[71]`); shift and capture pass at SS. `make ir-maps` passes on run 22 with slice run 15c (slice 0.500% and 0.550% against 0.75%; top
-  1.963% and 1.941% against 2.25%, with the slice's drop 2.463% and 2.491% against 3%), and `make slvt-share` passes
-  (slice 16.5%, top 15.2%, chip 16.4% of cells). `make bist-netlist` and `make slice-scan-shift-final`
-  pass on the final netlists of slice runs 15 and 15c (all eight SRAMs; 8 chains, 1,043 shift cycles).
-- `make signoff` has not passed as a whole target, and `make handoff` has not run. Top run 22's `signoff` run left
-  out the function groups, so its `goals` check found no bench figures, and it has no `--record`: the top of record
-  in `runs/signoff.csv` stays run 18s.
-- The CI dry run of commit 53a2156 passed 11 of 11 steps in a clean clone (and that of fd9f6be before it); the
-  later commits change the README only.
+  at SS (worst 371.9 ps).
+- A top on slice run 18's views has not been built; the top of record stands on slice run 15c's.
+- Top run 23's routing: 31 M7 shorts at the die's north and south edges (y 5.05 and 231.46 um, as on runs 20 and 21,
+  where the M7 straps end beside the nets to the edges' ports) and at x 617 to 623 um in the walker band; LVS finds
+  them as 7 shorts. The detailed router left them after 15 iterations and the ECO's route after 10. A reroute of the
+  shorted nets on the final database, as the open-net reroute does for open nets, is the next thing to try; the
+  straps' ends at the edges were not changed. 160 M6 spacing markers stand beside the trunks' NDR wires, held by the
+  checker to the LEF's spacing.
+- Top hold: -2.1 ps and -1.4 ps at FF at two entries of `g_link[7]`'s queue, after the ECO's repair with 12 ps of
+  margin on its own extraction. The final stage's swaps repair setup only.
+- Top clock. `ring_clk_trunk_stage2` runs along its M6 rail in eleven pieces with 60 um of jogs on other layers, and
+  `ring_clk` column 3 comes 44 ps later after the route than at global route (334 ps at the slices' pins against
+  272 to 283 ps for the other columns). What holds the rail's track at the gaps was not traced. A route of the trunk
+  nets alone ahead of the signals, now that the ECO can hold them fixed, is the next step.
+- Scripts on top run 23 with slice run 15c: `make clock-insertion` passes (above), `make flat-timing` fails (above),
+  `make ir-maps` passes (top 1.963% and 1.941% against 2.25%, with the slice's drop 2.463% and 2.492% against 3%),
+  `make slvt-share` passes (slice 16.5%, top 15.1%, chip 16.4% of cells), and `make utilization-channels` passes with
+  slice run 18 (53.97%) and fails with 15c (53.28%). `make bist-netlist` (all eight SRAMs) and `make
+  slice-scan-shift-final` (8 chains, 1,043 shift cycles) pass on slice run 18's final netlist, as on runs 15 and 15c.
+- `make signoff` has not passed as a whole target, and `make handoff` has not run.
+- The CI dry run of commit 349d338 passed 11 of 11 steps in a clean clone (45 minutes on a loaded machine); the
+  later commits change records and documents only.
 - Mutants that survive the bench are listed in [runs/bench.rst](runs/bench.rst); no bench run races a walk against a
   table-base write.
-- Later sessions: runs 19 and 20 stand on slice run 15's views, runs 21, 22 and 22c on 15c's. A top through its ECO
-  and sign-off needs its slice's own `signoff` run under `build/signoff/ptw_slice`, which the top's levels check
-  reads. A script that a running session reads must not be edited until the session ends: run 22's reroute read on
-  past the old end of `open_reroute.tcl`. Slice run 15c was synthesized before commit 6fd4bce's rewrite, so a slice
-  target on it re-synthesizes unless its final database is named old (`make slice-scan-shift-final -o
-  build/ptw_slice/6_final.odb`).
+- Later sessions: a top through its ECO and sign-off needs its slice's own `signoff` run under
+  `build/signoff/ptw_slice`, which the top's levels check reads. A script that a running session reads must not be
+  edited until the session ends. Slice runs 15c and 18 were synthesized before commit 349d338, which changed a
+  simulation check in the miss table's RTL, so a slice target on them re-synthesizes unless its final database is
+  named old (`make slice-scan-shift-final -o build/ptw_slice/6_final.odb`).
