@@ -45,8 +45,10 @@ in every run from all ones on a simulation check of the miss table's RTL that fi
 `build/signoff/ptw_top_fn24`). Flat with slice run 15c, `make
 clock-insertion` passes for the first time: `clk` reaches its 49,356 sinks (64 SRAMs) at 474.9 to 566.2 ps, skew
 91.3 ps, and `ring_clk` at 313.8 to 401.1 ps, skew 87.3 ps, against 595 ps and 100 ps. `make flat-timing` fails on
-slice run 15c's own setup miss (-83.7 ps at SS in func, inside the slices) and on the top's two hold misses
-(-2.1 ps); the two `ring_clk` scan inputs of run 22 now pass.
+slice run 15c's own setup miss (-83.7 ps at SS in func, inside the slices), on the top's two hold misses (-2.1 ps
+in func and shift), and in capture at FF on 800 hold endpoints (-23.9 ps: quad ports into slices 2 to 5's intake,
+and the fill queue's install data into the SRAMs of slices 2 to 7, clocked 80 ps after the launch), which was not
+traced further; the two `ring_clk` scan inputs of run 22 now pass.
 
 ## Targets and measured results
 
@@ -189,7 +191,9 @@ which was built, signed off and timed flat while `build/ptw_slice` pointed at sl
   run 18 reads 54% (9,711 of 17,997.7 um2) at global route.
 - Slice run 15c keeps 3 routing markers against VSS at x 119 to 122 um, y 12 to 14 um, and 7 pins over the slew limit
   at SS (worst 371.9 ps).
-- A top on slice run 18's views has not been built; the top of record stands on slice run 15c's.
+- A top on slice run 18's views has not been built; the top of record stands on slice run 15c's. Top run 24, the
+  present flow from synthesis on run 18's views (`build/ptw_top_run24`), was started just before this commit and
+  TOP24_STAGE; its saved stages can be resumed, since each stage is redone only when its inputs' content changes.
 - Top run 23's routing: 31 M7 shorts at the die's north and south edges (y 5.05 and 231.46 um, as on runs 20 and 21,
   where the M7 straps end beside the nets to the edges' ports) and at x 617 to 623 um in the walker band; LVS finds
   them as 7 shorts. The detailed router left them after 15 iterations and the ECO's route after 10. A reroute of the
@@ -202,7 +206,8 @@ which was built, signed off and timed flat while `build/ptw_slice` pointed at sl
   `ring_clk` column 3 comes 44 ps later after the route than at global route (334 ps at the slices' pins against
   272 to 283 ps for the other columns). What holds the rail's track at the gaps was not traced. A route of the trunk
   nets alone ahead of the signals, now that the ECO can hold them fixed, is the next step.
-- Scripts on top run 23 with slice run 15c: `make clock-insertion` passes (above), `make flat-timing` fails (above),
+- Scripts on top run 23 with slice run 15c: `make clock-insertion` passes (above), `make flat-timing` fails (above;
+  the capture-mode hold misses at FF are new against run 22's flat run and were not traced),
   `make ir-maps` passes (top 1.963% and 1.941% against 2.25%, with the slice's drop 2.463% and 2.492% against 3%),
   `make slvt-share` passes (slice 16.5%, top 15.1%, chip 16.4% of cells), and `make utilization-channels` passes with
   slice run 18 (53.97%) and fails with 15c (53.28%). `make bist-netlist` (all eight SRAMs) and `make
