@@ -92,7 +92,7 @@ Timing is at SS with 5% OCV and 35 ps of setup uncertainty.
 | target | specification | measured | run |
 | --- | --- | --- | --- |
 | main clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | slice -44.2 ps over 338 endpoints, -5.19 ns (run 18, from miss-table key registers into the replay probes' data), top +6.3 ps at SS in func and met in every mode (run 23); slice -85.1 ps over 125 endpoints, -2.84 ns (run 15c), into a replay probe's clock-gate enable; run 15, before the ECO's driver buffers, -101.6 ps over 1,037 endpoints, -41.8 ns; run 13, frozen RTL, -139.7 ps over 1,948, -144.7 ns; top met at SS, +12.4 ps (run 18s; run 18: -14.3 ps), and met in every mode on run 22 (+5.5 ps in func); flat, top and slices, -137.5 ps at SS on top run 18 with slice run 13 (inside the slices) | slice 18, top 23 (`signoff`), slice 15c, 15, top 18s, 22 (`signoff`), top 18 (`make flat-timing`) |
-| hold | at SS and FF, 8 ps uncertainty | slice met at every corner and mode (run 18); top run 23 -2.1 ps at FF at 2 endpoints inside the top, and the same flat with slice run 15c; slice met at every corner and mode (run 15c; run 15: +5.6 ps); top met at every corner and mode, +1.4 ps at FF (run 18s); top run 22 -29.5 ps at FF at 2 `ring_clk` scan inputs of slices 3 and 4, and flat with slice run 15c -14.7 ps at FF at 3 endpoints; flat, top and slices, on top run 18 in all three modes: +1.4 ps at FF, +20.0 ps at SS (run 16: -21.8 ps at `scan_out[71]` and about -6 ps at 202 slice intake registers) | slice 18, top 23, slice 15c, top 18s, 22 (`signoff`), top 18, 22 (`make flat-timing`) |
+| hold | at SS and FF, 8 ps uncertainty | slice met at every corner and mode (run 18); top run 23 -2.1 ps at FF at 2 endpoints inside the top, and the same flat with slice run 15c in func and shift, with -23.9 ps over 800 endpoints flat in capture; slice met at every corner and mode (run 15c; run 15: +5.6 ps); top met at every corner and mode, +1.4 ps at FF (run 18s); top run 22 -29.5 ps at FF at 2 `ring_clk` scan inputs of slices 3 and 4, and flat with slice run 15c -14.7 ps at FF at 3 endpoints; flat, top and slices, on top run 18 in all three modes: +1.4 ps at FF, +20.0 ps at SS (run 16: -21.8 ps at `scan_out[71]` and about -6 ps at 202 slice intake registers) | slice 18, top 23, slice 15c, top 18s, 22 (`signoff`), top 18, 22 (`make flat-timing`) |
 | ring clock, scan shift | 100 MHz, asynchronous; shift its own mode | slice met in `shift` and `capture`; every chain of slice runs 15's and 15c's final netlists shifts (8 chains, 1,043 cycles), and all eight top chains (64 to 71) of top run 16's final netlist shift (1,011 cycles); `signoff --early` passes at both levels | slice 15, top 16, CI |
 | insertion delay, skew | at most 595 ps, 100 ps, to every sink | flat, top run 23 with slice run 15c: `clk` 474.9 to 566.2 ps over 49,356 sinks, skew 91.3 ps, `ring_clk` 313.8 to 401.1 ps, skew 87.3 ps (`make clock-insertion` passes); slice run 18 alone 204.9 to 289.3 ps, skew 84.4 ps (flow's report); slice alone 204.1 to 271.0 ps, skew 66.9 ps (run 15c; run 13: 204 to 271 ps, 67 ps); flat, top and slices, on top run 18: `clk` 518.6 to 600.3 ps, skew 81.7 ps, 826 sinks over 595 ps, and `ring_clk` 473.7 to 602.0 ps, skew 128.3 ps (`make clock-insertion` fails; run 17: `clk` 609.0 to 727.0 ps, 118.0 ps); `signoff` clocks passes on run 18 (run 17: five pins' clock slew at TT); the top's own registers after detailed route, on the slices' views: run 21 573.8 to 721.9 ps, skew 182.6 ps (trunks broken), run 22 (chain trunks) 513.3 to 596.2 ps, skew 130.9 ps, slices' clock pins 306.8 to 361.1 ps (flow's clock report, before the ECO); flat, top run 22 with slice run 15c: `clk` 487.9 to 605.0 ps, skew 117.1 ps, 529 sinks over 595 ps, `ring_clk` skew 179.1 ps (`make clock-insertion` fails); `signoff` clocks passes on run 22 | top 23, slice 18, slice 13, top 18, 21, 22 |
 | port budgets | quad 530 ps, translation 470 ps, AXI 640 ps, ring 4 ns | slice: `signoff` clocks and SDC checks pass; the worst setup path is internal | slice 11 (`signoff`) |
@@ -176,9 +176,9 @@ which was built, signed off and timed flat while `build/ptw_slice` pointed at sl
 `build/ptw_slice_run15c`; `build/signoff/ptw_slice` holds slice run 18's `signoff` run, and
 `build/signoff/ptw_slice15c` run 15c's):
 
-- Slice setup. Run 15c, the slice of record, misses by 85.1 ps into the replay probes' clock-gate enables; the RTL
-  change of commit eab018c removes that path. Slice run 18, the new RTL with routability-driven placement, routes
-  clean but reads -90.1 ps after detailed route and fill against +10.3 ps at global route: the worst paths start at
+- Slice setup. Slice run 18, the slice of record, misses by 44.2 ps over 338 endpoints at sign-off (run 15c, the
+  one before, by 85.1 ps into the replay probes' clock-gate enables, which the RTL change of commit eab018c
+  removes). Run 18 routes clean but reads -90.1 ps after detailed route and fill against +10.3 ps at global route: the worst paths start at
   miss-table key registers (SDFHx1, whose QN drives up to 26 fF at 331 ps of slew, launched 40 ps after the
   capture's clock) and run through the key compare into another entry's key register or into the replay probes'
   data registers; weak drivers (an OR3x1 and a BUFx2 on 12 and 8 loads at 243 ps) sit on them. Scan flops and
@@ -187,10 +187,12 @@ which was built, signed off and timed flat while `build/ptw_slice` pointed at sl
 - Global route reads the slice 100 ps better than the extracted route (run 18); run 15 read -69.7 ps at global
   route and -101.6 ps at sign-off. The stage's parasitics are no guide to closure at this level: judge a change at
   the routed stage, or correlate the estimate first.
-- Slice utilization is 53.28% on run 15c, which does not round to 54% (`make utilization-channels` fails); slice
-  run 18 reads 54% (9,711 of 17,997.7 um2) at global route.
-- Slice run 15c keeps 3 routing markers against VSS at x 119 to 122 um, y 12 to 14 um, and 7 pins over the slew limit
-  at SS (worst 371.9 ps).
+- Slice utilization: run 18 fills 53.97% of its core on its final database, which rounds to 54%; run 15c, under top
+  run 23, fills 53.28% and fails `make utilization-channels`.
+- Slice run 18: 48 pins over the 320 ps slew limit at SS (the scan enable of the miss table's key registers, up to
+  380.2 ps at SS and 389.2 ps at FF; the scan enable tree is left out of repair), and 2 routing markers (M3 and M4
+  spacing against VSS and VDD at x 103 to 109 um, y 7 to 15 um), the M4 one also 2 M4.S.1 in DRC. Run 15c kept 3
+  markers and 7 slews.
 - A top on slice run 18's views has not been built; the top of record stands on slice run 15c's. Top run 24, the
   present flow from synthesis on run 18's views (`build/ptw_top_run24`), was started just before this commit and
   TOP24_STAGE; its saved stages can be resumed, since each stage is redone only when its inputs' content changes.
