@@ -470,6 +470,14 @@ files beside them.
      - 2,480
      - not routed
      - 417,749 um of wire; slices' clock pins 299.4 to 311.8 ps, top's registers 486.7 to 551.7 ps, skew 93.9 ps
+   * - top 24 (the flow of commit 349d338 from synthesis on slice run 18's views, ``build/ptw_top_run24``)
+     - global route
+     - +26.0 ps at the clock tree stage; +29.6 ps at global route
+     - 0
+     - +3.7 ps FF (global route)
+     - not read
+     - not routed
+     - 422,371 um of wire; slices' clock pins 288.6 to 309.7 ps, top's registers 492.1 to 546.4 ps, skew 107.0 ps
    * - top 23 (run 22g's scan database, clock tree and global route again by commit 6cfd753, detailed route, the ECO of commit 73b263d with the trunk nets' wires encoded FIXED, GDS; slice run 15c's views; ``build/ptw_top_run23``, ``ptw_top/route.rst``, ``ptw_top/signoff_run23.txt``)
      - GDS, ``signoff`` with ``--record``
      - -39.1 ps after detailed route; +6.3 ps final (func, SS)

@@ -195,7 +195,8 @@ which was built, signed off and timed flat while `build/ptw_slice` pointed at sl
   markers and 7 slews.
 - A top on slice run 18's views has not been built; the top of record stands on slice run 15c's. Top run 24, the
   present flow from synthesis on run 18's views (`build/ptw_top_run24`), was started just before this commit and
-  TOP24_STAGE; its saved stages can be resumed, since each stage is redone only when its inputs' content changes.
+  reached the end of global route (setup +29.6 ps at SS, hold +3.7 ps at FF, `clk` skew 107.0 ps with the slices'
+  clock pins at 288.6 to 309.7 ps, 422,371 um of wire); it was not routed in detail. Its saved stages can be resumed, since each stage is redone only when its inputs' content changes.
 - Top run 23's routing: 31 M7 shorts at the die's north and south edges (y 5.05 and 231.46 um, as on runs 20 and 21,
   where the M7 straps end beside the nets to the edges' ports) and at x 617 to 623 um in the walker band; LVS finds
   them as 7 shorts. The detailed router left them after 15 iterations and the ECO's route after 10. A reroute of the
