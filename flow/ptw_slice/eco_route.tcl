@@ -71,9 +71,8 @@ if {[file exists $build/6_eco_touched.txt]} {
     }
   }
 
-  # The four markers between stacked SRAMs (a pin of the upper way against
-  # the lower way's obstruction) outlast every iteration, so the route
-  # stops after 15.
+  # The ECO changes few nets, so the route stops after 15 iterations to
+  # bound its time.
   detailed_route -output_drc $reports/6_eco_drc.rpt -droute_end_iter 15 -verbose 1
   set drc_count [detailed_route_num_drvs]
   set fillers {}

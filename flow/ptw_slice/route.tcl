@@ -19,14 +19,13 @@ if {![grt::have_routes]} {
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 
 # Detailed route on the global router's layers (signals M2 to M6).
-# Violations left after the last iteration are written to the report and
-# stop the stage.
+# Markers left after the last iteration go to the report and the stage
+# goes on, since sign-off's routing check judges them.
 detailed_route \
   -output_drc $reports/6_route_drc.rpt \
   -output_maze $build/logs/6_route_maze.log \
   -drc_report_iter_step 10 \
   -verbose 1
-# markers left go to the report and are judged by sign-off's routing check
 puts "detailed route violations [detailed_route_num_drvs]"
 
 # antennas: ASAP7's technology LEF has no antenna rules, so this reports
