@@ -149,7 +149,8 @@ module ptw_axi_read (
     beat_last <= port_rlast_q;
   end
 
-  assign axi_rready = rready_q;
+  // a beat taken at the first reset edge would be lost, so the reset itself lowers rready
+  assign axi_rready = rready_q && rst_n;
 
   // Checks start once a reset has been seen, since a random start state
   // breaks them before the first reset reaches this block.

@@ -394,6 +394,7 @@ module ptw_slice #(
     .write_mask     (write_mask),
     .write_state    (write_state),
     .write_data     (write_data),
+    .write_leader   (c_leader),
     .fill_take      (arrival_take),
     .fill_entry     (arrival_entry),
     .fill_result    (arrival_result),

@@ -39,6 +39,7 @@ module ptw_slice_intake #(
   localparam int SLACK_WIDTH = $clog2(DEPTH + 1);
 
   logic                  transfer;
+  logic                  ready_q;
   logic [QUAD_WIDTH-1:0] port_quad;
   logic [QUAD_WIDTH-1:0] skid_quad_q;
   logic                  skid_next;
@@ -91,12 +92,16 @@ module ptw_slice_intake #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slack_q <= SLACK_WIDTH'(DEPTH);
-      quad_ready <= 1'b0;
+      ready_q <= 1'b0;
     end else begin
       slack_q <= slack_plus - SLACK_WIDTH'(transfer);
-      quad_ready <= allow && !bubble && !hold && !skid_next
-                    && (transfer ? slack_plus >= SLACK_WIDTH'(2) : slack_plus != '0);
+      ready_q <= allow && !bubble && !hold && !skid_next
+                 && (transfer ? slack_plus >= SLACK_WIDTH'(2) : slack_plus != '0);
     end
   end
+
+  // A quad offered in the cycle that ends at the first reset edge would be taken and then lost,
+  // so the reset itself lowers ready.
+  assign quad_ready = ready_q && rst_n;
 
 endmodule

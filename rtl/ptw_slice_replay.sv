@@ -12,6 +12,7 @@ module ptw_slice_replay #(
   input  logic [3:0]              write_mask,
   input  logic [3:0][1:0]         write_state,
   input  logic [3:0][33:0]        write_data,
+  input  logic [3:0][1:0]         write_leader,
 
   input  logic                    fill_take,
   input  logic [15:0]             fill_entry,
@@ -91,20 +92,29 @@ module ptw_slice_replay #(
 
   assign empty = ~|valid_q;
 
-  // retry lane target, one parked probe per cycle
-  // The target index is a priority encode of the parked probes, not a state machine, so FSM
-  // extraction is kept off it.
+  // retry lane target, one parked page per cycle
+  // The pick is round robin over the parked probes, from the one after the last pick, so every
+  // parked probe is compared while later quads keep coming. The target is an index, not a state
+  // machine, so FSM extraction is kept off it.
+  localparam int PROBE_WIDTH = INDEX_WIDTH + 2;
+
   logic                            retry_valid_q;
   (* fsm_encoding = "none" *)
   logic [INDEX_WIDTH-1:0]          retry_entry_q;
-  (* fsm_encoding = "none" *)
-  logic [1:0]                      retry_probe_q;
+  logic [3:0]                      retry_probes_q;
   logic [33:0]                     retry_key_q;
+  (* fsm_encoding = "none" *)
+  logic [PROBE_WIDTH-1:0]          pick_next_q;
+  logic [DEPTH-1:0][3:0][1:0]      leader_q;
   logic [4*DEPTH-1:0]              parked;
+  logic [4*DEPTH-1:0]              parked_after;
   logic [4*DEPTH-1:0]              parked_select;
   logic [INDEX_WIDTH-1:0]          parked_entry;
   logic [1:0]                      parked_probe;
   logic [33:0]                     parked_key;
+  logic [3:0][1:0]                 parked_leaders;
+  logic [3:0]                      parked_states;
+  logic [3:0]                      parked_probes;
 
   logic [4*DEPTH-1:0][33:0]        probe_data;
 
@@ -116,17 +126,24 @@ module ptw_slice_replay #(
         assign state = state_q[ge][gq];
         assign probe_data[4*ge+gq] = data_q[ge][gq];
         assign parked[4*ge+gq] = valid_q[ge] && state == PARKED
-                                 && !(retry_valid_q && retry_entry_q == INDEX_WIDTH'(ge) && retry_probe_q == 2'(gq));
+                                 && !(retry_valid_q && retry_entry_q == INDEX_WIDTH'(ge) && retry_probes_q[gq]);
+        assign parked_after[4*ge+gq] = PROBE_WIDTH'(4*ge+gq) >= pick_next_q;
       end
     end
   endgenerate
 
-  assign parked_select = parked & ~(parked - (4*DEPTH)'(1));
+  assign parked_select = |(parked & parked_after) ? lowest_probe(parked & parked_after) : lowest_probe(parked);
+
+  function automatic logic [4*DEPTH-1:0] lowest_probe(input logic [4*DEPTH-1:0] request);
+    return request & ~(request - (4*DEPTH)'(1));
+  endfunction
 
   always_comb begin
     parked_entry = '0;
     parked_probe = '0;
     parked_key = '0;
+    parked_leaders = '0;
+    parked_states = '0;
     for (int i = 0; i < 4 * DEPTH; i++) begin
       if (parked_select[i]) begin
         parked_entry = parked_entry | INDEX_WIDTH'(i / 4);
@@ -134,19 +151,39 @@ module ptw_slice_replay #(
         parked_key = parked_key | probe_data[i];
       end
     end
+    for (int e = 0; e < DEPTH; e++) begin
+      if (|parked_select[4*e+:4]) begin
+        parked_leaders = parked_leaders | leader_q[e];
+        for (int q = 0; q < 4; q++) begin
+          parked_states[q] = parked_states[q] | (state_q[e][q] == PARKED);
+        end
+      end
+    end
+  end
+
+  // The probes of one quad on one page share a leader, and a retry answers all of them, so they
+  // keep one miss-table entry and one result.
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      parked_probes[q] = parked_states[q] && parked_leaders[q] == parked_leaders[parked_probe];
+    end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       retry_valid_q <= 1'b0;
       retry_entry_q <= '0;
-      retry_probe_q <= '0;
+      retry_probes_q <= '0;
       retry_key_q <= '0;
+      pick_next_q <= '0;
     end else begin
       retry_valid_q <= |parked_select;
       retry_entry_q <= parked_entry;
-      retry_probe_q <= parked_probe;
+      retry_probes_q <= parked_probes;
       retry_key_q <= parked_key;
+      if (|parked_select) begin
+        pick_next_q <= {parked_entry, parked_probe} + PROBE_WIDTH'(1);
+      end
     end
   end
 
@@ -155,7 +192,7 @@ module ptw_slice_replay #(
 
   // entry updates
   // A probe is written by at most one source in a cycle: the quad's own pieces write only pending
-  // probes, fills only waiting ones and the retry lane only its parked target. Each probe has its
+  // probes, fills only waiting ones and the retry lane only its parked targets. Each probe has its
   // own clock gate, so an unwritten probe needs no hold path. A retry outcome is dropped in a
   // cycle that takes a fill, so fills and retries share one update bus, and the probe stays parked
   // for a later retry.
@@ -181,9 +218,10 @@ module ptw_slice_replay #(
 
   generate
     for (ge = 0; ge < DEPTH; ge++) begin : g_entry
-      logic       header_clk;
-      logic       entry_split_q;
-      logic [5:0] entry_tag_q;
+      logic            header_clk;
+      logic            entry_split_q;
+      logic [5:0]      entry_tag_q;
+      logic [3:0][1:0] entry_leader_q;
 
       assign first_write[ge] = write_valid && write_first && alloc[ge];
       assign piece_write[ge] = write_valid && !write_first && piece_entry_q[ge];
@@ -198,10 +236,12 @@ module ptw_slice_replay #(
       always_ff @(posedge header_clk) begin
         entry_split_q <= !write_last;
         entry_tag_q <= write_tag;
+        entry_leader_q <= write_leader;
       end
 
       assign split_q[ge] = entry_split_q;
       assign tag_q[ge] = entry_tag_q;
+      assign leader_q[ge] = entry_leader_q;
 
       for (gq = 0; gq < 4; gq++) begin : g_probe
         logic        probe_clk;
@@ -215,7 +255,7 @@ module ptw_slice_replay #(
         // A waiting probe holds its miss-table entry in its low data bits, and the fill's one-hot
         // entry match is picked by that index (the miss table holds no key twice).
         assign fill_hit = valid_q[ge] && probe_state_q == WAIT && fill_entry[probe_data_q[3:0]];
-        assign retry_hit = retry_valid_q && !fill_take && retry_entry_q == INDEX_WIDTH'(ge) && retry_probe_q == 2'(gq);
+        assign retry_hit = retry_valid_q && !fill_take && retry_entry_q == INDEX_WIDTH'(ge) && retry_probes_q[gq];
 
         ptw_clock_gate u_probe_gate (
           .clk         (clk),

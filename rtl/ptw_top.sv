@@ -286,6 +286,7 @@ module ptw_top (
 
   // walker
   logic              request_ready;
+  logic              request_pass;
   logic              request_valid;
   logic [33:0]       request_key;
   logic              issue_valid;
@@ -311,6 +312,7 @@ module ptw_top (
     .clk           (clk),
     .rst_n         (core_rst_n),
     .enable        (request_ready),
+    .pass          (request_pass),
     .head_valid    (head_valid),
     .head_key      (head_key),
     .pop           (pop),
@@ -326,6 +328,7 @@ module ptw_top (
     .invalidate      (cmd_invalidate),
     .table_base      (table_base),
     .request_ready   (request_ready),
+    .request_pass    (request_pass),
     .request_valid   (request_valid),
     .request_key     (request_key),
     .issue_valid     (issue_valid),

@@ -2,6 +2,7 @@ module ptw_walk_arbiter (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             enable,
+  input  logic             pass,
 
   input  logic [7:0]       head_valid,
   input  logic [7:0][33:0] head_key,
@@ -41,7 +42,7 @@ module ptw_walk_arbiter (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       above_q <= '0;
-    end else if (request_valid) begin
+    end else if (request_valid || (pass && head_valid != '0)) begin
       above_q <= grant_above;
     end
   end

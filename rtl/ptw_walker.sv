@@ -7,6 +7,7 @@ module ptw_walker (
   input  logic [3:0][27:0]  table_base,
 
   output logic              request_ready,
+  output logic              request_pass,
   input  logic              request_valid,
   input  logic [33:0]       request_key,
 
@@ -130,11 +131,14 @@ module ptw_walker (
 
   // request stage 1: compare against every slot and the walk cache
   logic        stage1_valid_q;
+  logic        stage1_merge_only_q;
   logic [33:0] stage1_key_q;
   logic [15:0] stage1_match;
   logic        stage1_forward;
+  logic        request_has_slot;
 
   logic        stage2_valid_q;
+  logic        stage2_merge_only_q;
   logic [33:0] stage2_key_q;
   logic        stage2_stale_q;
   logic [15:0] stage2_match_q;
@@ -150,6 +154,7 @@ module ptw_walker (
 
   always_ff @(posedge clk) begin
     stage1_key_q <= request_key;
+    stage1_merge_only_q <= !request_has_slot;
   end
 
   always_comb begin
@@ -175,7 +180,7 @@ module ptw_walker (
 
   assign merge_candidates = stage2_match_q | (stage2_forward_q ? last_allocate_q : '0);
   assign merge = |(merge_candidates & slot_valid_q & ~slot_stale_q);
-  assign allocate = stage2_valid_q && !merge;
+  assign allocate = stage2_valid_q && !merge && !stage2_merge_only_q;
   assign free_first = first_one(~slot_valid_q);
   assign allocate_index = encode(free_first);
   assign allocate_onehot = allocate ? free_first : '0;
@@ -194,6 +199,7 @@ module ptw_walker (
   // is marked stale when the clear falls between its stages.
   always_ff @(posedge clk) begin
     stage2_key_q <= stage1_key_q;
+    stage2_merge_only_q <= stage1_merge_only_q;
     stage2_stale_q <= invalidate_q;
     stage2_match_q <= stage1_match;
     stage2_forward_q <= stage1_forward;
@@ -260,11 +266,27 @@ module ptw_walker (
   end
 
   // free slots for requests not yet in stage 1
-  logic [4:0] free_count_q;
-  logic [1:0] requests_ahead;
+  logic [4:0]  free_count_q;
+  logic [1:0]  requests_ahead;
+  logic [15:0] request_match;
+  logic        request_merges;
 
   assign requests_ahead = {1'b0, stage1_valid_q} + {1'b0, stage2_valid_q};
-  assign request_ready = enable_q && free_count_q > {3'd0, requests_ahead};
+  assign request_has_slot = free_count_q > {3'd0, requests_ahead};
+
+  // With every slot taken, a request that can merge is still taken. One whose walk is freed at
+  // its broadcast or made stale before stage 2 is dropped there: the fill has answered its slice,
+  // or the slice sends it again after the invalidate, which reaches the top first. A request that
+  // cannot merge passes its turn, so the arbiter tries the next queue.
+  always_comb begin
+    for (int slot = 0; slot < 16; slot++) begin
+      request_match[slot] = slot_valid_q[slot] && !slot_stale_q[slot] && slot_key_q[slot] == request_key;
+    end
+  end
+
+  assign request_merges = |request_match;
+  assign request_ready = enable_q && (request_has_slot || request_merges);
+  assign request_pass = enable_q && !request_has_slot && !request_merges;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
