@@ -91,9 +91,14 @@ if {$mode eq "func"} {
   # plus the top's clock-to-output and setup (about 80 ps) and margin for
   # the fill broadcast's fanout to eight slices. The top keeps 45% of the
   # period (529 ps), rounded to 530 ps, and the slice the rest.
-  set link_inputs [get_ports {miss_credit fill_* rst_n}]
+  set link_inputs [get_ports {miss_credit fill_*}]
   set_input_delay {*}$clk_outside -max 530 $link_inputs
   set_input_delay {*}$clk_outside -min 0 $link_inputs
+  # The reset's last stage is a flop in the top's link beside these pins,
+  # so rst_n gets 250 ps, which leaves its gate into quad_ready, across the
+  # slice to the quad edge, a share of the period.
+  set_input_delay {*}$clk_outside -max 250 [get_ports rst_n]
+  set_input_delay {*}$clk_outside -min 0 [get_ports rst_n]
   set link_outputs [get_ports {miss_valid miss_ctx* miss_vpn*}]
   set_output_delay {*}$clk_outside -max 530 $link_outputs
   set_output_delay {*}$clk_outside -min 0 $link_outputs
