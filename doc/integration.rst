@@ -56,11 +56,11 @@ a reset on either side. The block synchronizes both resets itself, but AXI4
 requires ARESETn to rise synchronously with the clock at the L2, so the reset
 controller should release ``rst_n`` on a ``clk`` edge.
 
-The block drives ``axi_arvalid`` and ``axi_rready`` low from the sixth
-``clk`` edge after ``rst_n`` falls, and the L2 port must ignore the read
-channels until then. The earliest read address follows the release of
-``rst_n`` by many cycles, since walks start only after a slice has swept its
-banks and taken a quad.
+The block drives ``axi_rready`` low after the fifth ``clk`` edge after
+``rst_n`` falls and ``axi_arvalid`` low from the sixth, and the L2 port must
+ignore the read channels until the sixth. The earliest read address follows
+the release of ``rst_n`` by many cycles, since walks start only after a slice
+has swept its banks and taken a quad.
 
 ==============  =============================================  ================
 reset           minimum length                                 clears
@@ -83,8 +83,9 @@ Programming after power-up
 The ring master brings the block up in this order:
 
 1. Release both resets, each after its minimum length.
-2. Wait at least 8 ``ring_clk`` cycles after the later of the two releases,
-   so that every node is out of reset and sees its ``clk`` domain running.
+2. Wait at least 12 ``ring_clk`` cycles after the later of the two releases,
+   so that every node is out of reset and has reloaded its configuration into
+   its ``clk`` domain.
 3. Write 0x7 to STATUS at every node (hop 0 to 8) to clear the reset flag
    that power-up leaves set. Bits that a node does not have are ignored.
 4. Write each context's table base by a broadcast write to TABLE_BASE0 to
@@ -100,11 +101,9 @@ can be sent again once the spacing below is met.
 A command is a write to CONTROL, TABLE_BASE, INVALIDATE or BIST_CONTROL.
 Each node rejects a command that arrives less than 16 ``ring_clk`` cycles
 after the previous command it accepted, and every command while its ``clk``
-domain is in reset. A broadcast is a command at every node, so commands
-after a broadcast must wait 16 cycles. Unicast commands to different nodes
-count only at their own node and can follow each other at the packet spacing
-of seven cycles. The simplest rule for the ring master is to send every
-command at least 16 ``ring_clk`` cycles after the previous one.
+domain is in reset or not yet reloaded. The ring master must send every
+command at least 16 ``ring_clk`` cycles after the previous one, whatever
+nodes they address.
 
 Invalidation and mapping changes
 --------------------------------
@@ -126,11 +125,11 @@ or a table-base write:
    32 more ``ring_clk`` cycles.
 
 Every quad accepted after that is translated from the new tables. Quads
-accepted earlier may get the old translation. Each slice keeps
-``quad_ready`` low for its 128-cycle sweep, so an invalidate-all costs each
-texture pipeline about 128 cycles (150 ns). Misses that were waiting at the
-invalidate-all are walked again from the new tables, so their quads return
-later. The walks that were in flight still finish their L2 reads, and their
+accepted earlier may get the old translation. Each slice keeps ``quad_ready``
+low for its 128-cycle sweep, so an invalidate-all costs each texture pipeline
+about 128 cycles (150 ns). Misses that were waiting at the invalidate-all are
+walked again from the new tables, so their quads return later. The walks that
+were in flight still read their remaining levels from the L2, and their
 results are dropped.
 
 Memory BIST
@@ -140,22 +139,22 @@ BIST is started for one slice by writing 1 to bit 0 of its BIST_CONTROL. The
 slice stops taking quads, finishes the quads it holds, and then runs March FD
 on its eight SRAMs, which takes about 9,100 ``clk`` cycles (11 us) including
 the closing sweep. BIST_RESULT is polled until done or aborted is 1. The
-slices can be started one after another at the packet spacing and run in
-parallel. A slice with misses outstanding waits for their fills before the
-run starts, so the walker must stay enabled.
+slices can be started 16 ``ring_clk`` cycles apart and run in parallel. A
+slice with misses outstanding waits for their fills before the run starts, so
+the walker must stay enabled.
 
 Clocks
 ------
 
-``clk`` (850 MHz) and ``ring_clk`` (100 MHz) must come from the same root as
-the texture cache and filter, with the chip's tree balanced so that the
-block's registers and those of the texture pipelines, the L2 port and the
-ring master see the same insertion delay. The port budgets count from the
-mean clock arrival at the block's registers and hold only under that
-balance. Inside the block the insertion delay is at most 595 ps to every sink
-and the skew at most 100 ps. The measured insertion delay at the slow corner
-will be added here from the top's clock tree run. ``ring_clk`` is
-asynchronous to ``clk``. In the scan modes both clocks run at 10 ns.
+``clk`` (850 MHz) and ``ring_clk`` (100 MHz or slower) must come from the same
+root as the texture cache and filter, with the chip's tree balanced so that
+the block's registers and those of the texture pipelines, the L2 port and the
+ring master see the same insertion delay. The port budgets count from the mean
+clock arrival at the block's registers and hold only under that balance.
+Inside the block the insertion delay is at most 595 ps to every sink and the
+skew at most 100 ps. The measured insertion delay at the slow corner will be
+added here from the top's clock tree run. ``ring_clk`` is asynchronous to
+``clk``. In the scan modes both clocks run at 10 ns.
 
 Supply
 ------

@@ -32,12 +32,12 @@ table base.
 Clocks
 ------
 
-=============  ===========  ==================================================
-clock          period       use
-=============  ===========  ==================================================
-``clk``        1.176 ns     every port except the ring and its reset
-``ring_clk``   10 ns        register ring, asynchronous to ``clk``
-=============  ===========  ==================================================
+=============  ================  =============================================
+clock          period            use
+=============  ================  =============================================
+``clk``        1.176 ns          every port except the ring and its reset
+``ring_clk``   10 ns or longer   register ring, asynchronous to ``clk``
+=============  ================  =============================================
 
 In the scan modes (``shift`` and ``capture``) both clocks run at 10 ns.
 
@@ -154,9 +154,12 @@ Quad transfer
 
 A quad is offered with ``quad_valid`` and taken in a cycle in which
 ``quad_ready`` is also 1. ``quad_valid`` must not depend on ``quad_ready``.
-``quad_ready`` comes from a flip-flop, and the slice has a two-entry skid
-buffer behind it. The sender must not reuse a tag before the translation with
-that tag has returned, and the slice does not check this.
+An offer may be withdrawn or changed before it is taken. ``quad_ready`` comes
+from a flip-flop and the slice's reset. It is the flip-flop's output gated by
+the slice's ``rst_n`` input, so no quad is taken at an edge at which the
+slice's logic is in reset. The slice has a two-entry skid buffer behind the
+port. The sender must not reuse a tag before the translation with that tag
+has returned, and the slice does not check this.
 
 Page formation
 ~~~~~~~~~~~~~~
@@ -330,11 +333,21 @@ round-robin order, one request per cycle. A queue entry is a slice's credit,
 and the credit is returned (``miss_credit`` for one cycle) when the request
 leaves the queue. A request whose context and VPN equal those of a walk in
 flight that is not stale is merged into that walk. Otherwise it takes one of
-16 walk slots, and with no free slot the arbiter waits. A finished walk waits
-in its slot for its turn at the fill broadcast, so the walker never waits on
-a slice. Its slot is freed in that turn, which sends the fill unless the walk
-is stale. While the walker is disabled it takes no request, and walks in
-flight finish.
+16 walk slots. A finished walk waits in its slot for its turn at the fill
+broadcast, so the walker never waits on a slice. Its slot is freed in that
+turn, which sends the fill unless the walk is stale. While the walker is
+disabled it takes no request, and walks in flight finish.
+
+While every walk slot is taken, the walker takes the arbiter's request only
+when it can merge into a walk in flight that is not stale. Otherwise the
+arbiter passes to the next queue in round-robin order each cycle without
+taking the request, so a request that can merge is taken within eight
+cycles, and one that cannot waits for a free slot. The merge is decided two
+stages after the request is taken. If that walk has by then been freed at its
+fill broadcast or made stale by an invalidate-all, a request taken while
+every slot was taken is dropped and takes no slot. The broadcast fill has
+already answered the slice's entry, or the slice sends the request again
+after it acts on the invalidate-all, since the top's node acts first.
 
 Walk cache
 ~~~~~~~~~~
@@ -410,8 +423,10 @@ writes to STATUS, act in the ring domain alone and are not commands.
 
 A node rejects a command whose first beat arrives less than 16 ``ring_clk``
 cycles after the first beat of its previous accepted command, and sets STATUS
-bit 1. It also rejects every command while it sees its clk domain in reset,
-and STATUS bit 0 is then set. A rejected command has no effect.
+bit 1. It also rejects every command while it sees its clk domain in reset
+or not yet reloaded, which ends at most 12 ``ring_clk`` cycles after ``rst_n``
+rises at the top's port, and STATUS bit 0 is then set. A rejected command has
+no effect.
 
 The ring master must leave at least 16 ``ring_clk`` cycles between the first
 beats of any two commands that it sends, whatever nodes they address. Every
@@ -429,7 +444,8 @@ reg           name            access            bits
 ============  ==============  ================  ================================
 0x0           CONTROL         read, write       [0] walker enable, reset 0
 0x1           STATUS          read, write 1     sticky flags: [0] clk domain
-                              to clear          was in reset, [1] command
+                              to clear          was in reset or not yet
+                                                reloaded, [1] command
                                                 rejected for spacing, [2] AXI
                                                 R beat with no read outstanding
 0x4 to 0x7    TABLE_BASE0     broadcast write,  [27:0] base PA[39:12] of
@@ -447,7 +463,8 @@ reg           name            access            bits
 ============  ==============  ================  ================================
 0x0           CONTROL         read, write       [0] slice enable, reset 0
 0x1           STATUS          read, write 1     sticky flags: [0] clk domain
-                              to clear          was in reset, [1] command
+                              to clear          was in reset or not yet
+                                                reloaded, [1] command
                                                 rejected for spacing
 0x2           BIST_CONTROL    write             [0] start, [1] abort (abort
                                                 wins when both are 1)
@@ -458,11 +475,12 @@ reg           name            access            bits
 
 Bits not listed read as 0. A read of a register that is not listed, or that
 is write-only, returns 0 with st 01. A unicast write to a register that is
-not listed, or that is read-only, is rejected. TABLE_BASE registers are
-written only by broadcast, so a unicast write to them is rejected.
+not listed, that is read-only, or whose access is broadcast write
+(TABLE_BASE, INVALIDATE, the slice's 0x4 to 0x8) is rejected.
 
 STATUS bit 0 is set in every ``ring_clk`` cycle in which the node sees its clk
-domain in reset, so it reads 1 after power-up until it is cleared.
+domain in reset or not yet reloaded, so it reads 1 after power-up until it is
+cleared.
 
 Configuration across the clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -480,15 +498,17 @@ A broadcast write to INVALIDATE, or to any TABLE_BASE register, is an
 invalidate-all. It acts at the top's node first. The top sets the new base
 (for a base write), clears its walk cache and marks every walk in flight
 stale, finished walks waiting for their broadcast included. A stale walk
-takes no merges and inserts nothing into the walk cache. It completes its
-AXI reads but broadcasts no fill.
+takes no merges and inserts nothing into the walk cache. It still reads its
+remaining levels but broadcasts no fill.
 
 When a slice acts on the packet, it empties its fill queue, sweeps every row
 of every way invalid, which takes 128 cycles, and marks every miss-table entry
 it holds as not sent. Each entry's request then goes to the top again, one
 per cycle with the usual credits, and is answered by a new walk, since the
 top has already acted. ``quad_ready`` is low during the sweep and otherwise
-follows the conditions of `Enables`_.
+follows the conditions of `Enables`_. On an idle slice ``quad_ready`` is low
+for 129 cycles. An invalidate-all that reaches a slice during a sweep, the
+closing sweep of BIST included, starts the sweep again from row 0.
 
 A fill broadcast before the top's node acts on a packet reaches every slice
 before that slice acts on it, and the last slice acts on a packet before the
@@ -498,7 +518,8 @@ acted therefore comes from a walk that started after the top acted.
 A quad accepted more than 32 ``ring_clk`` cycles after the packet has left
 ``ring_out`` is translated from the page table and bases as they stood when
 the packet entered ``ring_in``. Each probe of a quad accepted earlier may be
-translated from the old or the new tables, independently of the other probes.
+translated from the old or the new tables, independently of the probes on
+other pages.
 
 A FAULT or ERROR result is never cached and an invalid directory entry never
 enters the walk cache. A page that is mapped after a fault is therefore found
@@ -508,12 +529,12 @@ Memory BIST
 -----------
 
 A write of 1 to BIST_CONTROL bit 0 starts a run on that slice. The slice stops
-accepting quads and waits until it is idle, with its pipeline, miss table,
-replay buffer and fill queue empty. It then runs March FD, as given in
-"Automating the design of the March FD test program", section 1, on all eight
-SRAMs at once with one operation per cycle. The run has 15 elements and 35
-operations per word, where up counts rows 0 to 127 and down counts rows 127 to
-0::
+accepting quads and waits until it is idle, with no sweep running and its
+pipeline, miss table, replay buffer and fill queue empty. It then runs March
+FD, as given in "Automating the design of the March FD test program", section
+1, on all eight SRAMs at once with one operation per cycle. The run has 15
+elements and 35 operations per word, where up counts rows 0 to 127 and down
+counts rows 127 to 0::
 
     up(w0) up(r0) up(r0,w1,w1,r1) up(r1,w0,r0,w1) up(r1,w1) up(r1) up(r1)
     up(r1,w0,w0,r0) up(r0,w1,r1,w0) up(r0,w0) up(r0) down(r0,w1,w1,r1)
@@ -524,7 +545,8 @@ checkerboard (0 is 0x5555_5555_5555_5555 on even rows and
 0xAAAA_AAAA_AAAA_AAAA on odd rows), with 1 the inverse of 0 in both. The two
 passes take 2 x 35 x 128 = 8,960 cycles plus a few cycles of start and end.
 The run ends with an invalidate sweep, and ``quad_ready`` stays low until the
-sweep is done.
+sweep is done. Busy falls and done is set, with pass if no macro failed, when
+the March elements end, before the closing sweep.
 
 Macro m is way (m mod 2) of bank (m div 2). A read that differs from the
 expected word in any bit marks its macro failed.
@@ -532,7 +554,7 @@ expected word in any bit marks its macro failed.
 =========  ===============  ====================================================
 bits       field            meaning
 =========  ===============  ====================================================
-[0]        busy             a run is waiting for idle or running
+[0]        busy             a run is waiting for idle or in its March elements
 [1]        done             the last run finished
 [2]        pass             the last run finished with no failure
 [3]        aborted          the last run was stopped
@@ -542,9 +564,10 @@ bits       field            meaning
 =========  ===============  ====================================================
 
 A start clears the result and sets busy. BIST_RESULT can be read at any
-time. A start while a run is in progress, and an abort when none is, have no
-effect. An abort stops the run, also while it waits for idle, sets aborted
-and runs the invalidate sweep. ``rst_n`` stops a run and clears the result, so
+time. A start while busy is 1, and an abort while busy is 0 (during the
+closing sweep, for example), have no effect. An abort stops the run, also
+while it waits for idle, sets aborted and runs the invalidate sweep. After an
+abort, done and pass read 0. ``rst_n`` stops a run and clears the result, so
 BIST_RESULT reads 0 after it. The result survives ``ring_rst_n``.
 
 Enables
@@ -576,10 +599,10 @@ reset              minimum length at the top's port
 both together      each its own minimum, in either order
 =================  ===================================================
 
-``rst_n`` must last 4 ``ring_clk`` cycles so that the ring side of every node
-sees it through its synchronizer, rejects commands and asks for a reload.
-``rst_n`` is also the ARESETn of the AXI4 port, so no read survives a reset
-on either side.
+Between two resets ``rst_n`` may be high for any number of cycles. ``rst_n``
+must last 4 ``ring_clk`` cycles so that the ring side of every node sees it
+through its synchronizer, rejects commands and asks for a reload. ``rst_n`` is
+also the ARESETn of the AXI4 port, so no read survives a reset on either side.
 
 ``rst_n`` alone clears all clk-domain state: pipelines, miss tables, replay
 buffers, fill queues, walk slots, the walk cache and the AXI4 state. It stops
@@ -593,8 +616,9 @@ during the reset, and commands are rejected.
 ``ring_rst_n`` alone returns every node and the ring-domain configuration to
 its reset values (enables 0, bases 0). Beats that arrive while a node is in
 reset are dropped. When the reset ends, each node reloads the reset values
-into the clk domain, so the walker and the slices become disabled, and work
-in flight finishes. The BIST result survives. The ring master must not send a
+into the clk domain. The walker and the slices become disabled. Walks in
+flight finish, and misses that the walker has not taken wait until it is
+enabled again. The BIST result survives. The ring master must not send a
 beat until 8 ``ring_clk`` cycles after ``ring_rst_n`` rises at the top's
 port. A packet cut by the reset is lost, and whether a node acted on it is
 free.
@@ -628,8 +652,13 @@ written.
 
 An output takes its reset value at the first rising edge at which its logic is
 in reset, which at the top's ports is the sixth rising edge after the reset
-falls, and keeps it until the logic leaves reset. ``quad_ready`` stays low
-for at least the 128-cycle sweep after that.
+falls, and keeps it until the logic leaves reset. ``quadK_ready`` and
+``axi_rready`` are 0 in every cycle in which the reset of their logic is
+asserted, so they fall earlier, after the fifth rising edge after ``rst_n``
+falls at the top's port, in the cycle that ends at the sixth. No quad or read
+beat is therefore taken at an edge at which the logic behind the port is in
+reset. ``quad_ready`` stays low for at least the 128-cycle sweep after the
+logic leaves reset.
 
 Outputs outside a transfer
 --------------------------
@@ -658,7 +687,7 @@ correct.
      - outcome
    * - Two probes of one quad on the same page
      - One lookup, one miss-table entry at most, and the same status, PPN and
-       attributes in both probes.
+       attributes in both probes, whether or not they park.
    * - Two quads of one slice on the same missing page
      - The later probe merges with the miss-table entry, the fill queue, the
        fill taken in its own cycle or a fill written since its read, and one
@@ -687,9 +716,9 @@ correct.
      - The result answers its probes and is not cached. The page misses again
        later.
    * - Invalidate-all or a base write meeting walks in flight
-     - The walks become stale, finish their reads and broadcast no fill.
-       Every slice requests the pages of its waiting entries again, and new
-       walks answer them with the new tables.
+     - The walks become stale, still read their remaining levels and
+       broadcast no fill. Every slice requests the pages of its waiting
+       entries again, and new walks answer them with the new tables.
    * - A fill broadcast just before the top acts on an invalidate-all
      - The fill reaches every slice before that slice acts, answers the
        entries waiting on it, and is not cached if it is still in the fill
@@ -699,12 +728,13 @@ correct.
        ``ring_out`` get the old or the new tables. Later quads get the new
        tables.
    * - Invalidate-all meeting a BIST run
-     - The run is not disturbed. The sweep at its end serves the
-       invalidate-all.
+     - The March elements are not disturbed. The closing sweep serves the
+       invalidate-all, and starts again from row 0 if the invalidate-all
+       reaches the slice during it.
    * - Two commands closer than 16 ``ring_clk`` cycles
      - The second is rejected at every node that accepted the first, with
        STATUS bit 1 set.
-   * - A command while the clk domain is in reset
+   * - A command while the clk domain is in reset or not yet reloaded
      - Rejected, with STATUS bit 0 set. Configuration written before the
        reset is reloaded when it ends.
    * - BIST start while quads or misses are in flight
@@ -727,6 +757,7 @@ correct.
    * - A miss request meeting a walk of the same page as its fill is
        broadcast
      - Either merged, in which case the broadcast fill answers the entry,
-       or a new walk.
+       or a new walk. While every walk slot is taken, a request that can
+       no longer merge is dropped, and that fill has answered the entry.
    * - Two walks inserting the same walk-cache key
      - The first inserts and the second inserts nothing.

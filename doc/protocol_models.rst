@@ -169,7 +169,7 @@ invalidate empties the fill queue and keeps quad_ready low until its sweep bubbl
      - 16
      - 2
    * - replay entries
-     - 16
+     - ``REPLAY_DEPTH`` (12)
      - 2, two probes each
    * - fill queue entries
      - 8
@@ -184,7 +184,7 @@ What the pipeline model leaves out
 The pipeline model leaves out FORM1 and FORM2 (a quad goes from IN to MERGE in one cycle, so a bubble reaches READ
 two cycles after IN instead of four), the skid buffer at IN, the other banks, the miss link and its credits, stale
 fills, the 128-cycle length of the sweep (one bubble writes the one set) and the clk reset. The retry lane serves the
-first parked probe in a fixed order.
+first parked probe in a fixed order, not in the design's round-robin order.
 
 Properties of the pipeline model
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

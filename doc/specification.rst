@@ -157,10 +157,17 @@ that read its bank just before a fill's write therefore takes the fill's
 result and does not walk again, and a set never holds one tag in both ways.
 
 A probe that finds the table full is parked in its replay entry. A retry lane
-gives one parked probe per cycle the same compare and allocate. The result of
-an entry allocated by the retry lane is never installed, since the page may
-have been installed after the probe's read and the window no longer covers
-it.
+gives one parked probe per cycle the same one-cycle compare and allocate, and
+allocates only after the probes of the quad in RESOLVE. Each cycle it picks
+one parked probe in round-robin order over the replay buffer's parked probes
+(replay entry, then probe order), starting after the last pick and skipping
+probes whose retry is still in flight. A retry is dropped in a cycle that
+takes a fill, and the probe then waits for its next turn. The retry's outcome
+(a result, an entry to wait on, or parked again) is written into every parked
+probe of the same replay entry on the same page, so the probes of one quad on
+one page keep one entry and one result. The result of an entry allocated by
+the retry lane is never installed, since the page may have been installed
+after the probe's read and the window no longer covers it.
 
 Entries waiting to be sent go to the top one per cycle on the miss link
 while a credit is left. An entry answered before it is sent is never sent.
@@ -199,10 +206,14 @@ Walker
 ~~~~~~
 
 The walker takes misses from eight queues of four entries, one per slice,
-placed in the walker band. A round-robin arbiter takes one request per
-cycle. A request that matches a walk in flight that is not stale is merged,
-and any other takes one of 16 walk slots. Each slot has its own AXI ID and at
-most one read outstanding.
+placed in the walker band. A round-robin arbiter takes one request per cycle.
+A request that matches a walk in flight that is not stale is merged, and any
+other takes one of 16 walk slots. Each slot has its own AXI ID and at most one
+read outstanding. The merge is decided two stages after the arbiter. While
+every slot is taken, the arbiter takes only a request that matches a walk in
+flight that is not stale, and such a request is dropped if its walk is freed
+or made stale in those two stages, as the interface document gives under Page
+table and walk.
 
 A walk first looks up the walk cache and then reads the remaining levels as
 single-beat 128-bit reads, selecting the 64-bit entry by address bit 3. It
@@ -215,9 +226,8 @@ waiting for its broadcast.
 
 An invalidate-all or a table-base write clears the walk cache and marks every
 walk in flight stale. A stale walk takes no merges and inserts nothing into
-the walk cache. It completes its AXI reads, since a read cannot be withdrawn,
-and takes its turn at the broadcast, but sends no fill and only frees its
-slot.
+the walk cache. It still reads its remaining levels and takes its turn at
+the broadcast, but sends no fill and only frees its slot.
 
 Walk cache
 ~~~~~~~~~~
@@ -301,12 +311,12 @@ background (0x5555 pattern, alternating by row). With one operation per cycle
 on 128 words, the two passes take 2 x 35 x 128 = 8,960 cycles, 10.5 us at
 850 MHz. The closing sweep adds 128 cycles.
 
-BIST starts only on an idle slice, with ``quad_ready`` low and the pipeline,
-miss table, replay buffer and fill queue empty, so no lookup ever reads
-March data. The result gives pass or fail for each macro and the first
-failing row and macro. The testbench's SRAM model can force a stuck bit in a
-chosen macro, row and bit, and the run must then fail. The BIST run must pass
-in simulation on the final netlist.
+BIST starts only on an idle slice, with ``quad_ready`` low, no sweep running
+and the pipeline, miss table, replay buffer and fill queue empty, so no lookup
+ever reads March data. The result gives pass or fail for each macro and the
+first failing row and macro. The testbench's SRAM model can force a stuck bit
+in a chosen macro, row and bit, and the run must then fail. The BIST run must
+pass in simulation on the final netlist.
 
 The BIST cycle count on the final netlist will be added here from the
 ``+test=bist`` run of the gate-level simulation.
@@ -541,10 +551,14 @@ the period less its external delay and the 35 ps setup uncertainty.
      - ring_clk
      - 4,000 ps
      - 5,965 ps
-   * - slice ``miss_*``, ``miss_credit``, ``fill_*`` and ``rst_n``
+   * - slice ``miss_*``, ``miss_credit`` and ``fill_*``
      - clk
      - 530 ps
      - 611 ps
+   * - slice ``rst_n``
+     - clk
+     - 250 ps
+     - 891 ps
    * - scan ports in ``func``
      - own chain's
      - 40%
@@ -556,9 +570,13 @@ the period less its external delay and the 35 ps setup uncertainty.
 
 Every quad and translation port has a flip-flop next to the slice's pin, and
 the top passes these ports straight to the slices, so each slice keeps the
-top's budgets. The slice's link ports leave the top 45% of the period, which
-covers the run to the link stage beside the slice's pins and the stage's
-clock-to-output and setup (about 80 ps). The long run of the fill broadcast
+top's budgets. ``quad_ready`` also passes a gate from the slice's ``rst_n``,
+whose path crosses the slice from the link edge to the quad edge in the
+period less both external delays (361 ps). The slice's link ports leave the
+top 45% of the period, which covers the run to the link stage beside the
+slice's pins and the stage's clock-to-output and setup (about 80 ps). The
+reset's last stage is itself the link stage beside the pins, so ``rst_n``
+needs only its clock-to-output and a short wire. The long run of the fill broadcast
 lies between its register and the link stages, which have a whole cycle (see
 `Top floorplan`_). Placed, the link paths at the slices' pins keep more than
 750 ps (``runs/ptw_top/placement.rst``, run 5).
