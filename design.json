@@ -80,12 +80,12 @@
       "+test=workload +seed=1",
       "+test=hits +seed=2",
       "+test=cases +seed=3",
-      "+test=conflicts +seed=4",
-      "+test=merge +seed=5",
-      "+test=full +seed=6",
+      "+test=conflicts+dup_park +seed=4",
+      "+test=merge+walk_merge_full +seed=5",
+      "+test=full+retry_fair +seed=6",
       "+test=invalidate +seed=7",
       "+test=axi +seed=8",
-      "+test=resets +seed=9",
+      "+test=resets+reset_ready +seed=9",
       "+test=ring +seed=10",
       "+test=bist +seed=11",
       "+test=bist_fault +seed=12"

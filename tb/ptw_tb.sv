@@ -368,10 +368,66 @@ module ptw_tb;
     end
   end
 
+  // Transfers at the top's ports at rising edges where the clk logic is in reset, from the sixth
+  // edge after rst_n falls at the port to the fifth after it rises.
+  bit              reset_watch = 1'b0;
+  int              edges_low = 0;
+  int              edges_high = 0;
+  int              edges_last_low = 0;
+  bit [7:0]        reset_offered;
+  bit [7:0]        reset_offered_at_fall;
+  bit [7:0]        reset_valid_in_reset;
+  int              reset_quads [SLICES];
+  int              reset_first_quad_edge;
+  int              reset_rready_edges;
+  int              reset_first_rready_edge;
+  int              reset_beats;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      edges_low++;
+      edges_high = 0;
+      edges_last_low = edges_low;
+    end else begin
+      edges_low = 0;
+      edges_high++;
+    end
+    if (reset_watch) begin
+      if (rst_n) begin
+        reset_offered = quad_valid & quad_ready;
+      end else if (edges_low == 1) begin
+        reset_offered_at_fall = reset_offered;
+      end
+      if ((!rst_n && edges_low >= 6) || (rst_n && edges_last_low >= 6 && edges_high <= 5)) begin
+        if (!rst_n && edges_low == 6) begin
+          reset_valid_in_reset = quad_valid;
+        end
+        for (int s = 0; s < SLICES; s++) begin
+          if (quad_valid[s] && quad_ready[s]) begin
+            if (reset_quads.sum() == 0) begin
+              reset_first_quad_edge = edges_low;
+            end
+            reset_quads[s]++;
+          end
+        end
+        if (axi_rready) begin
+          if (reset_rready_edges == 0) begin
+            reset_first_rready_edge = edges_low;
+          end
+          reset_rready_edges++;
+        end
+        if (axi_rvalid && axi_rready) begin
+          reset_beats++;
+        end
+      end
+    end
+  end
+
   // test program state
 
   string     test_name;
   int        seed;
+  int        tests_done = 0;
   resource_t resources [8];
   resource_t hot [4];
   real       last_command_ns [9];
@@ -608,7 +664,18 @@ module ptw_tb;
     endtask
 
     static task set_rst_n(input bit value);
-      rst_n_offset = $urandom_range(90, 10) / 100.0;
+      int hundredths;
+      hundredths = $urandom_range(90, 10);
+      // at exactly half a period rst_n changes on the falling edge, where Verilator drops the quad
+      // drivers' update, so that draw is moved to 0.51
+      if (hundredths == 50) begin
+        hundredths = 51;
+      end
+      set_rst_n_at(value, hundredths / 100.0);
+    endtask
+
+    static task set_rst_n_at(input bit value, input real offset);
+      rst_n_offset = offset;
       rst_n_request = value;
       while (rst_n != value) begin
         @(posedge clk);
@@ -799,6 +866,10 @@ module ptw_tb;
     // runs
 
     static task start_up();
+      if (tests_done != 0) begin
+        restart();
+        return;
+      end
       ring_cycles(10);
       clk_cycles(70);
       checks_on = 1'b1;
@@ -807,6 +878,18 @@ module ptw_tb;
         set_rst_n(1'b1);
       join
       ring_cycles(10);
+      configure(1'b1, 8'hFF);
+      wait_ready(8'hFF, 2000);
+    endtask
+
+    // a later test of the run starts from both resets at their minimum lengths, so no cached
+    // translation, walk or configuration of the test before it remains
+    static task restart();
+      fork
+        pulse_rst_n(64);
+        pulse_ring_rst_n(8);
+      join
+      ring_cycles(8);
       configure(1'b1, 8'hFF);
       wait_ready(8'hFF, 2000);
     endtask
@@ -2729,9 +2812,323 @@ module ptw_tb;
       quiesce(20000);
     endtask
 
-    // every run
+    // Served in turn, a parked probe waits for at most the 47 other probes that the replay buffer
+    // can hold (12 quads of four) to take miss-table entries ahead of it, three turnovers of the 16
+    // entries. With every walk one leaf read of 60 cycles an entry turns over in about 100 cycles,
+    // and a retry lane serving one probe a cycle reaches each of them within 48 cycles, so about
+    // 450 cycles in all. A quad still open after 1,500 cycles has been passed over.
+    static function void check_open(input int s, input int bound, inout bit reported, inout longint unsigned longest);
+      logic [5:0]      tag;
+      longint unsigned taken;
+      int              overtaken;
+      if (!u_scoreboard.oldest_open(s, tag, taken, overtaken)) begin
+        return;
+      end
+      if (cycle - taken > longest) begin
+        longest = cycle - taken;
+      end
+      if (!reported && cycle - taken > longint'(bound)) begin
+        reported = 1'b1;
+        fail($sformatf("slice %0d tag %0d taken at cycle %0d still open after %0d cycles, while %0d quads taken after it have returned: every parked probe must get the retry lane's compare and allocate within a bounded time",
+                       s, tag, taken, cycle - taken, overtaken));
+      end
+    endfunction
 
-    static task finish_run();
+    static task run_retry_fair();
+      localparam int STREAM = 3000;
+      localparam int BOUND = 1500;
+      logic [31:0]     region;
+      longint unsigned longest;
+      bit              reported;
+      int              s;
+      int              waited;
+
+      s = seed % SLICES;
+      region = 32'h5800_0000;
+      l2_latency_min = 60;
+      l2_latency_max = 60;
+      l2_reorder = 0;
+      for (int page = 0; page < 2048; page++) begin
+        map_page(2'd0, region + 32'(page), default_ppn(2'd0, region + 32'(page)), 8'h71);
+      end
+      start_up();
+
+      // the region's level-2 entry into the walk cache
+      push(s, page_quad(2'd0, region + 32'h7FF));
+      quiesce(5000);
+
+      // four new pages of the region in every quad, offered in every cycle
+      for (int i = 0; i < 500; i++) begin
+        push(s, row_quad(2'd0, region, i));
+      end
+      longest = 0;
+      reported = 1'b0;
+      repeat (STREAM) begin
+        @(posedge clk);
+        check_open(s, BOUND, reported, longest);
+      end
+      if (quad_queue[s].size() == 0) begin
+        fail($sformatf("retry_fair: slice %0d ran out of quads within the stream", s));
+      end
+      quad_queue[s].delete();
+
+      waited = 0;
+      while ((outstanding[s] != 0 || driver_offering[s]) && waited < BOUND) begin
+        @(posedge clk);
+        waited++;
+        check_open(s, BOUND, reported, longest);
+      end
+      if (outstanding[s] != 0) begin
+        fail($sformatf("slice %0d: %0d quads still open %0d cycles after the stream stopped: the slice returns exactly one translation for each accepted quad",
+                       s, outstanding[s], BOUND));
+        u_scoreboard.dump_outstanding();
+      end
+      note($sformatf("retry_fair: slice %0d took %0d quads, longest wait %0d cycles", s, accepted[s], longest));
+      quiesce(20000);
+    endtask
+
+    // probe p on the page at offset of a resource one row of groups wide
+    static function void span_probe(inout quad_t quad, input int p, input int offset);
+      set_probe(quad, p, 0, 2 * (offset / 4) + offset % 2, (offset / 2) % 2);
+    endfunction
+
+    // One quad in five carries a target page of its own in probes 0 and 2. The target's leaf is
+    // invalid and is mapped once its first read has been answered, a mapping after a fault, so a
+    // second walk of it returns OK and its leaf may be read only once. A leaf read takes 20 cycles,
+    // less than a retry lane needs to visit every probe of a full replay buffer, so a duplicate
+    // retried on its own finds its partner's entry already answered whatever order the lane uses.
+    static task run_dup_park();
+      localparam int QUADS = 600;
+      localparam int TARGETS = QUADS / 5;
+      logic [31:0] region;
+      logic [31:0] targets [TARGETS];
+      bit [36:0]   leaf_words [TARGETS];
+      bit          remapped [TARGETS];
+      logic [31:0] walked_again [$];
+      resource_t   span;
+      quad_t       quad;
+      logic [23:0] ppn;
+      int          s;
+      int          waited;
+
+      s = seed % SLICES;
+      region = 32'h5A00_0000;
+      l2_latency_min = 20;
+      l2_latency_max = 20;
+      l2_reorder = 0;
+
+      // normal pages in the first two level-2 regions, targets in the third
+      for (int page = 0; page < 4 * QUADS; page++) begin
+        map_page(2'd0, region + 32'(page), default_ppn(2'd0, region + 32'(page)), 8'h72);
+      end
+      for (int r = 0; r < 3; r++) begin
+        map_page(2'd0, region + 32'(2048 * r + 2047), default_ppn(2'd0, region + 32'(2048 * r + 2047)), 8'h72);
+      end
+      foreach (targets[j]) begin
+        targets[j] = region + 32'(4096 + 8 * j);
+        unmap_page(2'd0, targets[j]);
+        leaf_words[j] = leaf_address(2'd0, targets[j]) >> 3;
+        ppn = default_ppn(2'd0, targets[j]) ^ 24'h0F0F0F;
+        l2_answer_writes[leaf_words[j]] = {16'd0, 8'hE0, ppn, 15'd0, 1'b1};
+        remapped[j] = 1'b0;
+      end
+      start_up();
+
+      // the regions' level-2 entries into the walk cache
+      for (int r = 0; r < 3; r++) begin
+        push(s, page_quad(2'd0, region + 32'(2048 * r + 2047)));
+      end
+      quiesce(5000);
+
+      span = '{ctx: 2'd0, base: region, width_log2: 4'd12, height_log2: 4'd1, tail_level: 4'd15};
+      for (int i = 0; i < QUADS; i++) begin
+        quad = make_quad(span);
+        if (i % 5 == 4) begin
+          span_probe(quad, 0, int'(targets[i / 5] - region));
+          span_probe(quad, 1, 4 * i + 1);
+          span_probe(quad, 2, int'(targets[i / 5] - region));
+          span_probe(quad, 3, 4 * i + 2);
+        end else begin
+          for (int p = 0; p < 4; p++) begin
+            span_probe(quad, p, 4 * i + p);
+          end
+        end
+        push(s, quad);
+      end
+
+      // new pages in 90% of cycles, so the miss table stays full and probes park
+      open_window();
+      offer_percent[s] = 90;
+      same_page_strict = 1'b1;
+      waited = 0;
+      while (!(drivers_idle() && outstanding_total() == 0) && waited < 40000) begin
+        @(posedge clk);
+        waited++;
+        foreach (targets[j]) begin
+          if (!remapped[j] && !l2_answer_writes.exists(leaf_words[j])) begin
+            remapped[j] = 1'b1;
+            u_scoreboard.widen_outstanding();
+          end
+        end
+      end
+      quiesce(30000);
+      same_page_strict = 1'b0;
+      offer_percent[s] = 100;
+      close_window();
+      u_scoreboard.sweep_all();
+
+      foreach (targets[j]) begin
+        if (!remapped[j]) begin
+          fail($sformatf("dup_park: target %08h was never read, so the case was not reached", targets[j]));
+        end
+        if (reads_of(2'd0, targets[j]) > 1) begin
+          walked_again.push_back(targets[j]);
+        end
+      end
+      if (walked_again.size() != 0) begin
+        fail($sformatf("dup_park: %0d of %0d targets, each in probes 0 and 2 of one quad, had their leaf read more than once (%08h %0d times): one lookup and one miss-table entry at most per quad",
+                       walked_again.size(), TARGETS, walked_again[0], reads_of(2'd0, walked_again[0])));
+      end
+      note($sformatf("dup_park: slice %0d, %0d quads, %0d targets read more than once", s, QUADS, walked_again.size()));
+    endtask
+
+    // four resident pages of a slice, in a region that no other test uses
+    static function quad_t resident_quad(input int s);
+      return row_quad(2'(s % 4), 32'h5E00_0000, s);
+    endfunction
+
+    // rst_n falls between two edges while every slice is offered a quad in every cycle. No phase
+    // is 0.5, since Verilator then drops the drivers' falling-edge update of that time step.
+    static task run_reset_ready();
+      real         phases [5];
+      real         phase;
+      int          quads;
+      logic [31:0] page;
+
+      phases = '{0.1, 0.3, 0.45, 0.7, 0.9};
+      for (int s = 0; s < SLICES; s++) begin
+        for (int b = 0; b < 4; b++) begin
+          page = 32'h5E00_0000 + 32'(4 * s + b);
+          map_page(2'(s % 4), page, default_ppn(2'(s % 4), page), 8'h73);
+        end
+      end
+      start_up();
+      for (int round = 0; round < 5; round++) begin
+        phase = phases[(round + seed) % 5];
+        for (int s = 0; s < SLICES; s++) begin
+          push(s, resident_quad(s));
+        end
+        drain(2000);
+        clk_cycles(20);
+        for (int s = 0; s < SLICES; s++) begin
+          for (int i = 0; i < 200; i++) begin
+            push(s, resident_quad(s));
+          end
+        end
+        clk_cycles(40);
+
+        reset_offered = '0;
+        reset_offered_at_fall = '0;
+        reset_valid_in_reset = '0;
+        reset_quads = '{default: 0};
+        reset_first_quad_edge = 0;
+        reset_rready_edges = 0;
+        reset_first_rready_edge = 0;
+        reset_beats = 0;
+        reset_watch = 1'b1;
+        set_rst_n_at(1'b0, phase);
+        clk_cycles(64);
+        set_rst_n_at(1'b1, phase);
+        clk_cycles(8);
+        reset_watch = 1'b0;
+
+        if (reset_offered_at_fall != 8'hFF || reset_valid_in_reset != 8'hFF) begin
+          fail($sformatf("reset %0d: the case was not reached, with slices %b ready and offered a quad at the last edge before rst_n fell and %b offered one at the sixth edge after",
+                         round, reset_offered_at_fall, reset_valid_in_reset));
+        end
+        quads = reset_quads.sum();
+        if (quads != 0) begin
+          fail($sformatf("reset %0d, rst_n falling %0.2f of a period after an edge: %0d quads taken with the logic in reset, first at rising edge %0d after the fall (slices 0 to 7: %0d %0d %0d %0d %0d %0d %0d %0d): no port accepts a transfer while the logic behind it is in reset",
+                         round, phase, quads, reset_first_quad_edge, reset_quads[0], reset_quads[1], reset_quads[2],
+                         reset_quads[3], reset_quads[4], reset_quads[5], reset_quads[6], reset_quads[7]));
+        end
+        if (reset_rready_edges != 0 || reset_beats != 0) begin
+          fail($sformatf("reset %0d, rst_n falling %0.2f of a period after an edge: axi_rready 1 at %0d rising edges with the logic in reset, first at edge %0d after the fall, %0d R beats taken: no port accepts a transfer while the logic behind it is in reset",
+                         round, phase, reset_rready_edges, reset_first_rready_edge, reset_beats));
+        end
+
+        for (int s = 0; s < SLICES; s++) begin
+          quad_queue[s].delete();
+        end
+        wait_ready(8'hFF, 600);
+        quiesce(5000);
+      end
+    endtask
+
+    // Every walk slot is taken, one of them by the walk of a page that a second slice then
+    // misses. The request must merge into that walk, not wait for a slot and walk the page again.
+    static task run_walk_merge_full();
+      logic [31:0] region;
+      logic [31:0] page;
+      logic [31:0] others [15];
+      int          first;
+      int          second;
+      int          waited;
+      int          slice;
+
+      first = seed % SLICES;
+      second = (first + 3) % SLICES;
+      region = 32'h5C00_0000;
+      page = region + 32'h100;
+      map_page(2'd0, region + 32'h7F0, default_ppn(2'd0, region + 32'h7F0), 8'h74);
+      map_page(2'd0, page, default_ppn(2'd0, page), 8'h74);
+      for (int i = 0; i < 15; i++) begin
+        others[i] = region + 32'h200 + 32'(2 * i);
+        map_page(2'd0, others[i], default_ppn(2'd0, others[i]), 8'h74);
+        l2_latency_of[leaf_beat(2'd0, others[i])] = 900;
+      end
+      l2_latency_of[leaf_beat(2'd0, page)] = 300;
+      start_up();
+
+      // the region's level-2 entry into the walk cache
+      push(first, page_quad(2'd0, region + 32'h7F0));
+      quiesce(5000);
+
+      push(first, page_quad(2'd0, page));
+      waited = 0;
+      while (reads_of(2'd0, page) == 0 && waited < 500) begin
+        @(posedge clk);
+        waited++;
+      end
+      slice = 0;
+      for (int i = 0; i < 15; i++) begin
+        while (slice == first || slice == second) begin
+          slice = (slice + 1) % SLICES;
+        end
+        push(slice, page_quad(2'd0, others[i]));
+        slice = (slice + 1) % SLICES;
+      end
+      waited = 0;
+      while (l2_outstanding < 16 && waited < 500) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (l2_outstanding < 16 || reads_of(2'd0, page) != 1) begin
+        fail($sformatf("walk_merge_full: %0d reads outstanding and %0d of page %08h, so the walk slots were not all taken",
+                       l2_outstanding, reads_of(2'd0, page), page));
+      end
+      clk_cycles(20);
+      push(second, page_quad(2'd0, page));
+      quiesce(5000);
+      if (reads_of(2'd0, page) != 1) begin
+        fail($sformatf("page %08h missed by slices %0d and %0d with every walk slot taken: leaf read %0d times, but a request that matches a walk in flight is merged into it",
+                       page, first, second, reads_of(2'd0, page)));
+      end
+    endtask
+
+    // every test
+
+    static task close_test(input string name, input int partial_before, input bit chained);
       logic [31:0] result;
       hit_phase();
       quiesce(20000);
@@ -2739,9 +3136,27 @@ module ptw_tb;
       if (!spurious_expected && result[2]) begin
         fail("STATUS shows an R beat with no read outstanding");
       end
-      if (u_ring.partial_packets != 0 && test_name != "resets") begin
-        fail($sformatf("%0d partial packets at ring_out", u_ring.partial_packets));
+      if (u_ring.partial_packets != partial_before && name != "resets") begin
+        fail($sformatf("%0d partial packets at ring_out", u_ring.partial_packets - partial_before));
       end
+      if (chained) begin
+        note($sformatf("test %s done with %0d errors, hit latency %0d cycles over %0d quads", name, errors,
+                       hit_latency_max, hit_latency_count));
+      end
+    endtask
+
+    // the L2 model and the drivers as a test finds them after power-up
+    static function void power_up_controls();
+      l2_latency_min = 2;
+      l2_latency_max = 12;
+      l2_arready_percent = 100;
+      l2_reorder = 1;
+      offer_percent = '{default: 100};
+    endfunction
+
+    // every run
+
+    static task finish_run();
       $display("FIGURE hit_latency_cycles %0d", hit_latency_max);
       $display("hit latency measured over %0d quads", hit_latency_count);
       if (hit_latency_count == 0) begin
@@ -2765,7 +3180,10 @@ module ptw_tb;
   endclass
 
   initial begin
-    real watchdog_ns;
+    real   watchdog_ns;
+    string tests [$];
+    int    start;
+    int    partial_before;
     for (int n = 0; n < 9; n++) begin
       last_command_ns[n] = -1000.0;
     end
@@ -2785,21 +3203,43 @@ module ptw_tb;
     $display("test %s seed %0d ring phase %0.3f ns", test_name, seed, ring_phase_ns);
 
     TestProgram::build_tables();
-    case (test_name)
-      "workload": TestProgram::run_workload();
-      "hits": TestProgram::run_hits();
-      "cases": TestProgram::run_cases();
-      "conflicts": TestProgram::run_conflicts();
-      "merge": TestProgram::run_merge();
-      "full": TestProgram::run_full();
-      "invalidate": TestProgram::run_invalidate();
-      "axi": TestProgram::run_axi();
-      "resets": TestProgram::run_reset();
-      "ring": TestProgram::run_ring();
-      "bist": TestProgram::run_bist();
-      "bist_fault": TestProgram::run_bist_fault();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+
+    // tests joined by '+' run in turn in one run
+    start = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == "+") begin
+        tests.push_back(test_name.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+
+    foreach (tests[i]) begin
+      if (i != 0) begin
+        TestProgram::power_up_controls();
+      end
+      partial_before = u_ring.partial_packets;
+      case (tests[i])
+        "workload": TestProgram::run_workload();
+        "hits": TestProgram::run_hits();
+        "cases": TestProgram::run_cases();
+        "conflicts": TestProgram::run_conflicts();
+        "merge": TestProgram::run_merge();
+        "full": TestProgram::run_full();
+        "invalidate": TestProgram::run_invalidate();
+        "axi": TestProgram::run_axi();
+        "resets": TestProgram::run_reset();
+        "ring": TestProgram::run_ring();
+        "bist": TestProgram::run_bist();
+        "bist_fault": TestProgram::run_bist_fault();
+        "retry_fair": TestProgram::run_retry_fair();
+        "dup_park": TestProgram::run_dup_park();
+        "reset_ready": TestProgram::run_reset_ready();
+        "walk_merge_full": TestProgram::run_walk_merge_full();
+        default: fail($sformatf("unknown test %s", tests[i]));
+      endcase
+      TestProgram::close_test(tests[i], partial_before, tests.size() > 1);
+      tests_done++;
+    end
     TestProgram::finish_run();
   end
 

@@ -93,6 +93,15 @@ module ptw_tb_l2 (
     presenting_spurious = 1'b0;
   endfunction
 
+  function automatic void answered(input bit [35:0] beat);
+    for (int word = 0; word < 2; word++) begin
+      if (l2_answer_writes.exists({beat, 1'(word)})) begin
+        mem[{beat, 1'(word)}] = l2_answer_writes[{beat, 1'(word)}];
+        l2_answer_writes.delete({beat, 1'(word)});
+      end
+    end
+  endfunction
+
   function automatic void idle_r();
     next_rvalid = 1'b0;
     next_rid = '0;
@@ -138,6 +147,7 @@ module ptw_tb_l2 (
           fail($sformatf("R beat for ID %0d with no read outstanding in the L2 model", rid));
         end else begin
           pending[rid] = 1'b0;
+          answered(address[rid][39:4]);
         end
         idle_r();
       end
@@ -157,6 +167,9 @@ module ptw_tb_l2 (
         frozen[arid] = held[arid];
         snapshot[arid] = {read_word({araddr[39:4], 4'h8}, 1'b0), read_word({araddr[39:4], 4'h0}, 1'b0)};
         due[arid] = cycle + longint'($urandom_range(l2_latency_max, l2_latency_min));
+        if (l2_latency_of.exists(araddr[39:4])) begin
+          due[arid] = cycle + longint'(l2_latency_of[araddr[39:4]]);
+        end
         l2_reads++;
         if (l2_reads_of.exists(araddr[39:4])) begin
           l2_reads_of[araddr[39:4]]++;

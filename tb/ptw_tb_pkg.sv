@@ -77,6 +77,10 @@ package ptw_tb_pkg;
   int         l2_held = 0;
   int unsigned l2_reads_of [bit [35:0]];
   longint unsigned l2_last_busy_cycle = 0;
+  // fixed latency of the reads of a beat, by PA[39:4]
+  int         l2_latency_of [bit [35:0]];
+  // words written by PA[39:3] once a read of their beat has been answered
+  bit [63:0]  l2_answer_writes [bit [36:0]];
 
   // scoreboard figures
   int outstanding [SLICES] = '{default: 0};
@@ -88,6 +92,11 @@ package ptw_tb_pkg;
   int hit_latency_max = 0;
   int hit_latency_count = 0;
   bit hit_latency_strict = 1'b0;
+
+  // probes of one quad on one page must return one result
+  bit same_page_strict = 1'b0;
+  // accept cycles of the quads answered, by slice
+  longint unsigned answered_accept [SLICES][$];
 
   function automatic void fail(input string message);
     errors++;

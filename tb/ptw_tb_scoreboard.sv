@@ -91,6 +91,17 @@ module ptw_tb_scoreboard (
     end
   endfunction
 
+  // as loosen_outstanding, but a second result already allowed is kept
+  function automatic void widen_outstanding();
+    foreach (records[key]) begin
+      for (int p = 0; p < 4; p++) begin
+        if (records[key].expect_a[p] == records[key].expect_b[p]) begin
+          records[key].expect_b[p] = translate(records[key].quad, p, 1'b0);
+        end
+      end
+    end
+  endfunction
+
   function automatic void dump_outstanding();
     logic [31:0] vpn;
     foreach (records[key]) begin
@@ -224,6 +235,52 @@ module ptw_tb_scoreboard (
     accepted[s]++;
   endfunction
 
+  // two probes of one quad on one page share one lookup and one miss-table entry
+  function automatic void same_page(input int s, input record_t record);
+    logic [31:0] vpn [4];
+    bit          in_range [4];
+    result_t     result [4];
+    for (int p = 0; p < 4; p++) begin
+      in_range[p] = probe_page(record.quad, p, vpn[p]);
+      result[p].status = xlat_status[s][2*p +: 2];
+      result[p].ppn = xlat_ppn[s][24*p +: 24];
+      result[p].attr = xlat_attr[s][8*p +: 8];
+    end
+    for (int p = 0; p < 4; p++) begin
+      for (int q = p + 1; q < 4; q++) begin
+        if (in_range[p] && in_range[q] && vpn[p] == vpn[q] && result[p] != result[q]) begin
+          fail($sformatf("slice %0d tag %0d: probes %0d and %0d on page %08h returned %s and %s, but probes of one quad on one page must get one lookup, one miss-table entry at most and the same result",
+                         s, xlat_tag[s], p, q, vpn[p], show(result[p]), show(result[q])));
+        end
+      end
+    end
+  endfunction
+
+  // the quad of a slice that has waited longest, and how many quads taken after it have returned
+  function automatic bit oldest_open(input int s, output logic [5:0] tag, output longint unsigned accept_cycle,
+                                     output int overtaken);
+    bit found;
+    found = 1'b0;
+    tag = '0;
+    accept_cycle = 0;
+    overtaken = 0;
+    foreach (records[key]) begin
+      if (int'(key[8:6]) == s && (!found || records[key].accept_cycle < accept_cycle)) begin
+        found = 1'b1;
+        tag = key[5:0];
+        accept_cycle = records[key].accept_cycle;
+      end
+    end
+    if (found) begin
+      foreach (answered_accept[s][i]) begin
+        if (answered_accept[s][i] > accept_cycle) begin
+          overtaken++;
+        end
+      end
+    end
+    return found;
+  endfunction
+
   function automatic void translated(input int s);
     record_t         record;
     result_t         result;
@@ -238,6 +295,10 @@ module ptw_tb_scoreboard (
     records.delete({3'(s), xlat_tag[s]});
     outstanding[s]--;
     pending_pages[s] -= int'(record.miss_pages);
+    answered_accept[s].push_back(record.accept_cycle);
+    if (same_page_strict) begin
+      same_page(s, record);
+    end
 
     for (int p = 0; p < 4; p++) begin
       result.status = xlat_status[s][2*p +: 2];
