@@ -115,6 +115,8 @@ module ptw_slice_replay #(
   logic [3:0][1:0]                 parked_leaders;
   logic [3:0]                      parked_states;
   logic [3:0]                      parked_probes;
+  logic [DEPTH-1:0]                parked_entry_hit;
+  logic [DEPTH-1:0][3:0]           entry_parked;
 
   logic [4*DEPTH-1:0][33:0]        probe_data;
 
@@ -128,7 +130,9 @@ module ptw_slice_replay #(
         assign parked[4*ge+gq] = valid_q[ge] && state == PARKED
                                  && !(retry_valid_q && retry_entry_q == INDEX_WIDTH'(ge) && retry_probes_q[gq]);
         assign parked_after[4*ge+gq] = PROBE_WIDTH'(4*ge+gq) >= pick_next_q;
+        assign entry_parked[ge][gq] = state == PARKED;
       end
+      assign parked_entry_hit[ge] = |parked_select[4*ge+3:4*ge];
     end
   endgenerate
 
@@ -151,12 +155,11 @@ module ptw_slice_replay #(
         parked_key = parked_key | probe_data[i];
       end
     end
+    // the picked entry's words, one index deep, since Icarus rejects two variable indices
     for (int e = 0; e < DEPTH; e++) begin
-      if (|parked_select[4*e+:4]) begin
+      if (parked_entry_hit[e]) begin
         parked_leaders = parked_leaders | leader_q[e];
-        for (int q = 0; q < 4; q++) begin
-          parked_states[q] = parked_states[q] | (state_q[e][q] == PARKED);
-        end
+        parked_states = parked_states | entry_parked[e];
       end
     end
   end
