@@ -1,8 +1,9 @@
 Testbench, coverage and mutants
 ===============================
 
-The top-level bench (``tb/ptw_tb.sv``) runs twelve tests by plusargs, about
-22 s together on RTL in Verilator. The slice is tested where it stands, as
+The top-level bench (``tb/ptw_tb.sv``) runs twelve runs by plusargs, four
+of which chain two tests (``+test=A+B``), about 35 s together on RTL in
+Verilator. The slice is tested where it stands, as
 ``dut.u_slice0`` of the same bench. Figures below are from ``signoff run
 signoff/ptw_top.toml --only design,bench,mutants`` and ``--only coverage`` at
 commit bbae1da.
@@ -285,3 +286,27 @@ control logic are also those of that table.
 
 Not run: gate-level simulation of the bench on any netlist, and the scan
 shift simulation.
+
+Directed tests for the port defects
+-----------------------------------
+
+Commit c0b3c1c adds ``retry_fair``, ``dup_park``, ``reset_ready`` and
+``walk_merge_full``, each chained after a related run
+(``ptw_slice/port_defects.rst``). With the RTL of commit a726e1a,
+``signoff run --only lock,design,bench,coverage,mutants`` with three jobs
+(``build/fn_top1`` and ``build/fn_slice1``):
+
+.. code-block:: text
+
+   top:   PASS bench 16 of 16, coverage 99.4% lines, 98.7% branches, mutants 27 of 30 (90%), 17 of 20 in control (85%), 1,382 s
+   slice: PASS bench 16 of 16, coverage 99.3% lines, 99.0% branches, mutants 26 of 30 (86.7%), 19 of 20 in control (95%), 592 s
+
+The top's survivors are the lookup's ``r_bank_read`` reset in slice 1, the
+miss table's ``empty`` without entry 3 in slice 6 and the replay-return slot
+count in slice 6, as before, and in control a fill-queue head reset, a
+unicast-write decode in the slice's registers and the registers' reload
+flag. The slice's survivors are a miss-table entry's no-install bit, a
+merge leader bit, the control's bubble compare, the fill queue's retry
+compare and the replay buffer's piece-write condition. One RTL file
+(``rtl/ptw_slice_replay.sv``) was rewritten with the same function while
+these runs were under way, so the draw may have read either text.

@@ -221,6 +221,14 @@ files beside them.
      - 0 at 0.20 (579,948 um)
      - 0 markers after 15 rounds (1 h 50 min, 482,662 um); 3 after the ECO's route, 2 in sign-off's check (M3 and M4 spacing), 2 M4.S.1 in DRC; LVS passes
      - 54% at global route (9,711 um2 of 17,997.7 um2); 53.97% of the core on the final database (``make utilization-channels`` passes); 48 slews over 320 ps at SS (scan enable of the miss table's key registers)
+   * - slice 19 (commit a726e1a's RTL from synthesis, the flow of commit e14977e with scan flops open to sizing and the slice SDC of commit 4fc500b, ``build/ptw_slice_run19``, ``ptw_slice/port_defects.rst``)
+     - global route; detailed route running
+     - +14.5 ps at the clock tree stage; +11.2 ps at global route
+     - 0
+     - +10.0 ps FF (global route)
+     - 0 (592,320 um)
+     - not finished
+     - 44,371 cells at synthesis; clock 222.9 to 302.5 ps, skew 79.6 ps at global route
    * - slice 17d (run 17's clock tree database, global route with a region adjustment of 0.35 on M2 to M5 over x 85 to 135 um, y 0 to 30 um, a trial not committed, ``build/ptw_slice_run17d``)
      - first global route stopped after 13 rounds in 29 minutes
      - not read
@@ -470,6 +478,14 @@ files beside them.
      - 2,480
      - not routed
      - 417,749 um of wire; slices' clock pins 299.4 to 311.8 ps, top's registers 486.7 to 551.7 ps, skew 93.9 ps
+   * - top 25 (commit a726e1a's RTL, ``build/ptw_top_run25``)
+     - synthesis
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - waits for slice run 19's views
    * - top 24 (the flow of commit 349d338 from synthesis on slice run 18's views, ``build/ptw_top_run24``)
      - global route
      - +26.0 ps at the clock tree stage; +29.6 ps at global route

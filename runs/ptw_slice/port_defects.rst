@@ -1,0 +1,108 @@
+Retry lane, same-page probes, reset edge and walker merge
+=========================================================
+
+Four defects were shown at the top's ports with legal input, each by a
+directed test that now runs in the bench. The RTL change of commit a726e1a
+mends all four, and slice run 19 lays the slice out again from synthesis.
+
+Causes and changes
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - defect
+     - cause
+     - change
+   * - parked probes starve while later quads come
+     - the retry lane picked the lowest parked probe, leaving out only the one
+       in flight, so two probes alternated and the rest were never compared
+     - round-robin pick from the probe after the last pick (a 6-bit pointer)
+   * - two probes of one quad on one page park apart
+     - RESOLVE parks each duplicate, and a retry's outcome went to its one
+       target, so the other was retried later on its own and walked again
+     - each replay entry keeps its quad's page leaders (written with the
+       header), and a retry's outcome goes to every parked probe of the entry
+       with the picked probe's leader
+   * - a quad or R beat taken at the reset edge
+     - ``quad_ready`` and ``axi_rready`` were flip-flops loaded with 1 at the
+       edge before the logic's first reset edge
+     - both are gated by their logic's reset, so they fall after the fifth
+       edge at the top's ports
+   * - a page walked twice with every slot taken
+     - ``request_ready`` needed a free slot, so a request that would merge
+       waited and took the slot that the first walk freed
+     - with every slot taken a request matching a walk that is not stale is
+       taken and merges; one whose walk is freed or made stale by its merge
+       stage is dropped, and one that cannot merge passes the arbiter's turn
+
+The slice's SDC gives ``rst_n`` 250 ps instead of the links' 530 ps, since
+its driver is the link stage beside the slice's pins, so that the gate into
+``quad_ready`` can cross the slice (commit 4fc500b). Repair may now size
+scan flops (commit e14977e), since slice run 18's worst paths began at
+``SDFHx1`` key registers that no stage could touch.
+
+Tests
+-----
+
+Each test runs after a related test in one bench run, so the bench keeps 12
+runs. On the RTL before the change:
+
+.. code-block:: text
+
+   full+retry_fair,seed=6:       slice 6 tag 10 taken at cycle 24930 still open after 1501 cycles, while 64 quads taken after it have returned
+   conflicts+dup_park,seed=4:    slice 4 tag 43: probes 0 and 2 on page 5a001080 returned 1/000000/00 and 0/ece7ae/e0
+   resets+reset_ready,seed=9:    8 quads taken with the logic in reset, first at rising edge 6 after the fall; axi_rready 1 at edge 6
+   merge+walk_merge_full,seed=5: page 5c000100 missed by slices 5 and 0 with every walk slot taken: leaf read 2 times
+
+On the present RTL every run passes at both levels (``signoff --only
+lock,design,bench,coverage,mutants``, commit c0b3c1c): hit latency 7 cycles,
+1,000 quads per 1,000 cycles, workload 827. The longest wait of a quad in
+``retry_fair`` is 516 cycles, against its bound of 1,500 (a probe served in
+turn waits about 450). The four tests also pass on seeds 20 to 25.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - lines, branches
+     - mutants, all
+     - mutants, control
+   * - top
+     - 99.4%, 98.7%
+     - 27 of 30 (90%)
+     - 17 of 20 (85%)
+   * - slice
+     - 99.3%, 99.0%
+     - 26 of 30 (86.7%)
+     - 19 of 20 (95%)
+
+Slice run 19
+------------
+
+The present RTL from synthesis (44,371 cells, against 44,066 before), the
+flow of commit e14977e, ``build/ptw_slice_run19``, detailed route at 8
+threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup at SS
+     - hold at FF
+     - notes
+   * - clock tree
+     - +14.5 ps
+     - +10.0 ps
+     - 1,189 hold buffers
+   * - global route
+     - +11.2 ps
+     - +10.0 ps
+     - no overflow, 592,320 um; clock 222.9 to 302.5 ps, skew 79.6 ps
+
+Not run
+-------
+
+A top on this RTL, and the flat scripts with it. Co-simulation against the
+frozen RTL, since the change alters behaviour at the ports by design.
