@@ -33,10 +33,17 @@ modes = ["func"]
 output_ns = [0.0, 0.470]
 
 [[timing.port]]
-name = ["miss_*", "fill_*", "rst_n"]
+name = ["miss_*", "fill_*"]
 modes = ["func"]
 input_ns = [0.0, 0.530]
 output_ns = [0.0, 0.530]
+
+# the reset's last stage is the top's link flop beside these pins, so rst_n
+# keeps 250 ps and its gate into quad_ready the rest
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.250]
 
 [[timing.port]]
 name = ["ring_in_*", "ring_out_*", "ring_rst_n"]
