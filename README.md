@@ -114,9 +114,9 @@ was empty at the start of this work, so the earlier runs' databases are not at h
 - A top on the present RTL: top run 25 is synthesized only. It needs slice run 19's views, then the flow from the
   floorplan on, its ECO, GDS, `signoff` and the flat scripts (`make clock-insertion flat-timing ir-maps
   slvt-share utilization-channels bist-netlist`).
-- Pending rows: the top's routing and DRC rows are keyed to the items that fail on top run 23 (earlier RTL); the
-  slice's routing and DRC rows still cover every item of their checks (`ptw_slice:routing:*`,
-  `ptw_slice:drc:*`) until slice run 19's sign-off gives the items that fail.
+- Pending rows: the routing and DRC rows are keyed to the items that fail on the latest sign-off runs, slice run 18
+  and top run 23, both of the earlier RTL. They are to be written again from the sign-off runs of the present
+  RTL's layouts.
 - Earlier RTL, carried over until the present RTL is laid out: top M7 shorts at the die's north and south edges and
   in the walker band (top run 23), top hold -2.1 ps at two entries of `g_link[7]`'s queue, flat capture-mode hold
   at FF (-23.9 ps over 800 endpoints, not traced), `ring_clk_trunk_stage2` in eleven pieces off its M6 rail
