@@ -287,6 +287,7 @@ module ptw_top (
   // walker
   logic              request_ready;
   logic              request_pass;
+  logic              request_repeat;
   logic              request_valid;
   logic [33:0]       request_key;
   logic              issue_valid;
@@ -317,7 +318,8 @@ module ptw_top (
     .head_key      (head_key),
     .pop           (pop),
     .request_valid (request_valid),
-    .request_key   (request_key)
+    .request_key   (request_key),
+    .request_repeat (request_repeat)
   );
 
   ptw_walker u_walker (
@@ -329,6 +331,7 @@ module ptw_top (
     .table_base      (table_base),
     .request_ready   (request_ready),
     .request_pass    (request_pass),
+    .request_repeat  (request_repeat),
     .request_valid   (request_valid),
     .request_key     (request_key),
     .issue_valid     (issue_valid),

@@ -9,7 +9,8 @@ module ptw_walk_arbiter (
   output logic [7:0]       pop,
 
   output logic             request_valid,
-  output logic [33:0]      request_key
+  output logic [33:0]      request_key,
+  output logic             request_repeat
 );
 
   // round robin: queues above the last grant first, then from queue 0
@@ -38,6 +39,19 @@ module ptw_walk_arbiter (
       request_key = request_key | (grant[queue] ? head_key[queue] : '0);
     end
   end
+
+  // the same queue chosen as in the last cycle
+  logic [7:0] grant_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grant_q <= '0;
+    end else begin
+      grant_q <= grant;
+    end
+  end
+
+  assign request_repeat = grant != '0 && grant == grant_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

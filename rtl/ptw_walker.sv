@@ -8,6 +8,7 @@ module ptw_walker (
 
   output logic              request_ready,
   output logic              request_pass,
+  input  logic              request_repeat,
   input  logic              request_valid,
   input  logic [33:0]       request_key,
 
@@ -268,25 +269,22 @@ module ptw_walker (
   // free slots for requests not yet in stage 1
   logic [4:0]  free_count_q;
   logic [1:0]  requests_ahead;
-  logic [15:0] request_match;
+  logic        request_seen;
   logic        request_merges;
 
   assign requests_ahead = {1'b0, stage1_valid_q} + {1'b0, stage2_valid_q};
   assign request_has_slot = free_count_q > {3'd0, requests_ahead};
 
-  // With every slot taken, a request that can merge is still taken. One whose walk is freed at
+  // With every slot taken, a request that can merge is still taken. Stage 1 compares the arbiter's
+  // key of the last cycle every cycle, so a choice held for a cycle with nothing taken has been
+  // compared, and the compare stays off the path back to the queues. One whose walk is freed at
   // its broadcast or made stale before stage 2 is dropped there: the fill has answered its slice,
-  // or the slice sends it again after the invalidate, which reaches the top first. A request that
-  // cannot merge passes its turn, so the arbiter tries the next queue.
-  always_comb begin
-    for (int slot = 0; slot < 16; slot++) begin
-      request_match[slot] = slot_valid_q[slot] && !slot_stale_q[slot] && slot_key_q[slot] == request_key;
-    end
-  end
-
-  assign request_merges = |request_match;
+  // or the slice sends it again after the invalidate, which reaches the top first. A compared
+  // request that cannot merge passes its turn, so the arbiter tries the next queue.
+  assign request_seen = request_repeat && !stage1_valid_q;
+  assign request_merges = request_seen && |(stage1_match & ~slot_stale_q);
   assign request_ready = enable_q && (request_has_slot || request_merges);
-  assign request_pass = enable_q && !request_has_slot && !request_merges;
+  assign request_pass = enable_q && !request_has_slot && request_seen && !request_merges;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
