@@ -339,10 +339,11 @@ turn, which sends the fill unless the walk is stale. While the walker is
 disabled it takes no request, and walks in flight finish.
 
 While every walk slot is taken, the walker takes the arbiter's request only
-when it can merge into a walk in flight that is not stale. Otherwise the
-arbiter passes to the next queue in round-robin order each cycle without
-taking the request, so a request that can merge is taken within eight
-cycles, and one that cannot waits for a free slot. The merge is decided two
+when it can merge into a walk in flight that is not stale. The arbiter holds
+each choice for two cycles, so that the walker can compare it, and then
+passes to the next queue in round-robin order without taking a request that
+cannot merge. A request that can merge is therefore taken within 16 cycles,
+and one that cannot waits for a free slot. The merge is decided two
 stages after the request is taken. If that walk has by then been freed at its
 fill broadcast or made stale by an invalidate-all, a request taken while
 every slot was taken is dropped and takes no slot. The broadcast fill has
