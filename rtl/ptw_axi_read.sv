@@ -1,6 +1,7 @@
 module ptw_axi_read (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         rst_early_n,
   input  logic         scan_en,
 
   input  logic         issue_valid,
@@ -126,13 +127,21 @@ module ptw_axi_read (
   logic [1:0]   port_rresp_q;
   logic         port_rlast_q;
 
+  // rready follows the reset one stage ahead, so it is low in exactly the cycles that end at an
+  // edge with this logic in reset, and no beat is taken and lost
+  always_ff @(posedge clk) begin
+    if (!rst_early_n) begin
+      rready_q <= 1'b0;
+    end else begin
+      rready_q <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rready_q <= 1'b0;
       port_rvalid_q <= 1'b0;
       beat_valid <= 1'b0;
     end else begin
-      rready_q <= 1'b1;
       port_rvalid_q <= axi_rvalid && rready_q;
       beat_valid <= port_rvalid_q;
     end
@@ -149,8 +158,7 @@ module ptw_axi_read (
     beat_last <= port_rlast_q;
   end
 
-  // a beat taken at the first reset edge would be lost, so the reset itself lowers rready
-  assign axi_rready = rready_q && rst_n;
+  assign axi_rready = rready_q;
 
   // Checks start once a reset has been seen, since a random start state
   // breaks them before the first reset reaches this block.

@@ -359,6 +359,7 @@ module ptw_top (
   ptw_axi_read u_axi (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .rst_early_n  (link_rst_n),
     .scan_en      (scan_en),
     .issue_valid  (issue_valid),
     .issue_id     (issue_id),
