@@ -127,10 +127,10 @@ module ptw_axi_read (
   logic [1:0]   port_rresp_q;
   logic         port_rlast_q;
 
-  // rready follows the reset one stage ahead, so it is low in exactly the cycles that end at an
-  // edge with this logic in reset, and no beat is taken and lost
+  // rready also takes the reset one stage ahead, so it is low in every cycle that ends at an edge
+  // with this logic in reset, and no beat is taken and lost
   always_ff @(posedge clk) begin
-    if (!rst_early_n) begin
+    if (!rst_n || !rst_early_n) begin
       rready_q <= 1'b0;
     end else begin
       rready_q <= 1'b1;
