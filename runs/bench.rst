@@ -292,14 +292,18 @@ Directed tests for the port defects
 
 Commit c0b3c1c adds ``retry_fair``, ``dup_park``, ``reset_ready`` and
 ``walk_merge_full``, each chained after a related run
-(``ptw_slice/port_defects.rst``). With the RTL of commit a726e1a,
-``signoff run --only lock,design,bench,coverage,mutants`` with three jobs
-(``build/fn_top1`` and ``build/fn_slice1``):
+(``ptw_slice/port_defects.rst``). With the RTL of commit ea8f3fe,
+``signoff run --only lock,design,bench,coverage,mutants`` with three and two
+jobs (``build/fn_top2`` and ``build/fn_slice2``):
 
 .. code-block:: text
 
-   top:   PASS bench 16 of 16, coverage 99.4% lines, 98.7% branches, mutants 27 of 30 (90%), 17 of 20 in control (85%), 1,382 s
-   slice: PASS bench 16 of 16, coverage 99.3% lines, 99.0% branches, mutants 26 of 30 (86.7%), 19 of 20 in control (95%), 592 s
+   top:   PASS bench 16 of 16, coverage 99.4% lines, 98.8% branches, mutants 27 of 30 (90%), 17 of 20 in control (85%), 1,411 s
+   slice: PASS bench 16 of 16, coverage 99.3% lines, 99.0% branches, mutants 26 of 30 (86.7%), 19 of 20 in control (95%)
+
+The workload run accepts 824 quads per 1,000 cycles per slice (827 before
+the walker's change of commit 910c5aa), with hit latency 7 cycles and 1,000
+quads per 1,000 cycles on the hit stream.
 
 The top's survivors are the lookup's ``r_bank_read`` reset in slice 1, the
 miss table's ``empty`` without entry 3 in slice 6 and the replay-return slot
@@ -307,6 +311,4 @@ count in slice 6, as before, and in control a fill-queue head reset, a
 unicast-write decode in the slice's registers and the registers' reload
 flag. The slice's survivors are a miss-table entry's no-install bit, a
 merge leader bit, the control's bubble compare, the fill queue's retry
-compare and the replay buffer's piece-write condition. One RTL file
-(``rtl/ptw_slice_replay.sv``) was rewritten with the same function while
-these runs were under way, so the draw may have read either text.
+compare and the replay buffer's piece-write condition.

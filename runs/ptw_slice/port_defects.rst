@@ -37,6 +37,21 @@ Causes and changes
        taken and merges; one whose walk is freed or made stale by its merge
        stage is dropped, and one that cannot merge passes the arbiter's turn
 
+The first form of two mends failed timing at an exploratory placement of the
+top (``build/ptw_top_run25e``, on views written from slice run 19's global
+route, not a record). The walker compared the arbiter's key against all 16
+slots to decide ``request_ready``, which put the compare on the path from
+the queues back to their pops (-136.1 ps at placement, ideal clocks).
+Commit 910c5aa takes the decision from stage 1's compare of the key that
+the arbiter held in the last cycle, so the arbiter holds each choice for two
+cycles while every slot is taken. ``axi_rready`` was gated by the core reset,
+whose flop stands at the die's west end (-94.6 ps to the east edge's port).
+Commits c6626b2 and ea8f3fe make it a flop that takes the reset one stage
+ahead as well as its own, so it falls after the fifth edge and rises with
+its logic's release. The same placement then met setup (+21.1 ps, a queue's
+count through the arbiter). The workload run accepts 824 quads per 1,000
+cycles per slice after the walker change (827 before).
+
 The slice's SDC gives ``rst_n`` 250 ps instead of the links' 530 ps, since
 its driver is the link stage beside the slice's pins, so that the gate into
 ``quad_ready`` can cross the slice (commit 4fc500b). Repair may now size
@@ -57,8 +72,8 @@ runs. On the RTL before the change:
    merge+walk_merge_full,seed=5: page 5c000100 missed by slices 5 and 0 with every walk slot taken: leaf read 2 times
 
 On the present RTL every run passes at both levels (``signoff --only
-lock,design,bench,coverage,mutants``, commit c0b3c1c): hit latency 7 cycles,
-1,000 quads per 1,000 cycles, workload 827. The longest wait of a quad in
+lock,design,bench,coverage,mutants``, commit ea8f3fe): hit latency 7 cycles,
+1,000 quads per 1,000 cycles, workload 824. The longest wait of a quad in
 ``retry_fair`` is 516 cycles, against its bound of 1,500 (a probe served in
 turn waits about 450). The four tests also pass on seeds 20 to 25.
 
@@ -70,7 +85,7 @@ turn waits about 450). The four tests also pass on seeds 20 to 25.
      - mutants, all
      - mutants, control
    * - top
-     - 99.4%, 98.7%
+     - 99.4%, 98.8%
      - 27 of 30 (90%)
      - 17 of 20 (85%)
    * - slice

@@ -8,8 +8,9 @@ the fill broadcast and the register ring. The specification is in [doc/](doc/ind
 
 ![routed top, run 23, with the eight slices of run 15c: M2 to M6](runs/ptw_top/wires_run23.png)
 
-**Status: not signed off.** The RTL of commit a726e1a (with commit 9698d73, the same function written for Icarus)
-mends four defects seen at the top's ports: the retry lane left most parked probes waiting while later quads came,
+**Status: not signed off.** The RTL of commit a726e1a mends four defects seen at the top's ports (with commit
+9698d73, the same function written for Icarus, and commits 910c5aa and ea8f3fe, which reshape the walker's merge
+decision and `axi_rready` for the top's timing): the retry lane left most parked probes waiting while later quads came,
 two probes of one quad on one page could park apart and get two walks and two results, a quad and an AXI read beat
 could be taken at the edge at which their logic was in reset, and with every walk slot taken a request for a page
 already being walked waited and walked it again. Each has a directed test in the bench that fails on the RTL before
@@ -43,13 +44,13 @@ uncertainty. Rows marked "earlier RTL" are of the RTL before commit a726e1a.
 | top channels | at most 12 um | channels 10.314 um, walker band 11.88 um | top 18 |
 | layers | slice M1-M6, top M1-M7, M8-M9 power | earlier RTL: slice run 18 2 routing markers and 2 M4.S.1, LVS passes; top run 23 31 M7 shorts, 160 M6 and 12 M7 spacing, 2 M7 end-of-line, LVS 7 shorts, DRC 18 M7.AUX.3 and 10 M7.S.1 | slice 18, top 23 |
 | static IR drop | at most 3% per rail at 1.25 x peak | earlier RTL: top 1.963% and 1.941% against 2.25%, with the slice's drop 2.463% and 2.492% against 3% (`make ir-maps` passes) | top 23 with slice 15c |
-| hit latency | at most 9 cycles | 7 cycles (`bench_hit_latency_cycles`) | bench, commit c0b3c1c |
-| hit throughput | one quad per cycle per slice | 1,000 quads per 1,000 cycles | bench, commit c0b3c1c |
-| sustained workload | every slice offered a quad, a fill every cycle | 827 quads per 1,000 cycles accepted per slice | bench, commit c0b3c1c |
+| hit latency | at most 9 cycles | 7 cycles (`bench_hit_latency_cycles`) | bench, commit ea8f3fe |
+| hit throughput | one quad per cycle per slice | 1,000 quads per 1,000 cycles | bench, commit ea8f3fe |
+| sustained workload | every slice offered a quad, a fill every cycle | 824 quads per 1,000 cycles accepted per slice | bench, commit ea8f3fe |
 | cells | slice about 26,000 (limit file: 52,000), top about 15,000 | slice 44,371 at synthesis (run 19); top's own 19,852 at synthesis (earlier RTL) | slice 19 |
 | BIST | March FD, 35 operations per word, both backgrounds | earlier RTL: all eight SRAMs pass on the final netlists of slice runs 9, 11, 15, 15c and 18 in 9,152 cycles (`make bist-netlist`) | slice 18 |
-| coverage | 90% of lines and branches | top 99.4% lines, 98.7% branches; slice 99.3%, 99.0% | `--only coverage`, commit c0b3c1c |
-| mutants | 85% of 30, 70% of 20 in control | top 90% (27 of 30) and 85% (17 of 20); slice 86.7% (26 of 30) and 95% (19 of 20) | `--only mutants`, commit c0b3c1c ([runs/bench.rst](runs/bench.rst)) |
+| coverage | 90% of lines and branches | top 99.4% lines, 98.8% branches; slice 99.3%, 99.0% | `--only coverage`, commit ea8f3fe |
+| mutants | 85% of 30, 70% of 20 in control | top 90% (27 of 30) and 85% (17 of 20); slice 86.7% (26 of 30) and 95% (19 of 20) | `--only mutants`, commit ea8f3fe ([runs/bench.rst](runs/bench.rst)) |
 
 ## RTL freeze and changes since
 
@@ -64,7 +65,9 @@ named in its commit. Changes since the freeze:
   ([runs/ptw_slice/fill_enable.rst](runs/ptw_slice/fill_enable.rst)); 8 co-simulation runs of 2 M cycles agree.
 - Commit 349d338: the miss table's duplicate-key check starts after the first reset.
 - Commit a726e1a: the four mends above, for the failing directed tests of commit c0b3c1c
-  ([runs/ptw_slice/port_defects.rst](runs/ptw_slice/port_defects.rst)). They change behaviour at the ports by
+  ([runs/ptw_slice/port_defects.rst](runs/ptw_slice/port_defects.rst)). Commits 910c5aa and ea8f3fe change the
+  walker's merge decision and `axi_rready` of that change for timing at the top, with the same behaviour at the
+  ports except that the arbiter holds each choice two cycles while every walk slot is taken. They change behaviour at the ports by
   design, so co-simulation against the frozen RTL (`tests/equiv/cosim.sh`) no longer applies to them. Hit latency
   (7 cycles), the one-cycle compare and allocate and the hit throughput are kept. The outline and `REPLAY_DEPTH`
   are unchanged; the slice synthesizes to 44,371 cells (run 19).
