@@ -222,13 +222,13 @@ files beside them.
      - 0 markers after 15 rounds (1 h 50 min, 482,662 um); 3 after the ECO's route, 2 in sign-off's check (M3 and M4 spacing), 2 M4.S.1 in DRC; LVS passes
      - 54% at global route (9,711 um2 of 17,997.7 um2); 53.97% of the core on the final database (``make utilization-channels`` passes); 48 slews over 320 ps at SS (scan enable of the miss table's key registers)
    * - slice 19 (commit a726e1a's RTL from synthesis, the flow of commit e14977e with scan flops open to sizing and the slice SDC of commit 4fc500b, ``build/ptw_slice_run19``, ``ptw_slice/port_defects.rst``)
-     - global route; detailed route running
-     - +14.5 ps at the clock tree stage; +11.2 ps at global route
-     - 0
-     - +10.0 ps FF (global route)
+     - detailed route, fill, ECO repair; the ECO's route stopped with DRT-1231 and was retried
+     - +11.2 ps at global route; -98.4 ps after fill (TNS -32.5 ns); -56.7 ps after the ECO's sizing (508 endpoints)
+     - -32.5 ns after fill
+     - +10.0 ps FF at global route; -4.6 ps FF after fill; +5.0 ps after the ECO's hold repair
      - 0 (592,320 um)
-     - not finished
-     - 44,371 cells at synthesis; clock 222.9 to 302.5 ps, skew 79.6 ps at global route
+     - 0 markers after 32 rounds (2 h 56 min, 487,971 um)
+     - 44,371 cells at synthesis; clock 208.4 to 300.3 ps, skew 91.9 ps after fill
    * - slice 17d (run 17's clock tree database, global route with a region adjustment of 0.35 on M2 to M5 over x 85 to 135 um, y 0 to 30 um, a trial not committed, ``build/ptw_slice_run17d``)
      - first global route stopped after 13 rounds in 29 minutes
      - not read
@@ -486,6 +486,14 @@ files beside them.
      - not routed
      - not routed
      - waits for slice run 19's views
+   * - top 25e (commit ea8f3fe's RTL, views written from slice run 19's global route without the pins' M5 extensions, an exploration, ``build/ptw_top_run25e``, ``ptw_slice/port_defects.rst``)
+     - global route
+     - +21.1 ps at placement (-136.1 ps and -94.6 ps before commits 910c5aa and c6626b2); +10.7 ps at the clock tree stage; -74.7 ps at global route
+     - -0.26 ns at global route
+     - +8.7 ps FF (clock tree); -3.4 ps FF (global route)
+     - 2,631 (2,267 on M6; 416,359 um)
+     - not routed
+     - ``clk`` skew 99.6 ps, slices' clock pins 317.0 to 326.9 ps (clock tree stage)
    * - top 24 (the flow of commit 349d338 from synthesis on slice run 18's views, ``build/ptw_top_run24``)
      - global route
      - +26.0 ps at the clock tree stage; +29.6 ps at global route

@@ -115,9 +115,37 @@ threads.
      - +11.2 ps
      - +10.0 ps
      - no overflow, 592,320 um; clock 222.9 to 302.5 ps, skew 79.6 ps
+   * - detailed route
+     - not read
+     - not read
+     - 0 markers after 32 rounds (2 h 56 min at 8 threads), 487,971 um; 11
+       markers from round 16 to 28, against VDD and VSS on M3 and M4 at the
+       miss table on the south edge (x 105 to 115 um, y 10 to 14 um)
+   * - fill
+     - -98.4 ps (TNS -32.5 ns)
+     - -4.6 ps
+     - clock 208.4 to 300.3 ps, skew 91.9 ps
+   * - ECO repair
+     - -56.7 ps after sizing (508 endpoints)
+     - +5.0 ps
+     - 328 cells sized (325 threshold swaps, 3 up), 22 slow drivers buffered,
+       10 hold buffers
+
+The ECO's route stopped in its first try with DRT-1231 (a replay probe's
+data pin without an access point) and was being retried as scripted when
+this record was written; GDS, abstract and ``signoff`` of run 19 did not
+run. Global route again read the slice about 110 ps better than the filled
+route, as on run 18.
 
 Not run
 -------
 
-A top on this RTL, and the flat scripts with it. Co-simulation against the
+``signoff`` of slice run 19, and a top on its views with the flat scripts.
+Top run 25e reached global route on views written from slice run 19's
+global route without the pins' M5 extensions (not a record): setup +10.7 ps
+and hold +8.7 ps at FF at the clock tree stage, ``clk`` skew 99.6 ps over
+the top's registers and the slices' pins at 317.0 to 326.9 ps; at global
+route -74.7 ps (AXI beat ID into the walker's response index) and 2,631
+gcells over, 2,267 of them on M6, which those views' obstructions may
+cause. Co-simulation against the
 frozen RTL, since the change alters behaviour at the ports by design.

@@ -18,10 +18,15 @@ the change and passes on it (commit c0b3c1c). Neither level has been signed off 
 
 - Slice run 19 is this RTL from synthesis (`build/ptw_slice_run19`), by the flow of commit e14977e, which lets
   repair size scan flops, and the slice SDC of commit 4fc500b, which gives `rst_n` 250 ps so that its new gate
-  into `quad_ready` can cross the slice. It reached global route at +11.2 ps setup at SS and +10.0 ps hold at FF with no
-  overflow (592,320 um). Its detailed route, ECO and sign-off are recorded below as they finish.
-- No top has been laid out on this RTL. Top run 25 (`build/ptw_top_run25`) is synthesized only; its floorplan needs
-  the views of slice run 19.
+  into `quad_ready` can cross the slice. Global route read +11.2 ps setup at SS and +10.0 ps hold at FF with no
+  overflow. Detailed route ended with no marker after 32 rounds (2 h 56 min). After fill setup is -98.4 ps at SS,
+  and the ECO's sizing took it to -56.7 ps before its buffers. The ECO's route stopped with DRT-1231 and was being
+  retried at this commit; GDS, abstract and `signoff` have not run.
+- No top has been laid out on this RTL. Top run 25 (`build/ptw_top_run25`) is synthesized only. An exploratory
+  top, run 25e, on views written from slice run 19's global route, showed the first forms of the walker's merge
+  and of `axi_rready` failing setup at placement (-136.1 ps and -94.6 ps); after commits 910c5aa and ea8f3fe it
+  met setup at placement (+21.1 ps) and at the clock tree stage (+10.7 ps), and read -74.7 ps with 2,631 gcells
+  over at global route on those views ([runs/ptw_slice/port_defects.rst](runs/ptw_slice/port_defects.rst)).
 
 The last routed and signed-off layouts are of the RTL before commit a726e1a: slice run 18 (sign-off OPEN on setup,
 -44.2 ps over 338 endpoints, 48 slews and 2 routing markers, FAIL on 2 M4.S.1) and top run 23 on slice run 15c's
@@ -36,7 +41,7 @@ uncertainty. Rows marked "earlier RTL" are of the RTL before commit a726e1a.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| main clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | slice run 19 +11.2 ps at global route (not routed yet); earlier RTL: slice -44.2 ps over 338 endpoints (run 18, `signoff`), top +6.3 ps in func and met in every mode (run 23, `signoff`), flat with slice run 15c -83.7 ps (inside the slices) | slice 19, 18, top 23 |
+| main clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | slice run 19 +11.2 ps at global route, -98.4 ps after detailed route and fill, -56.7 ps after the ECO's sizing (its route not finished); earlier RTL: slice -44.2 ps over 338 endpoints (run 18, `signoff`), top +6.3 ps in func and met in every mode (run 23, `signoff`), flat with slice run 15c -83.7 ps (inside the slices) | slice 19, 18, top 23 |
 | hold | at SS and FF, 8 ps uncertainty | slice run 19 +10.0 ps at FF at global route; earlier RTL: slice met at every corner (run 18), top -2.1 ps at FF at 2 endpoints (run 23), flat -23.9 ps at FF in capture over 800 endpoints (top 23 with slice 15c) | slice 19, 18, top 23 |
 | insertion delay, skew | at most 595 ps, 100 ps, to every sink | slice run 19 alone 222.9 to 302.5 ps, skew 79.6 ps (flow's report at global route); earlier RTL, flat, top run 23 with slice run 15c: `clk` 474.9 to 566.2 ps, skew 91.3 ps, `ring_clk` skew 87.3 ps (`make clock-insertion` passes) | slice 19, top 23 |
 | SLVT share | at most 32% of cells | earlier RTL: slice 16.5%, top 15.1%, chip 16.4% (`make slvt-share` passes) | top 23 with slice 15c |
@@ -113,7 +118,11 @@ State at this commit. The build folder is a cache link (`build/` to `/var/cache/
 `build/ptw_slice` linked to `ptw_slice_run19` and `build/ptw_top` to `ptw_top_run25`. The machine's build folder
 was empty at the start of this work, so the earlier runs' databases are not at hand.
 
-- Slice run 19 on the present RTL: detailed route, fill, ECO, GDS, abstract and `signoff` in progress.
+- Slice run 19 on the present RTL: the ECO's route (retried after DRT-1231), GDS, abstract and `signoff`. Its setup
+  after fill (-98.4 ps) repeats run 18's gap between global route and the extracted route; the ECO's sizing left
+  -56.7 ps. Slice run 19 was synthesized from commit a726e1a; commit 9698d73 rewrote one loop of
+  `rtl/ptw_slice_replay.sv` with the same function, so a slice target on run 19 re-synthesizes unless its
+  database is named old with `-o`, and sign-off's equivalence check is the proof that the netlist matches.
 - A top on the present RTL: top run 25 is synthesized only. It needs slice run 19's views, then the flow from the
   floorplan on, its ECO, GDS, `signoff` and the flat scripts (`make clock-insertion flat-timing ir-maps
   slvt-share utilization-channels bist-netlist`).
