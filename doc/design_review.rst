@@ -581,3 +581,59 @@ converge, with the same method.
        key, so the match is one-hot and the enable keeps its function.
      - slice bench, coverage and mutants; slice run 17's ``signoff`` setup
        check
+
+Defects found at the top's ports
+--------------------------------
+
+Four defects were shown at the top's ports with legal input after both
+levels had been laid out. Each has a directed test that fails on the RTL
+before its fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 31 22
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 47
+     - A slice is offered new pages of one region in every cycle with the
+       miss table full. The retry lane picked the lowest parked probe other
+       than the one in flight, so two probes alternated while they could not
+       allocate, and every later parked probe was never compared. Their
+       quads stayed open while hundreds of later quads returned.
+     - serious
+     - The retry lane picks parked probes round robin, starting after the
+       last pick.
+     - ``+test=full+retry_fair``
+   * - 48
+     - Two probes of one quad on one page find the table full. Each parked
+       on its own and the retry lane answered only its target, so the second
+       was retried after the first entry's fill, walked the page again and
+       could return another result.
+     - serious
+     - A retry's outcome is written into every parked probe of the replay
+       entry with the same page leader.
+     - ``+test=conflicts+dup_park``
+   * - 49
+     - ``quad_valid`` held at 1 while ``rst_n`` falls. ``quad_ready`` was
+       loaded with 1 at the fifth edge, so a quad was taken at the sixth,
+       where the intake is in reset, and lost. ``axi_rready`` took an R beat
+       the same way.
+     - serious
+     - ``quad_ready`` is gated by the slice's ``rst_n``, and ``axi_rready``
+       takes the reset one stage ahead as well as its own.
+     - ``+test=resets+reset_ready``; ``make xcheck``
+   * - 50
+     - Every walk slot is taken, one of them by a walk of page P, and
+       another slice misses P. The request waited for a free slot, which P's
+       own walk freed at its broadcast, and walked P again.
+     - moderate
+     - While every slot is taken, the arbiter holds each choice two cycles
+       and the walker takes it when stage 1's compare finds a walk that is
+       not stale. A request whose walk is freed or made stale before stage 2
+       is dropped, since the fill has answered its slice or the slice sends
+       it again after the invalidate.
+     - ``+test=merge+walk_merge_full``
