@@ -488,7 +488,7 @@ files beside them.
      - waits for slice run 19's views
    * - top 25e (commit ea8f3fe's RTL, views written from slice run 19's global route without the pins' M5 extensions, an exploration, ``build/ptw_top_run25e``, ``ptw_slice/port_defects.rst``)
      - global route
-     - +21.1 ps at placement (-136.1 ps and -94.6 ps before commits 910c5aa and c6626b2); +10.7 ps at the clock tree stage; -74.7 ps at global route
+     - +26.0 ps at placement (-136.1 ps and -94.6 ps before commits 910c5aa and c6626b2); +10.7 ps at the clock tree stage; -74.7 ps at global route
      - -0.26 ns at global route
      - +8.7 ps FF (clock tree); -3.4 ps FF (global route)
      - 2,631 (2,267 on M6; 416,359 um)

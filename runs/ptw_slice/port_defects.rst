@@ -48,8 +48,9 @@ cycles while every slot is taken. ``axi_rready`` was gated by the core reset,
 whose flop stands at the die's west end (-94.6 ps to the east edge's port).
 Commits c6626b2 and ea8f3fe make it a flop that takes the reset one stage
 ahead as well as its own, so it falls after the fifth edge and rises with
-its logic's release. The same placement then met setup (+21.1 ps, a queue's
-count through the arbiter). The workload run accepts 824 quads per 1,000
+its logic's release. The same placement at commit ea8f3fe met setup
+(+26.0 ps; +21.1 ps at commit c6626b2, a queue's count through the
+arbiter). The workload run accepts 824 quads per 1,000
 cycles per slice after the walker change (827 before).
 
 The slice's SDC gives ``rst_n`` 250 ps instead of the links' 530 ps, since

@@ -25,7 +25,7 @@ the change and passes on it (commit c0b3c1c). Neither level has been signed off 
 - No top has been laid out on this RTL. Top run 25 (`build/ptw_top_run25`) is synthesized only. An exploratory
   top, run 25e, on views written from slice run 19's global route, showed the first forms of the walker's merge
   and of `axi_rready` failing setup at placement (-136.1 ps and -94.6 ps); after commits 910c5aa and ea8f3fe it
-  met setup at placement (+21.1 ps) and at the clock tree stage (+10.7 ps), and read -74.7 ps with 2,631 gcells
+  met setup at placement (+26.0 ps) and at the clock tree stage (+10.7 ps), and read -74.7 ps with 2,631 gcells
   over at global route on those views ([runs/ptw_slice/port_defects.rst](runs/ptw_slice/port_defects.rst)).
 
 The last routed and signed-off layouts are of the RTL before commit a726e1a: slice run 18 (sign-off OPEN on setup,
