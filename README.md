@@ -134,6 +134,10 @@ was empty at the start of this work, so the earlier runs' databases are not at h
   at FF (-23.9 ps over 800 endpoints, not traced), `ring_clk_trunk_stage2` in eleven pieces off its M6 rail
   (`ring_clk` column 3 44 ps late), slice scan-enable slews at the miss table's key registers (up to 389 ps).
 - `make signoff` has not passed as a whole target, and `make handoff` has not run.
+- The CI dry run of commit 1abb2b2 passed 11 of 11 steps in a clean clone; the later commits change documents and
+  records only.
+- Slice run 19 resumes from its filled database with `make slice-gds slice-abstract
+  SLICE_BUILD=build/ptw_slice_run19 -o build/ptw_slice_run19/1_synth.v`, if the cache folder still holds it.
 
 Weaknesses found and not mended:
 
