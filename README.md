@@ -145,7 +145,8 @@ Weaknesses found and not mended:
   earlier RTL; the listed seed 9 passes): quads taken before a `ring_rst_n` get FAULT from walks that read with a
   table base of zero, which the scoreboard allows until the next base write replaces the allowed result. Reads
   at address 0 were seen while `ring_rst_n` was still low, which the interface's Resets section does not give.
-  Not traced.
+  From the RTL, the top's configuration toggle is itself reset by `ring_rst_n`, so when it stood at 1 the clk side
+  takes the reset configuration as the reset falls rather than when it ends. Not traced in simulation.
 - The bench's `set_ring_rst_n` can still draw exactly half a `ring_clk` period, at which Verilator drops a driver
   update on the falling edge.
 - The protocol models do not cover two probes of one quad on one page, nor a walker request dropped between its
