@@ -222,13 +222,13 @@ files beside them.
      - 0 markers after 15 rounds (1 h 50 min, 482,662 um); 3 after the ECO's route, 2 in sign-off's check (M3 and M4 spacing), 2 M4.S.1 in DRC; LVS passes
      - 54% at global route (9,711 um2 of 17,997.7 um2); 53.97% of the core on the final database (``make utilization-channels`` passes); 48 slews over 320 ps at SS (scan enable of the miss table's key registers)
    * - slice 19 (commit a726e1a's RTL from synthesis, the flow of commit e14977e with scan flops open to sizing and the slice SDC of commit 4fc500b, ``build/ptw_slice_run19``, ``ptw_slice/port_defects.rst``)
-     - detailed route, fill, ECO repair; the ECO's route stopped with DRT-1231 and was retried
-     - +11.2 ps at global route; -98.4 ps after fill (TNS -32.5 ns); -56.7 ps after the ECO's sizing (508 endpoints)
-     - -32.5 ns after fill
-     - +10.0 ps FF at global route; -4.6 ps FF after fill; +5.0 ps after the ECO's hold repair
+     - GDS, abstract, ``signoff`` with ``--record`` (``ptw_slice/signoff_run19.txt``)
+     - +11.2 ps at global route; -98.4 ps after fill (TNS -32.5 ns); -58.3 ps after the ECO and at sign-off (223 endpoints)
+     - -2.78 ns at sign-off
+     - +10.0 ps FF at global route; -4.6 ps FF after fill; +4.1 ps FF after the ECO, met at every corner at sign-off
      - 0 (592,320 um)
-     - 0 markers after 32 rounds (2 h 56 min, 487,971 um)
-     - 44,371 cells at synthesis; clock 208.4 to 300.3 ps, skew 91.9 ps after fill
+     - 0 markers after 32 rounds (2 h 56 min, 487,971 um); 14 after the ECO's route (15 rounds, 1 h 29 min, second try after DRT-1231), 14 items in sign-off's check (2 M3 shorts), 1 V4.S.1-2-3 in DRC, LVS 1 short
+     - 44,363 cells at sign-off's synthesis count; clock 209.1 to 300.7 ps, skew 91.6 ps after the ECO; 94 slews over 320 ps at SS; ``make bist-netlist`` and ``make slice-scan-shift-final`` pass
    * - slice 17d (run 17's clock tree database, global route with a region adjustment of 0.35 on M2 to M5 over x 85 to 135 um, y 0 to 30 um, a trial not committed, ``build/ptw_slice_run17d``)
      - first global route stopped after 13 rounds in 29 minutes
      - not read

@@ -201,6 +201,13 @@ if {$::env(TOP_ECO_REPAIR)} {
     }
   }
 
+  # the slice's M5 and M6 shapes as the ECO's views give them
+  # (slice_obs_refresh.tcl): top nets that cross a new one are routed again
+  source [file join [file dirname [info script]] slice_obs_refresh.tcl]
+  foreach name [refresh_slice_obstructions $block] {
+    dict set touched $name 1
+  }
+
   foreach name [dict keys $touched] {
     set wire [[$block findNet $name] getWire]
     if {$wire ne "NULL"} {
