@@ -478,6 +478,14 @@ files beside them.
      - 2,480
      - not routed
      - 417,749 um of wire; slices' clock pins 299.4 to 311.8 ps, top's registers 486.7 to 551.7 ps, skew 93.9 ps
+   * - top 26 (commit ea8f3fe's RTL from synthesis, the flow of commit cabb0ac; placed and routed on views of slice run 19's filled database, ECO (commit 8c54eb5), GDS and sign-off on its final views; ``build/ptw_top_run26``, ``ptw_slice/port_defects.rst``, ``ptw_top/signoff_run26.txt``)
+     - GDS, ``signoff`` of every group with ``--record`` in two runs (function groups apart)
+     - +33.2 ps at placement; +27.8 ps at the clock tree stage; +29.1 ps at global route; -44.8 ps after detailed route; -1,158.7 ps after the ECO (16 nets detoured by its incremental global route)
+     - -66.38 ns at sign-off (72 endpoints)
+     - +9.0 ps FF (clock tree); +4.4 ps FF (global route); -6.6 ps FF (detailed route); +8.8 ps FF after the ECO's 1,108 hold buffers
+     - 3,218 (2,860 on M6; 417,695 um)
+     - 199 markers after 16 rounds (2 h 11 min); 144 after the ECO's route (10 rounds); 45 shorts and 222 other markers in sign-off's routing check, LVS 12 shorts, DRC 59 on 351 sampled windows; IR 2.080% and 1.957%
+     - 19,548 own cells at synthesis; slices' ``clk`` pins 282.3 to 306.0 ps after the ECO
    * - top 25 (commit a726e1a's RTL, ``build/ptw_top_run25``)
      - synthesis
      - not read

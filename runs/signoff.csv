@@ -20,16 +20,16 @@ ptw_top,bench_cycles,5188
 ptw_top,bench_hit_latency_cycles,7
 ptw_top,bench_quads_per_kcycle,1000
 ptw_top,bench_workload_quads_per_kcycle,827
-ptw_top,cell_area_um2,4334.24
+ptw_top,cell_area_um2,4360.24
 ptw_top,core_area_um2,170755
 ptw_top,die_area_um2,171248
 ptw_top,excepted_endpoints,722
 ptw_top,exceptions,12
-ptw_top,hold_slack_ns,-0.002096
+ptw_top,hold_slack_ns,0.008751
 ptw_top,max_delays_ns,1.176
 ptw_top,period_ns,1.176
-ptw_top,power_mw,328.323
-ptw_top,setup_slack_ns,0.006283
-ptw_top,synth_cells,19477
-ptw_top,timed_endpoints,43025
-ptw_top,wire_length_um,376189
+ptw_top,power_mw,330.281
+ptw_top,setup_slack_ns,-1.15865
+ptw_top,synth_cells,19540
+ptw_top,timed_endpoints,43085
+ptw_top,wire_length_um,379414

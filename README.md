@@ -6,7 +6,7 @@ pipeline's quads of four page probes through a 1,024-entry, four-bank, two-way c
 macros. The top (`ptw_top`) holds the shared three-level walker with its walk cache, the AXI4 read master to the L2,
 the fill broadcast and the register ring. The specification is in [doc/](doc/index.rst).
 
-![routed top, run 23, with the eight slices of run 15c: M2 to M6](runs/ptw_top/wires_run23.png)
+![routed top, run 26, with the eight slices of run 19: M2 to M6](runs/ptw_top/wires_run26.png)
 
 **Status: not signed off.** The RTL of commit a726e1a mends four defects seen at the top's ports (with commit
 9698d73, the same function written for Icarus, and commits 910c5aa and ea8f3fe, which reshape the walker's merge
@@ -14,48 +14,48 @@ decision and `axi_rready` for the top's timing): the retry lane left most parked
 two probes of one quad on one page could park apart and get two walks and two results, a quad and an AXI read beat
 could be taken at the edge at which their logic was in reset, and with every walk slot taken a request for a page
 already being walked waited and walked it again. Each has a directed test in the bench that fails on the RTL before
-the change and passes on it (commit c0b3c1c). Neither level has been signed off on this RTL:
+the change and passes on it (commit c0b3c1c). Both levels are laid out again on this RTL, and neither is signed off:
 
-- Slice run 19 is this RTL from synthesis (`build/ptw_slice_run19`), by the flow of commit e14977e, which lets
-  repair size scan flops, and the slice SDC of commit 4fc500b, which gives `rst_n` 250 ps so that its new gate
-  into `quad_ready` can cross the slice. Global route read +11.2 ps setup at SS and +10.0 ps hold at FF with no
-  overflow. Detailed route ended with no marker after 32 rounds (2 h 56 min). After fill setup is -98.4 ps at SS,
-  and the ECO's sizing took it to -56.7 ps before its buffers. The ECO's route stopped with DRT-1231 and was being
-  retried at this commit; GDS, abstract and `signoff` have not run.
-- No top has been laid out on this RTL. Top run 25 (`build/ptw_top_run25`) is synthesized only. An exploratory
-  top, run 25e, on views written from slice run 19's global route, showed the first forms of the walker's merge
-  and of `axi_rready` failing setup at placement (-136.1 ps and -94.6 ps); after commits 910c5aa and ea8f3fe it
-  met setup at placement (+26.0 ps) and at the clock tree stage (+10.7 ps), and read -74.7 ps with 2,631 gcells
-  over at global route on those views ([runs/ptw_slice/port_defects.rst](runs/ptw_slice/port_defects.rst)).
+- Slice run 19 (`build/ptw_slice_run19`), this RTL from synthesis by the flow of commit e14977e and the slice SDC
+  of commit 4fc500b, is routed, through its ECO and to GDS and abstract. Its whole `signoff` run with `--record`
+  ([runs/ptw_slice/signoff_run19.txt](runs/ptw_slice/signoff_run19.txt)) is SIGNOFF FAIL with 22 checks passed. It
+  fails on 14 routing markers that the ECO's route left at the miss table on the south edge (2 M3 shorts against
+  VDD, which LVS finds as one short, and 1 V4 cut spacing, which DRC finds as V4.S.1-2-3), and is open on setup
+  (-58.3 ps over 223 endpoints) and 94 slews over 320 ps. Every failing item has its row in `signoff/pending`.
+- Top run 26 (`build/ptw_top_run26`), this RTL from synthesis on slice run 19's views, is routed, through its ECO and
+  to GDS. Before its ECO the routed top read -44.8 ps of setup at SS and -6.6 ps of hold at FF. The ECO's incremental
+  global route then sent 16 walker nets in the congested walker band round through the slices' columns (up to 115 um
+  out of their pins' box), and its sign-off ([runs/ptw_top/signoff_run26.txt](runs/ptw_top/signoff_run26.txt), every
+  group, the function groups in a run of their own) misses setup by 1,158.7 ps at SS over 72 endpoints, with slews
+  of up to 2.08 ns on those nets. Hold is met at every corner. The layout groups' run is SIGNOFF FAIL with 17 checks passed (gatesim, equivalence, crossings, clocks,
+  IR drop, power among them); it fails on macros, routing, DRC, slack, electrical and goals and is open on LVS and
+  levels, and the function groups pass (mutants 27 of 30 and 17 of 20). Every failing item has its row in
+  `signoff/pending`.
 
-The last routed and signed-off layouts are of the RTL before commit a726e1a: slice run 18 (sign-off OPEN on setup,
--44.2 ps over 338 endpoints, 48 slews and 2 routing markers, FAIL on 2 M4.S.1) and top run 23 on slice run 15c's
-views (setup met, hold -2.1 ps at FF at 2 endpoints, 31 M7 shorts, 160 M6 spacing markers beside the trunks, LVS 7
-shorts, 28 M7 DRC markers). Their figures are in `runs/signoff.csv` and in the run records
-([runs/index.rst](runs/index.rst)); the layout picture above is top run 23's.
+The design's figures are in `runs/signoff.csv` and in the run records ([runs/index.rst](runs/index.rst)).
 
 ## Targets and measured results
 
 Figures name their run ([runs/index.rst](runs/index.rst)). Timing is at SS with 5% OCV and 35 ps of setup
-uncertainty. Rows marked "earlier RTL" are of the RTL before commit a726e1a.
+uncertainty. Every figure is of the present RTL: slice run 19 and top run 26.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| main clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | slice run 19 +11.2 ps at global route, -98.4 ps after detailed route and fill, -56.7 ps after the ECO's sizing (its route not finished); earlier RTL: slice -44.2 ps over 338 endpoints (run 18, `signoff`), top +6.3 ps in func and met in every mode (run 23, `signoff`), flat with slice run 15c -83.7 ps (inside the slices) | slice 19, 18, top 23 |
-| hold | at SS and FF, 8 ps uncertainty | slice run 19 +10.0 ps at FF at global route; earlier RTL: slice met at every corner (run 18), top -2.1 ps at FF at 2 endpoints (run 23), flat -23.9 ps at FF in capture over 800 endpoints (top 23 with slice 15c) | slice 19, 18, top 23 |
-| insertion delay, skew | at most 595 ps, 100 ps, to every sink | slice run 19 alone 222.9 to 302.5 ps, skew 79.6 ps (flow's report at global route); earlier RTL, flat, top run 23 with slice run 15c: `clk` 474.9 to 566.2 ps, skew 91.3 ps, `ring_clk` skew 87.3 ps (`make clock-insertion` passes) | slice 19, top 23 |
-| SLVT share | at most 32% of cells | earlier RTL: slice 16.5%, top 15.1%, chip 16.4% (`make slvt-share` passes) | top 23 with slice 15c |
-| utilization | 54% per slice | earlier RTL: 53.97% (slice run 18, `make utilization-channels` passes) | slice 18 |
-| top channels | at most 12 um | channels 10.314 um, walker band 11.88 um | top 18 |
-| layers | slice M1-M6, top M1-M7, M8-M9 power | earlier RTL: slice run 18 2 routing markers and 2 M4.S.1, LVS passes; top run 23 31 M7 shorts, 160 M6 and 12 M7 spacing, 2 M7 end-of-line, LVS 7 shorts, DRC 18 M7.AUX.3 and 10 M7.S.1 | slice 18, top 23 |
-| static IR drop | at most 3% per rail at 1.25 x peak | earlier RTL: top 1.963% and 1.941% against 2.25%, with the slice's drop 2.463% and 2.492% against 3% (`make ir-maps` passes) | top 23 with slice 15c |
+| main clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | slice -58.3 ps over 223 endpoints (`signoff`; +11.2 ps at global route, -98.4 ps after fill); top -1,158.7 ps over 72 endpoints (`signoff`; -44.8 ps before its ECO), on 16 nets that the ECO's global route detoured; flat (`make flat-timing`) -1,158.7 ps at SS in func over 1,840 endpoints; shift and capture pass | slice 19, top 26 |
+| hold | at SS and FF, 8 ps uncertainty | slice met at every corner (+5.3 ps); top met at every corner (+8.8 ps at FF in the flow's final report); flat (`make flat-timing`) met in every mode, +20.3 ps at SS and +5.2 ps at FF | slice 19, top 26 |
+| insertion delay, skew | at most 595 ps, 100 ps, to every sink | flat, `make clock-insertion` fails: `clk` 463.7 to 580.0 ps, skew 116.3 ps (latest the slices' miss-table key registers behind their clock gates); `ring_clk` 307.4 to 376.5 ps, skew 69.0 ps. Slice alone 209.1 to 300.7 ps, skew 91.6 ps; slices' pins 282.3 to 306.0 ps | top 26 with slice 19 |
+| SLVT share | at most 32% of cells | slice 20.0%, top 16.7%, chip 19.7% (`make slvt-share` passes) | top 26 with slice 19 |
+| utilization | 54% per slice | 54.05% of the core (`make utilization-channels` passes) | slice 19 |
+| top channels | at most 12 um | channels 10.314 um, walker band 11.88 um (`make utilization-channels`) | top 26 |
+| layers | slice M1-M6, top M1-M7, M8-M9 power | slice: 14 routing markers at the miss table on the south edge (2 M3 shorts), DRC 1 V4.S.1-2-3, LVS 1 short; top: 43 M7 and 2 M6 shorts (walker band at x 433 to 452 um and the die's north and south edges), 144 M6 spacing beside the clock trunks, 32 M7 spacing and 48 end-of-line and cut items; LVS 12 shorts; DRC 24 M7.S.1, 15 M7.AUX.3, 12 V6.S.1-2-3, 4 M6.S.2, 4 M7.S.2 on 351 sampled windows | slice 19, top 26 |
+| static IR drop | at most 3% per rail at 1.25 x peak | top 2.080% (VDD) and 1.957% (VSS) against 2.25%; with the slice's drop 2.580% and 2.452% against 3%; slice 0.500% and 0.496% against 0.75% (`make ir-maps` passes) | top 26 with slice 19 |
 | hit latency | at most 9 cycles | 7 cycles (`bench_hit_latency_cycles`) | bench, commit ea8f3fe |
 | hit throughput | one quad per cycle per slice | 1,000 quads per 1,000 cycles | bench, commit ea8f3fe |
 | sustained workload | every slice offered a quad, a fill every cycle | 824 quads per 1,000 cycles accepted per slice | bench, commit ea8f3fe |
-| cells | slice about 26,000 (limit file: 52,000), top about 15,000 | slice 44,371 at synthesis (run 19); top's own 19,852 at synthesis (earlier RTL) | slice 19 |
-| BIST | March FD, 35 operations per word, both backgrounds | earlier RTL: all eight SRAMs pass on the final netlists of slice runs 9, 11, 15, 15c and 18 in 9,152 cycles (`make bist-netlist`) | slice 18 |
-| coverage | 90% of lines and branches | top 99.4% lines, 98.8% branches; slice 99.3%, 99.0% | `--only coverage`, commit ea8f3fe |
-| mutants | 85% of 30, 70% of 20 in control | top 90% (27 of 30) and 85% (17 of 20); slice 86.7% (26 of 30) and 95% (19 of 20) | `--only mutants`, commit ea8f3fe ([runs/bench.rst](runs/bench.rst)) |
+| cells | slice about 26,000 (limit file: 52,000), top about 15,000 | slice 44,363 at synthesis (sign-off's count); top's own 19,548 at synthesis | slice 19, top 26 |
+| BIST | March FD, 35 operations per word, both backgrounds | all eight SRAMs pass on the final netlist in 9,152 cycles (`make bist-netlist`) | slice 19 |
+| coverage | 90% of lines and branches | top 99.4% lines, 98.8% branches; slice 99.3%, 99.0% | `signoff`, top 26 and slice 19 |
+| mutants | 85% of 30, 70% of 20 in control | top 90% (27 of 30) and 85% (17 of 20); slice 86.7% (26 of 30) and 95% (19 of 20) | `signoff`, top 26 and slice 19 ([runs/bench.rst](runs/bench.rst)) |
 
 ## RTL freeze and changes since
 
@@ -115,29 +115,34 @@ rumur for the protocol models.
 ## Open items
 
 State at this commit. The build folder is a cache link (`build/` to `/var/cache/brainerd-ptw/build`), with
-`build/ptw_slice` linked to `ptw_slice_run19` and `build/ptw_top` to `ptw_top_run25`. The machine's build folder
-was empty at the start of this work, so the earlier runs' databases are not at hand.
+`build/ptw_slice` linked to `ptw_slice_run19`, `build/ptw_top` to `ptw_top_run26`, and `build/signoff/ptw_slice` and
+`build/signoff/ptw_top` to the sign-off runs `ptw_slice19` and `ptw_top26`, which the top's levels check and `make
+ir-maps` read.
 
-- Slice run 19 on the present RTL: the ECO's route (retried after DRT-1231), GDS, abstract and `signoff`. Its setup
-  after fill (-98.4 ps) repeats run 18's gap between global route and the extracted route; the ECO's sizing left
-  -56.7 ps. Slice run 19 was synthesized from commit a726e1a; commit 9698d73 rewrote one loop of
-  `rtl/ptw_slice_replay.sv` with the same function, so a slice target on run 19 re-synthesizes unless its
-  database is named old with `-o`, and sign-off's equivalence check is the proof that the netlist matches.
-- A top on the present RTL: top run 25 is synthesized only. It needs slice run 19's views, then the flow from the
-  floorplan on, its ECO, GDS, `signoff` and the flat scripts (`make clock-insertion flat-timing ir-maps
-  slvt-share utilization-channels bist-netlist`).
-- Pending rows: the routing and DRC rows are keyed to the items that fail on the latest sign-off runs, slice run 18
-  and top run 23, both of the earlier RTL. They are to be written again from the sign-off runs of the present
-  RTL's layouts.
-- Earlier RTL, carried over until the present RTL is laid out: top M7 shorts at the die's north and south edges and
-  in the walker band (top run 23), top hold -2.1 ps at two entries of `g_link[7]`'s queue, flat capture-mode hold
-  at FF (-23.9 ps over 800 endpoints, not traced), `ring_clk_trunk_stage2` in eleven pieces off its M6 rail
-  (`ring_clk` column 3 44 ps late), slice scan-enable slews at the miss table's key registers (up to 389 ps).
-- `make signoff` has not passed as a whole target, and `make handoff` has not run.
-- The CI dry run of commit 1abb2b2 passed 11 of 11 steps in a clean clone; the later commits change documents and
-  records only.
-- Slice run 19 resumes from its filled database with `make slice-gds slice-abstract
-  SLICE_BUILD=build/ptw_slice_run19 -o build/ptw_slice_run19/1_synth.v`, if the cache folder still holds it.
+- Top setup: the ECO's incremental global route (`flow/ptw_top/eco.tcl`, `global_route -end_incremental
+  -allow_congestion` with five congestion passes) gave 16 walker nets guides that leave their pins' box by 41 to
+  115 um, round the walker band's congestion through the slices' columns. They carry every failing path
+  (-1,158.7 ps) and the slews. The next step is to keep the ECO's rerouted nets inside their box, or to relieve the
+  band's M6 (3,218 gcells over at global route, 2,860 on M6 at x 400 to 500 um and in the trunk corridors); before
+  the ECO the routed top read -44.8 ps.
+- Top `macros`: the slice's pins in the top's database are those of the views written from slice run 19's filled
+  database, on which the top was placed and routed; 18 pins' M5 extensions differ in the final views that sign-off
+  reads (the pins' shapes on the slice's edge are the same). A top placed and routed on the final views, or an ECO
+  that gives the slice's master the final pins, closes it.
+- Top routing, DRC and LVS: 45 shorts (43 M7, 2 M6) and most other markers lie in the walker band at x 433 to 452 um,
+  y 124 to 128 um, and at the die's north and south edges where the M7 straps end; 144 M6 spacing markers beside the
+  clock trunks' double-width wires; LVS finds 12 shorts; DRC finds 59 markers on its sampled windows.
+- Slice: 14 routing markers left by the ECO's route at the miss table on the south edge (2 M3 shorts, 1 LVS short,
+  1 V4.S.1-2-3), where the slice keeps the strip below 13.5 um free of its own M6 for the top's lane; setup -58.3 ps
+  from the key registers through the key compare into the miss request's VPN select; 94 slews over 320 ps, worst
+  the lookup's VPN register into 24 key-compare inputs. Global route reads the slice about 110 ps better than the
+  filled route, as on earlier runs.
+- Flat: `make clock-insertion` fails on skew (116.3 ps against 100 ps; the slices' own 91.6 ps plus 23.7 ps between
+  their clock pins), and `make flat-timing` on the top's setup miss. Hold passes flat in every mode (+5.2 ps at FF), and the capture-mode hold miss of top run 23 is
+  gone.
+- `make signoff` has not run as a whole target, and `make handoff` has not run.
+- The CI dry run of commit 5193c09 passed 11 of 11 steps in a clean clone. The later commits change the top's ECO
+  stage, which CI does not run, and documents and records.
 
 Weaknesses found and not mended:
 
@@ -151,9 +156,9 @@ Weaknesses found and not mended:
   update on the falling edge.
 - The protocol models do not cover two probes of one quad on one page, nor a walker request dropped between its
   admission and its merge stage.
-- The slice's `rst_n` now reaches `quad_ready` through a gate: a path from an input to an output of the slice,
-  budgeted at 250 ps for `rst_n` (specification, Timing). Its timing on a routed slice is not yet read.
+- The slice's `rst_n` reaches `quad_ready` through a gate, budgeted at 250 ps for `rst_n` (specification, Timing).
+  On slice run 19's final database, with its extraction and the slice SDC in a session of its own, that path has
+  +142.4 ps at SS.
 - Mutants that survive the bench are listed in [runs/bench.rst](runs/bench.rst); no bench run races a walk against a
   table-base write.
-- A later session needs the slice's own `signoff` run under `build/signoff/ptw_slice`, which the top's levels
-  check reads. A script or RTL file that a running session reads must not be edited until the session ends.
+- A script or RTL file that a running session reads must not be edited until the session ends.
