@@ -141,8 +141,8 @@ ir-maps` read.
   their clock pins), and `make flat-timing` on the top's setup miss. Hold passes flat in every mode (+5.2 ps at FF), and the capture-mode hold miss of top run 23 is
   gone.
 - `make signoff` has not run as a whole target, and `make handoff` has not run.
-- The CI dry run of commit 5193c09 passed 11 of 11 steps in a clean clone. The later commits change the top's ECO
-  stage, which CI does not run, and documents and records.
+- The CI dry run of commit e1cb2e5 passed 11 of 11 steps in a clean clone; the one commit after it changes this
+  line only.
 
 Weaknesses found and not mended:
 
