@@ -67,6 +67,16 @@ module ptw_top_regs (
     .q     (clk_waiting)
   );
 
+  // clk domain's reset as the ring side sees it
+  logic clk_rst_n_seen;
+
+  ptw_sync u_reset_sync (
+    .clk   (ring_clk),
+    .rst_n (1'b1),
+    .d     (rst_n),
+    .q     (clk_rst_n_seen)
+  );
+
   // access decode
   logic [4:0]  gap_q;
   logic        command;
@@ -196,7 +206,6 @@ module ptw_top_regs (
       for (int k = 0; k < 4; k++) begin
         base_q[k] <= '0;
       end
-      config_toggle_q <= 1'b0;
       reloaded_q <= 1'b0;
       reload_timer_q <= '0;
     end else begin
@@ -208,11 +217,21 @@ module ptw_top_regs (
       end
       reloaded_q <= 1'b1;
       if (config_flip) begin
-        config_toggle_q <= !config_toggle_q;
         reload_timer_q <= 3'd7;
       end else if (reload_timer_q != 3'd0) begin
         reload_timer_q <= reload_timer_q - 3'd1;
       end
+    end
+  end
+
+  // The toggles keep their value through ring_rst_n, because the clk side's edge detectors have no
+  // reset: a toggle that fell with ring_rst_n would load the reset configuration before the reset
+  // ends. The clk domain's reset clears them while the clk side is held in reset itself.
+  always_ff @(posedge ring_clk) begin
+    if (!clk_rst_n_seen) begin
+      config_toggle_q <= 1'b0;
+    end else if (ring_rst_n && config_flip) begin
+      config_toggle_q <= !config_toggle_q;
     end
   end
 
@@ -228,20 +247,26 @@ module ptw_top_regs (
   assign invalidate_issue = (write_valid && write_broadcast && write_reg == REG_INVALIDATE) || base_write;
 
   always_ff @(posedge ring_clk) begin
-    if (!ring_rst_n) begin
+    if (!ring_rst_n || !clk_rst_n_seen) begin
       command_code_q <= 1'b0;
-      command_toggle_q <= 1'b0;
       command_hold_q <= '0;
     end else begin
       if (invalidate_issue) begin
         command_code_q <= 1'b1;
-        command_toggle_q <= !command_toggle_q;
         command_hold_q <= 3'd7;
       end else if (command_hold_q != 3'd0) begin
         command_hold_q <= command_hold_q - 3'd1;
       end else begin
         command_code_q <= 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (!clk_rst_n_seen) begin
+      command_toggle_q <= 1'b0;
+    end else if (ring_rst_n && invalidate_issue) begin
+      command_toggle_q <= !command_toggle_q;
     end
   end
 

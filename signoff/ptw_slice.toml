@@ -86,8 +86,8 @@ reason = "held behind the configuration and command toggles; captured on a synch
 # clk to ring
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.need_q", "u_regs.result_toggle_q"]
-reason = "configuration request level and BIST result toggle, each into a ptw_sync"
+from = ["u_regs.need_q", "u_regs.result_toggle_q", "rst_n"]
+reason = "configuration request level, BIST result toggle and the clk domain's reset, each into a ptw_sync"
 
 [[crossing]]
 scheme = "qualified"

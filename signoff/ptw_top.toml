@@ -55,8 +55,8 @@ reason = "held behind the configuration and command toggles; captured on a synch
 # clk to ring
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.need_q", "u_regs.unexpected_request_q"]
-reason = "configuration request level and the unexpected-beat request, each into a ptw_sync"
+from = ["u_regs.need_q", "u_regs.unexpected_request_q", "u_reset.clk_stage3_q"]
+reason = "configuration request level, the unexpected-beat request and the clk domain's distributed reset, each into a ptw_sync"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
