@@ -324,7 +324,11 @@ module ptw_slice_miss_table (
     end
   end
 
-  assign send_key = send_first_answered ? send_second_key : send_first_key;
+  // Both candidates' keys are registered and chosen after the flops, so that the fill compare
+  // drives one select rather than the whole key mux.
+  logic [33:0] send_first_key_q;
+  logic [33:0] send_second_key_q;
+  logic        send_second_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -332,18 +336,24 @@ module ptw_slice_miss_table (
       credit_q <= 3'd4;
       send_pointer_q <= '0;
       miss_valid <= 1'b0;
-      miss_ctx <= '0;
-      miss_vpn <= '0;
+      send_first_key_q <= '0;
+      send_second_key_q <= '0;
+      send_second_q <= 1'b0;
     end else begin
       credit_return_q <= miss_credit;
       credit_q <= credit_q - 3'(send) + 3'(credit_return_q);
       miss_valid <= send;
-      miss_ctx <= send_key[33:32];
-      miss_vpn <= send_key[31:0];
+      send_first_key_q <= send_first_key;
+      send_second_key_q <= send_second_key;
+      send_second_q <= send_first_answered;
       if (send) begin
         send_pointer_q <= encode(send_select) + 4'd1;
       end
     end
   end
+
+  assign send_key = send_second_q ? send_second_key_q : send_first_key_q;
+  assign miss_ctx = send_key[33:32];
+  assign miss_vpn = send_key[31:0];
 
 endmodule
