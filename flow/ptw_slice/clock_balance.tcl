@@ -77,9 +77,12 @@ proc gated_sinks {net} {
   }
   return $sinks
 }
-# The capture edge of a gated register is its early arrival, which at SS
-# runs up to 35 ps ahead of the late one (the gate's conditional arcs), so
-# the early arrival in the slow scene is compared with the registers' mean.
+# Late arrivals at SS, gated and free registers alike
+# Early arrivals run about 30 ps ahead of late ones at every register (the
+# OCV derates). Gated registers were once balanced on their early arrival
+# against the free registers' late one, which left them that much later:
+# on slice run 19 the miss table's entry keys arrived 275 to 301 ps against
+# a mean of 247 ps and set the slice's skew (91.6 ps).
 proc slow_arrivals {pins min_max} {
   set arrivals {}
   foreach pin $pins {
@@ -103,28 +106,36 @@ proc slow_arrivals {pins min_max} {
 }
 # Late clock gates
 # A gate whose registers arrive later than the gated mean by more than
-# 15 ps takes its clock from the net one buffer nearer the root, which
-# brings its registers earlier by about one buffer's delay. At the clock
-# tree stage of slice run 12 a miss-table register was clocked at 278 ps
-# against a gated mean of 235 ps. Returns each late gate's clock pin and
-# the net it moves to.
+# 15 ps takes its clock from a net nearer the root, one buffer for each
+# 30 ps, which brings its registers earlier by about one buffer's delay
+# each. Moved up to the registers' mean instead, on slice run 19's tree,
+# 51 gates came out later still, since their new nets lie farther away.
+# Returns each late gate's clock pin and the net it moves to.
 proc late_gates {block target} {
   set late_pins {}
   foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
     set sinks [gated_sinks [[$inst findITerm GCLK] getNet]]
     if {![llength $sinks] || [skew_gate_offset $sinks] ne ""} continue
-    set late [expr {[balance_mean [slow_arrivals $sinks min]] - $target}]
+    set late [expr {[balance_mean [slow_arrivals $sinks max]] - $target}]
     if {$late < 15} continue
     set clock_pin [$inst findITerm CLK]
-    set driver [[$clock_pin getNet] getFirstOutput]
-    if {$driver eq "NULL"} continue
-    set buffer [$driver getInst]
-    if {![string match BUF* [[$buffer getMaster] getName]]} continue
-    set upper [[$buffer findITerm A] getNet]
-    if {$upper eq "NULL"} continue
+    set upper [$clock_pin getNet]
+    set levels 0
+    while {$levels < int(($late + 15) / 30)} {
+      set driver [$upper getFirstOutput]
+      if {$driver eq "NULL"} break
+      set buffer [$driver getInst]
+      if {![string match BUF* [[$buffer getMaster] getName]]} break
+      set next [[$buffer findITerm A] getNet]
+      if {$next eq "NULL"} break
+      set upper $next
+      incr levels
+    }
+    if {!$levels} continue
     lappend late_pins $clock_pin $upper
-    puts [format "clock balance: %s %.1f ps late, clock from %s" [$inst getName] $late [$upper getName]]
+    puts [format "clock balance: %s %.1f ps late, clock from %s, %d buffers nearer the root" \
+      [$inst getName] $late [$upper getName] $levels]
   }
   return $late_pins
 }
@@ -143,13 +154,13 @@ proc balance_early_sinks {block} {
     lappend gates $inst $sinks
     lappend gated_pins {*}$sinks
   }
-  set target [balance_mean [slow_arrivals $gated_pins min]]
+  set target [balance_mean [slow_arrivals $gated_pins max]]
   set late_pins [late_gates $block $target]
 
   set delay_buffer BUFx2_ASAP7_75t_L
   set plan {}
   foreach {inst sinks} $gates {
-    set early [expr {$target - [balance_mean [slow_arrivals $sinks min]]}]
+    set early [expr {$target - [balance_mean [slow_arrivals $sinks max]]}]
     if {$early >= 15} {
       lappend plan [$inst getName]/CLK [expr {int(($early + 5) / 20)}]
     }
