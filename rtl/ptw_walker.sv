@@ -102,6 +102,13 @@ module ptw_walker (
     end
   end
 
+  // bases change in the cycle in which enable_q does
+  logic [3:0][27:0] table_base_q;
+
+  always_ff @(posedge clk) begin
+    table_base_q <= table_base;
+  end
+
   // walk slots
   logic [15:0]       slot_valid_q;
   logic [15:0][1:0]  slot_phase_q;
@@ -134,6 +141,7 @@ module ptw_walker (
   logic        stage1_valid_q;
   logic        stage1_merge_only_q;
   logic [33:0] stage1_key_q;
+  logic [27:0] stage1_base_q;
   logic [15:0] stage1_match;
   logic        stage1_forward;
   logic        request_has_slot;
@@ -141,6 +149,7 @@ module ptw_walker (
   logic        stage2_valid_q;
   logic        stage2_merge_only_q;
   logic [33:0] stage2_key_q;
+  logic [27:0] stage2_base_q;
   logic        stage2_stale_q;
   logic [15:0] stage2_match_q;
   logic        stage2_forward_q;
@@ -153,8 +162,11 @@ module ptw_walker (
     end
   end
 
+  // The table base is taken with the request, so that a walk taken before the reload that follows
+  // ring_rst_n starts from the base that was in force, not from the reset's base 0.
   always_ff @(posedge clk) begin
     stage1_key_q <= request_key;
+    stage1_base_q <= table_base_q[request_key[33:32]];
     stage1_merge_only_q <= !request_has_slot;
   end
 
@@ -200,6 +212,7 @@ module ptw_walker (
   // is marked stale when the clear falls between its stages.
   always_ff @(posedge clk) begin
     stage2_key_q <= stage1_key_q;
+    stage2_base_q <= stage1_base_q;
     stage2_merge_only_q <= stage1_merge_only_q;
     stage2_stale_q <= invalidate_q;
     stage2_match_q <= stage1_match;
@@ -239,7 +252,7 @@ module ptw_walker (
       start_base = hit_base;
     end else begin
       start_level = 2'd1;
-      start_base = table_base[stage2_key_q[33:32]];
+      start_base = stage2_base_q;
     end
   end
 
