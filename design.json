@@ -85,7 +85,7 @@
       "+test=full+retry_fair +seed=6",
       "+test=invalidate +seed=7",
       "+test=axi +seed=8",
-      "+test=resets+reset_ready +seed=9",
+      "+test=resets+reset_ready+ring_reset_walks +seed=9",
       "+test=ring +seed=10",
       "+test=bist +seed=11",
       "+test=bist_fault +seed=12"

@@ -423,6 +423,46 @@ module ptw_tb;
     end
   end
 
+  // L2 reads and quad_ready around a ring reset
+  bit              table_watch = 1'b0;
+  bit              reload_passed = 1'b0;
+  longint unsigned ring_rise_cycle;
+  bit [39:0]       table_floor;
+  int              stray_reads = 0;
+  int              late_stray_reads = 0;
+  int              level1_reads = 0;
+  bit              ready_watch = 1'b0;
+  bit [7:0]        ready_seen;
+
+  always @(posedge clk) begin
+    if (table_watch && axi_arvalid && axi_arready) begin
+      if (axi_araddr < table_floor) begin
+        // after the reload a walk from base 0 is judged by the results it returns
+        if (reload_passed) begin
+          if (late_stray_reads == 0) begin
+            note($sformatf("L2 read at %010h, below every programmed table, %0d cycles after ring_rst_n rose",
+                           axi_araddr, cycle - ring_rise_cycle));
+          end
+          late_stray_reads++;
+        end else begin
+          if (stray_reads == 0) begin
+            fail($sformatf("L2 read at %010h, below every programmed table (%010h), with ring_rst_n %0b%s", axi_araddr,
+                           table_floor, ring_rst_n, (axi_araddr < 40'h2000) ? ": a level-1 entry of table base 0" : ""));
+          end
+          stray_reads++;
+        end
+      end
+      for (int c = 0; c < 4; c++) begin
+        if (axi_araddr - {table_base[c], 12'd0} < 40'h2000) begin
+          level1_reads++;
+        end
+      end
+    end
+    if (ready_watch) begin
+      ready_seen |= quad_ready;
+    end
+  end
+
   // test program state
 
   string     test_name;
@@ -866,8 +906,20 @@ module ptw_tb;
     // runs
 
     static task start_up();
+      release_resets();
+      configure(1'b1, 8'hFF);
+      wait_ready(8'hFF, 2000);
+    endtask
+
+    // a later test of the run starts from both resets at their minimum lengths, so no cached
+    // translation, walk or configuration of the test before it remains
+    static task release_resets();
       if (tests_done != 0) begin
-        restart();
+        fork
+          pulse_rst_n(64);
+          pulse_ring_rst_n(8);
+        join
+        ring_cycles(8);
         return;
       end
       ring_cycles(10);
@@ -878,20 +930,6 @@ module ptw_tb;
         set_rst_n(1'b1);
       join
       ring_cycles(10);
-      configure(1'b1, 8'hFF);
-      wait_ready(8'hFF, 2000);
-    endtask
-
-    // a later test of the run starts from both resets at their minimum lengths, so no cached
-    // translation, walk or configuration of the test before it remains
-    static task restart();
-      fork
-        pulse_rst_n(64);
-        pulse_ring_rst_n(8);
-      join
-      ring_cycles(8);
-      configure(1'b1, 8'hFF);
-      wait_ready(8'hFF, 2000);
     endtask
 
     static task run_workload();
@@ -3126,6 +3164,195 @@ module ptw_tb;
       end
     endtask
 
+    // one new page anywhere in the page space on every probe, so that most walks read level 1
+    static function quad_t scattered_quad(input logic [1:0] ctx);
+      logic [31:0] page;
+      page = $urandom();
+      map_page(ctx, page, default_ppn(ctx, page), 8'h74 ^ page[7:0]);
+      return page_quad(ctx, page);
+    endfunction
+
+    // A table tree at PA 0 maps every page, so that a walk from a base of 0 returns OK with a
+    // PPN that no written base leads to.
+    static function void zero_tables(input bit planted);
+      for (int i = 0; i < 1024; i++) begin
+        if (planted) begin
+          write_word(40'(8 * i), {24'd0, 28'h2, 11'd0, 1'b1});
+        end else begin
+          mem.delete(37'(i));
+        end
+      end
+      for (int i = 0; i < 2048; i++) begin
+        if (planted) begin
+          write_word(40'h2000 + 40'(8 * i), {24'd0, 28'h6, 11'd0, 1'b1});
+          write_word(40'h6000 + 40'(8 * i), {16'd0, 8'hDE, 24'hDE_0000 + 24'(i), 15'd0, 1'b1});
+        end else begin
+          mem.delete(37'h400 + 37'(i));
+          mem.delete(37'hC00 + 37'(i));
+        end
+      end
+    endfunction
+
+    // CONTROL written with 1 at the nodes given, hop 0 in bit 0
+    static task write_enables(input bit [8:0] nodes);
+      bit          returned;
+      logic [7:0]  hop_out;
+      logic [7:0]  control_out;
+      logic [31:0] data_out;
+      u_ring.received.delete();
+      for (int n = 0; n < 9; n++) begin
+        if (nodes[n]) begin
+          command_spacing(n, OP_WRITE);
+          note_command(n, OP_WRITE);
+          u_ring.send(8'(n), {2'(OP_WRITE), 2'b00, 4'(REG_CONTROL)}, 32'd1);
+        end
+      end
+      for (int n = 0; n < $countones(nodes); n++) begin
+        u_ring.receive(returned, hop_out, control_out, data_out);
+        if (!returned || control_out[5:4] != 2'(ST_DONE)) begin
+          fail($sformatf("CONTROL write to hop %0d returned %0b st %0d", hop_out + 8'(9), returned, control_out[5:4]));
+        end
+      end
+    endtask
+
+    // What a node's clk domain does at a ring reset may depend on the parities of the commands
+    // and configuration copies it has seen since the last one. Round r takes r invalidates, and
+    // CONTROL is written a second time at the odd slices in rounds 0 and 1 and at the top and the
+    // even slices in round 2. Every node then meets the reset with three of the four pairs of
+    // parities, so with both values of anything that follows one parity or their sum.
+    static function bit [8:0] second_enables(input int round);
+      return (round < 2) ? 9'b1_0101_0100 : 9'b0_1010_1011;
+    endfunction
+
+    static task reprogram(input bit [8:0] second);
+      for (int c = 0; c < 4; c++) begin
+        broadcast_change(REG_TABLE_BASE + c, {4'd0, table_base[c]}, 1'b0);
+      end
+      write_enables(9'h1FF);
+      write_enables(second);
+    endtask
+
+    // ring_rst_n alone with walks in flight. The clk domain keeps the written bases and enables
+    // until the reload after the reset, so no walk starts from a base of 0, the walker keeps
+    // taking misses, every slice keeps taking quads, and every quad gets the written tables.
+    static task run_ring_reset_walks();
+      int low_cycles;
+      int waited;
+      int level1_before;
+      int reads_before;
+
+      l2_latency_min = 5;
+      l2_latency_max = 40;
+      zero_tables(1'b1);
+      table_floor = {table_base[0], 12'd0};
+      for (int c = 1; c < 4; c++) begin
+        if ({table_base[c], 12'd0} < table_floor) begin
+          table_floor = {table_base[c], 12'd0};
+        end
+      end
+
+      // every round starts as after a ring reset
+      release_resets();
+      pulse_ring_rst_n(8);
+      ring_cycles(8);
+      reprogram(second_enables(0));
+      table_watch = 1'b1;
+
+      for (int round = 0; round < 3; round++) begin
+        for (int i = 0; i < round; i++) begin
+          broadcast_change(REG_INVALIDATE, 32'd0, 1'b0);
+        end
+        wait_ready(8'hFF, 2000);
+        stray_reads = 0;
+        late_stray_reads = 0;
+
+        // more quads than the slices take before the reload, so that misses wait at it
+        offer_percent = '{default: 30};
+        for (int s = 0; s < SLICES; s++) begin
+          for (int i = 0; i < 40; i++) begin
+            push(s, scattered_quad(2'($urandom_range(3, 0))));
+          end
+        end
+        clk_cycles(int'($urandom_range(200, 100)));
+
+        // low for 30 to 40 ring_clk cycles, and longer until every slice and the walker have
+        // shown that they are still enabled
+        set_ring_rst_n(1'b0);
+        if (l2_outstanding == 0) begin
+          fail($sformatf("round %0d: no walk in flight as ring_rst_n fell", round));
+        end
+        ring_cycles(8);
+        level1_before = level1_reads;
+        ready_seen = '0;
+        ready_watch = 1'b1;
+        low_cycles = int'($urandom_range(40, 30));
+        waited = 8;
+        while (waited < low_cycles || ((ready_seen != 8'hFF || level1_reads - level1_before < 4) && waited < 100)) begin
+          ring_cycles(1);
+          waited++;
+        end
+        ready_watch = 1'b0;
+        if (ready_seen != 8'hFF) begin
+          fail($sformatf("round %0d: slices %b kept quad_ready low for the %0d ring_clk cycles of ring_rst_n, but their enables hold until the reload after it",
+                         round, ~ready_seen, waited));
+        end
+        if (level1_reads - level1_before < 4) begin
+          fail($sformatf("round %0d: %0d walks read level 1 in the %0d ring_clk cycles of ring_rst_n with misses waiting, but the walker stays enabled until the reload after it",
+                         round, level1_reads - level1_before, waited));
+        end
+        set_ring_rst_n(1'b1);
+        ring_rise_cycle = cycle;
+        ring_cycles(5);
+        reload_passed = 1'b1;
+
+        // disabled after the reload, with quads offered and misses waiting
+        ring_cycles(3);
+        for (int s = 0; s < SLICES; s++) begin
+          ready_low_hold[s] = 1'b1;
+          while (quad_queue[s].size() > 1) begin
+            void'(quad_queue[s].pop_back());
+          end
+          if (quad_queue[s].size() == 0) begin
+            push(s, scattered_quad(2'(s % 4)));
+          end
+        end
+        fork
+          begin
+            clk_cycles(250);
+            if (outstanding_total() == 0) begin
+              fail($sformatf("round %0d: no quad waited on a miss after ring_rst_n", round));
+            end
+            reads_before = l2_reads;
+            clk_cycles(150);
+            if (l2_reads != reads_before) begin
+              fail($sformatf("round %0d: %0d L2 reads after the walks in flight at ring_rst_n had finished, with the walker disabled",
+                             round, l2_reads - reads_before));
+            end
+          end
+          begin
+            ring_expect(0, REG_CONTROL, 32'h1, 32'h0, "walker enable after ring_rst_n");
+            ring_expect(0, REG_TABLE_BASE + round, 32'h0FFF_FFFF, 32'h0, "table base after ring_rst_n");
+            ring_expect(1 + 2 * round, REG_CONTROL, 32'h1, 32'h0, "slice enable after ring_rst_n");
+          end
+        join
+        for (int s = 0; s < SLICES; s++) begin
+          ready_low_hold[s] = 1'b0;
+        end
+        reload_passed = 1'b0;
+
+        // programmed again, after which the quads taken before the reset return
+        reprogram((round < 2) ? second_enables(round + 1) : 9'd0);
+        drain(20000);
+        if (stray_reads + late_stray_reads > 1) begin
+          note($sformatf("round %0d: %0d L2 reads below the tables before the reload and %0d after it", round,
+                         stray_reads, late_stray_reads));
+        end
+      end
+      table_watch = 1'b0;
+      offer_percent = '{default: 100};
+      zero_tables(1'b0);
+    endtask
+
     // every test
 
     static task close_test(input string name, input int partial_before, input bit chained);
@@ -3235,6 +3462,7 @@ module ptw_tb;
         "dup_park": TestProgram::run_dup_park();
         "reset_ready": TestProgram::run_reset_ready();
         "walk_merge_full": TestProgram::run_walk_merge_full();
+        "ring_reset_walks": TestProgram::run_ring_reset_walks();
         default: fail($sformatf("unknown test %s", tests[i]));
       endcase
       TestProgram::close_test(tests[i], partial_before, tests.size() > 1);
