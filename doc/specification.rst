@@ -256,6 +256,15 @@ held command code, which the ring side returns to none eight ``ring_clk``
 cycles after issuing it. BIST results cross back as held data behind a
 toggle. Every synchronizer is a ``ptw_sync`` of two stages.
 
+The clk side's edge detectors follow their toggles without a reset, so a
+toggle must not move except to send. ``ring_rst_n`` therefore leaves both
+toggles as they stand, and the reset values reach the clk domain only by the
+reload when the reset ends. The toggles and the held command code are cleared
+by ``rst_n``, which the ring side sees through a synchronizer of its own,
+while the clk side is held in reset. The walker takes each request's table
+base from a copy of the bases registered with its enable, so a walk taken
+before that reload starts from the base that was in force.
+
 Every crossing is bounded by one ``clk`` period and has no hold check. A
 toggle passes the two stages in at most three ``clk`` cycles (3.5 ns), so the
 held data and command code, which stay fixed for eight ``ring_clk`` cycles

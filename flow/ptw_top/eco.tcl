@@ -226,6 +226,9 @@ if {$::env(TOP_ECO_REPAIR)} {
   if {!$swaps_only} {
     global_route -end_incremental -resistance_aware -congestion_iterations $::env(TOP_GRT_ITERATIONS) \
       -allow_congestion -congestion_report_file reports/eco_congestion.rpt
+    source [file join [file dirname [info script]] eco_detours.tcl]
+    set bounded [bound_detours $block [dict keys $touched] 10]
+    utl::info FLW 142 "ECO: [llength $bounded] rerouted nets guided over their pins' box alone"
   }
 
   # The detailed route runs in a session of its own (eco_route.tcl), which

@@ -190,7 +190,7 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.digest
 # routes, fill, and the final database, DEF, netlist and SPEF. Each mode
 # and corner is then reported in a session of its own.
 $(TOP_BUILD)/eco.digest: $(TOP_BUILD)/route.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_route.tcl \
-		$(TOP_FLOW)/restore_slice_obs.tcl $(TOP_FLOW)/slice_obs_refresh.tcl $(TOP_FLOW)/final_report.tcl \
+		$(TOP_FLOW)/restore_slice_obs.tcl $(TOP_FLOW)/slice_obs_refresh.tcl $(TOP_FLOW)/eco_detours.tcl $(TOP_FLOW)/final_report.tcl \
 		$(TOP_FLOW)/open_reroute.tcl $(TOP_FLOW)/access_clear.tcl $(TOP_FLOW)/wire_type.tcl $(TOP_FLOW)/final_swaps.tcl $(TOP_FLOW)/extract.tcl flow/common/spef_opens.py \
 		$(TOP_STAGE_INPUTS) $(TOP_SLICE_LEF) FORCE
 	$(call top_route_digest,$(TOP_ECO_DRT_ITERATIONS) $(TOP_ECO_REPAIR) $(TOP_OPEN_REROUTE_TRIES))
