@@ -229,6 +229,14 @@ files beside them.
      - 0 (592,320 um)
      - 0 markers after 32 rounds (2 h 56 min, 487,971 um); 14 after the ECO's route (15 rounds, 1 h 29 min, second try after DRT-1231), 14 items in sign-off's check (2 M3 shorts), 1 V4.S.1-2-3 in DRC, LVS 1 short
      - 44,363 cells at sign-off's synthesis count; clock 209.1 to 300.7 ps, skew 91.6 ps after the ECO; 94 slews over 320 ps at SS; ``make bist-netlist`` and ``make slice-scan-shift-final`` pass
+   * - slice 20 (commit 6ef1dca's RTL and flow from synthesis: the ring reset mend, the miss link's key chosen after the flops, the clock balance on late arrivals; ``build/ptw_slice_run20``, ``ptw_top/ring_reset.rst``)
+     - ECO; its route stopped with DRT-1231 on the first try, the second try running at the session's end
+     - +29.2 ps at the clock tree stage; +10.1 ps at global route; -72.8 ps after fill (TNS -14.4 ns, 734 endpoints); -43.3 ps after the ECO's timing repair, on its own parasitics
+     - not read at sign-off
+     - +10.0 ps FF at global route; +5.3 ps FF after fill
+     - 0 (578,914 um)
+     - 0 markers after 27 rounds (2 h 12 min, 480,744 um)
+     - clock skew 67.6 ps at the clock tree stage and 62.9 ps at global route (run 19: 77.0 and 79.6 ps), latest sink 316.0 ps; 345 delay buffers ahead of early leaves at the clock tree stage, 91 at global route
    * - slice 17d (run 17's clock tree database, global route with a region adjustment of 0.35 on M2 to M5 over x 85 to 135 um, y 0 to 30 um, a trial not committed, ``build/ptw_slice_run17d``)
      - first global route stopped after 13 rounds in 29 minutes
      - not read
@@ -486,6 +494,30 @@ files beside them.
      - 3,218 (2,860 on M6; 417,695 um)
      - 199 markers after 16 rounds (2 h 11 min); 144 after the ECO's route (10 rounds); 45 shorts and 222 other markers in sign-off's routing check, LVS 12 shorts, DRC 59 on 351 sampled windows; IR 2.080% and 1.957%
      - 19,548 own cells at synthesis; slices' ``clk`` pins 282.3 to 306.0 ps after the ECO
+   * - top 28 (commit 5a9e8da's RTL from synthesis, placed on slice run 19's final views to judge the walker before the slice's views of this RTL exist, ``build/ptw_top_run28``, ``ptw_top/ring_reset.rst``)
+     - global route; detailed route started and stopped with the session
+     - +16.0 ps at the clock tree stage; +17.6 ps at global route
+     - 0 at global route
+     - +9.1 ps FF (clock tree); +3.5 ps FF (global route)
+     - 2,563 (418,574 um)
+     - not finished
+     - top's registers 490.8 to 542.1 ps at global route, slices' ``clk`` pins 288.8 to 301.2 ps
+   * - top 27t (commit 6ef1dca's RTL with the walker's stage-1 key compare a cycle earlier, a trial not committed, ``build/ptw_top_run27t``, ``ptw_top/ring_reset.rst``)
+     - clock tree
+     - -133.2 ps at the clock tree stage (arbiter to the early compare's registers)
+     - -1.93 ns
+     - +8.6 ps FF
+     - not routed
+     - not routed
+     - dropped
+   * - top 26 ECO trials (run 26's routed database, ``build/top26_eco0``, ``build/top26_eco1``, ``build/top26_rt``, ``ptw_top/ring_reset.rst``)
+     - eco0: the ECO's global route with no congestion pass; eco1: eco0 with the detoured nets guided over their pins' box, routed; rt: the routed top read back from DEF
+     - eco1: -31.7 ps at SS in the final report (run 26: -1,259.1 ps)
+     - eco1: -0.16 ns
+     - eco1: -0.8 ps FF in the final report
+     - eco0: the same 17 nets over 20 um outside their box as run 26; eco1: none
+     - eco1: 196 markers after the ECO's route
+     - rt: 18,237 drivers without parasitics (the hierarchy's names lost), dropped
    * - top 25 (commit a726e1a's RTL, ``build/ptw_top_run25``)
      - synthesis
      - not read

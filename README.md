@@ -8,36 +8,44 @@ the fill broadcast and the register ring. The specification is in [doc/](doc/ind
 
 ![routed top, run 26, with the eight slices of run 19: M2 to M6](runs/ptw_top/wires_run26.png)
 
-**Status: not signed off.** The RTL of commit a726e1a mends four defects seen at the top's ports (with commit
-9698d73, the same function written for Icarus, and commits 910c5aa and ea8f3fe, which reshape the walker's merge
-decision and `axi_rready` for the top's timing): the retry lane left most parked probes waiting while later quads came,
-two probes of one quad on one page could park apart and get two walks and two results, a quad and an AXI read beat
-could be taken at the edge at which their logic was in reset, and with every walk slot taken a request for a page
-already being walked waited and walked it again. Each has a directed test in the bench that fails on the RTL before
-the change and passes on it (commit c0b3c1c). Both levels are laid out again on this RTL, and neither is signed off:
+**Status: not signed off.** The present RTL (commit 5a9e8da) mends a fault of the register ring: `ring_rst_n`
+cleared the nodes' configuration and command toggles, whose clk-side edge detectors have no reset, so the clk domain
+took the reset's table base 0 and enables as the reset fell, and the walker walked from base 0 while it was low.
+The toggles now hold through `ring_rst_n` and are cleared by `rst_n`, seen on the ring side through a synchronizer,
+and the walker takes each request's table base with the request (commits 8631e12 and 5a9e8da,
+[runs/ptw_top/ring_reset.rst](runs/ptw_top/ring_reset.rst)). The bench's directed test `ring_reset_walks` fails
+on the RTL before the mend and passes on it, and the function groups of `signoff` pass at both levels on it.
 
-- Slice run 19 (`build/ptw_slice_run19`), this RTL from synthesis by the flow of commit e14977e and the slice SDC
-  of commit 4fc500b, is routed, through its ECO and to GDS and abstract. Its whole `signoff` run with `--record`
-  ([runs/ptw_slice/signoff_run19.txt](runs/ptw_slice/signoff_run19.txt)) is SIGNOFF FAIL with 22 checks passed. It
-  fails on 14 routing markers that the ECO's route left at the miss table on the south edge (2 M3 shorts against
-  VDD, which LVS finds as one short, and 1 V4 cut spacing, which DRC finds as V4.S.1-2-3), and is open on setup
-  (-58.3 ps over 223 endpoints) and 94 slews over 320 ps. Every failing item has its row in `signoff/pending`.
-- Top run 26 (`build/ptw_top_run26`), this RTL from synthesis on slice run 19's views, is routed, through its ECO and
-  to GDS. Before its ECO the routed top read -44.8 ps of setup at SS and -6.6 ps of hold at FF. The ECO's incremental
-  global route then sent 16 walker nets in the congested walker band round through the slices' columns (up to 115 um
-  out of their pins' box), and its sign-off ([runs/ptw_top/signoff_run26.txt](runs/ptw_top/signoff_run26.txt), every
-  group, the function groups in a run of their own) misses setup by 1,158.7 ps at SS over 72 endpoints, with slews
-  of up to 2.08 ns on those nets. Hold is met at every corner. The layout groups' run is SIGNOFF FAIL with 17 checks passed (gatesim, equivalence, crossings, clocks,
-  IR drop, power among them); it fails on macros, routing, DRC, slack, electrical and goals and is open on LVS and
-  levels, and the function groups pass (mutants 27 of 30 and 17 of 20). Every failing item has its row in
-  `signoff/pending`.
+The layouts of record are of the RTL before this mend (commit ea8f3fe) and are not signed off:
+
+- Slice run 19 (`build/ptw_slice_run19`, [runs/ptw_slice/signoff_run19.txt](runs/ptw_slice/signoff_run19.txt)):
+  whole `signoff` with `--record` SIGNOFF FAIL with 22 checks passed, on 14 routing markers at the miss table on
+  the south edge (2 M3 shorts, LVS 1 short, DRC 1 V4.S.1-2-3), and open on setup (-58.3 ps) and 94 slews.
+- Top run 26 (`build/ptw_top_run26`, [runs/ptw_top/signoff_run26.txt](runs/ptw_top/signoff_run26.txt)), on slice
+  run 19: setup missed by 1,158.7 ps at SS on 16 walker nets that the ECO's incremental global route detoured round
+  the walker band, 45 shorts, LVS 12 shorts, and the `macros` check, since the top was placed and routed on slice
+  views written before the slice's ECO. Hold met at every corner.
+
+On the present RTL:
+
+- Slice run 20 (`build/ptw_slice_run20`), the present RTL from synthesis with the clock balance of commit 6ef1dca,
+  is routed with no marker (27 rounds). Its clock skew at global route is 62.9 ps (run 19: 79.6 ps), and it reads
+  -72.8 ps of setup after fill (run 19: -98.4 ps). Its ECO's route stopped with DRT-1231 on its first try, and the
+  second try was running when this commit was made; it has no GDS, abstract or sign-off yet.
+- Top run 28 (`build/ptw_top_run28`) is placed on slice run 19's final views to judge the walker: +17.6 ps of setup
+  and +3.5 ps of hold at FF at global route, 2,563 gcells over (run 26: 3,218). Its detailed route did not finish in
+  this session, and no top is laid out on slice run 20's views yet.
+- The top's ECO now gives a rerouted net whose global route leaves its pins' box by more than 10 um guides over
+  that box alone (`flow/ptw_top/eco_detours.tcl`). On run 26's routed database this took the final report from
+  -1,259.1 ps to -31.7 ps of setup at SS (trial `build/top26_eco1`).
 
 The design's figures are in `runs/signoff.csv` and in the run records ([runs/index.rst](runs/index.rst)).
 
 ## Targets and measured results
 
 Figures name their run ([runs/index.rst](runs/index.rst)). Timing is at SS with 5% OCV and 35 ps of setup
-uncertainty. Every figure is of the present RTL: slice run 19 and top run 26.
+uncertainty. Layout figures are of slice run 19 and top run 26, on commit ea8f3fe's RTL, the RTL before the ring
+reset mend; bench, coverage and mutant figures are of the present RTL (commit 5a9e8da).
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
@@ -49,13 +57,13 @@ uncertainty. Every figure is of the present RTL: slice run 19 and top run 26.
 | top channels | at most 12 um | channels 10.314 um, walker band 11.88 um (`make utilization-channels`) | top 26 |
 | layers | slice M1-M6, top M1-M7, M8-M9 power | slice: 14 routing markers at the miss table on the south edge (2 M3 shorts), DRC 1 V4.S.1-2-3, LVS 1 short; top: 43 M7 and 2 M6 shorts (walker band at x 433 to 452 um and the die's north and south edges), 144 M6 spacing beside the clock trunks, 32 M7 spacing and 48 end-of-line and cut items; LVS 12 shorts; DRC 24 M7.S.1, 15 M7.AUX.3, 12 V6.S.1-2-3, 4 M6.S.2, 4 M7.S.2 on 351 sampled windows | slice 19, top 26 |
 | static IR drop | at most 3% per rail at 1.25 x peak | top 2.080% (VDD) and 1.957% (VSS) against 2.25%; with the slice's drop 2.580% and 2.452% against 3%; slice 0.500% and 0.496% against 0.75% (`make ir-maps` passes) | top 26 with slice 19 |
-| hit latency | at most 9 cycles | 7 cycles (`bench_hit_latency_cycles`) | bench, commit ea8f3fe |
-| hit throughput | one quad per cycle per slice | 1,000 quads per 1,000 cycles | bench, commit ea8f3fe |
-| sustained workload | every slice offered a quad, a fill every cycle | 824 quads per 1,000 cycles accepted per slice | bench, commit ea8f3fe |
+| hit latency | at most 9 cycles | 7 cycles (`bench_hit_latency_cycles`) | bench, commit 5a9e8da |
+| hit throughput | one quad per cycle per slice | 1,000 quads per 1,000 cycles | bench, commit 5a9e8da |
+| sustained workload | every slice offered a quad, a fill every cycle | 824 quads per 1,000 cycles accepted per slice | bench, commit 5a9e8da |
 | cells | slice about 26,000 (limit file: 52,000), top about 15,000 | slice 44,363 at synthesis (sign-off's count); top's own 19,548 at synthesis | slice 19, top 26 |
 | BIST | March FD, 35 operations per word, both backgrounds | all eight SRAMs pass on the final netlist in 9,152 cycles (`make bist-netlist`) | slice 19 |
-| coverage | 90% of lines and branches | top 99.4% lines, 98.8% branches; slice 99.3%, 99.0% | `signoff`, top 26 and slice 19 |
-| mutants | 85% of 30, 70% of 20 in control | top 90% (27 of 30) and 85% (17 of 20); slice 86.7% (26 of 30) and 95% (19 of 20) | `signoff`, top 26 and slice 19 ([runs/bench.rst](runs/bench.rst)) |
+| coverage | 90% of lines and branches | top 99.4% lines, 98.8% branches; slice 99.3%, 99.0% | `signoff` function groups, commit 5a9e8da |
+| mutants | 85% of 30, 70% of 20 in control | top 90% (27 of 30) and 85% (17 of 20); slice 86.7% (26 of 30) and 95% (19 of 20), the same survivors as before | `signoff` function groups, commit 5a9e8da ([runs/bench.rst](runs/bench.rst)) |
 
 ## RTL freeze and changes since
 
@@ -76,6 +84,12 @@ named in its commit. Changes since the freeze:
   design, so co-simulation against the frozen RTL (`tests/equiv/cosim.sh`) no longer applies to them. Hit latency
   (7 cycles), the one-cycle compare and allocate and the hit throughput are kept. The outline and `REPLAY_DEPTH`
   are unchanged; the slice synthesizes to 44,371 cells (run 19).
+- Commits 8631e12 and 5a9e8da: the register nodes' toggles hold through `ring_rst_n`, and the walker takes each
+  request's table base with the request ([runs/ptw_top/ring_reset.rst](runs/ptw_top/ring_reset.rst)), for the
+  failing directed test `ring_reset_walks` (commit 0777685). Behaviour at the ports changes only around a
+  `ring_rst_n`, as the interface's Resets section gives it.
+- Commit 41157e7: the miss table registers both send candidates' keys and selects between them after the flops,
+  for slice run 19's worst setup path; the miss link sees the same key in the same cycle.
 
 ## Using the repository
 
@@ -115,43 +129,30 @@ rumur for the protocol models.
 ## Open items
 
 State at this commit. The build folder is a cache link (`build/` to `/var/cache/brainerd-ptw/build`), with
-`build/ptw_slice` linked to `ptw_slice_run19`, `build/ptw_top` to `ptw_top_run26`, and `build/signoff/ptw_slice` and
-`build/signoff/ptw_top` to the sign-off runs `ptw_slice19` and `ptw_top26`, which the top's levels check and `make
-ir-maps` read.
+`build/ptw_slice` linked to `ptw_slice_run20` (not yet through its ECO, so without final views), `build/ptw_top` to
+`ptw_top_run26`, and `build/signoff/ptw_slice` and `build/signoff/ptw_top` to the sign-off runs `ptw_slice19` and
+`ptw_top26`. The rows of `signoff/pending` are those of slice run 19 and top run 26.
 
-- Top setup: the ECO's incremental global route (`flow/ptw_top/eco.tcl`, `global_route -end_incremental
-  -allow_congestion` with five congestion passes) gave 16 walker nets guides that leave their pins' box by 41 to
-  115 um, round the walker band's congestion through the slices' columns. They carry every failing path
-  (-1,158.7 ps) and the slews. The next step is to keep the ECO's rerouted nets inside their box, or to relieve the
-  band's M6 (3,218 gcells over at global route, 2,860 on M6 at x 400 to 500 um and in the trunk corridors); before
-  the ECO the routed top read -44.8 ps.
-- Top `macros`: the slice's pins in the top's database are those of the views written from slice run 19's filled
-  database, on which the top was placed and routed; 18 pins' M5 extensions differ in the final views that sign-off
-  reads (the pins' shapes on the slice's edge are the same). A top placed and routed on the final views, or an ECO
-  that gives the slice's master the final pins, closes it.
-- Top routing, DRC and LVS: 45 shorts (43 M7, 2 M6) and most other markers lie in the walker band at x 433 to 452 um,
-  y 124 to 128 um, and at the die's north and south edges where the M7 straps end; 144 M6 spacing markers beside the
-  clock trunks' double-width wires; LVS finds 12 shorts; DRC finds 59 markers on its sampled windows.
-- Slice: 14 routing markers left by the ECO's route at the miss table on the south edge (2 M3 shorts, 1 LVS short,
-  1 V4.S.1-2-3), where the slice keeps the strip below 13.5 um free of its own M6 for the top's lane; setup -58.3 ps
-  from the key registers through the key compare into the miss request's VPN select; 94 slews over 320 ps, worst
-  the lookup's VPN register into 24 key-compare inputs. Global route reads the slice about 110 ps better than the
-  filled route, as on earlier runs.
-- Flat: `make clock-insertion` fails on skew (116.3 ps against 100 ps; the slices' own 91.6 ps plus 23.7 ps between
-  their clock pins), and `make flat-timing` on the top's setup miss. Hold passes flat in every mode (+5.2 ps at FF), and the capture-mode hold miss of top run 23 is
-  gone.
+- Layout of the present RTL: slice run 20 needs its ECO's route (tried again after DRT-1231 at the end of this
+  session), GDS, abstract and a whole `signoff` with `--record`. The top is then placed and routed on its final
+  views, which the `macros` check needs, through the ECO with the detour guides, and signed off whole with
+  `--record` in one run, so that `goals` judges the bench's figures and the goals row goes.
+- Top setup on the present RTL: +17.6 ps at global route on run 28. The band's M6 overflow (2,563 gcells on run 28)
+  is unchanged in kind.
+- Top routing, DRC and LVS (run 26): 45 shorts (43 M7, 2 M6) and most other markers lie in the walker band at x 433
+  to 452 um, y 124 to 128 um, and at the die's north and south edges where the M7 straps end; 144 M6 spacing markers
+  beside the clock trunks' double-width wires; LVS finds 12 shorts; DRC finds 59 markers on its sampled windows.
+- Slice (run 19): 14 routing markers left by the ECO's route at the miss table on the south edge (2 M3 shorts,
+  1 LVS short, 1 V4.S.1-2-3); setup -58.3 ps; 94 slews over 320 ps. Run 20 read -72.8 ps after fill, and the
+  ECO's timing repair -43.3 ps on its own parasitics, now into the replay probes' clock gate enables.
+- Flat (run 26 with slice 19): `make clock-insertion` fails on skew (116.3 ps against 100 ps; the slices' own
+  91.6 ps plus 23.7 ps between their clock pins), and `make flat-timing` on the top's setup miss. Slice run 20's
+  clock balance gave 62.9 ps of skew at global route (run 19: 79.6 ps), not yet measured flat.
 - `make signoff` has not run as a whole target, and `make handoff` has not run.
-- The CI dry run of commit e1cb2e5 passed 11 of 11 steps in a clean clone; the one commit after it changes this
-  line only.
+- The CI dry run of commit e1cb2e5 passed 11 of 11 steps in a clean clone; the commits since have not had one yet.
 
 Weaknesses found and not mended:
 
-- The bench's `resets` test fails on seeds 15 and 19 (2 of 24 seeds tried on the present RTL, none of 24 on the
-  earlier RTL; the listed seed 9 passes): quads taken before a `ring_rst_n` get FAULT from walks that read with a
-  table base of zero, which the scoreboard allows until the next base write replaces the allowed result. Reads
-  at address 0 were seen while `ring_rst_n` was still low, which the interface's Resets section does not give.
-  From the RTL, the top's configuration toggle is itself reset by `ring_rst_n`, so when it stood at 1 the clk side
-  takes the reset configuration as the reset falls rather than when it ends. Not traced in simulation.
 - The bench's `set_ring_rst_n` can still draw exactly half a `ring_clk` period, at which Verilator drops a driver
   update on the falling edge.
 - The protocol models do not cover two probes of one quad on one page, nor a walker request dropped between its
@@ -162,3 +163,7 @@ Weaknesses found and not mended:
 - Mutants that survive the bench are listed in [runs/bench.rst](runs/bench.rst); no bench run races a walk against a
   table-base write.
 - A script or RTL file that a running session reads must not be edited until the session ends.
+- The slice ECO's route printed DRT-1231 in its first try on runs 19 and 20 and then ran on without output, so the
+  make loop that retries after DRT-1231 waited on it; both times it was stopped by hand.
+- The bench's twelve runs took 42 to 49 s together on a loaded machine, against the 40 s after which `signoff`
+  notes that gatesim and mutants run slow; the new `ring_reset_walks` test adds about 1.5 s.
