@@ -230,7 +230,7 @@ files beside them.
      - 0 markers after 32 rounds (2 h 56 min, 487,971 um); 14 after the ECO's route (15 rounds, 1 h 29 min, second try after DRT-1231), 14 items in sign-off's check (2 M3 shorts), 1 V4.S.1-2-3 in DRC, LVS 1 short
      - 44,363 cells at sign-off's synthesis count; clock 209.1 to 300.7 ps, skew 91.6 ps after the ECO; 94 slews over 320 ps at SS; ``make bist-netlist`` and ``make slice-scan-shift-final`` pass
    * - slice 20 (commit 6ef1dca's RTL and flow from synthesis: the ring reset mend, the miss link's key chosen after the flops, the clock balance on late arrivals; ``build/ptw_slice_run20``, ``ptw_top/ring_reset.rst``)
-     - ECO; its route stopped with DRT-1231 on the first try, the second try running at the session's end
+     - ECO; its route stopped with DRT-1231 on the first try, the second was killed for memory beside the CI dry run, a third ran at the session's end
      - +29.2 ps at the clock tree stage; +10.1 ps at global route; -72.8 ps after fill (TNS -14.4 ns, 734 endpoints); -43.3 ps after the ECO's timing repair, on its own parasitics
      - not read at sign-off
      - +10.0 ps FF at global route; +5.3 ps FF after fill
@@ -495,12 +495,12 @@ files beside them.
      - 199 markers after 16 rounds (2 h 11 min); 144 after the ECO's route (10 rounds); 45 shorts and 222 other markers in sign-off's routing check, LVS 12 shorts, DRC 59 on 351 sampled windows; IR 2.080% and 1.957%
      - 19,548 own cells at synthesis; slices' ``clk`` pins 282.3 to 306.0 ps after the ECO
    * - top 28 (commit 5a9e8da's RTL from synthesis, placed on slice run 19's final views to judge the walker before the slice's views of this RTL exist, ``build/ptw_top_run28``, ``ptw_top/ring_reset.rst``)
-     - global route; detailed route started and stopped with the session
+     - global route; two detailed-route sessions ran in its folder at once (a first launch had survived its stop), and both were stopped with no result and no figure read
      - +16.0 ps at the clock tree stage; +17.6 ps at global route
      - 0 at global route
      - +9.1 ps FF (clock tree); +3.5 ps FF (global route)
      - 2,563 (418,574 um)
-     - not finished
+     - stopped
      - top's registers 490.8 to 542.1 ps at global route, slices' ``clk`` pins 288.8 to 301.2 ps
    * - top 27t (commit 6ef1dca's RTL with the walker's stage-1 key compare a cycle earlier, a trial not committed, ``build/ptw_top_run27t``, ``ptw_top/ring_reset.rst``)
      - clock tree

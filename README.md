@@ -30,11 +30,13 @@ On the present RTL:
 
 - Slice run 20 (`build/ptw_slice_run20`), the present RTL from synthesis with the clock balance of commit 6ef1dca,
   is routed with no marker (27 rounds). Its clock skew at global route is 62.9 ps (run 19: 79.6 ps), and it reads
-  -72.8 ps of setup after fill (run 19: -98.4 ps). Its ECO's route stopped with DRT-1231 on its first try, and the
-  second try was running when this commit was made; it has no GDS, abstract or sign-off yet.
+  -72.8 ps of setup after fill (run 19: -98.4 ps). Its ECO's route stopped with DRT-1231 on its first try; the second
+  try was killed for memory when the CI dry run ran beside it, and a third (12 threads) was running when this commit
+  was made. It has no GDS, abstract or sign-off yet.
 - Top run 28 (`build/ptw_top_run28`) is placed on slice run 19's final views to judge the walker: +17.6 ps of setup
-  and +3.5 ps of hold at FF at global route, 2,563 gcells over (run 26: 3,218). Its detailed route did not finish in
-  this session, and no top is laid out on slice run 20's views yet.
+  and +3.5 ps of hold at FF at global route, 2,563 gcells over (run 26: 3,218). Two detailed-route sessions ran in its
+  folder at once (a first launch had survived its stop), and both were stopped with no result. No top is laid out
+  on slice run 20's views yet.
 - The top's ECO now gives a rerouted net whose global route leaves its pins' box by more than 10 um guides over
   that box alone (`flow/ptw_top/eco_detours.tcl`). On run 26's routed database this took the final report from
   -1,259.1 ps to -31.7 ps of setup at SS (trial `build/top26_eco1`).
@@ -134,7 +136,7 @@ State at this commit. The build folder is a cache link (`build/` to `/var/cache/
 `ptw_top26`. The rows of `signoff/pending` are those of slice run 19 and top run 26.
 
 - Layout of the present RTL: slice run 20 needs its ECO's route (tried again after DRT-1231 at the end of this
-  session), GDS, abstract and a whole `signoff` with `--record`. The top is then placed and routed on its final
+  session, from `build/ptw_slice_run20/6_eco_grt.odb` with `6_eco_access_pins.txt`), GDS, abstract and a whole `signoff` with `--record`. The top is then placed and routed on its final
   views, which the `macros` check needs, through the ECO with the detour guides, and signed off whole with
   `--record` in one run, so that `goals` judges the bench's figures and the goals row goes.
 - Top setup on the present RTL: +17.6 ps at global route on run 28. The band's M6 overflow (2,563 gcells on run 28)
@@ -149,7 +151,7 @@ State at this commit. The build folder is a cache link (`build/` to `/var/cache/
   91.6 ps plus 23.7 ps between their clock pins), and `make flat-timing` on the top's setup miss. Slice run 20's
   clock balance gave 62.9 ps of skew at global route (run 19: 79.6 ps), not yet measured flat.
 - `make signoff` has not run as a whole target, and `make handoff` has not run.
-- The CI dry run of commit e1cb2e5 passed 11 of 11 steps in a clean clone; the commits since have not had one yet.
+- The CI dry run of commit 3f6d9cf passed 11 of 11 steps in a clean clone; the commits after it change the README and the run table only.
 
 Weaknesses found and not mended:
 
