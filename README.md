@@ -149,7 +149,9 @@ State at this commit. The build folder is a cache link (`build/` to `/var/cache/
   ECO's timing repair -43.3 ps on its own parasitics, now into the replay probes' clock gate enables.
 - Flat (run 26 with slice 19): `make clock-insertion` fails on skew (116.3 ps against 100 ps; the slices' own
   91.6 ps plus 23.7 ps between their clock pins), and `make flat-timing` on the top's setup miss. Slice run 20's
-  clock balance gave 62.9 ps of skew at global route (run 19: 79.6 ps), not yet measured flat.
+  clock balance gave 62.9 ps of skew at global route (run 19: 79.6 ps), not yet measured flat, but it delays the
+  free registers instead of bringing the gated ones forward: its latest sink is 316.0 ps (run 19: 302.5 ps), so with
+  run 26's slice pins (up to 306.0 ps) the flat insertion would come within a few ps of the 595 ps limit.
 - `make signoff` has not run as a whole target, and `make handoff` has not run.
 - The CI dry run of commit 3f6d9cf passed 11 of 11 steps in a clean clone; the commits after it change the README and the run table only.
 
