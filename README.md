@@ -31,8 +31,9 @@ On the present RTL:
 - Slice run 20 (`build/ptw_slice_run20`), the present RTL from synthesis with the clock balance of commit 6ef1dca,
   is routed with no marker (27 rounds). Its clock skew at global route is 62.9 ps (run 19: 79.6 ps), and it reads
   -72.8 ps of setup after fill (run 19: -98.4 ps). Its ECO's route stopped with DRT-1231 on its first try; the second
-  try was killed for memory when the CI dry run ran beside it, and a third (12 threads) was running when this commit
-  was made. It has no GDS, abstract or sign-off yet.
+  try was killed for memory when the CI dry run ran beside it, and the third (12 threads) ended with no marker. The
+  flow's final report then reads -147.7 ps of setup at SS (TNS -86.2 ns), worse than after fill, hold +6.1 ps at
+  FF, and clock skew 65.1 ps with the latest sink at 299.7 ps. It has no GDS, abstract or sign-off yet.
 - Top run 28 (`build/ptw_top_run28`) is placed on slice run 19's final views to judge the walker: +17.6 ps of setup
   and +3.5 ps of hold at FF at global route, 2,563 gcells over (run 26: 3,218). Two detailed-route sessions ran in its
   folder at once (a first launch had survived its stop), and both were stopped with no result. No top is laid out
@@ -135,8 +136,8 @@ State at this commit. The build folder is a cache link (`build/` to `/var/cache/
 `ptw_top_run26`, and `build/signoff/ptw_slice` and `build/signoff/ptw_top` to the sign-off runs `ptw_slice19` and
 `ptw_top26`. The rows of `signoff/pending` are those of slice run 19 and top run 26.
 
-- Layout of the present RTL: slice run 20 needs its ECO's route (tried again after DRT-1231 at the end of this
-  session, from `build/ptw_slice_run20/6_eco_grt.odb` with `6_eco_access_pins.txt`), GDS, abstract and a whole `signoff` with `--record`. The top is then placed and routed on its final
+- Layout of the present RTL: slice run 20's final database needs its setup miss (-147.7 ps after the ECO's
+  route, which routes every net again from its guides) read and mended, then GDS, abstract and a whole `signoff` with `--record`. The top is then placed and routed on its final
   views, which the `macros` check needs, through the ECO with the detour guides, and signed off whole with
   `--record` in one run, so that `goals` judges the bench's figures and the goals row goes.
 - Top setup on the present RTL: +17.6 ps at global route on run 28. The band's M6 overflow (2,563 gcells on run 28)
