@@ -154,7 +154,7 @@ State at this commit. The build folder is a cache link (`build/` to `/var/cache/
   free registers instead of bringing the gated ones forward: its latest sink is 316.0 ps (run 19: 302.5 ps), so with
   run 26's slice pins (up to 306.0 ps) the flat insertion would come within a few ps of the 595 ps limit.
 - `make signoff` has not run as a whole target, and `make handoff` has not run.
-- The CI dry run of commit 3f6d9cf passed 11 of 11 steps in a clean clone; the commits after it change the README and the run table only.
+- The CI dry run of commit 3f6d9cf passed 11 of 11 steps in a clean clone; the commits after it change only the README and files under runs/
 
 Weaknesses found and not mended:
 
