@@ -7,8 +7,11 @@ SLICE_THREADS ?= 6
 SLICE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 SLICE_OPENROAD = openroad -no_splash -exit -threads $(SLICE_THREADS)
 # The ECO buffers each output on a failing path whose slew at SS is over
-# this many ps (flow/ptw_slice/eco.tcl).
-SLICE_ECO_DRIVER_SLEW ?= 150
+# this many ps, or none (flow/ptw_slice/eco.tcl). With none it keeps to
+# threshold swaps in place, and the route that it would need is not run:
+# on slice run 20 that route took 80 minutes on 12 threads and lost time
+# on the buffered nets.
+SLICE_ECO_DRIVER_SLEW ?= none
 SLICE_ENV = SLICE_BUILD=$(SLICE_BUILD) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
   SLICE_ECO_DRIVER_SLEW=$(SLICE_ECO_DRIVER_SLEW)
 
@@ -81,8 +84,8 @@ $(SLICE_BUILD)/fill.sum: $(SLICE_FILL_INPUTS) slice-force
 	$(call slice_sum)
 $(SLICE_BUILD)/eco.sum: $(SLICE_BUILD)/6_1_fill.odb $(SLICE_COMMON) flow/ptw_slice/settings.tcl \
   flow/ptw_slice/eco.tcl flow/ptw_slice/eco_route.tcl flow/ptw_slice/extract.tcl flow/ptw_slice/top_lane.tcl \
-  flow/ptw_slice/clock_report.tcl slice-force
-	$(call slice_sum,$(SLICE_ROUTE_THREADS) $(SLICE_ECO_DRIVER_SLEW))
+  flow/ptw_slice/clock_report.tcl flow/ptw_slice/final_swaps.tcl slice-force
+	$(call slice_sum,$(SLICE_ROUTE_THREADS) $(SLICE_ECO_DRIVER_SLEW) $(SLICE_FINAL_SWAP_ROUNDS))
 
 $(SLICE_BUILD)/1_synth.v: $(SLICE_BUILD)/synth.sum
 	@test -n "$(SLICE_RTL)" || { echo "no RTL under rtl/"; exit 1; }
@@ -123,6 +126,7 @@ $(SLICE_BUILD)/6_1_fill.odb: $(SLICE_BUILD)/fill.sum
 # when the router stops with DRT-1231: each named pin is appended to
 # 6_eco_access_pins.txt, whose nearby nets the next try routes anew.
 SLICE_ECO_ROUTE_TRIES ?= 4
+SLICE_FINAL_SWAP_ROUNDS ?= 2
 $(SLICE_BUILD)/6_final.odb: $(SLICE_BUILD)/eco.sum
 	rm -f $(SLICE_BUILD)/6_eco_access_pins.txt $(SLICE_BUILD)/logs/6_eco_route_*.log
 	$(SLICE_ENV) openroad -no_splash -exit -threads $(SLICE_ROUTE_THREADS) \
@@ -137,6 +141,20 @@ $(SLICE_BUILD)/6_final.odb: $(SLICE_BUILD)/eco.sum
 	  echo "$$pin" >> $(SLICE_BUILD)/6_eco_access_pins.txt; \
 	done; \
 	if [ $$routed != 1 ]; then echo "ECO route: DRT-1231 after $(SLICE_ECO_ROUTE_TRIES) tries"; exit 1; fi
+	@# setup repair by threshold swaps on the final database and its SPEF,
+	@# found in one session and made in another (final_swaps.tcl), in
+	@# SLICE_FINAL_SWAP_ROUNDS rounds. Each round's repair estimates on
+	@# wires that its session loses: on slice run 20 the first round
+	@# estimated -20.3 ps and made -36.4 ps (from -53.3), the second
+	@# estimated -2.0 ps and made -35.9 ps.
+	for round in $$(seq 1 $(SLICE_FINAL_SWAP_ROUNDS)); do \
+	  $(SLICE_ENV) openroad -no_splash -exit -threads $(SLICE_ROUTE_THREADS) \
+	    -log $(SLICE_BUILD)/logs/6_final_swaps_$$round.log flow/ptw_slice/final_swaps.tcl > /dev/null || exit 1; \
+	  grep "^final swaps" $(SLICE_BUILD)/logs/6_final_swaps_$$round.log; \
+	  $(SLICE_ENV) SLICE_FINAL_SWAPS_APPLY=1 openroad -no_splash -exit -threads $(SLICE_ROUTE_THREADS) \
+	    -log $(SLICE_BUILD)/logs/6_final_swaps_apply_$$round.log flow/ptw_slice/final_swaps.tcl > /dev/null || exit 1; \
+	  grep "final swaps" $(SLICE_BUILD)/logs/6_final_swaps_apply_$$round.log; \
+	done
 
 # GDS: the routed DEF merged with the cell libraries' GDS by KLayout
 $(SLICE_BUILD)/6_final.gds: $(SLICE_BUILD)/6_final.odb flow/common/gds.sh

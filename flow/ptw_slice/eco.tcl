@@ -99,17 +99,26 @@ if {$setup_before < 0 || $hold_fast_before < 0 || $hold_slow_before < 0 || [llen
   # stopped the incremental router (above). Each output pin on the worst
   # path of a failing endpoint whose slew at SS is over
   # SLICE_ECO_DRIVER_SLEW gets one buffer beside it that takes every load.
+  # A driver that is itself a buffer or an inverter gets none: on slice
+  # run 20 a BUFx4 put behind place7305 (BUFx5, 21 loads) made the path
+  # through it 97 ps later. With SLICE_ECO_DRIVER_SLEW = none no driver is
+  # buffered, so that the ECO keeps to threshold swaps in place and every
+  # wire stays as routed.
   set driver_slew $::env(SLICE_ECO_DRIVER_SLEW)
   set driver_buffer BUFx4_ASAP7_75t_SL
   set slow_drivers {}
-  foreach path_end [find_timing_paths -path_delay max -group_path_count 3000 -endpoint_path_count 1 \
-      -slack_max 0 -scene slow] {
-    foreach pin [[$path_end path] pins] {
-      if {[get_property $pin direction] ne "output"} continue
-      if {[get_property $pin is_clock]} break
-      set slew [get_property $pin slew_max]
-      if {$slew <= $driver_slew} continue
-      dict set slow_drivers [get_full_name $pin] $slew
+  if {$driver_slew ne "none"} {
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 3000 -endpoint_path_count 1 \
+        -slack_max 0 -scene slow] {
+      foreach pin [[$path_end path] pins] {
+        if {[get_property $pin direction] ne "output"} continue
+        if {[get_property $pin is_clock]} break
+        set slew [get_property $pin slew_max]
+        if {$slew <= $driver_slew} continue
+        set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
+        if {[regexp {^(BUF|INV|HB)} [$master getName]]} continue
+        dict set slow_drivers [get_full_name $pin] $slew
+      }
     }
   }
   set buffered 0
@@ -147,6 +156,7 @@ if {$setup_before < 0 || $hold_fast_before < 0 || $hold_slow_before < 0 || [llen
     dict set touched [$net getName] $net
   }
   set swapped 0
+  set swaps {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] &&
@@ -157,6 +167,7 @@ if {$setup_before < 0 || $hold_fast_before < 0 || $hold_slow_before < 0 || [llen
       if {$old_location eq [$inst getLocation] &&
           [pin_shapes [[ord::get_db] findMaster $old_master]] eq [pin_shapes [$inst getMaster]]} {
         incr swapped
+        lappend swaps [list $name [[$inst getMaster] getName]]
         continue
       }
     }
@@ -178,8 +189,18 @@ if {$setup_before < 0 || $hold_fast_before < 0 || $hold_slow_before < 0 || [llen
   set handle [open $build/6_eco_touched.txt w]
   puts $handle [join [lsort [dict keys $touched]] "\n"]
   close $handle
+  # The swaps in place, for the route session: with no net to reroute it
+  # makes them on the filled database itself. This session's incremental
+  # global route takes the wires of nets near swapped cells (1,214 nets
+  # on slice run 20, where none was meant to change), while a bare
+  # swapMaster keeps them.
+  set handle [open $build/6_eco_swaps.txt w]
+  foreach swap $swaps {
+    puts $handle $swap
+  }
+  close $handle
 } else {
-  file delete $build/6_eco_touched.txt
+  file delete $build/6_eco_touched.txt $build/6_eco_swaps.txt
 }
 puts "ECO: $changed cells changed"
 write_db $build/6_eco_grt.odb

@@ -7,7 +7,36 @@ source flow/ptw_slice/settings.tcl
 set build $::env(SLICE_BUILD)
 set reports $build/reports
 
-read_db $build/6_eco_grt.odb
+# With no net to reroute and no pin named by DRT-1231, the swaps in
+# place are made on the filled database, whose wires all stay.
+set swaps_only 0
+if {[file exists $build/6_eco_touched.txt] && ![file exists $build/6_eco_access_pins.txt]} {
+  set handle [open $build/6_eco_touched.txt]
+  set swaps_only [expr {[string trim [read $handle]] eq ""}]
+  close $handle
+}
+if {$swaps_only} {
+  read_db $build/6_1_fill.odb
+  set handle [open $build/6_eco_swaps.txt]
+  set swap_lines [split [string trim [read $handle]] "\n"]
+  close $handle
+  set swap_block [ord::get_db_block]
+  foreach line $swap_lines {
+    lassign $line inst_name master_name
+    set inst [$swap_block findInst $inst_name]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$inst eq "NULL" || $master eq "NULL"} {
+      utl::error FLW 89 "ECO swap $line: no such cell or master"
+    }
+    if {[[$inst getMaster] getWidth] != [$master getWidth]} {
+      utl::error FLW 90 "ECO swap $line: the masters differ in width"
+    }
+    $inst swapMaster $master
+  }
+  puts "ECO: [llength $swap_lines] threshold swaps made on the filled database"
+} else {
+  read_db $build/6_eco_grt.odb
+}
 set test_inputs_free 1
 set ::clock_tree_built 1
 read_constraints sdc/ptw_slice.sdc
@@ -72,16 +101,23 @@ if {[file exists $build/6_eco_touched.txt]} {
   }
 
   # The ECO changes few nets, so the route stops after 15 iterations to
-  # bound its time.
-  detailed_route -output_drc $reports/6_eco_drc.rpt -droute_end_iter 15 -verbose 1
-  set drc_count [detailed_route_num_drvs]
-  set fillers {}
-  foreach vt {L R SL} {
-    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-      lappend fillers ${cell}_ASAP7_75t_$vt
+  # bound its time. With no net rerouted (threshold swaps in place only)
+  # and no pin named by DRT-1231, every wire is as routed and checked
+  # before the ECO, and the router is not run.
+  if {$swaps_only} {
+    puts "ECO: no net rerouted; the detailed route is not run and the fill stays"
+    set drc_count "no new"
+  } else {
+    detailed_route -output_drc $reports/6_eco_drc.rpt -droute_end_iter 15 -verbose 1
+    set drc_count [detailed_route_num_drvs]
+    set fillers {}
+    foreach vt {L R SL} {
+      foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fillers ${cell}_ASAP7_75t_$vt
+      }
     }
+    filler_placement $fillers
   }
-  filler_placement $fillers
   check_placement -verbose
   global_connect
   check_supplies
