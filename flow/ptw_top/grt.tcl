@@ -101,7 +101,13 @@ source [file join [file dirname [info script]] clock_report.tcl]
 # here, and 181 pins broke the limit (worst 496 ps against 320). Their
 # drivers are sized here for a slew a third under the limit.
 repair_design -slew_margin 35 -cap_margin 20
-repair_timing -setup -setup_margin 10 -repair_tns 0 -max_passes 30 -skip_last_gasp
+# Setup is repaired here to 60 ps over the clock, since the route takes
+# it back: on run 26 the worst path (the walker's stage-1 key compare to
+# a link queue's count) read +40.0 ps here and -44.8 ps extracted after
+# the detailed route, its data 86 ps later, with its nets' load 12 to 37%
+# over this estimate. After the route the ECO can only swap cells of the
+# same footprint.
+repair_timing -setup -setup_margin 60 -repair_tns 0 -max_passes 30 -skip_last_gasp
 repair_timing -hold -hold_margin 10
 global_route -start_incremental
 top_detailed_placement
