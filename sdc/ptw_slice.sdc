@@ -152,6 +152,11 @@ if {$mode eq "func"} {
   set_output_delay {*}$clk_outside -min 0 $clk_outputs
   set_output_delay {*}$ring_outside -max [expr {0.4 * $ring_period}] $ring_outputs
   set_output_delay {*}$ring_outside -min 0 $ring_outputs
+  # rst_n comes from the top's reset flop beside the pins in every mode,
+  # and its ring-side synchronizer is held to the clk-to-ring bound below
+  # (1,176 ps), which 40% of the test clock would exceed on its own: it
+  # keeps the functional budget of 250 ps.
+  set_input_delay {*}$clk_outside -max 250 [get_ports rst_n]
 }
 
 # clock crossings

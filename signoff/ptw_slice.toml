@@ -86,8 +86,14 @@ reason = "held behind the configuration and command toggles; captured on a synch
 # clk to ring
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.need_q", "u_regs.result_toggle_q", "rst_n"]
-reason = "configuration request level, BIST result toggle and the clk domain's reset, each into a ptw_sync"
+from = ["u_regs.need_q", "u_regs.result_toggle_q"]
+reason = "configuration request level and BIST result toggle, each into a ptw_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+to = ["u_regs.u_reset_sync.stage_q"]
+reason = "the clk domain's reset, seen by the register node through a ptw_sync"
 
 [[crossing]]
 scheme = "qualified"
