@@ -57,6 +57,13 @@ modes = ["func"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 
+# rst_n keeps its functional 250 ps in the test modes too: its
+# ring-side synchronizer is held to the 1,176 ps clk-to-ring bound
+[[timing.port]]
+name = ["rst_n"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 0.250]
+
 [[timing.port]]
 name = ["*"]
 modes = ["shift", "capture"]
