@@ -229,14 +229,14 @@ files beside them.
      - 0 (592,320 um)
      - 0 markers after 32 rounds (2 h 56 min, 487,971 um); 14 after the ECO's route (15 rounds, 1 h 29 min, second try after DRT-1231), 14 items in sign-off's check (2 M3 shorts), 1 V4.S.1-2-3 in DRC, LVS 1 short
      - 44,363 cells at sign-off's synthesis count; clock 209.1 to 300.7 ps, skew 91.6 ps after the ECO; 94 slews over 320 ps at SS; ``make bist-netlist`` and ``make slice-scan-shift-final`` pass
-   * - slice 20 (commit 6ef1dca's RTL and flow from synthesis: the ring reset mend, the miss link's key chosen after the flops, the clock balance on late arrivals; ``build/ptw_slice_run20``, ``ptw_top/ring_reset.rst``)
-     - ECO (final database, no GDS); its route stopped with DRT-1231 on the first try, the second was killed for memory beside the CI dry run, the third ended with no marker
-     - +29.2 ps at the clock tree stage; +10.1 ps at global route; -72.8 ps after fill (TNS -14.4 ns, 734 endpoints); -43.3 ps after the ECO's timing repair, on its own parasitics; -147.7 ps in the final report after the ECO's route (TNS -86.2 ns)
-     - not read at sign-off
-     - +10.0 ps FF at global route; +5.3 ps FF after fill; +6.1 ps FF in the final report
+   * - slice 20 (commit 6ef1dca's RTL and flow from synthesis: the ring reset mend, the miss link's key chosen after the flops, the clock balance on late arrivals; ECO, final swaps, GDS and views by the flow of commit fecc76a; ``build/ptw_slice_run20``, ``ptw_top/ring_reset.rst``, ``ptw_slice/signoff_run20.txt``)
+     - GDS, views, whole ``signoff`` with ``--record`` (``build/signoff/ptw_slice20c``); an earlier ECO (``build/ptw_slice_run20/eco_try3``) read -147.7 ps after rerouting 1,214 nets whose wires its session had lost
+     - +29.2 ps at the clock tree stage; +10.1 ps at global route; -72.8 ps after fill (TNS -14.4 ns, 734 endpoints); -53.3 ps after the ECO's threshold swaps; -36.4 and -35.9 ps after two rounds of swaps on the final parasitics; -35.9 ps at sign-off over 71 of 12,084 endpoints
+     - -0.94 ns at sign-off
+     - +10.0 ps FF at global route; +5.3 ps FF after fill; +5.0 ps FF in the final report; +4.4 ps at sign-off
      - 0 (578,914 um)
-     - 0 markers after 27 rounds (2 h 12 min, 480,744 um)
-     - clock skew 67.6 ps at the clock tree stage and 62.9 ps at global route (run 19: 77.0 and 79.6 ps), latest sink 316.0 ps; 345 delay buffers ahead of early leaves at the clock tree stage, 91 at global route
+     - 0 markers after 27 rounds (2 h 12 min, 480,744 um); no routing marker, DRC finding or LVS short at sign-off; 29 slews over 320 ps at SS
+     - clock skew 67.6 ps at the clock tree stage, 62.9 ps at global route and 65.3 ps final (run 19: 77.0, 79.6 and 91.6 ps), sinks 234.4 to 299.7 ps final; 345 delay buffers ahead of early leaves at the clock tree stage, 91 at global route
    * - slice 17d (run 17's clock tree database, global route with a region adjustment of 0.35 on M2 to M5 over x 85 to 135 um, y 0 to 30 um, a trial not committed, ``build/ptw_slice_run17d``)
      - first global route stopped after 13 rounds in 29 minutes
      - not read

@@ -3,19 +3,19 @@ ptw_slice,bench_cycles,5188
 ptw_slice,bench_hit_latency_cycles,7
 ptw_slice,bench_quads_per_kcycle,1000
 ptw_slice,bench_workload_quads_per_kcycle,824
-ptw_slice,cell_area_um2,6753.08
+ptw_slice,cell_area_um2,6836.63
 ptw_slice,core_area_um2,17997.7
 ptw_slice,die_area_um2,18296.7
-ptw_slice,excepted_endpoints,180
+ptw_slice,excepted_endpoints,186
 ptw_slice,exceptions,10
-ptw_slice,hold_slack_ns,0.005251
+ptw_slice,hold_slack_ns,0.004444
 ptw_slice,max_delays_ns,1.176
 ptw_slice,period_ns,1.176
-ptw_slice,power_mw,40.2345
-ptw_slice,setup_slack_ns,-0.058277
-ptw_slice,synth_cells,44363
-ptw_slice,timed_endpoints,36586
-ptw_slice,wire_length_um,488397
+ptw_slice,power_mw,40.6008
+ptw_slice,setup_slack_ns,-0.035943
+ptw_slice,synth_cells,44427
+ptw_slice,timed_endpoints,36808
+ptw_slice,wire_length_um,480745
 ptw_top,bench_cycles,5188
 ptw_top,bench_hit_latency_cycles,7
 ptw_top,bench_quads_per_kcycle,1000
