@@ -55,8 +55,14 @@ reason = "held behind the configuration and command toggles; captured on a synch
 # clk to ring
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.need_q", "u_regs.unexpected_request_q", "u_reset.clk_stage3_q"]
-reason = "configuration request level, the unexpected-beat request and the clk domain's distributed reset, each into a ptw_sync"
+from = ["u_regs.need_q", "u_regs.unexpected_request_q", "u_reset.core_rst_n"]
+reason = "configuration request level, the unexpected-beat request and the clk domain's distributed reset (the reset distribution's last clk stage, named core_rst_n in the netlist), each into a ptw_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["g_link[*].u_link.slice_rst_n"]
+to = ["u_slice*.rst_n"]
+reason = "each slice takes its reset into its clk domain and, through a ptw_sync of its own, into its ring domain; the slice's own sign-off checks that synchronizer"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
