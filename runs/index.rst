@@ -494,6 +494,14 @@ files beside them.
      - 3,218 (2,860 on M6; 417,695 um)
      - 199 markers after 16 rounds (2 h 11 min); 144 after the ECO's route (10 rounds); 45 shorts and 222 other markers in sign-off's routing check, LVS 12 shorts, DRC 59 on 351 sampled windows; IR 2.080% and 1.957%
      - 19,548 own cells at synthesis; slices' ``clk`` pins 282.3 to 306.0 ps after the ECO
+   * - top 29 (commit 41157e7's RTL from synthesis, the flow of commit c7fd9bd with setup repaired to 60 ps at global route; placed and routed on slice run 20's final views, ECO, GDS and sign-off; ``build/ptw_top_run29``, ``ptw_top/signoff_run29.txt``)
+     - GDS, whole ``signoff`` with ``--record`` in one run (``build/signoff/ptw_top29``)
+     - +10.3 ps at the clock tree stage; +53.2 ps at global route; -93.1 ps after detailed route (arbiter into the walker's stage-1 key); -42.2 ps after the ECO's route; -20.6 ps in the final report after its threshold swaps; -20.6 ps at sign-off over 3 of 13,428 endpoints, met at TT and FF
+     - -0.03 ns at sign-off
+     - +1.7 ps FF (global route); -12.5 ps FF (detailed route); +8.4 ps in the final report after the ECO's 1,151 new cells; met at sign-off in every mode and corner
+     - 2,243 (1,792 on M6; 435,289 um)
+     - 373 markers after 16 rounds of detailed route; 454 after the ECO's route (10 rounds, 2,321 nets rerouted, none needing the detour guides); at sign-off 131 shorts and 29 rules with markers in the walker band at x 425 to 442 um, y 108 to 127 um, DRC 133 findings on 351 sampled windows; LVS 33 shorts
+     - slices' ``clk`` pins 290.2 to 310.7 ps; flat ``clk`` 492.1 to 589.4 ps, skew 97.3 ps (``make clock-insertion`` passes)
    * - top 28 (commit 5a9e8da's RTL from synthesis, placed on slice run 19's final views to judge the walker before the slice's views of this RTL exist, ``build/ptw_top_run28``, ``ptw_top/ring_reset.rst``)
      - global route; two detailed-route sessions ran in its folder at once (a first launch had survived its stop), and both were stopped with no result and no figure read
      - +16.0 ps at the clock tree stage; +17.6 ps at global route

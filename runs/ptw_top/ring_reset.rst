@@ -128,3 +128,57 @@ Top run 28 is synthesized from commit 5a9e8da's RTL and placed on slice run
 19's final views, to judge the walker's timing before the slice's views of
 this RTL exist. It reads +16.0 ps at the clock tree stage and +17.6 ps at
 global route (hold +3.5 ps at FF), with 2,563 gcells over (run 26: 3,218).
+
+Slice run 20 to sign-off
+------------------------
+
+Slice run 20's first ECO read -147.7 ps after its route. Reading the final
+paths against the filled ones showed two causes: the ECO session's
+incremental global route had taken the wires of 1,214 nets near the
+swapped cells (counted on ``6_eco_grt.odb`` against ``6_1_fill.odb``), so
+its route session routed them again, and a BUFx4 that the ECO put behind
+place7305 (a BUFx5 with 21 loads) made the path through it 97 ps later
+(``u_lookup.c_vpn[4]`` into ``place7303/A``: 523.5 ps against 426.2 ps).
+Commit fecc76a keeps the ECO to threshold swaps in place, made on the
+filled database by a bare swapMaster, and adds two rounds of swaps on the
+final parasitics (``flow/ptw_slice/final_swaps.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - setup at SS
+   * - after fill
+     - -72.8 ps
+   * - ECO, threshold swaps in place
+     - -53.3 ps
+   * - final swaps, round 1 (estimated -20.3 ps)
+     - -36.4 ps
+   * - final swaps, round 2 (estimated -2.0 ps)
+     - -35.9 ps
+
+The whole sign-off of record (``build/signoff/ptw_slice20c``,
+``runs/ptw_slice/signoff_run20.txt``) is SIGNOFF OPEN with 25 checks
+passed, open on setup (-35.9 ps over 71 endpoints) and 29 slews. The two
+whole runs before it failed on the slice's ``rst_n`` in the test modes
+(40% of the test clock against the 1,176 ps clk-to-ring bound into the new
+reset synchronizer) and on its crossing entry, mended by commits 5def823
+and 5936e0e.
+
+Top run 29
+----------
+
+Top run 29 is synthesized from commit 41157e7's RTL and placed and routed
+on slice run 20's final views, with setup repaired to 60 ps at global
+route (commit c7fd9bd). It read +10.3 ps at the clock tree stage, +53.2 ps
+at global route (2,243 gcells over), -93.1 ps after 16 rounds of detailed
+route (373 markers; the link queues' counts through the arbiter into the
+walker's stage-1 key, on long arbiter wires), -42.2 ps after the ECO's
+route (2,321 nets rerouted, none needing the detour guides, 454 markers)
+and -20.6 ps after its swaps on the final parasitics. Its whole sign-off
+(``build/signoff/ptw_top29``, ``runs/ptw_top/signoff_run29.txt``) is
+SIGNOFF FAIL: setup -20.6 ps at SS over 3 endpoints, 131 shorts and LVS
+33 shorts in the walker band at x 425 to 442 um, y 108 to 127 um, port
+skew at FF, and two crossings entries mended after the run. ``macros``,
+slews, capacitances, bench and goals pass. Flat, ``make clock-insertion``
+passes (skew 97.3 ps, latest 589.4 ps).

@@ -6,9 +6,9 @@ pipeline's quads of four page probes through a 1,024-entry, four-bank, two-way c
 macros. The top (`ptw_top`) holds the shared three-level walker with its walk cache, the AXI4 read master to the L2,
 the fill broadcast and the register ring. The specification is in [doc/](doc/index.rst).
 
-![routed top, run 26, with the eight slices of run 19: M2 to M6](runs/ptw_top/wires_run26.png)
+![routed top, run 29, with the eight slices of run 20: M2 to M6](runs/ptw_top/wires_run29.png)
 
-**Status: not signed off.** The present RTL (commit 5a9e8da) mends a fault of the register ring: `ring_rst_n`
+**Status: not signed off.** The present RTL (commit 41157e7) mends a fault of the register ring: `ring_rst_n`
 cleared the nodes' configuration and command toggles, whose clk-side edge detectors have no reset, so the clk domain
 took the reset's table base 0 and enables as the reset fell, and the walker walked from base 0 while it was low.
 The toggles now hold through `ring_rst_n` and are cleared by `rst_n`, seen on the ring side through a synchronizer,
@@ -16,54 +16,46 @@ and the walker takes each request's table base with the request (commits 8631e12
 [runs/ptw_top/ring_reset.rst](runs/ptw_top/ring_reset.rst)). The bench's directed test `ring_reset_walks` fails
 on the RTL before the mend and passes on it, and the function groups of `signoff` pass at both levels on it.
 
-The layouts of record are of the RTL before this mend (commit ea8f3fe) and are not signed off:
+Layouts of the present RTL:
 
-- Slice run 19 (`build/ptw_slice_run19`, [runs/ptw_slice/signoff_run19.txt](runs/ptw_slice/signoff_run19.txt)):
-  whole `signoff` with `--record` SIGNOFF FAIL with 22 checks passed, on 14 routing markers at the miss table on
-  the south edge (2 M3 shorts, LVS 1 short, DRC 1 V4.S.1-2-3), and open on setup (-58.3 ps) and 94 slews.
-- Top run 26 (`build/ptw_top_run26`, [runs/ptw_top/signoff_run26.txt](runs/ptw_top/signoff_run26.txt)), on slice
-  run 19: setup missed by 1,158.7 ps at SS on 16 walker nets that the ECO's incremental global route detoured round
-  the walker band, 45 shorts, LVS 12 shorts, and the `macros` check, since the top was placed and routed on slice
-  views written before the slice's ECO. Hold met at every corner.
+- Slice run 20 (`build/ptw_slice_run20`, [runs/ptw_slice/signoff_run20.txt](runs/ptw_slice/signoff_run20.txt)):
+  whole `signoff` with `--record` SIGNOFF OPEN, 25 checks passed, open on setup (-35.9 ps at SS over 71 endpoints)
+  and 29 slews over 320 ps, both on pending rows. No routing marker, DRC finding or LVS short.
+- Top run 29 (`build/ptw_top_run29`, [runs/ptw_top/signoff_run29.txt](runs/ptw_top/signoff_run29.txt)), on slice
+  run 20's final views: whole `signoff` with `--record` in one run, SIGNOFF FAIL. Setup at SS misses by 20.6 ps at 3
+  endpoints (the link queues' counts through the arbiter into the walker's stage-1 key), met at TT and FF; hold met
+  in every mode and corner. `macros`, slews, capacitances, bench and goals pass. It fails on the `crossings`
+  entries, which named the reset flop by its RTL name and left out the slices' reset pins (mended in the
+  configuration after the run and checked with `--only crossings`), on 4 of 150 port registers' clock skew at FF,
+  and on routing: 131 shorts and other markers in 29 rules, nearly all in the walker band at x 425 to 442 um, y 108 to 127 um, DRC 133 findings there on 351 sampled windows; LVS finds 33 shorts (run 26: 12).
+- Flat, top run 29 with slice run 20: `make clock-insertion` passes (`clk` 492.1 to 589.4 ps, skew 97.3 ps;
+  `ring_clk` 322.8 to 399.1 ps, skew 76.3 ps). `make flat-timing` fails func setup at SS by -35.9 ps over 554
+  endpoints, the slices' own miss (slice run 20's -35.9 ps in each copy) and the top's; hold passes.
 
-On the present RTL:
-
-- Slice run 20 (`build/ptw_slice_run20`), the present RTL from synthesis with the clock balance of commit 6ef1dca,
-  is routed with no marker (27 rounds). Its clock skew at global route is 62.9 ps (run 19: 79.6 ps), and it reads
-  -72.8 ps of setup after fill (run 19: -98.4 ps). Its ECO's route stopped with DRT-1231 on its first try; the second
-  try was killed for memory when the CI dry run ran beside it, and the third (12 threads) ended with no marker. The
-  flow's final report then reads -147.7 ps of setup at SS (TNS -86.2 ns), worse than after fill, hold +6.1 ps at
-  FF, and clock skew 65.1 ps with the latest sink at 299.7 ps. It has no GDS, abstract or sign-off yet.
-- Top run 28 (`build/ptw_top_run28`) is placed on slice run 19's final views to judge the walker: +17.6 ps of setup
-  and +3.5 ps of hold at FF at global route, 2,563 gcells over (run 26: 3,218). Two detailed-route sessions ran in its
-  folder at once (a first launch had survived its stop), and both were stopped with no result. No top is laid out
-  on slice run 20's views yet.
-- The top's ECO now gives a rerouted net whose global route leaves its pins' box by more than 10 um guides over
-  that box alone (`flow/ptw_top/eco_detours.tcl`). On run 26's routed database this took the final report from
-  -1,259.1 ps to -31.7 ps of setup at SS (trial `build/top26_eco1`).
+The layouts before this mend (slice run 19, top run 26, commit ea8f3fe's RTL) are kept as records in the run table.
 
 The design's figures are in `runs/signoff.csv` and in the run records ([runs/index.rst](runs/index.rst)).
 
 ## Targets and measured results
 
 Figures name their run ([runs/index.rst](runs/index.rst)). Timing is at SS with 5% OCV and 35 ps of setup
-uncertainty. Layout figures are of slice run 19 and top run 26, on commit ea8f3fe's RTL, the RTL before the ring
-reset mend; bench, coverage and mutant figures are of the present RTL (commit 5a9e8da).
+uncertainty. Layout figures are of slice run 20 and top run 29, on the present RTL except where a row names another
+run; bench, coverage and mutant figures are of the present RTL.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| main clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | slice -58.3 ps over 223 endpoints (`signoff`; +11.2 ps at global route, -98.4 ps after fill); top -1,158.7 ps over 72 endpoints (`signoff`; -44.8 ps before its ECO), on 16 nets that the ECO's global route detoured; flat (`make flat-timing`) -1,158.7 ps at SS in func over 1,840 endpoints; shift and capture pass | slice 19, top 26 |
-| hold | at SS and FF, 8 ps uncertainty | slice met at every corner (+5.3 ps); top met at every corner (+8.8 ps at FF in the flow's final report); flat (`make flat-timing`) met in every mode, +20.3 ps at SS and +5.2 ps at FF | slice 19, top 26 |
-| insertion delay, skew | at most 595 ps, 100 ps, to every sink | flat, `make clock-insertion` fails: `clk` 463.7 to 580.0 ps, skew 116.3 ps (latest the slices' miss-table key registers behind their clock gates); `ring_clk` 307.4 to 376.5 ps, skew 69.0 ps. Slice alone 209.1 to 300.7 ps, skew 91.6 ps; slices' pins 282.3 to 306.0 ps | top 26 with slice 19 |
+| main clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | slice -35.9 ps over 71 endpoints (`signoff`; +10.1 ps at global route, -72.8 ps after fill); top -20.6 ps over 3 endpoints (`signoff`; +53.2 ps at global route, -93.1 ps after detailed route), met at TT and FF; flat (`make flat-timing`) -35.9 ps at SS in func over 554 endpoints; shift and capture pass | slice 20, top 29 |
+| hold | at SS and FF, 8 ps uncertainty | slice met at every corner (+4.4 ps at FF); top met at every corner; flat (`make flat-timing`) met in every mode, +15.9 ps at SS and +4.4 ps at FF | slice 20, top 29 |
+| insertion delay, skew | at most 595 ps, 100 ps, to every sink | flat, `make clock-insertion` passes: `clk` 492.1 to 589.4 ps, skew 97.3 ps (latest the slices' miss-table `sent_q` registers); `ring_clk` 322.8 to 399.1 ps, skew 76.3 ps. Slice alone 234.4 to 299.7 ps, skew 65.3 ps; slices' pins 290.2 to 310.7 ps | top 29 with slice 20 |
 | SLVT share | at most 32% of cells | slice 20.0%, top 16.7%, chip 19.7% (`make slvt-share` passes) | top 26 with slice 19 |
 | utilization | 54% per slice | 54.05% of the core (`make utilization-channels` passes) | slice 19 |
 | top channels | at most 12 um | channels 10.314 um, walker band 11.88 um (`make utilization-channels`) | top 26 |
-| layers | slice M1-M6, top M1-M7, M8-M9 power | slice: 14 routing markers at the miss table on the south edge (2 M3 shorts), DRC 1 V4.S.1-2-3, LVS 1 short; top: 43 M7 and 2 M6 shorts (walker band at x 433 to 452 um and the die's north and south edges), 144 M6 spacing beside the clock trunks, 32 M7 spacing and 48 end-of-line and cut items; LVS 12 shorts; DRC 24 M7.S.1, 15 M7.AUX.3, 12 V6.S.1-2-3, 4 M6.S.2, 4 M7.S.2 on 351 sampled windows | slice 19, top 26 |
+| layers | slice M1-M6, top M1-M7, M8-M9 power | slice: no routing marker, DRC finding or LVS short; top: 131 shorts (68 M7, 25 M2, 23 M6, 15 M4, 13 M3, 2 M5) and 29 rules with markers, nearly all in the walker band at x 425 to 442 um, y 108 to 127 um; LVS 33 shorts; DRC 133 findings in 11 rules on 351 sampled windows | slice 20, top 29 |
 | static IR drop | at most 3% per rail at 1.25 x peak | top 2.080% (VDD) and 1.957% (VSS) against 2.25%; with the slice's drop 2.580% and 2.452% against 3%; slice 0.500% and 0.496% against 0.75% (`make ir-maps` passes) | top 26 with slice 19 |
 | hit latency | at most 9 cycles | 7 cycles (`bench_hit_latency_cycles`) | bench, commit 5a9e8da |
 | hit throughput | one quad per cycle per slice | 1,000 quads per 1,000 cycles | bench, commit 5a9e8da |
 | sustained workload | every slice offered a quad, a fill every cycle | 824 quads per 1,000 cycles accepted per slice | bench, commit 5a9e8da |
-| cells | slice about 26,000 (limit file: 52,000), top about 15,000 | slice 44,363 at synthesis (sign-off's count); top's own 19,548 at synthesis | slice 19, top 26 |
+| cells | slice about 26,000 (limit file: 52,000), top about 15,000 | slice 44,427 at synthesis (sign-off's count); top's own 19,548 at synthesis | slice 20, top 26 |
 | BIST | March FD, 35 operations per word, both backgrounds | all eight SRAMs pass on the final netlist in 9,152 cycles (`make bist-netlist`) | slice 19 |
 | coverage | 90% of lines and branches | top 99.4% lines, 98.8% branches; slice 99.3%, 99.0% | `signoff` function groups, commit 5a9e8da |
 | mutants | 85% of 30, 70% of 20 in control | top 90% (27 of 30) and 85% (17 of 20); slice 86.7% (26 of 30) and 95% (19 of 20), the same survivors as before | `signoff` function groups, commit 5a9e8da ([runs/bench.rst](runs/bench.rst)) |
@@ -132,29 +124,31 @@ rumur for the protocol models.
 ## Open items
 
 State at this commit. The build folder is a cache link (`build/` to `/var/cache/brainerd-ptw/build`), with
-`build/ptw_slice` linked to `ptw_slice_run20` (not yet through its ECO, so without final views), `build/ptw_top` to
-`ptw_top_run26`, and `build/signoff/ptw_slice` and `build/signoff/ptw_top` to the sign-off runs `ptw_slice19` and
-`ptw_top26`. The rows of `signoff/pending` are those of slice run 19 and top run 26.
+`build/ptw_slice` linked to `ptw_slice_run20`, `build/ptw_top` to `ptw_top_run29`, and `build/signoff/ptw_slice` and
+`build/signoff/ptw_top` to the sign-off runs `ptw_slice20c` and `ptw_top29`. The slice's rows of
+`signoff/pending` are those of slice run 20; the top's are those of top run 29.
 
-- Layout of the present RTL: slice run 20's final database needs its setup miss (-147.7 ps after the ECO's
-  route, which routes every net again from its guides) read and mended, then GDS, abstract and a whole `signoff` with `--record`. The top is then placed and routed on its final
-  views, which the `macros` check needs, through the ECO with the detour guides, and signed off whole with
-  `--record` in one run, so that `goals` judges the bench's figures and the goals row goes.
-- Top setup on the present RTL: +17.6 ps at global route on run 28. The band's M6 overflow (2,563 gcells on run 28)
-  is unchanged in kind.
-- Top routing, DRC and LVS (run 26): 45 shorts (43 M7, 2 M6) and most other markers lie in the walker band at x 433
-  to 452 um, y 124 to 128 um, and at the die's north and south edges where the M7 straps end; 144 M6 spacing markers
-  beside the clock trunks' double-width wires; LVS finds 12 shorts; DRC finds 59 markers on its sampled windows.
-- Slice (run 19): 14 routing markers left by the ECO's route at the miss table on the south edge (2 M3 shorts,
-  1 LVS short, 1 V4.S.1-2-3); setup -58.3 ps; 94 slews over 320 ps. Run 20 read -72.8 ps after fill, and the
-  ECO's timing repair -43.3 ps on its own parasitics, now into the replay probes' clock gate enables.
-- Flat (run 26 with slice 19): `make clock-insertion` fails on skew (116.3 ps against 100 ps; the slices' own
-  91.6 ps plus 23.7 ps between their clock pins), and `make flat-timing` on the top's setup miss. Slice run 20's
-  clock balance gave 62.9 ps of skew at global route (run 19: 79.6 ps), not yet measured flat, but it delays the
-  free registers instead of bringing the gated ones forward: its latest sink is 316.0 ps (run 19: 302.5 ps), so with
-  run 26's slice pins (up to 306.0 ps) the flat insertion would come within a few ps of the 595 ps limit.
+- Top routing (run 29): 131 shorts (run 26: 45; run 23: 31) and LVS 33 shorts (run 26: 12; run 23: 7), nearly all
+  in the walker band at x 425 to 442 um, y 108 to 127 um, among the walker's key clock
+  nets, the fill and link buses and the M6 and M7 straps; M7 shorts at the die's south edge where the straps end.
+  The global route left 2,243 gcells over (1,792 on M6), the detailed route 373 markers after 16 rounds and the
+  ECO's route 454 after 10. Not mended: the band's routing resources or the walker's placement at that crossing.
+- Top setup (run 29): -20.6 ps at SS over 3 endpoints, the link queues' counts through the arbiter into the
+  walker's stage-1 key; the route lost 146 ps against global route on this path (+53.2 to -93.1 ps) despite the
+  stage's new 60 ps repair margin. Port skew at FF: 4 of 150 port registers, the links' slice reset flops 70.7 ps
+  early against 58.8 ps.
+- Top crossings: the whole run of record failed on two configuration entries, mended after it (commit e13b9b9) and
+  passed with `--only crossings`; no whole top run has passed them yet.
+- Slice run 20: setup -35.9 ps at SS over 71 endpoints, into the replay probes' clock gate enables, whose clock
+  arrives about 120 ps before the registers'; 29 slews over 320 ps at SS. Its ECO now keeps to threshold swaps in
+  place, made on the filled database with every wire kept (commit fecc76a): the ECO session's incremental global
+  route had taken the wires of 1,214 nets, whose reroute read -147.7 ps. The driver buffering of that ECO stays in
+  `flow/ptw_slice/eco.tcl` behind `SLICE_ECO_DRIVER_SLEW` (off by default).
+- Slice run 20 was laid out with the slice SDC before commit 5def823, which changes only the test modes' budget of
+  `rst_n`; the flow times the functional mode alone. Since every slice stage hashes the SDC, `make` would lay the
+  slice out again from its floorplan.
 - `make signoff` has not run as a whole target, and `make handoff` has not run.
-- The CI dry run of commit 3f6d9cf passed 11 of 11 steps in a clean clone; the commits after it change only the README and files under runs/
+- The CI dry run of commit 70e8ea4 passed 11 of 11 steps in a clean clone; the commits after it change the top's crossings entries, the pending rows, the README and files under runs/.
 
 Weaknesses found and not mended:
 
