@@ -134,8 +134,9 @@ State at this commit. The build folder is a cache link (`build/` to `/var/cache/
   The global route left 2,243 gcells over (1,792 on M6), the detailed route 373 markers after 16 rounds and the
   ECO's route 454 after 10. Not mended: the band's routing resources or the walker's placement at that crossing.
 - Top setup (run 29): -20.6 ps at SS over 3 endpoints, the link queues' counts through the arbiter into the
-  walker's stage-1 key; the route lost 146 ps against global route on this path (+53.2 to -93.1 ps) despite the
-  stage's new 60 ps repair margin. Port skew at FF: 4 of 150 port registers, the links' slice reset flops 70.7 ps
+  walker's stage-1 key. The worst slack fell from +53.2 ps at global route to -93.1 ps after the detailed route,
+  despite the global route stage's new 60 ps repair margin (commit c7fd9bd), and the ECO's footprint-keeping repair
+  and swaps took it back to -20.6 ps. Port skew at FF: 4 of 150 port registers, the links' slice reset flops 70.7 ps
   early against 58.8 ps.
 - Top crossings: the whole run of record failed on two configuration entries, mended after it (commit e13b9b9) and
   passed with `--only crossings`; no whole top run has passed them yet.
