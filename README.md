@@ -149,7 +149,7 @@ State at this commit. The build folder is a cache link (`build/` to `/var/cache/
   `rst_n`; the flow times the functional mode alone. Since every slice stage hashes the SDC, `make` would lay the
   slice out again from its floorplan.
 - `make signoff` has not run as a whole target, and `make handoff` has not run.
-- The CI dry run of commit e7be35b passed 11 of 11 steps in a clean clone with an empty HOME; the commits after it change only the README.
+- The CI dry run of commit b37cbf0 passed 11 of 11 steps in a clean clone with an empty HOME; the commits after it change only the README.
 
 Weaknesses found and not mended:
 
