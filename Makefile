@@ -64,7 +64,7 @@ ci:
 	scripts/run_steps.sh $(CI_OUT)/logs \
 	  "lock|signoff lock" \
 	  "unit|$(MAKE) --no-print-directory unit" \
-	  "cases|$(MAKE) --no-print-directory cases spef-opens-test wire-type-test" \
+	  "cases|$(MAKE) --no-print-directory cases spef-opens-test wire-type-test short-edges-test" \
 	  "xcheck|$(MAKE) --no-print-directory xcheck xcheck-test" \
 	  "top-function|signoff run signoff/ptw_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ptw_top.function" \
 	  "slice-function|signoff run signoff/ptw_slice.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ptw_slice.function" \

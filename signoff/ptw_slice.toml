@@ -6,6 +6,12 @@ synth = "build/ptw_slice/1_synth.v"
 odb = "build/ptw_slice/6_final.odb"
 gds = "build/ptw_slice/6_final.gds"
 
+# gaps at short edges on M1 to M3, over the whole layout: the kit's deck
+# judges neither a gap between a short and a long edge nor any part of the
+# die outside its sampled windows (signoff/rules/short_edges.drc)
+[decks]
+own = ["signoff/rules/short_edges.drc"]
+
 [[mode]]
 name = "func"
 sdc = ["sdc/ptw_slice.sdc"]

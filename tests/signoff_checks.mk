@@ -61,3 +61,9 @@ bist-netlist-test:
 	grep -q "first failing row 100, macro 2$$" $(BIST_TEST)/report.txt
 	test "$$(grep -c '^bist: macro [0-7] .*: PASS' $(BIST_TEST)/report.txt)" -eq 7
 	@echo "bist_netlist.sh caught the stuck bit in macro 2"
+
+# signoff's own deck for gaps at short edges (signoff/rules/short_edges.drc)
+# must mark a planted gap on each of M1 to M3, and no legal one
+.PHONY: short-edges-test
+short-edges-test:
+	$(PYTHON_EXE) tests/cases/short_edges_fault.py signoff/rules/short_edges.drc $(CHECKS_BUILD)/short_edges_test
