@@ -389,7 +389,13 @@ foreach {unit side} {east east west west} {
   set end_box($side) [lindex $boxes 0]
 }
 
-# link stages in the half band beside their slice's miss and fill pins
+# link stages in the half band beside their slice's miss and fill pins,
+# each box ending at the pins' mean x on the side of the band's centre,
+# where the miss queues sit. Centred on the pins, the third column's two
+# boxes stand across the walker's west end (x 431 to 447 um), where the
+# walker's own wires, the links' wires to their queues and the fill buses
+# cross them, and the global route's horizontal overflow gathers there
+# (runs/ptw_top/short_edges.rst).
 for {set index 0} {$index < 8} {incr index} {
   set inst $slice_by_index($index)
   set sum 0.0
@@ -413,8 +419,10 @@ for {set index 0} {$index < 8} {incr index} {
   }
   set length 10.0
   while 1 {
-    set x1 [expr {$pins_x - $length / 2}]
-    set x2 [expr {$pins_x + $length / 2}]
+    set toward [expr {$pins_x > $die_width / 2 ? -1 : 1}]
+    set mid [expr {$pins_x + $toward * $length / 2}]
+    set x1 [expr {$mid - $length / 2}]
+    set x2 [expr {$mid + $length / 2}]
     set x1 [snap_down [expr {max($x1, [lindex $end_box(west) 2])}] $site_width]
     set x2 [snap_up [expr {min($x2, [lindex $end_box(east) 0])}] $site_width]
     set boxes [list [list $x1 $y1 $x2 $y2]]
