@@ -494,6 +494,14 @@ files beside them.
      - 3,218 (2,860 on M6; 417,695 um)
      - 199 markers after 16 rounds (2 h 11 min); 144 after the ECO's route (10 rounds); 45 shorts and 222 other markers in sign-off's routing check, LVS 12 shorts, DRC 59 on 351 sampled windows; IR 2.080% and 1.957%
      - 19,548 own cells at synthesis; slices' ``clk`` pins 282.3 to 306.0 ps after the ECO
+   * - top x0 to x5 (commit 41157e7's RTL, the flow of commit 3c8a3ee, on slice views written from the rebuilt slice's clock-tree database, exploration only; ``build/ptw_top_x0`` to ``build/ptw_top_x5``, ``ptw_top/short_edges.rst``)
+     - global route (x5: global placement diverged)
+     - after the stage's repair: x0 +50.1 ps, x1 (routability-driven placement) +85.7 ps, x3 (link boxes ending at their pins on the centre's side, commit bb1d7ae) -3.3 ps, x4 +30.5 ps
+     - 0 except x3 (-0.003 ns)
+     - x0 +8.5 ps SS, x3 +5.5 ps SS after repair
+     - after the clock balance: x0 2,795 (415,870 um; 522 of listed horizontal overflow at x 420 to 440 um), x1 2,443, x2 (walker grouped) 61,025, x3 1,419 (430,675 um; 170 at x 420 to 440 um), x4 1,490
+     - not routed in detail (x3's detailed route was started on the same views)
+     - x3 taken into the flow
    * - top 29 (commit 41157e7's RTL from synthesis, the flow of commit c7fd9bd with setup repaired to 60 ps at global route; placed and routed on slice run 20's final views, ECO, GDS and sign-off; ``build/ptw_top_run29``, ``ptw_top/signoff_run29.txt``)
      - GDS, whole ``signoff`` with ``--record`` in one run (``build/signoff/ptw_top29``)
      - +10.3 ps at the clock tree stage; +53.2 ps at global route; -93.1 ps after detailed route (arbiter into the walker's stage-1 key); -42.2 ps after the ECO's route; -20.6 ps in the final report after its threshold swaps; -20.6 ps at sign-off over 3 of 13,428 endpoints, met at TT and FF

@@ -34,6 +34,19 @@ Layouts of the present RTL:
 
 The layouts before this mend (slice run 19, top run 26, commit ea8f3fe's RTL) are kept as records in the run table.
 
+Gaps at short edges ([runs/ptw_top/short_edges.rst](runs/ptw_top/short_edges.rst)): top run 29's GDS holds gaps
+under 18 nm between M2 edges and between M3 edges in the walker band at x 433 to 438 um, y 115 to 121 um (three M2
+and five M3 places reported on a clean build of commit 6e664c3, likely more), which its sign-off run did not name.
+The kit's deck drops every M1 to M3 spacing marker that touches a short edge from S.1 and every one that touches a
+long edge from S.2, and `signoff` runs it on sampled windows. `signoff/rules/short_edges.drc` now measures every
+gap under 18 nm on M1 to M3 at any edge lengths over the whole GDS, as an own deck of `signoff`'s `drc` check at
+both levels (`make short-edges-test` plants such gaps and sees them marked). It has not yet run on a top GDS, so
+the top's gaps stay a listed miss (`signoff/pending`). The gaps lie where the third column's link stages stood
+across the walker's west end, where the global route's horizontal overflow gathered; the link boxes now end at
+their slices' pins on the side of the band's centre (commit bb1d7ae), which took that place's overflow from 522 to
+170 and the total from 2,795 to 1,419 at global route, on exploration views, for 3.6% more wire and -3.3 ps of
+setup after the stage's repair (+50.1 ps before the change). No top with this change is routed in detail yet.
+
 The design's figures are in `runs/signoff.csv` and in the run records ([runs/index.rst](runs/index.rst)).
 
 ## Targets and measured results
@@ -50,7 +63,7 @@ run; bench, coverage and mutant figures are of the present RTL.
 | SLVT share | at most 32% of cells | slice 20.0%, top 16.7%, chip 19.7% (`make slvt-share` passes) | top 26 with slice 19 |
 | utilization | 54% per slice | 54.05% of the core (`make utilization-channels` passes) | slice 19 |
 | top channels | at most 12 um | channels 10.314 um, walker band 11.88 um (`make utilization-channels`) | top 26 |
-| layers | slice M1-M6, top M1-M7, M8-M9 power | slice: no routing marker, DRC finding or LVS short; top: 131 shorts (68 M7, 25 M2, 23 M6, 15 M4, 13 M3, 2 M5) and 29 rules with markers, nearly all in the walker band at x 425 to 442 um, y 108 to 127 um; LVS 33 shorts; DRC 133 findings in 11 rules on 351 sampled windows | slice 20, top 29 |
+| layers | slice M1-M6, top M1-M7, M8-M9 power | slice: no routing marker, DRC finding or LVS short; top: 131 shorts (68 M7, 25 M2, 23 M6, 15 M4, 13 M3, 2 M5) and 29 rules with markers, nearly all in the walker band at x 425 to 442 um, y 108 to 127 um; LVS 33 shorts; DRC 133 findings in 11 rules on 351 sampled windows, and gaps under 18 nm at short edges on M2 and M3 that the kit's deck does not judge (reported, not measured here; the own deck `short_edges` has run on neither level's GDS) | slice 20, top 29 |
 | static IR drop | at most 3% per rail at 1.25 x peak | top 2.080% (VDD) and 1.957% (VSS) against 2.25%; with the slice's drop 2.580% and 2.452% against 3%; slice 0.500% and 0.496% against 0.75% (`make ir-maps` passes) | top 26 with slice 19 |
 | hit latency | at most 9 cycles | 7 cycles (`bench_hit_latency_cycles`) | bench, commit 5a9e8da |
 | hit throughput | one quad per cycle per slice | 1,000 quads per 1,000 cycles | bench, commit 5a9e8da |
@@ -98,6 +111,7 @@ named in its commit. Changes since the freeze:
 | `make flat-timing clock-insertion ir-maps slvt-share utilization-channels bist-netlist` | the project's own sign-off scripts, each with a `-test` target that plants a fault |
 | `make model` | the Murphi protocol models with rumur (not in CI; `apt-get install rumur`) |
 | `make xcheck`, `make slice-scan-shift` | four-state reset simulation of the top; shift through every scan chain of the placed slice |
+| `make short-edges-test` | the own DRC deck for gaps at short edges on M1 to M3 (`signoff/rules/short_edges.drc`), on a planted layout |
 | `make unit`, `make cases`, `make spef-opens-test` | unit testbenches of the shared blocks; the reference model against the committed case files; the ECO's open-net check on planted faults |
 
 Every stage is redone when the content of its inputs changes (a top stage's digest hashes its inputs' contents, not their paths). `build/` may be a link to a cache folder.
