@@ -494,13 +494,21 @@ files beside them.
      - 3,218 (2,860 on M6; 417,695 um)
      - 199 markers after 16 rounds (2 h 11 min); 144 after the ECO's route (10 rounds); 45 shorts and 222 other markers in sign-off's routing check, LVS 12 shorts, DRC 59 on 351 sampled windows; IR 2.080% and 1.957%
      - 19,548 own cells at synthesis; slices' ``clk`` pins 282.3 to 306.0 ps after the ECO
+   * - slice 20 rebuilt (run 20's synthesis and flow again from synthesis on a machine without the build folder, the slice flow of commit 6e664c3, unchanged since; ``build/ptw_slice``, ``ptw_top/short_edges.rst``)
+     - final database, views, GDS; ``signoff --only drc`` (``build/signoff/slice20r_drc``) passes, the own deck included
+     - +10.1 ps at global route; -36.4 ps and -35.9 ps after the two rounds of final swaps, as run 20
+     - not read
+     - +5.0 ps FF after the final swaps
+     - not read
+     - 0 markers after 27 rounds of detailed route; no gap under 18 nm on M1 to M3 (own deck)
+     - 44,435 cells at synthesis
    * - top x0 to x5 (commit 41157e7's RTL, the flow of commit 3c8a3ee, on slice views written from the rebuilt slice's clock-tree database, exploration only; ``build/ptw_top_x0`` to ``build/ptw_top_x5``, ``ptw_top/short_edges.rst``)
      - global route (x5: global placement diverged)
      - after the stage's repair: x0 +50.1 ps, x1 (routability-driven placement) +85.7 ps, x3 (link boxes ending at their pins on the centre's side, commit bb1d7ae) -3.3 ps, x4 +30.5 ps
      - 0 except x3 (-0.003 ns)
      - x0 +8.5 ps SS, x3 +5.5 ps SS after repair
      - after the clock balance: x0 2,795 (415,870 um; 522 of listed horizontal overflow at x 420 to 440 um), x1 2,443, x2 (walker grouped) 61,025, x3 1,419 (430,675 um; 170 at x 420 to 440 um), x4 1,490
-     - not routed in detail (x3's detailed route was started on the same views)
+     - x3 routed in detail (15 rounds, 6 threads): 49 markers, 7 in the band at x 421.9 to 429.7 um (M7, M4), 42 at the die's north and south edges, none on M1 to M3; the own deck on its GDS (slices empty) marks no gap
      - x3 taken into the flow
    * - top 29 (commit 41157e7's RTL from synthesis, the flow of commit c7fd9bd with setup repaired to 60 ps at global route; placed and routed on slice run 20's final views, ECO, GDS and sign-off; ``build/ptw_top_run29``, ``ptw_top/signoff_run29.txt``)
      - GDS, whole ``signoff`` with ``--record`` in one run (``build/signoff/ptw_top29``)

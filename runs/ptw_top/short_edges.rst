@@ -133,14 +133,43 @@ queues' counts of link 7 through the arbiter into the walker's stage-1
 base. x4 shows that the overflow follows the link boxes: moved further,
 they gather it at x 260 and 400 um instead.
 
+Trial x3 routed in detail
+-------------------------
+
+Trial x3 was routed in detail by the flow's route stage on the same
+exploration views (6 threads, 15 rounds; ``build/ptw_top_x3``): 22,182
+markers after the first round, 100 after round 10 (56 of them in the band
+at x 422 to 441 um, among them 3 M2 and M3 shorts at the moved link box of
+``g_link[2]``), and 49 after round 15: 7 in the band at x 421.9 to 429.7 um
+(6 on M7, 1 on M4) and 42 on M6 and M7 at the die's north and south edges
+where the straps end. None of the 49 is on M1 to M3. Its routed database,
+without fill, was streamed to GDS with the slices left empty, and the own
+deck run on it by hand with KLayout (``gds_x`` in that folder) marked no gap
+under 18 nm on M1, M2 or M3. Run 29, on the slice's final views, had 373
+markers after 16 rounds; the two are not on the same views or thread count.
+
+The slice
+---------
+
+The slice of record (run 20), laid out again on this machine from synthesis
+by the flow of this record, reads the same figures as run 20 at every stage
+read (+10.1 ps at global route, no marker after 27 rounds of detailed
+route, -36.4 ps and -35.9 ps after the final swaps). ``signoff --only drc``
+on its GDS (``build/signoff/slice20r_drc``, 556 s) passes: the own deck ran
+its 3 rules and marked nothing, the kit's deck found no judged marker on 40
+of the die's 198 windows. The own deck run by hand on the slice's filled
+database streamed to GDS also marked nothing (2 min 27 s).
+
 Not run or not checked
 ----------------------
 
-- No top has been routed in detail, taken through its ECO or streamed to
-  GDS with this change, so the own deck has not yet run on a top GDS, and
-  whether the gaps at x 433 to 438 um are gone is not known.
-- The exploration views are not the slice's final views. The trials judge
-  the band's congestion only; their timing is not that of a top on the
-  final views.
+- No top on the slice's final views has been placed and routed with this
+  change, taken through its ECO, streamed with the slices' GDS or run
+  through ``signoff``; the top's own deck items stay a listed miss with
+  run 29's reported places.
+- Trial x3's views are exploration views, not the slice's final views; its
+  timing is not that of a top on the final views, and its GDS left the
+  slices empty.
 - The band stays over-demanded near the walker: 170 of listed overflow
-  remain at x 420 to 440 um in trial x3.
+  remain at x 420 to 440 um at trial x3's global route, and 7 markers there
+  after its detailed route.

@@ -45,7 +45,9 @@ the top's gaps stay a listed miss (`signoff/pending`). The gaps lie where the th
 across the walker's west end, where the global route's horizontal overflow gathered; the link boxes now end at
 their slices' pins on the side of the band's centre (commit bb1d7ae), which took that place's overflow from 522 to
 170 and the total from 2,795 to 1,419 at global route, on exploration views, for 3.6% more wire and -3.3 ps of
-setup after the stage's repair (+50.1 ps before the change). No top with this change is routed in detail yet.
+setup after the stage's repair (+50.1 ps before the change). Routed in detail on those views (trial x3), it left
+49 markers, none on M1 to M3, and the own deck found no gap on its GDS. The slice's GDS passes the own deck. No
+top on the slice's final views with this change has been routed yet.
 
 The design's figures are in `runs/signoff.csv` and in the run records ([runs/index.rst](runs/index.rst)).
 
@@ -63,7 +65,7 @@ run; bench, coverage and mutant figures are of the present RTL.
 | SLVT share | at most 32% of cells | slice 20.0%, top 16.7%, chip 19.7% (`make slvt-share` passes) | top 26 with slice 19 |
 | utilization | 54% per slice | 54.05% of the core (`make utilization-channels` passes) | slice 19 |
 | top channels | at most 12 um | channels 10.314 um, walker band 11.88 um (`make utilization-channels`) | top 26 |
-| layers | slice M1-M6, top M1-M7, M8-M9 power | slice: no routing marker, DRC finding or LVS short; top: 131 shorts (68 M7, 25 M2, 23 M6, 15 M4, 13 M3, 2 M5) and 29 rules with markers, nearly all in the walker band at x 425 to 442 um, y 108 to 127 um; LVS 33 shorts; DRC 133 findings in 11 rules on 351 sampled windows, and gaps under 18 nm at short edges on M2 and M3 that the kit's deck does not judge (reported, not measured here; the own deck `short_edges` has run on neither level's GDS) | slice 20, top 29 |
+| layers | slice M1-M6, top M1-M7, M8-M9 power | slice: no routing marker, DRC finding or LVS short; top: 131 shorts (68 M7, 25 M2, 23 M6, 15 M4, 13 M3, 2 M5) and 29 rules with markers, nearly all in the walker band at x 425 to 442 um, y 108 to 127 um; LVS 33 shorts; DRC 133 findings in 11 rules on 351 sampled windows, and gaps under 18 nm at short edges on M2 and M3 that the kit's deck does not judge (reported on run 29, not measured here; the own deck `short_edges` passes on the slice's GDS, rebuilt run 20, and has run on no top GDS with the slices) | slice 20, top 29 |
 | static IR drop | at most 3% per rail at 1.25 x peak | top 2.080% (VDD) and 1.957% (VSS) against 2.25%; with the slice's drop 2.580% and 2.452% against 3%; slice 0.500% and 0.496% against 0.75% (`make ir-maps` passes) | top 26 with slice 19 |
 | hit latency | at most 9 cycles | 7 cycles (`bench_hit_latency_cycles`) | bench, commit 5a9e8da |
 | hit throughput | one quad per cycle per slice | 1,000 quads per 1,000 cycles | bench, commit 5a9e8da |
@@ -137,10 +139,21 @@ rumur for the protocol models.
 
 ## Open items
 
-State at this commit. The build folder is a cache link (`build/` to `/var/cache/brainerd-ptw/build`), with
-`build/ptw_slice` linked to `ptw_slice_run20`, `build/ptw_top` to `ptw_top_run29`, and `build/signoff/ptw_slice` and
-`build/signoff/ptw_top` to the sign-off runs `ptw_slice20c` and `ptw_top29`. The slice's rows of
-`signoff/pending` are those of slice run 20; the top's are those of top run 29.
+State at this commit. The build folder is a cache link (`build/` to `/var/cache/brainerd-ptw/build`). On the
+machine of this commit it started empty: slice run 20's and top run 29's databases and sign-off folders are not on
+it. `build/ptw_slice` holds slice run 20 made again from synthesis by `make slice-abstract slice-gds` with the flow
+of this commit, whose figures equal run 20's (+10.1 ps at global route, no marker after 27 rounds of detailed route,
+-36.4 ps and -35.9 ps after the two rounds of final swaps); its `signoff --only drc` run
+(`build/signoff/slice20r_drc`) passes, the own deck included. `build/ptw_top` holds the top's synthesis only;
+the exploration tops are `build/ptw_top_x0` to `build/ptw_top_x5` ([runs/ptw_top/short_edges.rst](runs/ptw_top/short_edges.rst)).
+No top on this machine has been streamed to GDS or signed off. The slice's rows of `signoff/pending` are those of
+slice run 20; the top's are those of top run 29.
+
+- Top gaps at short edges (issue of top run 29's GDS): listed as a miss under `drc:own/short_edges/*` with the
+  reported places. The link boxes' change (commit bb1d7ae) lowers the walker band's overflow but does not clear
+  it: trial x3, routed in detail on exploration views, ends with 49 markers, 7 of them in the band at the moved
+  link boxes (M7 and M4) and none on M1 to M3, and the own deck marks no gap on its GDS (slices left empty).
+  Not yet run: a top on the slice's final views with this change, its ECO, GDS and a whole `signoff`.
 
 - Top routing (run 29): 131 shorts (run 26: 45; run 23: 31) and LVS 33 shorts (run 26: 12; run 23: 7), nearly all
   in the walker band at x 425 to 442 um, y 108 to 127 um, among the walker's key clock
