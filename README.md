@@ -176,7 +176,7 @@ slice run 20; the top's are those of top run 29.
   `rst_n`; the flow times the functional mode alone. Since every slice stage hashes the SDC, `make` would lay the
   slice out again from its floorplan.
 - `make signoff` has not run as a whole target, and `make handoff` has not run.
-- The CI dry run of commit b37cbf0 passed 11 of 11 steps in a clean clone with an empty HOME; the commits after it change only the README.
+- The CI dry run of commit 64f9288 passed 11 of 11 steps in a clean clone with an empty HOME, `make short-edges-test` among them; the commits after it change only the README and the run records.
 
 Weaknesses found and not mended:
 
