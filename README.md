@@ -144,7 +144,7 @@ machine of this commit it started empty: slice run 20's and top run 29's databas
 it. `build/ptw_slice` holds slice run 20 made again from synthesis by `make slice-abstract slice-gds` with the flow
 of this commit, whose figures equal run 20's (+10.1 ps at global route, no marker after 27 rounds of detailed route,
 -36.4 ps and -35.9 ps after the two rounds of final swaps); its `signoff --only drc` run
-(`build/signoff/slice20r_drc`) passes, the own deck included. `build/ptw_top` holds the top's synthesis only;
+(`build/signoff/slice20r_drc`) passes, the own deck included. `build/ptw_top` holds the top's synthesis and a start on the slice's final views with commit bb1d7ae's floorplan (`make top-grt TOP_THREADS=12`), begun 40 minutes before this landing and stopped by it, so none of its figures is given;
 the exploration tops are `build/ptw_top_x0` to `build/ptw_top_x5` ([runs/ptw_top/short_edges.rst](runs/ptw_top/short_edges.rst)).
 No top on this machine has been streamed to GDS or signed off. The slice's rows of `signoff/pending` are those of
 slice run 20; the top's are those of top run 29.
