@@ -40,7 +40,7 @@ and five M3 places reported on a clean build of commit 6e664c3, likely more), wh
 The kit's deck drops every M1 to M3 spacing marker that touches a short edge from S.1 and every one that touches a
 long edge from S.2, and `signoff` runs it on sampled windows. `signoff/rules/short_edges.drc` now measures every
 gap under 18 nm on M1 to M3 at any edge lengths over the whole GDS, as an own deck of `signoff`'s `drc` check at
-both levels (`make short-edges-test` plants such gaps and sees them marked). It has not yet run on a top GDS, so
+both levels (`make short-edges-test` plants such gaps and sees them marked). `signoff` has not yet run it on a top GDS, so
 the top's gaps stay a listed miss (`signoff/pending`). The gaps lie where the third column's link stages stood
 across the walker's west end, where the global route's horizontal overflow gathered; the link boxes now end at
 their slices' pins on the side of the band's centre (commit bb1d7ae), which took that place's overflow from 522 to
