@@ -229,7 +229,7 @@ files beside them.
      - 0 (592,320 um)
      - 0 markers after 32 rounds (2 h 56 min, 487,971 um); 14 after the ECO's route (15 rounds, 1 h 29 min, second try after DRT-1231), 14 items in sign-off's check (2 M3 shorts), 1 V4.S.1-2-3 in DRC, LVS 1 short
      - 44,363 cells at sign-off's synthesis count; clock 209.1 to 300.7 ps, skew 91.6 ps after the ECO; 94 slews over 320 ps at SS; ``make bist-netlist`` and ``make slice-scan-shift-final`` pass
-   * - slice 20 (commit 6ef1dca's RTL and flow from synthesis: the ring reset mend, the miss link's key chosen after the flops, the clock balance on late arrivals; ECO, final swaps, GDS and views by the flow of commit fecc76a; ``build/ptw_slice_run20``, ``ptw_top/ring_reset.rst``, ``ptw_slice/signoff_run20.txt``)
+   * - slice 20 (commit 6ef1dca's RTL, which the slice keeps at commit 5a9e8da, and that commit's flow from synthesis: the ring reset mend, the miss link's key chosen after the flops, the clock balance on late arrivals; ECO, final swaps, GDS and views by the flow of commit fecc76a; ``build/ptw_slice_run20``, ``ptw_top/ring_reset.rst``, ``ptw_slice/signoff_run20.txt``)
      - GDS, views, whole ``signoff`` with ``--record`` (``build/signoff/ptw_slice20c``); an earlier ECO (``build/ptw_slice_run20/eco_try3``) read -147.7 ps after rerouting 1,214 nets whose wires its session had lost
      - +29.2 ps at the clock tree stage; +10.1 ps at global route; -72.8 ps after fill (TNS -14.4 ns, 734 endpoints); -53.3 ps after the ECO's threshold swaps; -36.4 and -35.9 ps after two rounds of swaps on the final parasitics; -35.9 ps at sign-off over 71 of 12,084 endpoints
      - -0.94 ns at sign-off
@@ -502,7 +502,7 @@ files beside them.
      - not read
      - 0 markers after 27 rounds of detailed route; no gap under 18 nm on M1 to M3 (own deck)
      - 44,435 cells at synthesis
-   * - top x0 to x5 (commit 41157e7's RTL, the flow of commit 3c8a3ee, on slice views written from the rebuilt slice's clock-tree database, exploration only; ``build/ptw_top_x0`` to ``build/ptw_top_x5``, ``ptw_top/short_edges.rst``)
+   * - top x0 to x5 (commit 5a9e8da's RTL, the flow of commit 3c8a3ee, on slice views written from the rebuilt slice's clock-tree database, exploration only; ``build/ptw_top_x0`` to ``build/ptw_top_x5``, ``ptw_top/short_edges.rst``)
      - global route (x5: global placement diverged)
      - after the stage's repair: x0 +50.1 ps, x1 (routability-driven placement) +85.7 ps, x3 (link boxes ending at their pins on the centre's side, commit bb1d7ae) -3.3 ps, x4 +30.5 ps
      - 0 except x3 (-0.003 ns)
@@ -510,7 +510,7 @@ files beside them.
      - after the clock balance: x0 2,795 (415,870 um; 522 of listed horizontal overflow at x 420 to 440 um), x1 2,443, x2 (walker grouped) 61,025, x3 1,419 (430,675 um; 170 at x 420 to 440 um), x4 1,490
      - x3 routed in detail (15 rounds, 6 threads): 49 markers, 7 in the band at x 421.9 to 429.7 um (M7, M4), 42 at the die's north and south edges, none on M1 to M3; the own deck on its GDS (slices empty) marks no gap
      - x3 taken into the flow
-   * - top 29 (commit 41157e7's RTL from synthesis, the flow of commit c7fd9bd with setup repaired to 60 ps at global route; placed and routed on slice run 20's final views, ECO, GDS and sign-off; ``build/ptw_top_run29``, ``ptw_top/signoff_run29.txt``)
+   * - top 29 (commit 5a9e8da's RTL from synthesis, the flow of commit c7fd9bd with setup repaired to 60 ps at global route; placed and routed on slice run 20's final views, ECO, GDS and sign-off; ``build/ptw_top_run29``, ``ptw_top/signoff_run29.txt``)
      - GDS, whole ``signoff`` with ``--record`` in one run (``build/signoff/ptw_top29``)
      - +10.3 ps at the clock tree stage; +53.2 ps at global route; -93.1 ps after detailed route (arbiter into the walker's stage-1 key); -42.2 ps after the ECO's route; -20.6 ps in the final report after its threshold swaps; -20.6 ps at sign-off over 3 of 13,428 endpoints, met at TT and FF
      - -0.03 ns at sign-off

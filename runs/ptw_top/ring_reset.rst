@@ -168,7 +168,7 @@ and 5936e0e.
 Top run 29
 ----------
 
-Top run 29 is synthesized from commit 41157e7's RTL and placed and routed
+Top run 29 is synthesized from commit 5a9e8da's RTL and placed and routed
 on slice run 20's final views, with setup repaired to 60 ps at global
 route (commit c7fd9bd). It read +10.3 ps at the clock tree stage, +53.2 ps
 at global route (2,243 gcells over), -93.1 ps after 16 rounds of detailed

@@ -8,7 +8,7 @@ the fill broadcast and the register ring. The specification is in [doc/](doc/ind
 
 ![routed top, run 29, with the eight slices of run 20: M2 to M6](runs/ptw_top/wires_run29.png)
 
-**Status: not signed off.** The present RTL (commit 41157e7) mends a fault of the register ring: `ring_rst_n`
+**Status: not signed off.** The present RTL (commit 5a9e8da) mends a fault of the register ring: `ring_rst_n`
 cleared the nodes' configuration and command toggles, whose clk-side edge detectors have no reset, so the clk domain
 took the reset's table base 0 and enables as the reset fell, and the walker walked from base 0 while it was low.
 The toggles now hold through `ring_rst_n` and are cleared by `rst_n`, seen on the ring side through a synchronizer,
@@ -18,10 +18,10 @@ on the RTL before the mend and passes on it, and the function groups of `signoff
 
 Layouts of the present RTL:
 
-- Slice run 20 (`build/ptw_slice_run20`, [runs/ptw_slice/signoff_run20.txt](runs/ptw_slice/signoff_run20.txt)):
+- Slice run 20 (commit 6ef1dca's RTL, which the slice keeps at commit 5a9e8da; `build/ptw_slice_run20`, [runs/ptw_slice/signoff_run20.txt](runs/ptw_slice/signoff_run20.txt)):
   whole `signoff` with `--record` SIGNOFF OPEN, 25 checks passed, open on setup (-35.9 ps at SS over 71 endpoints)
   and 29 slews over 320 ps, both on pending rows. No routing marker, DRC finding or LVS short.
-- Top run 29 (`build/ptw_top_run29`, [runs/ptw_top/signoff_run29.txt](runs/ptw_top/signoff_run29.txt)), on slice
+- Top run 29 (commit 5a9e8da's RTL; `build/ptw_top_run29`, [runs/ptw_top/signoff_run29.txt](runs/ptw_top/signoff_run29.txt)), on slice
   run 20's final views: whole `signoff` with `--record` in one run, SIGNOFF FAIL. Setup at SS misses by 20.6 ps at 3
   endpoints (the link queues' counts through the arbiter into the walker's stage-1 key), met at TT and FF; hold met
   in every mode and corner. `macros`, slews, capacitances, bench and goals pass. It fails on the `crossings`
