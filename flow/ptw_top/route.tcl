@@ -15,6 +15,8 @@ if {![grt::have_routes]} {
   read_guides grt.guide
 }
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+source [file join [file dirname [info script]] edge_strip_m7.tcl]
+edge_strip_m7_close $block
 
 # detailed route on the global router's layers
 # Bounded (TOP_DRT_ITERATIONS, top.mk): a route that still has markers

@@ -178,7 +178,7 @@ top_route_digest = @mkdir -p $(dir $@); \
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # detailed route, fill, extracted parasitics
-$(TOP_BUILD)/route.digest: $(TOP_BUILD)/grt.odb $(TOP_FLOW)/route.tcl $(TOP_STAGE_INPUTS) $(TOP_SLICE_LEF) FORCE
+$(TOP_BUILD)/route.digest: $(TOP_BUILD)/grt.odb $(TOP_FLOW)/route.tcl $(TOP_FLOW)/edge_strip_m7.tcl $(TOP_STAGE_INPUTS) $(TOP_SLICE_LEF) FORCE
 	$(call top_route_digest,$(TOP_DRT_ITERATIONS))
 
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.digest
