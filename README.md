@@ -32,6 +32,12 @@ Layouts of the present RTL:
   `ring_clk` 322.8 to 399.1 ps, skew 76.3 ps). `make flat-timing` fails func setup at SS by -35.9 ps over 554
   endpoints, the slices' own miss (slice run 20's -35.9 ps in each copy) and the top's; hold passes.
 
+- Top run 30 (commit 5a9e8da's RTL; the flow of commit 8e23f9f, `build/ptw_top`,
+  [runs/ptw_top/run30.rst](runs/ptw_top/run30.rst)), on the final views of slice run 20 as rebuilt on this
+  machine: routed in detail with 77 markers left (38 shorts), setup -109.3 ps at SS and hold -45.0 ps at FF
+  after the detailed route; its ECO was routing at this commit. It has no GDS and no `signoff` run yet, so top
+  run 29 stays the top of record and `signoff/pending` keeps its rows.
+
 The layouts before this mend (slice run 19, top run 26, commit ea8f3fe's RTL) are kept as records in the run table.
 
 Gaps at short edges ([runs/ptw_top/short_edges.rst](runs/ptw_top/short_edges.rst)): top run 29's GDS holds gaps
@@ -46,8 +52,10 @@ across the walker's west end, where the global route's horizontal overflow gathe
 their slices' pins on the side of the band's centre (commit bb1d7ae), which took that place's overflow from 522 to
 170 and the total from 2,795 to 1,419 at global route, on exploration views, for 3.6% more wire and -3.3 ps of
 setup after the stage's repair (+50.1 ps before the change). Routed in detail on those views (trial x3), it left
-49 markers, none on M1 to M3, and the own deck found no gap on its GDS. The slice's GDS passes the own deck. No
-top on the slice's final views with this change has been routed yet.
+49 markers, none on M1 to M3, and the own deck found no gap on its GDS. The slice's GDS passes the own deck. Top
+run 30 has the change on the slice's final views: the band's listed overflow at x 420 to 440 um is 303 entries
+(1,844 in all), and its detailed route left 39 of its 77 markers there (19 shorts on M3, M6 and M7), so the
+congestion that made the gaps is lowered, not removed; its GDS has not been made or measured yet.
 
 The design's figures are in `runs/signoff.csv` and in the run records ([runs/index.rst](runs/index.rst)).
 
@@ -144,8 +152,8 @@ machine of this commit it started empty: slice run 20's and top run 29's databas
 it. `build/ptw_slice` holds slice run 20 made again from synthesis by `make slice-abstract slice-gds` with the flow
 of this commit, whose figures equal run 20's (+10.1 ps at global route, no marker after 27 rounds of detailed route,
 -36.4 ps and -35.9 ps after the two rounds of final swaps); its `signoff --only drc` run
-(`build/signoff/slice20r_drc`) passes, the own deck included. `build/ptw_top` holds the top's synthesis and a start on the slice's final views with commit bb1d7ae's floorplan (`make top-grt TOP_THREADS=12`), begun 40 minutes before this landing and stopped by it, so none of its figures is given;
-the exploration tops are `build/ptw_top_x0` to `build/ptw_top_x5` ([runs/ptw_top/short_edges.rst](runs/ptw_top/short_edges.rst)).
+(`build/signoff/slice20r_drc`) passes, the own deck included. `build/ptw_top` holds top run 30 (`make top-gds TOP_THREADS=12 TOP_ROUTE_THREADS=12`), routed in detail and in its
+ECO at this commit ([runs/ptw_top/run30.rst](runs/ptw_top/run30.rst)); the exploration tops are `build/ptw_top_x0` to `build/ptw_top_x5` ([runs/ptw_top/short_edges.rst](runs/ptw_top/short_edges.rst)).
 No top on this machine has been streamed to GDS or signed off. The slice's rows of `signoff/pending` are those of
 slice run 20; the top's are those of top run 29.
 
@@ -153,7 +161,13 @@ slice run 20; the top's are those of top run 29.
   reported places. The link boxes' change (commit bb1d7ae) lowers the walker band's overflow but does not clear
   it: trial x3, routed in detail on exploration views, ends with 49 markers, 7 of them in the band at the moved
   link boxes (M7 and M4) and none on M1 to M3, and the own deck marks no gap on its GDS (slices left empty).
-  Not yet run: a top on the slice's final views with this change, its ECO, GDS and a whole `signoff`.
+  Top run 30 on the slice's final views with this change: 77 markers after its detailed route, 39 of them in
+  the band at x 420 to 440 um; its ECO, GDS and a whole `signoff` with the own deck are not done yet.
+- Top die-side edges: the slices' scan crossings reach the strips at the die's north and south edges on M7
+  tracks that end above a core strap, 72 nm short of the slice's edge (the core and slice grids' M7 straps do
+  not line up). Closing M7 over those track ends (commit 8e23f9f) did not move the router to other tracks: run
+  30 jogged on M6 inside the slices' edges instead, for 19 M6 shorts against the slices' M6 closure and 33
+  markers at those edges in all. Not yet tried: straps of the strips that continue the slice grid's.
 
 - Top routing (run 29): 131 shorts (run 26: 45; run 23: 31) and LVS 33 shorts (run 26: 12; run 23: 7), nearly all
   in the walker band at x 425 to 442 um, y 108 to 127 um, among the walker's key clock
@@ -176,7 +190,7 @@ slice run 20; the top's are those of top run 29.
   `rst_n`; the flow times the functional mode alone. Since every slice stage hashes the SDC, `make` would lay the
   slice out again from its floorplan.
 - `make signoff` has not run as a whole target, and `make handoff` has not run.
-- The CI dry run of commit 64f9288 passed 11 of 11 steps in a clean clone with an empty HOME, `make short-edges-test` among them; the commits after it change only the README and the run records.
+- The CI dry run of commit 8e23f9f passed 11 of 11 steps in a clean clone with an empty HOME; the commits after it change only the README and the run records.
 
 Weaknesses found and not mended:
 
