@@ -53,6 +53,22 @@ Stages
        (1,181 markers after round 1); try 2 began from the ECO's database
      - ``eco_route_1.log``, ``eco_route_2.log``
 
+Clock arrivals after the detailed route
+---------------------------------------
+
+The latest registers of ``clk`` moved from 575.7 ps at SS at global route
+to 646.6 ps after the detailed route (``u_walker/g_slot[10].payload_q``
+and ``g_slot[13]``), and 1,040 of the top's 5,446 registers arrive after
+595 ps, the flat insertion limit, at SS on the route stage's extraction
+(read in a session of its own on ``route.odb`` and ``route.spef``). On the
+path to ``u_walker/g_slot[10].payload_q[15]`` the trunk's second stretch
+(``clk_trunk_stage1_buffer`` driving 35.3 fF) takes 101.7 ps and the third
+66.8 ps, where the first, with 33.4 fF, takes 45.2 ps; the leaf
+``clkbuf_leaf_8_clk_group2`` drives 66.0 fF, and its clock gate's output
+comes 91.4 ps after it. The trunk's stretches were laid mostly on M6 at
+global route (``reports/grt_trunk_layers.txt``); how the detailed route
+laid them has not been read.
+
 The die-side edges
 ------------------
 
