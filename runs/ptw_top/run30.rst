@@ -66,8 +66,12 @@ path to ``u_walker/g_slot[10].payload_q[15]`` the trunk's second stretch
 66.8 ps, where the first, with 33.4 fF, takes 45.2 ps; the leaf
 ``clkbuf_leaf_8_clk_group2`` drives 66.0 fF, and its clock gate's output
 comes 91.4 ps after it. The trunk's stretches were laid mostly on M6 at
-global route (``reports/grt_trunk_layers.txt``); how the detailed route
-laid them has not been read.
+global route (``reports/grt_trunk_layers.txt``), and the detailed route
+kept them there: the DEF written from ``route.odb`` gives the second
+stretch 179.8 um on M6 and under 1 um on M3 to M5, with its non-default
+rule, and the first 159.0 um on M6 with 53 um on M2 to M5 and M7. Why the
+second stretch reads twice the first's delay at the same load has not
+been found.
 
 The die-side edges
 ------------------

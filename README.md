@@ -171,7 +171,7 @@ slice run 20; the top's are those of top run 29.
 - Top clock after the detailed route (run 30): the latest `clk` registers moved from 575.7 ps at SS at global
   route to 646.6 ps, and 1,040 of the top's 5,446 registers arrive after the flat limit of 595 ps; the trunk's
   second stretch takes 101.7 ps at SS on the path to the walker's slot registers, against 45.2 ps for the first
-  at about the same load. Not yet read: how the detailed route laid the trunk's stretches.
+  at about the same load, though both lie on M6 along their corridor as at global route. Cause not found.
 
 - Top routing (run 29): 131 shorts (run 26: 45; run 23: 31) and LVS 33 shorts (run 26: 12; run 23: 7), nearly all
   in the walker band at x 425 to 442 um, y 108 to 127 um, among the walker's key clock
