@@ -503,12 +503,12 @@ files beside them.
      - 0 markers after 27 rounds of detailed route; no gap under 18 nm on M1 to M3 (own deck)
      - 44,435 cells at synthesis
    * - top 30 (commit 5a9e8da's RTL from synthesis, the flow of commit 8e23f9f: the link boxes of commit bb1d7ae and M7 closed at the slices' die-side edges; on the final views of slice 20 rebuilt; 12 threads; ``build/ptw_top``, ``ptw_top/run30.rst``)
-     - ECO route (its try 2 after DRT-1231) at the time of this row; no GDS, no ``signoff``
-     - -32.3 ps at the clock tree stage; +50.3 ps at global route after repair (-104.7 ps before); -109.3 ps after detailed route; -78.8 ps after the ECO's resizes
+     - ECO route and final report; final swaps running at the time of this row; no GDS, no ``signoff``
+     - -32.3 ps at the clock tree stage; +50.3 ps at global route after repair (-104.7 ps before); -109.3 ps after detailed route; -78.8 ps after the ECO's resizes; -101.9 ps in the final report before the final swaps
      - not read
-     - -0.2 ps FF (global route); -45.0 ps FF (detailed route); 1,733 hold buffers in the ECO
+     - -0.2 ps FF (global route); -45.0 ps FF (detailed route); -6.8 ps FF at one endpoint in the final report after the ECO's 1,733 hold buffers
      - 1,844 (1,610 on M6; 426,804 um; 303 of listed horizontal overflow at x 420 to 440 um)
-     - 77 markers after 15 rounds of detailed route (2 h 03 min): 44 in the band (39 at x 420 to 440 um), 33 at the die's north and south edges; 38 shorts
+     - 77 markers after 15 rounds of detailed route (2 h 03 min): 44 in the band (39 at x 420 to 440 um), 33 at the die's north and south edges; 38 shorts; 68 after the ECO's route (try 2 after DRT-1231, 10 rounds): 35 shorts, 16 in the band and 19 at the die's edges; no open
      - top ``clk`` registers 500.6 to 646.6 ps at SS after detailed route (461.5 to 575.7 ps at global route)
    * - top x0 to x5 (commit 5a9e8da's RTL, the flow of commit 3c8a3ee, on slice views written from the rebuilt slice's clock-tree database, exploration only; ``build/ptw_top_x0`` to ``build/ptw_top_x5``, ``ptw_top/short_edges.rst``)
      - global route (x5: global placement diverged)

@@ -50,8 +50,19 @@ Stages
    * - ECO route
      - try 1 stopped with DRT-1231 (no access point) on
        ``g_link[1].u_queue/g_entry[2].key_q[29]/D`` in its third round
-       (1,181 markers after round 1); try 2 began from the ECO's database
-     - ``eco_route_1.log``, ``eco_route_2.log``
+       (1,181 markers after round 1); try 2, with the wires of 101 nets
+       near that pin taken off, ended its 10 rounds with 68 markers
+       (run 29: 454): 35 in the band (33 at x 420 to 440 um) and 33 at the
+       die's north and south edges; 35 shorts (21 M6, 7 M7, 3 M4, 3 M3,
+       1 M2: 16 in the band, 19 at the die's edges); no open among 32,919
+       extracted nets
+     - ``eco_route_2.log``, ``reports/eco_drc.rpt``,
+       ``reports/final_opens.txt``
+   * - final report, before the final swaps
+     - setup -101.9 ps at SS (TNS -2.51 ns), hold +17.7 ps at SS and
+       -6.8 ps at FF at one endpoint; ``clk`` registers 501.3 to 648.9 ps
+       at SS
+     - ``reports/final_clock.txt``
 
 Clock arrivals after the detailed route
 ---------------------------------------
@@ -92,6 +103,6 @@ as the layout's record and is not a mend.
 Not done
 --------
 
-The ECO's route, the final report and swaps, the GDS and the whole
-``signoff`` run of record had not finished when this record was written;
-``signoff`` has not run on run 30.
+The final swaps were running, and the GDS and the whole ``signoff`` run of
+record had not been made, when this record was written; ``signoff`` has not
+run on run 30.

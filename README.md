@@ -34,9 +34,11 @@ Layouts of the present RTL:
 
 - Top run 30 (commit 5a9e8da's RTL; the flow of commit 8e23f9f, `build/ptw_top`,
   [runs/ptw_top/run30.rst](runs/ptw_top/run30.rst)), on the final views of slice run 20 as rebuilt on this
-  machine: routed in detail with 77 markers left (38 shorts), setup -109.3 ps at SS and hold -45.0 ps at FF
-  after the detailed route; its ECO was routing at this commit. It has no GDS and no `signoff` run yet, so top
-  run 29 stays the top of record and `signoff/pending` keeps its rows.
+  machine: 77 markers after the detailed route; after the ECO's route 68 markers (35 shorts: 16 in the walker
+  band at x 420 to 440 um, 19 at the die's north and south edges) and no open; its final report before the final
+  swaps reads setup -101.9 ps at SS and hold -6.8 ps at FF at one endpoint. Its final swaps were running at this
+  commit; it has no GDS and no `signoff` run yet, so top run 29 stays the top of record and `signoff/pending`
+  keeps its rows.
 
 The layouts before this mend (slice run 19, top run 26, commit ea8f3fe's RTL) are kept as records in the run table.
 
@@ -54,7 +56,7 @@ their slices' pins on the side of the band's centre (commit bb1d7ae), which took
 setup after the stage's repair (+50.1 ps before the change). Routed in detail on those views (trial x3), it left
 49 markers, none on M1 to M3, and the own deck found no gap on its GDS. The slice's GDS passes the own deck. Top
 run 30 has the change on the slice's final views: the band's listed overflow at x 420 to 440 um is 303 entries
-(1,844 in all), and its detailed route left 39 of its 77 markers there (19 shorts on M3, M6 and M7), so the
+(1,844 in all), and its ECO's route left 33 of its 68 markers there (16 shorts on M2 to M7), so the
 congestion that made the gaps is lowered, not removed; its GDS has not been made or measured yet.
 
 The design's figures are in `runs/signoff.csv` and in the run records ([runs/index.rst](runs/index.rst)).
@@ -152,8 +154,8 @@ machine of this commit it started empty: slice run 20's and top run 29's databas
 it. `build/ptw_slice` holds slice run 20 made again from synthesis by `make slice-abstract slice-gds` with the flow
 of this commit, whose figures equal run 20's (+10.1 ps at global route, no marker after 27 rounds of detailed route,
 -36.4 ps and -35.9 ps after the two rounds of final swaps); its `signoff --only drc` run
-(`build/signoff/slice20r_drc`) passes, the own deck included. `build/ptw_top` holds top run 30 (`make top-gds TOP_THREADS=12 TOP_ROUTE_THREADS=12`), routed in detail and in its
-ECO at this commit ([runs/ptw_top/run30.rst](runs/ptw_top/run30.rst)); the exploration tops are `build/ptw_top_x0` to `build/ptw_top_x5` ([runs/ptw_top/short_edges.rst](runs/ptw_top/short_edges.rst)).
+(`build/signoff/slice20r_drc`) passes, the own deck included. `build/ptw_top` holds top run 30 (`make top-gds TOP_THREADS=12 TOP_ROUTE_THREADS=12`), through its ECO's route
+and in its final swaps at this commit ([runs/ptw_top/run30.rst](runs/ptw_top/run30.rst)); the exploration tops are `build/ptw_top_x0` to `build/ptw_top_x5` ([runs/ptw_top/short_edges.rst](runs/ptw_top/short_edges.rst)).
 No top on this machine has been streamed to GDS or signed off. The slice's rows of `signoff/pending` are those of
 slice run 20; the top's are those of top run 29.
 
@@ -161,8 +163,9 @@ slice run 20; the top's are those of top run 29.
   reported places. The link boxes' change (commit bb1d7ae) lowers the walker band's overflow but does not clear
   it: trial x3, routed in detail on exploration views, ends with 49 markers, 7 of them in the band at the moved
   link boxes (M7 and M4) and none on M1 to M3, and the own deck marks no gap on its GDS (slices left empty).
-  Top run 30 on the slice's final views with this change: 77 markers after its detailed route, 39 of them in
-  the band at x 420 to 440 um; its ECO, GDS and a whole `signoff` with the own deck are not done yet.
+  Top run 30 on the slice's final views with this change: 68 markers after its ECO's route, 33 of them in
+  the band at x 420 to 440 um; its GDS and a whole `signoff` with the own deck are not done yet. If
+  `build/ptw_top` is kept, `make top-gds TOP_THREADS=12 TOP_ROUTE_THREADS=12` goes on from its final swaps.
 - Top die-side edges: the slices' scan crossings reach the strips at the die's north and south edges on M7
   tracks that end above a core strap, 72 nm short of the slice's edge (the core and slice grids' M7 straps do
   not line up). Closing M7 over those track ends (commit 8e23f9f) did not move the router to other tracks: run
