@@ -58,7 +58,7 @@ Stages
        extracted nets
      - ``eco_route_2.log``, ``reports/eco_drc.rpt``,
        ``reports/final_opens.txt``
-   * - final report, before the final swaps
+   * - final report, before and after the final swaps (56 swaps, no gain)
      - setup -101.9 ps at SS (TNS -2.51 ns), hold +17.7 ps at SS and
        -6.8 ps at FF at one endpoint; ``clk`` registers 501.3 to 648.9 ps
        at SS
@@ -103,6 +103,6 @@ as the layout's record and is not a mend.
 Not done
 --------
 
-The final swaps were running, and the GDS and the whole ``signoff`` run of
-record had not been made, when this record was written; ``signoff`` has not
+The GDS was being streamed, and the whole ``signoff`` run of record had not
+been made, when this record was written; ``signoff`` has not
 run on run 30.
