@@ -36,8 +36,8 @@ Layouts of the present RTL:
   [runs/ptw_top/run30.rst](runs/ptw_top/run30.rst)), on the final views of slice run 20 as rebuilt on this
   machine: 77 markers after the detailed route; after the ECO's route 68 markers (35 shorts: 16 in the walker
   band at x 420 to 440 um, 19 at the die's north and south edges) and no open; its final report reads setup -101.9 ps
-  at SS and hold -6.8 ps at FF at one endpoint, before and after its final swaps (56 swaps, no gain). Its GDS was
-  being streamed at this commit; it has no `signoff` run yet, so top run 29 stays the top of record and `signoff/pending`
+  at SS and hold -6.8 ps at FF at one endpoint, before and after its final swaps (56 swaps, no gain). Its GDS is made
+  (`build/ptw_top/6_final.gds`); it has no `signoff` run yet, so top run 29 stays the top of record and `signoff/pending`
   keeps its rows.
 
 The layouts before this mend (slice run 19, top run 26, commit ea8f3fe's RTL) are kept as records in the run table.
@@ -57,7 +57,7 @@ setup after the stage's repair (+50.1 ps before the change). Routed in detail on
 49 markers, none on M1 to M3, and the own deck found no gap on its GDS. The slice's GDS passes the own deck. Top
 run 30 has the change on the slice's final views: the band's listed overflow at x 420 to 440 um is 303 entries
 (1,844 in all), and its ECO's route left 33 of its 68 markers there (16 shorts on M2 to M7), so the
-congestion that made the gaps is lowered, not removed; its GDS has not been made or measured yet.
+congestion that made the gaps is lowered, not removed; `signoff` has not measured its GDS yet.
 
 The design's figures are in `runs/signoff.csv` and in the run records ([runs/index.rst](runs/index.rst)).
 
@@ -154,8 +154,8 @@ machine of this commit it started empty: slice run 20's and top run 29's databas
 it. `build/ptw_slice` holds slice run 20 made again from synthesis by `make slice-abstract slice-gds` with the flow
 of this commit, whose figures equal run 20's (+10.1 ps at global route, no marker after 27 rounds of detailed route,
 -36.4 ps and -35.9 ps after the two rounds of final swaps); its `signoff --only drc` run
-(`build/signoff/slice20r_drc`) passes, the own deck included. `build/ptw_top` holds top run 30 (`make top-gds TOP_THREADS=12 TOP_ROUTE_THREADS=12`), through its ECO and final
-swaps, its GDS being streamed at this commit ([runs/ptw_top/run30.rst](runs/ptw_top/run30.rst)); the exploration tops are `build/ptw_top_x0` to `build/ptw_top_x5` ([runs/ptw_top/short_edges.rst](runs/ptw_top/short_edges.rst)).
+(`build/signoff/slice20r_drc`) passes, the own deck included. `build/ptw_top` holds top run 30 (`make top-gds TOP_THREADS=12 TOP_ROUTE_THREADS=12`), through its ECO, final
+swaps and GDS, with no `signoff` run ([runs/ptw_top/run30.rst](runs/ptw_top/run30.rst)); the exploration tops are `build/ptw_top_x0` to `build/ptw_top_x5` ([runs/ptw_top/short_edges.rst](runs/ptw_top/short_edges.rst)).
 No top on this machine has been streamed to GDS or signed off. The slice's rows of `signoff/pending` are those of
 slice run 20; the top's are those of top run 29.
 
@@ -164,8 +164,7 @@ slice run 20; the top's are those of top run 29.
   it: trial x3, routed in detail on exploration views, ends with 49 markers, 7 of them in the band at the moved
   link boxes (M7 and M4) and none on M1 to M3, and the own deck marks no gap on its GDS (slices left empty).
   Top run 30 on the slice's final views with this change: 68 markers after its ECO's route, 33 of them in
-  the band at x 420 to 440 um; its GDS and a whole `signoff` with the own deck are not done yet. If
-  `build/ptw_top` is kept, `make top-gds TOP_THREADS=12 TOP_ROUTE_THREADS=12` goes on from its final database.
+  the band at x 420 to 440 um; a whole `signoff` with the own deck on its GDS is not done yet.
 - Top die-side edges: the slices' scan crossings reach the strips at the die's north and south edges on M7
   tracks that end above a core strap, 72 nm short of the slice's edge (the core and slice grids' M7 straps do
   not line up). Closing M7 over those track ends (commit 8e23f9f) did not move the router to other tracks: run
