@@ -503,7 +503,7 @@ files beside them.
      - 0 markers after 27 rounds of detailed route; no gap under 18 nm on M1 to M3 (own deck)
      - 44,435 cells at synthesis
    * - top 30 (commit 5a9e8da's RTL from synthesis, the flow of commit 8e23f9f: the link boxes of commit bb1d7ae and M7 closed at the slices' die-side edges; on the final views of slice 20 rebuilt; 12 threads; ``build/ptw_top``, ``ptw_top/run30.rst``)
-     - ECO route, final report and final swaps; GDS being streamed at the time of this row; no ``signoff``
+     - ECO route, final report, final swaps and GDS; no ``signoff``
      - -32.3 ps at the clock tree stage; +50.3 ps at global route after repair (-104.7 ps before); -109.3 ps after detailed route; -78.8 ps after the ECO's resizes; -101.9 ps in the final report, before and after the final swaps (56 swaps)
      - not read
      - -0.2 ps FF (global route); -45.0 ps FF (detailed route); -6.8 ps FF at one endpoint in the final report after the ECO's 1,733 hold buffers

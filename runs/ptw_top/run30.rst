@@ -103,6 +103,6 @@ as the layout's record and is not a mend.
 Not done
 --------
 
-The GDS was being streamed, and the whole ``signoff`` run of record had not
-been made, when this record was written; ``signoff`` has not
-run on run 30.
+The GDS (``build/ptw_top/6_final.gds``) is made; the whole ``signoff`` run
+of record had not been made when this record was written, and ``signoff``
+has not run on run 30.
