@@ -156,7 +156,7 @@ of this commit, whose figures equal run 20's (+10.1 ps at global route, no marke
 -36.4 ps and -35.9 ps after the two rounds of final swaps); its `signoff --only drc` run
 (`build/signoff/slice20r_drc`) passes, the own deck included. `build/ptw_top` holds top run 30 (`make top-gds TOP_THREADS=12 TOP_ROUTE_THREADS=12`), through its ECO, final
 swaps and GDS, with no `signoff` run ([runs/ptw_top/run30.rst](runs/ptw_top/run30.rst)); the exploration tops are `build/ptw_top_x0` to `build/ptw_top_x5` ([runs/ptw_top/short_edges.rst](runs/ptw_top/short_edges.rst)).
-No top on this machine has been streamed to GDS or signed off. The slice's rows of `signoff/pending` are those of
+No top on this machine has been signed off; top run 30 is the only one streamed to GDS. The slice's rows of `signoff/pending` are those of
 slice run 20; the top's are those of top run 29.
 
 - Top gaps at short edges (issue of top run 29's GDS): listed as a miss under `drc:own/short_edges/*` with the
