@@ -103,6 +103,12 @@ as the layout's record and is not a mend.
 Not done
 --------
 
+The own short-edge deck, run by hand with KLayout on the whole GDS
+(``klayout -b -r signoff/rules/short_edges.drc -rd input=build/ptw_top/6_final.gds
+-rd top_cell=ptw_top``, not inside ``signoff``), marks 4 gaps under 18 nm,
+all on M3, in the walker band: at (417.168, 118.816), (420.552, 120.937),
+(426.344, 118.513) and (426.344, 119.593) um; none on M1 or M2.
+
 The GDS (``build/ptw_top/6_final.gds``) is made; the whole ``signoff`` run
 of record had not been made when this record was written, and ``signoff``
 has not run on run 30.

@@ -57,7 +57,9 @@ setup after the stage's repair (+50.1 ps before the change). Routed in detail on
 49 markers, none on M1 to M3, and the own deck found no gap on its GDS. The slice's GDS passes the own deck. Top
 run 30 has the change on the slice's final views: the band's listed overflow at x 420 to 440 um is 303 entries
 (1,844 in all), and its ECO's route left 33 of its 68 markers there (16 shorts on M2 to M7), so the
-congestion that made the gaps is lowered, not removed; `signoff` has not measured its GDS yet.
+congestion that made the gaps is lowered, not removed. The own deck, run by hand on run 30's whole GDS (not
+inside `signoff`), marks 4 M3 gaps under 18 nm in the band at x 417 to 427 um, y 118 to 121 um, and none on M1
+or M2; `signoff` has not measured its GDS yet.
 
 The design's figures are in `runs/signoff.csv` and in the run records ([runs/index.rst](runs/index.rst)).
 
