@@ -20,16 +20,16 @@ ptw_top,bench_cycles,5188
 ptw_top,bench_hit_latency_cycles,7
 ptw_top,bench_quads_per_kcycle,1000
 ptw_top,bench_workload_quads_per_kcycle,824
-ptw_top,cell_area_um2,4472.23
+ptw_top,cell_area_um2,4477.21
 ptw_top,core_area_um2,170755
 ptw_top,die_area_um2,171248
 ptw_top,excepted_endpoints,776
 ptw_top,exceptions,12
-ptw_top,hold_slack_ns,0.010829
+ptw_top,hold_slack_ns,-0.006759
 ptw_top,max_delays_ns,1.176
 ptw_top,period_ns,1.176
-ptw_top,power_mw,333.632
-ptw_top,setup_slack_ns,-0.020555
+ptw_top,power_mw,333.791
+ptw_top,setup_slack_ns,-0.101873
 ptw_top,synth_cells,19718
 ptw_top,timed_endpoints,44105
-ptw_top,wire_length_um,390609
+ptw_top,wire_length_um,384536
