@@ -502,14 +502,14 @@ files beside them.
      - not read
      - 0 markers after 27 rounds of detailed route; no gap under 18 nm on M1 to M3 (own deck)
      - 44,435 cells at synthesis
-   * - top 30 (commit 5a9e8da's RTL from synthesis, the flow of commit 8e23f9f: the link boxes of commit bb1d7ae and M7 closed at the slices' die-side edges; on the final views of slice 20 rebuilt; 12 threads; ``build/ptw_top``, ``ptw_top/run30.rst``)
-     - ECO route, final report, final swaps and GDS; no ``signoff``
+   * - top 30 (commit 5a9e8da's RTL from synthesis, the flow of commit 8e23f9f: the link boxes of commit bb1d7ae and M7 closed at the slices' die-side edges; on the final views of slice 20 rebuilt; 12 threads; ``build/ptw_top``, ``ptw_top/run30.rst``, ``ptw_top/signoff_run30.txt``)
+     - GDS, whole ``signoff`` with ``--record`` in one run (``build/signoff/ptw_top30r``, SIGNOFF OPEN on per-item rows, ``ptw_top/signoff_run30.txt``); ``make signoff`` as a whole
      - -32.3 ps at the clock tree stage; +50.3 ps at global route after repair (-104.7 ps before); -109.3 ps after detailed route; -78.8 ps after the ECO's resizes; -101.9 ps in the final report, before and after the final swaps (56 swaps)
      - not read
      - -0.2 ps FF (global route); -45.0 ps FF (detailed route); -6.8 ps FF at one endpoint in the final report after the ECO's 1,733 hold buffers
      - 1,844 (1,610 on M6; 426,804 um; 303 of listed horizontal overflow at x 420 to 440 um)
      - 77 markers after 15 rounds of detailed route (2 h 03 min): 44 in the band (39 at x 420 to 440 um), 33 at the die's north and south edges; 38 shorts; 68 after the ECO's route (try 2 after DRT-1231, 10 rounds): 35 shorts, 16 in the band and 19 at the die's edges; no open
-     - top ``clk`` registers 500.6 to 646.6 ps at SS after detailed route (461.5 to 575.7 ps at global route)
+     - top ``clk`` registers 500.6 to 646.6 ps at SS after detailed route (461.5 to 575.7 ps at global route); sign-off: setup -101.9 ps over 49 endpoints, hold -6.8 ps FF at one endpoint, port skew 99.9 ps FF, 16 shorts, LVS 9 shorts, DRC 22 on 351 sampled windows, 4 M3 gaps (own deck); flat ``clk`` 501.3 to 648.9 ps, skew 147.6 ps (``make clock-insertion`` fails)
    * - top x0 to x5 (commit 5a9e8da's RTL, the flow of commit 3c8a3ee, on slice views written from the rebuilt slice's clock-tree database, exploration only; ``build/ptw_top_x0`` to ``build/ptw_top_x5``, ``ptw_top/short_edges.rst``)
      - global route (x5: global placement diverged)
      - after the stage's repair: x0 +50.1 ps, x1 (routability-driven placement) +85.7 ps, x3 (link boxes ending at their pins on the centre's side, commit bb1d7ae) -3.3 ps, x4 +30.5 ps

@@ -71,18 +71,55 @@ The latest registers of ``clk`` moved from 575.7 ps at SS at global route
 to 646.6 ps after the detailed route (``u_walker/g_slot[10].payload_q``
 and ``g_slot[13]``), and 1,040 of the top's 5,446 registers arrive after
 595 ps, the flat insertion limit, at SS on the route stage's extraction
-(read in a session of its own on ``route.odb`` and ``route.spef``). On the
-path to ``u_walker/g_slot[10].payload_q[15]`` the trunk's second stretch
-(``clk_trunk_stage1_buffer`` driving 35.3 fF) takes 101.7 ps and the third
-66.8 ps, where the first, with 33.4 fF, takes 45.2 ps; the leaf
-``clkbuf_leaf_8_clk_group2`` drives 66.0 fF, and its clock gate's output
-comes 91.4 ps after it. The trunk's stretches were laid mostly on M6 at
-global route (``reports/grt_trunk_layers.txt``), and the detailed route
-kept them there: the DEF written from ``route.odb`` gives the second
-stretch 179.8 um on M6 and under 1 um on M3 to M5, with its non-default
-rule, and the first 159.0 um on M6 with 53 um on M2 to M5 and M7. Why the
-second stretch reads twice the first's delay at the same load has not
-been found.
+(read in a session of its own on ``route.odb`` and ``route.spef``).
+
+The cause is the detailed route's layers for two of the trunks' six
+stretches. Read on the final database (``6_final.odb``, its wires decoded
+with OpenDB's Python) and its SPEF, in a session of its own at SS in func
+mode (pin arrivals at the trunk buffers):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stretch (net)
+     - routed layers
+     - path resistance, Elmore delay (SPEF)
+     - wire delay at SS (STA)
+   * - ``clk_trunk_stage0``
+     - 159.0 um of M6 in pieces, 26.1 um M5, 15.1 um M4, 4.6 um M3,
+       6.2 um M2, 3.2 um M7; 184 vias
+     - 5.42 kOhm, 76.0 ps
+     - 68.0 ps
+   * - ``clk_trunk_stage1``
+     - 179.8 um of M6 in one piece, under 1 um of M3 to M5; 12 vias
+     - 2.31 kOhm, 39.9 ps
+     - 36.0 ps
+   * - ``clk_trunk_stage2``
+     - M6 along the corridor
+     - 2.43 kOhm, 41.1 ps
+     - 36.9 ps
+   * - ``ring_clk_trunk_stage0``
+     - 176.8 um of M6 in one piece; 15 vias
+     - 2.35 kOhm, 29.8 ps
+     - 27.9 ps
+   * - ``ring_clk_trunk_stage2``
+     - 162.9 um of M6 in pieces, 22.5 um M5, 14.1 um M4, 5.8 um M7,
+       2.5 um M2, 1.4 um M3; 115 vias
+     - 4.24 kOhm, 74.5 ps
+     - 65.4 ps
+
+Along the first ``clk`` stretch (x 91 to 272 um, y 118.288 um) the M6
+track is left at about forty places for M5 jogs of 0.3 to 0.8 um to the
+next M6 track and back, with M4, M3 and M2 pieces where the M5 jog was
+taken too. No power shape and no slice lies on M6 within 0.2 um of that
+track between x 90 and 275 um, so what the trunk was routed round are
+signal nets' shapes; which nets was not read. The global route had kept
+the stretches on M6 along their rails, but it gave 301 other nets M6
+guides across the ``clk`` corridor's rail and 163 across ``ring_clk``'s
+(``reports/grt_trunk_layers.txt``): the corridor's reserve thins the
+rail's capacity without closing it to other nets. The two broken stretches cost about 30
+ps each on their wire and slow the next buffer's input slew (the second
+``clk`` stage buffer takes 47.3 ps against 33.0 ps for the first).
 
 The die-side edges
 ------------------
@@ -100,15 +137,36 @@ spacing markers against the obstructions and VSS at the north edge. The
 closure did not take the crossings to other tracks; it stays in the flow
 as the layout's record and is not a mend.
 
-Not done
+Sign-off
 --------
 
-The own short-edge deck, run by hand with KLayout on the whole GDS
-(``klayout -b -r signoff/rules/short_edges.drc -rd input=build/ptw_top/6_final.gds
--rd top_cell=ptw_top``, not inside ``signoff``), marks 4 gaps under 18 nm,
-all on M3, in the walker band: at (417.168, 118.816), (420.552, 120.937),
-(426.344, 118.513) and (426.344, 119.593) um; none on M1 or M2.
+Two whole ``signoff`` runs with ``--record`` were made on run 30's
+database and GDS. The first (``build/signoff/ptw_top30``, -j 10) ran
+before the slice's own sign-off run existed in this build folder: it
+counted each slice's power as nothing (8.98 mW recorded) and its
+``levels`` item found no slice run. Its other items and figures equal
+the second's. The top's pending rows were then written per failing item
+from it, and the second run (``build/signoff/ptw_top30r``, -j 8), made
+after the slice's run inside ``make signoff``, is the run of record
+(``signoff_run30.txt``): SIGNOFF OPEN, 23 checks passed, every failing
+item on its own row, power 333.8 mW with the slices.
 
-The GDS (``build/ptw_top/6_final.gds``) is made; the whole ``signoff`` run
-of record had not been made when this record was written, and ``signoff``
-has not run on run 30.
+Failing items: setup at SS in func mode -101.9 ps over 49 endpoints;
+hold at FF -6.8 ps at one endpoint in each mode; port skew on ``clk``
+71.7, 87.9 and 99.9 ps at SS, TT and FF against 58.8 ps; routing 16
+shorts and 15 rules with markers, among them 303 M6 spacing markers, 301
+of them beside the clock trunks; LVS 9 shorts; the kit's deck 22
+findings in 4 rules on 351 sampled windows; the own short-edge deck 4 M3
+gaps (the places that the deck had marked when run by hand with KLayout on the same GDS); ``levels``
+on the slice's OPEN run.
+
+``make TOP_THREADS=12 TOP_ROUTE_THREADS=12 signoff`` ran as a whole on
+the same build (logs in ``build/signoff_steps``), with the top's pending
+rows of run 29 in the tree while it ran: the slice's ``signoff`` is
+SIGNOFF OPEN (setup -35.9 ps, slews); the top's is SIGNOFF FAIL on the
+items that run 29's rows did not cover and on its power against the
+first run's 8.98 mW; ``flat-timing`` fails (func setup -100.4 ps at SS,
+hold -6.8 ps at FF), ``clock-insertion`` fails (``clk`` 501.3 to 648.9
+ps, 4,433 sinks over 595 ps, skew 147.6 ps), ``utilization-channels``
+fails (the slice's 54.51% against 54%), ``ir-maps``, ``slvt-share`` and
+``xcheck`` pass.

@@ -6,79 +6,86 @@ pipeline's quads of four page probes through a 1,024-entry, four-bank, two-way c
 macros. The top (`ptw_top`) holds the shared three-level walker with its walk cache, the AXI4 read master to the L2,
 the fill broadcast and the register ring. The specification is in [doc/](doc/index.rst).
 
-![routed top, run 29, with the eight slices of run 20: M2 to M6](runs/ptw_top/wires_run29.png)
+![routed top, run 30, with the eight slices of run 20: M2 to M6](runs/ptw_top/wires_run30.png)
 
-**Status: not signed off.** The present RTL (commit 5a9e8da) mends a fault of the register ring: `ring_rst_n`
-cleared the nodes' configuration and command toggles, whose clk-side edge detectors have no reset, so the clk domain
-took the reset's table base 0 and enables as the reset fell, and the walker walked from base 0 while it was low.
-The toggles now hold through `ring_rst_n` and are cleared by `rst_n`, seen on the ring side through a synchronizer,
-and the walker takes each request's table base with the request (commits 8631e12 and 5a9e8da,
-[runs/ptw_top/ring_reset.rst](runs/ptw_top/ring_reset.rst)). The bench's directed test `ring_reset_walks` fails
-on the RTL before the mend and passes on it, and the function groups of `signoff` pass at both levels on it.
+**Status: not signed off.** The present RTL is commit 5a9e8da's. The top of record is top run 30, on the final views
+of slice run 20; its whole `signoff` run of record is SIGNOFF OPEN (each failing item on a pending row), and `make signoff` as a whole ran as a whole (`make TOP_THREADS=12 TOP_ROUTE_THREADS=12 signoff`, the tree of commit fa88d8b with the top's pending rows of run 29; logs in `build/signoff_steps`): its top `signoff` run is SIGNOFF FAIL on the items that run 29's rows did not cover (hold at FF, port skew at SS and TT) and on its power against the 8.98 mW that an earlier run of this layout had recorded without the slices' power (see the run record), its slice run is SIGNOFF OPEN, and `flat-timing`, `clock-insertion` and `utilization-channels` fail, each with a pending row. Each item
+that fails stands in `signoff/pending` with its figure and cause.
 
-Layouts of the present RTL:
+Layouts of record:
 
-- Slice run 20 (commit 6ef1dca's RTL, which the slice keeps at commit 5a9e8da; `build/ptw_slice_run20`, [runs/ptw_slice/signoff_run20.txt](runs/ptw_slice/signoff_run20.txt)):
-  whole `signoff` with `--record` SIGNOFF OPEN, 25 checks passed, open on setup (-35.9 ps at SS over 71 endpoints)
-  and 29 slews over 320 ps, both on pending rows. No routing marker, DRC finding or LVS short.
-- Top run 29 (commit 5a9e8da's RTL; `build/ptw_top_run29`, [runs/ptw_top/signoff_run29.txt](runs/ptw_top/signoff_run29.txt)), on slice
-  run 20's final views: whole `signoff` with `--record` in one run, SIGNOFF FAIL. Setup at SS misses by 20.6 ps at 3
-  endpoints (the link queues' counts through the arbiter into the walker's stage-1 key), met at TT and FF; hold met
-  in every mode and corner. `macros`, slews, capacitances, bench and goals pass. It fails on the `crossings`
-  entries, which named the reset flop by its RTL name and left out the slices' reset pins (mended in the
-  configuration after the run and checked with `--only crossings`), on 4 of 150 port registers' clock skew at FF,
-  and on routing: 131 shorts and other markers in 29 rules, nearly all in the walker band at x 425 to 442 um, y 108 to 127 um, DRC 133 findings there on 351 sampled windows; LVS finds 33 shorts (run 26: 12).
-- Flat, top run 29 with slice run 20: `make clock-insertion` passes (`clk` 492.1 to 589.4 ps, skew 97.3 ps;
-  `ring_clk` 322.8 to 399.1 ps, skew 76.3 ps). `make flat-timing` fails func setup at SS by -35.9 ps over 554
-  endpoints, the slices' own miss (slice run 20's -35.9 ps in each copy) and the top's; hold passes.
+- Slice run 20 (commit 6ef1dca's RTL, which the slice keeps at commit 5a9e8da; [runs/ptw_slice/signoff_run20.txt](runs/ptw_slice/signoff_run20.txt)),
+  as made again from synthesis on this machine with the same figures (`build/ptw_slice`): its whole `signoff`
+  run inside `make signoff` is SIGNOFF OPEN, 26 checks passed, open on setup (-35.9 ps at SS over 71 endpoints)
+  and 29 slews over 320 ps. No routing marker, DRC finding, LVS short or gap under 18 nm.
+- Top run 30 (commit 5a9e8da's RTL from synthesis, the flow of commit 8e23f9f with `TOP_THREADS=12
+  TOP_ROUTE_THREADS=12`, `build/ptw_top`; [runs/ptw_top/run30.rst](runs/ptw_top/run30.rst),
+  [runs/ptw_top/signoff_run30.txt](runs/ptw_top/signoff_run30.txt)): whole `signoff` with `--record` in one run,
+  SIGNOFF OPEN: every failing item stands on a pending row of its own. Passed: `macros`, `electrical` (slews and capacitances), `crossings`, `goals`, `ir`, `power`,
+  bench, coverage and mutants, and 14 other checks. Failing items:
+  - setup at SS in func mode: -101.9 ps over 49 of 13,428 endpoints (the link queues' counts through the arbiter
+    into the walker's stage-1 base), met at TT and FF;
+  - hold at FF: -6.8 ps at one endpoint in each mode (`g_link[7].u_queue/g_entry[1].key_q[27]`);
+  - port skew on `clk` at every corner: 71.7 ps at SS, 87.9 ps at TT, 99.9 ps at FF against 58.8 ps, 3 of 150
+    port registers (link 7's `fill_word_q`);
+  - routing: 16 shorts and 15 rules with markers; the shorts and most other markers lie in the walker band at x 417
+    to 435 um, 14 at the die's north and south edges, and 301 of the 303 M6 spacing markers along the clock trunks
+    (x 87 to 634 um), between the trunks' 0.16 um wires and signal wires 32 nm away;
+  - LVS: 9 shorts, VDD to VSS among them, at the routing shorts;
+  - DRC: 22 findings in 4 rules on the deck's 351 sampled windows, and 4 gaps under 18 nm between M3 edges by the
+    own short-edge deck over the whole GDS (none on M1 or M2);
+  - `levels`: the slice's own run is OPEN.
+- Flat, top run 30 with slice run 20 (`make signoff`'s own scripts): `make flat-timing` fails func setup at SS (-100.4 ps) and hold at FF in every mode (-6.8 ps at the top's one endpoint); `make clock-insertion` fails (`clk` 501.3 to 648.9 ps, 4,433 sinks over 595 ps, skew 147.6 ps); `make utilization-channels` fails on the rebuilt slice's 54.51% against 54% (channels 10.314 um, band 11.88 um, pass); `make ir-maps` passes (top 2.080% on VDD against 2.25%, 2.581% with the slice's drop against 3%; slice 0.500% and 0.498% against 0.75%); `make slvt-share` passes (slice 19.7%, top 18.1%, chip 19.6% of cells); `make xcheck` passes; `make bist-netlist` and the scan shift steps were still running when this README was written (see the run table for their result).
 
-- Top run 30 (commit 5a9e8da's RTL; the flow of commit 8e23f9f, `build/ptw_top`,
-  [runs/ptw_top/run30.rst](runs/ptw_top/run30.rst)), on the final views of slice run 20 as rebuilt on this
-  machine: 77 markers after the detailed route; after the ECO's route 68 markers (35 shorts: 16 in the walker
-  band at x 420 to 440 um, 19 at the die's north and south edges) and no open; its final report reads setup -101.9 ps
-  at SS and hold -6.8 ps at FF at one endpoint, before and after its final swaps (56 swaps, no gain). Its GDS is made
-  (`build/ptw_top/6_final.gds`); it has no `signoff` run yet, so top run 29 stays the top of record and `signoff/pending`
-  keeps its rows.
+Against top run 29 (the top of record before it, [runs/ptw_top/signoff_run29.txt](runs/ptw_top/signoff_run29.txt)),
+top run 30 has fewer shorts (16 against 131), LVS shorts (9 against 33), DRC findings (22 against 133) and gaps
+under 18 nm (4 against at least 8), and passes `crossings`; it loses setup (-101.9 ps against -20.6
+ps), hold at FF (met on run 29) and port skew at SS and TT (met on run 29), and it has 303 M6 spacing markers
+(run 29: 210). The causes found:
 
-The layouts before this mend (slice run 19, top run 26, commit ea8f3fe's RTL) are kept as records in the run table.
+- The walker band's horizontal overflow at x 420 to 440 um (303 of the band's 340 listed entries at global route)
+  leaves every short, LVS short and M3 gap of run 30 there, and 20 of its 22 DRC findings. The link boxes' change (commit bb1d7ae)
+  lowered the band's overflow, and did not remove it.
+- The detailed route broke the first stretch of `clk`'s trunk and the third of `ring_clk`'s off their M6 track
+  into M2 to M5 pieces (184 and 115 vias), for 68.0 ps and 65.4 ps of wire at SS against 28 to 37 ps for the
+  stretches left whole. The global route had given 301 other nets M6 guides across `clk`'s corridor. This delays
+  every `clk` register after the first tap: it makes the hold miss (captured through the broken stretch,
+  launched before it), the port skew (link 7's registers hang off the first tap) and most of the latest
+  registers' rise (575.7 ps at global route, 646.6 ps after the detailed route).
+- The die-side edges: the slices' scan crossings come down M7 tracks that end above a core strap, 72 nm short of
+  the slice's edge, since the core and slice grids' M7 straps do not line up; 12 M7 markers at the north edge and
+  2 M5 markers at the south edge remain. Closing M7 over those tracks' ends (commit 8e23f9f, in the flow) moved
+  the router to M6 jogs, not to other tracks.
 
-Gaps at short edges ([runs/ptw_top/short_edges.rst](runs/ptw_top/short_edges.rst)): top run 29's GDS holds gaps
-under 18 nm between M2 edges and between M3 edges in the walker band at x 433 to 438 um, y 115 to 121 um (three M2
-and five M3 places reported on a clean build of commit 6e664c3, likely more), which its sign-off run did not name.
-The kit's deck drops every M1 to M3 spacing marker that touches a short edge from S.1 and every one that touches a
-long edge from S.2, and `signoff` runs it on sampled windows. `signoff/rules/short_edges.drc` now measures every
-gap under 18 nm on M1 to M3 at any edge lengths over the whole GDS, as an own deck of `signoff`'s `drc` check at
-both levels (`make short-edges-test` plants such gaps and sees them marked). `signoff` has not yet run it on a top GDS, so
-the top's gaps stay a listed miss (`signoff/pending`). The gaps lie where the third column's link stages stood
-across the walker's west end, where the global route's horizontal overflow gathered; the link boxes now end at
-their slices' pins on the side of the band's centre (commit bb1d7ae), which took that place's overflow from 522 to
-170 and the total from 2,795 to 1,419 at global route, on exploration views, for 3.6% more wire and -3.3 ps of
-setup after the stage's repair (+50.1 ps before the change). Routed in detail on those views (trial x3), it left
-49 markers, none on M1 to M3, and the own deck found no gap on its GDS. The slice's GDS passes the own deck. Top
-run 30 has the change on the slice's final views: the band's listed overflow at x 420 to 440 um is 303 entries
-(1,844 in all), and its ECO's route left 33 of its 68 markers there (16 shorts on M2 to M7), so the
-congestion that made the gaps is lowered, not removed. The own deck, run by hand on run 30's whole GDS (not
-inside `signoff`), marks 4 M3 gaps under 18 nm in the band at x 417 to 427 um, y 118 to 121 um, and none on M1
-or M2; `signoff` has not measured its GDS yet.
+The layouts before (slice run 19, top runs 26 and 29) are kept as records in the run table.
 
-The design's figures are in `runs/signoff.csv` and in the run records ([runs/index.rst](runs/index.rst)).
+Gaps at short edges ([runs/ptw_top/short_edges.rst](runs/ptw_top/short_edges.rst)): the kit's deck drops every M1
+to M3 spacing marker that touches a short edge from S.1 and every one that touches a long edge from S.2, and
+`signoff` runs it on sampled windows. `signoff/rules/short_edges.drc` measures every gap under 18 nm on M1 to M3
+at any edge lengths over the whole GDS, as an own deck of `signoff`'s `drc` check at both levels (`make
+short-edges-test` plants such gaps and sees them marked). On top run 30's GDS it marks 4 M3 gaps, at (417.16,
+118.82), (420.54, 120.94), (426.34, 118.53) and (426.34, 119.59) um, the places of the routing check's M3 spacing
+markers against the rails; the slice's GDS has none.
+
+The design's figures are in `runs/signoff.csv` (written by top run 30's run of record and slice run 20's) and in
+the run records ([runs/index.rst](runs/index.rst)).
 
 ## Targets and measured results
 
 Figures name their run ([runs/index.rst](runs/index.rst)). Timing is at SS with 5% OCV and 35 ps of setup
-uncertainty. Layout figures are of slice run 20 and top run 29, on the present RTL except where a row names another
+uncertainty. Layout figures are of slice run 20 and top run 30, on the present RTL except where a row names another
 run; bench, coverage and mutant figures are of the present RTL.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| main clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | slice -35.9 ps over 71 endpoints (`signoff`; +10.1 ps at global route, -72.8 ps after fill); top -20.6 ps over 3 endpoints (`signoff`; +53.2 ps at global route, -93.1 ps after detailed route), met at TT and FF; flat (`make flat-timing`) -35.9 ps at SS in func over 554 endpoints; shift and capture pass | slice 20, top 29 |
-| hold | at SS and FF, 8 ps uncertainty | slice met at every corner (+4.4 ps at FF); top met at every corner; flat (`make flat-timing`) met in every mode, +15.9 ps at SS and +4.4 ps at FF | slice 20, top 29 |
-| insertion delay, skew | at most 595 ps, 100 ps, to every sink | flat, `make clock-insertion` passes: `clk` 492.1 to 589.4 ps, skew 97.3 ps (latest the slices' miss-table `sent_q` registers); `ring_clk` 322.8 to 399.1 ps, skew 76.3 ps. Slice alone 234.4 to 299.7 ps, skew 65.3 ps; slices' pins 290.2 to 310.7 ps | top 29 with slice 20 |
-| SLVT share | at most 32% of cells | slice 20.0%, top 16.7%, chip 19.7% (`make slvt-share` passes) | top 26 with slice 19 |
-| utilization | 54% per slice | 54.05% of the core (`make utilization-channels` passes) | slice 19 |
-| top channels | at most 12 um | channels 10.314 um, walker band 11.88 um (`make utilization-channels`) | top 26 |
-| layers | slice M1-M6, top M1-M7, M8-M9 power | slice: no routing marker, DRC finding or LVS short; top: 131 shorts (68 M7, 25 M2, 23 M6, 15 M4, 13 M3, 2 M5) and 29 rules with markers, nearly all in the walker band at x 425 to 442 um, y 108 to 127 um; LVS 33 shorts; DRC 133 findings in 11 rules on 351 sampled windows, and gaps under 18 nm at short edges on M2 and M3 that the kit's deck does not judge (reported on run 29, not measured here; the own deck `short_edges` passes on the slice's GDS, rebuilt run 20, and has run on no top GDS with the slices) | slice 20, top 29 |
-| static IR drop | at most 3% per rail at 1.25 x peak | top 2.080% (VDD) and 1.957% (VSS) against 2.25%; with the slice's drop 2.580% and 2.452% against 3%; slice 0.500% and 0.496% against 0.75% (`make ir-maps` passes) | top 26 with slice 19 |
+| main clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | slice -35.9 ps over 71 endpoints (`signoff`; +10.1 ps at global route, -72.8 ps after fill); top -101.9 ps over 49 endpoints (`signoff`; +50.3 ps at global route after repair, -109.3 ps after detailed route), met at TT and FF; flat (`make flat-timing`) -100.4 ps at SS in func; shift and capture pass | slice 20, top 30 |
+| hold | at SS and FF, 8 ps uncertainty | slice met at every corner (+4.4 ps at FF); top -6.8 ps at FF at one endpoint in each mode, met at SS and TT; flat (`make flat-timing`) the same endpoint, -6.8 ps at FF | slice 20, top 30 |
+| insertion delay, skew | at most 595 ps, 100 ps, to every sink | flat, `make clock-insertion` fails: `clk` 501.3 to 648.9 ps, 4,433 sinks over 595 ps, skew 147.6 ps (top run 29: passed, 492.1 to 589.4 ps). Slice alone 234.4 to 299.7 ps, skew 65.3 ps | top 30 with slice 20 |
+| SLVT share | at most 32% of cells | slice 19.7%, top 18.1%, chip 19.6% (`make slvt-share` passes) | top 30 with slice 20 |
+| utilization | 54% per slice | 54.51% of the core (`make utilization-channels` fails: it does not round to 54%; slice run 19: 54.05%) | slice 20 |
+| top channels | at most 12 um | channels 10.314 um, walker band 11.88 um (`make utilization-channels`) | top 30 |
+| layers | slice M1-M6, top M1-M7, M8-M9 power | slice: no routing marker, DRC finding, LVS short or gap under 18 nm; top: 16 shorts (7 M7, 3 M3, 3 M4, 2 M6, 1 M2) and 15 rules with markers (303 M6 spacing markers, 301 of them at the clock trunks), LVS 9 shorts, DRC 22 findings in 4 rules on 351 sampled windows, 4 M3 gaps under 18 nm by the own deck over the whole GDS | slice 20, top 30 |
+| static IR drop | at most 3% per rail at 1.25 x peak | top 2.080% (VDD) against 2.25%, 2.581% with the slice's drop against 3%; slice 0.500% and 0.498% against 0.75% (`make ir-maps` passes) | top 30 with slice 20 |
 | hit latency | at most 9 cycles | 7 cycles (`bench_hit_latency_cycles`) | bench, commit 5a9e8da |
 | hit throughput | one quad per cycle per slice | 1,000 quads per 1,000 cycles | bench, commit 5a9e8da |
 | sustained workload | every slice offered a quad, a fill every cycle | 824 quads per 1,000 cycles accepted per slice | bench, commit 5a9e8da |
@@ -151,54 +158,35 @@ rumur for the protocol models.
 
 ## Open items
 
-State at this commit. The build folder is a cache link (`build/` to `/var/cache/brainerd-ptw/build`). On the
-machine of this commit it started empty: slice run 20's and top run 29's databases and sign-off folders are not on
-it. `build/ptw_slice` holds slice run 20 made again from synthesis by `make slice-abstract slice-gds` with the flow
-of this commit, whose figures equal run 20's (+10.1 ps at global route, no marker after 27 rounds of detailed route,
--36.4 ps and -35.9 ps after the two rounds of final swaps); its `signoff --only drc` run
-(`build/signoff/slice20r_drc`) passes, the own deck included. `build/ptw_top` holds top run 30 (`make top-gds TOP_THREADS=12 TOP_ROUTE_THREADS=12`), through its ECO, final
-swaps and GDS, with no `signoff` run ([runs/ptw_top/run30.rst](runs/ptw_top/run30.rst)); the exploration tops are `build/ptw_top_x0` to `build/ptw_top_x5` ([runs/ptw_top/short_edges.rst](runs/ptw_top/short_edges.rst)).
-No top on this machine has been signed off; top run 30 is the only one streamed to GDS. The slice's rows of `signoff/pending` are those of
-slice run 20; the top's are those of top run 29.
+State at this commit; figures from top run 30's sign-off run of record and from `make signoff` as a whole, both
+on the build folder of this machine (`build/` links to `/var/cache/brainerd-ptw/build`): `build/ptw_slice` holds
+slice run 20 as made again from synthesis, `build/ptw_top` top run 30. Top runs 29 and 26 are not on this machine.
 
-- Top gaps at short edges (issue of top run 29's GDS): listed as a miss under `drc:own/short_edges/*` with the
-  reported places. The link boxes' change (commit bb1d7ae) lowers the walker band's overflow but does not clear
-  it: trial x3, routed in detail on exploration views, ends with 49 markers, 7 of them in the band at the moved
-  link boxes (M7 and M4) and none on M1 to M3, and the own deck marks no gap on its GDS (slices left empty).
-  Top run 30 on the slice's final views with this change: 68 markers after its ECO's route, 33 of them in
-  the band at x 420 to 440 um; a whole `signoff` with the own deck on its GDS is not done yet.
-- Top die-side edges: the slices' scan crossings reach the strips at the die's north and south edges on M7
-  tracks that end above a core strap, 72 nm short of the slice's edge (the core and slice grids' M7 straps do
-  not line up). Closing M7 over those track ends (commit 8e23f9f) did not move the router to other tracks: run
-  30 jogged on M6 inside the slices' edges instead, for 19 M6 shorts against the slices' M6 closure and 33
-  markers at those edges in all. Not yet tried: straps of the strips that continue the slice grid's.
-- Top clock after the detailed route (run 30): the latest `clk` registers moved from 575.7 ps at SS at global
-  route to 646.6 ps, and 1,040 of the top's 5,446 registers arrive after the flat limit of 595 ps; the trunk's
-  second stretch takes 101.7 ps at SS on the path to the walker's slot registers, against 45.2 ps for the first
-  at about the same load, though both lie on M6 along their corridor as at global route. Cause not found.
-
-- Top routing (run 29): 131 shorts (run 26: 45; run 23: 31) and LVS 33 shorts (run 26: 12; run 23: 7), nearly all
-  in the walker band at x 425 to 442 um, y 108 to 127 um, among the walker's key clock
-  nets, the fill and link buses and the M6 and M7 straps; M7 shorts at the die's south edge where the straps end.
-  The global route left 2,243 gcells over (1,792 on M6), the detailed route 373 markers after 16 rounds and the
-  ECO's route 454 after 10. Not mended: the band's routing resources or the walker's placement at that crossing.
-- Top setup (run 29): -20.6 ps at SS over 3 endpoints, the link queues' counts through the arbiter into the
-  walker's stage-1 key. The worst slack fell from +53.2 ps at global route to -93.1 ps after the detailed route,
-  despite the global route stage's new 60 ps repair margin (commit c7fd9bd), and the ECO's footprint-keeping repair
-  and swaps took it back to -20.6 ps. Port skew at FF: 4 of 150 port registers, the links' slice reset flops 70.7 ps
-  early against 58.8 ps.
-- Top crossings: the whole run of record failed on two configuration entries, mended after it (commit e13b9b9) and
-  passed with `--only crossings`; no whole top run has passed them yet.
-- Slice run 20: setup -35.9 ps at SS over 71 endpoints, into the replay probes' clock gate enables, whose clock
-  arrives about 120 ps before the registers'; 29 slews over 320 ps at SS. Its ECO now keeps to threshold swaps in
-  place, made on the filled database with every wire kept (commit fecc76a): the ECO session's incremental global
-  route had taken the wires of 1,214 nets, whose reroute read -147.7 ps. The driver buffering of that ECO stays in
-  `flow/ptw_slice/eco.tcl` behind `SLICE_ECO_DRIVER_SLEW` (off by default).
+- Top, walker band: the global route's horizontal overflow at x 420 to 440 um (1,844 gcells over in all, 1,610
+  on M6) leaves the 16 routing shorts, the LVS shorts, the kit deck's 22 findings and the 4 M3 gaps there. Tried:
+  the link boxes ending at their slices' pins on the band's centre side (commit bb1d7ae), which lowered the
+  overflow. Not tried: more horizontal resources for the band, or the walker's placement at that crossing.
+- Top, clock trunks: the detailed route broke `clk_trunk_stage0` and `ring_clk_trunk_stage2` off their M6 track
+  (68.0 ps and 65.4 ps of wire at SS against 28 to 37 ps), which makes the hold miss, the port skew and the flat
+  insertion miss; and 301 M6 spacing markers lie between the trunks' 0.16 um wires and signal wires 32 nm away,
+  which the flow's detailed route did not mark. Not tried: trunk wires laid before the detailed route and kept,
+  or the rails' M6 closed to other nets.
+- Top setup: -101.9 ps over 49 endpoints, from the link queues' counts through the arbiter into the walker's
+  stage-1 base, launched through the trunk's east taps 80 ps after the capture clock. Tried: the global route's
+  60 ps repair margin (commit c7fd9bd), the ECO's footprint-keeping resizes (-78.8 ps) and final threshold swaps
+  (no gain).
+- Top die-side edges: 12 M7 markers at the north edge and 2 M5 markers at the south edge, where the slices' scan
+  crossings come down M7 tracks that end above a core strap 72 nm short of the slice's edge. Tried: M7 closed
+  over those tracks' ends (commit 8e23f9f, in the flow), which moved the router to M6 jogs. Not tried: straps of
+  the strips that continue the slice grid's.
+- Slice run 20: setup -35.9 ps at SS over 71 endpoints, into the replay probes' clock gate enables; 29 slews over
+  320 ps at SS; utilization 54.51% against 54%.
 - Slice run 20 was laid out with the slice SDC before commit 5def823, which changes only the test modes' budget of
   `rst_n`; the flow times the functional mode alone. Since every slice stage hashes the SDC, `make` would lay the
   slice out again from its floorplan.
-- `make signoff` has not run as a whole target, and `make handoff` has not run.
-- The CI dry run of commit 8e23f9f passed 11 of 11 steps in a clean clone with an empty HOME; the commits after it change only the README and the run records.
+- `make signoff` needs `TOP_THREADS=12 TOP_ROUTE_THREADS=12` to take top run 30 as built: the route stages hash
+  their thread count, and the default (8) would route the top again.
+- `make handoff` ran inside `make signoff` (`build/handoff`).
 
 Weaknesses found and not mended:
 
