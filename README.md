@@ -9,7 +9,7 @@ the fill broadcast and the register ring. The specification is in [doc/](doc/ind
 ![routed top, run 30, with the eight slices of run 20: M2 to M6](runs/ptw_top/wires_run30.png)
 
 **Status: not signed off.** The present RTL is commit 5a9e8da's. The top of record is top run 30, on the final views
-of slice run 20; its whole `signoff` run of record is SIGNOFF OPEN (each failing item on a pending row), and `make signoff` as a whole ran as a whole (`make TOP_THREADS=12 TOP_ROUTE_THREADS=12 signoff`, the tree of commit fa88d8b with the top's pending rows of run 29; logs in `build/signoff_steps`): its top `signoff` run is SIGNOFF FAIL on the items that run 29's rows did not cover (hold at FF, port skew at SS and TT) and on its power against the 8.98 mW that an earlier run of this layout had recorded without the slices' power (see the run record), its slice run is SIGNOFF OPEN, and `flat-timing`, `clock-insertion` and `utilization-channels` fail, each with a pending row. Each item
+of slice run 20; its whole `signoff` run of record is SIGNOFF OPEN (each failing item on a pending row), and `make signoff` ran as a whole (`make TOP_THREADS=12 TOP_ROUTE_THREADS=12 signoff`, the tree of commit fa88d8b with the top's pending rows of run 29; logs in `build/signoff_steps`): its top `signoff` run is SIGNOFF FAIL on the items that run 29's rows did not cover (hold at FF, port skew at SS and TT) and on its power against the 8.98 mW that an earlier run of this layout had recorded without the slices' power (see the run record), its slice run is SIGNOFF OPEN, and `flat-timing`, `clock-insertion` and `utilization-channels` fail, each with a pending row. Each item
 that fails stands in `signoff/pending` with its figure and cause.
 
 Layouts of record:
@@ -28,9 +28,9 @@ Layouts of record:
   - hold at FF: -6.8 ps at one endpoint in each mode (`g_link[7].u_queue/g_entry[1].key_q[27]`);
   - port skew on `clk` at every corner: 71.7 ps at SS, 87.9 ps at TT, 99.9 ps at FF against 58.8 ps, 3 of 150
     port registers (link 7's `fill_word_q`);
-  - routing: 16 shorts and 15 rules with markers; the shorts and most other markers lie in the walker band at x 417
-    to 435 um, 14 at the die's north and south edges, and 301 of the 303 M6 spacing markers along the clock trunks
-    (x 87 to 634 um), between the trunks' 0.16 um wires and signal wires 32 nm away;
+  - routing: 16 shorts and 15 rules with markers; the 16 shorts and 21 other markers lie in the walker band at x 417
+    to 447 um, 14 at the die's north and south edges, and 301 M6 spacing markers along the clock trunks (x 87 to
+    634 um), between the trunks' 0.16 um wires and signal wires 32 nm away;
   - LVS: 9 shorts, VDD to VSS among them, at the routing shorts;
   - DRC: 22 findings in 4 rules on the deck's 351 sampled windows, and 4 gaps under 18 nm between M3 edges by the
     own short-edge deck over the whole GDS (none on M1 or M2);
@@ -190,6 +190,11 @@ slice run 20 as made again from synthesis, `build/ptw_top` top run 30. Top runs 
 
 Weaknesses found and not mended:
 
+- A `make -n` of the slice and top targets on this build rewrote `build/ptw_top/route.digest` for the default
+  route thread count and streamed the slice's GDS again, so a dry run can make the next `make` redo a stage; the
+  digest was written back for 12 threads by hand before `make signoff`.
+- The flow's detailed route leaves signal wires 32 nm from the clock trunks' 0.16 um M6 wires unmarked, where
+  `signoff`'s routing check asks 72 nm; why the trunks' non-default spacing was not kept was not found.
 - The bench's `set_ring_rst_n` can still draw exactly half a `ring_clk` period, at which Verilator drops a driver
   update on the falling edge.
 - The protocol models do not cover two probes of one quad on one page, nor a walker request dropped between its
