@@ -168,5 +168,6 @@ items that run 29's rows did not cover and on its power against the
 first run's 8.98 mW; ``flat-timing`` fails (func setup -100.4 ps at SS,
 hold -6.8 ps at FF), ``clock-insertion`` fails (``clk`` 501.3 to 648.9
 ps, 4,433 sinks over 595 ps, skew 147.6 ps), ``utilization-channels``
-fails (the slice's 54.51% against 54%), ``ir-maps``, ``slvt-share`` and
-``xcheck`` pass.
+fails (the slice's 54.51% against 54%), ``ir-maps``, ``slvt-share``,
+``xcheck``, ``bist-netlist`` and the scan shift steps pass: 6 steps passed,
+4 failed.

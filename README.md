@@ -35,7 +35,7 @@ Layouts of record:
   - DRC: 22 findings in 4 rules on the deck's 351 sampled windows, and 4 gaps under 18 nm between M3 edges by the
     own short-edge deck over the whole GDS (none on M1 or M2);
   - `levels`: the slice's own run is OPEN.
-- Flat, top run 30 with slice run 20 (`make signoff`'s own scripts): `make flat-timing` fails func setup at SS (-100.4 ps) and hold at FF in every mode (-6.8 ps at the top's one endpoint); `make clock-insertion` fails (`clk` 501.3 to 648.9 ps, 4,433 sinks over 595 ps, skew 147.6 ps); `make utilization-channels` fails on the rebuilt slice's 54.51% against 54% (channels 10.314 um, band 11.88 um, pass); `make ir-maps` passes (top 2.080% on VDD against 2.25%, 2.581% with the slice's drop against 3%; slice 0.500% and 0.498% against 0.75%); `make slvt-share` passes (slice 19.7%, top 18.1%, chip 19.6% of cells); `make xcheck` passes; `make bist-netlist` and the scan shift steps were still running when this README was written (see the run table for their result).
+- Flat, top run 30 with slice run 20 (`make signoff`'s own scripts): `make flat-timing` fails func setup at SS (-100.4 ps over 597 endpoints, TNS -9.55 ns) and hold at FF in every mode (-6.8 ps at the top's one endpoint); `make clock-insertion` fails (`clk` 501.3 to 648.9 ps, 4,433 sinks over 595 ps, skew 147.6 ps); `make utilization-channels` fails on the rebuilt slice's 54.51% against 54% (channels 10.314 um, band 11.88 um, pass); `make ir-maps` passes (top 2.080% on VDD against 2.25%, 2.581% with the slice's drop against 3%; slice 0.500% and 0.498% against 0.75%); `make slvt-share` passes (slice 19.7%, top 18.1%, chip 19.6% of cells); `make xcheck` passes; `make bist-netlist` passes (all eight SRAMs on the slice's final netlist) and the scan shift steps pass (the slice's final netlist and the top's 8 chains). In all, `make signoff` gives 6 steps passed and 4 failed (`signoff-top`, `flat-timing`, `clock-insertion`, `utilization-channels`).
 
 Against top run 29 (the top of record before it, [runs/ptw_top/signoff_run29.txt](runs/ptw_top/signoff_run29.txt)),
 top run 30 has fewer shorts (16 against 131), LVS shorts (9 against 33), DRC findings (22 against 133) and gaps
