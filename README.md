@@ -187,6 +187,8 @@ slice run 20 as made again from synthesis, `build/ptw_top` top run 30. Top runs 
 - `make signoff` needs `TOP_THREADS=12 TOP_ROUTE_THREADS=12` to take top run 30 as built: the route stages hash
   their thread count, and the default (8) would route the top again.
 - `make handoff` ran inside `make signoff` (`build/handoff`).
+- The CI dry run of commit c10c58b passed 11 of 11 steps in a clean clone with an empty HOME; the commits after it
+  change only the README and the run records.
 
 Weaknesses found and not mended:
 
