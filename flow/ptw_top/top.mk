@@ -195,25 +195,7 @@ $(TOP_BUILD)/eco.digest: $(TOP_BUILD)/route.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/
 		$(TOP_STAGE_INPUTS) $(TOP_SLICE_LEF) FORCE
 	$(call top_route_digest,$(TOP_ECO_DRT_ITERATIONS) $(TOP_ECO_REPAIR) $(TOP_OPEN_REROUTE_TRIES))
 
-$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/eco.digest
-	rm -f $(TOP_BUILD)/eco_access_pins.txt $(TOP_BUILD)/open_access_pins.txt $(TOP_BUILD)/eco_route_*.log \
-	  $(TOP_BUILD)/open_reroute_*.log
-	(export EXTRACT_DB=route.odb EXTRACT_SPEF=eco_in.spef; $(TOP_ROUTE_OPENROAD) $(CURDIR)/$(TOP_FLOW)/extract.tcl) \
-		> $(CURDIR)/$(TOP_BUILD)/eco_extract.log 2>&1 || { tail -20 $(CURDIR)/$(TOP_BUILD)/eco_extract.log; exit 1; }
-	$(TOP_ROUTE_OPENROAD) $(CURDIR)/$(TOP_FLOW)/eco.tcl > $(CURDIR)/$(TOP_BUILD)/eco.log 2>&1 || \
-		{ tail -20 $(CURDIR)/$(TOP_BUILD)/eco.log; exit 1; }
-	@# The route session is tried again, at most TOP_ECO_ROUTE_TRIES times,
-	@# when the router stops with DRT-1231: each named pin is appended to
-	@# eco_access_pins.txt, whose nearby nets the next try routes anew.
-	@routed=0; for try in $$(seq 1 $(TOP_ECO_ROUTE_TRIES)); do \
-	  log=$(CURDIR)/$(TOP_BUILD)/eco_route_$$try.log; \
-	  if ($(TOP_ROUTE_OPENROAD) $(CURDIR)/$(TOP_FLOW)/eco_route.tcl) > $$log 2>&1; then routed=1; break; fi; \
-	  pin=$$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$log | head -1); \
-	  if [ -z "$$pin" ]; then tail -20 $$log; exit 1; fi; \
-	  echo "ECO route try $$try stopped with DRT-1231 on $$pin"; \
-	  echo "$$pin" >> $(TOP_BUILD)/eco_access_pins.txt; \
-	done; \
-	if [ $$routed != 1 ]; then echo "ECO route: DRT-1231 after $(TOP_ECO_ROUTE_TRIES) tries"; exit 1; fi
+define TOP_OPENS_LOOP
 	@# Nets that the final extraction finds open (spef_opens.py) lose their
 	@# wires and are routed again on the final database (open_reroute.tcl),
 	@# at most TOP_OPEN_REROUTE_TRIES times; the stage fails while one is
@@ -237,6 +219,9 @@ $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/eco.digest
 	  done; \
 	  if [ $$routed != 1 ]; then echo "open net reroute: DRT-1231 after $(TOP_ECO_ROUTE_TRIES) tries"; exit 1; fi; \
 	done
+endef
+
+define TOP_FINAL_SWAPS
 	@# Setup repair by threshold swaps alone on the final database, which
 	@# keep every wire and the SPEF (final_swaps.tcl): the swaps are found
 	@# in one session and made in another.
@@ -247,6 +232,71 @@ $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/eco.digest
 	  (export FINAL_SWAPS_APPLY=1; $(TOP_ROUTE_OPENROAD) $(CURDIR)/$(TOP_FLOW)/final_swaps.tcl) \
 	    > $(CURDIR)/$(TOP_BUILD)/final_swaps_apply.log 2>&1 || { tail -20 $(CURDIR)/$(TOP_BUILD)/final_swaps_apply.log; exit 1; }; \
 	fi
+endef
+
+$(TOP_BUILD)/eco_final.odb: $(TOP_BUILD)/eco.digest
+	rm -f $(TOP_BUILD)/eco_access_pins.txt $(TOP_BUILD)/open_access_pins.txt $(TOP_BUILD)/eco_route_*.log \
+	  $(TOP_BUILD)/open_reroute_*.log
+	(export EXTRACT_DB=route.odb EXTRACT_SPEF=eco_in.spef; $(TOP_ROUTE_OPENROAD) $(CURDIR)/$(TOP_FLOW)/extract.tcl) \
+		> $(CURDIR)/$(TOP_BUILD)/eco_extract.log 2>&1 || { tail -20 $(CURDIR)/$(TOP_BUILD)/eco_extract.log; exit 1; }
+	$(TOP_ROUTE_OPENROAD) $(CURDIR)/$(TOP_FLOW)/eco.tcl > $(CURDIR)/$(TOP_BUILD)/eco.log 2>&1 || \
+		{ tail -20 $(CURDIR)/$(TOP_BUILD)/eco.log; exit 1; }
+	@# The route session is tried again, at most TOP_ECO_ROUTE_TRIES times,
+	@# when the router stops with DRT-1231: each named pin is appended to
+	@# eco_access_pins.txt, whose nearby nets the next try routes anew.
+	@routed=0; for try in $$(seq 1 $(TOP_ECO_ROUTE_TRIES)); do \
+	  log=$(CURDIR)/$(TOP_BUILD)/eco_route_$$try.log; \
+	  if ($(TOP_ROUTE_OPENROAD) $(CURDIR)/$(TOP_FLOW)/eco_route.tcl) > $$log 2>&1; then routed=1; break; fi; \
+	  pin=$$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$log | head -1); \
+	  if [ -z "$$pin" ]; then tail -20 $$log; exit 1; fi; \
+	  echo "ECO route try $$try stopped with DRT-1231 on $$pin"; \
+	  echo "$$pin" >> $(TOP_BUILD)/eco_access_pins.txt; \
+	done; \
+	if [ $$routed != 1 ]; then echo "ECO route: DRT-1231 after $(TOP_ECO_ROUTE_TRIES) tries"; exit 1; fi
+	$(TOP_OPENS_LOOP)
+	$(TOP_FINAL_SWAPS)
+	@# The ECO's final views are the closure stage's input.
+	cd $(TOP_BUILD) && for view in .odb .def .v _pg.v .spef; do mv 6_final$$view eco_final$$view; done
+
+# Closure on the ECO's final database (closure_lib.tcl): the broken trunk
+# stretches routed again alone (closure_trunk.tcl), the signals kept at the
+# spacing table's distance from the trunks' 0.16 um wires and a detailed
+# route of what is left (closure_route.tcl), then the extraction, the
+# reroute of open nets, setup swaps and hold swaps (closure_hold.tcl) on
+# the final database, and each mode and corner reported in a session of
+# its own. The first session's database is kept, so that a change to the
+# second session's inputs restarts from it. The second session's route is
+# bounded as the ECO's is (TOP_CLOSURE_DRT_ITERATIONS).
+TOP_CLOSURE_TRUNK_ITERATIONS ?= 3
+TOP_CLOSURE_DRT_ITERATIONS ?= 8
+export TOP_CLOSURE_TRUNK_ITERATIONS TOP_CLOSURE_DRT_ITERATIONS
+$(TOP_BUILD)/closure_trunk.digest: $(TOP_BUILD)/eco_final.odb $(TOP_FLOW)/closure_lib.tcl $(TOP_FLOW)/closure_trunk.tcl \
+		$(TOP_FLOW)/wire_type.tcl $(TOP_STAGE_INPUTS) $(TOP_SLICE_LEF) FORCE
+	$(call top_route_digest,$(TOP_CLOSURE_TRUNK_ITERATIONS))
+
+$(TOP_BUILD)/closure_trunk.odb: $(TOP_BUILD)/closure_trunk.digest
+	$(TOP_ROUTE_OPENROAD) $(CURDIR)/$(TOP_FLOW)/closure_trunk.tcl > $(CURDIR)/$(TOP_BUILD)/closure_trunk.log 2>&1 || \
+		{ tail -20 $(CURDIR)/$(TOP_BUILD)/closure_trunk.log; exit 1; }
+	cat $(TOP_BUILD)/reports/closure_trunk.txt
+
+$(TOP_BUILD)/closure.digest: $(TOP_BUILD)/closure_trunk.odb $(TOP_FLOW)/closure_lib.tcl \
+		$(TOP_FLOW)/closure_route.tcl $(TOP_FLOW)/closure_hold.tcl $(TOP_FLOW)/wire_type.tcl $(TOP_FLOW)/final_report.tcl \
+		$(TOP_FLOW)/open_reroute.tcl $(TOP_FLOW)/access_clear.tcl $(TOP_FLOW)/final_swaps.tcl $(TOP_FLOW)/extract.tcl flow/common/spef_opens.py \
+		$(TOP_STAGE_INPUTS) $(TOP_SLICE_LEF) FORCE
+	$(call top_route_digest,$(TOP_CLOSURE_DRT_ITERATIONS) $(TOP_OPEN_REROUTE_TRIES))
+
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/closure.digest
+	rm -f $(TOP_BUILD)/open_access_pins.txt $(TOP_BUILD)/open_reroute_*.log
+	$(TOP_ROUTE_OPENROAD) $(CURDIR)/$(TOP_FLOW)/closure_route.tcl > $(CURDIR)/$(TOP_BUILD)/closure_route.log 2>&1 || \
+		{ tail -20 $(CURDIR)/$(TOP_BUILD)/closure_route.log; exit 1; }
+	cat $(TOP_BUILD)/reports/closure_route.txt
+	(export EXTRACT_DB=6_final.odb EXTRACT_SPEF=6_final.spef; $(TOP_ROUTE_OPENROAD) $(CURDIR)/$(TOP_FLOW)/extract.tcl) \
+		> $(CURDIR)/$(TOP_BUILD)/closure_extract.log 2>&1 || { tail -20 $(CURDIR)/$(TOP_BUILD)/closure_extract.log; exit 1; }
+	$(TOP_OPENS_LOOP)
+	$(TOP_FINAL_SWAPS)
+	$(TOP_ROUTE_OPENROAD) $(CURDIR)/$(TOP_FLOW)/closure_hold.tcl > $(CURDIR)/$(TOP_BUILD)/closure_hold.log 2>&1 || \
+		{ tail -20 $(CURDIR)/$(TOP_BUILD)/closure_hold.log; exit 1; }
+	grep "^closure hold swaps" $(TOP_BUILD)/closure_hold.log
 	for mode in func shift capture; do \
 	  for corner in slow fast; do \
 	    (export TOP_MODE=$$mode TOP_CORNER=$$corner TOP_DB=6_final.odb TOP_SPEF=6_final.spef TOP_STAGE=final; \
@@ -256,6 +306,7 @@ $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/eco.digest
 	done
 	head -12 $(TOP_BUILD)/reports/final_clock.txt
 	grep -h "^mode\|^worst\|^tns" $(TOP_BUILD)/reports/final_*_*.rpt
+
 
 # GDS: the final DEF merged with the cell libraries' GDS and the slice's
 # GDS by KLayout. The slice's routed GDS is required, so the step fails
