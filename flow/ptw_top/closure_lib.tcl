@@ -7,10 +7,8 @@
 # rail: on top run 30 clk_trunk_stage0 and ring_clk_trunk_stage2 went into
 # M2 to M5 pieces (184 and 115 vias), some 30 ps slower each at SS than
 # the stretches laid whole on M6 (runs/ptw_top/run30.rst), since signal
-# nets had taken the rail's tracks. A broken stretch loses its wire, and so
-# does every signal net with an M6 shape on or beside the rail over the
-# stretch; the stretch is then routed alone, with every other net's wire in
-# place and seen as fixed, before the signals are routed again.
+# nets had taken the rail's tracks. closure_trunk.tcl gives a broken
+# stretch the wire of a whole stretch whose pins stand as its own do.
 #
 # Spacing beside the 0.16 um wire. M6's spacing table asks 0.072 um
 # between a wire wider than 0.033 um and any other shape, and the trunks
@@ -183,7 +181,9 @@ proc closure_pin_span {net} {
 }
 
 # M6 of a corridor net laid along its rail: the length of the x span
-# that the net's wide M6 shapes centred on the rail cover, in dbu
+# that the net's wide M6 shapes centred within 0.04 um of the rail cover,
+# in dbu (the rail is the cell row's line, 28 nm from the M6 track that
+# the trunk takes)
 proc closure_rail_cover {net rail_dbu} {
   set wide [ord::microns_to_dbu 0.033]
   set intervals {}

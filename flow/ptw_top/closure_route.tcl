@@ -17,6 +17,7 @@ source [file join [file dirname [info script]] stages.tcl]
 source [file join [file dirname [info script]] clocks.tcl]
 source [file join [file dirname [info script]] wire_type.tcl]
 source [file join [file dirname [info script]] closure_lib.tcl]
+source [file join [file dirname [info script]] access_clear.tcl]
 
 read_db closure_trunk.odb
 set block [ord::get_db_block]
@@ -132,6 +133,14 @@ puts $report "trunk M6 shapes wider than 0.033 um: [llength $wide]"
 puts $report "signal nets within 0.096 um of them, which lose their wires: [llength $cleared]"
 puts $report "M6 blockage pieces beside them: [llength $made], $dropped left out near another trunk or supply shape"
 utl::info FLW 135 "closure: [llength $wide] wide trunk shapes, [llength $cleared] signal nets cleared, [llength $made] M6 blockages ($dropped left out)"
+
+# Pins that an earlier try of this session named in DRT-1231 (a pin
+# without an access point): the nets of their cells, and of every cell
+# within 2 um, lose their wires too (access_clear.tcl). Top run 31's first
+# try stopped so in the route's third round, on a link queue's key flop.
+if {[file exists closure_access_pins.txt]} {
+  clear_access_pins $block closure_access_pins.txt
+}
 
 # unrouted nets: the cleared ones and those that the first session took
 # off their pins

@@ -286,9 +286,19 @@ $(TOP_BUILD)/closure.digest: $(TOP_BUILD)/closure_trunk.odb $(TOP_FLOW)/closure_
 	$(call top_route_digest,$(TOP_CLOSURE_DRT_ITERATIONS) $(TOP_OPEN_REROUTE_TRIES))
 
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/closure.digest
-	rm -f $(TOP_BUILD)/open_access_pins.txt $(TOP_BUILD)/open_reroute_*.log
-	$(TOP_ROUTE_OPENROAD) $(CURDIR)/$(TOP_FLOW)/closure_route.tcl > $(CURDIR)/$(TOP_BUILD)/closure_route.log 2>&1 || \
-		{ tail -20 $(CURDIR)/$(TOP_BUILD)/closure_route.log; exit 1; }
+	rm -f $(TOP_BUILD)/open_access_pins.txt $(TOP_BUILD)/open_reroute_*.log $(TOP_BUILD)/closure_access_pins.txt \
+	  $(TOP_BUILD)/closure_route_*.log
+	@# tried again after DRT-1231 as the ECO's route is, each named pin
+	@# appended to closure_access_pins.txt
+	@routed=0; for try in $$(seq 1 $(TOP_ECO_ROUTE_TRIES)); do \
+	  log=$(CURDIR)/$(TOP_BUILD)/closure_route_$$try.log; \
+	  if ($(TOP_ROUTE_OPENROAD) $(CURDIR)/$(TOP_FLOW)/closure_route.tcl) > $$log 2>&1; then routed=1; break; fi; \
+	  pin=$$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$log | head -1); \
+	  if [ -z "$$pin" ]; then tail -20 $$log; exit 1; fi; \
+	  echo "closure route try $$try stopped with DRT-1231 on $$pin"; \
+	  echo "$$pin" >> $(TOP_BUILD)/closure_access_pins.txt; \
+	done; \
+	if [ $$routed != 1 ]; then echo "closure route: DRT-1231 after $(TOP_ECO_ROUTE_TRIES) tries"; exit 1; fi
 	cat $(TOP_BUILD)/reports/closure_route.txt
 	(export EXTRACT_DB=6_final.odb EXTRACT_SPEF=6_final.spef; $(TOP_ROUTE_OPENROAD) $(CURDIR)/$(TOP_FLOW)/extract.tcl) \
 		> $(CURDIR)/$(TOP_BUILD)/closure_extract.log 2>&1 || { tail -20 $(CURDIR)/$(TOP_BUILD)/closure_extract.log; exit 1; }
