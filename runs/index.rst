@@ -502,6 +502,14 @@ files beside them.
      - not read
      - 0 markers after 27 rounds of detailed route; no gap under 18 nm on M1 to M3 (own deck)
      - 44,435 cells at synthesis
+   * - top 31 (top 30's ECO database and the closure stage of commit c42ee91; 12 route threads; ``build/ptw_top``, ``ptw_top/run31.rst``)
+     - GDS; ``signoff --only slack,clocks`` (no sign-off); no whole ``signoff`` run
+     - -103.2 ps at SS in the final report, before and after the setup swaps (46 swaps)
+     - -2.61 ns (final report, func at SS)
+     - -7.3 ps FF before the hold swaps, +0.4 ps FF after one swap, in every mode
+     - not run again (top 30's global route)
+     - 69 markers after the closure route (try 2 after DRT-1231, 9 rounds): 68 in the walker band, none at the die's edges, none with a trunk net; 14 shorts; no open
+     - trunks: 3 corridor stretches broken, none repaired (no whole stretch with the same pins); signal nets moved off the 0.072 um spacing of the trunks' 0.16 um M6 (224 nets' wires taken, 2,912 M6 blockage pieces during the route)
    * - top 30 (commit 5a9e8da's RTL from synthesis, the flow of commit 8e23f9f: the link boxes of commit bb1d7ae and M7 closed at the slices' die-side edges; on the final views of slice 20 rebuilt; 12 threads; ``build/ptw_top``, ``ptw_top/run30.rst``, ``ptw_top/signoff_run30.txt``)
      - GDS, whole ``signoff`` with ``--record`` in one run (``build/signoff/ptw_top30r``, SIGNOFF OPEN on per-item rows, ``ptw_top/signoff_run30.txt``); ``make signoff`` as a whole
      - -32.3 ps at the clock tree stage; +50.3 ps at global route after repair (-104.7 ps before); -109.3 ps after detailed route; -78.8 ps after the ECO's resizes; -101.9 ps in the final report, before and after the final swaps (56 swaps)

@@ -12,6 +12,13 @@ the fill broadcast and the register ring. The specification is in [doc/](doc/ind
 of slice run 20; its whole `signoff` run of record is SIGNOFF OPEN (each failing item on a pending row), and `make signoff` ran as a whole (`make TOP_THREADS=12 TOP_ROUTE_THREADS=12 signoff`, the tree of commit fa88d8b with the top's pending rows of run 29; logs in `build/signoff_steps`): its top `signoff` run is SIGNOFF FAIL on the items that run 29's rows did not cover (hold at FF, port skew at SS and TT) and on its power against the 8.98 mW that an earlier run of this layout had recorded without the slices' power (see the run record), its slice run is SIGNOFF OPEN, and `flat-timing`, `clock-insertion` and `utilization-channels` fail, each with a pending row. Each item
 that fails stands in `signoff/pending` with its figure and cause.
 
+The tree's flow now ends in a closure stage on the ECO's final database (commit c42ee91,
+[runs/ptw_top/run31.rst](runs/ptw_top/run31.rst)), so `build/ptw_top/6_final.*` hold top run 31: top run 30's ECO
+database (kept as `build/ptw_top/eco_final.*`) with the trunks' M6 spacing kept clear, a detailed route of what
+was left, and hold repaired by threshold swaps. No whole `signoff` run has been made on top run 31, so top run 30's
+sign-off run stays the run of record: `signoff/pending` and `runs/signoff.csv` are top run 30's, and a
+`signoff run` of the tree today judges top run 31 against those rows.
+
 Layouts of record:
 
 - Slice run 20 (commit 6ef1dca's RTL, which the slice keeps at commit 5a9e8da; [runs/ptw_slice/signoff_run20.txt](runs/ptw_slice/signoff_run20.txt)),
@@ -35,6 +42,14 @@ Layouts of record:
   - DRC: 22 findings in 4 rules on the deck's 351 sampled windows, and 4 gaps under 18 nm between M3 edges by the
     own short-edge deck over the whole GDS (none on M1 or M2);
   - `levels`: the slice's own run is OPEN.
+- Top run 31 (top run 30's ECO database and the closure stage of commit c42ee91, `TOP_ROUTE_THREADS=12`,
+  `build/ptw_top`; [runs/ptw_top/run31.rst](runs/ptw_top/run31.rst)), figures from the flow's own reports, no
+  whole `signoff` run: setup -103.2 ps at SS in func mode (TNS -2.61 ns), hold met at FF in every mode (+0.4 ps,
+  one threshold swap), the flow's router leaves 69 markers, 68 of them in the walker band and none at the die's
+  edges or at a trunk (14 shorts; run 30's ECO route: 68 markers, 35 shorts, 19 at the die's edges). Read on its
+  database with the closure's own procedures (not by `signoff`), 2 signal nets have M6 closer than 0.072 um to a
+  trunk's 0.16 um wire (run 30: 184). The three
+  broken trunk stretches keep their wires. `signoff --only slack,clocks` was started on it (no sign-off).
 - Flat, top run 30 with slice run 20 (`make signoff`'s own scripts): `make flat-timing` fails func setup at SS (-100.4 ps over 597 endpoints, TNS -9.55 ns) and hold at FF in every mode (-6.8 ps at the top's one endpoint); `make clock-insertion` fails (`clk` 501.3 to 648.9 ps, 4,433 sinks over 595 ps, skew 147.6 ps); `make utilization-channels` fails on the rebuilt slice's 54.51% against 54% (channels 10.314 um, band 11.88 um, pass); `make ir-maps` passes (top 2.080% on VDD against 2.25%, 2.581% with the slice's drop against 3%; slice 0.500% and 0.498% against 0.75%); `make slvt-share` passes (slice 19.7%, top 18.1%, chip 19.6% of cells); `make xcheck` passes; `make bist-netlist` passes (all eight SRAMs on the slice's final netlist) and the scan shift steps pass (the slice's final netlist and the top's 8 chains). In all, `make signoff` gives 6 steps passed and 4 failed (`signoff-top`, `flat-timing`, `clock-insertion`, `utilization-channels`).
 
 Against top run 29 (the top of record before it, [runs/ptw_top/signoff_run29.txt](runs/ptw_top/signoff_run29.txt)),
@@ -160,7 +175,9 @@ rumur for the protocol models.
 
 State at this commit; figures from top run 30's sign-off run of record and from `make signoff` as a whole, both
 on the build folder of this machine (`build/` links to `/var/cache/brainerd-ptw/build`): `build/ptw_slice` holds
-slice run 20 as made again from synthesis, `build/ptw_top` top run 30. Top runs 29 and 26 are not on this machine.
+slice run 20 as made again from synthesis, `build/ptw_top` top run 31 (top run 30's ECO views as `eco_final.*`,
+its sign-off run's copy of the layout in `build/signoff/ptw_top30r/layout`). Top runs 29 and 26 are not on this
+machine.
 
 - Top, walker band: the global route's horizontal overflow at x 420 to 440 um (1,844 gcells over in all, 1,610
   on M6) leaves the 16 routing shorts, the LVS shorts, the kit deck's 22 findings and the 4 M3 gaps there. Tried:
@@ -169,13 +186,18 @@ slice run 20 as made again from synthesis, `build/ptw_top` top run 30. Top runs 
 - Top, clock trunks: the detailed route broke `clk_trunk_stage0` and `ring_clk_trunk_stage2` off their M6 track
   (68.0 ps and 65.4 ps of wire at SS against 28 to 37 ps), which makes the hold miss, the port skew and the flat
   insertion miss; and 301 M6 spacing markers lie between the trunks' 0.16 um wires and signal wires 32 nm away,
-  which the flow's detailed route did not mark. Not tried: trunk wires laid before the detailed route and kept,
-  or the rails' M6 closed to other nets.
-- Top setup: -101.9 ps over 49 endpoints, from the link queues' counts through the arbiter into the walker's
+  which the flow's detailed route did not mark. Tried on top run 31 (closure stage): routing the broken
+  stretches again alone on the ECO's database (146 and 227 vias, M6 pieces that jog between tracks; not kept) and
+  giving them a whole stretch's wire (no stretch has the same pins, so none was given). The closure's route keeps
+  signal M6 at the table's 0.072 um from the trunks' 0.16 um wires by M6 blockages during the route; whether
+  `signoff`'s routing check agrees has not been run. Not tried: a wire built from the run along the rail and each
+  pin's own stack, or trunk wires laid before the main detailed route.
+- Top setup: -101.9 ps over 49 endpoints (top run 31's final report: -103.2 ps), from the link queues' counts through the arbiter into the walker's
   stage-1 base, launched through the trunk's east taps 80 ps after the capture clock. Tried: the global route's
   60 ps repair margin (commit c7fd9bd), the ECO's footprint-keeping resizes (-78.8 ps) and final threshold swaps
   (no gain).
-- Top die-side edges: 12 M7 markers at the north edge and 2 M5 markers at the south edge, where the slices' scan
+- Top die-side edges: 12 M7 markers at the north edge and 2 M5 markers at the south edge (the flow's router
+  marks none there after top run 31's closure route; not judged by `signoff`), where the slices' scan
   crossings come down M7 tracks that end above a core strap 72 nm short of the slice's edge. Tried: M7 closed
   over those tracks' ends (commit 8e23f9f, in the flow), which moved the router to M6 jogs. Not tried: straps of
   the strips that continue the slice grid's.
@@ -184,7 +206,7 @@ slice run 20 as made again from synthesis, `build/ptw_top` top run 30. Top runs 
 - Slice run 20 was laid out with the slice SDC before commit 5def823, which changes only the test modes' budget of
   `rst_n`; the flow times the functional mode alone. Since every slice stage hashes the SDC, `make` would lay the
   slice out again from its floorplan.
-- `make signoff` needs `TOP_THREADS=12 TOP_ROUTE_THREADS=12` to take top run 30 as built: the route stages hash
+- `make signoff` needs `TOP_THREADS=12 TOP_ROUTE_THREADS=12` to take top runs 30 and 31 as built: the route stages hash
   their thread count, and the default (8) would route the top again.
 - `make handoff` ran inside `make signoff` (`build/handoff`).
 - The CI dry run of commit c10c58b passed 11 of 11 steps in a clean clone with an empty HOME; the commits after it
