@@ -90,9 +90,26 @@ The whole ``signoff --record`` run of this layout was not made: the
 closure stage ended at 15:20 and the run takes some 2 h 25 min on this
 machine (top run 30's: 06:04 to 08:29), which did not fit before this
 session's landing. ``signoff run signoff/ptw_top.toml --only slack,clocks``
-was started on it (``build/signoff/ptw_top31_timing``); such a run is no
-sign-off. Until a whole run is made, top run 30's sign-off run stays the
-run of record, and ``signoff/pending`` keeps its rows.
+was run on it (``build/signoff/ptw_top31_timing``, SIGNOFF FAIL); such a
+run is no sign-off. It reads:
+
+- setup at SS in func mode: -103.2 ps over 51 of 13,428 endpoints, by
+  2.61 ns in all, the path of top run 30 (``g_link[4].u_queue/count_q[1]``
+  to ``u_walker/stage1_base_q[9]``);
+- hold at FF met in func, shift and capture mode (+0.4 ps): the three hold
+  rows of ``signoff/pending`` fail as rows with nothing under them;
+- port skew on ``clk``: 69.4 ps at SS, 85.5 ps at TT, 97.5 ps at FF against
+  58.8 ps, 3 of 150 port registers, the earliest link 7's
+  ``fill_word_q[14]`` (top run 30: 71.7, 87.9 and 99.9 ps).
+
+The design's own short-edge deck (``signoff/rules/short_edges.drc``), run
+by hand with KLayout on the whole GDS (5 min 19 s, not inside ``signoff``),
+marks 8 gaps under 18 nm between M3 edges, 7 in the walker band at x 423.8
+to 426.6 um, y 117.2 to 121.3 um, and 1 at (456.76, 116.37) um; none on M1
+or M2 (top run 30: 4 M3 gaps).
+
+Until a whole run is made, top run 30's sign-off run stays the run of
+record, and ``signoff/pending`` keeps its rows.
 
 How the stage was run
 ---------------------
@@ -106,3 +123,7 @@ own try 1. The header comments of ``closure_lib.tcl`` were mended after the
 sessions had read it, so the stage's two digests were written by hand with
 ``top.mk``'s formula on the present files, and a ``make`` of the top's GDS
 then went to the GDS without running the stage again.
+
+Pictures: ``wires_run31.png`` (the whole top, M2 to M6) and
+``wires_channel_run31.png`` (around the walk cache's channel), made by
+``make top-wires-image`` (``flow/common/gds_image.py``) from this run's GDS.

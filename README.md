@@ -17,7 +17,8 @@ The tree's flow now ends in a closure stage on the ECO's final database (commit 
 database (kept as `build/ptw_top/eco_final.*`) with the trunks' M6 spacing kept clear, a detailed route of what
 was left, and hold repaired by threshold swaps. No whole `signoff` run has been made on top run 31, so top run 30's
 sign-off run stays the run of record: `signoff/pending` and `runs/signoff.csv` are top run 30's, and a
-`signoff run` of the tree today judges top run 31 against those rows.
+`signoff run` of the tree today judges top run 31 against those rows (its three hold rows would then fail
+as rows with nothing under them).
 
 Layouts of record:
 
@@ -49,7 +50,11 @@ Layouts of record:
   edges or at a trunk (14 shorts; run 30's ECO route: 68 markers, 35 shorts, 19 at the die's edges). Read on its
   database with the closure's own procedures (not by `signoff`), 2 signal nets have M6 closer than 0.072 um to a
   trunk's 0.16 um wire (run 30: 184). The three
-  broken trunk stretches keep their wires. `signoff --only slack,clocks` was started on it (no sign-off).
+  broken trunk stretches keep their wires. `signoff --only slack,clocks` on it (no sign-off,
+  `build/signoff/ptw_top31_timing`): setup -103.2 ps over 51 endpoints, hold met at FF in every mode, port skew
+  69.4, 85.5 and 97.5 ps at SS, TT and FF against 58.8 ps. The own short-edge deck, run by hand on its whole GDS,
+  marks 8 M3 gaps under 18 nm, 7 in the walker band and 1 at x 456.76 um (run 30: 4). Its routing, DRC and LVS
+  have not been judged by `signoff`.
 - Flat, top run 30 with slice run 20 (`make signoff`'s own scripts): `make flat-timing` fails func setup at SS (-100.4 ps over 597 endpoints, TNS -9.55 ns) and hold at FF in every mode (-6.8 ps at the top's one endpoint); `make clock-insertion` fails (`clk` 501.3 to 648.9 ps, 4,433 sinks over 595 ps, skew 147.6 ps); `make utilization-channels` fails on the rebuilt slice's 54.51% against 54% (channels 10.314 um, band 11.88 um, pass); `make ir-maps` passes (top 2.080% on VDD against 2.25%, 2.581% with the slice's drop against 3%; slice 0.500% and 0.498% against 0.75%); `make slvt-share` passes (slice 19.7%, top 18.1%, chip 19.6% of cells); `make xcheck` passes; `make bist-netlist` passes (all eight SRAMs on the slice's final netlist) and the scan shift steps pass (the slice's final netlist and the top's 8 chains). In all, `make signoff` gives 6 steps passed and 4 failed (`signoff-top`, `flat-timing`, `clock-insertion`, `utilization-channels`).
 
 Against top run 29 (the top of record before it, [runs/ptw_top/signoff_run29.txt](runs/ptw_top/signoff_run29.txt)),
