@@ -214,8 +214,8 @@ machine.
 - `make signoff` needs `TOP_THREADS=12 TOP_ROUTE_THREADS=12` to take top runs 30 and 31 as built: the route stages hash
   their thread count, and the default (8) would route the top again.
 - `make handoff` ran inside `make signoff` (`build/handoff`).
-- The CI dry run of commit c10c58b passed 11 of 11 steps in a clean clone with an empty HOME; the commits after it
-  change only the README and the run records.
+- The CI dry run of commit e3221c4 passed 11 of 11 steps in a clean clone with an empty HOME; the commits after it
+  change only the README, the run records and the pictures.
 
 Weaknesses found and not mended:
 
